@@ -1,0 +1,40 @@
+# CLADDING-FSYNC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+JOBS ?= 8
+SIGNOFF := signoff
+CONFIG := signoff/fsync.toml
+OUT := build/signoff
+
+-include flow/flow.mk
+-include models/model.mk
+
+.PHONY: help test lock bench function early floorplan-check signoff model
+
+help:
+	@echo "make test        CI: lock, design and bench, mutants, flow through global placement, early sign-off, floorplan check"
+	@echo "make bench       top-level bench runs under signoff"
+	@echo "make model       protocol models (rumur), outside CI"
+	@echo "make signoff     whole flow to GDS and the whole sign-off run"
+
+# Locked limits
+lock:
+	$(SIGNOFF) lock
+
+# Bench, mutants and design checks
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(OUT)/function
+
+bench: function
+
+# Constraints and taps on the placed database
+early: ci-flow
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out $(OUT)/early
+
+# Floorplan and scan targets on the placed database
+floorplan-check: ci-flow
+	$(FLOORPLAN_CHECK) $(PLACED_ODB)
+
+test: lock function ci-flow early floorplan-check
+	@echo "make test: all steps passed"

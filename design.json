@@ -1,0 +1,50 @@
+{
+  "top": "fsync",
+  "files": [
+    "rtl/fsync_pkg.sv",
+    "rtl/fsync_sync.sv",
+    "rtl/fsync_reset_sync.sv",
+    "rtl/fsync_clock_gate.sv",
+    "rtl/fsync_sram_1p.sv",
+    "rtl/fsync_sram_2p.sv",
+    "rtl/fsync_mbist_collar.sv",
+    "rtl/fsync_mbist.sv",
+    "rtl/fsync_ingress.sv",
+    "rtl/fsync_parser.sv",
+    "rtl/fsync_config.sv",
+    "rtl/fsync_aligner.sv",
+    "rtl/fsync_scheduler.sv",
+    "rtl/fsync_frame_pointers.sv",
+    "rtl/fsync_dpll.sv",
+    "rtl/fsync_unpacker.sv",
+    "rtl/fsync_video_out.sv",
+    "rtl/fsync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "net_clk", "period_ns": 12.8, "target_ns": 12.8},
+    {"port": "vid_clk", "period_ns": 13.468, "target_ns": 13.468}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "net_rst_n", "active": "low", "sync": false},
+    {"port": "vid_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fsync_tb",
+    "files": ["tb/fsync_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=virus", "+test=idle"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/fsync_model.sv",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fsync_func.sdc"]},
+  "goal": {"figure": "bench_payload_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,509 @@
+Interface specification
+=======================
+
+CLADDING-FSYNC takes eight SMPTE ST 2110-20 video flows from a 10GbE MAC, keeps three frames of each flow in external DRAM, and plays every flow out as a 20-bit raster genlocked to the station's reference frame pulse. This page gives what you see at the block's ports and registers. The internal structure is in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Reset (active low, asynchronous assert)
+     - Ports timed on it
+   * - ``core_clk``
+     - 133.33 MHz
+     - ``core_rst_n``
+     - ``mem_*``, ``ptp_*``, ``ref_frame_pulse``, test and BIST pins
+   * - ``net_clk``
+     - 78.125 MHz
+     - ``net_rst_n``
+     - ``rx_axis_*``, ``cfg_axis_*``
+   * - ``vid_clk``
+     - 74.25 MHz
+     - ``vid_rst_n``
+     - ``vout_*``
+
+The three clocks are asynchronous to each other. Each reset is synchronized inside the block (two flops, released on the clock's rising edge). You may assert any reset alone at any time, and the behaviour of each case is given under `Resets of one domain`_.
+
+Ports
+-----
+
+North edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - Core clock and reset
+   * - ``ptp_seconds``
+     - in
+     - 48
+     - Station PTP time, seconds, updated by the station on ``core_clk``
+   * - ``ptp_nanoseconds``
+     - in
+     - 30
+     - Station PTP time, nanoseconds (0 to 999,999,999)
+   * - ``ref_frame_pulse``
+     - in
+     - 1
+     - Reference frame pulse, one ``core_clk`` cycle wide, at the start of each station frame
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - Scan test control, held low in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - Scan chains
+   * - ``bist_mode``, ``bist_start``
+     - in
+     - 1
+     - Memory BIST control, held low in operation
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 12
+     - Memory BIST result
+
+West edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``net_clk``, ``net_rst_n``
+     - in
+     - 1
+     - MAC clock and reset
+   * - ``rx_axis_tdata``
+     - in
+     - 128
+     - Received frame bytes, byte 0 of the beat in bits [7:0]
+   * - ``rx_axis_tkeep``
+     - in
+     - 16
+     - Byte valid; contiguous from bit 0, all ones except on the last beat
+   * - ``rx_axis_tlast``
+     - in
+     - 1
+     - Last beat of an Ethernet frame
+   * - ``rx_axis_tuser``
+     - in
+     - 1
+     - MAC error; the frame is dropped if it is high on any beat
+   * - ``rx_axis_tvalid``, ``rx_axis_tready``
+     - in, out
+     - 1
+     - Handshake
+   * - ``cfg_axis_tdata``
+     - out
+     - 32
+     - Configuration answer bytes, byte 0 in bits [7:0]
+   * - ``cfg_axis_tkeep``
+     - out
+     - 4
+     - Always 4'hF
+   * - ``cfg_axis_tlast``
+     - out
+     - 1
+     - Last word of an answer
+   * - ``cfg_axis_tvalid``, ``cfg_axis_tready``
+     - out, in
+     - 1
+     - Handshake
+
+East edge
+~~~~~~~~~
+
+The memory port is an AXI4 master with a 256-bit data bus. Every burst is eight beats of 32 bytes (``len`` 7, ``size`` 5, ``burst`` INCR), aligned to 256 bytes, and the ID is the flow number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signals
+   * - Write address
+     - ``mem_awid[2:0]``, ``mem_awaddr[31:0]``, ``mem_awlen[7:0]``, ``mem_awsize[2:0]``, ``mem_awburst[1:0]``, ``mem_awvalid``, ``mem_awready``
+   * - Write data
+     - ``mem_wdata[255:0]``, ``mem_wstrb[31:0]``, ``mem_wlast``, ``mem_wvalid``, ``mem_wready``
+   * - Write response
+     - ``mem_bid[2:0]``, ``mem_bresp[1:0]``, ``mem_bvalid``, ``mem_bready``
+   * - Read address
+     - ``mem_arid[2:0]``, ``mem_araddr[31:0]``, ``mem_arlen[7:0]``, ``mem_arsize[2:0]``, ``mem_arburst[1:0]``, ``mem_arvalid``, ``mem_arready``
+   * - Read data
+     - ``mem_rid[2:0]``, ``mem_rdata[255:0]``, ``mem_rresp[1:0]``, ``mem_rlast``, ``mem_rvalid``, ``mem_rready``
+
+South edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``vid_clk``, ``vid_rst_n``
+     - in
+     - 1
+     - Video clock and reset
+   * - ``vout_data``
+     - out
+     - 160
+     - Flow n in bits 20n+19 to 20n, Y (luma) in the upper ten bits, Cb or Cr in the lower ten
+   * - ``vout_de``, ``vout_hsync``, ``vout_vsync``
+     - out
+     - 8 each
+     - Data enable and syncs, active high, bit n for flow n
+
+Ingress
+-------
+
+The block accepts Ethernet II frames with at most one 802.1Q tag, carrying IPv4 (header length 5 words, not fragmented) and UDP. The Ethernet frame check sequence is not on the stream. Any other frame is read and dropped, and counted in ``PARSE_DROPS``.
+
+``rx_axis_tready`` is high except while the net domain or the core domain is in reset, during the flush that follows either reset, and in the cycle after each accepted ``tlast``, in which the frame's byte length is written to the ingress FIFO ahead of its data. A frame is dropped whole, and counted in ``ERROR_DROPS``, when ``tuser`` is high on any of its beats. It is dropped whole, and counted in ``OVERFLOW_DROPS``, when it does not fit into the free space of the 4,096-byte ingress FIFO (each frame takes its length rounded up to 16 bytes plus one 16-byte length word). The largest frame is 1,522 bytes. A longer frame is dropped and counted in ``OVERFLOW_DROPS``. The block never stalls the MAC to wait for space.
+
+Video packets
+~~~~~~~~~~~~~
+
+A packet belongs to flow n when flow n is enabled and the packet's IPv4 destination address and UDP destination port equal ``DST_IP`` and ``DST_PORT`` of flow n. When several enabled flows match, the lowest flow number takes the packet. The UDP checksum is not checked. The RTP header must have version 2, no padding, no extension and no CSRC; otherwise the packet is dropped and counted in ``PARSE_DROPS``.
+
+The payload follows RFC 4175 and SMPTE ST 2110-20 for 4:2:2 10-bit pixels: a 16-bit extended sequence number, then one to three sample row data (SRD) headers of six bytes (length, field bit and 15-bit row number, continuation bit and 15-bit pixel offset), then the pixel data of each SRD in order. A row is 1,280 pixels or 3,200 bytes, and a pixel group is five bytes (Cb, Y0, Cr, Y1, ten bits each, most significant bit first). An SRD whose row is at or beyond ``FRAME_LINES``, whose offset is odd, or whose data would pass the end of its row is dropped with the rest of its packet, and the packet is counted in ``PARSE_DROPS``.
+
+A frame ends with the packet whose RTP marker bit is set, with the first packet of a different RTP timestamp, or with the write of its last byte, whichever comes first. Each flow's frame is stored at DRAM byte address ``DRAM_BASE + n * 0x0100_0000 + b * 0x0040_0000 + row * 3200 + byte``, where b is one of the flow's three buffers. Bytes are stored in wire order, byte k of a 32-byte word in ``wdata[8k+7:8k]``.
+
+A lost or dropped packet damages only its own part of the frame. Words that received no byte of the frame are written with their ``wstrb`` low, so DRAM keeps its earlier content there, and a 32-byte word that received only part of its bytes is not written. A burst that received no byte at all is not issued, except that a frame which ends with no data left to send issues one burst with every ``wstrb`` low, so that its write response marks the frame complete.
+
+Frame synchronization
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame is complete when the write response of its last burst has arrived and none of its write responses was an error. At every reference pulse each enabled flow takes a complete frame for output: normally the next one, or the same one again (a repeat) when the next frame is not available, or the one after next (a drop) when the flow has fallen behind. A frame counts as available only when it completed at least ``GUARD_NS`` before the pulse, and the decision between normal, repeat and drop uses the DPLL's filtered completion phase with a hysteresis window of ``WINDOW_NS``, so a sender locked to station time never alternates between drops and repeats. Each drop increments ``FRAME_DROPS``, each repeat ``FRAME_REPEATS``. The complete rule, with the three-buffer ownership, is in the plan's protocol section.
+
+Configuration
+-------------
+
+Configuration packets are UDP datagrams to destination port 18003, to any IPv4 address. Their payload is a list of 32-bit words, most significant byte first on the wire.
+
+.. list-table:: Request words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - [31:16]
+     - Tag, echoed in the answer
+   * - 0
+     - [7:0]
+     - Command count N, 1 to 29
+   * - command
+     - [31:28]
+     - Opcode: 1 read, 2 write
+   * - command
+     - [15:0]
+     - Register address
+   * - data
+     -
+     - Value, only after a write command
+
+Commands run in order, so a read after a write of the same register returns the new value. A packet runs only when its UDP payload length equals the length its commands need, its count is 1 to 29, every opcode is 1 or 2, and the answer FIFO has room for its whole answer. Otherwise it is dropped unexecuted and counted in ``CONFIG_DROPS``, and no answer is sent. Configuration packets are executed in arrival order, interleaved with video packets, and they never stall video.
+
+The answer is sent on ``cfg_axis`` as N + 3 words, all with ``tkeep`` 4'hF and ``tlast`` on the last. Word byte order follows the wire: the word's most significant byte is in bits [7:0].
+
+.. list-table:: Answer words
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - IPv4 source address of the request
+   * - 1
+     - UDP source port of the request in [31:16], tag in [15:0]
+   * - 2
+     - Command count N in [7:0]
+   * - 3 to N + 2
+     - For a read, the register's value; for a write, the register's value after the write
+
+The answer FIFO holds 32 words, so the largest answer (29 commands, 32 words) always fits when the FIFO is empty. An answer is placed in the FIFO whole, and ``cfg_axis_tvalid`` stays high from an answer's first word to its ``tlast`` whatever ``cfg_axis_tready`` does.
+
+Registers
+~~~~~~~~~
+
+Addresses are register numbers. Reading an address that is not listed returns zero. A write to a read-only register or to an unlisted address is ignored, and its answer word shows the unchanged value. Counters are 16 bits wide and wrap.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46535943
+     - Block identifier
+   * - 0x001
+     - ``VERSION``
+     - RO
+     - 0x00010000
+     - Register map version
+   * - 0x002
+     - ``FLOW_ENABLE``
+     - RW
+     - 0
+     - Bit n enables flow n
+   * - 0x003
+     - ``FLOW_STATUS``
+     - RO
+     - 0
+     - Bit n: flow n active; bit 8 + n: flow n draining
+   * - 0x004
+     - ``DRAM_BASE``
+     - RW
+     - 0
+     - Base of the frame buffers; bits [23:0] read as zero
+   * - 0x005
+     - ``FRAME_LINES``
+     - RW
+     - 720
+     - Active lines per frame, even, 2 to 720
+   * - 0x006
+     - ``H_TOTAL``
+     - RW
+     - 1650
+     - Pixels per line, 1,290 to 4,095
+   * - 0x007
+     - ``H_ACTIVE_START``
+     - RW
+     - 260
+     - First active pixel of a line, counted from the start of hsync
+   * - 0x008
+     - ``H_SYNC_WIDTH``
+     - RW
+     - 40
+     - Pixels of hsync
+   * - 0x009
+     - ``V_TOTAL``
+     - RW
+     - 750
+     - Lines per frame
+   * - 0x00A
+     - ``V_ACTIVE_START``
+     - RW
+     - 25
+     - First active line, counted from the start of vsync
+   * - 0x00B
+     - ``V_SYNC_WIDTH``
+     - RW
+     - 5
+     - Lines of vsync
+   * - 0x00C
+     - ``GUARD_NS``
+     - RW
+     - 20000
+     - Guard time G of the frame availability rule, in ns
+   * - 0x00D
+     - ``WINDOW_NS``
+     - RW
+     - 40000
+     - Hysteresis window W of the drop and repeat rule, in ns
+   * - 0x00E
+     - ``DPLL_CONTROL``
+     - RW
+     - 0x0603
+     - Phase gain shift in [3:0], frequency gain shift in [11:8]
+   * - 0x010
+     - ``OVERFLOW_DROPS``
+     - RO
+     - 0
+     - Frames dropped for lack of ingress FIFO space or for length
+   * - 0x011
+     - ``ERROR_DROPS``
+     - RO
+     - 0
+     - Frames dropped for a MAC error
+   * - 0x012
+     - ``PARSE_DROPS``
+     - RO
+     - 0
+     - Frames dropped by the parser (unsupported, unmatched or malformed)
+   * - 0x013
+     - ``CONFIG_DROPS``
+     - RO
+     - 0
+     - Configuration packets dropped unexecuted
+   * - 0x014
+     - ``AXI_ERRORS``
+     - RO
+     - 0
+     - Write and read responses other than OKAY
+   * - 0x015
+     - ``UNDERRUN``
+     - RW1C
+     - 0
+     - Bit n: flow n's output needed a pixel that was not there; write 1 to clear
+
+.. list-table:: Registers of flow n, at 0x100 + 16n
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0
+     - ``DST_IP``
+     - RW
+     - 0
+     - IPv4 destination address matched by the flow
+   * - 0x1
+     - ``DST_PORT``
+     - RW
+     - 0
+     - UDP destination port matched by the flow, in [15:0]
+   * - 0x2
+     - ``PACKETS``
+     - RO
+     - 0
+     - Video packets accepted
+   * - 0x3
+     - ``SEQUENCE_GAPS``
+     - RO
+     - 0
+     - Packets whose extended RTP sequence number was not the previous one plus one
+   * - 0x4
+     - ``FRAME_DROPS``
+     - RO
+     - 0
+     - Frames dropped by the frame synchronization
+   * - 0x5
+     - ``FRAME_REPEATS``
+     - RO
+     - 0
+     - Frames repeated by the frame synchronization
+   * - 0x6
+     - ``FRAME_ERRORS``
+     - RO
+     - 0
+     - Frames discarded for a write error or for lack of a free buffer
+   * - 0x7
+     - ``PHASE``
+     - RO
+     - 0
+     - Filtered completion phase of the flow's frames against the reference pulse, in ns
+   * - 0x8
+     - ``FREQUENCY``
+     - RO
+     - 0
+     - Filtered frequency offset of the sender's RTP clock against station time
+   * - 0x9
+     - ``LOCKED``
+     - RO
+     - 0
+     - Bit 0: the phase estimate has settled
+
+Write ``FRAME_LINES`` and the raster registers only while every flow is disabled. ``DST_IP`` and ``DST_PORT`` of a flow may be written while that flow is disabled.
+
+Enabling and disabling a flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setting bit n of ``FLOW_ENABLE`` makes flow n active once any earlier drain has finished. An active flow takes matching packets, writes frames to DRAM and, from the first reference pulse at which one of its frames is available, outputs them. Clearing the bit starts a drain: the flow takes no new packet and issues no new burst, its W beats and outstanding responses complete, its output is blanked, and it then shows as inactive. A flow that is enabled again waits for that drain to end.
+
+Memory port
+-----------
+
+Write and read bursts of one flow use that flow's ID, so the memory returns their responses in order. Responses of different flows may come in any order, and read data of different IDs may be interleaved beat by beat. Write data of a burst follows its write address, starting in the same cycle or later. The first write beat of a granted burst leaves the block within five ``core_clk`` cycles of the grant whenever the write buffer has room, which shows at the port as at most four cycles from ``mem_awvalid`` rising for that burst to its first ``mem_wvalid``.
+
+A write response other than OKAY marks its frame bad, so that frame is never output, and counts in ``AXI_ERRORS`` and the flow's ``FRAME_ERRORS``. Read data with a response other than OKAY is still output, and counts in ``AXI_ERRORS``.
+
+At full load each flow needs one write and one read burst every 247 ``core_clk`` cycles, about half of the port's capacity. The memory may stall any channel at any time, and the block then loses nothing as long as the average stall leaves this bandwidth.
+
+Video outputs
+-------------
+
+All eight outputs share one raster timing, counted in ``vid_clk`` cycles from the reference pulse: the pulse, synchronized into the video domain, restarts the raster at the first pixel of the first line, where vsync and hsync begin. Active video covers pixels ``H_ACTIVE_START`` to ``H_ACTIVE_START`` + 1279 of lines ``V_ACTIVE_START`` to ``V_ACTIVE_START`` + ``FRAME_LINES`` - 1. The default registers give SMPTE 296M 720p timing.
+
+During active video an enabled flow outputs the pixels of its current frame in raster order, pixel 2k as {Y0, Cb} and pixel 2k+1 as {Y1, Cr} of pixel group k. Outside active video, and for a flow that is disabled, has no frame yet, or runs short of pixels, ``vout_data`` is black ({10'h040, 10'h200}). A pixel that is missing in active video sets the flow's ``UNDERRUN`` bit.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While it is asserted
+     - After it ends
+   * - ``net_rst_n``
+     - ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. The core side drops the packet it was parsing and empties the ingress FIFO. An answer being sent is abandoned.
+     - Both FIFOs reopen after the flush handshake. The first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises.
+   * - ``core_rst_n``
+     - No port accepts a transfer: ``rx_axis_tready``, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. Every register returns to its reset value, so all flows are disabled. The outputs are black. An answer already started on ``cfg_axis`` is completed through its ``tlast``.
+     - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends.
+   * - ``vid_rst_n``
+     - The outputs are black and the syncs are low. Each output FIFO is flushed.
+     - The raster restarts at the next reference pulse. Each enabled flow is refilled from the frame it takes at the next reference pulse.
+
+The exact cycle counts from the end of each reset to the first accepted transfer are given in the plan.
+
+Test and memory BIST
+--------------------
+
+In scan shift (``test_mode`` and ``scan_en`` high) every flip-flop is on one of eight chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. The resets bypass their synchronizers while ``test_mode`` is high.
+
+Memory BIST runs with ``bist_mode`` high and the core clock running. A one-cycle ``bist_start`` starts a march test of all twelve SRAMs in parallel. ``bist_done`` rises when it ends and stays high until the next start, and bit k of ``bist_fail`` reports SRAM k (ingress slices 0 to 3, write staging 4 to 7, read-ahead 8 to 11). Functional operation is undefined while ``bist_mode`` is high.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Write staging SRAM port
+     - W-burst read and aligner write in one cycle
+     - The read wins; the aligner waits and stalls the parser
+   * - Read-ahead SRAM port
+     - Unpacker read and R-beat write in one cycle
+     - The read wins; the beat waits in the two-beat skid register, which lowers ``mem_rready`` when full
+   * - 16-way burst grant
+     - Write and read bursts of several flows ready together
+     - One grant per cycle, round robin over the 16 requests, so no request waits more than 15 grants
+   * - Memory responses
+     - Responses of one ID
+     - In request order, as AXI4 requires; the block relies on it
+   * - Memory responses
+     - Responses of different IDs
+     - Order is free
+   * - Frame buffers
+     - Writer starting a frame while the reader holds a buffer and another frame waits
+     - The oldest waiting frame is overwritten and counted as a drop; the reader's buffer is never written
+   * - Registers
+     - Configuration write and a counter increment of one register in one cycle
+     - Counters are read-only, so no write meets an increment; a read in the cycle of an increment returns the value before it
+   * - ``UNDERRUN``
+     - Clear by a write and a new underrun in one cycle
+     - The new underrun wins and the bit stays set
+   * - Answer FIFO
+     - New configuration packet while an answer is queued
+     - The packet runs only if its whole answer fits; otherwise it is dropped
+   * - Ingress FIFO
+     - Frame arriving with too little free space
+     - The frame is dropped whole

@@ -1,0 +1,254 @@
+CLADDING-FSYNC specification
+============================
+
+CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-SDI gateway. It receives eight 720p60 4:2:2 10-bit flows as SMPTE ST 2110-20 RTP packets from a 10GbE MAC, stores three frames of each flow in external DRAM through a 256-bit AXI4 port, and plays each flow out as a 20-bit raster genlocked to the station's reference frame pulse. When a sender's clock drifts against station time, a whole frame is dropped or repeated. The block is one flat design in IHP SG13G2 at 133 MHz, with about 31,000 cells and twelve SRAM macros, and it is signed off for static IR drop under a power-virus load.
+
+What the block shows at its ports and registers is specified in the interface specification (doc/interface.rst). This document gives the structure behind it, the derivation of its sizes and margins, and the rules that verification needs.
+
+Data flow
+---------
+
+A frame travels through the block in this order:
+
+#. The ingress port (``fsync_ingress``, ``net_clk``) registers ``rx_axis`` at the west edge and writes each Ethernet frame into the ingress FIFO behind a private write pointer, with its byte length in a reserved word ahead of it. It publishes the frame only after a clean ``tlast``.
+#. The header parser (``fsync_parser``) reads committed frames, parses Ethernet, IPv4, UDP, RTP and the ST 2110-20 payload header, and matches the flow table. Video payload goes to the aligner and configuration payload to the configuration unit (``fsync_config``).
+#. The byte aligner (``fsync_aligner``) packs each flow's payload into 256-bit words at the position that the SRD row and offset give, and writes them to write staging.
+#. The burst scheduler (``fsync_scheduler``) grants one of sixteen requests per cycle and moves eight-beat bursts from staging to the memory port, and from the memory port into read-ahead.
+#. The frame pointer manager (``fsync_frame_pointers``) owns each flow's three DRAM frame buffers. It marks a frame complete at the write response of its last burst and, at each reference pulse, hands the reader a complete frame, dropping or repeating one when the flow drifts.
+#. The digital PLL (``fsync_dpll``) tracks every sender's RTP clock and frame completion phase against station PTP time in one time-shared datapath.
+#. The unpacker (``fsync_unpacker``) turns read-ahead words into 20-bit pixels, and the video output unit (``fsync_video_out``) passes them through an asynchronous output FIFO per flow to a raster that is restarted by the reference pulse.
+
+Data rates
+----------
+
+One flow carries 1280 x 720 x 60 x 20 bits = 1.106 Gb/s of pixel payload, so eight flows need 8.85 Gb/s of the 10 Gb/s ingress (128 bits at 78.125 MHz). In core cycles of 7.5 ns a flow fills one 256-bit word every 30.9 cycles and one eight-beat burst every 247 cycles. A 720p frame is 2,304,000 bytes, exactly 72,000 words or 9,000 bursts, and a row of 1,280 pixels is 3,200 bytes or 100 words, so a frame of an even number of lines always ends on a burst boundary.
+
+During active video an output consumes one pixel per ``vid_clk`` cycle, which is 0.557 pixels per core cycle. A 256-bit word holds 12.8 pixels, so a lane empties a word every 23 core cycles and a burst every 184.
+
+The parser reads the ingress FIFO at up to 128 bits per core cycle, 17.1 Gb/s, so it may stall for up to 41% of core cycles without losing ingress data.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Planned cells
+   * - Ingress port
+     - ``fsync_ingress``
+     - ``net_clk``, ``core_clk``
+     - 1,800
+   * - Header parser and flow match
+     - ``fsync_parser``
+     - ``core_clk``
+     - 3,200
+   * - Configuration
+     - ``fsync_config``
+     - ``core_clk``, ``net_clk``
+     - 3,500
+   * - Byte aligner
+     - ``fsync_aligner``
+     - ``core_clk``
+     - 5,000
+   * - Burst scheduler and AXI4 master
+     - ``fsync_scheduler``
+     - ``core_clk``
+     - 4,500
+   * - Frame pointer manager
+     - ``fsync_frame_pointers``
+     - ``core_clk``
+     - 1,500
+   * - Digital PLL and reference timing
+     - ``fsync_dpll``
+     - ``core_clk``
+     - 3,000
+   * - Read-ahead and unpacker
+     - ``fsync_unpacker``
+     - ``core_clk``
+     - 3,000
+   * - Video output
+     - ``fsync_video_out``
+     - ``core_clk``, ``vid_clk``
+     - 3,500
+   * - Memory BIST
+     - ``fsync_mbist``, ``fsync_mbist_collar``
+     - ``core_clk``
+     - 2,000
+   * - Clocks, resets, wrappers and top
+     - ``fsync`` and wrappers
+     - all
+     - 500
+
+The cell counts measured at synthesis are recorded in the run records.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Macro
+     - Organisation
+     - Ports
+   * - Ingress FIFO
+     - ``u_ingress_ram[0..3]``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 256 x 128 bits, bit-sliced
+     - Port A writes on ``net_clk``, port B reads on ``core_clk``
+   * - Write staging
+     - ``u_staging_ram[0..3]``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 256 bits, address {flow, word[4:0]}
+     - One port on ``core_clk``; a W-burst read wins over an aligner write
+   * - Read-ahead
+     - ``u_readahead_ram[0..3]``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 256 bits, address {flow, word[4:0]}
+     - One port on ``core_clk``; an unpacker read wins over an R-beat write
+
+Every SRAM sits behind a wrapper (``fsync_sram_1p``, ``fsync_sram_2p``). The macro's clock-to-output is 5.15 to 5.45 ns at the slow corner and its output pins accept at most 64 fF, so the wrapper captures DOUT in a flip-flop placed at the macro edge, with no logic in between. A read therefore returns its data two cycles after the address is driven. ``A_DLY`` and ``B_DLY`` are tied high, and the byte masks are tied to ones because every write is a whole word. MEN is asserted only on an access, because an access costs 50 to 73 pJ.
+
+Ingress FIFO size
+~~~~~~~~~~~~~~~~~
+
+A typical video packet carries 1,200 payload bytes behind 62 bytes of headers (14 Ethernet, 20 IPv4, 8 UDP, 12 RTP, 2 extended sequence number and 6 for one SRD). It takes 79 words of 16 bytes plus its length word, so the 256-word FIFO holds 3.2 such packets. At the full eight-flow load the FIFO fills at 8.85 Gb/s of payload plus headers and drains at up to 17.1 Gb/s, so it stays near one packet deep unless the aligner stalls the parser for long.
+
+Staging and read-ahead size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each flow owns 32 words of staging, four bursts. A flow fills one burst every 247 cycles, so a burst that is ready waits at most three burst times (741 cycles) before the aligner needs its slot again. The 16-way grant is round robin and each burst occupies the staging port for eight cycles, so the worst wait for a write grant is 15 grants, well inside that margin. Read-ahead also holds four bursts per flow, 736 cycles of a lane's active video.
+
+Grant to first write beat
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first write beat must leave the east edge within five core cycles of the grant. The write path has no transport register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Grant register valid
+   * - 1
+     - Staging address at the SRAM pins
+   * - 2
+     - SRAM read
+   * - 3
+     - DOUT capture flip-flops at the macro edge valid
+   * - 4
+     - W output register at the east edge drives the first beat
+
+The longest route from a capture flip-flop to the east edge is about 1.7 mm, which fits one cycle with repeaters. The W output register is the head of a four-beat W buffer at the east edge. It is loaded directly when the buffer is empty, and the buffer returns credits to the scheduler, so only flip-flops at the edge see ``mem_wready``. The first beat leaves in cycle 4 whenever a credit is free, one cycle inside the limit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 7.5 ns
+     - 0.225 ns
+     - 0.05 ns
+   * - ``net_clk``
+     - 12.8 ns
+     - 0.384 ns
+     - 0.05 ns
+   * - ``vid_clk``
+     - 13.468 ns
+     - 0.404 ns
+     - 0.05 ns
+   * - every clock in ``shift``
+     - 40 ns
+     - 1.2 ns
+     - 0.05 ns
+
+The three clocks are asynchronous to each other. The crossings are the ingress FIFO (a Gray-coded count of whole frames from net to core, and the Gray read pointer back), the configuration answer FIFO (core to net, whole answers only), the eight output FIFOs (core to vid), the reference pulse (core to vid, toggle synchronizer), the raster settings and per-flow blanking (core to vid, quasi-static), the reset-status signals between the domains that share a FIFO, and the three reset synchronizers. Every crossing goes through the synchronizer wrapper ``fsync_sync``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Flop clocking dominates a media datapath's power (Usami et al., Automated Low-power Technique Exploiting Multiple Supply Voltages Applied to a Media Processor, section 5, where flip-flops take the largest share of a module's power), so ``core_clk`` is gated near its root. The root splits into eight per-flow gates (aligner context, DPLL state, pointer state, unpacker lane and output FIFO write side), one shared-datapath gate that is open while any flow is active or draining, one BIST gate, one gate for configuration register writes, and an ungated branch for the configuration control, the parser, reference timing, the flow state machine and the gate enables. ``vid_clk`` has eight per-flow gates.
+
+Every gate is an sg13g2_slgcp_1 behind the wrapper ``fsync_clock_gate``, with its scan enable on ``scan_en``. The wrapper registers the enable in a flip-flop on the ungated branch, placed beside the gate, because the gate sees the clock much earlier than the leaves do and a distant enable register would lose that difference. A gated edge therefore appears two root edges after the enable is first high.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+     - All three at their functional periods
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1, ``bist_mode`` 0
+     - All three at 40 ns; every flip-flop is on a chain
+   * - ``bist``
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
+     - ``core_clk`` drives every SRAM through its BIST clock pin; ``net_clk`` and ``vid_clk`` as in ``func``
+
+Scan uses eight chains, each within one clock domain, so no lockup latch is needed. Chains are stitched after placement by location, and no chain ends on the first stage of a synchronizer.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - External delay
+     - Left inside after uncertainty
+   * - West
+     - ``rx_axis_*``, ``cfg_axis_*``
+     - 5.1 ns in and out on ``net_clk``
+     - 7.3 ns
+   * - East
+     - ``mem_*``
+     - 3.75 ns in and out on ``core_clk``
+     - 3.5 ns
+   * - South
+     - ``vout_*``
+     - 6.0 ns out on ``vid_clk``
+     - 7.1 ns
+   * - North
+     - ``ptp_*``, ``ref_frame_pulse``
+     - 3.0 ns in on ``core_clk``
+     - 4.3 ns
+
+Budgets count from the mean clock arrival at the block's registers. Every input and output of the east and north edges goes to or comes from a flip-flop at the port with at most one gate between. Every input is driven by sg13g2_buf_4. Outputs see 10 fF, and the ``mem_`` and ``vout_`` outputs 20 fF because they cross a routing channel.
+
+Power targets
+-------------
+
+The requirement is a static drop of at most 2% of the 1.2 V supply (24 mV) on each rail at 1.25 times the power-virus power. Drop scales linearly with current, so sign-off holds the drop at the virus power to 1.6% (19.2 mV). Idle standard-cell power must stay at or below 15% of the sustained workload's standard-cell power.
+
+.. include:: plan/wrappers.rst
+.. include:: plan/ingress.rst
+.. include:: plan/parser.rst
+.. include:: plan/config.rst
+.. include:: plan/aligner.rst
+.. include:: plan/scheduler.rst
+.. include:: plan/protocol.rst
+.. include:: plan/frame_pointers.rst
+.. include:: plan/dpll.rst
+.. include:: plan/unpacker.rst
+.. include:: plan/video_out.rst
+.. include:: plan/mbist.rst
+.. include:: plan/constraints.rst
+.. include:: plan/floorplan.rst
+.. include:: plan/verification.rst
