@@ -174,14 +174,14 @@ Ingress
 
 The block accepts Ethernet II frames with at most one 802.1Q tag, carrying IPv4 (header length 5 words, not fragmented) and UDP. The Ethernet frame check sequence is not on the stream. Any other frame is read and dropped, and counted in ``PARSE_DROPS``.
 
-``rx_axis_tready`` is high except while the net domain or the core domain is in reset, during the flush that follows either reset, and in the cycle after each accepted ``tlast``, in which the frame's byte length is written to the ingress FIFO ahead of its data. A frame is dropped whole, and counted in ``ERROR_DROPS``, when ``tuser`` is high on any of its beats. It is dropped whole, and counted in ``OVERFLOW_DROPS``, when it does not fit into the free space of the 4,096-byte ingress FIFO (each frame takes its length rounded up to 16 bytes plus one 16-byte length word). The largest frame is 1,522 bytes. A longer frame is dropped and counted in ``OVERFLOW_DROPS``. The block never stalls the MAC to wait for space.
+``rx_axis_tready`` is high except while the net domain or the core domain is in reset, during the flush that follows either reset, and in the cycle after each accepted ``tlast``, in which the frame's byte length is written to the ingress FIFO ahead of its data. A frame is dropped whole, and counted in ``ERROR_DROPS``, when ``tuser`` is high on any of its beats. It is dropped whole, and counted in ``OVERFLOW_DROPS``, when one of its beats finds the 4,096-byte ingress FIFO full (each frame takes its length rounded up to 16 bytes plus one 16-byte length word). The largest frame is 1,522 bytes. A longer frame, or one of more than 96 beats, is dropped and counted in ``OVERFLOW_DROPS``. A frame that is both flagged and too large counts only in ``ERROR_DROPS``. The block never stalls the MAC to wait for space.
 
 Video packets
 ~~~~~~~~~~~~~
 
-A packet belongs to flow n when flow n is enabled and the packet's IPv4 destination address and UDP destination port equal ``DST_IP`` and ``DST_PORT`` of flow n. When several enabled flows match, the lowest flow number takes the packet. The UDP checksum is not checked. The RTP header must have version 2, no padding, no extension and no CSRC; otherwise the packet is dropped and counted in ``PARSE_DROPS``.
+A packet belongs to flow n when flow n is enabled and the packet's IPv4 destination address and UDP destination port equal ``DST_IP`` and ``DST_PORT`` of flow n. When several enabled flows match, the lowest flow number takes the packet. The flow's enable is sampled when the packet's UDP header has been read, and a packet that has started is delivered whole even if its flow is disabled meanwhile. The IPv4 total length, the header checksum and the UDP checksum are not checked, but the UDP datagram (by its UDP length) must lie inside the frame. The RTP header must have version 2, no padding, no extension and no CSRC; otherwise the packet is dropped and counted in ``PARSE_DROPS``.
 
-The payload follows RFC 4175 and SMPTE ST 2110-20 for 4:2:2 10-bit pixels: a 16-bit extended sequence number, then one to three sample row data (SRD) headers of six bytes (length, field bit and 15-bit row number, continuation bit and 15-bit pixel offset), then the pixel data of each SRD in order. A row is 1,280 pixels or 3,200 bytes, and a pixel group is five bytes (Cb, Y0, Cr, Y1, ten bits each, most significant bit first). An SRD whose row is at or beyond ``FRAME_LINES``, whose offset is odd, or whose data would pass the end of its row is dropped with the rest of its packet, and the packet is counted in ``PARSE_DROPS``.
+The payload follows RFC 4175 and SMPTE ST 2110-20 for 4:2:2 10-bit pixels: a 16-bit extended sequence number, then one to three sample row data (SRD) headers of six bytes (length, field bit and 15-bit row number, continuation bit and 15-bit pixel offset), then the pixel data of each SRD in order. A row is 1,280 pixels or 3,200 bytes, and a pixel group is five bytes (Cb, Y0, Cr, Y1, ten bits each, most significant bit first). An SRD whose row is at or beyond ``FRAME_LINES``, whose offset is odd or 2,048 or more, whose length is 0 or more than 3,200, whose data would pass the end of its row, or whose data would pass the end of the UDP payload is dropped with the rest of its packet, and the packet is counted in ``PARSE_DROPS``. When SRD 1 is dropped the whole packet is. A continuation bit on the third SRD header drops the packet.
 
 A frame ends with the packet whose RTP marker bit is set, with the first packet of a different RTP timestamp, or with the write of its last byte, whichever comes first. Each flow's frame is stored at DRAM byte address ``DRAM_BASE + n * 0x0100_0000 + b * 0x0040_0000 + row * 3200 + byte``, where b is one of the flow's three buffers. Bytes are stored in wire order, byte k of a 32-byte word in ``wdata[8k+7:8k]``.
 
@@ -219,7 +219,9 @@ Configuration packets are UDP datagrams to destination port 18003, to any IPv4 a
      -
      - Value, only after a write command
 
-Commands run in order, so a read after a write of the same register returns the new value. A packet runs only when its UDP payload length equals the length its commands need, its count is 1 to 29, every opcode is 1 or 2, and the answer FIFO has room for its whole answer. Otherwise it is dropped unexecuted and counted in ``CONFIG_DROPS``, and no answer is sent. Configuration packets are executed in arrival order, interleaved with video packets, and they never stall video.
+Commands run in order, so a read after a write of the same register returns the new value. A packet runs only when its count is 1 to 29, its UDP payload is at least 4 + 4N bytes long, and the answer FIFO is open and has room for its whole answer. Otherwise it is dropped unexecuted and counted in ``CONFIG_DROPS``, and no answer is sent. The commands of a packet that runs are executed as they arrive. A command whose opcode is neither 1 nor 2, or a payload that ends before command N, stops the packet: the commands before it have taken effect, no answer is sent, and the packet is counted in ``CONFIG_DROPS``. Bytes after command N are ignored.
+
+Configuration packets are executed in arrival order, interleaved with video packets. A packet holds the parser's output for 6 ``core_clk`` cycles plus 3 per read and 5 per write, at most 151 cycles (1.1 us) for 29 writes. At full load about 1.4 KB of video arrives in that time, which the ingress FIFO takes, so configuration does not cost a video packet.
 
 The answer is sent on ``cfg_axis`` as N + 3 words, all with ``tkeep`` 4'hF and ``tlast`` on the last. Word byte order follows the wire: the word's most significant byte is in bits [7:0].
 
@@ -242,7 +244,7 @@ The answer FIFO holds 32 words, so the largest answer (29 commands, 32 words) al
 Registers
 ~~~~~~~~~
 
-Addresses are register numbers. Reading an address that is not listed returns zero. A write to a read-only register or to an unlisted address is ignored, and its answer word shows the unchanged value. Counters are 16 bits wide and wrap.
+Addresses are register numbers. Reading an address that is not listed returns zero. A write to a read-only register or to an unlisted address is ignored, and its answer word shows the unchanged value. The answer to a write of ``UNDERRUN`` shows the flags after the clear. Counters are 16 bits wide and wrap.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -341,12 +343,12 @@ Addresses are register numbers. Reading an address that is not listed returns ze
      - ``PARSE_DROPS``
      - RO
      - 0
-     - Frames dropped by the parser (unsupported, unmatched or malformed)
+     - Frames dropped by the parser (unsupported, unmatched or malformed), and video packets cut short at an invalid SRD
    * - 0x013
      - ``CONFIG_DROPS``
      - RO
      - 0
-     - Configuration packets dropped unexecuted
+     - Configuration packets dropped unexecuted or stopped at a bad command, none of which is answered
    * - 0x014
      - ``AXI_ERRORS``
      - RO
@@ -380,12 +382,12 @@ Addresses are register numbers. Reading an address that is not listed returns ze
      - ``PACKETS``
      - RO
      - 0
-     - Video packets accepted
+     - Video packets accepted, that is whose first SRD was delivered
    * - 0x3
      - ``SEQUENCE_GAPS``
      - RO
      - 0
-     - Packets whose extended RTP sequence number was not the previous one plus one
+     - Packets whose extended RTP sequence number ({extended sequence number, sequence number}) was not the previous accepted one's plus one; the first packet after the flow is enabled never counts
    * - 0x4
      - ``FRAME_DROPS``
      - RO
@@ -450,11 +452,11 @@ Resets of one domain
      - While it is asserted
      - After it ends
    * - ``net_rst_n``
-     - ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. The core side drops the packet it was parsing and empties the ingress FIFO. An answer being sent is abandoned.
-     - Both FIFOs reopen after the flush handshake. The first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises.
+     - ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. The core side finishes the frame it has started to parse, then empties the ingress FIFO. An answer being sent is abandoned, and a configuration packet being executed completes without an answer.
+     - Both FIFOs reopen after the flush handshake. The first beat can be accepted on the 9th rising edge of ``net_clk`` after ``net_rst_n`` rises (the 10th when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered.
    * - ``core_rst_n``
-     - No port accepts a transfer: ``rx_axis_tready``, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. Every register returns to its reset value, so all flows are disabled. The outputs are black. An answer already started on ``cfg_axis`` is completed through its ``tlast``.
-     - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends.
+     - No port accepts a transfer: ``rx_axis_tready``, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. Every register returns to its reset value, so all flows are disabled. The outputs are black. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
+     - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends. On ``rx_axis`` the first beat can be accepted on the 7th rising edge of ``net_clk`` after ``core_rst_n`` rises (the 8th or 9th after a pulse of one ``core_clk`` cycle).
    * - ``vid_rst_n``
      - The outputs are black and the syncs are low. Each output FIFO is flushed.
      - The raster restarts at the next reference pulse. Each enabled flow is refilled from the frame it takes at the next reference pulse.
@@ -494,7 +496,7 @@ Where requests meet
      - Order is free
    * - Frame buffers
      - Writer starting a frame while the reader holds a buffer and another frame waits
-     - The oldest waiting frame is overwritten and counted as a drop; the reader's buffer is never written
+     - The writer takes the shown buffer if every read of it has finished. Otherwise the oldest waiting frame is overwritten and counted as a drop. With neither, the new frame is discarded and counted in ``FRAME_ERRORS``. A buffer with reads still to come is never written
    * - Registers
      - Configuration write and a counter increment of one register in one cycle
      - Counters are read-only, so no write meets an increment; a read in the cycle of an increment returns the value before it

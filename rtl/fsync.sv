@@ -94,6 +94,16 @@ module fsync
     .sync_rst_n  (net_reset_n)
   );
 
+  // Core reset seen in the net domain, so that rx_axis_tready falls with it
+  logic net_core_reset_n;
+
+  fsync_reset_sync u_net_core_reset_sync (
+    .clk         (net_clk),
+    .test_mode   (test_mode),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (net_core_reset_n)
+  );
+
   fsync_reset_sync u_vid_reset_sync (
     .clk         (vid_clk),
     .test_mode   (test_mode),
@@ -346,17 +356,17 @@ module fsync
   logic [FLOWS-1:0]        video_lane_restart;
 
   // Ingress, parser and configuration
-  logic         fifo_packet_ready;
-  logic         fifo_read;
-  logic         fifo_packet_done;
-  logic [127:0] fifo_rdata;
-  logic         fifo_rvalid;
+  logic         fifo_valid;
+  logic         fifo_ready;
+  logic [127:0] fifo_data;
+  logic         fifo_last;
   logic [15:0]  ingress_overflow_drops;
   logic [15:0]  ingress_error_drops;
 
   fsync_ingress u_ingress (
     .net_clk            (net_clk),
     .net_rst_n          (net_reset_n),
+    .net_core_rst_n     (net_core_reset_n),
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .rx_axis_tdata      (rx_axis_tdata),
@@ -372,11 +382,10 @@ module fsync
     .ram_b_men          (ingress_b_men),
     .ram_b_addr         (ingress_b_addr),
     .ram_b_dout         (ingress_b_dout),
-    .fifo_packet_ready  (fifo_packet_ready),
-    .fifo_read          (fifo_read),
-    .fifo_packet_done   (fifo_packet_done),
-    .fifo_rdata         (fifo_rdata),
-    .fifo_rvalid        (fifo_rvalid),
+    .fifo_valid         (fifo_valid),
+    .fifo_ready         (fifo_ready),
+    .fifo_data          (fifo_data),
+    .fifo_last          (fifo_last),
     .overflow_drops     (ingress_overflow_drops),
     .error_drops        (ingress_error_drops)
   );
@@ -397,14 +406,14 @@ module fsync
   fsync_parser u_parser (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
-    .fifo_packet_ready  (fifo_packet_ready),
-    .fifo_read          (fifo_read),
-    .fifo_packet_done   (fifo_packet_done),
-    .fifo_rdata         (fifo_rdata),
-    .fifo_rvalid        (fifo_rvalid),
+    .fifo_valid         (fifo_valid),
+    .fifo_ready         (fifo_ready),
+    .fifo_data          (fifo_data),
+    .fifo_last          (fifo_last),
     .flow_accept        (flow_accept),
     .flow_dst_ip        (flow_dst_ip),
     .flow_dst_port      (flow_dst_port),
+    .frame_lines        (frame_lines),
     .pay_valid          (pay_valid),
     .pay_ready          (pay_ready),
     .pay_flow           (pay_flow),
@@ -596,6 +605,7 @@ module fsync
     .read_frame_start         (read_frame_start),
     .read_buffer              (read_buffer),
     .read_frame_valid         (read_frame_valid),
+    .lane_restart             (lane_restart),
     .readahead_release_valid  (readahead_release_valid),
     .readahead_release_flow   (readahead_release_flow),
     .read_burst_done_valid    (read_burst_done_valid),
@@ -714,7 +724,7 @@ module fsync
     .clk                     (clk_shared),
     .clk_flow                (clk_flow),
     .rst_n                   (core_reset_n),
-    .frame_lines             (frame_lines),
+    .scan_enable             (scan_en),
     .read_frame_start        (read_frame_start),
     .lane_restart            (lane_restart),
     .readahead_men           (readahead_men),

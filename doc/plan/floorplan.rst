@@ -1,0 +1,223 @@
+Floorplan
+---------
+
+The block is a flat rectangle, 1.4 times wider than high. The twelve SRAMs stand in three groups on the east side, each group as two rows of two macros with its own logic band between the rows. The west column holds everything that talks to the west, north and south edges. The flow builds the floorplan in four scripts, each of which finds its objects by query: ``flow/floorplan.tcl`` (outline), ``flow/macros.tcl`` (macros, halos and bands), ``flow/pins.tcl`` (signal pins) and ``flow/pdn.tcl`` (power grid and supply taps).
+
+::
+
+   north: core_clk, ptp_, ref_, test and BIST pins (over the west column)
+   +-------------------+----------------------------------------------+
+   |                   | STG0 R0              STG1 R0                 |
+   | reference timing, |   aligner band                               | mem_w
+   | DPLL, config,     | STG2 MX              STG3 MX                 |
+   | BIST sequencer    | ING0 R0        ING1 R0         | scheduler,  |
+   |                   |   ingress band                 | frame       | mem_aw, mem_ar, mem_b
+   | ingress (net_clk) | ING2 MX        ING3 MX         | pointers    |
+   | rx_axis, cfg_axis | RA0 R0               RA1 R0                  |
+   |                   |   read-ahead band                            | mem_r
+   | video out         | RA2 MX               RA3 MX                  |
+   +-------------------+----------------------------------------------+
+   south: vid_clk, vout_ (under the west column)
+
+Outline
+~~~~~~~
+
+The core is sized for 52% utilization with the macros counted:
+
+   core area = (cell area after scan + macro area) / 0.52, width = 1.4 x height
+
+The cell area is the synthesized standard-cell area without the mapper's buffers, with every flop counted at its scan twin's area (sg13g2_dfrbpq_1 at 63.5 um2 for 49.0 um2, for example) and one tie cell for every tied pin, because scan replacement and tie repair follow the floorplan. The twelve macros cover 8 x 93,180 + 4 x 96,267 = 1,130,511 um2. The die adds 9.6 um (20 sites) on the east and west sides and 7.56 um (two rows) on the north and south sides for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Planned
+     - First full synthesis
+   * - Cells without buffers
+     - 31,000
+     - 87,408
+   * - Cell area after scan and ties
+     - 760,000 um2
+     - 1,896,799 um2
+   * - Core
+     - 2,256 x 1,612 um
+     - 2,855.04 x 2,037.42 um
+   * - Die
+     -
+     - 2,874.24 x 2,052.54 um
+   * - West column
+     - about 600 um
+     - 1,206.1 um
+
+The measured logic is 2.5 times the planned size, so the outline grew with it. The outline is fixed at RTL freeze from the synthesis of that day. The cells by unit are written to ``build/fsync/reports/cells_by_unit.txt`` at each run.
+
+Macro rows
+~~~~~~~~~~
+
+Each macro has its pins on its bottom edge (Metal2), so a row in orientation R0 faces south and a row in MX faces north. Every group faces its own band with both rows, and rows of neighbouring groups stand back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - Instances
+     - Macro
+     - Orientation
+   * - STG0, STG1
+     - ``u_staging_ram[0]``, ``[1]``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - R0
+   * - STG2, STG3
+     - ``u_staging_ram[2]``, ``[3]``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - MX
+   * - ING0, ING1
+     - ``u_ingress_ram[0]``, ``[1]``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - R0
+   * - ING2, ING3
+     - ``u_ingress_ram[2]``, ``[3]``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - MX
+   * - RA0, RA1
+     - ``u_readahead_ram[0]``, ``[1]``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - R0
+   * - RA2, RA3
+     - ``u_readahead_ram[2]``, ``[3]``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - MX
+
+Write staging sits against the north edge, next to the north supply taps, because the aligner and staging banks carry the power-virus load's peak current. The two macros of a row leave a 40 um channel for the buses between bands. The macro rows are 20 + 784.48 + 40 + 784.48 + 20 = 1,648.96 um wide, and the west column takes the rest of the width. The ingress rows are 1,485.66 um wide with their halos, which leaves a column of about 160 um at their east end for the scheduler and frame pointers, beside the ``mem_aw``, ``mem_ar`` and ``mem_b`` pins. ``place_macro`` moves each macro by a fraction of a site so that its pins land on the Metal2 tracks.
+
+Halos and channels
+~~~~~~~~~~~~~~~~~~
+
+Every macro keeps a 20 um halo on all sides. The rows are cut under each macro and its halo, and a hard placement blockage covers the same area, because global placement otherwise lets a few hundred cells overlap the halos. The 40 um channels inside a row and the 40 um gaps between back-to-back rows therefore hold no rows. Each of them also carries a soft placement blockage, so that logic stays out of the channel mouths even where a halo is later trimmed, and only repair buffers may use them.
+
+Bands
+~~~~~
+
+The six rows and their halos take 4 x 118.78 + 2 x 136.97 + 12 x 20 = 989.06 um of the height. The rest is shared among the three bands in proportion to the synthesized area of the units whose logic faces each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Units
+     - Height
+     - Planned density
+   * - Aligner
+     - ``fsync_aligner`` (with the staging write, DOUT capture and W path)
+     - 339.3 um
+     - 59.9%
+   * - Ingress, with the east column
+     - ``fsync_parser``, ``fsync_scheduler``, ``fsync_frame_pointers``
+     - 447.1 um
+     - 52.7%
+   * - Read-ahead
+     - ``fsync_unpacker``
+     - 261.9 um
+     - 57.0%
+   * - West column
+     - ``fsync_ingress``, ``fsync_config``, ``fsync_dpll``, ``fsync_mbist``, ``fsync_video_out`` and the top
+     - full height
+     - 24.5%
+
+The planned density assumes that each unit is placed inside its own band. Global placement runs at a target density of 60%, below the limit of 65% for any band, and ``flow/global_place.tcl`` and ``scripts/check_floorplan.sh`` report the density that each band actually starts from.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Place
+     - Layers
+   * - West
+     - ``rx_axis_*``, ``cfg_axis_*``, ``net_clk``, ``net_rst_n``
+     - beside the ingress group
+     - Metal3, Metal5
+   * - East
+     - ``mem_w*``
+     - beside the aligner band
+     - Metal3, Metal5
+   * - East
+     - ``mem_aw*``, ``mem_ar*``, ``mem_b*``
+     - beside the ingress group and the scheduler column
+     - Metal3, Metal5
+   * - East
+     - ``mem_r*``
+     - beside the read-ahead band
+     - Metal3, Metal5
+   * - South
+     - ``vout_*``, ``vid_clk``, ``vid_rst_n``
+     - under the west column
+     - Metal2, Metal4
+   * - North
+     - ``core_clk``, ``core_rst_n``, ``ptp_*``, ``ref_frame_pulse``, test and BIST pins
+     - over the west column
+     - Metal2, Metal4
+
+The pin placer spreads each group over its range at least 0.96 um apart and keeps 20 um from the corners. Signals route on Metal1 to TopMetal1. TopMetal2 belongs to the chip grid, and the block puts nothing on it.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Purpose
+   * - Metal1
+     - east to west
+     - 0.44 um
+     - every row
+     - cell rails
+   * - Metal4
+     - north to south
+     - 2 um
+     - a twelfth of the width
+     - joins the rails to the straps above, under each TopMetal1 strap
+   * - Metal5
+     - east to west
+     - 2 um
+     - 30.24 um per pair
+     - lateral feed between TopMetal1 straps
+   * - Metal5, aligner band
+     - east to west
+     - 4 um, added between the others
+     - 30.24 um per pair
+     - the virus load's peak current
+   * - Metal5, staging macros
+     - east to west
+     - 3 um
+     - 10 um per pair
+     - macro grid over the staging rows
+   * - Metal5, other macros
+     - east to west
+     - 2 um
+     - 15 um per pair
+     - macro grid over the ingress and read-ahead rows
+   * - TopMetal1
+     - north to south
+     - 8 um
+     - a twelfth of the width, VDD 30 um west of VSS
+     - straps over the whole block, ending in the supply taps
+
+Every Metal5 strap of the core grid is centred on a rail of its own net, VDD on the odd row edges and VSS on the even ones, so that it never covers the via stack from a rail of the other net. The macro grids cross the SRAMs' Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``, every 11.24 um on the single-port macros and 17.7 um on the two-port ones) and connect them to Metal5 and TopMetal1. ``VDDARRAY!`` joins ``VDD``.
+
+The supply pins are the chip grid's six taps per rail: TopMetal1 landings of 20 x 20 um on the north and south edges, on the strap pairs centred at one sixth, one half and five sixths of the die width, with VDD 30 um west of VSS. A strap pair every twelfth of the width puts pairs exactly at those three places. ``check_power_grid`` must find every supply shape connected, and the script fails otherwise.
+
+Checks
+~~~~~~
+
+``make ci-flow`` runs the flow through global placement, reads each mode's constraints on the placed database and fails on an unconstrained endpoint, on an object pattern or exception that matches nothing, on a macro that is not fixed, outside the core, off the grid, overlapping or in another orientation than R0 or MX, and on an unconnected supply pin or grid.
+
+``scripts/check_floorplan.sh`` holds the database that placement starts from and the placed database to the targets above: aspect ratio and 52% starting utilization, every flop a scan flop, macro groups, rows, orientations and channels, halos free of cells, soft blockages, pin edges and layers, supply taps, nothing on TopMetal2 and no flow script routing above TopMetal1, each band's density at most 65%, and the eight scan chains, each from its ``scan_in`` to its ``scan_out`` through flops of one clock domain and never ending on a synchronizer's first stage. Before the chains are stitched it lists them as pending and does not pass them.

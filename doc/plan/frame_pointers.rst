@@ -1,0 +1,166 @@
+Frame pointer manager
+---------------------
+
+The frame pointer manager (``fsync_frame_pointers``) runs the frame buffer protocol of the previous section for eight flows, and it owns the flow enable and drain sequence and the enables of the flow and shared clock gates. The flow state machine and the gate enables run on the ungated ``core_clk``. Each flow's buffer and reader state is an instance of ``fsync_frame_pointers_flow`` on ``clk_flow[f]``. The answers to the scheduler, the completion events and the decision pipeline run on ``clk_shared``.
+
+Flow state machine
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Cycles
+     - Outputs
+     - Leaves when
+   * - Idle
+     - any
+     - ``flow_blank``; gate enable low
+     - ``flow_enable_request`` is high
+   * - Open
+     - 3
+     - ``flow_blank``; gate enable high; the flow's pointer state is cleared
+     - after three cycles
+   * - Active
+     - any
+     - ``flow_accept``, ``flow_active``
+     - ``flow_enable_request`` is low
+   * - Drain
+     - 2 or more
+     - ``flow_draining``, ``flow_active``
+     - ``aligner_flow_busy``, ``write_outstanding`` and ``read_outstanding`` low in two cycles in a row
+   * - Close
+     - 2
+     - ``flow_blank``; gate enable high
+     - after two cycles
+
+The gate enable of a flow is high in every state but Idle. The clock gate adds a register, so the flow's first gated edge comes two cycles into Open, and Open lasts three cycles so that the clear meets at least two gated edges. Close keeps the gate open for the two edges after the drain, in which the last write response and the reader's last state change are taken. ``shared_clock_enable`` is high while any flow is out of Idle or the decision pipeline still holds a flow. All outputs of this table are decoded from the state register.
+
+Flow state
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - Buffer state
+     - 3 x 2
+     - Free, Writing, Waiting or Shown
+   * - Failed
+     - 3
+     - A write response of the buffer's frame was an error
+   * - Age order
+     - 3
+     - Buffer 0 older than 1, 0 older than 2, 1 older than 2; a frame start makes its buffer the newest
+   * - Reader
+     - 5
+     - Reads in progress, ``read_frame_start``, ``read_buffer``, ``read_frame_valid``
+   * - Lane restart
+     - 1
+     - ``lane_restart``
+   * - Completion stamp
+     - 20 + 1
+     - ``station_ns[29:10]`` at the newest good completion, and a valid flag
+   * - Counters
+     - 3 x 16
+     - ``frame_drop_count``, ``frame_repeat_count``, ``frame_error_count``, wrapping; not cleared by a disable
+
+Three events change a flow's buffers: a frame start (``burst_valid`` with ``burst_frame_start``), a write response (``write_response_valid``) and the pulse decision. A frame start touches a Free, Shown or Waiting buffer, a write response touches only the oldest Writing buffer, and the decision touches only Waiting and Shown buffers, so a frame start and a write response of the same flow in one cycle never touch the same buffer. A frame start and a decision of the same flow in one cycle both could, so the decision waits one cycle in that case. A frame start cannot wait, because the scheduler takes its answer from ``write_buffer_index`` in the next cycle.
+
+Frame start and write responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame start choice of the protocol section (Free, finished Shown, oldest Waiting, none) is made in the cycle of ``burst_valid`` from the flow's registers, and ``write_buffer_valid``, ``write_buffer_flow`` and ``write_buffer_index`` are registered from it, one cycle after ``burst_valid``. A flow that is not Active gets index 3, which does not count as an error. Reads count as unfinished while the reader flag is set and either ``read_outstanding`` or ``read_frame_start`` is high.
+
+A write response goes to the flow's oldest Writing buffer. An error sets that buffer's failed bit. A response with ``write_response_frame_end`` turns the buffer Waiting and stamps it, or frees it when it failed, and ``frame_complete_valid`` and ``frame_complete_flow`` pulse one cycle later in either case.
+
+Decision pipeline
+~~~~~~~~~~~~~~~~~
+
+``reference_pulse`` starts a sequence that takes one flow per cycle, flow 0 first, through five stages. At the same edge the manager records ``station_ns[29:10]`` as the pulse time; in the next cycle it measures the frame period from the previous pulse, adding 976,562 units when a second boundary lies in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Fetch
+     - Selects the flow's completion stamp and its valid flag, its count of Waiting frames, ``dpll_phase`` and ``dpll_locked``. These form one snapshot: a later completion only adds a newer Waiting frame.
+   * - Age
+     - The stamp's age at the pulse in units of 1,024 ns, across a second boundary when the pulse time is below the stamp; φ against G and against G + W
+   * - Distance
+     - a - φ; whether the newest Waiting frame is younger than G
+   * - Rule
+     - late from a - φ against P/2 and 3P/2, the offset, and the command: the rank of the Waiting frame to take (0 oldest, 1 the one after) or a repeat
+   * - Apply
+     - The flow restarts its lane if its reads are unfinished; otherwise it takes the Waiting frame of that rank, frees the older Waiting frames and the Shown one, and counts the drops, or it shows the Shown frame again and counts a repeat
+   
+The apply of flow f falls in cycle 5 + f after the pulse, and ``read_frame_start[f]`` is high in the cycle after the apply. A stall holds every stage for one cycle. Pulses come about every 16.7 ms, and an assertion checks that no pulse arrives while the pipeline is busy.
+
+Each cycle holds at most one adder or comparator of 22 bits behind a register, except Age, which holds two subtractors in parallel and a multiplexer, and Rule, which holds three comparators in parallel ahead of a 4-bit sum and the command decode.
+
+Outputs
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Timing
+   * - ``write_buffer_valid``, ``_flow``, ``_index``
+     - Registered, one cycle after ``burst_valid`` with ``burst_frame_start``
+   * - ``read_frame_start[f]``, ``read_buffer[f]``
+     - Registered pulse, six to thirteen cycles after ``reference_pulse`` (one more when stalled)
+   * - ``read_frame_valid[f]``
+     - Registered; rises one cycle after ``read_frame_start[f]``, falls at a lane restart, at a repeat with nothing to show, when the Shown buffer goes to the writer, and when the flow is not Active
+   * - ``lane_restart[f]``
+     - Registered; rises at a pulse or a ``video_restart[f]`` with reads unfinished, and while draining with reads unfinished; falls when the reads are finished
+   * - ``frame_complete_valid``, ``_flow``
+     - Registered, one cycle after a write response with frame end
+   * - ``flow_*``, gate enables
+     - Decoded from the flow state register
+
+Checks in the RTL
+~~~~~~~~~~~~~~~~~
+
+Assertions check that a write response finds a Writing buffer, that at most one buffer is Shown and the reader reads it, that Waiting frames are older than Writing ones, that no pulse comes while the pipeline is busy, and that no AW or write response belongs to an Idle flow.
+
+Size
+~~~~
+
+A quick synthesis (Yosys, ABC mapping to the slow library, no sizing) gives 5,635 cells and 96,500 um2, with 1,035 flip-flops: 696 in the flow states (384 of them counters and 168 completion stamps), 40 in the flow state machines and about 300 in the pulse timing and decision pipeline. The counters' incrementers take about 950 cells and the eight copies of the buffer choice logic most of the rest. This is well above the 1,500 cells planned. Sharing one copy of the choice logic for frame starts, one for write responses and one for decisions, with the flow's state multiplexed in, would save an estimated 1,000 cells, since each event comes at most once per cycle.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``tb/unit/frame_pointers_tb.sv`` drives the manager with the clock gates modelled as the wrapper builds them, station time that advances 1,024 ns per cycle across a second boundary, a reference pulse every 200 cycles, G of 20 and W of 40 cycles. Its senders start each frame two cycles before the previous one's nominal completion and answer each frame with a write response four cycles after its start and one at its completion, in order, with optional jitter. Its reader holds ``read_outstanding`` from the cycle after ``read_frame_start`` for 120 cycles, shortened by a lane restart. Its DPLL stand-in gives the nominal completion phase with optional wander. You run it with ``tb/unit/run_frame_pointers.sh``.
+
+It checks at every answer and frame start that no frame goes into the buffer being read or into one still being written, that every frame taken is complete, good, no older than the last one and completed at least G before its pulse, and at the end of each case that the counters equal its own counts of drops, repeats and errors. It also requires that the stall, the hand-over of a finished Shown buffer and the overwrite of a Waiting frame each happen at least once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Required
+   * - Enable and drain
+     - Accept at least three cycles after the gate opens; drain held by an outstanding write; enable during the drain waits; gate closes two cycles after the drain; shared gate closes with every flow idle
+   * - Steady senders: mid frame, at the pulse, at G, at G + W, with completion jitter of ±6 and phase wander of ±15 cycles
+     - No decision mid frame; at most one drop or repeat at the edges; no pulse without a frame
+   * - Fast and slow senders (3 cycles per frame)
+     - Only drops, or only repeats, at most two in 80 frames
+   * - Two flows at once
+     - No decision on either
+   * - Write error on a frame end
+     - Frame never shown, counted as an error
+   * - Reader longer than a period; reader stuck for six periods
+     - Lane restart, no frame offered during it, Waiting frames overwritten and counted, recovery
+   * - Video restart during reads
+     - Lane restart, frame offered again after the next pulse
+   * - Frame start 3 to 8 cycles after the pulse with every buffer taken
+     - No ownership error; counters match
+   * - Disable in mid frame and enable again
+     - Drain, no frame offered while draining, frames after the enable
+
+All 19 cases pass. Each of these changes to the RTL makes the bench fail: no stall, no guard in the cycle of ``read_frame_start``, no hand-over of the Shown buffer, no hysteresis at an offset of 1, no rounding of a - φ to a late frame, and no guard on the newest frame's real age.

@@ -1,0 +1,183 @@
+Verification
+------------
+
+The top-level testbench (``tb/fsync_tb.sv``) drives the block only at its ports and checks it against a reference model written from the interface specification. The design stands once, as ``dut``, with its default parameters, and nothing in the bench reaches inside it. Every run selects one test with ``+test=NAME``, prints its progress once per eight reference pulses, ends with ``BENCH PASS`` or ``BENCH FAIL``, and stops at a watchdog of its own.
+
+Bench structure
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/fsync_tb_pkg.sv``
+     - Constants, register addresses, the pixel data pattern, and the builders of Ethernet, IPv4, UDP and configuration frames
+   * - ``tb/fsync_model.sv``
+     - Reference model and scoreboard: frames as sent, the expected DRAM contents, frame choices at each pulse, counters, the ST 2110-20 senders and the configuration client
+   * - ``tb/fsync_tb_mac.sv``
+     - MAC side: drives ``rx_axis`` (configuration first, then the most overdue sender, one idle cycle between frames) and collects answers on ``cfg_axis`` with a programmable ``tready``
+   * - ``tb/fsync_tb_memory.sv``
+     - AXI4 memory model of the DRAM controller, reset with ``core_rst_n``
+   * - ``tb/fsync_tb_video.sv``
+     - Video monitor: raster timing, black outside active video, and one captured frame per flow per pulse
+   * - ``tb/fsync_tb_ports.sv``
+     - Protocol and reset checks at the ports
+   * - ``tb/fsync_tb_tests.svh``
+     - The twelve test programs, included by the top
+
+You build and run it with ``tb/run.sh [test ...]``, which compiles the RTL, the bench and the kit's models of the SRAM macros and the clock gate cell with Verilator into ``build/tb/obj``, runs each test with ``+period_ns=7.5`` and reports its verdict and time. The clocks are ``core_clk`` at 7.5 ns (or ``+period_ns``), ``net_clk`` at 12.8 ns and ``vid_clk`` at 13.468 ns, started at unrelated phases. Each test first holds every reset pin high for 60 ns and then asserts them together, so that every asynchronous reset sees an edge even on a branch whose clock gate is still closed.
+
+Short frames
+~~~~~~~~~~~~
+
+A 720p frame lasts 16.7 ms, far beyond the time a run may take, so every run writes a short frame geometry through configuration before it enables a flow. The pulse period is a few video cycles shorter than the raster, so that the pulse always restarts the raster before it wraps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Geometry
+     - ``FRAME_LINES``
+     - Raster (``H_TOTAL`` x ``V_TOTAL``)
+     - Active start (h, v), sync widths (h, v)
+     - Pulse period
+     - Used by
+   * - Short
+     - 4
+     - 1650 x 6
+     - 260, 1 and 40, 1
+     - 17,760 core cycles (133.2 us)
+     - every other run
+   * - Line rate
+     - 6
+     - 1474 x 7
+     - 150, 1 and 40, 1
+     - 18,515 core cycles (138.9 us)
+     - ``workload``, ``virus``
+
+In the line-rate geometry a frame of six rows (19,200 bytes per flow) is sent in one pulse period, which is 1.106 Gb/s per flow, exactly the 720p60 payload rate. The line is shortened from 1,650 to 1,474 pixels so that six active lines and one blank line fill that period. Senders use 1,200-byte payloads, so a packet carries one sample row data header, or two where it crosses a row end. Odd flows carry an 802.1Q tag.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+Every pixel byte is a hash of the flow, the frame number and the byte's position, so any 32-byte word names the frame it belongs to. In the virus run each frame repeats one 32-byte pattern and inverts every bit from one word to the next, which still names the frame. The model records, for every frame, how many bytes of each 32-byte word were received, from the packets that left the MAC.
+
+Write checks
+  Every W burst is attributed to a frame by its data and checked word by word: a word is either written whole, with data equal to the frame's bytes, or not written (``wstrb`` all low). A word that received all its bytes must be written exactly once, and a word that did not must not be written. A burst must stay inside its flow's three buffers and the frame, and all bursts of a frame must go to one buffer. Overflow drops, whose victims depend on internal timing, are resolved when the frame is finished: each such packet must be written whole or not at all, and the count of missing ones must equal ``OVERFLOW_DROPS``.
+
+Frame completion
+  A frame is complete at the write response of its last burst, and bad if any of its responses was not OKAY.
+
+Output checks
+  The monitor captures the active pixels of every flow in every raster frame. The frame taken at a pulse is the buffer of the first read burst (burst 0) of that flow after the pulse. Every pixel must equal that buffer's DRAM contents, which also covers damaged areas: a lost packet leaves the previous contents there. The frame in that buffer must be complete and good, must have completed at least ``GUARD_NS`` before the pulse (with 200 ns for the pulse and response registers), must not be written while it is shown, and must not be older than the flow's last enable. A flow with no read after a pulse must be black, and an enabled flow must show a frame at the first pulse that has one available with 2 us to spare. Compared with the previous pulse, the same frame is a repeat and every complete, good frame skipped is a drop. ``FRAME_DROPS``, ``FRAME_REPEATS``, ``FRAME_ERRORS``, ``PACKETS``, ``SEQUENCE_GAPS`` and the global drop counters must equal the model's counts. The senders and then the pulses stop before these are read, so that the block makes no decision that the model has not seen.
+
+Configuration
+  The configuration client checks every answer's frame (source address, port and tag, count, N + 3 words, ``tlast`` on the last) and keeps the model's copy of the settings in step with every write that ran.
+
+Port checks
+~~~~~~~~~~~
+
+These run in every test:
+
+* AXI4 on the memory port: valid held until ready with a stable payload on AW, W and AR; ``len`` 7, ``size`` 5, INCR, 256-byte alignment, the ID equal to the flow of the address; ``wlast`` on the eighth beat and only there; no W beat before its address is presented.
+* At most four ``core_clk`` cycles from a new ``mem_awvalid`` to its first ``mem_wvalid`` when no earlier W beat is owed.
+* AXI4-Stream on ``cfg_axis``: ``tvalid`` never falls before ``tready``, the data are stable while held, ``tvalid`` stays high from an answer's first word to its ``tlast``, and ``tkeep`` is 4'hF.
+* ``rx_axis_tready``, once it has risen after a reset, is low in the cycle after each accepted ``tlast`` and high in every other cycle, so the block never stalls the MAC.
+* During ``core_rst_n``: ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` low, ``rx_axis_tready`` low from the fifth ``net_clk`` cycle on, and black outputs. During ``net_rst_n``: ``rx_axis_tready`` and ``cfg_axis_tvalid`` low. During ``vid_rst_n``: black data and low syncs from the second ``vid_clk`` cycle on.
+* The first ``net_clk`` edge with ``rx_axis_tready`` high after a reset, counting the first edge after the pin rises as edge 1: the 9th after ``net_rst_n`` alone (``reset_net``) and the 7th after ``core_rst_n`` alone (``reset_core``). The edge after both are released together is printed in every run.
+* Raster: the same syncs and data enable on all eight outputs, hsync for ``H_SYNC_WIDTH`` pixels, vsync for ``V_SYNC_WIDTH`` lines, data enable exactly over the active area, black outside it, and a restart within 16 video cycles of each pulse.
+* No unknown value on any output once its domain is out of reset. Verilator has two states, so this check only acts in a four-state simulator.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Line-rate geometry, eight locked senders at 1.106 Gb/s each, zero-wait memory returning bursts back to back, a 29-command read (32-word answer) in the middle
+     - ``FIGURE payload_gbps`` over six pulses, at least 8.8; no dropped packet, no underrun, no drop or repeat, every counter
+     - R1, R2, R4, R9; S4
+   * - ``virus``
+     - As ``workload`` with the inverting pixel pattern, every flow and video gate open
+     - ``FIGURE virus_start_ns`` and ``virus_end_ns`` around three pulses; all model checks
+     - Power-virus activity; R1
+   * - ``idle``
+     - Short geometry, every flow disabled, pulses running, a configuration write and reads every 20 us
+     - ``FIGURE idle_start_ns`` and ``idle_end_ns`` around four pulses; no memory traffic, black outputs, the raster restarting at every pulse
+     - Idle activity
+   * - ``config``
+     - Reads of every register after reset, writes with read-back in one request, writes to read-only and unlisted addresses, five malformed requests (count 0, count 30, opcode 3, payload four bytes too long and too short), a padded short request, a request behind an 802.1Q tag, an ARP frame, a short UDP frame and runt frames of 10, 30 and 40 bytes, a 32-word answer held in a full answer FIFO, random ``cfg_axis_tready``
+     - Reset values, the answer of every command, dropped requests unanswered and counted, ``PARSE_DROPS``
+     - R4 (the answer FIFO rule); S2 (padding)
+   * - ``sync``
+     - Short geometry; flow 0 sends 4% fast and flow 1 4% slow (5.3 us of drift per frame, inside the filter's 8,192 ns error range), each starting a few frames from the wrap of its completion age; flows 2 and 5 are locked with completions jittering by 1.5 us across the guard boundary and across the pulse; flow 3 is locked with its timestamps shifted by 750 ticks at frame 8
+     - Flow 0 only drops, flow 1 only repeats, flows 2 and 5 never alternate and change at most once, flow 3 never changes; ``PHASE`` within 4 us of the completion age and ``LOCKED`` for flows 2, 3 and 5; ``FREQUENCY`` positive for the fast sender and negative for the slow one
+     - R3; S3
+   * - ``damage``
+     - Four flows; a packet lost on the wire in mid-row (flow 0), a MAC-error packet (flow 1), a packet with an odd pixel offset (flow 2); between video packets an ARP frame, a short padded UDP frame, a 1,578-byte frame and ten malformed frames to flow 3 (TCP, IPv4 options, a fragment, RTP version 1, padding, extension, a CSRC, an SRD row beyond ``FRAME_LINES``, an SRD past the row end, a UDP length past the frame) and a tagged ARP frame; then the memory held for 18 us during vertical blanking
+     - Only the lost area damaged (``wstrb`` low there, old DRAM contents shown), whole-frame drops, ``ERROR_DROPS``, ``PARSE_DROPS``, ``OVERFLOW_DROPS``, ``SEQUENCE_GAPS``, no underrun
+     - R6; S1, S2
+   * - ``disable``
+     - Flows 0 and 5 with slow write responses and reads; flow 0 disabled, then flow 5, the last one, disabled while a W burst is in flight and reads are outstanding, with its sender still running, and enabled again a frame later
+     - Drain seen in ``FLOW_STATUS``, nothing outstanding at the port once inactive, black while disabled, the packets behind the disable counted in ``PARSE_DROPS``, new frames after the re-enable
+     - R5
+   * - ``axi``
+     - Four flows; random stalls on every channel, random response latency, read data interleaved between IDs, write responses out of order across IDs, one write error (flow 1) and one read error (flow 2)
+     - The bad frame is never shown, the read error's data is shown, ``AXI_ERRORS`` and ``FRAME_ERRORS``, no underrun
+     - R7 (ordering per ID), R9 with stalls
+   * - ``reset_net``
+     - Four flows, flow 3 disabled; ``net_rst_n`` for 1 us in mid-frame while an answer is on ``cfg_axis``; a request waiting on ``rx_axis`` as the reset ends; flow 3 enabled a frame later
+     - Answer abandoned, the waiting request answered, outputs and frames correct afterwards, no stale frame on flow 3
+     - R8; S6
+   * - ``reset_core``
+     - Four flows, flow 2 disabled; the MAC takes four answer words of a 32-word answer and then holds ``cfg_axis_tready`` low; ``core_rst_n`` for 300 ns in mid-burst with reads outstanding; a request waiting on ``rx_axis``; the geometry written again and flow 2 enabled a frame later
+     - Port quiet in reset, the held answer completed with its own ``tlast`` and the next answer separate, reset values, the memory model reset with the block, correct frames afterwards
+     - R7, R8; S5, S6
+   * - ``reset_vid``
+     - Four flows, flow 1 disabled; ``vid_rst_n`` from mid-line until just before a pulse; flow 1 enabled a frame later
+     - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 1; a frame skipped by the refill may count as a drop or not
+     - R8; S6
+   * - ``bist``
+     - ``bist_mode`` high, two runs started by a one-cycle ``bist_start``
+     - ``bist_done`` low after reset and after each start, high 2,570 cycles (within 5) after the edge that samples ``bist_start`` and held, ``bist_fail`` zero
+     - R12
+
+The twelve runs simulate about 16 ms in all and take about 25 s of one core with Verilator 5.046 (``sync`` 4.5 s, ``workload`` 3 s, the others 0.1 to 3 s).
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+``+fault=N`` injects a fault into the bench itself, to show that its main checks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Fault
+     - Check that fails
+   * - ``+fault=1``
+     - One bit of the 1,000th R beat inverted by the memory model
+     - Output pixel against DRAM
+   * - ``+fault=2``
+     - One bit of the 200th W burst inverted before the model sees it
+     - Write data against the frame's bytes
+   * - ``+fault=3``
+     - The 300th video packet hidden from the model
+     - Word written without all its bytes
+
+The frame choice, counter, raster and reset checks were seen failing on the block itself while it was being written.
+
+What the bench does not reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Scan shift and the four-state check of the control outputs after reset are separate scripts, because Verilator has two states and the bench holds ``test_mode`` and ``scan_en`` low.
+* A BIST failure cannot be provoked from the ports, so the bench only sees the passing case; the BIST section of the plan shows the collars failing on a forced bit.
+* R10, R11 and R13 are layout and timing findings, covered by the flow and sign-off runs.
+* Frames with more than two sample row data headers never occur with 3,200-byte rows and packets under 1,500 bytes.
+* The DPLL's behaviour over a second boundary of station time and after 42 ms without a pulse would need runs far longer than the budget allows.

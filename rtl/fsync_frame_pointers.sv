@@ -1,0 +1,456 @@
+// Frame pointer manager
+
+module fsync_frame_pointers
+  import fsync_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             clk_shared,
+  input  logic [FLOWS-1:0]                 clk_flow,
+  input  logic                             rst_n,
+
+  // Flow enable, drain and clock gates
+  input  logic [FLOWS-1:0]                 flow_enable_request,
+  output logic [FLOWS-1:0]                 flow_accept,
+  output logic [FLOWS-1:0]                 flow_active,
+  output logic [FLOWS-1:0]                 flow_draining,
+  output logic [FLOWS-1:0]                 flow_blank,
+  output logic [FLOWS-1:0]                 flow_clock_enable,
+  output logic                             shared_clock_enable,
+  input  logic [FLOWS-1:0]                 aligner_flow_busy,
+  input  logic [FLOWS-1:0]                 read_outstanding,
+  input  logic [FLOWS-1:0]                 write_outstanding,
+
+  // Decision settings, station time and DPLL estimates
+  input  logic [PHASE_BITS-1:0]            guard_ns,
+  input  logic [PHASE_BITS-1:0]            window_ns,
+  input  logic                             reference_pulse,
+  // Completion ages need microseconds only, so the low ten bits are left unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [NS_BITS-1:0]               station_ns,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [FLOWS-1:0][PHASE_BITS-1:0] dpll_phase,
+  input  logic [FLOWS-1:0]                 dpll_locked,
+
+  // Write side
+  input  logic                             burst_valid,
+  input  logic [FLOW_BITS-1:0]             burst_flow,
+  input  logic                             burst_frame_start,
+  output logic                             write_buffer_valid,
+  output logic [FLOW_BITS-1:0]             write_buffer_flow,
+  output logic [1:0]                       write_buffer_index,
+  input  logic                             write_burst_issued,
+  input  logic [FLOW_BITS-1:0]             write_burst_issued_flow,
+  input  logic                             write_response_valid,
+  input  logic [FLOW_BITS-1:0]             write_response_flow,
+  input  logic                             write_response_error,
+  input  logic                             write_response_frame_end,
+
+  // Read side
+  output logic [FLOWS-1:0]                 read_frame_start,
+  output logic [FLOWS-1:0][1:0]            read_buffer,
+  output logic [FLOWS-1:0]                 read_frame_valid,
+  input  logic [FLOWS-1:0]                 video_restart,
+  output logic [FLOWS-1:0]                 lane_restart,
+
+  // Events and counters
+  output logic                             frame_complete_valid,
+  output logic [FLOW_BITS-1:0]             frame_complete_flow,
+  output logic [FLOWS-1:0][15:0]           frame_drop_count,
+  output logic [FLOWS-1:0][15:0]           frame_repeat_count,
+  output logic [FLOWS-1:0][15:0]           frame_error_count
+);
+
+  // Flow states
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] OPEN = 3'd1;
+  localparam logic [2:0] ACTIVE = 3'd2;
+  localparam logic [2:0] DRAIN = 3'd3;
+  localparam logic [2:0] CLOSE = 3'd4;
+
+  // Rank of the waiting frame to take, or the same frame again
+  localparam logic [1:0] REPEAT = 2'd3;
+
+  // Station time in units of 1,024 ns; a second is 976,562.5 units
+  localparam logic [20:0] SECOND_UNITS = 21'd976562;
+
+  // ------------------------------------------------------------------
+  // Flow state machine and gate enables on the ungated clock
+
+  logic [2:0] flow_state [FLOWS];
+  logic [1:0] flow_count [FLOWS];
+  logic [FLOWS-1:0] quiet;
+  logic [FLOWS-1:0] clear;
+  logic             sequencer_busy;
+
+  always_comb begin
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      quiet[flow] = !aligner_flow_busy[flow] && !write_outstanding[flow] && !read_outstanding[flow];
+    end
+  end
+
+  // Open a gate three cycles before a flow starts, and close it two cycles after its drain ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        flow_state[flow] <= IDLE;
+        flow_count[flow] <= '0;
+      end
+    end else begin
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        case (flow_state[flow])
+          IDLE: begin
+            flow_count[flow] <= '0;
+            if (flow_enable_request[flow]) begin
+              flow_state[flow] <= OPEN;
+            end
+          end
+          OPEN: begin
+            flow_count[flow] <= flow_count[flow] + 2'd1;
+            if (flow_count[flow] == 2'd2) begin
+              flow_state[flow] <= ACTIVE;
+              flow_count[flow] <= '0;
+            end
+          end
+          ACTIVE: begin
+            if (!flow_enable_request[flow]) begin
+              flow_state[flow] <= DRAIN;
+            end
+          end
+          DRAIN: begin
+            // Require two quiet cycles in a row, since the units raise their flags a cycle apart
+            flow_count[flow] <= quiet[flow] ? 2'd1 : 2'd0;
+            if (quiet[flow] && flow_count[flow] == 2'd1) begin
+              flow_state[flow] <= CLOSE;
+              flow_count[flow] <= '0;
+            end
+          end
+          CLOSE: begin
+            flow_count[flow] <= flow_count[flow] + 2'd1;
+            if (flow_count[flow] == 2'd1) begin
+              flow_state[flow] <= IDLE;
+              flow_count[flow] <= '0;
+            end
+          end
+          default: begin
+            flow_state[flow] <= IDLE;
+            flow_count[flow] <= '0;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      flow_accept[flow] = flow_state[flow] == ACTIVE;
+      flow_draining[flow] = flow_state[flow] == DRAIN;
+      flow_active[flow] = flow_accept[flow] || flow_draining[flow];
+      flow_blank[flow] = !flow_active[flow];
+      flow_clock_enable[flow] = flow_state[flow] != IDLE;
+      clear[flow] = flow_state[flow] == OPEN;
+    end
+  end
+
+  assign shared_clock_enable = (flow_clock_enable != '0) || sequencer_busy;
+
+  // ------------------------------------------------------------------
+  // Per-flow pointer state on the flow clocks
+
+  logic [FLOWS-1:0]        allocate;
+  logic [FLOWS-1:0][1:0]   allocate_index;
+  logic [FLOWS-1:0]        response;
+  logic [FLOWS-1:0]        apply;
+  logic [1:0]              apply_rank;
+  logic [FLOWS-1:0][1:0]   ready_count;
+  logic [FLOWS-1:0][19:0]  stamp;
+  logic [FLOWS-1:0]        stamp_valid;
+
+  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_flow
+    assign allocate[flow] = burst_valid && burst_frame_start && (burst_flow == FLOW_BITS'(flow));
+    assign response[flow] = write_response_valid && (write_response_flow == FLOW_BITS'(flow));
+
+    fsync_frame_pointers_flow u_flow (
+      .clk                (clk_flow[flow]),
+      .rst_n              (rst_n),
+      .clear              (clear[flow]),
+      .active             (flow_accept[flow]),
+      .draining           (flow_draining[flow]),
+      .allocate           (allocate[flow]),
+      .allocate_index     (allocate_index[flow]),
+      .response_valid     (response[flow]),
+      .response_error     (write_response_error),
+      .response_frame_end (write_response_frame_end),
+      .station_units      (station_ns[29:10]),
+      .apply              (apply[flow]),
+      .apply_rank         (apply_rank),
+      .ready_count        (ready_count[flow]),
+      .stamp              (stamp[flow]),
+      .stamp_valid        (stamp_valid[flow]),
+      .read_outstanding   (read_outstanding[flow]),
+      .video_restart      (video_restart[flow]),
+      .read_frame_start   (read_frame_start[flow]),
+      .read_buffer        (read_buffer[flow]),
+      .read_frame_valid   (read_frame_valid[flow]),
+      .lane_restart       (lane_restart[flow]),
+      .drop_count         (frame_drop_count[flow]),
+      .repeat_count       (frame_repeat_count[flow]),
+      .error_count        (frame_error_count[flow])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // Write buffer answers and completion events
+
+  always_ff @(posedge clk_shared or negedge rst_n) begin
+    if (!rst_n) begin
+      write_buffer_valid <= 1'b0;
+      write_buffer_flow <= '0;
+      write_buffer_index <= '0;
+      frame_complete_valid <= 1'b0;
+      frame_complete_flow <= '0;
+    end else begin
+      write_buffer_valid <= burst_valid && burst_frame_start;
+      if (burst_valid && burst_frame_start) begin
+        write_buffer_flow <= burst_flow;
+        write_buffer_index <= allocate_index[burst_flow];
+      end
+      frame_complete_valid <= write_response_valid && write_response_frame_end;
+      if (write_response_valid && write_response_frame_end) begin
+        frame_complete_flow <= write_response_flow;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reference pulse: pulse time, frame period and the settings
+
+  logic [19:0] pulse_units;
+  logic [20:0] pulse_wrapped;
+  logic [19:0] previous_units;
+  logic [1:0]  pulses_seen;
+  logic [20:0] period_raw;
+  logic [19:0] period;
+  logic [20:0] half_period;
+  logic [20:0] three_half_period;
+  logic [25:0] guard_window;
+  logic        pulse_late;
+
+  assign period_raw = {1'b0, pulse_units} - {1'b0, previous_units};
+
+  always_ff @(posedge clk_shared or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_units <= '0;
+      pulse_wrapped <= '0;
+      previous_units <= '0;
+      pulses_seen <= '0;
+      pulse_late <= 1'b0;
+      period <= '0;
+      half_period <= '0;
+      three_half_period <= '0;
+      guard_window <= '0;
+    end else begin
+      pulse_late <= reference_pulse;
+      if (reference_pulse) begin
+        pulse_units <= station_ns[29:10];
+        previous_units <= pulse_units;
+        if (!pulses_seen[1]) begin
+          pulses_seen <= pulses_seen + 2'd1;
+        end
+      end
+
+      // Measure the period one cycle after the pulse, across a second boundary if needed
+      if (pulse_late) begin
+        pulse_wrapped <= 21'(pulse_units) + SECOND_UNITS;
+        period <= period_raw[20] ? 20'(period_raw + SECOND_UNITS) : period_raw[19:0];
+      end
+      half_period <= 21'(period[19:1]);
+      three_half_period <= 21'(period) + 21'(period[19:1]);
+      guard_window <= 26'(guard_ns) + 26'(window_ns);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Decision pipeline, one flow per cycle after each pulse
+
+  logic                 fetch_valid;
+  logic [FLOW_BITS-1:0] fetch_flow;
+
+  logic                 age_valid;
+  logic [FLOW_BITS-1:0] age_flow;
+  logic [19:0]          age_stamp;
+  logic                 age_usable;
+  logic [1:0]           age_ready;
+  logic [PHASE_BITS-1:0] age_phase;
+
+  logic                 late_valid;
+  logic [FLOW_BITS-1:0] late_flow;
+  logic [20:0]          late_age;
+  logic                 late_usable;
+  logic [1:0]           late_ready;
+  logic [14:0]          late_phase_units;
+  logic                 late_below_guard;
+  logic                 late_above_window;
+
+  logic                 rule_valid;
+  logic [FLOW_BITS-1:0] rule_flow;
+  logic signed [21:0]   rule_distance;
+  logic                 rule_usable;
+  logic [1:0]           rule_ready;
+  logic                 rule_below_guard;
+  logic                 rule_above_window;
+  logic                 rule_fresh;
+
+  logic                 apply_valid;
+  logic [FLOW_BITS-1:0] apply_flow;
+
+  logic                 stall;
+
+  // Hold the pipeline for a cycle when the flow it applies to starts a frame
+  assign stall = apply_valid && allocate[apply_flow];
+
+  assign sequencer_busy = fetch_valid || age_valid || late_valid || rule_valid || apply_valid;
+
+  // Age of the newest completion, across a second boundary if needed
+  logic [20:0] age_direct;
+  logic [20:0] age_across;
+
+  assign age_direct = 21'(pulse_units) - 21'(age_stamp);
+  assign age_across = pulse_wrapped - 21'(age_stamp);
+
+  // Offset: waiting frames beyond the next one, plus completions predicted but not yet seen.
+  // The newest waiting frame is not available while it is younger than the guard time.
+  logic signed [2:0]  late;
+  logic signed [3:0]  offset;
+  logic [1:0]         available;
+  logic [1:0]         command;
+
+  assign available = rule_ready - 2'((rule_ready != 2'd0) && rule_fresh);
+
+  always_comb begin
+    if (rule_distance > $signed({1'b0, three_half_period})) begin
+      late = 3'sd2;
+    end else if (rule_distance > $signed({1'b0, half_period})) begin
+      late = 3'sd1;
+    end else if (rule_distance < -$signed({1'b0, half_period})) begin
+      late = -3'sd1;
+    end else begin
+      late = 3'sd0;
+    end
+    offset = $signed({2'b00, rule_ready}) - 4'sd1 + $signed({late[2], late});
+
+    // Unlocked: the newest available frame
+    if (!rule_usable) begin
+      command = (available != 2'd0) ? available - 2'd1 : REPEAT;
+
+    // Repeat while the next frame is younger than the guard
+    end else if (offset <= -4'sd1 || (offset == 4'sd0 && rule_below_guard)) begin
+      command = REPEAT;
+
+    // Drop once the frame after next is older than guard and window
+    end else if (offset >= 4'sd2 || (offset == 4'sd1 && rule_above_window)) begin
+      command = (available >= 2'd2) ? 2'd1 : ((available != 2'd0) ? 2'd0 : REPEAT);
+
+    // Otherwise the next frame
+    end else begin
+      command = (available != 2'd0) ? 2'd0 : REPEAT;
+    end
+  end
+
+  always_ff @(posedge clk_shared or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_flow <= '0;
+      age_valid <= 1'b0;
+      age_flow <= '0;
+      age_stamp <= '0;
+      age_usable <= 1'b0;
+      age_ready <= '0;
+      age_phase <= '0;
+      late_valid <= 1'b0;
+      late_flow <= '0;
+      late_age <= '0;
+      late_usable <= 1'b0;
+      late_ready <= '0;
+      late_phase_units <= '0;
+      late_below_guard <= 1'b0;
+      late_above_window <= 1'b0;
+      rule_valid <= 1'b0;
+      rule_flow <= '0;
+      rule_distance <= '0;
+      rule_usable <= 1'b0;
+      rule_ready <= '0;
+      rule_below_guard <= 1'b0;
+      rule_above_window <= 1'b0;
+      rule_fresh <= 1'b0;
+      apply_valid <= 1'b0;
+      apply_flow <= '0;
+      apply_rank <= REPEAT;
+    end else if (!stall) begin
+      // Step through the flows after a pulse
+      if (reference_pulse) begin
+        fetch_valid <= 1'b1;
+        fetch_flow <= '0;
+      end else if (fetch_valid && fetch_flow == FLOW_BITS'(FLOWS - 1)) begin
+        fetch_valid <= 1'b0;
+      end else if (fetch_valid) begin
+        fetch_flow <= fetch_flow + 1'b1;
+      end
+
+      // Fetch one snapshot of the flow
+      age_valid <= fetch_valid;
+      age_flow <= fetch_flow;
+      age_stamp <= stamp[fetch_flow];
+      age_usable <= stamp_valid[fetch_flow] && dpll_locked[fetch_flow] && pulses_seen[1];
+      age_ready <= ready_count[fetch_flow];
+      age_phase <= dpll_phase[fetch_flow];
+
+      // Age
+      late_valid <= age_valid;
+      late_flow <= age_flow;
+      late_age <= (pulse_units < age_stamp) ? age_across : age_direct;
+      late_usable <= age_usable;
+      late_ready <= age_ready;
+      late_phase_units <= age_phase[24:10];
+      late_below_guard <= age_phase < guard_ns;
+      late_above_window <= 26'(age_phase) > guard_window;
+
+      // Distance between the completion seen and the completion predicted
+      rule_valid <= late_valid;
+      rule_flow <= late_flow;
+      rule_distance <= $signed({1'b0, late_age}) - $signed({7'd0, late_phase_units});
+      rule_usable <= late_usable;
+      rule_ready <= late_ready;
+      rule_below_guard <= late_below_guard;
+      rule_above_window <= late_above_window;
+      rule_fresh <= late_age < 21'(guard_ns[24:10]);
+
+      // Rule
+      apply_valid <= rule_valid;
+      apply_flow <= rule_flow;
+      apply_rank <= command;
+    end
+  end
+
+  always_comb begin
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      apply[flow] = apply_valid && !stall && (apply_flow == FLOW_BITS'(flow));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Checks
+
+  logic reset_active;
+
+  assign reset_active = !rst_n;
+
+  a_pulse_spacing: assert property (@(posedge clk_shared) disable iff (reset_active)
+    !reference_pulse || !sequencer_busy);
+
+  a_burst_of_live_flow: assert property (@(posedge clk) disable iff (reset_active)
+    !write_burst_issued || (flow_state[write_burst_issued_flow] != IDLE));
+
+  a_response_of_live_flow: assert property (@(posedge clk) disable iff (reset_active)
+    !write_response_valid || (flow_state[write_response_flow] != IDLE));
+
+endmodule

@@ -1,0 +1,404 @@
+// Frame buffers of one flow
+
+module fsync_frame_pointers_flow (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        active,
+  input  logic        draining,
+
+  input  logic        allocate,
+  output logic [1:0]  allocate_index,
+
+  input  logic        response_valid,
+  input  logic        response_error,
+  input  logic        response_frame_end,
+  input  logic [19:0] station_units,
+
+  input  logic        apply,
+  input  logic [1:0]  apply_rank,
+  output logic [1:0]  ready_count,
+  output logic [19:0] stamp,
+  output logic        stamp_valid,
+
+  input  logic        read_outstanding,
+  input  logic        video_restart,
+  output logic        read_frame_start,
+  output logic [1:0]  read_buffer,
+  output logic        read_frame_valid,
+  output logic        lane_restart,
+
+  output logic [15:0] drop_count,
+  output logic [15:0] repeat_count,
+  output logic [15:0] error_count
+);
+
+  // Buffer states
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] WRITING = 2'd1;
+  localparam logic [1:0] READY = 2'd2;
+  localparam logic [1:0] SHOWN = 2'd3;
+
+  // No buffer, and the repeat command
+  localparam logic [1:0] NONE = 2'd3;
+
+  // Age order: bit 0 buffer 0 older than 1, bit 1 buffer 0 older than 2, bit 2 buffer 1 older than 2
+  function automatic logic is_older(input int a, input int b, input logic [2:0] order);
+    logic result;
+    result = 1'b0;
+    if (a == 0 && b == 1) begin
+      result = order[0];
+    end else if (a == 1 && b == 0) begin
+      result = !order[0];
+    end else if (a == 0 && b == 2) begin
+      result = order[1];
+    end else if (a == 2 && b == 0) begin
+      result = !order[1];
+    end else if (a == 1 && b == 2) begin
+      result = order[2];
+    end else if (a == 2 && b == 1) begin
+      result = !order[2];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [1:0] oldest_of(input logic [2:0] members, input logic [2:0] order);
+    logic [1:0] pick;
+    logic       first;
+    pick = NONE;
+    for (int b = 0; b < 3; b++) begin
+      first = members[b];
+      for (int c = 0; c < 3; c++) begin
+        if (c != b && members[c] && !is_older(b, c, order)) begin
+          first = 1'b0;
+        end
+      end
+      if (first) begin
+        pick = 2'(b);
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [2:0] make_newest(input logic [1:0] b, input logic [2:0] order);
+    logic [2:0] result;
+    result = order;
+    case (b)
+      2'd0: begin
+        result[0] = 1'b0;
+        result[1] = 1'b0;
+      end
+      2'd1: begin
+        result[0] = 1'b1;
+        result[2] = 1'b0;
+      end
+      2'd2: begin
+        result[1] = 1'b1;
+        result[2] = 1'b1;
+      end
+      default: begin
+        result = order;
+      end
+    endcase
+    return result;
+  endfunction
+
+  // Registers
+  logic [1:0]  state [3];
+  logic [2:0]  failed;
+  logic [2:0]  order;
+  logic        reading;
+  logic        frame_start;
+  logic [1:0]  shown_buffer;
+  logic        frame_valid;
+  logic        restart;
+  logic [19:0] completion;
+  logic        completion_valid;
+  logic [15:0] drops;
+  logic [15:0] repeats;
+  logic [15:0] errors;
+
+  // Buffer sets
+  logic [2:0] free_set;
+  logic [2:0] writing_set;
+  logic [2:0] ready_set;
+  logic [2:0] shown_set;
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      free_set[b] = state[b] == FREE;
+      writing_set[b] = state[b] == WRITING;
+      ready_set[b] = state[b] == READY;
+      shown_set[b] = state[b] == SHOWN;
+    end
+  end
+
+  // Reads of the shown frame run until read_outstanding falls after read_frame_start
+  logic unfinished;
+
+  assign unfinished = reading && (read_outstanding || frame_start);
+
+  // Pick the buffers the events act on
+  logic [1:0] free_pick;
+  logic [1:0] shown_pick;
+  logic [1:0] oldest_ready;
+  logic [1:0] response_target;
+  logic [1:0] rank [3];
+
+  always_comb begin
+    free_pick = NONE;
+    shown_pick = NONE;
+    for (int b = 2; b >= 0; b--) begin
+      if (free_set[b]) begin
+        free_pick = 2'(b);
+      end
+      if (shown_set[b]) begin
+        shown_pick = 2'(b);
+      end
+    end
+  end
+
+  assign oldest_ready = oldest_of(ready_set, order);
+  assign response_target = oldest_of(writing_set, order);
+
+  // Rank of each waiting frame: how many waiting frames are older
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      rank[b] = '0;
+      for (int c = 0; c < 3; c++) begin
+        if (c != b && ready_set[c] && is_older(c, b, order)) begin
+          rank[b] = rank[b] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Frame start: a free buffer, else the reader's finished buffer, else the oldest waiting frame
+  logic take_shown;
+  logic overwrite;
+  logic discard;
+
+  always_comb begin
+    take_shown = 1'b0;
+    overwrite = 1'b0;
+    if (!active) begin
+      allocate_index = NONE;
+    end else if (free_pick != NONE) begin
+      allocate_index = free_pick;
+    end else if (shown_pick != NONE && !unfinished) begin
+      allocate_index = shown_pick;
+      take_shown = 1'b1;
+    end else begin
+      allocate_index = oldest_ready;
+      overwrite = oldest_ready != NONE;
+    end
+  end
+
+  assign discard = allocate && active && (allocate_index == NONE);
+
+  // Pulse decision: a lane still reading its last frame restarts, else take the waiting
+  // frame of the given rank, dropping the older ones, or show the same frame again
+  logic       decide;
+  logic       lane_stop;
+  logic [1:0] take;
+  logic       show;
+  logic [1:0] show_buffer;
+
+  assign decide = apply && active && !unfinished;
+  assign lane_stop = apply && active && unfinished;
+
+  always_comb begin
+    take = NONE;
+    for (int b = 0; b < 3; b++) begin
+      if (ready_set[b] && rank[b] == apply_rank) begin
+        take = 2'(b);
+      end
+    end
+  end
+
+  assign show = decide && ((take != NONE) || (shown_pick != NONE));
+  assign show_buffer = (take != NONE) ? take : shown_pick;
+
+  // Next buffer states; a decision never meets a frame start, because the sequencer stalls
+  logic [1:0] state_next [3];
+  logic [2:0] failed_next;
+  logic [2:0] order_next;
+  logic       target_found;
+  logic       target_failed;
+  logic       frame_end;
+  logic       frame_bad;
+
+  assign target_found = response_target != NONE;
+  assign target_failed = |(failed & writing_set & (3'b001 << response_target));
+  assign frame_end = response_valid && response_frame_end && target_found;
+  assign frame_bad = frame_end && (response_error || target_failed);
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      state_next[b] = state[b];
+    end
+    failed_next = failed;
+    order_next = order;
+
+    // Apply a write response to the oldest frame in flight
+    if (response_valid && response_error && target_found) begin
+      failed_next[response_target] = 1'b1;
+    end
+    if (frame_end) begin
+      state_next[response_target] = frame_bad ? FREE : READY;
+    end
+
+    // Start a frame
+    if (allocate && active && allocate_index != NONE) begin
+      state_next[allocate_index] = WRITING;
+      failed_next[allocate_index] = 1'b0;
+      order_next = make_newest(allocate_index, order);
+    end
+
+    // Hand the reader its frame and free what it passed
+    if (decide && take != NONE) begin
+      for (int b = 0; b < 3; b++) begin
+        if (shown_set[b] || (ready_set[b] && rank[b] < apply_rank)) begin
+          state_next[b] = FREE;
+        end
+      end
+      state_next[take] = SHOWN;
+    end
+  end
+
+  // Counter steps
+  logic [1:0] drop_step;
+  logic       repeat_step;
+  logic [1:0] error_step;
+
+  assign drop_step = ((decide && take != NONE) ? apply_rank : 2'd0) + 2'(allocate && overwrite);
+  assign repeat_step = decide && (take == NONE) && (shown_pick != NONE);
+  assign error_step = 2'(frame_bad) + 2'(discard);
+
+  // Registers of the flow
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 3; b++) begin
+        state[b] <= FREE;
+      end
+      failed <= '0;
+      order <= '0;
+      reading <= 1'b0;
+      frame_start <= 1'b0;
+      shown_buffer <= '0;
+      frame_valid <= 1'b0;
+      restart <= 1'b0;
+      completion <= '0;
+      completion_valid <= 1'b0;
+    end else if (clear) begin
+      for (int b = 0; b < 3; b++) begin
+        state[b] <= FREE;
+      end
+      failed <= '0;
+      order <= '0;
+      reading <= 1'b0;
+      frame_start <= 1'b0;
+      shown_buffer <= '0;
+      frame_valid <= 1'b0;
+      restart <= 1'b0;
+      completion_valid <= 1'b0;
+    end else begin
+      for (int b = 0; b < 3; b++) begin
+        state[b] <= state_next[b];
+      end
+      failed <= failed_next;
+      order <= order_next;
+      frame_start <= show;
+
+      // Track the reader
+      if (show) begin
+        reading <= 1'b1;
+        shown_buffer <= show_buffer;
+      end else if (reading && !unfinished) begin
+        reading <= 1'b0;
+      end
+
+      // Keep a lane in restart until its reads have drained
+      if (reading && !unfinished) begin
+        restart <= 1'b0;
+      end else if (unfinished && (lane_stop || video_restart || draining)) begin
+        restart <= 1'b1;
+      end
+
+      // Offer a frame one cycle after its start, once the scheduler has dropped the previous one
+      if (decide || lane_stop || !active || (video_restart && unfinished) || (allocate && take_shown)) begin
+        frame_valid <= 1'b0;
+      end else if (frame_start) begin
+        frame_valid <= 1'b1;
+      end
+
+      // Stamp each good completion
+      if (frame_end && !frame_bad) begin
+        completion <= station_units;
+        completion_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Counters keep their values across a disable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops <= '0;
+      repeats <= '0;
+      errors <= '0;
+    end else begin
+      drops <= drops + 16'(drop_step);
+      repeats <= repeats + 16'(repeat_step);
+      errors <= errors + 16'(error_step);
+    end
+  end
+
+  // Outputs
+  always_comb begin
+    ready_count = '0;
+    for (int b = 0; b < 3; b++) begin
+      ready_count = ready_count + 2'(ready_set[b]);
+    end
+  end
+
+  assign stamp = completion;
+  assign stamp_valid = completion_valid;
+  assign read_frame_start = frame_start;
+  assign read_buffer = shown_buffer;
+  assign read_frame_valid = frame_valid;
+  assign lane_restart = restart;
+  assign drop_count = drops;
+  assign repeat_count = repeats;
+  assign error_count = errors;
+
+  // Checks
+  logic reset_active;
+
+  assign reset_active = !rst_n;
+
+  a_response_expected: assert property (@(posedge clk) disable iff (reset_active)
+    !(response_valid && !clear) || (writing_set != '0));
+
+  a_one_shown: assert property (@(posedge clk) disable iff (reset_active)
+    (shown_set & (shown_set - 3'd1)) == '0);
+
+  a_reader_owns_shown: assert property (@(posedge clk) disable iff (reset_active)
+    !reading || shown_set[shown_buffer]);
+
+  logic ready_before_writing;
+
+  always_comb begin
+    ready_before_writing = 1'b1;
+    for (int b = 0; b < 3; b++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (ready_set[b] && writing_set[c] && !is_older(b, c, order)) begin
+          ready_before_writing = 1'b0;
+        end
+      end
+    end
+  end
+
+  a_ready_before_writing: assert property (@(posedge clk) disable iff (reset_active)
+    ready_before_writing);
+
+endmodule

@@ -1,0 +1,541 @@
+// Frame synchronizer top-level testbench
+
+`timescale 1ns / 1ps
+
+module fsync_tb;
+
+  import fsync_tb_pkg::*;
+  import fsync_model::*;
+
+  // Clocks, with phases that keep the three edges apart
+  real core_period = 7.5;
+  logic core_clk = 1'b0;
+  logic net_clk = 1'b0;
+  logic vid_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #1.1;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #2.3;
+    forever #(NET_PERIOD / 2.0) net_clk = ~net_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #(VID_PERIOD / 2.0) vid_clk = ~vid_clk;
+  end
+
+  // Ports of the block
+  logic           core_rst_n = 1'b1;
+  logic           net_rst_n = 1'b1;
+  logic           vid_rst_n = 1'b1;
+  logic [47:0]    ptp_seconds = '0;
+  logic [29:0]    ptp_nanoseconds = '0;
+  logic           ref_frame_pulse = 1'b0;
+  logic           test_mode = 1'b0;
+  logic           scan_en = 1'b0;
+  logic [7:0]     scan_in = '0;
+  logic [7:0]     scan_out;
+  logic           bist_mode = 1'b0;
+  logic           bist_start = 1'b0;
+  logic           bist_done;
+  logic [11:0]    bist_fail;
+  logic [127:0]   rx_axis_tdata;
+  logic [15:0]    rx_axis_tkeep;
+  logic           rx_axis_tlast;
+  logic           rx_axis_tuser;
+  logic           rx_axis_tvalid;
+  logic           rx_axis_tready;
+  logic [31:0]    cfg_axis_tdata;
+  logic [3:0]     cfg_axis_tkeep;
+  logic           cfg_axis_tlast;
+  logic           cfg_axis_tvalid;
+  logic           cfg_axis_tready;
+  logic [2:0]     mem_awid;
+  logic [31:0]    mem_awaddr;
+  logic [7:0]     mem_awlen;
+  logic [2:0]     mem_awsize;
+  logic [1:0]     mem_awburst;
+  logic           mem_awvalid;
+  logic           mem_awready;
+  logic [255:0]   mem_wdata;
+  logic [31:0]    mem_wstrb;
+  logic           mem_wlast;
+  logic           mem_wvalid;
+  logic           mem_wready;
+  logic [2:0]     mem_bid;
+  logic [1:0]     mem_bresp;
+  logic           mem_bvalid;
+  logic           mem_bready;
+  logic [2:0]     mem_arid;
+  logic [31:0]    mem_araddr;
+  logic [7:0]     mem_arlen;
+  logic [2:0]     mem_arsize;
+  logic [1:0]     mem_arburst;
+  logic           mem_arvalid;
+  logic           mem_arready;
+  logic [2:0]     mem_rid;
+  logic [255:0]   mem_rdata;
+  logic [1:0]     mem_rresp;
+  logic           mem_rlast;
+  logic           mem_rvalid;
+  logic           mem_rready;
+  logic [159:0]   vout_data;
+  logic [7:0]     vout_de;
+  logic [7:0]     vout_hsync;
+  logic [7:0]     vout_vsync;
+
+  fsync dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .ptp_seconds     (ptp_seconds),
+    .ptp_nanoseconds (ptp_nanoseconds),
+    .ref_frame_pulse (ref_frame_pulse),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .bist_mode       (bist_mode),
+    .bist_start      (bist_start),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail),
+    .net_clk         (net_clk),
+    .net_rst_n       (net_rst_n),
+    .rx_axis_tdata   (rx_axis_tdata),
+    .rx_axis_tkeep   (rx_axis_tkeep),
+    .rx_axis_tlast   (rx_axis_tlast),
+    .rx_axis_tuser   (rx_axis_tuser),
+    .rx_axis_tvalid  (rx_axis_tvalid),
+    .rx_axis_tready  (rx_axis_tready),
+    .cfg_axis_tdata  (cfg_axis_tdata),
+    .cfg_axis_tkeep  (cfg_axis_tkeep),
+    .cfg_axis_tlast  (cfg_axis_tlast),
+    .cfg_axis_tvalid (cfg_axis_tvalid),
+    .cfg_axis_tready (cfg_axis_tready),
+    .mem_awid        (mem_awid),
+    .mem_awaddr      (mem_awaddr),
+    .mem_awlen       (mem_awlen),
+    .mem_awsize      (mem_awsize),
+    .mem_awburst     (mem_awburst),
+    .mem_awvalid     (mem_awvalid),
+    .mem_awready     (mem_awready),
+    .mem_wdata       (mem_wdata),
+    .mem_wstrb       (mem_wstrb),
+    .mem_wlast       (mem_wlast),
+    .mem_wvalid      (mem_wvalid),
+    .mem_wready      (mem_wready),
+    .mem_bid         (mem_bid),
+    .mem_bresp       (mem_bresp),
+    .mem_bvalid      (mem_bvalid),
+    .mem_bready      (mem_bready),
+    .mem_arid        (mem_arid),
+    .mem_araddr      (mem_araddr),
+    .mem_arlen       (mem_arlen),
+    .mem_arsize      (mem_arsize),
+    .mem_arburst     (mem_arburst),
+    .mem_arvalid     (mem_arvalid),
+    .mem_arready     (mem_arready),
+    .mem_rid         (mem_rid),
+    .mem_rdata       (mem_rdata),
+    .mem_rresp       (mem_rresp),
+    .mem_rlast       (mem_rlast),
+    .mem_rvalid      (mem_rvalid),
+    .mem_rready      (mem_rready),
+    .vid_clk         (vid_clk),
+    .vid_rst_n       (vid_rst_n),
+    .vout_data       (vout_data),
+    .vout_de         (vout_de),
+    .vout_hsync      (vout_hsync),
+    .vout_vsync      (vout_vsync)
+  );
+
+  // MAC, memory, video monitor and port checks
+  fsync_tb_mac u_mac (
+    .net_clk         (net_clk),
+    .net_rst_n       (net_rst_n),
+    .rx_axis_tdata   (rx_axis_tdata),
+    .rx_axis_tkeep   (rx_axis_tkeep),
+    .rx_axis_tlast   (rx_axis_tlast),
+    .rx_axis_tuser   (rx_axis_tuser),
+    .rx_axis_tvalid  (rx_axis_tvalid),
+    .rx_axis_tready  (rx_axis_tready),
+    .cfg_axis_tdata  (cfg_axis_tdata),
+    .cfg_axis_tkeep  (cfg_axis_tkeep),
+    .cfg_axis_tlast  (cfg_axis_tlast),
+    .cfg_axis_tvalid (cfg_axis_tvalid),
+    .cfg_axis_tready (cfg_axis_tready)
+  );
+
+  fsync_tb_memory u_memory (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .mem_awid    (mem_awid),
+    .mem_awaddr  (mem_awaddr),
+    .mem_awlen   (mem_awlen),
+    .mem_awsize  (mem_awsize),
+    .mem_awburst (mem_awburst),
+    .mem_awvalid (mem_awvalid),
+    .mem_awready (mem_awready),
+    .mem_wdata   (mem_wdata),
+    .mem_wstrb   (mem_wstrb),
+    .mem_wlast   (mem_wlast),
+    .mem_wvalid  (mem_wvalid),
+    .mem_wready  (mem_wready),
+    .mem_bid     (mem_bid),
+    .mem_bresp   (mem_bresp),
+    .mem_bvalid  (mem_bvalid),
+    .mem_bready  (mem_bready),
+    .mem_arid    (mem_arid),
+    .mem_araddr  (mem_araddr),
+    .mem_arlen   (mem_arlen),
+    .mem_arsize  (mem_arsize),
+    .mem_arburst (mem_arburst),
+    .mem_arvalid (mem_arvalid),
+    .mem_arready (mem_arready),
+    .mem_rid     (mem_rid),
+    .mem_rdata   (mem_rdata),
+    .mem_rresp   (mem_rresp),
+    .mem_rlast   (mem_rlast),
+    .mem_rvalid  (mem_rvalid),
+    .mem_rready  (mem_rready)
+  );
+
+  fsync_tb_video u_video (
+    .vid_clk    (vid_clk),
+    .vid_rst_n  (vid_rst_n),
+    .core_rst_n (core_rst_n),
+    .vout_data  (vout_data),
+    .vout_de    (vout_de),
+    .vout_hsync (vout_hsync),
+    .vout_vsync (vout_vsync)
+  );
+
+  fsync_tb_ports u_ports (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .net_clk         (net_clk),
+    .net_rst_n       (net_rst_n),
+    .vid_clk         (vid_clk),
+    .vid_rst_n       (vid_rst_n),
+    .mem_awid        (mem_awid),
+    .mem_awaddr      (mem_awaddr),
+    .mem_awlen       (mem_awlen),
+    .mem_awsize      (mem_awsize),
+    .mem_awburst     (mem_awburst),
+    .mem_awvalid     (mem_awvalid),
+    .mem_awready     (mem_awready),
+    .mem_wdata       (mem_wdata),
+    .mem_wstrb       (mem_wstrb),
+    .mem_wlast       (mem_wlast),
+    .mem_wvalid      (mem_wvalid),
+    .mem_wready      (mem_wready),
+    .mem_bready      (mem_bready),
+    .mem_arid        (mem_arid),
+    .mem_araddr      (mem_araddr),
+    .mem_arlen       (mem_arlen),
+    .mem_arsize      (mem_arsize),
+    .mem_arburst     (mem_arburst),
+    .mem_arvalid     (mem_arvalid),
+    .mem_arready     (mem_arready),
+    .mem_rready      (mem_rready),
+    .rx_axis_tvalid  (rx_axis_tvalid),
+    .rx_axis_tlast   (rx_axis_tlast),
+    .rx_axis_tready  (rx_axis_tready),
+    .cfg_axis_tdata  (cfg_axis_tdata),
+    .cfg_axis_tkeep  (cfg_axis_tkeep),
+    .cfg_axis_tlast  (cfg_axis_tlast),
+    .cfg_axis_tvalid (cfg_axis_tvalid),
+    .cfg_axis_tready (cfg_axis_tready),
+    .vout_data       (vout_data),
+    .vout_de         (vout_de),
+    .vout_hsync      (vout_hsync),
+    .vout_vsync      (vout_vsync),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail)
+  );
+
+  // Station time, advanced every core cycle
+  always @(posedge core_clk) begin
+    longint station;
+    station = longint'($realtime) + 64'd5_000_000_000;
+    ptp_seconds <= 48'(station / 64'd1_000_000_000);
+    ptp_nanoseconds <= 30'(station % 64'd1_000_000_000);
+  end
+
+  // Reference frame pulse, one core cycle wide
+  bit pulses_on = 0;
+  int pulse_cycles = 17760;
+  int pulse_countdown = 0;
+
+  always @(posedge core_clk) begin
+    if (ref_frame_pulse) begin
+      pulse_ns.push_back($realtime);
+      decide_pulses($realtime, 0);
+    end
+    if (pulses_on && pulse_countdown == 0) begin
+      ref_frame_pulse <= 1'b1;
+      pulse_countdown = pulse_cycles - 1;
+    end else begin
+      ref_frame_pulse <= 1'b0;
+      if (pulses_on) begin
+        pulse_countdown--;
+      end
+    end
+  end
+
+  function automatic real pulse_period_ns();
+    return real'(pulse_cycles) * core_period;
+  endfunction
+
+  // Time of a pulse, counted from the first one of the run
+  function automatic real pulse_time(int index);
+    return pulse_ns[0] + real'(index) * pulse_period_ns();
+  endfunction
+
+  function automatic int pulses_seen();
+    return pulse_ns.size();
+  endfunction
+
+
+  // Four active lines of 720p timing, six lines per frame
+  localparam geometry_t SHORT = '{lines: 4, h_total: 1650, h_active_start: 260, h_sync_width: 40, v_total: 6,
+                                  v_active_start: 1, v_sync_width: 1, pulse_cycles: 17760};
+
+  // Six active lines of seven, with the line shortened so that line rate matches the pulse
+  localparam geometry_t LINE_RATE = '{lines: 6, h_total: 1474, h_active_start: 150, h_sync_width: 40, v_total: 7,
+                                      v_active_start: 1, v_sync_width: 1, pulse_cycles: 18515};
+
+  geometry_t geometry;
+  string test_name;
+  real watchdog_ns = 6.0e6;
+  logic [31:0] register_expect[int];
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until(real time_ns);
+    if ($realtime < time_ns) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  task automatic wait_pulses(int count);
+    int target;
+    target = pulses_seen() + count;
+    while (pulses_seen() < target) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_answer();
+    real deadline;
+    deadline = $realtime + 200000.0;
+    while (mac_answers.size() == 0 && $realtime < deadline) begin
+      @(posedge net_clk);
+    end
+  endtask
+
+  task automatic receive_answer(config_request request);
+    wait_answer();
+    check_answer(request);
+  endtask
+
+  task automatic exchange(config_request request, bit pad_short = 0);
+    send_request(request, pad_short);
+    wait_answer();
+    check_answer(request);
+  endtask
+
+  task automatic expect_dropped(config_request request, bit pad_short = 0);
+    send_request(request, pad_short);
+    repeat (1500) @(posedge net_clk);
+    check_no_answer(request);
+  endtask
+
+  task automatic write_register(int address, logic [31:0] value);
+    exchange(one_command(address, 1, value));
+  endtask
+
+  task automatic read_register(int address, output logic [31:0] value);
+    exchange(one_command(address, 0, 0));
+    value = first_value();
+  endtask
+
+  task automatic expect_register(int address, logic [31:0] expected, string what);
+    exchange(one_command(address, 0, 0));
+    check_value(address, expected, what);
+  endtask
+
+  // Reset every domain and release them apart from each other
+  // Let the synchronizers see the pins high first, so that asserting them is an edge for every
+  // asynchronous reset, including flops whose gated clocks do not run yet.
+  task automatic reset_all();
+    #60;
+    core_rst_n = 1'b0;
+    net_rst_n = 1'b0;
+    vid_rst_n = 1'b0;
+    #200;
+    vid_rst_n = 1'b1;
+    #37;
+    net_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic configure(bit identify);
+    config_request request;
+    request = geometry_request(geometry, identify);
+    exchange(request);
+    check_geometry(geometry, request, pulse_period_ns());
+  endtask
+
+  // Reset, start the pulses and set the geometry
+  task automatic bring_up(geometry_t frame_geometry);
+    geometry = frame_geometry;
+    reset_all();
+    pulse_cycles = geometry.pulse_cycles;
+    pulse_countdown = 200;
+    pulses_on = 1;
+    core_cycles(50);
+    configure(1);
+  endtask
+
+  // Enable flows and wait until they show as active
+  function automatic void check_status(logic [7:0] mask, logic [31:0] status);
+    if (status[7:0] != mask) begin
+      fail($sformatf("FLOW_STATUS %h after enabling %h", status, mask));
+    end
+  endfunction
+
+  task automatic set_enable(logic [7:0] mask);
+    logic [31:0] status;
+    real deadline;
+    write_register(REG_FLOW_ENABLE, 32'(mask));
+    deadline = $realtime + 100000.0;
+    do begin
+      core_cycles(100);
+      read_register(REG_FLOW_STATUS, status);
+    end while (status[7:0] != mask && $realtime < deadline);
+    check_status(mask, status);
+  endtask
+
+  // Start a sender so that its frames begin a phase after the next pulse
+  function automatic void start_sender(int flow, real period_ns, real phase_ns);
+    senders[flow].lines = geometry.lines;
+    senders[flow].start(pulse_time(pulses_seen()) + phase_ns, period_ns, geometry.lines);
+    if (flow_enabled[flow]) begin
+      min_frame[flow] = senders[flow].frame;
+    end
+  endfunction
+
+  // Stop every sender at its next frame boundary and let the last frames complete
+  function automatic void stop_all_senders();
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (senders[flow].running) begin
+        senders[flow].stop_frame = senders[flow].frame + 1;
+      end
+    end
+  endfunction
+
+  // Stop the pulses too, so that the block makes no decision that the model has not checked yet.
+  // Read UNDERRUN first, because a raster that runs on without a pulse may ask for pixels.
+  logic [31:0] underrun_at_stop;
+
+  task automatic stop_senders();
+    bit sending;
+    stop_all_senders();
+    do begin
+      @(posedge core_clk);
+      sending = 0;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        sending |= senders[flow].running && senders[flow].frame < senders[flow].stop_frame;
+      end
+    end while (sending);
+    #15000;
+    read_register(REG_UNDERRUN, underrun_at_stop);
+    pulses_on = 0;
+    #40000;
+    decide_pulses($realtime, 1);
+  endtask
+
+  task automatic check_counters(logic [7:0] flows, bit exact_packets);
+    exchange(counters_request(8'h00, 0));
+    compare_counters();
+    for (int half = 0; half < 2; half++) begin
+      if ((flows & (half == 0 ? 8'h0F : 8'hF0)) != 0) begin
+        exchange(counters_request(flows & (half == 0 ? 8'h0F : 8'hF0), exact_packets));
+        compare_counters();
+      end
+    end
+  endtask
+
+  // Print the outcome and end the run
+  function automatic void finish_run();
+    finalize_all();
+    note($sformatf("%0d output frames checked, %0d write and %0d read bursts, %0d video packets", checked_frames,
+                   u_memory.write_bursts, u_memory.read_bursts, u_mac.video_packets));
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (shown_count[flow] > 0 || drops[flow] > 0 || repeats[flow] > 0) begin
+        note($sformatf("flow %0d: %0d frames shown, %0d drops, %0d repeats, %0d black, taken %0.1f to %0.1f us after completion",
+                       flow, shown_count[flow], drops[flow], repeats[flow], black_frames[flow], age_min[flow] / 1000.0,
+                       age_max[flow] / 1000.0));
+      end
+    end
+    note($sformatf("worst first-W delay %0d cycles, raster restart at most %0.1f ns after the pulse",
+                   u_ports.w_wait_worst, u_video.restart_delay_max));
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  // Watchdog
+  initial begin
+    #1;
+    wait_until(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns in test %s", watchdog_ns, test_name));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // Progress
+  always @(posedge core_clk) begin
+    if (ref_frame_pulse && pulse_ns.size() % 8 == 0) begin
+      note($sformatf("pulse %0d: %0d frames checked, %0d errors", pulse_ns.size(), checked_frames, errors));
+    end
+  end
+
+  `include "tb/fsync_tb_tests.svh"
+
+  initial begin
+    model_init();
+    senders_init();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
+    case (test_name)
+      "workload": test_workload();
+      "virus": test_virus();
+      "idle": test_idle();
+      "config": test_config();
+      "sync": test_sync();
+      "damage": test_damage();
+      "disable": test_disable();
+      "axi": test_axi();
+      "reset_net": test_reset_net();
+      "reset_core": test_reset_core();
+      "reset_vid": test_reset_vid();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

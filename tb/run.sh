@@ -1,0 +1,55 @@
+#!/bin/bash
+# Top-level testbench runner
+
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=build/tb
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+ALL_TESTS="workload virus idle config sync damage disable axi reset_net reset_core reset_vid bist"
+TESTS=${*:-$ALL_TESTS}
+mkdir -p $BUILD
+
+# Package first, top last, every unit and submodule between
+RTL="rtl/fsync_pkg.sv $(ls rtl/*.sv | grep -v -e '^rtl/fsync_pkg.sv$' -e '^rtl/fsync.sv$') rtl/fsync.sv"
+BENCH="tb/fsync_tb_pkg.sv tb/fsync_model.sv tb/fsync_tb_mac.sv tb/fsync_tb_memory.sv tb/fsync_tb_video.sv
+       tb/fsync_tb_ports.sv tb/fsync_tb.sv"
+MODELS="$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+        $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+        $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v"
+
+# Build with the kit's models of the SRAM macros and the clock gate cell
+echo "building the testbench in $BUILD/obj"
+start=$(date +%s)
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  -I. -Itb --top-module fsync_tb -Mdir $BUILD/obj -o bench -CFLAGS -O1 --output-split-cfuncs 1000 \
+  tb/models/kit_models.vlt $RTL $MODELS $BENCH > $BUILD/build.log 2>&1
+if [ $? -ne 0 ] || [ ! -x $BUILD/obj/bench ]; then
+  grep -E "^%Error" $BUILD/build.log | head -20
+  echo "build failed, see $BUILD/build.log"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+# Run each test, one log per test in build/tb
+failed=0
+total=0
+for test in $TESTS; do
+  begin=$(date +%s.%N)
+  $BUILD/obj/bench +verilator+seed+1 +test=$test +period_ns=7.5 > $BUILD/$test.log 2>&1
+  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" $BUILD/$test.log | tail -1)
+  last=$(grep -v -E "^(- |FIGURE )" $BUILD/$test.log | grep -v "^\s*$" | tail -1)
+  figures=$(grep "^FIGURE" $BUILD/$test.log | tr '\n' ' ')
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -E "^%(Error|Fatal)" $BUILD/$test.log; then
+    printf "%-11s pass  %5.1f s  %s\n" "$test" "$seconds" "$figures"
+  else
+    printf "%-11s FAIL  %5.1f s  %s\n" "$test" "$seconds" "${verdict:-$last}"
+    failed=$((failed + 1))
+  fi
+done
+printf "%d tests, %d failed, %.1f s in all\n" "$(echo $TESTS | wc -w)" "$failed" "$total"
+[ $failed -eq 0 ]
