@@ -117,7 +117,10 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/fsync_func.sdc"
+      "constraints/clocks.sdc",
+      "constraints/mode_func.sdc",
+      "constraints/interfaces.sdc",
+      "constraints/crossings.sdc"
     ]
   },
   "goal": {

@@ -190,7 +190,7 @@ A lost or dropped packet damages only its own part of the frame. Words that rece
 Frame synchronization
 ~~~~~~~~~~~~~~~~~~~~~
 
-A frame is complete when the write response of its last burst has arrived and none of its write responses was an error. At every reference pulse each enabled flow takes a complete frame for output: normally the next one, or the same one again (a repeat) when the next frame is not available, or the one after next (a drop) when the flow has fallen behind. A frame counts as available only when it completed at least ``GUARD_NS`` before the pulse, and the decision between normal, repeat and drop uses the DPLL's filtered completion phase with a hysteresis window of ``WINDOW_NS``, so a sender locked to station time never alternates between drops and repeats. Each drop increments ``FRAME_DROPS``, each repeat ``FRAME_REPEATS``. The complete rule, with the three-buffer ownership, is in the plan's protocol section.
+A frame is complete when the write response of its last burst has arrived and none of its write responses was an error. At every reference pulse each enabled flow takes a complete frame for output: normally the next one, or the same one again (a repeat) when the next frame is not available, or the one after next (a drop) when the flow has fallen behind. A frame counts as available only when it completed at least ``GUARD_NS`` before the pulse, and the decision between normal, repeat and drop uses the DPLL's filtered completion phase (until the DPLL locks, the measured age of the newest completion) with a hysteresis window of ``WINDOW_NS``, so a sender locked to station time never alternates between drops and repeats. Each drop increments ``FRAME_DROPS``, each repeat ``FRAME_REPEATS``. The complete rule, with the three-buffer ownership, is in the plan's protocol section.
 
 Configuration
 -------------
@@ -419,7 +419,7 @@ Addresses are register numbers. Reading an address that is not listed returns ze
      - 0
      - Bit 0: the phase estimate has settled
 
-Write ``FRAME_LINES`` and the raster registers only while every flow is disabled. ``DST_IP`` and ``DST_PORT`` of a flow may be written while that flow is disabled.
+Write ``FRAME_LINES`` and the raster registers only while every flow is disabled. The raster takes such a write at the next reference pulse and keeps its settings until then. ``DST_IP`` and ``DST_PORT`` of a flow may be written while that flow is disabled.
 
 Enabling and disabling a flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,15 +453,19 @@ Resets of one domain
      - After it ends
    * - ``net_rst_n``
      - ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. The core side finishes the frame it has started to parse, then empties the ingress FIFO. An answer being sent is abandoned, and a configuration packet being executed completes without an answer.
-     - Both FIFOs reopen after the flush handshake. The first beat can be accepted on the 9th rising edge of ``net_clk`` after ``net_rst_n`` rises (the 10th when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered.
+     - Both FIFOs reopen after the flush handshake. The first beat can be accepted on edge 10 (edge 11 when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered.
    * - ``core_rst_n``
      - No port accepts a transfer: ``rx_axis_tready``, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. Every register returns to its reset value, so all flows are disabled. The outputs are black. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
-     - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends. On ``rx_axis`` the first beat can be accepted on the 7th rising edge of ``net_clk`` after ``core_rst_n`` rises (the 8th or 9th after a pulse of one ``core_clk`` cycle).
+     - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends. On ``rx_axis`` the first beat can be accepted on edge 7 or 8 when the reset was held for four ``net_clk`` cycles or more, and on edge 8 or 9 after a pulse of one ``core_clk`` cycle.
    * - ``vid_rst_n``
      - The outputs are black and the syncs are low. Each output FIFO is flushed.
      - The raster restarts at the next reference pulse. Each enabled flow is refilled from the frame it takes at the next reference pulse.
 
-The exact cycle counts from the end of each reset to the first accepted transfer are given in the plan.
+Edges on ``rx_axis`` are the rising edges of ``net_clk`` counted from the rise of the reset pin, so edge 1 is the first rising edge after the pin rises. A beat is accepted on edge n when ``rx_axis_tvalid`` and ``rx_axis_tready`` are both high at that edge, so on the first edge that can accept a beat, ``rx_axis_tready`` has risen after edge n - 1. The counts hold at the nominal clock periods (7.5 ns and 12.8 ns) with the other domain out of reset and idle. They assume that the pin rises outside the recovery window of edge 1 and that every synchronizer takes its input on the first edge that samples it. A synchronizer that resolves late adds one edge.
+
+The counts after ``net_rst_n`` are exact at every phase of the clocks. After ``core_rst_n`` alone the count depends on where the release falls between the edges of the two clocks, and both values of each range occur. A ``core_rst_n`` pulse shorter than four ``net_clk`` cycles gives edge 7, 8 or 9.
+
+The exact cycle counts of the other ports, from the end of each reset to the first accepted transfer, are given in the plan.
 
 Test and memory BIST
 --------------------

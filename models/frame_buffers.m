@@ -5,7 +5,7 @@ const
   HALF: 4;
   GUARD: 2;
   WINDOW: 2;
-  READ_LEAD: 6;
+  READ_LEAD: 7;
   LATENCY: 1;
   WANDER: 2;
   QUEUE: 3;
@@ -65,7 +65,7 @@ var
   shown_age: age_t;
   shown_any: boolean;
   read_buffer: buffer_t;
-  was_locked: boolean;
+  was_shown: boolean;
   decisions: 0..2;
   last_decision: decision_t;
   moved: 0..WINDOW+1;
@@ -136,25 +136,6 @@ begin
   return r;
 end;
 
-function ranked(rank: -1..2): index_t;
-var
-  count: 0..3;
-begin
-  if rank < 0 then return 3; endif;
-  for b: buffer_t do
-    if state[b] = READY then
-      count := 0;
-      for c: buffer_t do
-        if state[c] = READY & older(c, b) then
-          count := count + 1;
-        endif;
-      endfor;
-      if count = rank then return b; endif;
-    endif;
-  endfor;
-  return 3;
-end;
-
 function find(s: state_t): index_t;
 begin
   for b: buffer_t do
@@ -196,7 +177,7 @@ begin
   undefine read_buffer;
   undefine shown_age;
   shown_any := false;
-  was_locked := false;
+  was_shown := false;
   decisions := 0;
   last_decision := NONE;
   moved := 0;
@@ -206,10 +187,10 @@ end;
 
 -- Decision bookkeeping of the observer
 
-procedure note_decision(d: decision_t; first_locked: boolean);
+procedure note_decision(d: decision_t; first: boolean);
 begin
-  if first_locked | mode = FAULT then return; endif;
-  assert mode != STEADY | decisions = 0 "locked steady sender drops or repeats twice";
+  if first | mode = FAULT then return; endif;
+  assert mode != STEADY | decisions = 0 "steady sender drops or repeats twice";
   assert mode != SLOW | d = REPEAT "slow sender drops a frame";
   assert mode != FAST | d = DROP | last_decision != DROP "fast sender repeats a frame after a drop";
   assert last_decision = NONE | last_decision = d | moved > WINDOW - LATENCY "drop and repeat alternate";
@@ -222,7 +203,7 @@ end;
 
 -- Reader takes frame x
 
-procedure take(x: buffer_t);
+procedure take(x: buffer_t; first: boolean);
 var
   skipped: 0..3;
 begin
@@ -245,6 +226,9 @@ begin
   if mode != FAULT & shown_any then
     assert skipped <= 1 "more than one frame dropped at one pulse";
   endif;
+  if skipped > 0 then
+    note_decision(DROP, first);
+  endif;
   for b: buffer_t do
     if state[b] = SHOWN then
       clear_buffer(b);
@@ -261,7 +245,7 @@ begin
   stale := 0;
 end;
 
-procedure repeat_frame();
+procedure repeat_frame(first: boolean);
 var
   s: index_t;
 begin
@@ -276,14 +260,15 @@ begin
   if stale < 3 then
     stale := stale + 1;
   endif;
+  note_decision(REPEAT, first);
 end;
 
 -- Reference pulse
 
 procedure pulse();
 var
-  phase: tick_t;
-  first_locked: boolean;
+  phase: 0..SINCE_MAX;
+  first: boolean;
   late: -1..2;
   ready: 0..3;
   available: 0..3;
@@ -296,8 +281,8 @@ begin
   pulse_done := true;
   took_new := false;
   if flow != ACTIVE then return; endif;
-  first_locked := !was_locked;
-  was_locked := locked & shown_any;
+  first := !was_shown;
+  was_shown := shown_any;
 
   -- Restart a lane whose reads are unfinished
   if reading then
@@ -324,29 +309,25 @@ begin
     endif;
   endif;
 
-  -- Unlocked flows show the newest available frame
-  if !locked | isundefined(since) then
-    next := ranked(available - 1);
-    if available > 0 then
-      take(next);
-    else
-      repeat_frame();
-    endif;
-    return;
-  endif;
+  -- Until lock, the measured age of the newest completion stands in for the phase
+  late := 0;
+  if isundefined(since) then
+    phase := 0;
+  elsif !locked then
+    phase := since;
 
   -- Count the predicted completions after the next frame
-  phase := (length - countdown) % PERIOD;
-  if !LATE_CORRECTION then
-    late := 0;
-  elsif since > phase + 3 * HALF then
-    late := 2;
-  elsif since > phase + HALF then
-    late := 1;
-  elsif since + HALF < phase then
-    late := -1;
   else
-    late := 0;
+    phase := (length - countdown) % PERIOD;
+    if !LATE_CORRECTION then
+      late := 0;
+    elsif since > phase + 3 * HALF then
+      late := 2;
+    elsif since > phase + HALF then
+      late := 1;
+    elsif since + HALF < phase then
+      late := -1;
+    endif;
   endif;
   offset := ready - 1 + late;
 
@@ -366,22 +347,20 @@ begin
   advance := choice = NONE;
   if choice = DROP then
     if after != 3 then
-      take(after);
-      note_decision(DROP, first_locked);
+      take(after, first);
     else
       advance := true;
     endif;
   endif;
   if advance then
     if next != 3 then
-      take(next);
+      take(next, first);
     else
       choice := REPEAT;
     endif;
   endif;
   if choice = REPEAT then
-    repeat_frame();
-    note_decision(REPEAT, first_locked);
+    repeat_frame(first);
   endif;
 end;
 

@@ -37,8 +37,8 @@ check() {
 # Frame buffer protocol
 check frame_buffers "EARLY_RELEASE: true" "EARLY_RELEASE: false" "waiting frame overwritten"
 check frame_buffers "LATE_CORRECTION: true" "LATE_CORRECTION: false" "waiting frame overwritten"
-check frame_buffers "READ_LEAD: 6;" "READ_LEAD: 5;" "waiting frame overwritten"
-check frame_buffers "WINDOW: 2;" "WINDOW: 1;" "locked steady sender drops or repeats twice"
+check frame_buffers "READ_LEAD: 7;" "READ_LEAD: 6;" "waiting frame overwritten"
+check frame_buffers "WINDOW: 2;" "WINDOW: 1;" "steady sender drops or repeats twice"
 
 # Pointer pipeline
 check pointer_pipeline "STALL: true" "STALL: false" "reader takes an incomplete frame"

@@ -24,10 +24,7 @@ module fsync_frame_pointers
   input  logic [PHASE_BITS-1:0]            guard_ns,
   input  logic [PHASE_BITS-1:0]            window_ns,
   input  logic                             reference_pulse,
-  // Completion ages need microseconds only, so the low ten bits are left unused
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NS_BITS-1:0]               station_ns,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [FLOWS-1:0][PHASE_BITS-1:0] dpll_phase,
   input  logic [FLOWS-1:0]                 dpll_locked,
 
@@ -70,7 +67,8 @@ module fsync_frame_pointers
   // Rank of the waiting frame to take, or the same frame again
   localparam logic [1:0] REPEAT = 2'd3;
 
-  // Station time in units of 1,024 ns; a second is 976,562.5 units
+  // A second of station time, in ns and in units of 1,024 ns (976,562.5)
+  localparam logic [NS_BITS-1:0] SECOND_NS = 30'd1_000_000_000;
   localparam logic [20:0] SECOND_UNITS = 21'd976562;
 
   // ------------------------------------------------------------------
@@ -162,8 +160,9 @@ module fsync_frame_pointers
   logic [FLOWS-1:0]        apply;
   logic [1:0]              apply_rank;
   logic [FLOWS-1:0][1:0]   ready_count;
-  logic [FLOWS-1:0][19:0]  stamp;
+  logic [FLOWS-1:0][NS_BITS-1:0] stamp;
   logic [FLOWS-1:0]        stamp_valid;
+  logic [FLOWS-1:0]        stamp_after_pulse;
 
   for (genvar flow = 0; flow < FLOWS; flow++) begin : g_flow
     assign allocate[flow] = burst_valid && burst_frame_start && (burst_flow == FLOW_BITS'(flow));
@@ -180,12 +179,14 @@ module fsync_frame_pointers
       .response_valid     (response[flow]),
       .response_error     (write_response_error),
       .response_frame_end (write_response_frame_end),
-      .station_units      (station_ns[29:10]),
+      .station_ns         (station_ns),
+      .reference_pulse    (reference_pulse),
       .apply              (apply[flow]),
       .apply_rank         (apply_rank),
       .ready_count        (ready_count[flow]),
       .stamp              (stamp[flow]),
       .stamp_valid        (stamp_valid[flow]),
+      .stamp_after_pulse  (stamp_after_pulse[flow]),
       .read_outstanding   (read_outstanding[flow]),
       .video_restart      (video_restart[flow]),
       .read_frame_start   (read_frame_start[flow]),
@@ -224,8 +225,8 @@ module fsync_frame_pointers
   // ------------------------------------------------------------------
   // Reference pulse: pulse time, frame period and the settings
 
-  logic [19:0] pulse_units;
-  logic [20:0] pulse_wrapped;
+  logic [NS_BITS-1:0] pulse_ns;
+  logic [NS_BITS-1:0] pulse_wrapped;
   logic [19:0] previous_units;
   logic [1:0]  pulses_seen;
   logic [20:0] period_raw;
@@ -235,11 +236,11 @@ module fsync_frame_pointers
   logic [25:0] guard_window;
   logic        pulse_late;
 
-  assign period_raw = {1'b0, pulse_units} - {1'b0, previous_units};
+  assign period_raw = {1'b0, pulse_ns[29:10]} - {1'b0, previous_units};
 
   always_ff @(posedge clk_shared or negedge rst_n) begin
     if (!rst_n) begin
-      pulse_units <= '0;
+      pulse_ns <= '0;
       pulse_wrapped <= '0;
       previous_units <= '0;
       pulses_seen <= '0;
@@ -251,8 +252,8 @@ module fsync_frame_pointers
     end else begin
       pulse_late <= reference_pulse;
       if (reference_pulse) begin
-        pulse_units <= station_ns[29:10];
-        previous_units <= pulse_units;
+        pulse_ns <= station_ns;
+        previous_units <= pulse_ns[29:10];
         if (!pulses_seen[1]) begin
           pulses_seen <= pulses_seen + 2'd1;
         end
@@ -260,7 +261,7 @@ module fsync_frame_pointers
 
       // Measure the period one cycle after the pulse, across a second boundary if needed
       if (pulse_late) begin
-        pulse_wrapped <= 21'(pulse_units) + SECOND_UNITS;
+        pulse_wrapped <= pulse_ns + SECOND_NS;
         period <= period_raw[20] ? 20'(period_raw + SECOND_UNITS) : period_raw[19:0];
       end
       half_period <= 21'(period[19:1]);
@@ -277,14 +278,16 @@ module fsync_frame_pointers
 
   logic                 age_valid;
   logic [FLOW_BITS-1:0] age_flow;
-  logic [19:0]          age_stamp;
+  logic [NS_BITS-1:0]   age_stamp;
+  logic                 age_after_pulse;
   logic                 age_usable;
   logic [1:0]           age_ready;
   logic [PHASE_BITS-1:0] age_phase;
 
   logic                 late_valid;
   logic [FLOW_BITS-1:0] late_flow;
-  logic [20:0]          late_age;
+  logic [NS_BITS-1:0]   late_age;
+  logic                 late_after_pulse;
   logic                 late_usable;
   logic [1:0]           late_ready;
   logic [14:0]          late_phase_units;
@@ -294,7 +297,6 @@ module fsync_frame_pointers
   logic                 rule_valid;
   logic [FLOW_BITS-1:0] rule_flow;
   logic signed [21:0]   rule_distance;
-  logic                 rule_usable;
   logic [1:0]           rule_ready;
   logic                 rule_below_guard;
   logic                 rule_above_window;
@@ -310,12 +312,13 @@ module fsync_frame_pointers
 
   assign sequencer_busy = fetch_valid || age_valid || late_valid || rule_valid || apply_valid;
 
-  // Age of the newest completion, across a second boundary if needed
-  logic [20:0] age_direct;
-  logic [20:0] age_across;
+  // Age of the newest completion in ns, across a second boundary if needed. The pulse time
+  // plus a second wraps at 2^30, and the difference is below a second, so 30 bits suffice.
+  logic [NS_BITS-1:0] age_direct;
+  logic [NS_BITS-1:0] age_across;
 
-  assign age_direct = 21'(pulse_units) - 21'(age_stamp);
-  assign age_across = pulse_wrapped - 21'(age_stamp);
+  assign age_direct = pulse_ns - age_stamp;
+  assign age_across = pulse_wrapped - age_stamp;
 
   // Offset: waiting frames beyond the next one, plus completions predicted but not yet seen.
   // The newest waiting frame is not available while it is younger than the guard time.
@@ -325,6 +328,15 @@ module fsync_frame_pointers
   logic [1:0]         command;
 
   assign available = rule_ready - 2'((rule_ready != 2'd0) && rule_fresh);
+
+  // Measured age against guard and window; a completion after the pulse counts as age zero
+  logic [19:0] late_age_units;
+  logic        late_fresh;
+  logic        late_beyond_window;
+
+  assign late_age_units = late_after_pulse ? '0 : late_age[29:10];
+  assign late_fresh = late_after_pulse || (late_age < NS_BITS'(guard_ns));
+  assign late_beyond_window = !late_after_pulse && (late_age > NS_BITS'(guard_window));
 
   always_comb begin
     if (rule_distance > $signed({1'b0, three_half_period})) begin
@@ -338,12 +350,8 @@ module fsync_frame_pointers
     end
     offset = $signed({2'b00, rule_ready}) - 4'sd1 + $signed({late[2], late});
 
-    // Unlocked: the newest available frame
-    if (!rule_usable) begin
-      command = (available != 2'd0) ? available - 2'd1 : REPEAT;
-
     // Repeat while the next frame is younger than the guard
-    end else if (offset <= -4'sd1 || (offset == 4'sd0 && rule_below_guard)) begin
+    if (offset <= -4'sd1 || (offset == 4'sd0 && rule_below_guard)) begin
       command = REPEAT;
 
     // Drop once the frame after next is older than guard and window
@@ -363,12 +371,14 @@ module fsync_frame_pointers
       age_valid <= 1'b0;
       age_flow <= '0;
       age_stamp <= '0;
+      age_after_pulse <= 1'b0;
       age_usable <= 1'b0;
       age_ready <= '0;
       age_phase <= '0;
       late_valid <= 1'b0;
       late_flow <= '0;
       late_age <= '0;
+      late_after_pulse <= 1'b0;
       late_usable <= 1'b0;
       late_ready <= '0;
       late_phase_units <= '0;
@@ -377,7 +387,6 @@ module fsync_frame_pointers
       rule_valid <= 1'b0;
       rule_flow <= '0;
       rule_distance <= '0;
-      rule_usable <= 1'b0;
       rule_ready <= '0;
       rule_below_guard <= 1'b0;
       rule_above_window <= 1'b0;
@@ -400,6 +409,7 @@ module fsync_frame_pointers
       age_valid <= fetch_valid;
       age_flow <= fetch_flow;
       age_stamp <= stamp[fetch_flow];
+      age_after_pulse <= stamp_after_pulse[fetch_flow];
       age_usable <= stamp_valid[fetch_flow] && dpll_locked[fetch_flow] && pulses_seen[1];
       age_ready <= ready_count[fetch_flow];
       age_phase <= dpll_phase[fetch_flow];
@@ -407,22 +417,29 @@ module fsync_frame_pointers
       // Age
       late_valid <= age_valid;
       late_flow <= age_flow;
-      late_age <= (pulse_units < age_stamp) ? age_across : age_direct;
+      late_age <= (pulse_ns < age_stamp) ? age_across : age_direct;
+      late_after_pulse <= age_after_pulse;
       late_usable <= age_usable;
       late_ready <= age_ready;
       late_phase_units <= age_phase[24:10];
       late_below_guard <= age_phase < guard_ns;
       late_above_window <= 26'(age_phase) > guard_window;
 
-      // Distance between the completion seen and the completion predicted
+      // Distance between the completion seen and the completion predicted. Until the DPLL
+      // locks, the measured age stands in for the filtered phase, which keeps the hysteresis.
       rule_valid <= late_valid;
       rule_flow <= late_flow;
-      rule_distance <= $signed({1'b0, late_age}) - $signed({7'd0, late_phase_units});
-      rule_usable <= late_usable;
+      if (late_usable) begin
+        rule_distance <= $signed({2'b00, late_age_units}) - $signed({7'd0, late_phase_units});
+        rule_below_guard <= late_below_guard;
+        rule_above_window <= late_above_window;
+      end else begin
+        rule_distance <= '0;
+        rule_below_guard <= late_fresh;
+        rule_above_window <= late_beyond_window;
+      end
       rule_ready <= late_ready;
-      rule_below_guard <= late_below_guard;
-      rule_above_window <= late_above_window;
-      rule_fresh <= late_age < 21'(guard_ns[24:10]);
+      rule_fresh <= late_fresh;
 
       // Rule
       apply_valid <= rule_valid;

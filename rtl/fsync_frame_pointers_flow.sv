@@ -13,13 +13,15 @@ module fsync_frame_pointers_flow (
   input  logic        response_valid,
   input  logic        response_error,
   input  logic        response_frame_end,
-  input  logic [19:0] station_units,
+  input  logic [29:0] station_ns,
+  input  logic        reference_pulse,
 
   input  logic        apply,
   input  logic [1:0]  apply_rank,
   output logic [1:0]  ready_count,
-  output logic [19:0] stamp,
+  output logic [29:0] stamp,
   output logic        stamp_valid,
+  output logic        stamp_after_pulse,
 
   input  logic        read_outstanding,
   input  logic        video_restart,
@@ -112,8 +114,9 @@ module fsync_frame_pointers_flow (
   logic [1:0]  shown_buffer;
   logic        frame_valid;
   logic        restart;
-  logic [19:0] completion;
+  logic [29:0] completion;
   logic        completion_valid;
+  logic        completion_after_pulse;
   logic [15:0] drops;
   logic [15:0] repeats;
   logic [15:0] errors;
@@ -290,6 +293,7 @@ module fsync_frame_pointers_flow (
       restart <= 1'b0;
       completion <= '0;
       completion_valid <= 1'b0;
+      completion_after_pulse <= 1'b0;
     end else if (clear) begin
       for (int b = 0; b < 3; b++) begin
         state[b] <= FREE;
@@ -302,6 +306,7 @@ module fsync_frame_pointers_flow (
       frame_valid <= 1'b0;
       restart <= 1'b0;
       completion_valid <= 1'b0;
+      completion_after_pulse <= 1'b0;
     end else begin
       for (int b = 0; b < 3; b++) begin
         state[b] <= state_next[b];
@@ -332,10 +337,14 @@ module fsync_frame_pointers_flow (
         frame_valid <= 1'b1;
       end
 
-      // Stamp each good completion
+      // Stamp each good completion. The decision fetches a flow a few cycles after the pulse,
+      // so a completion in that gap is flagged, because its stamp lies past the pulse time.
       if (frame_end && !frame_bad) begin
-        completion <= station_units;
+        completion <= station_ns;
         completion_valid <= 1'b1;
+        completion_after_pulse <= 1'b1;
+      end else if (reference_pulse) begin
+        completion_after_pulse <= 1'b0;
       end
     end
   end
@@ -363,6 +372,7 @@ module fsync_frame_pointers_flow (
 
   assign stamp = completion;
   assign stamp_valid = completion_valid;
+  assign stamp_after_pulse = completion_after_pulse;
   assign read_frame_start = frame_start;
   assign read_buffer = shown_buffer;
   assign read_frame_valid = frame_valid;

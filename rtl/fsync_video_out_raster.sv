@@ -96,12 +96,29 @@ module fsync_video_out_raster
     end
   end
 
+  // Judge the restart position by the settings it takes, not by the ones it replaces
+  logic [11:0]          h_sync_width_now;
+  logic [11:0]          h_active_start_now;
+  logic [LINE_BITS-1:0] v_sync_width_now;
+  logic [LINE_BITS-1:0] v_active_start_now;
+
+  assign h_sync_width_now = restart ? h_sync_width : h_sync_width_taken;
+  assign h_active_start_now = restart ? h_active_start : h_active_start_taken;
+  assign v_sync_width_now = restart ? v_sync_width : v_sync_width_taken;
+  assign v_active_start_now = restart ? v_active_start : v_active_start_taken;
+
   // Set and clear each timing flag where the next position meets its edge
+  // A restart can cut a line or a frame short of its end, and the last active line may be
+  // the last line of the frame, so the data enable flags also clear at every line and frame start.
   logic h_active;
   logic v_active;
+  logic line_start;
   logic h_first;
+  logic v_first;
 
-  assign h_first = h_next == h_active_start_taken;
+  assign line_start = h_next == '0;
+  assign h_first = h_next == h_active_start_now;
+  assign v_first = v_next == v_active_start_now;
 
   always_ff @(posedge vid_clk or negedge vid_rst_n) begin
     if (!vid_rst_n) begin
@@ -111,33 +128,33 @@ module fsync_video_out_raster
       v_active <= 1'b0;
       frame_first <= 1'b0;
     end else if (restart || running) begin
-      if (h_next == h_sync_width_taken) begin
+      if (h_next == h_sync_width_now) begin
         hsync <= 1'b0;
-      end else if (h_next == '0) begin
+      end else if (line_start) begin
         hsync <= 1'b1;
       end
 
-      if ({1'b0, h_next} == h_active_end_taken) begin
-        h_active <= 1'b0;
-      end else if (h_first) begin
+      if (h_first) begin
         h_active <= 1'b1;
+      end else if (line_start || {1'b0, h_next} == h_active_end_taken) begin
+        h_active <= 1'b0;
       end
 
-      if (h_next == '0) begin
-        if (v_next == v_sync_width_taken) begin
+      if (line_start) begin
+        if (v_next == v_sync_width_now) begin
           vsync <= 1'b0;
         end else if (v_next == '0) begin
           vsync <= 1'b1;
         end
 
-        if ({1'b0, v_next} == v_active_end_taken) begin
-          v_active <= 1'b0;
-        end else if (v_next == v_active_start_taken) begin
+        if (v_first) begin
           v_active <= 1'b1;
+        end else if (v_next == '0 || {1'b0, v_next} == v_active_end_taken) begin
+          v_active <= 1'b0;
         end
       end
 
-      frame_first <= h_first && v_next == v_active_start_taken;
+      frame_first <= h_first && v_first;
     end
   end
 

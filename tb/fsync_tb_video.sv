@@ -29,6 +29,15 @@ module fsync_tb_video
   int core_reset_cycles;
   logic [19:0] pixels[FLOWS][];
 
+  // Raster settings as the last restart took them; a write reaches the raster only at the next pulse
+  int shown_h_total;
+  int shown_h_active_start;
+  int shown_h_sync_width;
+  int shown_v_total;
+  int shown_v_active_start;
+  int shown_v_sync_width;
+  int shown_lines;
+
   initial begin
     raster_valid = 0;
     capture_valid = 0;
@@ -82,7 +91,9 @@ module fsync_tb_video
       end
 
       // Find the restart at the first pixel of the first line
-      start = vout_hsync[0] && vout_vsync[0] && !previous_start;
+      // With vsync over several lines, every line start inside it also shows both syncs rising.
+      start = vout_hsync[0] && vout_vsync[0] && !previous_start
+              && !(raster_valid && pixel == 0 && line > 0 && line < shown_v_sync_width);
       previous_start = vout_hsync[0] && vout_vsync[0];
       if (start) begin
         real pulse;
@@ -91,6 +102,7 @@ module fsync_tb_video
         end
         frame_raster_errors = 0;
         pulse = last_pulse_before(now_ns);
+        last_restart_ns = now_ns;
         restarts++;
         capture_valid = 1;
         if (pulse < 0.0 || now_ns - pulse > 16.0 * VID_PERIOD) begin
@@ -103,18 +115,25 @@ module fsync_tb_video
         line = 0;
         pixel = 0;
         frame_pulse = pulse;
+        shown_h_total = h_total;
+        shown_h_active_start = h_active_start;
+        shown_h_sync_width = h_sync_width;
+        shown_v_total = v_total;
+        shown_v_active_start = v_active_start;
+        shown_v_sync_width = v_sync_width;
+        shown_lines = frame_lines;
         for (int flow = 0; flow < FLOWS; flow++) begin
-          if (pixels[flow].size() != frame_lines * LINE_PIXELS) begin
-            pixels[flow] = new[frame_lines * LINE_PIXELS];
+          if (pixels[flow].size() != shown_lines * LINE_PIXELS) begin
+            pixels[flow] = new[shown_lines * LINE_PIXELS];
           end
         end
       end
 
       if (raster_valid) begin
-        expect_hsync = pixel < h_sync_width;
-        expect_vsync = line < v_sync_width;
-        expect_de = line >= v_active_start && line < v_active_start + frame_lines
-                    && pixel >= h_active_start && pixel < h_active_start + LINE_PIXELS;
+        expect_hsync = pixel < shown_h_sync_width;
+        expect_vsync = line < shown_v_sync_width;
+        expect_de = line >= shown_v_active_start && line < shown_v_active_start + shown_lines
+                    && pixel >= shown_h_active_start && pixel < shown_h_active_start + LINE_PIXELS;
         if (frame_pulse >= raster_check_from_ns && (vout_de[0] != expect_de || vout_hsync[0] != expect_hsync
             || vout_vsync[0] != expect_vsync)) begin
           raster_error($sformatf("raster line %0d pixel %0d: de %0d hsync %0d vsync %0d, expected %0d %0d %0d", line, pixel,
@@ -122,7 +141,7 @@ module fsync_tb_video
         end
         if (expect_de && vout_de[0]) begin
           int index;
-          index = (line - v_active_start) * LINE_PIXELS + pixel - h_active_start;
+          index = (line - shown_v_active_start) * LINE_PIXELS + pixel - shown_h_active_start;
           for (int flow = 0; flow < FLOWS; flow++) begin
             pixels[flow][index] = vout_data[20*flow +: 20];
           end
@@ -131,23 +150,40 @@ module fsync_tb_video
         end
 
         // Check each flow's frame after its last active pixel
-        if (capture_valid && frame_pulse >= raster_check_from_ns && line == v_active_start + frame_lines - 1
-            && pixel == h_active_start + LINE_PIXELS - 1) begin
+        if (capture_valid && frame_pulse >= raster_check_from_ns && line == shown_v_active_start + shown_lines - 1
+            && pixel == shown_h_active_start + LINE_PIXELS - 1) begin
           for (int flow = 0; flow < FLOWS; flow++) begin
             check_output(flow, frame_pulse, pixels[flow]);
           end
         end
 
         pixel++;
-        if (pixel == h_total) begin
+        if (pixel == shown_h_total) begin
           pixel = 0;
           line++;
-          if (line == v_total) begin
+          if (line == shown_v_total) begin
             line = 0;
             capture_valid = 0;
           end
         end
       end
+    end
+  end
+
+  // Every pulse that finds both domains out of reset restarts the raster within 16 video cycles
+  int  pulses_checked = 0;
+  real last_restart_ns = -1.0;
+  real reset_seen_ns = 0.0;
+
+  always @(posedge vid_clk) begin
+    if (!vid_rst_n || !core_rst_n) begin
+      reset_seen_ns = $realtime;
+    end
+    while (pulses_checked < pulse_ns.size() && $realtime > pulse_ns[pulses_checked] + 16.0 * VID_PERIOD) begin
+      if (pulse_ns[pulses_checked] > reset_seen_ns + 200.0 && last_restart_ns < pulse_ns[pulses_checked]) begin
+        fail($sformatf("no raster restart within 16 video cycles of the pulse at %0.1f ns", pulse_ns[pulses_checked]));
+      end
+      pulses_checked++;
     end
   end
 

@@ -61,8 +61,8 @@ Flow state
      - 1
      - ``lane_restart``
    * - Completion stamp
-     - 20 + 1
-     - ``station_ns[29:10]`` at the newest good completion, and a valid flag
+     - 30 + 2
+     - ``station_ns`` at the newest good completion, a valid flag, and a flag that the completion came after the last ``reference_pulse``
    * - Counters
      - 3 x 16
      - ``frame_drop_count``, ``frame_repeat_count``, ``frame_error_count``, wrapping; not cleared by a disable
@@ -79,7 +79,9 @@ A write response goes to the flow's oldest Writing buffer. An error sets that bu
 Decision pipeline
 ~~~~~~~~~~~~~~~~~
 
-``reference_pulse`` starts a sequence that takes one flow per cycle, flow 0 first, through five stages. At the same edge the manager records ``station_ns[29:10]`` as the pulse time; in the next cycle it measures the frame period from the previous pulse, adding 976,562 units when a second boundary lies in between.
+``reference_pulse`` starts a sequence that takes one flow per cycle, flow 0 first, through five stages. At the same edge the manager records ``station_ns`` as the pulse time. In the next cycle it measures the frame period from the previous pulse in units of 1,024 ns, adding 976,562 units when a second boundary lies in between.
+
+Ages are kept in ns because the guard is a hard bound. Stamps in units of 1,024 ns would let an age read up to one unit high, and a guard truncated to whole units would lose up to one more, so a frame up to 2 us inside G could be taken. A completion that arrives after the pulse but before its flow is fetched sets the flow's after-pulse flag, which the pulse clears. Its stamp lies beyond the pulse time and would otherwise read as an age of almost a second, so the decision counts it as completed at the pulse instead (age 0).
 
 .. list-table::
    :header-rows: 1
@@ -87,11 +89,11 @@ Decision pipeline
    * - Stage
      - Work
    * - Fetch
-     - Selects the flow's completion stamp and its valid flag, its count of Waiting frames, ``dpll_phase`` and ``dpll_locked``. These form one snapshot: a later completion only adds a newer Waiting frame.
+     - Selects the flow's completion stamp with its two flags, its count of Waiting frames, ``dpll_phase`` and ``dpll_locked``. These form one snapshot. A later completion only adds a newer Waiting frame.
    * - Age
-     - The stamp's age at the pulse in units of 1,024 ns, across a second boundary when the pulse time is below the stamp; φ against G and against G + W
+     - The stamp's age a at the pulse in ns, across a second boundary when the pulse time is below the stamp; φ against G and against G + W
    * - Distance
-     - a - φ; whether the newest Waiting frame is younger than G
+     - a - φ in units of 1,024 ns; whether the newest Waiting frame is younger than G, from a in ns. Before lock, a against G and G + W replaces φ and the distance is 0
    * - Rule
      - late from a - φ against P/2 and 3P/2, the offset, and the command: the rank of the Waiting frame to take (0 oldest, 1 the one after) or a repeat
    * - Apply
@@ -99,7 +101,7 @@ Decision pipeline
    
 The apply of flow f falls in cycle 5 + f after the pulse, and ``read_frame_start[f]`` is high in the cycle after the apply. A stall holds every stage for one cycle. Pulses come about every 16.7 ms, and an assertion checks that no pulse arrives while the pipeline is busy.
 
-Each cycle holds at most one adder or comparator of 22 bits behind a register, except Age, which holds two subtractors in parallel and a multiplexer, and Rule, which holds three comparators in parallel ahead of a 4-bit sum and the command decode.
+Each cycle holds at most one adder or comparator of 22 bits behind a register, except Age, which holds two 30-bit subtractors in parallel and a multiplexer, Distance, which holds a 22-bit subtractor beside two 30-bit comparators and the selection by lock, and Rule, which holds three comparators in parallel ahead of a 4-bit sum and the command decode.
 
 Outputs
 ~~~~~~~
@@ -130,12 +132,12 @@ Assertions check that a write response finds a Writing buffer, that at most one 
 Size
 ~~~~
 
-A quick synthesis (Yosys, ABC mapping to the slow library, no sizing) gives 5,635 cells and 96,500 um2, with 1,035 flip-flops: 696 in the flow states (384 of them counters and 168 completion stamps), 40 in the flow state machines and about 300 in the pulse timing and decision pipeline. The counters' incrementers take about 950 cells and the eight copies of the buffer choice logic most of the rest. This is well above the 1,500 cells planned. Sharing one copy of the choice logic for frame starts, one for write responses and one for decisions, with the flow's state multiplexed in, would save an estimated 1,000 cells, since each event comes at most once per cycle.
+A quick synthesis (Yosys, ABC mapping to the slow library, no sizing) gives 6,362 cells and 109,500 um2, with 1,161 flip-flops: 784 in the flow states (384 of them counters and 256 completion stamps), 40 in the flow state machines and about 340 in the pulse timing and decision pipeline. Stamps and ages in ns cost about 560 cells and 126 flip-flops over stamps in units of 1,024 ns. The counters' incrementers take about 950 cells and the eight copies of the buffer choice logic most of the rest. This is well above the 1,500 cells planned. Sharing one copy of the choice logic for frame starts, one for write responses and one for decisions, with the flow's state multiplexed in, would save an estimated 1,000 cells, since each event comes at most once per cycle.
 
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``tb/unit/frame_pointers_tb.sv`` drives the manager with the clock gates modelled as the wrapper builds them, station time that advances 1,024 ns per cycle across a second boundary, a reference pulse every 200 cycles, G of 20 and W of 40 cycles. Its senders start each frame two cycles before the previous one's nominal completion and answer each frame with a write response four cycles after its start and one at its completion, in order, with optional jitter. Its reader holds ``read_outstanding`` from the cycle after ``read_frame_start`` for 120 cycles, shortened by a lane restart. Its DPLL stand-in gives the nominal completion phase with optional wander. You run it with ``tb/unit/run_frame_pointers.sh``.
+``tb/unit/frame_pointers_tb.sv`` drives the manager with the clock gates modelled as the wrapper builds them, station time that advances 1,024 ns per cycle across a second boundary, a reference pulse every 200 cycles, G 300 ns short of 20 cycles and W 300 ns over 40 cycles. G is off the cycle grid so that a guard rounded to whole units of 1,024 ns shows, and G + W stays at 60 cycles. Its senders start each frame two cycles before the previous one's nominal completion and answer each frame with a write response four cycles after its start and one at its completion, in order, with optional jitter. Its reader holds ``read_outstanding`` from the cycle after ``read_frame_start`` for 120 cycles, shortened by a lane restart. Its DPLL stand-in gives the nominal completion phase with optional wander. You run it with ``tb/unit/run_frame_pointers.sh``.
 
 It checks at every answer and frame start that no frame goes into the buffer being read or into one still being written, that every frame taken is complete, good, no older than the last one and completed at least G before its pulse, and at the end of each case that the counters equal its own counts of drops, repeats and errors. It also requires that the stall, the hand-over of a finished Shown buffer and the overwrite of a Waiting frame each happen at least once.
 
@@ -150,6 +152,12 @@ It checks at every answer and frame start that no frame goes into the buffer bei
      - No decision mid frame; at most one drop or repeat at the edges; no pulse without a frame
    * - Fast and slow senders (3 cycles per frame)
      - Only drops, or only repeats, at most two in 80 frames
+   * - Steady sender whose completions are 19 cycles old at the pulse, 724 ns inside G, with φ at 20 cycles
+     - No frame taken inside G; one repeat at most
+   * - Steady sender on flow 7 whose completions come four cycles after the pulse, before the flow is fetched
+     - No frame taken that completed after its pulse; no decision
+   * - Sender at G with jitter of ±6 cycles that never locks
+     - At most one drop or repeat, never both
    * - Two flows at once
      - No decision on either
    * - Write error on a frame end
@@ -163,4 +171,4 @@ It checks at every answer and frame start that no frame goes into the buffer bei
    * - Disable in mid frame and enable again
      - Drain, no frame offered while draining, frames after the enable
 
-All 19 cases pass. Each of these changes to the RTL makes the bench fail: no stall, no guard in the cycle of ``read_frame_start``, no hand-over of the Shown buffer, no hysteresis at an offset of 1, no rounding of a - φ to a late frame, and no guard on the newest frame's real age.
+All 22 cases pass. Each of these changes to the RTL makes the bench fail: no stall, no guard in the cycle of ``read_frame_start``, no hand-over of the Shown buffer, no hysteresis at an offset of 1, no rounding of a - φ to a late frame, no guard on the newest frame's real age, a guard compared in units of 1,024 ns, no after-pulse flag, and the newest available frame taken before lock.

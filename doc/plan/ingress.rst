@@ -129,7 +129,7 @@ Each side has a request flip-flop, set by its own reset, and an acknowledge flip
 
 ``rx_axis_tready`` is also held low by ``core_rst_n`` directly: the flip-flop is reset by the core reset synchronized to ``net_clk`` (asserted at once, released on the second ``net_clk`` edge), so the port accepts nothing while ``core_rst_n`` is low. The assertion is asynchronous to the MAC's clock. A beat whose handshake coincides with it may be seen by one side only, and it belongs to a frame that is discarded anyway.
 
-The table gives the first edge on which you can hand the block a beat after a reset pin rises, with the other domain out of reset and idle. Edges are the rising edges of ``net_clk`` counted from the rise of the pin. The values held for every phase of ``core_clk`` in a sweep of the unit testbench. A synchronizer that resolves late adds one cycle for each of the four crossings of the handshake.
+The table gives the first edge on which you can hand the block a beat after a reset pin rises, with the other domain out of reset and idle, at the nominal clock periods. Edge 1 is the first rising edge of ``net_clk`` after the pin rises, and a beat is accepted on edge n when ``rx_axis_tready`` is high at that edge, having risen after edge n - 1.
 
 .. list-table:: First beat accepted after a reset
    :header-rows: 1
@@ -137,12 +137,18 @@ The table gives the first edge on which you can hand the block a beat after a re
    * - Reset
      - Edge
    * - ``net_rst_n`` and ``core_rst_n`` released together
+     - 11
+   * - ``net_rst_n`` alone, of any length
      - 10
-   * - ``net_rst_n`` alone, held four cycles or more, or a one-cycle pulse
-     - 9
    * - ``core_rst_n`` alone, held four ``net_clk`` cycles or more
-     - 7
-   * - ``core_rst_n`` alone, a one-cycle pulse
+     - 7 or 8
+   * - ``core_rst_n`` alone, a pulse of one ``core_clk`` cycle
      - 8 or 9
+   * - ``core_rst_n`` alone, any pulse shorter than four ``net_clk`` cycles
+     - 7, 8 or 9
+
+After ``net_rst_n`` alone the net reset is released on edge 2, the core acknowledge is seen through its synchronizer on edge 4, and the net request clears on edge 5. The core side sees that two core edges later and drops its acknowledge on the third, 15 to 22.5 ns after edge 5, which is always between edges 6 and 7. Edges 7 and 8 carry the acknowledge back, the ready flip-flop rises on edge 9, and the beat is taken on edge 10, whatever the phase. After ``core_rst_n`` alone the core request clears on the fifth ``core_clk`` edge after the pin, 30 to 37.5 ns after it. The net side first samples that on edge 3 or 4, depending on where the release falls between the edges of both clocks, and four edges later takes the beat, on edge 7 or 8. A shorter ``core_rst_n`` pulse can end before the net side has raised its acknowledge, which costs up to one more edge.
+
+The counts come from the unit testbench, whose pins rise between clock edges, swept over nine phases of ``net_clk`` and five release offsets. It checks every count against the table. A pin raised in the same simulation time step as a ``net_clk`` edge is taken by its synchronizer on that edge, which makes every count one edge low. A synchronizer that resolves late in silicon adds one edge for each crossing of the handshake.
 
 After ``net_rst_n`` the core side may first have to finish the frame it was reading, which can take up to 97 parser cycles plus the parser's stalls, and the edges above move out by that time.

@@ -34,7 +34,7 @@ At most one buffer of a flow is Shown. Write responses of one ID come back in re
 
 A frame ends at the packet with the RTP marker bit, at the first packet with a different RTP timestamp, or at the write of its last word. A frame end with no data left still goes out as a burst with every ``wstrb`` low, so that its write response marks the end. The frame is complete at the write response of that burst, provided none of its responses was an error. An errored frame is freed at that response, never shown, and counted in ``FRAME_ERRORS``. Every frame end response, good or bad, pulses ``frame_complete_valid``, and the DPLL stamps it with station time.
 
-A frame is available at a pulse when it is complete and completed at least ``GUARD_NS`` (G) before the pulse. The manager stamps every good completion with station time and compares the age of the newest Waiting frame with G. Every older Waiting frame completed at least one frame period earlier, so it is always old enough.
+A frame is available at a pulse when it is complete and completed at least ``GUARD_NS`` (G) before the pulse. The manager stamps every good completion with station time in ns and compares the exact age of the newest Waiting frame with G. Every older Waiting frame completed at least one frame period earlier, so it is always old enough.
 
 Ownership
 ~~~~~~~~~
@@ -104,7 +104,7 @@ After a drop λ is above G + W, and after a repeat it is near P + G, so the next
 
 Because o is counted from the buffers at every pulse, a frame lost to an error, an overwrite or a discard leaves no lasting offset. The real age a decides on which side of the pulse the newest completion fell, and φ, filtered, decides the distance. Counting the Waiting frames alone judders exactly as R3 describes, because the count changes with every completion that lands just before or just after the pulse.
 
-The rule needs the DPLL: while ``dpll_locked[f]`` is low, before the flow's first good completion, and until two reference pulses have given a period, the reader takes the newest available frame and passes the older ones.
+Until ``dpll_locked[f]`` is high and two reference pulses have given a period, the measured age a stands in for φ, so late is 0 and o is k - 1. The table and its hysteresis are otherwise unchanged, so a sender whose completions jitter across G or G + W changes offset once at most before lock as well. Taking the newest available frame instead alternates in that case, because a newest frame just inside G costs a repeat and one just outside it drops the frame before it. Before the flow's first good completion k is 0, and the flow shows nothing until a frame is available.
 
 Settings
 ~~~~~~~~
@@ -173,9 +173,9 @@ The protocol was model-checked before the RTL was written. ``make model`` genera
      - Checks
      - Size and run time
    * - ``models/frame_buffers.m``
-     - One flow, three buffers, a frame period of 8 ticks, G = 2, W = 2, R = 6, write responses within one tick, each frame a start burst and an end burst. Senders steady within a wander of 2 ticks, fast, slow (one tick per frame at most), or with faults: write errors, late reads, video restarts, disable and enable, loss of lock.
-     - Ownership (no write to the buffer being read, no frame taken with writes in flight), data (the frame taken is complete and newer than or equal to the last one), order (at most one frame passed per pulse), decisions (a steady sender changes offset once at most, a slow one never drops, a fast one never repeats after a drop, the kinds alternate only after the phase moved by more than W - J), no overwrite or discard without faults, a new frame at least every second pulse, every drain finishes and a new frame is always reachable (liveness)
-     - 5.2 million states, about 40 s
+     - One flow, three buffers, a frame period of 8 ticks, G = 2, W = 2, R = 7, write responses within one tick, each frame a start burst and an end burst. Senders steady within a wander of 2 ticks, fast, slow (one tick per frame at most), or with faults: write errors, late reads, video restarts, disable and enable, loss of lock.
+     - Ownership (no write to the buffer being read, no frame taken with writes in flight), data (the frame taken is complete and newer than or equal to the last one), order (at most one frame passed per pulse), decisions from the first frame shown, before and after lock (a steady sender changes offset once at most, a slow one never drops, a fast one never repeats after a drop, the kinds alternate only after the phase moved by more than W - J), no overwrite or discard without faults, a new frame at least every second pulse, every drain finishes and a new frame is always reachable (liveness)
+     - 3.4 million states, about 35 s
    * - ``models/pointer_pipeline.m``
      - One flow, cycle by cycle: descriptor register, a descriptor queue of 2, response flags of 2, the flow buffer, the manager's allocation in the descriptor cycle, the registered B channel, the two-stage flow sequencer with its stall, the read start and ``read_outstanding`` as required above, disable and enable.
      - A write response always finds the frame it belongs to, no burst is written to a buffer that is not Writing or that is being read, the reader never takes an incomplete frame, every frame start gets its buffer answer in time, the queue never overflows, the sequencer stalls at most one cycle, nothing is left outstanding when a flow is enabled again
@@ -183,7 +183,7 @@ The protocol was model-checked before the RTL was written. ``make model`` genera
 
 What each model leaves out:
 
-* ``frame_buffers.m`` takes the DPLL phase as the exact nominal completion age. The filter's residual error is folded into the sender's wander, and its lock is an event of the model. Time is in coarse ticks, so the ratio of the read lead to the period is far larger than at 720p. Middle bursts of a frame are left out, because only the first and the last response of a frame change its state. In the fault mode the sender keeps a steady period, because drift with faults exceeds five minutes and adds no new ownership case.
+* ``frame_buffers.m`` takes the DPLL phase as the exact nominal completion age. The filter's residual error is folded into the sender's wander, and its lock is an event of the model. Before lock it decides on the ticks since the newest completion, which lag the nominal age by up to the write response latency (the settings rule's B). With that lag a read lead of 6 ticks lets a fast sender overwrite a waiting frame before lock, so the model's read lead is 7. Time is in coarse ticks, so the ratio of the read lead to the period is far larger than at 720p. Middle bursts of a frame are left out, because only the first and the last response of a frame change its state. In the fault mode the sender keeps a steady period, because drift with faults exceeds five minutes and adds no new ownership case.
 * ``pointer_pipeline.m`` has one flow, because the manager keeps each flow's state apart and flows meet only at the one-per-cycle descriptor and response ports, which the model has. The queues are two deep instead of four and eight. The decision rule is a free choice in each sequencer stage, since ``frame_buffers.m`` checks the rule, so the model shows that any decision is applied safely. Lane restarts, ``read_frame_valid`` and write errors inside the pipeline are left to the first model.
 
 Findings and decisions
@@ -202,6 +202,8 @@ Findings and decisions
      - The settings rule G + W + 2D + B < R.
    * - The literal guard on the real completion age can turn a frame within J above G into a repeat, which narrows the hysteresis.
      - The guard stays literal, as the interface specification states, and W must exceed V + J.
+   * - Before lock, taking the newest available frame makes a slow sender drop, and a sender whose completions jitter across G alternates repeats and drops.
+     - Before lock the measured age stands in for φ in the same rule, and the model checks decisions from the first frame shown.
    * - In the cycle of ``read_frame_start``, ``read_outstanding`` is still low, so a frame start in that cycle could take the buffer just given to the reader.
      - Reads count as unfinished in the cycle of ``read_frame_start``, and the scheduler raises ``read_outstanding`` in the next cycle.
    * - A frame start and the pulse decision of the same flow in one cycle both change the Shown and Waiting buffers.
@@ -226,6 +228,9 @@ Each counterexample the models produced is a case for the top-level testbench:
    * - Boundary phase with wander
      - A locked sender whose completions wander by ±15 us around G, then around G + W, then around the pulse
      - At most one drop or repeat per sender over 40 frames, never both
+   * - Boundary phase before lock
+     - A sender whose completions jitter by ±1.5 us across G from its first frame, so that its first decisions fall before ``dpll_locked``
+     - At most one repeat and no drop; every frame taken at least G after its completion
    * - Fast and slow senders
      - Senders 100 ppm fast and slow for enough frames to cross the window
      - Only drops for the fast one, only repeats for the slow one; each taken frame completed at least G before its pulse

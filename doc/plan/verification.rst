@@ -84,8 +84,8 @@ These run in every test:
 * AXI4-Stream on ``cfg_axis``: ``tvalid`` never falls before ``tready``, the data are stable while held, ``tvalid`` stays high from an answer's first word to its ``tlast``, and ``tkeep`` is 4'hF.
 * ``rx_axis_tready``, once it has risen after a reset, is low in the cycle after each accepted ``tlast`` and high in every other cycle, so the block never stalls the MAC.
 * During ``core_rst_n``: ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` low, ``rx_axis_tready`` low from the fifth ``net_clk`` cycle on, and black outputs. During ``net_rst_n``: ``rx_axis_tready`` and ``cfg_axis_tvalid`` low. During ``vid_rst_n``: black data and low syncs from the second ``vid_clk`` cycle on.
-* The first ``net_clk`` edge with ``rx_axis_tready`` high after a reset, counting the first edge after the pin rises as edge 1: the 9th after ``net_rst_n`` alone (``reset_net``) and the 7th after ``core_rst_n`` alone (``reset_core``). The edge after both are released together is printed in every run.
-* Raster: the same syncs and data enable on all eight outputs, hsync for ``H_SYNC_WIDTH`` pixels, vsync for ``V_SYNC_WIDTH`` lines, data enable exactly over the active area, black outside it, and a restart within 16 video cycles of each pulse.
+* The first ``net_clk`` edge with ``rx_axis_tready`` high after a reset, counting the first edge after the pin rises as edge 1: the 10th after ``net_rst_n`` alone (``reset_net``) and the 7th or 8th after ``core_rst_n`` alone (``reset_core``). The edge after both are released together is printed in every run, with a note when it is not the 11th.
+* Raster: the same syncs and data enable on all eight outputs, hsync for ``H_SYNC_WIDTH`` pixels, vsync for ``V_SYNC_WIDTH`` lines, data enable exactly over the active area, black outside it, and a restart within 16 video cycles of each pulse that comes at least 200 ns after the end of a core or video reset, the first pulse after reset included. Each raster frame is checked against the settings as they stood at its restart.
 * No unknown value on any output once its domain is out of reset. Verilator has two states, so this check only acts in a four-state simulator.
 
 Runs

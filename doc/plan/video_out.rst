@@ -15,7 +15,7 @@ Both pointers count over twice the depth and cross in Gray code through ``fsync_
 Raster
 ~~~~~~
 
-The raster counts pixels (``h``) from 0 to ``H_TOTAL`` - 1 and lines (``v``) from 0 to ``V_TOTAL`` - 1, both from the start of the syncs. A flag for each signal is set and cleared where the next position meets its edge.
+The raster counts pixels (``h``) from 0 to ``H_TOTAL`` - 1 and lines (``v``) from 0 to ``V_TOTAL`` - 1, both from the start of the syncs. A flag for each signal is set and cleared where the next position meets its edge. A restart can cut a line or a frame short, and the last active line may be the last line of the raster (as in 1,474 x 7 with six active lines from line 1), so the horizontal active flag is also cleared at the start of every line and the vertical one at the start of line 0, unless active video begins there. In the cycle of a restart the flags are decided with the settings that the restart takes, so the first line after a video reset already has its syncs.
 
 .. list-table::
    :header-rows: 1

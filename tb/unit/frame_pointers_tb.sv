@@ -7,7 +7,9 @@ module frame_pointers_tb;
   import fsync_pkg::*;
 
   // Bench time: station time advances 1,024 ns per core cycle, so one
-  // station unit of the manager is one cycle.
+  // station unit of the manager is one cycle. Guard and window sit 300 ns
+  // off whole cycles, so that a guard rounded to whole units takes a frame
+  // one cycle too young, while their sum stays at 60 cycles.
   localparam int PERIOD = 200;
   localparam int GUARD = 20;
   localparam int WINDOW = 40;
@@ -33,8 +35,8 @@ module frame_pointers_tb;
   logic [FLOWS-1:0]                 aligner_flow_busy = '0;
   logic [FLOWS-1:0]                 read_outstanding = '0;
   logic [FLOWS-1:0]                 write_outstanding = '0;
-  logic [PHASE_BITS-1:0]            guard_ns = PHASE_BITS'(GUARD * 1024);
-  logic [PHASE_BITS-1:0]            window_ns = PHASE_BITS'(WINDOW * 1024);
+  logic [PHASE_BITS-1:0]            guard_ns = PHASE_BITS'(GUARD * 1024 - 300);
+  logic [PHASE_BITS-1:0]            window_ns = PHASE_BITS'(WINDOW * 1024 + 300);
   logic                             reference_pulse = 1'b0;
   logic [NS_BITS-1:0]               station_ns = '0;
   logic [FLOWS-1:0][PHASE_BITS-1:0] dpll_phase = '0;
@@ -429,9 +431,9 @@ module frame_pointers_tb;
           end else begin
             int skipped;
             skipped = 0;
-            if (last_pulse - completed_at[flow][k] < GUARD) begin
-              fail($sformatf("flow %0d: frame %0d taken %0d cycles after its completion, guard %0d", flow, k,
-                             last_pulse - completed_at[flow][k], GUARD));
+            if ((last_pulse - completed_at[flow][k]) * 1024 < int'(guard_ns)) begin
+              fail($sformatf("flow %0d: frame %0d taken %0d ns after its completion, guard %0d ns", flow, k,
+                             (last_pulse - completed_at[flow][k]) * 1024, guard_ns));
             end
             for (int m = last_shown[flow] + 1; m < k; m++) begin
               if (status[flow][m] == GOOD) begin
@@ -620,6 +622,25 @@ module frame_pointers_tb;
     run_sender("steady at guard and window", 0, GUARD + WINDOW, PERIOD * 16, 6, 15, 40, 1, 1, 1);
     run_sender("fast sender", 0, 50, PERIOD * 16 - 48, 2, 3, 80, 2, 0, 2);
     run_sender("slow sender", 0, 50, PERIOD * 16 + 48, 2, 3, 80, 0, 2, 2);
+
+    // Completions 19 cycles before the pulse, 724 ns inside the guard, with the phase at 20 cycles
+    run_sender("steady just inside the guard", 0, GUARD, PERIOD * 16, 0, 0, 20, 0, 1, 1);
+
+    // Completions four cycles after the pulse, which flow 7 fetches after they are stamped
+    run_sender("completions just after the pulse", 7, -3, PERIOD * 16, 0, 0, 20, 0, 0, 0);
+
+    // A sender at the guard that never locks: the measured age keeps the hysteresis
+    begin
+      int errors_before;
+      errors_before = errors;
+      enable_flow(0);
+      start_sender(0, ((cycle / PERIOD) + 2) * PERIOD + pulse_offset - GUARD, PERIOD * 16, 6);
+      wait_cycles(30 * PERIOD);
+      check_rule(0, "unlocked at the guard", 1, 1, 1, 1);
+      check_counters(0, "unlocked at the guard");
+      disable_flow(0);
+      finish_scenario("unlocked at the guard", errors_before);
+    end
 
     // Two flows together: the sequencer serves both at each pulse
     begin

@@ -15,11 +15,26 @@ module ingress_tb;
   // The net clock starts at a phase given by +net_phase_ps, so a sweep covers every alignment
   int net_phase_ps = 1300;
 
+  // Reset pins rise release_ps after a net_clk edge, 1 to 5,001 ps, set by +release_ps
+  // A pin that rose in the same time step as an edge would be taken by its synchronizer on that
+  // edge, one edge early. Core edges fall on even picoseconds, so an odd release time misses them too.
+  int release_ps = 3201;
+
   initial begin
     void'($value$plusargs("net_phase_ps=%d", net_phase_ps));
+    void'($value$plusargs("release_ps=%d", release_ps));
+    release_ps = 1 + release_ps % 5000;
+    if ((net_phase_ps + release_ps) % 2 == 0) begin
+      release_ps++;
+    end
     #(net_phase_ps * 1ps);
     forever #(NET_HALF_PERIOD) net_clk = ~net_clk;
   end
+
+  task automatic wait_release();
+    @(posedge net_clk);
+    #(release_ps * 1ps);
+  endtask
 
   always #(CORE_HALF_PERIOD) core_clk = ~core_clk;
 
@@ -322,14 +337,17 @@ module ingress_tb;
     end
   endtask
 
-  // Count net cycles from a reset pin rising to the first tready
-  task automatic measure_ready(input string which, output int cycles);
+  // Count net_clk edges from a reset pin rising to the first one that can accept a beat
+  // Edge 1 is the first edge after the pin rises, and tready is sampled on the edge.
+  task automatic measure_ready(input string which, input int earliest, input int latest, output int cycles);
     cycles = 0;
     while (!rx_axis_tready) begin
       @(posedge net_clk);
       cycles++;
     end
-    $display("  %s: rx_axis_tready high %0d net_clk edges after the pin rose", which, cycles);
+    $display("  %s: first beat can be accepted on net_clk edge %0d after the pin rose", which, cycles);
+    check(cycles >= earliest && cycles <= latest,
+          $sformatf("%s: edge %0d, expected %0d to %0d", which, cycles, earliest, latest));
   endtask
 
   int words_taken;
@@ -341,10 +359,11 @@ module ingress_tb;
 
   initial begin
     $display("ingress_tb: reset");
-    repeat (4) @(posedge net_clk);
+    repeat (3) @(posedge net_clk);
+    wait_release();
     net_rst_n = 1'b1;
     core_rst_n = 1'b1;
-    measure_ready("both resets", cycles);
+    measure_ready("both resets", 11, 11, cycles);
 
     // Clean frames of every length class, at full rate
     $display("ingress_tb: clean frames, padded short frames, full size");
@@ -439,10 +458,11 @@ module ingress_tb;
     mac_queue.delete();
     repeat (3) @(posedge net_clk);
     mac_abort = 1'b0;
-    repeat (5) @(posedge net_clk);
+    repeat (4) @(posedge net_clk);
+    wait_release();
     net_rst_n = 1'b1;
     offer(333, -1);
-    measure_ready("net reset", cycles);
+    measure_ready("net reset", 10, 10, cycles);
     drain();
     check(delivered > start_delivered, "the frame offered in the first ready cycle is delivered");
     check(good_sent[good_sent.size() - 1].number == good_sent[good_index - 1].number, "the last frame after the net reset arrived");
@@ -478,8 +498,9 @@ module ingress_tb;
         end
       end
     join
+    #(release_ps * 1ps);
     core_rst_n = 1'b1;
-    measure_ready("core reset", cycles);
+    measure_ready("core reset", 7, 8, cycles);
     drain();
     check(overflow_drops == 0 && error_drops == 0, "core reset clears the drop counters");
     check(delivered == start_delivered + 1, $sformatf("only the frame after the cut one is delivered (%0d)", delivered - start_delivered));
@@ -506,17 +527,17 @@ module ingress_tb;
 
     // Short reset pulses: the other side sees the request only after the pin has risen
     $display("ingress_tb: one-cycle reset pulses");
-    @(posedge net_clk);
+    wait_release();
     net_rst_n = 1'b0;
-    @(posedge net_clk);
+    wait_release();
     net_rst_n = 1'b1;
-    measure_ready("one-cycle net reset", cycles);
+    measure_ready("one-cycle net reset", 10, 10, cycles);
     repeat (20) @(posedge net_clk);
-    @(posedge core_clk);
+    wait_release();
     core_rst_n = 1'b0;
-    @(posedge core_clk);
+    #(2.0 * CORE_HALF_PERIOD);
     core_rst_n = 1'b1;
-    measure_ready("one-cycle core reset", cycles);
+    measure_ready("one-cycle core reset", 8, 9, cycles);
     start_delivered = delivered;
     offer(500, -1);
     drain();
