@@ -33,24 +33,24 @@ The cell area is the synthesized standard-cell area without the mapper's buffers
 
    * - Quantity
      - Planned
-     - First full synthesis
+     - Measured
    * - Cells without buffers
      - 31,000
-     - 87,408
+     - 90,572
    * - Cell area after scan and ties
      - 760,000 um2
-     - 1,896,799 um2
+     - 1,924,240 um2
    * - Core
      - 2,256 x 1,612 um
-     - 2,855.04 x 2,037.42 um
+     - 2,868.00 x 2,048.76 um
    * - Die
      -
-     - 2,874.24 x 2,052.54 um
+     - 2,887.20 x 2,063.88 um
    * - West column
      - about 600 um
-     - 1,206.1 um
+     - 1,219.0 um
 
-The measured logic is 2.5 times the planned size, so the outline grew with it. The outline is fixed at RTL freeze from the synthesis of that day. The cells by unit are written to ``build/fsync/reports/cells_by_unit.txt`` at each run.
+The logic, synthesized from the RTL as it stood when the floorplan was built, has 2.9 times the planned cell count and 2.5 times the planned area, so the outline grew with it. The outline is fixed at RTL freeze from the synthesis of that day. The cells by unit are written to ``build/fsync/reports/cells_by_unit.txt`` at each run.
 
 Macro rows
 ~~~~~~~~~~
@@ -110,20 +110,20 @@ The six rows and their halos take 4 x 118.78 + 2 x 136.97 + 12 x 20 = 989.06 um 
      - Planned density
    * - Aligner
      - ``fsync_aligner`` (with the staging write, DOUT capture and W path)
-     - 339.3 um
-     - 59.9%
+     - 341.3 um
+     - 60.3%
    * - Ingress, with the east column
      - ``fsync_parser``, ``fsync_scheduler``, ``fsync_frame_pointers``
-     - 447.1 um
-     - 52.7%
+     - 459.1 um
+     - 53.6%
    * - Read-ahead
      - ``fsync_unpacker``
-     - 261.9 um
-     - 57.0%
+     - 259.3 um
+     - 58.0%
    * - West column
      - ``fsync_ingress``, ``fsync_config``, ``fsync_dpll``, ``fsync_mbist``, ``fsync_video_out`` and the top
      - full height
-     - 24.5%
+     - 24.2%
 
 The planned density assumes that each unit is placed inside its own band. Global placement runs at a target density of 60%, below the limit of 65% for any band, and ``flow/global_place.tcl`` and ``scripts/check_floorplan.sh`` report the density that each band actually starts from.
 
