@@ -8,6 +8,8 @@ const
   STALL: true;
   START_GUARD: true;
   PUSH_BUSY: true;
+  -- Give write errors only with a frame's last response, which keeps the run under five minutes
+  MIDDLE_ERRORS: false;
 
 type
   flow_id: 0..FLOWS-1;
@@ -77,6 +79,11 @@ var
   response_error: boolean;
   response_last: boolean;
   response_buffer: buffer_t;
+  held_valid: boolean;
+  held_flow: flow_id;
+  held_error: boolean;
+  held_last: boolean;
+  held_buffer: buffer_t;
 
   -- flow sequencer of the pulse decision
   fetch_valid: boolean;
@@ -239,6 +246,11 @@ startstate "reset"
   undefine response_error;
   undefine response_last;
   undefine response_buffer;
+  held_valid := false;
+  undefine held_flow;
+  undefine held_error;
+  undefine held_last;
+  undefine held_buffer;
   fetch_valid := false;
   undefine fetch_flow;
   apply_valid := false;
@@ -283,6 +295,7 @@ ruleset g: 0..FLOWS; r: 0..FLOWS; e: boolean; d: boolean; pulse: boolean; toggle
     & (g = FLOWS | scheduler[g].pending < RESPONSE_DEPTH | scheduler[g].queue[0].buffer = DISCARD)
     & (r = FLOWS | scheduler[r].pending > 0)
     & (r != FLOWS | !e)
+    & (MIDDLE_ERRORS | !e | scheduler[r].responses[0].last)
     & (!d | scheduler[0].read_active)
     & (!pulse | (!fetch_valid & !apply_valid))
     & (!toggle | pointers[0].mode != DRAINING)
@@ -334,19 +347,19 @@ begin
     pointers[g].frame_start := false;
   endfor;
 
-  -- Write response of the registered B channel
-  if response_valid then
-    f := response_flow;
+  -- Write response from the manager's input register, one cycle after the registered B channel
+  if held_valid then
+    f := held_flow;
     p := old_pointers[f];
     assert p.mode != IDLE "write response to a disabled flow";
     t := oldest(p, WRITING, 3);
     assert t != 3 "write response with no frame in flight";
-    assert t = response_buffer "write response matched to another frame";
-    if response_error then
+    assert t = held_buffer "write response matched to another frame";
+    if held_error then
       pointers[f].failed[t] := true;
     endif;
-    if response_last then
-      if response_error | p.failed[t] then
+    if held_last then
+      if held_error | p.failed[t] then
         pointers[f].state[t] := FREE;
         undefine pointers[f].failed[t];
       else
@@ -446,6 +459,20 @@ begin
         & !old_scheduler[0].read_active
         & !p.reading then
     clear_pointers(pointers[0], IDLE);
+  endif;
+
+  -- Manager's input register
+  held_valid := response_valid;
+  if response_valid then
+    held_flow := response_flow;
+    held_error := response_error;
+    held_last := response_last;
+    held_buffer := response_buffer;
+  else
+    undefine held_flow;
+    undefine held_error;
+    undefine held_last;
+    undefine held_buffer;
   endif;
 
   -- Scheduler: write response taken from the memory

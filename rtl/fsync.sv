@@ -3,7 +3,7 @@
 module fsync
   import fsync_pkg::*;
 #(
-  parameter int OUT_FIFO_DEPTH = 8
+  parameter int OUT_FIFO_DEPTH = 7
 ) (
   // North: core clock, station time, test and BIST
   input  logic           core_clk,

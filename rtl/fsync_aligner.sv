@@ -217,6 +217,9 @@ module fsync_aligner
   beat_t                      p_beat;
   logic [4:0]                 p_start;
   logic [5:0]                 p_fill_end;
+  logic [WORD_BYTES-1:0]      p_byte_kept;
+  logic [WORD_BYTES-1:0]      p_byte_enable;
+  logic [FLOWS-1:0]           p_partial_select;
   logic [WORD_INDEX_BITS-1:0] p_segment_word;
   logic                       p_segment_last;
   logic                       p_timestamp_equal;
@@ -271,8 +274,19 @@ module fsync_aligner
   assign new_frame = p_beat.packet_first && !state.frame_open && !timestamp_same;
   assign in_packet = p_beat.packet_first ? (state.frame_open || new_frame) : state.in_packet;
 
-  assign position_equal = {p_segment_word, p_start} == {state.word, state.offset};
-  assign position_behind = {p_segment_word, p_start} < {state.word, state.offset};
+  // Compare words and byte offsets apart, so that the start offset, which arrives late through
+  // its fanout to the rotation, meets only a 5-bit comparison.
+  logic word_equal;
+  logic word_behind;
+  logic offset_equal;
+  logic offset_behind;
+
+  assign word_equal = p_segment_word == state.word;
+  assign word_behind = p_segment_word < state.word;
+  assign offset_equal = p_start == state.offset;
+  assign offset_behind = p_start < state.offset;
+  assign position_equal = word_equal && offset_equal;
+  assign position_behind = word_behind || (word_equal && offset_behind);
   assign segment_drop = (p_beat.first && !new_frame) ? position_behind : (!p_beat.first && state.segment_drop);
   assign active = in_packet && !segment_drop;
 
@@ -388,15 +402,34 @@ module fsync_aligner
 
   assign p_accept = !p_valid || p_release;
 
-  // Compare the head's timestamp with every source the flow's state can come from.
+  // Compare the head's timestamp with every source the flow's state can come from. The
+  // comparison is loaded only with a buffered beat, never with an abort token, so it follows
+  // the beat's own flow and stays clear of the abort selection.
   logic head_forward;
+  logic beat_forward;
   logic head_timestamp_equal;
 
   assign head_forward = p_valid && (p_beat.flow == head_flow);
-  assign head_timestamp_equal = !head_forward ? (head.beat.timestamp == context_timestamp[head.beat.flow])
+  assign beat_forward = p_valid && (p_beat.flow == head.beat.flow);
+  assign head_timestamp_equal = !beat_forward ? (head.beat.timestamp == context_timestamp[head.beat.flow])
                               : new_frame ? (head.beat.timestamp == p_beat.timestamp)
                               : (head.beat.timestamp == state.timestamp);
   assign head_pop = head_valid && o_free && p_accept;
+
+  // Decode the byte masks and the partial word select of the head beat before it enters P
+  logic [WORD_BYTES-1:0] head_byte_kept;
+  logic [WORD_BYTES-1:0] head_byte_enable;
+  logic [FLOWS-1:0]      head_partial_select;
+
+  always_comb begin
+    for (int index = 0; index < WORD_BYTES; index++) begin
+      head_byte_kept[index] = 5'(index) < head_start;
+      head_byte_enable[index] = (!head_byte_kept[index] && (6'(index) < head_fill_end)) || (6'(index + WORD_BYTES) < head_fill_end);
+    end
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      head_partial_select[flow] = head.beat.flow == FLOW_BITS'(flow);
+    end
+  end
   assign abort_done = o_free && p_valid && p_abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -407,6 +440,9 @@ module fsync_aligner
       p_beat <= '0;
       p_start <= '0;
       p_fill_end <= '0;
+      p_byte_kept <= '0;
+      p_byte_enable <= '0;
+      p_partial_select <= '0;
       p_segment_word <= '0;
       p_segment_last <= 1'b0;
       p_timestamp_equal <= 1'b0;
@@ -421,6 +457,9 @@ module fsync_aligner
         p_beat <= head.beat;
         p_start <= head_start;
         p_fill_end <= head_fill_end;
+        p_byte_kept <= head_byte_kept;
+        p_byte_enable <= head_byte_enable;
+        p_partial_select <= head_partial_select;
         p_segment_word <= head_segment_word;
         p_segment_last <= head_segment_word == last_word;
         p_timestamp_equal <= head_timestamp_equal;
@@ -470,22 +509,24 @@ module fsync_aligner
   // The 16 beat bytes land in a 48-byte window that folds onto the 32-byte word.
   logic [47:0][7:0]           window;
   logic [WORD_BYTES-1:0][7:0] rotated;
-  logic [WORD_BYTES-1:0]      byte_enable;
-  logic [WORD_BYTES-1:0]      byte_kept;
   logic [WORD_BYTES-1:0][7:0] partial [FLOWS];
+  logic [WORD_BYTES-1:0][7:0] partial_selected;
   logic [WORD_BYTES-1:0][7:0] merged;
 
   assign window = {256'b0, p_beat.data} << {p_start, 3'b000};
 
+  // Select the flow's partial word with the one-hot select, which spreads its fanout
   always_comb begin
+    partial_selected = '0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      partial_selected = partial_selected | (partial[flow] & {WORD_BITS{p_partial_select[flow]}});
+    end
     for (int index = 0; index < WORD_BYTES; index++) begin
       rotated[index] = window[index];
       if (index < 16) begin
         rotated[index] = window[index] | window[index + WORD_BYTES];
       end
-      byte_kept[index] = 5'(index) < p_start;
-      byte_enable[index] = (!byte_kept[index] && (6'(index) < p_fill_end)) || (6'(index + WORD_BYTES) < p_fill_end);
-      merged[index] = byte_kept[index] ? partial[p_beat.flow][index] : rotated[index];
+      merged[index] = p_byte_kept[index] ? partial_selected[index] : rotated[index];
     end
   end
 
@@ -496,9 +537,9 @@ module fsync_aligner
     always_ff @(posedge clk_flow[flow] or negedge rst_n) begin
       if (!rst_n) begin
         partial_q <= '0;
-      end else if (o_free && p_valid && emit_data && (p_beat.flow == FLOW_BITS'(flow))) begin
+      end else if (o_free && p_valid && emit_data && p_partial_select[flow]) begin
         for (int index = 0; index < WORD_BYTES; index++) begin
-          if (byte_enable[index]) begin
+          if (p_byte_enable[index]) begin
             partial_q[index] <= rotated[index];
           end
         end
@@ -578,6 +619,9 @@ module fsync_aligner
 
   a_bytes: assert property (@(posedge clk) disable iff (reset_active)
     !pay_valid || ((pay_bytes != 5'd0) && (pay_bytes <= 5'd16)));
+
+  a_partial_select: assert property (@(posedge clk) disable iff (reset_active)
+    !(p_valid && !p_abort) || (p_partial_select == (FLOWS'(1) << p_beat.flow)));
 
   a_close_has_burst: assert property (@(posedge clk) disable iff (reset_active)
     !(p_valid && (p_closing || p_abort) && state.frame_open && !state.start_pending) || (state.burst_open));

@@ -61,6 +61,7 @@ module fsync_dpll
   logic [FLOWS-1:0][FREQUENCY_BITS-1:0] frequency;
 
   logic [FLOW_BITS-1:0]      read_flow;
+  logic [FLOW_BITS-1:0]      pending_flow;
   logic                      arrival_write;
   logic [TIME_BITS-1:0]      arrival_time_out;
   logic                      phase_write;
@@ -205,7 +206,8 @@ module fsync_dpll
     .completion_pending   (completion_pending),
     .completion_taken     (completion_taken),
     .read_flow            (read_flow),
-    .flow_completion_time (completion_time[read_flow]),
+    .pending_flow         (pending_flow),
+    .flow_completion_time (completion_time[pending_flow]),
     .flow_arrival_time    (arrival_time[read_flow]),
     .flow_arrival_valid   (arrival_valid[read_flow]),
     .flow_phase           (phase[read_flow]),

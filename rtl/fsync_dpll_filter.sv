@@ -27,8 +27,9 @@ module fsync_dpll_filter
   input  logic [FLOWS-1:0]          completion_pending,
   output logic [FLOWS-1:0]          completion_taken,
 
-  // State of the selected flow
+  // State of the selected flow, and the completion time of the next pending flow
   output logic [FLOW_BITS-1:0]      read_flow,
+  output logic [FLOW_BITS-1:0]      pending_flow,
   input  logic [TIME_BITS-1:0]      flow_completion_time,
   input  logic [TIME_BITS-1:0]      flow_arrival_time,
   input  logic                      flow_arrival_valid,
@@ -93,6 +94,7 @@ module fsync_dpll_filter
   // Pick the next event
   logic                 any_completion;
   logic [FLOW_BITS-1:0] completion_flow;
+  logic [FLOW_BITS-1:0] event_flow;
 
   assign any_completion = |completion_pending;
 
@@ -105,7 +107,12 @@ module fsync_dpll_filter
     end
   end
 
-  assign read_flow = (state == IDLE) ? (rtp_event_valid ? rtp_event_flow : completion_flow) : flow_select;
+  // The flow registers are read and written only outside IDLE, where the selection is
+  // registered. This keeps the state decode off the flow multiplexers, whose selects fan out
+  // wide. Only the completion time is read in IDLE, from the lowest pending flow.
+  assign event_flow = rtp_event_valid ? rtp_event_flow : completion_flow;
+  assign read_flow = flow_select;
+  assign pending_flow = completion_flow;
   assign rtp_event_pop = (state == IDLE) & rtp_event_valid;
 
   always_comb begin
@@ -279,8 +286,10 @@ module fsync_dpll_filter
   assign subtract = control.subtract;
 
   // Add in two cycles
-  // Every step except IDLE takes two cycles: the lower half and its carry are registered
-  // in the first, so the flow read multiplexers and operand selection fit each cycle.
+  // Every step except IDLE takes two cycles. The first registers the lower half of the sum,
+  // its carry and the upper halves of both operands, so the flow read multiplexers and the
+  // operand selection meet only the lower adder, and the second cycle holds only the upper
+  // adder ahead of the result's destination.
   localparam int LOW = W / 2;
 
   logic             second_half;
@@ -288,20 +297,26 @@ module fsync_dpll_filter
   logic [LOW:0]     sum_low;
   logic [LOW-1:0]   sum_low_held;
   logic             carry_held;
+  logic [W-LOW-1:0] operand_high_held;
+  logic [W-LOW-1:0] addend_high_held;
   logic [W-LOW-1:0] sum_high;
 
   assign addend = subtract ? ~operand_b : operand_b;
   assign sum_low = {1'b0, operand_a[LOW-1:0]} + {1'b0, addend[LOW-1:0]} + (LOW + 1)'(subtract);
-  assign sum_high = operand_a[W-1:LOW] + addend[W-1:LOW] + (W - LOW)'(carry_held);
+  assign sum_high = operand_high_held + addend_high_held + (W - LOW)'(carry_held);
   assign sum = {sum_high, sum_low_held};
 
   always_ff @(posedge clk_shared or negedge rst_n) begin
     if (!rst_n) begin
       sum_low_held <= '0;
       carry_held <= 1'b0;
+      operand_high_held <= '0;
+      addend_high_held <= '0;
     end else if (!second_half) begin
       sum_low_held <= sum_low[LOW-1:0];
       carry_held <= sum_low[LOW];
+      operand_high_held <= operand_a[W-1:LOW];
+      addend_high_held <= addend[W-1:LOW];
     end
   end
 
@@ -353,7 +368,7 @@ module fsync_dpll_filter
     if (state == IDLE || second_half) begin
       case (state)
         IDLE: begin
-          flow_select_next = read_flow;
+          flow_select_next = event_flow;
           if (rtp_event_valid) begin
             state_next = RTP_LOAD;
           end else if (any_completion) begin

@@ -74,11 +74,16 @@ module fsync_frame_pointers
   // ------------------------------------------------------------------
   // Flow state machine and gate enables on the ungated clock
 
-  logic [2:0] flow_state [FLOWS];
-  logic [1:0] flow_count [FLOWS];
+  logic [2:0]       flow_state [FLOWS];
+  logic [1:0]       flow_count [FLOWS];
+  logic [2:0]       state_next [FLOWS];
+  logic [1:0]       count_next [FLOWS];
   logic [FLOWS-1:0] quiet;
   logic [FLOWS-1:0] clear;
   logic             sequencer_busy;
+  logic             sequencer_next;
+  logic             shared_running;
+  logic             any_open_next;
 
   always_comb begin
     for (int flow = 0; flow < FLOWS; flow++) begin
@@ -87,69 +92,99 @@ module fsync_frame_pointers
   end
 
   // Open a gate three cycles before a flow starts, and close it two cycles after its drain ends
+  always_comb begin
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      state_next[flow] = flow_state[flow];
+      count_next[flow] = '0;
+      case (flow_state[flow])
+        IDLE: begin
+          if (flow_enable_request[flow]) begin
+            state_next[flow] = OPEN;
+          end
+        end
+        OPEN: begin
+          count_next[flow] = flow_count[flow] + 2'd1;
+          if (flow_count[flow] == 2'd2) begin
+            state_next[flow] = ACTIVE;
+            count_next[flow] = '0;
+          end
+        end
+        ACTIVE: begin
+          if (!flow_enable_request[flow]) begin
+            state_next[flow] = DRAIN;
+          end
+        end
+        DRAIN: begin
+          // Require two quiet cycles in a row, since the units raise their flags a cycle apart
+          count_next[flow] = quiet[flow] ? 2'd1 : 2'd0;
+          if (quiet[flow] && flow_count[flow] == 2'd1) begin
+            state_next[flow] = CLOSE;
+            count_next[flow] = '0;
+          end
+        end
+        CLOSE: begin
+          count_next[flow] = flow_count[flow] + 2'd1;
+          if (flow_count[flow] == 2'd1) begin
+            state_next[flow] = IDLE;
+            count_next[flow] = '0;
+          end
+        end
+        default: begin
+          state_next[flow] = IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    any_open_next = 1'b0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (state_next[flow] != IDLE) begin
+        any_open_next = 1'b1;
+      end
+    end
+  end
+
+  // The flow outputs and gate enables fan out across the block, so each one is a flip-flop
+  // loaded from the next state rather than a decode of the state register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int flow = 0; flow < FLOWS; flow++) begin
         flow_state[flow] <= IDLE;
         flow_count[flow] <= '0;
       end
+      flow_accept <= '0;
+      flow_draining <= '0;
+      flow_active <= '0;
+      flow_blank <= '1;
+      flow_clock_enable <= '0;
+      clear <= '0;
     end else begin
       for (int flow = 0; flow < FLOWS; flow++) begin
-        case (flow_state[flow])
-          IDLE: begin
-            flow_count[flow] <= '0;
-            if (flow_enable_request[flow]) begin
-              flow_state[flow] <= OPEN;
-            end
-          end
-          OPEN: begin
-            flow_count[flow] <= flow_count[flow] + 2'd1;
-            if (flow_count[flow] == 2'd2) begin
-              flow_state[flow] <= ACTIVE;
-              flow_count[flow] <= '0;
-            end
-          end
-          ACTIVE: begin
-            if (!flow_enable_request[flow]) begin
-              flow_state[flow] <= DRAIN;
-            end
-          end
-          DRAIN: begin
-            // Require two quiet cycles in a row, since the units raise their flags a cycle apart
-            flow_count[flow] <= quiet[flow] ? 2'd1 : 2'd0;
-            if (quiet[flow] && flow_count[flow] == 2'd1) begin
-              flow_state[flow] <= CLOSE;
-              flow_count[flow] <= '0;
-            end
-          end
-          CLOSE: begin
-            flow_count[flow] <= flow_count[flow] + 2'd1;
-            if (flow_count[flow] == 2'd1) begin
-              flow_state[flow] <= IDLE;
-              flow_count[flow] <= '0;
-            end
-          end
-          default: begin
-            flow_state[flow] <= IDLE;
-            flow_count[flow] <= '0;
-          end
-        endcase
+        flow_state[flow] <= state_next[flow];
+        flow_count[flow] <= count_next[flow];
+        flow_accept[flow] <= state_next[flow] == ACTIVE;
+        flow_draining[flow] <= state_next[flow] == DRAIN;
+        flow_active[flow] <= (state_next[flow] == ACTIVE) || (state_next[flow] == DRAIN);
+        flow_blank[flow] <= (state_next[flow] != ACTIVE) && (state_next[flow] != DRAIN);
+        flow_clock_enable[flow] <= state_next[flow] != IDLE;
+        clear[flow] <= state_next[flow] == OPEN;
       end
     end
   end
 
-  always_comb begin
-    for (int flow = 0; flow < FLOWS; flow++) begin
-      flow_accept[flow] = flow_state[flow] == ACTIVE;
-      flow_draining[flow] = flow_state[flow] == DRAIN;
-      flow_active[flow] = flow_accept[flow] || flow_draining[flow];
-      flow_blank[flow] = !flow_active[flow];
-      flow_clock_enable[flow] = flow_state[flow] != IDLE;
-      clear[flow] = flow_state[flow] == OPEN;
+  // Keep the shared gate open while any flow is out of Idle or the decision pipeline holds a
+  // flow. The pipeline moves only on shared clock edges, which a copy of the gate's own enable
+  // register predicts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shared_clock_enable <= 1'b0;
+      shared_running <= 1'b0;
+    end else begin
+      shared_clock_enable <= any_open_next || (shared_running ? sequencer_next : sequencer_busy);
+      shared_running <= shared_clock_enable;
     end
   end
-
-  assign shared_clock_enable = (flow_clock_enable != '0) || sequencer_busy;
 
   // ------------------------------------------------------------------
   // Per-flow pointer state on the flow clocks
@@ -157,6 +192,8 @@ module fsync_frame_pointers
   logic [FLOWS-1:0]        allocate;
   logic [FLOWS-1:0][1:0]   allocate_index;
   logic [FLOWS-1:0]        response;
+  logic                    response_error;
+  logic                    response_frame_end;
   logic [FLOWS-1:0]        apply;
   logic [1:0]              apply_rank;
   logic [FLOWS-1:0][1:0]   ready_count;
@@ -164,21 +201,38 @@ module fsync_frame_pointers
   logic [FLOWS-1:0]        stamp_valid;
   logic [FLOWS-1:0]        stamp_after_pulse;
 
+  // Register each write response at the input, decoded by flow, to keep the scheduler's response
+  // queue out of the buffer and counter logic of every flow. The flow takes the response one
+  // cycle later, like a later B handshake.
+  always_ff @(posedge clk_shared or negedge rst_n) begin
+    if (!rst_n) begin
+      response <= '0;
+      response_error <= 1'b0;
+      response_frame_end <= 1'b0;
+    end else begin
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        response[flow] <= write_response_valid && (write_response_flow == FLOW_BITS'(flow));
+      end
+      response_error <= write_response_error;
+      response_frame_end <= write_response_frame_end;
+    end
+  end
+
   for (genvar flow = 0; flow < FLOWS; flow++) begin : g_flow
     assign allocate[flow] = burst_valid && burst_frame_start && (burst_flow == FLOW_BITS'(flow));
-    assign response[flow] = write_response_valid && (write_response_flow == FLOW_BITS'(flow));
 
     fsync_frame_pointers_flow u_flow (
       .clk                (clk_flow[flow]),
       .rst_n              (rst_n),
       .clear              (clear[flow]),
       .active             (flow_accept[flow]),
+      .active_next        (state_next[flow] == ACTIVE),
       .draining           (flow_draining[flow]),
       .allocate           (allocate[flow]),
       .allocate_index     (allocate_index[flow]),
       .response_valid     (response[flow]),
-      .response_error     (write_response_error),
-      .response_frame_end (write_response_frame_end),
+      .response_error     (response_error),
+      .response_frame_end (response_frame_end),
       .station_ns         (station_ns),
       .reference_pulse    (reference_pulse),
       .apply              (apply[flow]),
@@ -311,6 +365,7 @@ module fsync_frame_pointers
   assign stall = apply_valid && allocate[apply_flow];
 
   assign sequencer_busy = fetch_valid || age_valid || late_valid || rule_valid || apply_valid;
+  assign sequencer_next = reference_pulse || fetch_valid || age_valid || late_valid || rule_valid || stall;
 
   // Age of the newest completion in ns, across a second boundary if needed. The pulse time
   // plus a second wraps at 2^30, and the difference is below a second, so 30 bits suffice.
@@ -466,6 +521,9 @@ module fsync_frame_pointers
 
   a_burst_of_live_flow: assert property (@(posedge clk) disable iff (reset_active)
     !write_burst_issued || (flow_state[write_burst_issued_flow] != IDLE));
+
+  a_frame_valid_accepted: assert property (@(posedge clk) disable iff (reset_active)
+    (read_frame_valid & ~flow_accept) == '0);
 
   a_response_of_live_flow: assert property (@(posedge clk) disable iff (reset_active)
     !write_response_valid || (flow_state[write_response_flow] != IDLE));

@@ -5,6 +5,7 @@ module fsync_frame_pointers_flow (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        active,
+  input  logic        active_next,
   input  logic        draining,
 
   input  logic        allocate,
@@ -330,8 +331,9 @@ module fsync_frame_pointers_flow (
         restart <= 1'b1;
       end
 
-      // Offer a frame one cycle after its start, once the scheduler has dropped the previous one
-      if (decide || lane_stop || !active || (video_restart && unfinished) || (allocate && take_shown)) begin
+      // Offer a frame one cycle after its start, once the scheduler has dropped the previous one.
+      // Withdraw it in the cycle the flow leaves Active, so that the scheduler needs no accept term.
+      if (decide || lane_stop || !active_next || (video_restart && unfinished) || (allocate && take_shown)) begin
         frame_valid <= 1'b0;
       end else if (frame_start) begin
         frame_valid <= 1'b1;
@@ -349,16 +351,27 @@ module fsync_frame_pointers_flow (
     end
   end
 
-  // Counters keep their values across a disable
+  // Count one cycle after the event, from registered steps, to keep the decisions out of the
+  // carry chains. Counters keep their values across a disable.
+  logic [1:0] drop_held;
+  logic       repeat_held;
+  logic [1:0] error_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      drop_held <= '0;
+      repeat_held <= 1'b0;
+      error_held <= '0;
       drops <= '0;
       repeats <= '0;
       errors <= '0;
     end else begin
-      drops <= drops + 16'(drop_step);
-      repeats <= repeats + 16'(repeat_step);
-      errors <= errors + 16'(error_step);
+      drop_held <= drop_step;
+      repeat_held <= repeat_step;
+      error_held <= error_step;
+      drops <= drops + 16'(drop_held);
+      repeats <= repeats + 16'(repeat_held);
+      errors <= errors + 16'(error_held);
     end
   end
 

@@ -269,10 +269,12 @@ module fsync_scheduler
   assign write_path_free = (!write_active || write_finishing) && !mem_awvalid && !(grant_valid && grant_write);
   assign read_path_free = !mem_arvalid && !(grant_valid && !grant_write);
 
+  // The frame pointer manager lowers read_frame_valid in the cycle a flow leaves Active, so it
+  // stands for flow_accept here and keeps that wide net off the grant path.
   always_comb begin
     for (int flow = 0; flow < FLOWS; flow++) begin
       write_request[flow] = write_path_free && head_write[flow] && (response_count[flow] != 4'(RESPONSE_DEPTH));
-      read_request[flow] = read_path_free && read_active[flow] && (read_credits[flow] != 3'd0) && flow_accept[flow] && read_frame_valid[flow] && !lane_restart[flow];
+      read_request[flow] = read_path_free && read_active[flow] && (read_credits[flow] != 3'd0) && read_frame_valid[flow] && !lane_restart[flow];
     end
   end
 
@@ -378,7 +380,7 @@ module fsync_scheduler
   // hands the shown buffer to the writer while reads of it can still start.
   always_comb begin
     for (int flow = 0; flow < FLOWS; flow++) begin
-      read_outstanding[flow] = (read_credits[flow] != 3'(READ_CREDITS)) || (read_active[flow] && flow_accept[flow] && read_frame_valid[flow] && !lane_restart[flow]);
+      read_outstanding[flow] = (read_credits[flow] != 3'(READ_CREDITS)) || (read_active[flow] && read_frame_valid[flow] && !lane_restart[flow]);
     end
   end
 

@@ -3,7 +3,7 @@
 module fsync_video_out
   import fsync_pkg::*;
 #(
-  parameter int OUT_FIFO_DEPTH = 8
+  parameter int OUT_FIFO_DEPTH = 7
 ) (
   input  logic                              clk,
   input  logic [FLOWS-1:0]                  clk_flow,

@@ -21,8 +21,8 @@ Pipeline
      - 2 beats
      - Takes a ``pay`` beat whenever it is not full, so ``pay_ready`` is a register decode. Converts the row to words (row x 100) and the pixel offset to bytes on the way in, so the ``pay`` signals must come straight from the parser's flip-flops.
    * - P
-     - beat, flow state
-     - Loads the flow's context (or the state just written by the previous beat of the same flow), decides frame, segment and burst events, rotates the beat into a 48-byte window folded onto the word, and merges it with the flow's partial word.
+     - beat, flow state, byte masks, partial word select
+     - Loads the flow's context (or the state just written by the previous beat of the same flow), decides frame, segment and burst events, rotates the beat into a 48-byte window folded onto the word, and merges it with the flow's partial word. The byte masks (bytes kept from the partial word, bytes written) and a one-hot select of the flow's partial word are decoded from the head beat on its way in, so P reads them from flip-flops.
    * - O
      - word, address, descriptor
      - Offers the finished word on ``stage_write_*`` and the descriptor on ``burst_*``. The descriptor leaves with or after the last write it depends on, so the scheduler never reads a word before it is written.
@@ -110,4 +110,4 @@ Parser stall
 Size and timing
 ~~~~~~~~~~~~~~~
 
-A quick synthesis (Yosys, generic ABC mapping to the slow library) gives about 16,000 cells and 306,000 um2, with 3,690 flip-flops. The eight partial words with their byte enables and read multiplexer are about half of it (8,000 cells), the flow contexts about 1,700 cells and the input buffer about 800. As an estimate from a unit-level placement at 50% density with buffering and gate sizing (not the block flow), it met a 6.9 ns clock. The longest path is the P stage's loop through the flow state: segment position compare, burst and slot checks, and the state multiplexer.
+A quick synthesis (Yosys, generic ABC mapping to the slow library) gives about 16,500 cells and 311,000 um2, with 3,760 flip-flops. The eight partial words with their byte enables and read multiplexer are about half of it (8,000 cells), the flow contexts about 1,700 cells and the input buffer about 800. As an estimate from a unit-level placement at 50% density with buffering and gate sizing (not the block flow), it met a 6.9 ns clock. The longest path is the P stage's loop through the flow state: segment position compare, burst and slot checks, and the state multiplexer. The position compare splits into a word compare and a 5-bit byte offset compare, so the start offset, which also drives the rotation, meets only the short one. The head's timestamp compare follows the head beat's own flow, never the abort selection, so ``flow_accept`` reaches only the P decision and the abort choice.

@@ -89,7 +89,7 @@ Clocks and state
 
 The per-flow registers (last timestamp bits, frame change time, completion time, phase and frequency, 110 bits) are in ``fsync_dpll_flow`` on ``clk_flow[f]``. The frame change queue and the filter's working registers are on ``clk_shared``. The filter's sequencer and the per-flow flags (pending completion, anchors, lock count and lock) are on the ungated ``core_clk``. This keeps the sequencer stepping if the shared gate closes while an event of the last draining flow is still in the filter, so that it is idle when a flow starts again. Writes for a flow that is not active are dropped.
 
-The filter has one 27-bit adder, one adder that compares against P, and one arithmetic shifter, used in turn by a sequencer of 19 states. Every state but the idle one takes two cycles: the lower 13 bits of the sum and their carry are registered in the first, and the upper 14 bits are added in the second. So the flow read multiplexers and the operand selection (decoded from the next state and registered) share a cycle with half an adder only. A new frequency waits one step in a register before it is saturated and written to the flow. The station time is one 26-bit addition per cycle, with the offset one second ahead kept ready.
+The filter has one 27-bit adder, one adder that compares against P, and one arithmetic shifter, used in turn by a sequencer of 19 states. Every state but the idle one takes two cycles. The lower 13 bits of the sum, their carry and the upper 14 bits of both operands are registered in the first, and the upper 14 bits are added in the second. So the flow read multiplexers and the operand selection (decoded from the next state and registered) share a cycle with half an adder only, and the second cycle holds the upper adder ahead of the result's destination. The flow registers are read and written only outside the idle state, through the flow selection register, so no state decode sits on the wide read multiplexers. In the idle state the filter reads only the completion time, of the lowest pending flow. A new frequency waits one step in a register before it is saturated and written to the flow. The station time is one 26-bit addition per cycle, with the offset one second ahead kept ready.
 
 Unit testbench
 ~~~~~~~~~~~~~~

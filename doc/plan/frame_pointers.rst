@@ -34,7 +34,9 @@ Flow state machine
      - ``flow_blank``; gate enable high
      - after two cycles
 
-The gate enable of a flow is high in every state but Idle. The clock gate adds a register, so the flow's first gated edge comes two cycles into Open, and Open lasts three cycles so that the clear meets at least two gated edges. Close keeps the gate open for the two edges after the drain, in which the last write response and the reader's last state change are taken. ``shared_clock_enable`` is high while any flow is out of Idle or the decision pipeline still holds a flow. All outputs of this table are decoded from the state register.
+The gate enable of a flow is high in every state but Idle. The clock gate adds a register, so the flow's first gated edge comes two cycles into Open, and Open lasts three cycles so that the clear meets at least two gated edges. Close keeps the gate open for the two edges after the drain, in which the last write response and the reader's last state change are taken. ``shared_clock_enable`` is high while any flow is out of Idle or the decision pipeline still holds a flow.
+
+Every output of this table, the gate enables and the clear are flip-flops loaded from the next state, so they change in the same cycle as the state register and reach the other units with no logic after the flip-flop. ``shared_clock_enable`` is loaded the same way, from the next flow states and the pipeline's next occupancy. The pipeline moves only on edges of ``clk_shared``, so the manager keeps a copy of the gate's own enable register to tell whether the next edge comes. The gate therefore sees exactly the enable that a decode of the present state would give.
 
 Flow state
 ~~~~~~~~~~
@@ -64,17 +66,19 @@ Flow state
      - 30 + 2
      - ``station_ns`` at the newest good completion, a valid flag, and a flag that the completion came after the last ``reference_pulse``
    * - Counters
-     - 3 x 16
-     - ``frame_drop_count``, ``frame_repeat_count``, ``frame_error_count``, wrapping; not cleared by a disable
+     - 3 x 16 + 5
+     - ``frame_drop_count``, ``frame_repeat_count``, ``frame_error_count``, wrapping; not cleared by a disable. Each adds its step of the previous cycle, held in a register of 2, 1 and 2 bits, so no decision feeds a carry chain directly
 
-Three events change a flow's buffers: a frame start (``burst_valid`` with ``burst_frame_start``), a write response (``write_response_valid``) and the pulse decision. A frame start touches a Free, Shown or Waiting buffer, a write response touches only the oldest Writing buffer, and the decision touches only Waiting and Shown buffers, so a frame start and a write response of the same flow in one cycle never touch the same buffer. A frame start and a decision of the same flow in one cycle both could, so the decision waits one cycle in that case. A frame start cannot wait, because the scheduler takes its answer from ``write_buffer_index`` in the next cycle.
+Three events change a flow's buffers: a frame start (``burst_valid`` with ``burst_frame_start``), a write response (registered from ``write_response_valid``) and the pulse decision. A frame start touches a Free, Shown or Waiting buffer, a write response touches only the oldest Writing buffer, and the decision touches only Waiting and Shown buffers, so a frame start and a write response of the same flow in one cycle never touch the same buffer. A frame start and a decision of the same flow in one cycle both could, so the decision waits one cycle in that case. A frame start cannot wait, because the scheduler takes its answer from ``write_buffer_index`` in the next cycle.
 
 Frame start and write responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The frame start choice of the protocol section (Free, finished Shown, oldest Waiting, none) is made in the cycle of ``burst_valid`` from the flow's registers, and ``write_buffer_valid``, ``write_buffer_flow`` and ``write_buffer_index`` are registered from it, one cycle after ``burst_valid``. A flow that is not Active gets index 3, which does not count as an error. Reads count as unfinished while the reader flag is set and either ``read_outstanding`` or ``read_frame_start`` is high.
 
-A write response goes to the flow's oldest Writing buffer. An error sets that buffer's failed bit. A response with ``write_response_frame_end`` turns the buffer Waiting and stamps it, or frees it when it failed, and ``frame_complete_valid`` and ``frame_complete_flow`` pulse one cycle later in either case.
+Write responses are registered at the manager's input, decoded by flow, on ``clk_shared``. The flow takes a response one cycle after ``write_response_valid``, which the protocol treats like a B handshake one cycle later. The register keeps the scheduler's response queue and the flow decode out of the buffer and counter logic of the eight flows. The response still counts in ``write_outstanding`` during the cycle of ``write_response_valid``, and the drain needs two quiet cycles, so the flow always takes its last response before it leaves Drain.
+
+A write response goes to the flow's oldest Writing buffer. An error sets that buffer's failed bit. A response with ``write_response_frame_end`` turns the buffer Waiting and stamps it, or frees it when it failed. ``frame_complete_valid`` and ``frame_complete_flow`` pulse in the same cycle, one cycle after ``write_response_valid``, so the DPLL stamps the completion at the same edge as the flow does.
 
 Decision pipeline
 ~~~~~~~~~~~~~~~~~
@@ -116,23 +120,25 @@ Outputs
    * - ``read_frame_start[f]``, ``read_buffer[f]``
      - Registered pulse, six to thirteen cycles after ``reference_pulse`` (one more when stalled)
    * - ``read_frame_valid[f]``
-     - Registered; rises one cycle after ``read_frame_start[f]``, falls at a lane restart, at a repeat with nothing to show, when the Shown buffer goes to the writer, and when the flow is not Active
+     - Registered; rises one cycle after ``read_frame_start[f]``, falls at a lane restart, at a repeat with nothing to show, when the Shown buffer goes to the writer, and in the cycle in which ``flow_accept[f]`` falls, so it is never high while ``flow_accept[f]`` is low
    * - ``lane_restart[f]``
      - Registered; rises at a pulse or a ``video_restart[f]`` with reads unfinished, and while draining with reads unfinished; falls when the reads are finished
    * - ``frame_complete_valid``, ``_flow``
      - Registered, one cycle after a write response with frame end
+   * - ``frame_drop_count[f]``, ``frame_repeat_count[f]``, ``frame_error_count[f]``
+     - Registered; change two cycles after the decision or frame start that counts, and three cycles after ``write_response_valid`` of an errored frame end
    * - ``flow_*``, gate enables
-     - Decoded from the flow state register
+     - Flip-flops loaded from the next flow state, in the same cycle as the state
 
 Checks in the RTL
 ~~~~~~~~~~~~~~~~~
 
-Assertions check that a write response finds a Writing buffer, that at most one buffer is Shown and the reader reads it, that Waiting frames are older than Writing ones, that no pulse comes while the pipeline is busy, and that no AW or write response belongs to an Idle flow.
+Assertions check that a write response finds a Writing buffer, that at most one buffer is Shown and the reader reads it, that Waiting frames are older than Writing ones, that no pulse comes while the pipeline is busy, that ``read_frame_valid`` is never high without ``flow_accept``, and that no AW or write response belongs to an Idle flow.
 
 Size
 ~~~~
 
-A quick synthesis (Yosys, ABC mapping to the slow library, no sizing) gives 6,362 cells and 109,500 um2, with 1,161 flip-flops: 784 in the flow states (384 of them counters and 256 completion stamps), 40 in the flow state machines and about 340 in the pulse timing and decision pipeline. Stamps and ages in ns cost about 560 cells and 126 flip-flops over stamps in units of 1,024 ns. The counters' incrementers take about 950 cells and the eight copies of the buffer choice logic most of the rest. This is well above the 1,500 cells planned. Sharing one copy of the choice logic for frame starts, one for write responses and one for decisions, with the flow's state multiplexed in, would save an estimated 1,000 cells, since each event comes at most once per cycle.
+A quick synthesis (Yosys, ABC mapping to the slow library, no sizing) gives 6,485 cells and 114,100 um2, with 1,253 flip-flops: 824 in the flow states (384 of them counters, 40 counter steps and 256 completion stamps), 90 in the flow state machines with their output and gate enable flip-flops, 10 in the write response register and about 330 in the pulse timing and decision pipeline. Stamps and ages in ns cost about 560 cells and 126 flip-flops over stamps in units of 1,024 ns. The counters' incrementers take about 950 cells and the eight copies of the buffer choice logic most of the rest. This is well above the 1,500 cells planned. Sharing one copy of the choice logic for frame starts, one for write responses and one for decisions, with the flow's state multiplexed in, would save an estimated 1,000 cells, since each event comes at most once per cycle.
 
 Unit testbench
 ~~~~~~~~~~~~~~

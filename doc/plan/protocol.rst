@@ -156,7 +156,7 @@ What the scheduler must provide
 
 * Write responses of one flow in request order, each with the frame end flag of its burst.
 * The buffer answer for a frame start used in the cycle in which the descriptor sits in the descriptor register.
-* ``read_outstanding[f]`` high from the cycle after ``read_frame_start[f]`` until the frame's reads are finished: while the scheduler may still issue a read burst of that frame (bursts left, ``flow_accept[f]``, ``read_frame_valid[f]`` and not ``lane_restart[f]``), or holds a read-ahead slot of the flow.
+* ``read_outstanding[f]`` high from the cycle after ``read_frame_start[f]`` until the frame's reads are finished: while the scheduler may still issue a read burst of that frame (bursts left, ``read_frame_valid[f]`` and not ``lane_restart[f]``), or holds a read-ahead slot of the flow. The manager lowers ``read_frame_valid[f]`` in the cycle in which ``flow_accept[f]`` falls, so a drained flow issues no read.
 
 Without the first term of the last item, ``read_outstanding`` can be low in the cycles between a frame start and its first read grant, and while a starved lane waits for its next grant, and step 2 above could then hand the writer a buffer that the reader has not finished.
 
@@ -177,14 +177,14 @@ The protocol was model-checked before the RTL was written. ``make model`` genera
      - Ownership (no write to the buffer being read, no frame taken with writes in flight), data (the frame taken is complete and newer than or equal to the last one), order (at most one frame passed per pulse), decisions from the first frame shown, before and after lock (a steady sender changes offset once at most, a slow one never drops, a fast one never repeats after a drop, the kinds alternate only after the phase moved by more than W - J), no overwrite or discard without faults, a new frame at least every second pulse, every drain finishes and a new frame is always reachable (liveness)
      - 3.4 million states, about 35 s
    * - ``models/pointer_pipeline.m``
-     - One flow, cycle by cycle: descriptor register, a descriptor queue of 2, response flags of 2, the flow buffer, the manager's allocation in the descriptor cycle, the registered B channel, the two-stage flow sequencer with its stall, the read start and ``read_outstanding`` as required above, disable and enable.
+     - One flow, cycle by cycle: descriptor register, a descriptor queue of 2, response flags of 2, the flow buffer, the manager's allocation in the descriptor cycle, the registered B channel and the manager's write response register behind it, the two-stage flow sequencer with its stall, the read start and ``read_outstanding`` as required above, disable and enable.
      - A write response always finds the frame it belongs to, no burst is written to a buffer that is not Writing or that is being read, the reader never takes an incomplete frame, every frame start gets its buffer answer in time, the queue never overflows, the sequencer stalls at most one cycle, nothing is left outstanding when a flow is enabled again
-     - 19.6 million states, about 165 s
+     - 15.3 million states, about 130 s
 
 What each model leaves out:
 
 * ``frame_buffers.m`` takes the DPLL phase as the exact nominal completion age. The filter's residual error is folded into the sender's wander, and its lock is an event of the model. Before lock it decides on the ticks since the newest completion, which lag the nominal age by up to the write response latency (the settings rule's B). With that lag a read lead of 6 ticks lets a fast sender overwrite a waiting frame before lock, so the model's read lead is 7. Time is in coarse ticks, so the ratio of the read lead to the period is far larger than at 720p. Middle bursts of a frame are left out, because only the first and the last response of a frame change its state. In the fault mode the sender keeps a steady period, because drift with faults exceeds five minutes and adds no new ownership case.
-* ``pointer_pipeline.m`` has one flow, because the manager keeps each flow's state apart and flows meet only at the one-per-cycle descriptor and response ports, which the model has. The queues are two deep instead of four and eight. The decision rule is a free choice in each sequencer stage, since ``frame_buffers.m`` checks the rule, so the model shows that any decision is applied safely. Lane restarts, ``read_frame_valid`` and write errors inside the pipeline are left to the first model.
+* ``pointer_pipeline.m`` has one flow, because the manager keeps each flow's state apart and flows meet only at the one-per-cycle descriptor and response ports, which the model has. The queues are two deep instead of four and eight. The decision rule is a free choice in each sequencer stage, since ``frame_buffers.m`` checks the rule, so the model shows that any decision is applied safely. Lane restarts and ``read_frame_valid`` are left to the first model. A write error comes only with a frame's last response, which frees the buffer at once. An error in an earlier response only sets the failed bit, which the first model covers, and allowing it in every response takes this model to 52 million states and well past five minutes.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~

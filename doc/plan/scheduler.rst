@@ -50,7 +50,7 @@ Requests and grant
    * - Write burst of flow f
      - The queue head of f is not a discard; fewer than eight write responses of f are outstanding; the W sequencer is idle or issues its last staging read in this cycle; ``mem_awvalid`` is low; the grant register holds no write.
    * - Read burst of flow f
-     - A read frame of f is in progress with bursts left; f holds fewer than four read-ahead slots; ``flow_accept[f]``, ``read_frame_valid[f]`` and not ``lane_restart[f]``; ``mem_arvalid`` is low; the grant register holds no read.
+     - A read frame of f is in progress with bursts left; f holds fewer than four read-ahead slots; ``read_frame_valid[f]`` and not ``lane_restart[f]``; ``mem_arvalid`` is low; the grant register holds no read. ``read_frame_valid[f]`` is low whenever ``flow_accept[f]`` is, so the condition needs no accept term. This keeps the accept net, which spans the block, off the grant decision.
 
 The eight write requests and the eight read requests each go to a round-robin pick whose pointer moves to the flow after the one granted. When both picks find a request, the kind that was not granted last wins. The decision is made in the cycle before the grant register is valid, and the queue pop, the W sequencer load, the read position update and the response flag push happen at the same edge that loads the grant register, so the same request can never be granted twice. A waiting write is passed by at most seven other writes and, while writes and reads compete, the two kinds alternate, so no request waits for more than 15 grants, as the interface specification states.
 
