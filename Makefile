@@ -24,7 +24,7 @@ lock:
 
 # Bench, mutants and design checks
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(OUT)/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(OUT)/function
 
 bench: function
 

@@ -28,7 +28,7 @@ First review
    * - R3
      - A locked sender whose frames complete within the write-response spread of the pulse shows N, N, N+2, N+3, N+3.
      - high
-     - A frame is available only a guard time before the pulse, and drops and repeats use the filtered completion phase with a hysteresis window.
+     - A frame is available only when its measured completion age at the pulse is at least the guard time. Drops and repeats use the DPLL's filtered completion phase, or the measured age before the DPLL locks, with a hysteresis window.
      - Frame buffer model (``make model``); ``sync``
    * - R4
      - A 1.1 KB read-back takes 3.5 us on the 32-bit answer stream. Stalling the parser that long overflows the ingress FIFO at full load.

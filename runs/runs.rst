@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, ideal clocks and placement parasitics, for ``core_clk`` in the ``func`` mode. Hold, overflow and DRC wait for the clock tree and routing. Cells are the floorplan stage's count of the flat netlist without buffers, except in the first row, which gives the total of the per-unit synthesis report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (without buffers)
+     - Die (um)
+     - Record
+   * - 06:03 first synthesis
+     - 37641aa
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 87,955
+     -
+     - first synthesis at full size
+   * - 06:16 first placement
+     - 37641aa
+     - detailed placement, no setup repair
+     - -2.065
+     - -121.0
+     - not run
+     - not run
+     - not run
+     - 87,408
+     - 2,874.24 x 2,052.54
+     - first placement
+   * - 07:03 placement
+     - fd0cb85 with part of the timing fixes
+     - detailed placement, no setup repair
+     - -1.119
+     - -15.79
+     - not run
+     - not run
+     - not run
+     - 90,572
+     - 2,887.20 x 2,063.88
+     - none (intermediate)
+   * - 08:00 placement
+     - b093276
+     - detailed placement with setup repair
+     - +0.075
+     - 0
+     - not run
+     - not run
+     - not run
+     - 89,615
+     - 2,880.96 x 2,060.10
+     - placed run with the RTL fixes and setup repair
