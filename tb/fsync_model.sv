@@ -12,6 +12,9 @@ package fsync_model;
   int errors = 0;
   string first_error = "";
 
+  // Set when the bench first asserts the resets; nothing at the ports is judged or answered before
+  bit resets_applied = 0;
+
   // Settings that the bench has written into the block
   int frame_lines = 720;
   real guard_ns = 20000.0;
@@ -726,10 +729,26 @@ package fsync_model;
       end
     endfunction
 
+    // A frame that its sender has finished and whose last write response has arrived
+    static function bit completed(int flow, int number);
+      return frames[flow].exists(number) && number < senders[flow].frame && frames[flow][number].complete()
+             && !frames[flow][number].abandon_ok;
+    endfunction
+
+    // Completions since the flow was last enabled
+    static function int completions(int flow);
+      int count;
+      count = 0;
+      for (int number = min_frame[flow]; number <= newest_frame[flow]; number++) begin
+        count += completed(flow, number);
+      end
+      return count;
+    endfunction
+
     // Age of the newest completion at the pulse that follows it, one period after the pulse before it
     static function real completion_age(int flow);
       for (int number = newest_frame[flow]; number >= 0; number--) begin
-        if (frames[flow].exists(number) && frames[flow][number].complete() && pulse_ns.size() > 1) begin
+        if (completed(flow, number) && pulse_ns.size() > 1) begin
           for (int index = pulse_ns.size() - 1; index >= 0; index--) begin
             if (pulse_ns[index] < frames[flow][number].complete_ns) begin
               return pulse_ns[index] + (pulse_ns[1] - pulse_ns[0]) - frames[flow][number].complete_ns;
@@ -844,6 +863,10 @@ package fsync_model;
     return ops::completion_age(flow);
   endfunction
 
+  function automatic int completions(int flow);
+    return ops::completions(flow);
+  endfunction
+
   function automatic void disable_at_delivery(int enables);
     ops::disable_at_delivery(enables);
   endfunction
@@ -869,7 +892,6 @@ package fsync_model;
     int base_frame;
     int frame;
     int index;
-    int stop_frame;
     logic [31:0] destination_ip;
     logic [15:0] destination_port;
     logic [31:0] rtp_sequence;
@@ -895,7 +917,6 @@ package fsync_model;
       base_frame = 0;
       frame = 0;
       index = 0;
-      stop_frame = -1;
       destination_ip = flow_ip(sender_flow);
       destination_port = flow_port(sender_flow);
       rtp_sequence = 32'h0001_FFF0 + 32'(sender_flow) * 32'h0100_0000;
@@ -935,7 +956,7 @@ package fsync_model;
     endfunction
 
     function bit ready(real now_ns);
-      return running && (stop_frame < 0 || frame < stop_frame) && due_ns() <= now_ns;
+      return running && due_ns() <= now_ns;
     endfunction
 
     function logic [31:0] timestamp(int number);

@@ -266,8 +266,9 @@ module fsync_tb;
     ptp_nanoseconds <= 30'(station % 64'd1_000_000_000);
   end
 
-  // Reference frame pulse, one core cycle wide
+  // Reference frame pulse, one core cycle wide; pulse_now asks for a single one at the next edge
   bit pulses_on = 0;
+  bit pulse_now = 0;
   int pulse_cycles = 17760;
   int pulse_countdown = 0;
 
@@ -276,7 +277,10 @@ module fsync_tb;
       pulse_ns.push_back($realtime);
       decide_pulses($realtime, 0);
     end
-    if (pulses_on && pulse_countdown == 0) begin
+    if (pulse_now) begin
+      ref_frame_pulse <= 1'b1;
+      pulse_now = 0;
+    end else if (pulses_on && pulse_countdown == 0) begin
       ref_frame_pulse <= 1'b1;
       pulse_countdown = pulse_cycles - 1;
     end else begin
@@ -379,6 +383,7 @@ module fsync_tb;
     core_rst_n = 1'b0;
     net_rst_n = 1'b0;
     vid_rst_n = 1'b0;
+    resets_applied = 1;
     #200;
     vid_rst_n = 1'b1;
     #37;
@@ -432,11 +437,14 @@ module fsync_tb;
     end
   endfunction
 
-  // Stop every sender at its next frame boundary and let the last frames complete
+  // Stop every sender after the packet on the wire; the frame that it cuts is left unfinished
   function automatic void stop_all_senders();
     for (int flow = 0; flow < FLOWS; flow++) begin
       if (senders[flow].running) begin
-        senders[flow].stop_frame = senders[flow].frame + 1;
+        senders[flow].running = 0;
+        if (senders[flow].index != 0 && frames[flow].exists(senders[flow].frame)) begin
+          frames[flow][senders[flow].frame].abandon_ok = 1;
+        end
       end
     end
   endfunction
@@ -446,19 +454,11 @@ module fsync_tb;
   logic [31:0] underrun_at_stop;
 
   task automatic stop_senders();
-    bit sending;
     stop_all_senders();
-    do begin
-      @(posedge core_clk);
-      sending = 0;
-      for (int flow = 0; flow < FLOWS; flow++) begin
-        sending |= senders[flow].running && senders[flow].frame < senders[flow].stop_frame;
-      end
-    end while (sending);
     #15000;
     read_register(REG_UNDERRUN, underrun_at_stop);
     pulses_on = 0;
-    #40000;
+    #10000;
     decide_pulses($realtime, 1);
   endtask
 

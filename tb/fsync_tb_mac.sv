@@ -91,6 +91,10 @@ module fsync_tb_mac
       end
       return;
     end
+    if (frame.probe_flow >= 0) begin
+      packets_accepted[frame.probe_flow]++;
+      return;
+    end
     if (frame.flow >= 0) begin
       // A bench fault (+fault=3) hides one delivered packet from the model
       if (fault == 3 && video_packets == 300) begin
@@ -123,7 +127,7 @@ module fsync_tb_mac
       rx_axis_tuser <= 1'b0;
       rx_axis_tkeep <= '0;
       rx_axis_tdata <= '0;
-    end else begin
+    end else if (resets_applied) begin
       if (rx_axis_tvalid && rx_axis_tready) begin
         position += 16;
         if (rx_axis_tlast) begin
@@ -181,7 +185,7 @@ module fsync_tb_mac
         answer_words.delete();
       end
       cfg_axis_tready <= 1'b0;
-    end else begin
+    end else if (resets_applied) begin
       if (cfg_axis_tvalid && cfg_axis_tready) begin
         if (cfg_axis_tkeep != 4'hF) begin
           fail($sformatf("cfg_axis_tkeep %h", cfg_axis_tkeep));

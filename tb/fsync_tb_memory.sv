@@ -50,8 +50,15 @@ module fsync_tb_memory
   bit b_shuffle;
   bit hold;
   bit hold_reads;
+  bit hold_writes;
   int b_errors[FLOWS];
   int r_errors[FLOWS];
+
+  // A write response of a frame's last burst that arrives between b_last_hold_from_ns and
+  // b_last_release_ns waits until b_last_release_ns, which the bench may still move, so that it can
+  // place a frame's completion against the reference pulse
+  real b_last_hold_from_ns[FLOWS];
+  real b_last_release_ns[FLOWS];
 
   // Outstanding work
   int write_flow[$];
@@ -64,6 +71,7 @@ module fsync_tb_memory
   int b_frame[FLOWS][$];
   logic [1:0] b_response[FLOWS][$];
   longint b_due[FLOWS][$];
+  bit b_held[FLOWS][$];
   logic [31:0] r_address[FLOWS][$];
   longint r_due[FLOWS][$];
   bit r_bad[FLOWS][$];
@@ -79,6 +87,9 @@ module fsync_tb_memory
   longint read_bursts;
   longint read_beats;
 
+  // Flows of the write bursts in the order of their AW handshakes
+  int aw_flows[$];
+
   initial begin
     aw_ready_percent = 100;
     w_ready_percent = 100;
@@ -90,6 +101,7 @@ module fsync_tb_memory
     b_shuffle = 0;
     hold = 0;
     hold_reads = 0;
+    hold_writes = 0;
     fault = 0;
     void'($value$plusargs("fault=%d", fault));
     write_bursts = 0;
@@ -99,6 +111,8 @@ module fsync_tb_memory
     for (int flow = 0; flow < FLOWS; flow++) begin
       b_errors[flow] = 0;
       r_errors[flow] = 0;
+      b_last_hold_from_ns[flow] = 0.0;
+      b_last_release_ns[flow] = 0.0;
     end
     clear();
   end
@@ -114,6 +128,7 @@ module fsync_tb_memory
       b_frame[flow].delete();
       b_response[flow].delete();
       b_due[flow].delete();
+      b_held[flow].delete();
       r_address[flow].delete();
       r_due[flow].delete();
       r_bad[flow].delete();
@@ -147,7 +162,8 @@ module fsync_tb_memory
   function automatic int pick_flow(bit from_b);
     int choices[$];
     for (int flow = 0; flow < FLOWS; flow++) begin
-      if (from_b && b_due[flow].size() > 0 && b_due[flow][0] <= cycle) begin
+      if (from_b && b_due[flow].size() > 0 && b_due[flow][0] <= cycle
+          && !(b_held[flow][0] && $realtime < b_last_release_ns[flow])) begin
         choices.push_back(flow);
       end
       if (!from_b && r_due[flow].size() > 0 && r_due[flow][0] <= cycle) begin
@@ -177,7 +193,7 @@ module fsync_tb_memory
       mem_rdata <= '0;
       mem_rresp <= '0;
       mem_rlast <= 1'b0;
-    end else begin
+    end else if (resets_applied) begin
       cycle++;
 
       // Write address
@@ -185,6 +201,7 @@ module fsync_tb_memory
         void'(check_burst("AW", mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst));
         write_flow.push_back(int'(mem_awid));
         write_address.push_back(mem_awaddr);
+        aw_flows.push_back(int'(mem_awid));
       end
 
       // Write data, joined to its address in order
@@ -223,6 +240,9 @@ module fsync_tb_memory
         b_frame[flow].push_back(number);
         b_response[flow].push_back(response);
         b_due[flow].push_back(cycle + longint'(b_latency_max > 0 ? $urandom_range(b_latency_max) : 0));
+        b_held[flow].push_back(int'((address - buffer_address(flow, 0)) % 32'h0040_0000) / 256
+                               == (frame_lines * ROW_WORDS - 1) / BURST_WORDS
+                               && $realtime >= b_last_hold_from_ns[flow] && $realtime < b_last_release_ns[flow]);
         write_bursts++;
       end
 
@@ -232,6 +252,7 @@ module fsync_tb_memory
         flow = int'(mem_bid);
         write_response(flow, b_frame[flow].pop_front(), b_response[flow].pop_front(), $realtime);
         void'(b_due[flow].pop_front());
+        void'(b_held[flow].pop_front());
       end
 
       // Read address
@@ -308,7 +329,7 @@ module fsync_tb_memory
         end
       end
 
-      mem_awready <= !hold && $urandom_range(99) < aw_ready_percent;
+      mem_awready <= !hold && !hold_writes && $urandom_range(99) < aw_ready_percent;
       mem_wready <= !hold && $urandom_range(99) < w_ready_percent;
       mem_arready <= !hold && !hold_reads && $urandom_range(99) < ar_ready_percent;
     end

@@ -167,6 +167,7 @@ package fsync_tb_pkg;
     bit expected_accept;
     bit fate_unknown;
     int enable_write;
+    int probe_flow;
 
     function new();
       tuser = 0;
@@ -180,6 +181,7 @@ package fsync_tb_pkg;
       expected_accept = 1;
       fate_unknown = 0;
       enable_write = -1;
+      probe_flow = -1;
     endfunction
 
     function void put8(logic [7:0] value);
@@ -402,6 +404,26 @@ package fsync_tb_pkg;
       default: begin
       end
     endcase
+    return frame;
+  endfunction
+
+  // Short video packet with one sample row data header of 20 bytes at the start of row 0
+  function automatic packet probe_frame(logic [31:0] destination_ip, logic [15:0] destination_port, int number);
+    packet frame;
+    int ip_start;
+    frame = new();
+    ip_start = frame.open_udp(SENDER_IP, destination_ip, 16'd5004, destination_port, 0);
+    frame.put8(8'h80);
+    frame.put8(8'd96);
+    frame.put16(16'(number));
+    frame.put32(32'h7000_0000 + 32'(number));
+    frame.put32(32'h0000_2000);
+    frame.put16(16'h0000);
+    frame.put48({16'd20, 16'd0, 16'd0});
+    for (int k = 0; k < 20; k++) begin
+      frame.put8(8'(k + 1));
+    end
+    frame.close_udp(ip_start);
     return frame;
   endfunction
 

@@ -123,7 +123,7 @@ module fsync_tb_ports
     aw_payload = {mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst};
     w_payload = {mem_wdata, mem_wstrb, mem_wlast};
     ar_payload = {mem_arid, mem_araddr, mem_arlen, mem_arsize, mem_arburst};
-    core_out_of_reset = core_rst_n ? core_out_of_reset + 1 : 0;
+    core_out_of_reset = core_rst_n && resets_applied ? core_out_of_reset + 1 : 0;
 
     if (!core_rst_n) begin
       if (mem_awvalid || mem_wvalid || mem_arvalid || mem_bready || mem_rready) begin
@@ -196,7 +196,9 @@ module fsync_tb_ports
     net_out_of_reset = net_rst_n ? net_out_of_reset + 1 : 0;
     core_reset_net_cycles = core_rst_n ? 0 : core_reset_net_cycles + 1;
 
-    if (!net_rst_n) begin
+    if (!resets_applied) begin
+      net_out_of_reset = 0;
+    end else if (!net_rst_n) begin
       rx_open = 0;
       rx_last_taken = 0;
       release_together = !core_rst_n;
@@ -268,7 +270,7 @@ module fsync_tb_ports
 
   // Known values on the video outputs
   always @(posedge vid_clk) begin
-    vid_out_of_reset = vid_rst_n ? vid_out_of_reset + 1 : 0;
+    vid_out_of_reset = vid_rst_n && resets_applied ? vid_out_of_reset + 1 : 0;
     if (vid_out_of_reset > 1 && $isunknown({vout_data, vout_de, vout_hsync, vout_vsync})) begin
       protocol_error("unknown value on a video output");
     end

@@ -87,7 +87,9 @@
     for (int flow = 0; flow < FLOWS; flow++) begin
       senders[flow].virus = virus;
     end
-    start_locked(8'hFF, 0.5 * pulse_period_ns());
+    // Start the frames half a period after the first pulse, which has passed during the set-up, so that
+    // every flow completes nine frames and shows LOCKED before the senders stop
+    start_locked(8'hFF, -0.5 * pulse_period_ns());
     wait_pulses(3);
 
     // Clear UNDERRUN once the first frames are out, so that it covers the measured window
@@ -131,12 +133,85 @@
       end
     end
     stop_senders();
+    if (!virus) begin
+      check_locked(8'hFF);
+    end
     check_counters(8'hFF, 1);
     expect_zero_underrun();
     expect_frame_errors(8'hFF);
     if (overflow_drops != 0 || error_drops != 0 || parse_drops != 0) begin
       fail("packets were dropped under the sustained workload");
     end
+  endtask
+
+  // Send the next packet of every sender and let the block take them
+  task automatic send_to_every_flow();
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      mac_urgent.push_back(senders[flow].next_packet());
+    end
+    while (mac_urgent.size() > 0 || u_mac.current != null) begin
+      @(posedge net_clk);
+    end
+    #3000;
+  endtask
+
+  // With a write burst of every flow waiting, the grants go round the flows in order
+  // Each flow first gets a 640-byte packet that starts a new frame, which also closes the frame that
+  // stop_senders cut. Then AW is held while a second such packet of each flow arrives, which pushes
+  // bursts 2 and 3 and leaves burst 4 open, so no packet waits for a staging slot. The first flow's
+  // burst waits at the port, and the next sixteen AW handshakes must go round the flows twice.
+  task automatic check_write_order();
+    int first;
+    real deadline;
+
+    // The pulses have stopped, so the raster runs on without a frame to compare
+    raster_check_from_ns = 1.0e12;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      next_frame(flow);
+      senders[flow].payload = 640;
+    end
+    send_to_every_flow();
+    u_memory.hold_writes = 1;
+    send_to_every_flow();
+
+    // Release AW and take the next sixteen handshakes
+    first = u_memory.aw_flows.size();
+    u_memory.hold_writes = 0;
+    deadline = $realtime + 20000.0;
+    while (u_memory.aw_flows.size() < first + 2 * FLOWS && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (u_memory.aw_flows.size() < first + 2 * FLOWS) begin
+      fail($sformatf("only %0d write bursts after the AW hold, expected %0d", u_memory.aw_flows.size() - first, 2 * FLOWS));
+    end else begin
+      string order;
+      bit in_turn;
+      order = "";
+      in_turn = 1;
+      for (int k = 0; k < 2 * FLOWS; k++) begin
+        order = {order, $sformatf(" %0d", u_memory.aw_flows[first + k])};
+        if (k > 0 && u_memory.aw_flows[first + k] != (u_memory.aw_flows[first + k - 1] + 1) % FLOWS) begin
+          in_turn = 0;
+        end
+      end
+      if (!in_turn) begin
+        fail($sformatf("write bursts granted out of turn with every flow waiting:%s", order));
+      end else begin
+        note($sformatf("write bursts granted in turn:%s", order));
+      end
+    end
+  endtask
+
+  // A core reset returns every register to its reset value
+  task automatic core_reset_readback();
+    @(posedge core_clk);
+    #1.3;
+    core_rst_n = 1'b0;
+    core_reset();
+    #300;
+    core_rst_n = 1'b1;
+    repeat (12) @(posedge net_clk);
+    check_reset_registers("after the core reset");
   endtask
 
   task automatic test_workload();
@@ -147,6 +222,8 @@
   task automatic test_virus();
     watchdog_ns = 1.8e6;
     line_rate_traffic(1, 3);
+    check_write_order();
+    core_reset_readback();
   endtask
 
   // Every flow disabled; reference timing runs and configuration is exchanged
@@ -158,7 +235,7 @@
     for (int flow = 0; flow < FLOWS; flow++) begin
       black_allowed_until[flow] = 0.0;
     end
-    wait_pulses(2);
+    wait_pulses(1);
     start_ns = $realtime;
     $display("FIGURE idle_start_ns %0.1f", start_ns);
     while ($realtime < start_ns + 4.0 * pulse_period_ns()) begin
@@ -183,13 +260,209 @@
       fail($sformatf("raster restarted %0d times, %0d without a pulse", u_video.restarts, u_video.restarts_without_pulse));
     end
     check_counters(8'h00, 0);
+    check_completion_at_stall();
+  endtask
+
+  // Start the sender of a flow at the beginning of its next frame
+  function automatic void next_frame(int flow);
+    if (senders[flow].index != 0) begin
+      senders[flow].index = 0;
+      senders[flow].frame++;
+    end
+  endfunction
+
+  // Send the first packet of a new frame of a flow and count core edges, from the first one at which
+  // the MAC holds the packet, to the AW of the frame's burst 0. A pulse_edge above 0 also places a
+  // reference pulse on that edge and releases flow 7's held write response for the edge after it.
+  task automatic frame_start_edges(int flow, int pulse_edge, output int start_edges);
+    packet start;
+    next_frame(flow);
+    start = senders[flow].next_packet();
+    mac_urgent.push_back(start);
+    do begin
+      @(posedge core_clk);
+    end while (u_mac.current != start);
+    start_edges = 0;
+    do begin
+      if (start_edges == pulse_edge - 2) begin
+        #1;
+        pulse_now = 1;
+        u_memory.b_last_release_ns[7] = $realtime + 2.0 * core_period - 2.0;
+      end
+      @(posedge core_clk);
+      start_edges++;
+      #0.5;
+    end while (!(mem_awvalid && int'(mem_awid) == flow && (mem_awaddr - buffer_address(flow, 0)) % 32'h0040_0000 == 0)
+               && start_edges < 2000);
+  endtask
+
+  // A frame that completes just after a pulse is not taken at it, also when the decision pipeline
+  // holds for another flow's frame start in the cycle in which it takes that frame's age. Flow 4's
+  // decision is applied in the cycle in which flow 7's age is taken, and a frame start of flow 4 then
+  // holds the pipeline. In each trial flow 7's frame completes just after the pulse and a packet starts
+  // a frame of flow 4 at a different cycle against the pulse. That frame start shows as the AW of its
+  // burst 0 three cycles later, so the trials go on until the AW has come 12, 13 and 14 cycles after
+  // the pulse.
+  task automatic check_completion_at_stall();
+    config_request request;
+    int latency;
+    int start_edges;
+    int pulse_edge;
+    bit covered[int];
+    int trial;
+    string seen;
+
+    // Two-line frames on a raster of 1290 x 4 whose active video ends 52 us after the pulse, a guard
+    // of 1 us, and single pulses from the bench about 55 us apart, the first of which loads the raster
+    pulses_on = 0;
+    #2000;
+    request = new_request();
+    request.write(REG_FRAME_LINES, 2);
+    request.write(REG_H_TOTAL, 1290);
+    request.write(REG_H_ACTIVE_START, 10);
+    request.write(REG_H_SYNC_WIDTH, 8);
+    request.write(REG_V_TOTAL, 4);
+    request.write(REG_V_ACTIVE_START, 1);
+    request.write(REG_V_SYNC_WIDTH, 1);
+    request.write(REG_GUARD_NS, 1000);
+    exchange(request);
+    senders[4].lines = 2;
+    senders[7].lines = 2;
+    set_enable(8'h90);
+
+    // A first frame of flow 7, so that it has one to take at the first trial's pulse
+    next_frame(7);
+    do begin
+      mac_urgent.push_back(senders[7].next_packet());
+    end while (senders[7].index != 0);
+
+    // Edges from a packet's start to the AW of its frame start, when the packet also closes the frame
+    // before it, as in every trial; measured again in every trial
+    frame_start_edges(4, 0, latency);
+    #3000;
+    frame_start_edges(4, 0, latency);
+
+    trial = 0;
+    seen = "";
+    while (covered.size() < 3 && trial < 8) begin
+      int target;
+      target = 12;
+      while (covered.exists(target)) begin
+        target++;
+      end
+      wait_until(pulse_ns[$] + 44000.0);
+
+      // Flow 7 sends a frame and its last write response waits
+      u_memory.b_last_hold_from_ns[7] = $realtime;
+      u_memory.b_last_release_ns[7] = 1.0e12;
+      next_frame(7);
+      do begin
+        mac_urgent.push_back(senders[7].next_packet());
+      end while (senders[7].index != 0);
+      while (mac_urgent.size() > 0 || u_mac.current != null) begin
+        @(posedge net_clk);
+      end
+      #2000;
+
+      // Flow 4 starts a frame, with the pulse placed against its expected AW. A trial counts when
+      // flow 7 takes a frame at the pulse, since only then does its choice show.
+      pulse_edge = latency - target;
+      frame_start_edges(4, pulse_edge, start_edges);
+      #3000;
+      if (read_start_ns[7].size() > 0 && read_start_ns[7][$] > pulse_ns[$]) begin
+        if (start_edges - pulse_edge >= 12 && start_edges - pulse_edge <= 14) begin
+          covered[start_edges - pulse_edge] = 1;
+        end
+        seen = {seen, $sformatf(" %0d", start_edges - pulse_edge)};
+      end
+      latency = start_edges;
+      trial++;
+    end
+    note($sformatf("%0d trials, flow 4 frame start on AW this many cycles after the pulse when flow 7 took a frame:%s",
+                   trial, seen));
+    if (covered.size() < 3) begin
+      fail($sformatf("flow 4's frame start came on only %0d of the cycles 12 to 14 after the pulse", covered.size()));
+    end
+    #5000;
+    decide_pulses($realtime, 1);
+    check_counters(8'h90, 1);
+
+    // Flow 4's last frame was never closed
+    abandon_open_frames(4);
+  endtask
+
+  // Every listed register as it reads after a core reset, with the counters that the model keeps
+  function automatic void expect_reset_registers();
+    register_expect.delete();
+    register_expect[REG_ID] = ID_VALUE;
+    register_expect[REG_VERSION] = VERSION_VALUE;
+    register_expect[REG_FLOW_ENABLE] = 0;
+    register_expect[REG_FLOW_STATUS] = 0;
+    register_expect[REG_DRAM_BASE] = 0;
+    register_expect[REG_FRAME_LINES] = 720;
+    register_expect[REG_H_TOTAL] = 1650;
+    register_expect[REG_H_ACTIVE_START] = 260;
+    register_expect[REG_H_SYNC_WIDTH] = 40;
+    register_expect[REG_V_TOTAL] = 750;
+    register_expect[REG_V_ACTIVE_START] = 25;
+    register_expect[REG_V_SYNC_WIDTH] = 5;
+    register_expect[REG_GUARD_NS] = 20000;
+    register_expect[REG_WINDOW_NS] = 40000;
+    register_expect[REG_DPLL_CONTROL] = 'h0603;
+    register_expect[REG_OVERFLOW_DROPS] = 32'(overflow_drops);
+    register_expect[REG_ERROR_DROPS] = 32'(error_drops);
+    register_expect[REG_PARSE_DROPS] = 32'(parse_drops);
+    register_expect[REG_CONFIG_DROPS] = 32'(config_drops);
+    register_expect[REG_AXI_ERRORS] = 32'(axi_errors);
+    register_expect[REG_UNDERRUN] = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      for (int offset = 0; offset <= REG_LOCKED; offset++) begin
+        register_expect[flow_reg(flow, offset)] = 0;
+      end
+    end
+  endfunction
+
+  // Read a list of addresses, 29 to a request, against register_expect; unlisted ones read zero
+  // The counters are taken from the model once the answer is in, since every frame ahead of the
+  // request on the wire has then been counted by both.
+  task automatic check_registers(int address_list[$], string when);
+    config_request request;
+    while (address_list.size() > 0) begin
+      int count;
+      request = new_request();
+      count = address_list.size() < MAX_COMMANDS ? address_list.size() : MAX_COMMANDS;
+      for (int k = 0; k < count; k++) begin
+        request.read(address_list[k]);
+      end
+      exchange(request);
+      expect_reset_registers();
+      for (int k = 0; k < count && k < values.size(); k++) begin
+        logic [31:0] expected;
+        expected = register_expect.exists(address_list[k]) ? register_expect[address_list[k]] : 32'h0;
+        if (values[k] != expected) begin
+          fail($sformatf("register %h reads %h %s, expected %h", address_list[k], values[k], when, expected));
+        end
+      end
+      for (int k = 0; k < count; k++) begin
+        void'(address_list.pop_front());
+      end
+    end
+  endtask
+
+  task automatic check_reset_registers(string when);
+    int address_list[$];
+    expect_reset_registers();
+    foreach (register_expect[address]) begin
+      address_list.push_back(address);
+    end
+    check_registers(address_list, when);
+    note($sformatf("%0d register values checked %s", register_expect.size(), when));
   endtask
 
   // Register map, the largest answer, malformed requests and a full answer FIFO
   task automatic test_config();
     config_request request;
     config_request held;
-    int reset_value[int];
     int address_list[$];
     watchdog_ns = 1.5e6;
 
@@ -199,61 +472,10 @@
     pulses_on = 1;
     core_cycles(40);
 
-    // Reset values, in answers of 29 words of data
-    reset_value[REG_ID] = ID_VALUE;
-    reset_value[REG_VERSION] = VERSION_VALUE;
-    reset_value[REG_FLOW_ENABLE] = 0;
-    reset_value[REG_FLOW_STATUS] = 0;
-    reset_value[REG_DRAM_BASE] = 0;
-    reset_value[REG_FRAME_LINES] = 720;
-    reset_value[REG_H_TOTAL] = 1650;
-    reset_value[REG_H_ACTIVE_START] = 260;
-    reset_value[REG_H_SYNC_WIDTH] = 40;
-    reset_value[REG_V_TOTAL] = 750;
-    reset_value[REG_V_ACTIVE_START] = 25;
-    reset_value[REG_V_SYNC_WIDTH] = 5;
-    reset_value[REG_GUARD_NS] = 20000;
-    reset_value[REG_WINDOW_NS] = 40000;
-    reset_value[REG_DPLL_CONTROL] = 'h0603;
-    for (int address = REG_OVERFLOW_DROPS; address <= REG_UNDERRUN; address++) begin
-      reset_value[address] = 0;
-    end
-    for (int flow = 0; flow < FLOWS; flow++) begin
-      for (int offset = 0; offset <= REG_LOCKED; offset++) begin
-        reset_value[flow_reg(flow, offset)] = 0;
-      end
-    end
-    foreach (reset_value[address]) begin
-      address_list.push_back(address);
-    end
-    // Unlisted addresses read as zero
-    address_list.push_back('h00F);
-    address_list.push_back('h016);
-    address_list.push_back('h0FF);
-    address_list.push_back('h10A);
-    address_list.push_back('h17F);
-    address_list.push_back('h180);
-    address_list.push_back('hFFFF);
-    while (address_list.size() > 0) begin
-      int count;
-      request = new_request();
-      count = address_list.size() < MAX_COMMANDS ? address_list.size() : MAX_COMMANDS;
-      for (int k = 0; k < count; k++) begin
-        request.read(address_list[k]);
-      end
-      exchange(request);
-      for (int k = 0; k < count && k < values.size(); k++) begin
-        logic [31:0] expected;
-        expected = reset_value.exists(address_list[k]) ? 32'(reset_value[address_list[k]]) : 32'h0;
-        if (values[k] != expected) begin
-          fail($sformatf("register %h reads %h after reset, expected %h", address_list[k], values[k], expected));
-        end
-      end
-      for (int k = 0; k < count; k++) begin
-        void'(address_list.pop_front());
-      end
-    end
-    note("reset values checked");
+    // Reset values, then addresses that are not listed
+    check_reset_registers("after reset");
+    address_list = '{'h00F, 'h016, 'h0FF, 'h10A, 'h17F, 'h180, 'hFFFF};
+    check_registers(address_list, "at an unlisted address");
 
     // Writes, read-backs in order, and writes that must be ignored
     request = new_request();
@@ -382,56 +604,133 @@
     end
     u_mac.ready_percent = 100;
     check_counters(8'h00, 0);
+    check_flow_match();
   endtask
 
-  function automatic void check_phase(int flow);
+  // A video packet whose destination differs from a flow's DST_IP and DST_PORT in one bit matches no flow
+  task automatic check_flow_match();
+    config_request request;
+    int number;
+    request = new_request();
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      request.write(flow_reg(flow, REG_DST_IP), flow_ip(flow));
+      request.write(flow_reg(flow, REG_DST_PORT), 32'(flow_port(flow)));
+    end
+    exchange(request);
+    set_enable(8'hFF);
+
+    // Every bit of both fields flipped for every flow, then one exact packet per flow
+    number = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      for (int bit_index = 0; bit_index < 48; bit_index++) begin
+        logic [47:0] near;
+        near = {flow_ip(flow), flow_port(flow)} ^ (48'h1 << bit_index);
+        mac_urgent.push_back(probe_frame(near[47:16], near[15:0], number));
+        number++;
+      end
+    end
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      packet exact;
+      exact = probe_frame(flow_ip(flow), flow_port(flow), number);
+      exact.probe_flow = flow;
+      mac_urgent.push_back(exact);
+      number++;
+    end
+    while (mac_urgent.size() > 0 || u_mac.current != null) begin
+      @(posedge net_clk);
+    end
+    #5000;
+    note($sformatf("%0d near-miss and %0d exact video packets sent", 48 * FLOWS, FLOWS));
+    check_counters(8'hFF, 1);
+  endtask
+
+  function automatic void check_phase(int flow, logic [31:0] phase, logic [31:0] locked);
     real age;
     real error;
-    if (values.size() != 2) begin
-      return;
-    end
     age = completion_age(flow);
-    error = real'(values[0]) - age;
+    error = real'(phase) - age;
     error = error > pulse_period_ns() / 2.0 ? error - pulse_period_ns() : error;
     error = error < -pulse_period_ns() / 2.0 ? error + pulse_period_ns() : error;
-    note($sformatf("flow %0d PHASE %0d ns, last completion %0.1f ns before its pulse, LOCKED %0d", flow, values[0], age,
-                   values[1]));
-    if (values[1] != 1 || error > 4000.0 || error < -4000.0) begin
-      fail($sformatf("flow %0d PHASE %0d LOCKED %0d, completion age %0.1f ns", flow, values[0], values[1], age));
+    note($sformatf("flow %0d PHASE %0d ns, last completion %0.1f ns before its pulse, %0d completions, LOCKED %0d", flow,
+                   phase, age, completions(flow), locked));
+    if (completions(flow) < 9) begin
+      fail($sformatf("flow %0d has only %0d completions, too few for LOCKED", flow, completions(flow)));
+    end else if (locked != 1 || error > 4000.0 || error < -4000.0) begin
+      fail($sformatf("flow %0d PHASE %0d LOCKED %0d, completion age %0.1f ns", flow, phase, locked, age));
     end
   endfunction
+
+  // The filtered phase of each locked flow follows the age of its completions, and LOCKED is set
+  // from the ninth completion on
+  task automatic check_locked(logic [7:0] flows);
+    config_request request;
+    int listed[$];
+    request = new_request();
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (flows[flow]) begin
+        request.read(flow_reg(flow, REG_PHASE));
+        request.read(flow_reg(flow, REG_LOCKED));
+        listed.push_back(flow);
+      end
+    end
+    exchange(request);
+    foreach (listed[k]) begin
+      if (values.size() == 2 * listed.size()) begin
+        check_phase(listed[k], values[2 * k], values[2 * k + 1]);
+      end
+    end
+  endtask
+
+  // Hold the write response that completes each frame of a flow until a cycle near the next pulse
+  task automatic hold_completions(int flow, int count);
+    for (int k = 0; k < count; k++) begin
+      real pulse;
+      pulse = pulse_time(pulses_seen());
+      u_memory.b_last_hold_from_ns[flow] = pulse - 10000.0;
+      u_memory.b_last_release_ns[flow] = pulse + real'(k % 12 - 7) * core_period - 1.0;
+      wait_pulses(1);
+      #1000;
+    end
+  endtask
 
   // Drop and repeat in both directions, a locked sender at the guard boundary, and a timestamp jump
   task automatic test_sync();
     real period;
-    int locked_flows[3] = '{2, 3, 5};
     watchdog_ns = 4.6e6;
     bring_up(SHORT);
-    set_enable(8'h2F);
+    set_enable(8'hA7);
     period = pulse_period_ns();
-    for (int flow = 0; flow < 6; flow++) begin
+    for (int flow = 0; flow < FLOWS; flow++) begin
       senders[flow].ticks_per_frame = period * 9.0e-5;
     end
 
     // A fast and a slow sender, 4% off so that the drift stays inside the filter's 8,192 ns range,
     // start a few frames away from the wrap of their completion age
-    start_sender(0, period * 0.96, 40000.0);
+    start_sender(0, period * 0.96, 18700.0);
     start_sender(1, period * 1.04, period - 20000.0);
 
     // Flow 2 completes about 10 us after its last packet is due, so this phase puts its completions
     // a guard time before the pulse, spread by the jitter across the boundary.
     senders[2].jitter_ns = 1500.0;
     start_sender(2, period, period + 10000.0 - guard_ns);
-    senders[3].jump_frame = 8;
-    senders[3].jump_ticks = 750;
-    start_sender(3, period, 0.45 * period);
+    senders[7].jump_frame = 8;
+    senders[7].jump_ticks = 750;
+    start_sender(7, period, 0.45 * period);
+
+    // Flow 5 completes within 1.5 us of the pulse, and most of its completions are then held to
+    // a cycle between 6 before and 5 after the pulse, so that some fall between the pulse and the
+    // cycle in which the block looks at flow 5. Flow 3 stays disabled, so that a mix-up of flow
+    // numbers that differ in bit 2 shows in flow 7's LOCKED.
     senders[5].jitter_ns = 1500.0;
     start_sender(5, period, period + 10000.0);
-    wait_pulses(16);
+    fork
+      hold_completions(5, 13);
+    join_none
+    wait_pulses(13);
     snapshot_events();
     stop_senders();
-    check_counters(8'h2F, 1);
-    expect_frame_errors(8'h2F);
+    check_counters(8'hA7, 1);
+    expect_frame_errors(8'hA7);
     if (drops_seen[0] == 0 || repeats_seen[0] != 0) begin
       fail($sformatf("fast sender: %0d drops, %0d repeats", drops_seen[0], repeats_seen[0]));
     end
@@ -443,10 +742,8 @@
         fail($sformatf("locked flow %0d at a boundary: %0d drops, %0d repeats", flow, drops_seen[flow], repeats_seen[flow]));
       end
     end
-    for (int flow = 3; flow < 4; flow++) begin
-      if (drops_seen[flow] + repeats_seen[flow] != 0) begin
-        fail($sformatf("locked flow %0d: %0d drops, %0d repeats", flow, drops_seen[flow], repeats_seen[flow]));
-      end
+    if (drops_seen[7] + repeats_seen[7] != 0) begin
+      fail($sformatf("locked flow 7: %0d drops, %0d repeats", drops_seen[7], repeats_seen[7]));
     end
 
     // The fast sender's clock reads fast and the slow one's slow
@@ -461,15 +758,7 @@
       end
     end
 
-    // The filtered phase of each locked flow follows the age of its completions
-    foreach (locked_flows[k]) begin
-      config_request request;
-      request = new_request();
-      request.read(flow_reg(locked_flows[k], REG_PHASE));
-      request.read(flow_reg(locked_flows[k], REG_LOCKED));
-      exchange(request);
-      check_phase(locked_flows[k]);
-    end
+    check_locked(8'hA4);
     expect_zero_underrun();
   endtask
 
@@ -634,7 +923,7 @@
     wait_pulses(2);
     drain_flow(8'h07, 3);
 
-    // Start a long answer slowly, then reset while a frame is on the wire
+    // Start a long answer slowly and hold it after three words, then reset while a frame is on the wire
     u_mac.ready_percent = 10;
     request = new_request();
     for (int k = 0; k < MAX_COMMANDS; k++) begin
@@ -644,6 +933,7 @@
     while (u_mac.answer_words.size() < 3) begin
       @(posedge net_clk);
     end
+    u_mac.ready_hold = 1;
     while (!(rx_axis_tvalid && u_mac.position > 0)) begin
       @(posedge net_clk);
     end
@@ -657,6 +947,7 @@
     send_request(first, 0);
     #1000;
     u_mac.ready_percent = 100;
+    u_mac.ready_hold = 0;
     net_rst_n = 1'b1;
     receive_answer(first);
     if (u_ports.rx_ready_rise_cycles != 10) begin
@@ -682,7 +973,6 @@
   // Core reset in the middle of a burst with reads outstanding, and in the middle of an answer held by the MAC
   task automatic test_reset_core();
     config_request held;
-    config_request after;
     bit reached;
     real deadline;
     watchdog_ns = 3.0e6;
@@ -741,16 +1031,10 @@
         fail($sformatf("held answer word %0d is %h", k, values[k]));
       end
     end
-    after = new_request();
-    after.read(REG_FLOW_ENABLE);
-    after.read(REG_FRAME_LINES);
-    after.read(REG_DPLL_CONTROL);
-    after.read(REG_PARSE_DROPS);
-    send_request(after, 0);
-    receive_answer(after);
-    if (values.size() == 4 && (values[0] != 0 || values[1] != 720 || values[2] != 'h0603 || values[3] == 0)) begin
-      fail($sformatf("after the core reset FLOW_ENABLE %h FRAME_LINES %0d DPLL_CONTROL %h PARSE_DROPS %0d", values[0],
-                     values[1], values[2], values[3]));
+    // Every register is back at its reset value, and the frame that waited on rx_axis was parsed
+    check_reset_registers("after the core reset");
+    if (parse_drops == 0) begin
+      fail("the frame waiting on rx_axis during the core reset never arrived");
     end
 
     // Configure again; flow 2 stays off for a frame
@@ -808,11 +1092,57 @@
     check_counters(8'h0F, 1);
   endtask
 
-  // March test of all twelve SRAMs
+  // Release core_rst_n with a reference pulse sampled at one edge after it, and see whether the raster restarts
+  // Edge 1 is the first core_clk edge after the pin rises. A video reset first stops the raster, so that the
+  // pulse is the only thing that can start it.
+  task automatic pulse_after_core_reset(int pulse_edge, bit restart_expected);
+    int restarts_before;
+    core_rst_n = 1'b0;
+    vid_rst_n = 1'b0;
+    core_reset();
+    #100;
+    vid_rst_n = 1'b1;
+    repeat (20) @(posedge vid_clk);
+    restarts_before = u_video.restarts;
+
+    @(posedge core_clk);
+    #1;
+    pulse_now = pulse_edge == 1;
+    @(posedge core_clk);
+    #1.3;
+    core_rst_n = 1'b1;
+    pulse_now = pulse_edge == 2;
+    if (pulse_edge == 3) begin
+      @(posedge core_clk);
+      #1;
+      pulse_now = 1;
+    end
+    repeat (24) @(posedge vid_clk);
+
+    if (restart_expected && u_video.restarts == restarts_before) begin
+      fail($sformatf("a pulse on edge %0d after core_rst_n with test_mode %0d did not restart the raster", pulse_edge,
+                     test_mode));
+    end else if (!restart_expected && u_video.restarts != restarts_before) begin
+      fail($sformatf("a pulse on edge %0d after core_rst_n with test_mode %0d restarted the raster", pulse_edge, test_mode));
+    end else begin
+      note($sformatf("pulse on edge %0d after core_rst_n with test_mode %0d: raster restarts %0d", pulse_edge, test_mode,
+                     u_video.restarts - restarts_before));
+    end
+  endtask
+
+  // March test of all twelve SRAMs, after the reference pulse has shown where each core reset ends
   task automatic test_bist();
-    int cycles;
+    int edge_count;
     watchdog_ns = 1.0e6;
     reset_all();
+
+    // The reset synchronizer releases the core after two edges, and test_mode bypasses it
+    pulse_after_core_reset(2, 0);
+    pulse_after_core_reset(3, 1);
+    test_mode = 1'b1;
+    pulse_after_core_reset(1, 1);
+    test_mode = 1'b0;
+
     bist_mode = 1'b1;
     core_cycles(20);
     if (bist_done !== 1'b0) begin
@@ -820,27 +1150,30 @@
     end
     for (int round = 0; round < 2; round++) begin
       @(posedge core_clk);
+      #1;
       bist_start = 1'b1;
       @(posedge core_clk);
+      #1;
       bist_start = 1'b0;
-      cycles = 1;
-      core_cycles(3);
-      if (bist_done !== 1'b0) begin
-        fail("bist_done stays high after a start");
-      end
-      while (bist_done !== 1'b1 && cycles < 100000) begin
+
+      // Count edges from the one that sampled bist_start, looking just after each edge
+      edge_count = 0;
+      do begin
         @(posedge core_clk);
-        cycles++;
-      end
-      // A run takes 2,570 cycles from the edge that samples bist_start
+        #1;
+        edge_count++;
+        if (edge_count == 3 && bist_done !== 1'b0) begin
+          fail("bist_done stays high after a start");
+        end
+      end while (bist_done !== 1'b1 && edge_count < 100000);
       if (bist_done !== 1'b1) begin
         fail("memory BIST did not finish in 100,000 cycles");
-      end else if (cycles < 2565 || cycles > 2575) begin
-        fail($sformatf("memory BIST took %0d cycles, the plan gives 2,570", cycles));
+      end else if (edge_count != 2570) begin
+        fail($sformatf("bist_done rose on edge %0d after the start, the plan gives 2,570", edge_count));
       end else if (bist_fail !== 12'h000) begin
         fail($sformatf("memory BIST reports failing SRAMs %h", bist_fail));
       end
-      note($sformatf("memory BIST pass %0d done after %0d core cycles", round, cycles));
+      note($sformatf("memory BIST pass %0d done on edge %0d", round, edge_count));
       core_cycles(200);
       if (bist_done !== 1'b1 || bist_fail !== 12'h000) begin
         fail("bist_done or bist_fail changed before the next start");

@@ -70,7 +70,7 @@ module fsync_tb_video
       raster_valid = 0;
       capture_valid = 0;
       previous_start = 0;
-    end else begin
+    end else if (resets_applied) begin
       bit start;
       bit expect_de;
       bit expect_hsync;

@@ -18,7 +18,7 @@ Bench structure
    * - ``tb/fsync_tb_mac.sv``
      - MAC side: drives ``rx_axis`` (configuration first, then the most overdue sender, one idle cycle between frames) and collects answers on ``cfg_axis`` with a programmable ``tready``
    * - ``tb/fsync_tb_memory.sv``
-     - AXI4 memory model of the DRAM controller, reset with ``core_rst_n``
+     - AXI4 memory model of the DRAM controller, reset with ``core_rst_n``, with stalls, error responses, a hold of AW alone, and a hold of the write response that completes a frame until a given time
    * - ``tb/fsync_tb_video.sv``
      - Video monitor: raster timing, black outside active video, and one captured frame per flow per pulse
    * - ``tb/fsync_tb_ports.sv``
@@ -26,7 +26,7 @@ Bench structure
    * - ``tb/fsync_tb_tests.svh``
      - The twelve test programs, included by the top
 
-You build and run it with ``tb/run.sh [test ...]``, which compiles the RTL, the bench and the kit's models of the SRAM macros and the clock gate cell with Verilator into ``build/tb/obj``, runs each test with ``+period_ns=7.5`` and reports its verdict and time. The clocks are ``core_clk`` at 7.5 ns (or ``+period_ns``), ``net_clk`` at 12.8 ns and ``vid_clk`` at 13.468 ns, started at unrelated phases. Each test first holds every reset pin high for 60 ns and then asserts them together, so that every asynchronous reset sees an edge even on a branch whose clock gate is still closed.
+You build and run it with ``tb/run.sh [test ...]``, which compiles the RTL, the bench and the kit's models of the SRAM macros and the clock gate cell with Verilator into ``build/tb/obj``, runs each test with ``+period_ns=7.5`` and reports its verdict and time. The clocks are ``core_clk`` at 7.5 ns (or ``+period_ns``), ``net_clk`` at 12.8 ns and ``vid_clk`` at 13.468 ns, started at unrelated phases. Each test first holds every reset pin high for 60 ns and then asserts them together, so that every asynchronous reset sees an edge even on a branch whose clock gate is still closed. Nothing at the ports is judged, and the MAC and memory models do not act, before that, so that a run from random or all-ones initial values passes as one from zeros does.
 
 Short frames
 ~~~~~~~~~~~~
@@ -69,7 +69,10 @@ Frame completion
   A frame is complete at the write response of its last burst, and bad if any of its responses was not OKAY.
 
 Output checks
-  The monitor captures the active pixels of every flow in every raster frame. The frame taken at a pulse is the buffer of the first read burst (burst 0) of that flow after the pulse. Every pixel must equal that buffer's DRAM contents, which also covers damaged areas: a lost packet leaves the previous contents there. The frame in that buffer must be complete and good, must have completed at least ``GUARD_NS`` before the pulse (with 200 ns for the pulse and response registers), must not be written while it is shown, and must not be older than the flow's last enable. A flow with no read after a pulse must be black, and an enabled flow must show a frame at the first pulse that has one available with 2 us to spare. Compared with the previous pulse, the same frame is a repeat and every complete, good frame skipped is a drop. ``FRAME_DROPS``, ``FRAME_REPEATS``, ``FRAME_ERRORS``, ``PACKETS``, ``SEQUENCE_GAPS`` and the global drop counters must equal the model's counts. The senders and then the pulses stop before these are read, so that the block makes no decision that the model has not seen.
+  The monitor captures the active pixels of every flow in every raster frame. The frame taken at a pulse is the buffer of the first read burst (burst 0) of that flow after the pulse. Every pixel must equal that buffer's DRAM contents, which also covers damaged areas: a lost packet leaves the previous contents there. The frame in that buffer must be complete and good, must have completed at least ``GUARD_NS`` before the pulse (with 200 ns for the pulse and response registers), must not be written while it is shown, and must not be older than the flow's last enable. A flow with no read after a pulse must be black, and an enabled flow must show a frame at the first pulse that has one available with 2 us to spare. Compared with the previous pulse, the same frame is a repeat and every complete, good frame skipped is a drop. ``FRAME_DROPS``, ``FRAME_REPEATS``, ``FRAME_ERRORS``, ``PACKETS``, ``SEQUENCE_GAPS`` and the global drop counters must equal the model's counts. Before these are read, the senders stop after the packet on the wire, and the pulses stop 15 us later, so that the block makes no decision that the model has not seen. The frame that a sender cuts is left unfinished and is excused from the word checks.
+
+Registers
+  After every core reset in a run with traffic, every listed register is read and must show its reset value, with the drop counters as the model counts them. ``PHASE`` of a locked flow must be within 4 us of the age of its newest completion at the pulse that follows it, and ``LOCKED`` must be set once the flow has completed nine frames since its enable, which is when the plan's lock rule (eight errors below 8,192 ns after the first completion) is met.
 
 Configuration
   The configuration client checks every answer's frame (source address, port and tag, count, N + 3 words, ``tlast`` on the last) and keeps the model's copy of the settings in step with every write that ran.
@@ -100,24 +103,24 @@ Runs
      - Checks
      - Covers
    * - ``workload``
-     - Line-rate geometry, eight locked senders at 1.106 Gb/s each, zero-wait memory returning bursts back to back, a 29-command read (32-word answer) in the middle
-     - ``FIGURE payload_gbps`` over six pulses, at least 8.8; no dropped packet, no underrun, no drop or repeat, every counter
+     - Line-rate geometry, eight locked senders at 1.106 Gb/s each from half a period after the first pulse, zero-wait memory returning bursts back to back, a 29-command read (32-word answer) in the middle
+     - ``FIGURE payload_gbps`` over six pulses, at least 8.8; no dropped packet, no underrun, no drop or repeat, every counter; ``PHASE`` and ``LOCKED`` of all eight flows
      - R1, R2, R4, R9; S4
    * - ``virus``
-     - As ``workload`` with the inverting pixel pattern, every flow and video gate open
-     - ``FIGURE virus_start_ns`` and ``virus_end_ns`` around three pulses; all model checks
-     - Power-virus activity; R1
+     - As ``workload`` with the inverting pixel pattern, every flow and video gate open; then a 640-byte packet to every flow, AW held while a second one arrives, and a core reset
+     - ``FIGURE virus_start_ns`` and ``virus_end_ns`` around three pulses; all model checks; after the AW hold the next 16 AW handshakes go round the flows in order twice; every register at its reset value after the core reset
+     - Power-virus activity; R1; the write round robin
    * - ``idle``
-     - Short geometry, every flow disabled, pulses running, a configuration write and reads every 20 us
-     - ``FIGURE idle_start_ns`` and ``idle_end_ns`` around four pulses; no memory traffic, black outputs, the raster restarting at every pulse
-     - Idle activity
+     - Short geometry, every flow disabled, pulses running, a configuration write and reads every 20 us; then flows 4 and 7 with two-line frames on a 1290 x 4 raster, ``GUARD_NS`` 1 us and single pulses about 55 us apart: in each trial the write response that completes a frame of flow 7 is released for the cycle after the pulse, and a packet starts a frame of flow 4 so that its burst 0 reaches AW 12, 13 or 14 cycles after the pulse
+     - ``FIGURE idle_start_ns`` and ``idle_end_ns`` around four pulses; no memory traffic, black outputs, the raster restarting at every pulse; in the trials, flow 7 never takes the frame that completed after the pulse, and the counters
+     - Idle activity; a frame start of one flow in the cycle of another flow's decision
    * - ``config``
-     - Reads of every register after reset, writes with read-back in one request, writes to read-only and unlisted addresses, five malformed requests (count 0, count 30, opcode 3, payload four bytes too long and too short), a padded short request, a request behind an 802.1Q tag, an ARP frame, a short UDP frame and runt frames of 10, 30 and 40 bytes, a 32-word answer held in a full answer FIFO, random ``cfg_axis_tready``
-     - Reset values, the answer of every command, dropped requests unanswered and counted, ``PARSE_DROPS``
+     - Reads of every register after reset, writes with read-back in one request, writes to read-only and unlisted addresses, five malformed requests (count 0, count 30, opcode 3, payload four bytes too long and too short), a padded short request, a request behind an 802.1Q tag, an ARP frame, a short UDP frame and runt frames of 10, 30 and 40 bytes, a 32-word answer held in a full answer FIFO, random ``cfg_axis_tready``; then every flow enabled, 384 short video packets whose destination differs from one flow's ``DST_IP`` and ``DST_PORT`` in one bit (every bit of every flow), and one exact packet per flow
+     - Reset values, the answer of every command, dropped requests unanswered and counted, ``PARSE_DROPS``; every near miss counted in ``PARSE_DROPS`` and ``PACKETS`` 1 for every flow
      - R4 (the answer FIFO rule); S2 (padding)
    * - ``sync``
-     - Short geometry; flow 0 sends 4% fast and flow 1 4% slow (5.3 us of drift per frame, inside the filter's 8,192 ns error range), each starting a few frames from the wrap of its completion age; flows 2 and 5 are locked with completions jittering by 1.5 us across the guard boundary and across the pulse; flow 3 is locked with its timestamps shifted by 750 ticks at frame 8
-     - Flow 0 only drops, flow 1 only repeats, flows 2 and 5 never alternate and change at most once, flow 3 never changes; ``PHASE`` within 4 us of the completion age and ``LOCKED`` for flows 2, 3 and 5; ``FREQUENCY`` positive for the fast sender and negative for the slow one
+     - Short geometry; flow 0 sends 4% fast and flow 1 4% slow (5.3 us of drift per frame, inside the filter's 8,192 ns error range), each starting a few frames from the wrap of its completion age; flows 2 and 5 are locked with completions jittering by 1.5 us across the guard boundary and across the pulse, and the write response that completes each frame of flow 5 is held to a cycle from 6 before to 5 after the pulse, a different one each frame; flow 7 is locked with its timestamps shifted by 750 ticks at frame 8, while flow 3 stays disabled, so that a mix-up of flow numbers that differ in bit 2 shows
+     - Flow 0 only drops, flow 1 only repeats, flows 2 and 5 never alternate and change at most once, flow 7 never changes, no frame taken at a pulse that it did not precede by ``GUARD_NS``; ``PHASE`` and ``LOCKED`` for flows 2, 5 and 7; ``FREQUENCY`` positive for the fast sender and negative for the slow one
      - R3; S3
    * - ``damage``
      - Four flows; a packet lost on the wire in mid-row (flow 0), a MAC-error packet (flow 1), a packet with an odd pixel offset (flow 2); between video packets an ARP frame, a short padded UDP frame, a 1,578-byte frame and ten malformed frames to flow 3 (TCP, IPv4 options, a fragment, RTP version 1, padding, extension, a CSRC, an SRD row beyond ``FRAME_LINES``, an SRD past the row end, a UDP length past the frame) and a tagged ARP frame; then the memory held for 18 us during vertical blanking
@@ -132,23 +135,23 @@ Runs
      - The bad frame is never shown, the read error's data is shown, ``AXI_ERRORS`` and ``FRAME_ERRORS``, no underrun
      - R7 (ordering per ID), R9 with stalls
    * - ``reset_net``
-     - Four flows, flow 3 disabled; ``net_rst_n`` for 1 us in mid-frame while an answer is on ``cfg_axis``; a request waiting on ``rx_axis`` as the reset ends; flow 3 enabled a frame later
+     - Four flows, flow 3 disabled; ``net_rst_n`` for 1 us in mid-frame while an answer is on ``cfg_axis``, held by the MAC after three words; a request waiting on ``rx_axis`` as the reset ends; flow 3 enabled a frame later
      - Answer abandoned, the waiting request answered, outputs and frames correct afterwards, no stale frame on flow 3
      - R8; S6
    * - ``reset_core``
      - Four flows, flow 2 disabled; the MAC takes four answer words of a 32-word answer and then holds ``cfg_axis_tready`` low; ``core_rst_n`` for 300 ns in mid-burst with reads outstanding; a request waiting on ``rx_axis``; the geometry written again and flow 2 enabled a frame later
-     - Port quiet in reset, the held answer completed with its own ``tlast`` and the next answer separate, reset values, the memory model reset with the block, correct frames afterwards
+     - Port quiet in reset, the held answer completed with its own ``tlast`` and the next answer separate, every register at its reset value, the memory model reset with the block, correct frames afterwards
      - R7, R8; S5, S6
    * - ``reset_vid``
      - Four flows, flow 1 disabled; ``vid_rst_n`` from mid-line until just before a pulse; flow 1 enabled a frame later
      - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 1; a frame skipped by the refill may count as a drop or not
      - R8; S6
    * - ``bist``
-     - ``bist_mode`` high, two runs started by a one-cycle ``bist_start``
-     - ``bist_done`` low after reset and after each start, high 2,570 cycles (within 5) after the edge that samples ``bist_start`` and held, ``bist_fail`` zero
-     - R12
+     - Three core resets, each after a video reset that stops the raster and each with one reference pulse: on ``core_clk`` edge 2 and edge 3 after the release, and on edge 1 with ``test_mode`` high; then ``bist_mode`` high, two runs started by a one-cycle ``bist_start``
+     - The pulse on edge 2 is lost, and the other two restart the raster; ``bist_done`` low after reset and after each start, high from exactly edge 2,570 after the edge that samples ``bist_start`` and held, ``bist_fail`` zero
+     - R12; the reset synchronizer and its test bypass
 
-The twelve runs simulate about 16 ms in all and take about 25 s of one core with Verilator 5.046 (``sync`` 4.5 s, ``workload`` 3 s, the others 0.1 to 3 s).
+The twelve runs simulate about 12.2 ms in all and take 23 to 34 s of one core with Verilator 5.046, depending on the load of the machine (``sync`` 4 to 6 s, ``workload`` 3 to 5 s, the others 0.1 to 4 s).
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
@@ -171,13 +174,51 @@ Checks seen failing
      - The 300th video packet hidden from the model
      - Word written without all its bytes
 
-The frame choice, counter, raster and reset checks were seen failing on the block itself while it was being written.
+The frame choice, counter, raster and reset checks were seen failing on the block itself while it was being written. Each check below was seen failing on a copy of the RTL with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the RTL
+     - Run
+     - Check that fails
+   * - Flow match: bit 2 of the packet's UDP port taken as 1 for flow 2, and for flow 7
+     - ``config``
+     - ``PARSE_DROPS`` 387 where the model counts 389
+   * - Frame pointer manager: a completion between the pulse and the flow's decision not flagged as after the pulse
+     - ``sync``
+     - Flow 5 takes a frame that completed in the cycle of the pulse
+   * - Frame pointer manager: that flag lost while the decision pipeline holds for a frame start
+     - ``idle``
+     - Flow 7 takes a frame that completed one cycle after the pulse
+   * - DPLL: the phase-valid flag of flows 4 to 7 read from flows 0 to 3
+     - ``sync``
+     - Flow 7 never shows ``LOCKED``
+   * - DPLL: the lock count of flow 6 never written
+     - ``workload``
+     - Flow 6 never shows ``LOCKED``
+   * - DPLL: the phase of flow 6 (flow 0) without reset
+     - ``virus`` (``reset_core``)
+     - ``PHASE`` of that flow not zero after the core reset
+   * - Core reset synchronizer: ``test_mode`` tied low
+     - ``bist``
+     - The pulse on edge 1 with ``test_mode`` high is lost
+   * - Reset synchronizers with one stage, and with three
+     - ``bist``
+     - The pulse on edge 2 restarts the raster, and the one on edge 3 is lost
+   * - BIST clock gate always open
+     - ``bist``
+     - ``bist_done`` rises on edge 2,569
+   * - Write round robin: bit 6 of the pointer mask stuck at 1
+     - ``virus``
+     - AW order 0 1 2 3 4 5 7 0 1 2 3 4 5 7 6 6
 
 What the bench does not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Scan shift and the four-state check of the control outputs after reset are separate scripts, because Verilator has two states and the bench holds ``test_mode`` and ``scan_en`` low.
-* A BIST failure cannot be provoked from the ports, so the bench only sees the passing case; the BIST section of the plan shows the collars failing on a forced bit.
+* Scan shift and the four-state check of the control outputs after reset are separate scripts, because Verilator has two states and the bench holds ``scan_en`` low. ``test_mode`` is raised only in ``bist``, for the reset bypass.
+* A BIST failure cannot be provoked from the ports, so the bench only sees the passing case, and the direction of the march elements, which only a faulty memory shows, is not checked. The BIST section of the plan shows the collars failing on a forced bit.
+* Three one-bit changes that the mutation check draws leave every port as it is, so no test can catch them. The ingress SRAM wrapper may capture DOUT in every cycle, because the macro holds DOUT between reads. The answer FIFO's committed pointer needs no reset, because the flush handshake clears it in the clock edges during and after every core reset. An inverted bit 1 of the reference pulse stretch counter still gives a stretch of four cycles.
 * R10, R11 and R13 are layout and timing findings, covered by the flow and sign-off runs.
 * Frames with more than two sample row data headers never occur with 3,200-byte rows and packets under 1,500 bytes.
 * The DPLL's behaviour over a second boundary of station time and after 42 ms without a pulse would need runs far longer than the budget allows.
