@@ -34,7 +34,7 @@ First review
      - A 1.1 KB read-back takes 3.5 us on the 32-bit answer stream. Stalling the parser that long overflows the ingress FIFO at full load.
      - medium
      - A configuration packet runs only when its whole answer fits in the answer FIFO, otherwise it is dropped and counted. The largest answer is 32 words.
-     - ``config`` with the largest answer during traffic
+     - ``workload`` (the largest answer during the full load) and ``config`` (a request dropped because its answer does not fit)
    * - R5
      - Clearing the last flow's enable in mid-burst closes its gates with W beats and responses outstanding, so the outstanding count never returns to zero.
      - high

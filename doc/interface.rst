@@ -179,7 +179,7 @@ The block accepts Ethernet II frames with at most one 802.1Q tag, carrying IPv4 
 Video packets
 ~~~~~~~~~~~~~
 
-A packet belongs to flow n when flow n is enabled and the packet's IPv4 destination address and UDP destination port equal ``DST_IP`` and ``DST_PORT`` of flow n. When several enabled flows match, the lowest flow number takes the packet. The flow's enable is sampled when the packet's UDP header has been read, and a packet that has started is delivered whole even if its flow is disabled meanwhile. The IPv4 total length, the header checksum and the UDP checksum are not checked, but the UDP datagram (by its UDP length) must lie inside the frame. The RTP header must have version 2, no padding, no extension and no CSRC; otherwise the packet is dropped and counted in ``PARSE_DROPS``.
+A packet belongs to flow n when flow n is enabled and the packet's IPv4 destination address and UDP destination port equal ``DST_IP`` and ``DST_PORT`` of flow n. When several enabled flows match, the lowest flow number takes the packet. The flow's enable is sampled when the packet's UDP header has been read, and a packet that has started is delivered whole even if its flow is disabled meanwhile. The IPv4 total length, the header checksum and the UDP checksum are not checked, but the UDP datagram (by its UDP length) must lie inside the frame. The RTP header must have version 2, no padding, no extension and no CSRC; otherwise the packet is dropped and counted in ``PARSE_DROPS``. A video frame must also hold at least 78 bytes (82 with a VLAN tag), that is at least 16 bytes after the headers with one SRD, or it is dropped and counted in ``PARSE_DROPS``.
 
 The payload follows RFC 4175 and SMPTE ST 2110-20 for 4:2:2 10-bit pixels: a 16-bit extended sequence number, then one to three sample row data (SRD) headers of six bytes (length, field bit and 15-bit row number, continuation bit and 15-bit pixel offset), then the pixel data of each SRD in order. A row is 1,280 pixels or 3,200 bytes, and a pixel group is five bytes (Cb, Y0, Cr, Y1, ten bits each, most significant bit first). An SRD whose row is at or beyond ``FRAME_LINES``, whose offset is odd or 2,048 or more, whose length is 0 or more than 3,200, whose data would pass the end of its row, or whose data would pass the end of the UDP payload is dropped with the rest of its packet, and the packet is counted in ``PARSE_DROPS``. When SRD 1 is dropped the whole packet is. A continuation bit on the third SRD header drops the packet.
 
