@@ -6,6 +6,10 @@ source $platform_dir/setRC.tcl
 read_sdc $build/sdc/flow.sdc
 source flow/bands.tcl
 
+# Buffer every port that switches, so that each port has a driver or load of its own
+# The 32 write strobes share one register, and without buffers their port nets merge into one.
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout from the placed wires
 # Keep to the kit's fanout limit of 8, which sign-off holds clocks to as well.
 set_routing_layers -signal Metal2-TopMetal1

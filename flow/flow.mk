@@ -29,11 +29,14 @@ SDC_SHIFT = constraints/clocks_shift.sdc constraints/mode_shift.sdc constraints/
 SDC_BIST = constraints/clocks.sdc constraints/mode_bist.sdc constraints/interfaces.sdc constraints/crossings.sdc
 # The flow leaves the test controls free, so that repair sees scan and BIST paths too.
 SDC_FLOW = constraints/clocks.sdc constraints/interfaces.sdc constraints/crossings.sdc
+# From the clock tree on, the test controls are bounded by the shift period, since their trees now start late.
+SDC_TREE = $(SDC_FLOW) constraints/flow_test.sdc
 
 $(FSYNC_BUILD)/sdc/func.sdc: $(SDC_FUNC)
 $(FSYNC_BUILD)/sdc/shift.sdc: $(SDC_SHIFT)
 $(FSYNC_BUILD)/sdc/bist.sdc: $(SDC_BIST)
 $(FSYNC_BUILD)/sdc/flow.sdc: $(SDC_FLOW)
+$(FSYNC_BUILD)/sdc/tree.sdc: $(SDC_TREE)
 $(FSYNC_BUILD)/sdc/%.sdc:
 	mkdir -p $(@D)
 	cat $^ > $@.new
@@ -103,3 +106,5 @@ PLACED_ODB ?= $(FSYNC_BUILD)/7_gpl.odb
 FLOORPLAN_CHECK = sh scripts/check_floorplan.sh
 check-floorplan: $(FSYNC_BUILD)/6_pdn.odb $(PLACED_ODB)
 	$(FLOORPLAN_CHECK) $(PLACED_ODB) $(FSYNC_BUILD)/6_pdn.odb
+
+-include flow/route.mk

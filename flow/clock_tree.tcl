@@ -1,0 +1,124 @@
+# Clock trees
+
+source flow/load.tcl
+read_db $build/8_dpl.odb
+source $platform_dir/setRC.tcl
+read_sdc $build/sdc/tree.sdc
+source flow/bands.tcl
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [expr {round(3.78 * $unit)}]
+
+# Return the placed root gates of a clock port, with the flip-flop that drives each gate's enable
+proc root_gates {port} {
+  set clock_net [[[ord::get_db_block] findBTerm $port] getNet]
+  set gates {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set enable_flop NULL
+    foreach driver [[[$inst findITerm GATE] getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set enable_flop [$driver getInst]
+      }
+    }
+    if {$enable_flop eq "NULL" || ![string match sg13g2_sdf* [[$enable_flop getMaster] getName]]} {
+      error "clock_tree: gate [$inst getName] has no enable flip-flop of its own"
+    }
+    lappend gates [list $inst $enable_flop]
+  }
+  return $gates
+}
+
+# Place the root gates in rows just inside the clock port, each enable flip-flop abutting its gate
+# The gates then see the clock ahead of every leaf, and the enables reach them over a few microns.
+proc place_root_gates {port} {
+  global unit core row_height
+  set bpin [lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0]
+  set pin_box [$bpin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gates [root_gates $port]
+  set pairs_per_row 6
+  set pitch [expr {round(36.0 * $unit)}]
+  set row_x0 [expr {$pin_x - $pitch * ($pairs_per_row / 2)}]
+  set index 0
+  foreach pair $gates {
+    lassign $pair gate flop
+    set column [expr {$index % $pairs_per_row}]
+    set row [expr {$index / $pairs_per_row}]
+    set x [expr {$row_x0 + $column * $pitch}]
+    if {$pin_y > [$core yMax] - $row_height} {
+      set y [expr {[$core yMax] - (3 + 2 * $row) * $row_height}]
+    } else {
+      set y [expr {[$core yMin] + (2 + 2 * $row) * $row_height}]
+    }
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $flop setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    $flop setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock_tree: $index root gates of $port placed beside its pin"
+}
+
+place_root_gates core_clk
+place_root_gates vid_clk
+detailed_placement
+
+# Take the SRAM clocks off before the tree, so that they can join it ahead of their registers
+source flow/clock_procs.tcl
+set detached [detach_sram_clocks]
+
+# Build the trees
+# The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold at most eight sinks.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Legalize the clock buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Hang the SRAM clocks on the tree about 0.5 ns ahead of their input registers
+# Review finding R11: the SRAM inputs need up to 1.05 ns of hold at the slow corner, and the lead takes half of it.
+# Joining existing tree nets adds no buffers beside the macros' clock pins.
+attach_sram_clocks $detached 0.5 800.0
+estimate_parasitics -placement
+repair_clock_nets
+
+# Read the constraints again, so that port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $build/sdc/tree.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the SRAM clock arrival against the registers that feed each SRAM
+report_sram_clock_lead
+
+# Repair setup, then hold at both corners
+set_max_fanout 8 [current_design]
+repair_design
+repair_timing -setup -setup_margin 0.05 -max_utilization 75
+repair_timing -hold -hold_margin 0.05 -max_utilization 75
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report the trees and the slack
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "clock_tree: setup worst slack [format %.3f [sta::worst_slack -max]] ns"
+puts "clock_tree: hold worst slack [format %.3f [sta::worst_slack -min]] ns"
+report_sram_clock_lead
+
+write_db $build/9_cts.odb

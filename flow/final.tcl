@@ -1,0 +1,35 @@
+# Final database, DEF and netlist
+
+source flow/load.tcl
+read_db $build/11_drt.odb
+
+# Tie every supply pin again, fillers and diodes included
+global_connect
+check_placement -verbose
+
+# Report the routed block
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER}} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {![$master isBlock]} {
+    incr cells
+  }
+}
+puts [format "final: die %.2f x %.2f um, core %.2f x %.2f um" \
+  [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}] [expr {[$core dx] / $unit}] [expr {[$core dy] / $unit}]]
+puts [format "final: %d cells, utilization %.1f%% with macros" $cells \
+  [expr {100 * $cell_area / ([$core dx] * double([$core dy]))}]]
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v

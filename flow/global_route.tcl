@@ -1,0 +1,49 @@
+# Global routing, antenna repair and filler
+
+source flow/load.tcl
+read_db $build/9_cts.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $build/sdc/tree.sdc
+set_propagated_clock [all_clocks]
+
+# Route Metal2 to TopMetal1, holding back capacity where the cells' pins crowd the lower layers
+# Metal2 carries the cells' pin access, so it keeps the most margin, and Metal3 the next.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Report timing on the routed estimate
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+puts "global_route: setup worst slack [format %.3f [sta::worst_slack -max]] ns"
+puts "global_route: hold worst slack [format %.3f [sta::worst_slack -min]] ns"
+
+# Repair what the routed wires break, then legalize and route the changes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.02 -max_utilization 75
+repair_timing -hold -hold_margin 0.03 -max_utilization 75
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+puts "global_route: repaired setup worst slack [format %.3f [sta::worst_slack -max]] ns"
+puts "global_route: repaired hold worst slack [format %.3f [sta::worst_slack -min]] ns"
+report_tns
+
+# Protect long nets with diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# Fill the rows, with no decap cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $build/10_grt.odb
