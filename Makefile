@@ -13,7 +13,7 @@ OUT := build/signoff
 .PHONY: help test lock bench function early floorplan-check signoff model
 
 help:
-	@echo "make test        CI: lock, design and bench, mutants, flow through global placement, early sign-off, floorplan check"
+	@echo "make test        CI: lock, design and bench, mutants, coverage, flow through global placement, early sign-off, floorplan check"
 	@echo "make bench       top-level bench runs under signoff"
 	@echo "make model       protocol models (rumur), outside CI"
 	@echo "make signoff     whole flow to GDS and the whole sign-off run"
@@ -24,7 +24,7 @@ lock:
 
 # Bench, mutants and design checks
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(OUT)/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(OUT)/function
 
 bench: function
 
@@ -38,3 +38,11 @@ floorplan-check: ci-flow
 
 test: lock function ci-flow early floorplan-check
 	@echo "make test: all steps passed"
+
+# Whole flow to GDS, the hand-off views, the whole sign-off run and the project's own checks
+# The run records its figures in runs/signoff.csv, and every miss must stand in signoff/pending.
+signoff: route handoff
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out $(OUT)/full || status=1; \
+	scripts/own_checks.sh $(FSYNC_BUILD) $(OUT)/full $(OUT)/own || status=1; \
+	exit $$status

@@ -251,4 +251,5 @@ The requirement is a static drop of at most 2% of the 1.2 V supply (24 mV) on ea
 .. include:: plan/mbist.rst
 .. include:: plan/constraints.rst
 .. include:: plan/floorplan.rst
+.. include:: plan/implementation.rst
 .. include:: plan/verification.rst

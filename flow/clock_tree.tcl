@@ -103,14 +103,39 @@ estimate_parasitics -placement
 # Report the SRAM clock arrival against the registers that feed each SRAM
 report_sram_clock_lead
 
-# Repair setup, then hold at both corners
+# Repair setup
 set_max_fanout 8 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.05 -max_utilization 75
+
+# Take out chains of rebuffer cells, then repair setup again without new buffers
+# Setup repair strings dozens of single-fanout rebuffer cells along some paths (40 in a row on the DPLL phase update),
+# which then cost more than they gained.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+    lappend chained [$inst getName]
+  }
+}
+puts "clock_tree: [llength $chained] chained rebuffer cells removed"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_utilization 75 -skip_buffering
+
+# Legalize, then repair hold at both corners on the legal placement
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_utilization 75
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
 
 # Report the trees and the slack
 report_clock_skew

@@ -6,7 +6,7 @@ source $platform_dir/setRC.tcl
 
 # Route Metal2 to TopMetal1 on the global route's guides
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+detailed_route \
   -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Check the antennas on the finished wires

@@ -3,12 +3,26 @@
 source flow/load.tcl
 read_db $build/11_drt.odb
 
+# Give every port's net the port's name
+# Placement repair moved the port mem_wstrb[11] onto a new net and left its old name on the register's net,
+# which the written netlist would then join to the port.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set port_net [$bterm getNet]
+  set named [$block findNet $name]
+  if {$port_net ne "NULL" && $named ne "NULL" && $named ne $port_net} {
+    $named rename "[$named getName]_driver"
+    $port_net rename $name
+    puts "final: net of port $name renamed"
+  }
+}
+
 # Tie every supply pin again, fillers and diodes included
 global_connect
 check_placement -verbose
 
 # Report the routed block
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set unit [expr {double([$block getDbUnitsPerMicron])}]

@@ -108,3 +108,4 @@ check-floorplan: $(FSYNC_BUILD)/6_pdn.odb $(PLACED_ODB)
 	$(FLOORPLAN_CHECK) $(PLACED_ODB) $(FSYNC_BUILD)/6_pdn.odb
 
 -include flow/route.mk
+-include flow/handoff.mk

@@ -24,18 +24,9 @@ report_worst_slack -min
 puts "global_route: setup worst slack [format %.3f [sta::worst_slack -max]] ns"
 puts "global_route: hold worst slack [format %.3f [sta::worst_slack -min]] ns"
 
-# Repair what the routed wires break, then legalize and route the changes
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.02 -max_utilization 75
-repair_timing -hold -hold_margin 0.03 -max_utilization 75
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
-estimate_parasitics -global_routing
-puts "global_route: repaired setup worst slack [format %.3f [sta::worst_slack -max]] ns"
-puts "global_route: repaired hold worst slack [format %.3f [sta::worst_slack -min]] ns"
-report_tns
+# Leave repair to the routed database
+# Repair on the global route's estimates did not finish a first pass in ten minutes at this size, and setup
+# reads about 0.6 ns worse on them than once extracted. The routed ECO repairs on extracted parasitics instead.
 
 # Protect long nets with diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

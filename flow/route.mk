@@ -17,6 +17,7 @@ KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pla
 $(FSYNC_BUILD)/final.gds: $(FSYNC_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --output $(FSYNC_BUILD)/klayout.lyt --lef-files $(KIT_LEF) --reference-dir $(abspath $(FSYNC_BUILD)) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  > $(LOGS)/gds.log 2>&1
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  $(TIMER) $(LOGS)/gds.time klayout -zz -rd design_name=fsync -rd in_def=$(FSYNC_BUILD)/final.def \

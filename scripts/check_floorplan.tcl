@@ -324,7 +324,7 @@ if {$stage eq "placed"} {
     set cells 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock] || ![$inst isPlaced]} {
+      if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} {
         continue
       }
       lassign [microns [$inst getBBox]] a0 b0 a1 b1

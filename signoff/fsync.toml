@@ -112,7 +112,7 @@ from = [
   "u_ingress.u_writer.request", "u_ingress.u_writer.acknowledge", "u_ingress.u_reader.request", "u_ingress.u_reader.acknowledge",
   "u_config.u_answer_write.answer_count_gray", "u_config.u_answer_read.read_pointer_gray", "u_config.u_answer_read.read_pointer*",
   "u_config.u_answer_write.request", "u_config.u_answer_write.acknowledge", "u_config.u_answer_read.request", "u_config.u_answer_read.acknowledge",
-  "u_video_out.g_flow[*].u_fifo.write_gray", "u_video_out.g_flow[*].u_fifo.read_gray", "u_video_out.g_flow[*].u_fifo.read_pointer*",
+  "u_video_out.g_flow[*].u_fifo.write_gray", "u_video_out.g_flow[*].u_fifo.read_gray", "u_video_out.g_flow[*].u_fifo.write_pointer*",
   "u_video_out.g_flow[*].u_fifo.underrun_toggle", "u_video_out.pulse_level", "u_frame_pointers.flow_blank",
   "u_video_out.u_flush.core_notice", "u_video_out.u_flush.core_ack", "u_video_out.u_flush.vid_notice", "u_video_out.u_flush.vid_ack",
 ]

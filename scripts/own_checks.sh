@@ -1,0 +1,51 @@
+#!/bin/bash
+# Project checks on the final layout
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=${1:-build/fsync}
+signoff_run=${2:-build/signoff/full}
+work=${3:-build/signoff/own}
+mkdir -p "$work"
+summary=$work/summary.txt
+: > "$summary"
+
+# Run one check, keep its log and its last line
+run_check() {
+  local name=$1
+  shift
+  echo "own_checks: running $name"
+  local start=$(date +%s)
+  "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  local verdict=PASS
+  [ $status -eq 0 ] || verdict=FAIL
+  local last=$(grep -E "(PASS|FAIL)" "$work/$name.log" | tail -1)
+  printf "%-14s %-4s %5d s  %s\n" "$name" "$verdict" $(( $(date +%s) - start )) "$last" | tee -a "$summary"
+}
+
+run_check floorplan sh scripts/check_floorplan.sh "$build/final.odb" "$build/6_pdn.odb"
+run_check scan_shift scripts/scan_shift.sh "$build/final.v" "$work/scan_shift"
+run_check reset_xcheck scripts/reset_xcheck.sh "$build/final.v" "$work/reset_xcheck"
+run_check power_ratio scripts/power_ratio.sh "$build/final.v" "$build/final.odb" "$work/power_ratio"
+run_check w_latency scripts/w_latency.sh --build "$work/w_latency"
+run_check ir_map "${PYTHON_EXE:-python3}" scripts/ir_map.py "$signoff_run" "$build/final.odb" --out "$work/ir_map"
+run_check handoff sh scripts/check_handoff.sh "$build/handoff" fsync
+
+# Hold each failure to the open items, whose keys carry no colon for these checks
+failed=0
+while read -r name verdict rest; do
+  [ "$verdict" = FAIL ] || continue
+  if [ -f signoff/pending ] && grep -q "^$name[[:space:]]" signoff/pending; then
+    echo "own_checks: $name fails and is listed in signoff/pending"
+  else
+    echo "own_checks: $name fails and is not listed in signoff/pending"
+    failed=1
+  fi
+done < "$summary"
+if [ $failed -ne 0 ]; then
+  echo "own_checks: FAIL"
+  exit 1
+fi
+echo "own_checks: PASS"
