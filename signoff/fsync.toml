@@ -127,3 +127,23 @@ reason = "FIFO words are read only below the synchronized write pointer or answe
 scheme = "static"
 from = ["u_video_out.*_held"]
 reason = "raster settings change only while every flow is disabled and its output blanked, and the raster takes them again on the synchronized reference pulse"
+
+# Outputs and inputs that the interface fixes or leaves unread
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_axis_tkeep", "mem_awlen", "mem_awsize", "mem_awburst", "mem_arlen", "mem_arsize", "mem_arburst",
+  "mem_awaddr[0]", "mem_awaddr[1]", "mem_awaddr[2]", "mem_awaddr[3]", "mem_awaddr[4]", "mem_awaddr[5]", "mem_awaddr[6]", "mem_awaddr[7]",
+  "mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]", "mem_araddr[5]", "mem_araddr[6]", "mem_araddr[7]"]
+reason = "every answer word carries four bytes, and every burst is eight beats of 32 bytes (len 7, size 5, INCR) aligned to 256 bytes, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ptp_seconds[1]", "ptp_seconds[2]", "ptp_seconds[3]", "ptp_seconds[4]", "ptp_seconds[5]", "ptp_seconds[6]", "ptp_seconds[7]", "ptp_seconds[8]",
+  "ptp_seconds[9]", "ptp_seconds[10]", "ptp_seconds[11]", "ptp_seconds[12]", "ptp_seconds[13]", "ptp_seconds[14]", "ptp_seconds[15]", "ptp_seconds[16]",
+  "ptp_seconds[17]", "ptp_seconds[18]", "ptp_seconds[19]", "ptp_seconds[20]", "ptp_seconds[21]", "ptp_seconds[22]", "ptp_seconds[23]", "ptp_seconds[24]",
+  "ptp_seconds[25]", "ptp_seconds[26]", "ptp_seconds[27]", "ptp_seconds[28]", "ptp_seconds[29]", "ptp_seconds[30]", "ptp_seconds[31]", "ptp_seconds[32]",
+  "ptp_seconds[33]", "ptp_seconds[34]", "ptp_seconds[35]", "ptp_seconds[36]", "ptp_seconds[37]", "ptp_seconds[38]", "ptp_seconds[39]", "ptp_seconds[40]",
+  "ptp_seconds[41]", "ptp_seconds[42]", "ptp_seconds[43]", "ptp_seconds[44]", "ptp_seconds[45]", "ptp_seconds[46]", "ptp_seconds[47]"]
+reason = "the DPLL keeps station time as a nanosecond count that runs on across second boundaries, so it needs only the seconds LSB"
