@@ -21,9 +21,9 @@ $(FSYNC_BUILD)/final.gds: $(FSYNC_BUILD)/final.odb
 	  > $(LOGS)/gds.log 2>&1
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  $(TIMER) $(LOGS)/gds.time klayout -zz -rd design_name=fsync -rd in_def=$(FSYNC_BUILD)/final.def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(FSYNC_BUILD)/klayout.lyt \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(FSYNC_BUILD)/final.new.gds -rd tech_file=$(FSYNC_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
-	mv $@.new $@
+	mv $(FSYNC_BUILD)/final.new.gds $@
 	grep -h "ERROR\|Error" $(LOGS)/gds.log || true
 	cat $(LOGS)/gds.time
 

@@ -343,6 +343,25 @@ if {$stage eq "placed"} {
   }
 }
 
+# Return a net with every net that it reaches through buffers and delay cells
+# Port buffers and hold repair put such cells between the chain's flops.
+proc buffered_nets {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Scan chains: eight, each from scan_in to scan_out through flops of one clock domain
 set flops [lmap inst [$block getInsts] {expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 if {$stage eq "start"} {
@@ -357,9 +376,14 @@ if {$stage eq "start"} {
     set last ""
     while {$net ne "NULL"} {
       set next NULL
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          set next [$iterm getInst]
+      foreach reached [buffered_nets $net] {
+        foreach iterm [$reached getITerms] {
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            if {$next ne "NULL"} {
+              fail "chain $chain forks after [$last getName]"
+            }
+            set next [$iterm getInst]
+          }
         }
       }
       if {$next eq "NULL"} {
@@ -397,7 +421,7 @@ if {$stage eq "start"} {
       fail "chain $chain is not stitched"
       continue
     }
-    if {$last eq "" || [[$last findITerm Q] getNet] ne [$output getNet]} {
+    if {$last eq "" || [lsearch -exact [buffered_nets [[$last findITerm Q] getNet]] [$output getNet]] < 0} {
       fail "chain $chain does not end on scan_out\[$chain\]"
     }
     if {[string match *sync_stage1* [$last getName]]} {
