@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, ideal clocks and placement parasitics, for ``core_clk`` in the ``func`` mode. Hold, overflow and DRC wait for the clock tree and routing. Cells are the floorplan stage's count of the flat netlist without buffers, except in the first row, which gives the total of the per-unit synthesis report.
+Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, ideal clocks and placement parasitics, for ``core_clk`` in the ``func`` mode. From the first routed block on, timing is sign-off's, on extracted parasitics with the clocks propagated. Cells are the floorplan stage's count of the flat netlist without buffers, except in the first row, which gives the total of the per-unit synthesis report.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 89,615
      - 2,880.96 x 2,060.10
      - placed run with the RTL fixes and setup repair
+   * - 13:20 first routed block
+     - b093276
+     - GDS, whole sign-off run
+     - -0.899 (sign-off, slow corner)
+     - -50.81
+     - -0.286 ns (fast corner), 758 endpoints
+     - 0 (global route)
+     - 0 router violations, 67 antenna nets
+     - 125,919 placed cells
+     - 2,880.96 x 2,060.10
+     - first routed block and whole sign-off run

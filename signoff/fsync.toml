@@ -147,3 +147,12 @@ names = [
   "ptp_seconds[33]", "ptp_seconds[34]", "ptp_seconds[35]", "ptp_seconds[36]", "ptp_seconds[37]", "ptp_seconds[38]", "ptp_seconds[39]", "ptp_seconds[40]",
   "ptp_seconds[41]", "ptp_seconds[42]", "ptp_seconds[43]", "ptp_seconds[44]", "ptp_seconds[45]", "ptp_seconds[46]", "ptp_seconds[47]"]
 reason = "the DPLL keeps station time as a nanosecond count that runs on across second boundaries, so it needs only the seconds LSB"
+
+# March order against a coupling fault, which needs access to the SRAM model's array
+
+[[extra_bench]]
+top = "fsync_bist_fault_tb"
+files = ["tb/fsync_tb_coupling_fault.sv", "tb/fsync_bist_fault_tb.sv"]
+inc = ["tb/gate"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_fault"]

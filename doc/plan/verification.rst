@@ -153,6 +153,11 @@ Runs
 
 The twelve runs simulate about 12.2 ms in all and take 23 to 34 s of one core with Verilator 5.046, depending on the load of the machine (``sync`` 4 to 6 s, ``workload`` 3 to 5 s, the others 0.1 to 4 s).
 
+March order bench
+~~~~~~~~~~~~~~~~~
+
+A march that runs every element upward still passes on fault-free memories, so the ``bist`` run cannot tell whether elements 3 and 4 descend. ``tb/fsync_bist_fault_tb.sv`` is a second, short bench of the same block for ``signoff``'s mutant and coverage checks. It resets the block, runs the BIST once on fault-free memories and expects ``bist_fail`` zero, then turns on a coupling fault in staging SRAM 0 and expects ``bist_fail`` 12'h010. The fault (``tb/fsync_tb_coupling_fault.sv``, bound into the kit's single-port SRAM model) sets bit 17 of word 100 whenever a write raises bit 17 of word 200. Only element 3, which reads zeros and writes ones while it descends, reads word 100 after word 200 has risen. With element 3 made to ascend, the bench fails with ``memory BIST reports failing SRAMs 000, expected 010``. The fault model acts only in the macro whose hierarchical name contains ``u_staging_ram[0].u_ram.u_macro``, which reads the same in the RTL and in a flattened netlist. The bench runs in under a second.
+
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,41 @@
+// Coupling fault in one single-port SRAM model
+
+module fsync_tb_coupling_fault #(
+  parameter string INSTANCE = "u_staging_ram[0].u_ram.u_macro",
+  parameter int    AGGRESSOR = 200,
+  parameter int    VICTIM = 100,
+  parameter int    FAULT_BIT = 17
+) (
+  input logic        clk,
+  input logic        men,
+  input logic        wen,
+  input logic [7:0]  addr,
+  input logic [63:0] bm,
+  input logic [63:0] din
+);
+
+  // Act only inside the chosen macro, whose name reads the same in the RTL and in a flattened netlist
+  bit chosen;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    chosen = 1'b0;
+    for (int index = 0; index + INSTANCE.len() <= path.len(); index++) begin
+      if (path.substr(index, index + INSTANCE.len() - 1) == INSTANCE) begin
+        chosen = 1'b1;
+      end
+    end
+  end
+
+  // Set the victim bit once a write has raised the aggressor bit
+  always @(posedge clk) begin
+    if (chosen && fsync_bist_fault_tb.fault_on && men && wen && addr == 8'(AGGRESSOR) && bm[FAULT_BIT] && din[FAULT_BIT]
+        && !SRAM_1P_behavioral_bm_bist.memory[AGGRESSOR][FAULT_BIT]) begin
+      #0.5;
+      SRAM_1P_behavioral_bm_bist.memory[VICTIM][FAULT_BIT] = 1'b1;
+      $display("bist_fault: aggressor bit rose at %0.1f ns in %m, victim bit set", $realtime);
+    end
+  end
+
+endmodule

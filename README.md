@@ -27,7 +27,7 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 | Bench runs on RTL and on both netlists | all pass | 12 of 12 on RTL; every run on the synthesized and the final netlist from four starts | 13:20 whole sign-off (bench, gatesim) |
 | Memory BIST on the final netlist | passes | passes (gatesim, `+test=bist`) | 13:20 whole sign-off |
 | Line and branch coverage | 90% each | 97.0% lines, 94.6% branches | 13:20 whole sign-off |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 26 of 30 (86.7%) and 16 of 20 (80%) | clean-clone CI run, 13:45 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 26 of 30 (86.7%), of which 25 (83.3%) by the main bench alone, and 16 of 20 (80%) in control | `signoff --only lock,design,bench,mutants,coverage`, 15:33 |
 | First write beat after grant | within 5 core cycles | 4 cycles in all 19,047 bursts with a free credit | `scripts/w_latency.sh` |
 | Scan shift through all eight chains | every chain returns its pattern | all eight chains (3,191 / 3,191 / 3,191 / 3,191 / 3,191 / 3,188 / 323 / 460 flip-flops) return their pattern | `scripts/scan_shift.sh` on `final.v` |
 | Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_xcheck.sh` on `final.v` |
@@ -76,7 +76,7 @@ These are the misses of the 13:20 whole `signoff` run and the weaknesses known s
 - The design has 2.9 times the planned cell count and 2.5 times the planned standard-cell area. The largest parts are the aligner's per-flow partial words, the unpacker lanes, the scheduler's W buffer and the configuration unit's answer FIFO and read-back, and because no flip-flop of the kit has an enable, every held register also costs a multiplexer.
 - The frame pointer manager sits in the west column, about 1.9 mm from the scheduler that it feeds. The plan draws it at the east end of the ingress band, which needs a placement region.
 - The eight scan chains are unbalanced (about 3,190 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
-- Under heavy machine load the mutant prover can leave mutant 0 of the 'all' draw (a flow's failed flags kept through a clear, traced by hand as equivalent) undecided, which drops the score to 25 of 30 (83.3%). On a clean clone it was proved equivalent and the score was 26 of 30.
-- Four mutants of the 'all' draw survive: the BIST march direction (only a memory with a coupling fault shows it, and the bench injects none), the ingress capture register's hold (the kit's model holds its output anyway), and two that were traced by hand as equivalent (the pulse stretch count and the answer FIFO's committed pointer).
+- Mutant 0 of the 'all' draw (a flow's failed flags kept through a clear) is equivalent by hand, since a failed flag is read only while its buffer is being written and the allocation that starts that write clears it. The prover settles it within its minute on some runs and not on others. The march order bench kills the BIST direction survivor, so the score stays at 26 of 30 either way, but by the main bench alone it is 25 of 30 (83.3%), which is below the bar that binds at a release.
+- Three other mutants of the 'all' draw survive: the ingress capture register's hold (the kit's model holds its output anyway), and two that were traced by hand as equivalent (the pulse stretch count and the answer FIFO's committed pointer, which the flush clears on the first edge). Four control mutants survive as well (16 of 20).
 - The bench uses up to 46 s of its 40 s under `signoff` on a loaded machine. Two RTL assertions in the frame pointer manager fire if simulation starts from random flip-flop values before the first reset; the bench runs pass because the resets are asserted first.
 - The hand-off views use the kit's nominal extraction rules for every corner, and the abstract's pin gaps and the Liberty's supply pins have not been tried at chip level.
