@@ -67,6 +67,8 @@ Clocks. The port registers of ``core_clk`` (660 of them, on the AXI4, station-ti
 
 Antennas. Detailed routing left 67 nets over the ratio, mostly long Metal3 and Metal4 runs to gate enables and DPLL inputs. A routed antenna repair was tried in a separate folder and was stopped: with the fillers removed and diodes inserted, the router's pin access alone took over 20 minutes of a round.
 
+Power. The virus run's power is 302.9 mW, summed from ``power/instances.tsv``: 154.5 mW in the clock tree's buffers, 90.6 mW in flip-flops, 40.0 mW in the SRAMs and 17.8 mW in other cells. The tree's sg13g2_buf_16 cells take half of it.
+
 IR drop. The six taps per rail feed only the north and south edges, and the TopMetal1 straps carry the current about 1 mm to the middle of the block. The drop is about 30 mV across the whole middle band (``runs/ir_vdd.png``), so it comes from the straps' resistance, not from a local peak. Wider or more TopMetal1 straps are needed, which reruns the flow from the power grid.
 
 An ECO on extracted parasitics was tried on a copy of the routed database (repair_design, repair_timing for setup without new buffers and for hold, then incremental global routing of the 17,939 touched nets). It reached -0.377 ns setup and -0.320 ns hold on its own extraction before repair, inserted 3,753 hold buffers, and then spent 35 minutes in incremental global routing without finishing, so it was stopped and is not part of the flow.
