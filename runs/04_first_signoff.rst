@@ -1,7 +1,7 @@
 First routed block and whole sign-off run
 =========================================
 
-This run (13:20, RTL of commit b093276, flow of commit 7e980a0 with the GDS file name fixed, ``make route`` then ``signoff run signoff/fsync.toml -j 10 --record``) is the first to take the full-size design through the clock tree, routing and GDS, and the first whole sign-off run in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. The figures below are the tool's own lines from its log, since the run did not finish.
+This run (13:20, RTL of commit b093276, flow of commit 7e980a0 with the GDS file name fixed, ``make route`` then ``signoff run signoff/fsync.toml -j 10 --record``) is the first to take the full-size design through the clock tree, routing and GDS, and the first whole sign-off run in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Its figures are in ``runs/signoff.csv``, and its verdict is SIGNOFF FAIL: 23 checks passed, and antenna, ir, slack, clocks and electrical failed.
 
 Flow
 ----
@@ -30,7 +30,7 @@ The flow's detailed placement already read about 0.5 ns of setup loss once the t
 Sign-off
 --------
 
-The checks other than DRC finished within 5,144 s. The DRC deck found no marker in the main rules, the well rules and five of its six extra rule sets; the sixth extra set (``extra0``) was still running after three hours, so the run gave no verdict and did not write ``runs/signoff.csv``. Checks that passed: lock, design, size, bench, coverage, structure, equiv, crossings, gatesim (every run on the synthesized and the final netlist, from three random starts and from all ones), placement, macros, grid, parasitics, corners, power, routing (0 router violations, no opens, shorts or pins outside the die), lvs, sdc and constrained. The failing checks, each with the tool's first line:
+The run took 11,568 s, of which the DRC deck with the extra rules took 11,546 s and found no marker. Every other check had finished after 5,144 s. Checks that passed: lock, design, size, bench, coverage, structure, equiv, rtl, crossings, gatesim (every run on the synthesized and the final netlist, from three random starts and from all ones), placement, macros, grid, parasitics, corners, power, routing (0 router violations, no opens, shorts or pins outside the die), drc, lvs, sdc, constrained, exceptions and goals. The mutant check was open in this run (25 of 30, under a pending row that was then in place); the march order bench added afterwards brings it to 26 of 30 (15:33 run). The failing checks, each with the tool's first line:
 
 ::
 
