@@ -52,7 +52,41 @@ The run took 11,568 s, of which the DRC deck with the extra rules took 11,546 s 
      drop/VSS: 2.9757 % (at most 1.6), 35.7 mV at u_config.u_read_pointer_sync.sync_stage1[3] (18.663, 1284.9)
      drop/VDD: 3.0266 % (at most 1.6), 36.3 mV at clkbuf_6_37_0_g_flow_gate[1].u_gate.gated_clk_regs (1744.56, 1221.45)
 
-The ``shift`` and ``bist`` modes show the same hold, slew and skew misses as ``func``; setup in ``shift`` is met at 40 ns.
+Worst slack by mode and corner, from ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow (ns)
+     - Setup typical (ns)
+     - Setup fast (ns)
+     - Hold slow (ns)
+     - Hold typical (ns)
+     - Hold fast (ns)
+   * - func
+     - -0.899
+     - +1.442
+     - +2.265
+     - -0.236
+     - -0.280
+     - -0.286
+   * - shift
+     - +24.450
+     - +25.390
+     - +25.871
+     - -0.236
+     - -0.280
+     - -0.286
+   * - bist
+     - -0.899
+     - +1.442
+     - +2.265
+     - -0.236
+     - -0.280
+     - -0.286
+
+Setup TNS at the slow corner is -50.81 ns in ``func`` and ``bist``. Mean ``core_clk`` latency is 3.34 ns, and the power run gives 154.8 mW of clock power out of 302.9 mW.
 
 Causes
 ------
