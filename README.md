@@ -22,7 +22,7 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 | DRC, LVS | clean | clean (DRC with the extra rules took 3.2 hours; density not checked) | 13:20 whole sign-off |
 | Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 3.03% (36.3 mV), VSS 2.98% (35.7 mV) | 13:20 whole sign-off, `runs/ir_vdd.png` |
 | Virus power | none stated | 302.9 mW: clock tree buffers 154.5, flip-flops 90.6, SRAMs 40.0, other cells 17.8 (summed from `signoff`'s `power/instances.tsv`) | 13:20 whole sign-off |
-| Idle standard-cell power | at most 15% of the workload's | not measured yet | `scripts/power_ratio.sh` |
+| Idle standard-cell power | at most 15% of the workload's | 51.1 mW idle against 218.7 mW workload, 23.4% | `scripts/power_ratio.sh` on the final netlist, 17:03 |
 | Payload throughput, sustained workload | at least 8.8 Gb/s | 8.849 Gb/s | bench `+test=workload` |
 | Bench runs on RTL and on both netlists | all pass | 12 of 12 on RTL; every run on the synthesized and the final netlist from four starts | 13:20 whole sign-off (bench, gatesim) |
 | Memory BIST on the final netlist | passes | passes (gatesim, `+test=bist`) | 13:20 whole sign-off |
@@ -72,6 +72,7 @@ These are the misses of the 13:20 whole `signoff` run and the weaknesses known s
 - Slew at the SRAM BIST pins and load at the SRAM `DOUT` pins exceed their limits, because the BIST nets run from the west column to every macro and `DOUT` also drives the BIST comparison.
 - `core_clk` port registers spread by 0.98 ns against 0.5 ns allowed, and 59 clock pins see up to 482 ps of slew at the typical corner. The tree is deep (about 3.8 ns of latency at the slow corner, 5,902 clock buffers, mostly sg13g2_buf_16), and its buffers take 154.5 mW, half of the virus power, which also drives the IR drop.
 - 67 nets break the antenna ratio after detailed routing.
+- Idle standard-cell power is 23.4% of the workload's against 15%, because the clock tree's buffers keep switching while the flows are idle.
 - The DRC deck's extra rules take 3.2 hours on the 5.85 mm2 core, so a whole run takes about 3.2 hours on its own.
 - Static IR drop is 3.0% on each rail against 1.6%. The straps carry the current about 1 mm from the edge taps, so the TopMetal1 straps must be wider or denser, which reruns the flow from the power grid.
 - The design has 2.9 times the planned cell count and 2.5 times the planned standard-cell area. The largest parts are the aligner's per-flow partial words, the unpacker lanes, the scheduler's W buffer and the configuration unit's answer FIFO and read-back, and because no flip-flop of the kit has an enable, every held register also costs a multiplexer.
