@@ -29,7 +29,8 @@ puts "global_route: hold worst slack [format %.3f [sta::worst_slack -min]] ns"
 # reads about 0.6 ns worse on them than once extracted. The routed ECO repairs on extracted parasitics instead.
 
 # Protect long nets with diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# A ratio margin of 20 left 67 nets over the ratio after detailed routing, so the margin is 40.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
 check_placement -verbose
 
 # Fill the rows, with no decap cells

@@ -28,12 +28,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 set strap_pitch [expr {round($die_width / 12.0 * 100) / 100.0}]
-set top_width 8.0
+set top_width 20.0
 set top_offset [expr {$strap_pitch - 15.0 - $core_x0}]
 
-# Join the rails to the straps through Metal4 under each TopMetal1 strap
-add_pdn_stripe -grid core -layer Metal4 -width 2.0 -spacing 28.0 -pitch $strap_pitch \
-  -offset $top_offset
+# Join the rails to the Metal5 and TopMetal1 straps through Metal4 straps at a quarter of the TopMetal1 pitch
+# With Metal4 only under the TopMetal1 straps, the rails west of the first pair ran 225 um from their only join.
+# A grid analysis of the placed block at the slow corner put the worst drop there: 87 mV, against 24 mV with
+# Metal4 every 60 um and TopMetal1 straps 20 um wide in place of 8.
+set m4_pitch [expr {$strap_pitch / 4.0}]
+add_pdn_stripe -grid core -layer Metal4 -width 2.0 -spacing 28.0 -pitch $m4_pitch \
+  -offset [expr {fmod($top_offset, $m4_pitch)}]
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing [expr {30.0 - $top_width}] \

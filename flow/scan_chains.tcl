@@ -72,9 +72,14 @@ dict for {clock chains} $chain_domains {
     set flops [lrange $flops $length end]
 
     # End no chain on a synchronizer's first stage, which would make the crossing check fail
-    set last [lindex $members end]
-    if {[string match *sync_stage1* [$last getName]]} {
-      set members [linsert [lrange $members 0 end-1] end-1 $last]
+    # The last flop that is no first stage moves to the end, since first stages can sit side by side.
+    if {[string match *sync_stage1* [[lindex $members end] getName]]} {
+      set index [llength $members]
+      while {[incr index -1] >= 0 && [string match *sync_stage1* [[lindex $members $index] getName]]} {}
+      if {$index < 0} {
+        error "scan: chain $chain holds only synchronizer first stages"
+      }
+      set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     }
 
     # Connect the scan input port to the first flop and each flop to the next

@@ -1,7 +1,7 @@
 Implementation after placement
 ------------------------------
 
-The flow continues from the placed database ``8_dpl.odb`` in four OpenROAD stages and a stream step, each restarted only when the content of its inputs changes:
+The flow continues from the placed database ``8_dpl.odb`` in five OpenROAD stages and a stream step, each restarted only when the content of its inputs changes:
 
 .. list-table::
    :header-rows: 1
@@ -18,10 +18,14 @@ The flow continues from the placed database ``8_dpl.odb`` in four OpenROAD stage
      - ``flow/global_route.tcl``
      - ``10_grt.odb``
      - routing guides, antenna diodes, filler cells
-   * - Detailed route
+   * - First detailed route
      - ``flow/detail_route.tcl``
      - ``11_drt.odb``
-     - wires and vias on Metal2 to TopMetal1, antenna check
+     - the router's first pass on Metal2 to TopMetal1, for extraction
+   * - ECO
+     - ``flow/eco.tcl``
+     - ``12_eco.odb``
+     - slew, load, setup and hold repaired on the extracted first route, then global routing, antenna diodes and detailed routing of every net again, filler cells
    * - Final
      - ``flow/final.tcl``
      - ``final.odb``
@@ -40,14 +44,23 @@ Each root gate (the ``fsync_clock_gate`` instances whose clock pin is on a clock
 
 The SRAM clock pins are taken off their nets before the tree is built. Once the tree exists, each pin joins the ungated tree net whose driver is nearest in time to 0.5 ns before the mean clock arrival of the registers that drive that SRAM port, among nets that have fewer than eight sinks and lie within 800 um. Review finding R11 asks for this lead because the SRAM inputs need up to 1.05 ns of hold at the slow corner. The SRAMs join existing tree nets, so no clock buffers crowd the macro clock pins. ``flow/clock_procs.tcl`` holds these procedures and the report of the lead that each port reaches.
 
-The tree is built with sg13g2_buf_4, _8 and _16, leaf clusters of at most eight sinks (the kit's fanout limit binds clock nets too) and a buffer every 200 um on long branches. The constraints are then read again with ``::clock_tree_built`` set, so that the port budgets follow the built tree, and setup and hold are repaired at the slow and fast corners. Setup repair strings long chains of single-fanout rebuffer cells along some paths (40 in a row on the DPLL phase update), so chained rebuffer cells are removed and setup is repaired again without new buffers before hold is repaired.
+The tree has an sg13g2_buf_16 at each root, sg13g2_buf_8 in its branches and sg13g2_buf_4 at its leaves, in clusters of at most eight sinks within 60 um (the kit's fanout limit binds clock nets too). Trunks are modelled on Metal5 with buffers up to 800 um apart, and no dummy loads are added. The first tree (sixteen-drive buffers every 200 um, modelled on Metal4, with dummy loads) took 154.5 of the 302.9 mW of virus power in the first whole sign-off run. On the same placed database at the slow corner it had 6,545 buffers and 1,698 load inverters, a mean register clock latency of 3.40 ns and 87.7 mW of clock network power with the analysis's default activity; the present tree had 5,156 buffers, no load inverters, 2.63 ns and 38.9 mW. The constraints are then read again with ``::clock_tree_built`` set, so that the port budgets follow the built tree, and setup and hold are repaired at the slow and fast corners. Setup repair strings long chains of single-fanout rebuffer cells along some paths (40 in a row on the DPLL phase update), so chained rebuffer cells are removed and setup is repaired again without new buffers before hold is repaired.
 
 Routing
 ~~~~~~~
 
-Signals and clocks route on Metal2 to TopMetal1. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of the layers above, because the cells' pin access crowds the lower layers. Diodes (sg13g2_antennanp) are inserted where global routing predicts an antenna violation, and the rows are then filled with sg13g2_fill_1 to _8. Decap cells are not used, because they break rule M1.b beside some cells.
+Signals and clocks route on Metal2 to TopMetal1. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of the layers above, because the cells' pin access crowds the lower layers. Diodes (sg13g2_antennanp) are inserted where global routing predicts an antenna violation, with a ratio margin of 40 (a margin of 20 left 67 nets over the ratio after detailed routing), and the rows are then filled with sg13g2_fill_1 to _8. Decap cells are not used, because they break rule M1.b beside some cells.
 
-Repair on the global route's estimates did not finish a first pass in ten minutes at this size, so global routing repairs nothing. Timing that the routed database misses is repaired by an ECO on extracted parasitics.
+Repair on the global route's estimates did not finish a first pass in ten minutes at this size, so global routing repairs nothing. The first detailed route stops after the router's first pass, which leaves every net routed with local rule violations, and serves only to give extracted parasitics.
+
+ECO on the first route
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` extracts the first route with the kit's rules (``IHP_rcx_patterns.rules``) and the same resistance per cut that sign-off's extraction sets, and reads the result for each corner with sign-off's capacitance scaling: 1.12 at the slow corner and 0.88 at the fast one, the capacitance units of sign-off's own parasitics. On the routed database of the first whole sign-off run, this view gave the same worst setup slack as sign-off (-0.899 ns, TNS -50.82 ns) and -0.286 ns of hold at the fast corner.
+
+On these parasitics the stage repairs slew and load, then setup with 0.05 ns of margin, then hold with 0.05 ns. The resizer estimates a changed net's wire from its pins, without the detours around the SRAM rows, so the BIST buses to the SRAMs' bottom-edge pins kept their slew misses after ``repair_design``: every driver that still breaks a slew or capacitance limit then becomes a sixteen-drive buffer or inverter, or gets a buffer at its output (an eight-drive one at an SRAM output, whose pins allow 64 fF). Only new and resized cells are legalized; every other cell is locked in place.
+
+Every wire of the first route then comes off and the whole block is routed again: global routing, antenna diodes and detailed routing, as in the stages before. The router cannot route again from a routed database that it reads back: on the first whole run's routed database it reported wires that turn into a point with an extension as non-orthogonal (DRT-1010) on 109 nets it had not been asked to touch, and stopped. Incremental global routing took over 20 minutes once the wires were off, against two for a whole global route. The stage ends with filler cells, a second extraction and the slack on it.
 
 Final database
 ~~~~~~~~~~~~~~
