@@ -21,7 +21,7 @@ The flow continues from the placed database ``8_dpl.odb`` in five OpenROAD stage
    * - First detailed route
      - ``flow/detail_route.tcl``
      - ``11_drt.odb``
-     - the router's first pass on Metal2 to TopMetal1, for extraction
+     - the router's first two passes on Metal2 to TopMetal1, for extraction
    * - ECO
      - ``flow/eco.tcl``
      - ``12_eco.odb``
@@ -51,7 +51,7 @@ Routing
 
 Signals and clocks route on Metal2 to TopMetal1. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of the layers above, because the cells' pin access crowds the lower layers. Diodes (sg13g2_antennanp) are inserted where global routing predicts an antenna violation, with a ratio margin of 40 (a margin of 20 left 67 nets over the ratio after detailed routing), and the rows are then filled with sg13g2_fill_1 to _8. Decap cells are not used, because they break rule M1.b beside some cells.
 
-Repair on the global route's estimates did not finish a first pass in ten minutes at this size, so global routing repairs nothing. The first detailed route stops after the router's first pass, which leaves every net routed with local rule violations, and serves only to give extracted parasitics.
+Repair on the global route's estimates did not finish a first pass in ten minutes at this size, so global routing repairs nothing. The first detailed route stops after the router's first two passes, which leave every net routed with local rule violations, and serves only to give extracted parasitics.
 
 ECO on the first route
 ~~~~~~~~~~~~~~~~~~~~~~
