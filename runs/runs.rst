@@ -72,3 +72,25 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 125,919 placed cells
      - 2,880.96 x 2,060.10
      - first routed block and whole sign-off run
+   * - 18:53 clean ``make signoff``
+     - b093276 (flow of ab30d9b)
+     - GDS, whole sign-off run, own checks
+     - -0.605 (sign-off, slow corner)
+     - -36.24
+     - -0.231 ns (fast corner), 494 endpoints
+     - 0 (global route)
+     - 0 router violations, 64 antenna nets
+     - 125,922 placed cells
+     - 2,880.96 x 2,060.10
+     - whole flow and sign-off from a clean checkout
+   * - 23:47 grid, tree and ECO
+     - b093276 (flow of 939189f)
+     - GDS, partial sign-off run
+     - -0.779 (sign-off, slow corner)
+     - -9.94
+     - -0.129 ns (fast corner), 147 endpoints
+     - 0 (global route)
+     - 0 router violations, 59 antenna nets
+     - 122,426 placed cells
+     - 2,880.96 x 2,060.10
+     - wider grid, smaller clock tree and the routed ECO

@@ -101,7 +101,6 @@ foreach run {idle workload} {
     }
   }
   report_power
-  report_power -highest_power_instances 10
   set power($run) $cells
   set annotation_pct($run) $annotated_pct
   lassign $cells internal switching leakage total

@@ -2,9 +2,9 @@
 
 CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-SDI gateway, in IHP SG13G2 at 133 MHz. It takes eight 720p60 4:2:2 10-bit SMPTE ST 2110-20 flows from a 10GbE MAC on a 128-bit AXI4-Stream, keeps three frames of each flow in external DRAM through a 256-bit AXI4 port, and plays every flow out as a 20-bit raster genlocked to the station's reference frame pulse, dropping or repeating a whole frame when a sender drifts. It is one flat block with twelve SRAM macros, to be signed off for static IR drop under a power-virus load.
 
-![Routed block](runs/routed.png)
+![Routed block](runs/routed_eco.png)
 
-The block is **not signed off**. The full-size design is routed and streamed to GDS, and the whole `signoff` run of 13:20 fails on setup, hold, electrical limits, clock skew and slew, antennas and IR drop. Its verdict is SIGNOFF FAIL, with 23 checks passed, and its figures are in `runs/signoff.csv`. Each miss stands in `signoff/pending` and is described in `runs/04_first_signoff.rst`. The RTL is frozen at commit b093276 (see `doc/plan.rst`, RTL freeze).
+The block is **not signed off**. `make signoff` ran whole from a clean checkout of commit ab30d9b (synthesis to GDS, the hand-off views, the whole `signoff` run with `--record` and the project's own checks; `runs/05_clean_make_signoff.rst`). The present flow (commit 939189f on) widens the power grid, builds a smaller clock tree and adds an ECO stage on extracted parasitics; its first layout meets the static IR drop target and port register skew, and a partial `signoff` run on it (`runs/06_grid_tree_eco.rst`) still fails on setup, hold, electrical limits, clock slew and antennas. Each miss stands in `signoff/pending`. The RTL is frozen at commit b093276 (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -12,27 +12,28 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist` | met at every corner | -0.899 ns at the slow corner, 447 endpoints, TNS -50.81 ns (`core_clk`) | 13:20 whole sign-off, `runs/04_first_signoff.rst` |
-| Setup, `shift` (every clock 40 ns) | met | met | 13:20 whole sign-off |
-| Hold, every mode | met at every corner | -0.236 ns slow (66 endpoints), -0.280 ns typical (193), -0.286 ns fast (758) | 13:20 whole sign-off |
-| Clock slew and port register skew | 150 ps at typical; within 0.5 ns of the mean | 481.8 ps on 59 clock pins; 0.98 ns on `core_clk` port registers | 13:20 whole sign-off |
-| Slew and capacitance limits | none over | 79 pins over slew (BIST address pins of the SRAMs), 45 over capacitance at the slow corner | 13:20 whole sign-off |
-| Router violations, global route overflow | none | 0 and 0 | 13:20 flow run |
-| Antennas | none | 67 nets over the ratio | 13:20 whole sign-off |
-| DRC, LVS | clean | clean (DRC with the extra rules took 3.2 hours; density not checked) | 13:20 whole sign-off |
-| Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 3.03% (36.3 mV), VSS 2.98% (35.7 mV) | 13:20 whole sign-off, `runs/ir_vdd.png` |
-| Virus power | none stated | 302.9 mW: clock tree buffers 154.5, flip-flops 90.6, SRAMs 40.0, other cells 17.8 (summed from `signoff`'s `power/instances.tsv`) | 13:20 whole sign-off |
-| Idle standard-cell power | at most 15% of the workload's | 51.1 mW idle against 218.7 mW workload, 23.4% | `scripts/power_ratio.sh` on the final netlist, 17:03 |
+| Setup, `func` and `bist` | met at every corner | -0.779 ns at the slow corner, 74 endpoints, TNS -9.94 ns (`core_clk`); earlier flow -0.605 ns, 299 endpoints, TNS -36.24 ns | partial sign-off of 23:48, `runs/06_grid_tree_eco.rst`; clean whole run, `runs/05_clean_make_signoff.rst` |
+| Setup, `shift` (every clock 40 ns) | met | met | partial sign-off of 23:48 |
+| Hold, every mode | met at every corner | -0.085 ns slow (8 endpoints), -0.077 ns typical (52), -0.129 ns fast (147); earlier flow -0.224, -0.219 and -0.231 ns (28, 113 and 494 endpoints) | partial sign-off of 23:48; clean whole run |
+| Clock slew and port register skew | 150 ps at typical; within 0.5 ns of the mean | 530.1 ps on 50 clock pins; skew met on every clock (earlier flow: 392.1 ps on 61 pins, 0.93 ns on `core_clk` port registers) | partial sign-off of 23:48; clean whole run |
+| Slew, capacitance and fanout limits | none over | 55 pins over slew (SRAM BIST pins, up to 3.557 ns), 17 over capacitance (up to 414.8 fF), 13 clock buffer pins over fanout (up to 32) at the slow corner | partial sign-off of 23:48 |
+| Router violations, global route overflow | none | 0 and 0 | 23:47 flow run (ECO stage) |
+| Antennas | none | 59 nets over the ratio (earlier flow 64) | partial sign-off of 23:48; clean whole run |
+| DRC, LVS | clean | LVS clean on the earlier flow's layout (DRC: see `runs/05_clean_make_signoff.rst`); neither run on the present layout | clean whole run |
+| Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 0.95% (11.4 mV), VSS 0.99% (11.9 mV); earlier flow 3.03% and 2.98% | partial sign-off of 23:48; clean whole run |
+| Virus power | none stated | 220.0 mW: clock tree buffers 72.1, flip-flops 90.0, SRAMs 39.9, other cells 18.0 (earlier flow 302.8 mW, clock tree buffers 154.5) | partial sign-off of 23:48 (summed from `signoff`'s `power/instances.tsv`); clean whole run |
+| Idle standard-cell power | at most 15% of the workload's | 51.1 mW idle against 218.7 mW workload, 23.4%, on the 13:20 layout; not yet measured on the present layout | `scripts/power_ratio.sh`, 17:03 |
 | Payload throughput, sustained workload | at least 8.8 Gb/s | 8.849 Gb/s | bench `+test=workload` |
-| Bench runs on RTL and on both netlists | all pass | 12 of 12 on RTL; every run on the synthesized and the final netlist from four starts | 13:20 whole sign-off (bench, gatesim) |
-| Memory BIST on the final netlist | passes | passes (gatesim, `+test=bist`) | 13:20 whole sign-off |
-| Line and branch coverage | 90% each | 97.0% lines, 94.6% branches | 13:20 whole sign-off |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 26 of 30 (86.7%), of which 25 (83.3%) by the main bench alone, and 16 of 20 (80%) in control | `signoff --only lock,design,bench,mutants,coverage`, 15:33 |
+| Bench runs on RTL and on both netlists | all pass | 12 of 12 on RTL; every run on the synthesized and the final netlist from four starts (also on the present layout's netlist) | clean whole run (bench, gatesim); partial sign-off of 23:48 (gatesim) |
+| Final netlist against synthesis | proved equal | proved (equiv), also after the ECO | clean whole run; partial sign-off of 23:48 |
+| Memory BIST on the final netlist | passes | passes (gatesim, `+test=bist`) | clean whole run; partial sign-off of 23:48 |
+| Line and branch coverage | 90% each | 97.0% lines, 94.6% branches | clean whole run |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 26 of 30 (86.7%), of which 25 (83.3%) by the main bench alone, and 16 of 20 (80%) in control | clean whole run |
 | First write beat after grant | within 5 core cycles | 4 cycles in all 19,047 bursts with a free credit | `scripts/w_latency.sh` |
-| Scan shift through all eight chains | every chain returns its pattern | all eight chains (3,191 / 3,191 / 3,191 / 3,191 / 3,191 / 3,188 / 323 / 460 flip-flops) return their pattern | `scripts/scan_shift.sh` on `final.v` |
-| Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_xcheck.sh` on `final.v` |
-| Cells | about 31,000 planned; ceiling 62,000 | 89,615 without buffers at synthesis (2.9 times the plan; the size check allows 1.5 times the ceiling and passes); 125,919 placed cells after routing | 08:00 synthesis, 13:20 flow run |
-| Outline, frozen | 1.4:1, 52% starting utilization with macros | die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um (5,852,242 um2); 52.0% at start, 61.4% routed | 13:20 flow run |
+| Scan shift through all eight chains | every chain returns its pattern | all eight chains return their pattern on the present layout's `final.v` | `scripts/scan_shift.sh`, after the 23:47 flow run |
+| Control outputs after reset, four-state | none unknown | none unknown on the present layout's `final.v` | `scripts/reset_xcheck.sh`, after the 23:47 flow run |
+| Cells | about 31,000 planned; ceiling 62,000 | 89,615 without buffers at synthesis (2.9 times the plan; the size check allows 1.5 times the ceiling and passes); 122,426 placed cells after routing | 08:00 synthesis, 23:47 flow run |
+| Outline, frozen | 1.4:1, 52% starting utilization with macros | die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um (5,852,242 um2); 52.0% at start, 58.1% routed | 23:47 flow run |
 | Band density at start | at most 65% | 24.0% west, 60.3% aligner, 53.8% ingress, 57.9% read-ahead | 08:00 placed run |
 | `OUT_FIFO_DEPTH` | 4 to 12, at or above the derived floor | 7, the floor | video output plan |
 
@@ -66,15 +67,17 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 
 ## Open items
 
-These are the misses of the 13:20 whole `signoff` run and the weaknesses known so far. `signoff/pending` lists each failing check with its figure.
+These are the misses of the partial `signoff` run of 23:48 on the present flow's layout, the clean whole run of the earlier flow, and the weaknesses known so far. `signoff/pending` lists each failing check with its figure.
 
-- Setup misses by 0.899 ns and hold by up to 0.286 ns, because no repair has run on routed parasitics. An ECO on extracted parasitics reached its repair but stalled in incremental global routing, so it is not yet a stage of the flow. The clock tree stage should also repair against a larger margin.
-- Slew at the SRAM BIST pins and load at the SRAM `DOUT` pins exceed their limits, because the BIST nets run from the west column to every macro and `DOUT` also drives the BIST comparison.
-- `core_clk` port registers spread by 0.98 ns against 0.5 ns allowed, and 59 clock pins see up to 482 ps of slew at the typical corner. The tree is deep (about 3.8 ns of latency at the slow corner, 5,902 clock buffers, mostly sg13g2_buf_16), and its buffers take 154.5 mW, half of the virus power, which also drives the IR drop.
-- 67 nets break the antenna ratio after detailed routing.
-- Idle standard-cell power is 23.4% of the workload's against 15%, because the clock tree's buffers keep switching while the flows are idle.
-- The DRC deck's extra rules take 3.2 hours on the 5.85 mm2 core, so a whole run takes about 3.2 hours on its own.
-- Static IR drop is 3.0% on each rail against 1.6%. The straps carry the current about 1 mm from the edge taps, so the TopMetal1 straps must be wider or denser, which reruns the flow from the power grid.
+- Setup misses by 0.779 ns (74 endpoints) and hold by up to 0.129 ns (147 endpoints at the fast corner). The ECO stage repairs on the first route's extraction and then routes the whole block again, which moves the long nets: its repaired -0.103 ns became -0.779 ns. A second repair round on the final route, routing only the touched nets, needs the router to read its own wires back, which it refuses here (DRT-1010 on wires that turn into an extended point). The worst path still runs 1.9 mm from the frame pointer manager in the west column to the scheduler.
+- Slew at the SRAM BIST pins reaches 3.557 ns, worse than the earlier flow's 1.40 ns: the BIST nets detour around the SRAM rows, which the resizer's estimates do not see, and hold repair put delay cells on them after the strongest-drive pass. 17 drivers exceed 300 fF.
+- With up to 800 um between clock buffers, the tree builder leaves small trees (`vid_clk`'s registers, the configuration registers) without buffers between root and leaves: 13 clock buffer pins drive up to 32 sinks against the fanout limit of 8. The earlier tree met the limit.
+- 50 clock pins see up to 530 ps of slew at the typical corner against 150 ps; the cause is not yet traced.
+- 59 nets break the antenna ratio after detailed routing. Diodes go in on the global routes only, since repair after detailed routing would need the router to route again from wires read back.
+- Idle standard-cell power was 23.4% of the workload's against 15% on the 13:20 layout. `scripts/power/power.tcl` then stopped on the present layout (a report option this OpenROAD rejects), which is fixed, and the ratio has not yet been measured again.
+- `scripts/power_ratio.sh` takes its annotation figure from OpenSTA's annotation report, which also counts pins that end with no activity, and OpenSTA reads a `core_clk` period of 6.542 ns from the replayed dump against the 7.5 ns of the constraints; neither is explained yet.
+- DRC and LVS have not run on the present layout. The DRC deck's extra rules take over three hours on the 5.85 mm2 core.
+- The first detailed route and the ECO's route each take over an hour at six threads on a loaded machine, so a change from the clock tree on costs about three hours.
 - The design has 2.9 times the planned cell count and 2.5 times the planned standard-cell area. The largest parts are the aligner's per-flow partial words, the unpacker lanes, the scheduler's W buffer and the configuration unit's answer FIFO and read-back, and because no flip-flop of the kit has an enable, every held register also costs a multiplexer.
 - The frame pointer manager sits in the west column, about 1.9 mm from the scheduler that it feeds. The plan draws it at the east end of the ingress band, which needs a placement region.
 - The eight scan chains are unbalanced (about 3,190 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
