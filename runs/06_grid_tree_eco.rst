@@ -59,6 +59,8 @@ Sign-off, in part
 
 The ir check's drop items passed: VDD 0.95% (11.4 mV), VSS 0.99% (11.9 mV), against 1.6%, where the clean whole run of the earlier flow had 3.03% and 2.98%. It failed only because ``signoff/pending`` still held the IR row, which has since been removed.
 
+``scripts/ir_map.py`` on this run's voltage files drew ``runs/ir_vdd_eco.png``: the worst VDD drop, 11.42 mV, is in the middle of the west column, and the drop is now spread evenly from the taps.
+
 Virus power, summed from ``signoff``'s ``power/instances.tsv`` by cell kind: 220.0 mW, of which clock tree buffers 72.1 mW (154.5 mW in the clean run), flip-flops 90.0, SRAMs 39.9 and other cells 18.0.
 
 What the run shows
