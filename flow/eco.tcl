@@ -185,8 +185,11 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# Time the finished wires
+# Write the database, then time the finished wires
+# Extraction drops the router's patch wires from the database in memory, which leaves minimum-area
+# violations behind, so the database is written first: the first layout of this stage, written after it,
+# had 18,904 minimum-area misses on Metal2 to Metal4 in sign-off's routing check.
+write_db $build/12_eco.odb
 extract_routed eco
 eco_report final
 eco_misses
-write_db $build/12_eco.odb

@@ -56,6 +56,11 @@ Sign-off, in part
                       u_aligner.context_reg[259]/SCD; 147 endpoints, 5.933 ns (the same in bist and shift)
    OPEN  clocks       slew/func/typ_1p20V_25C: 530.14 ps (at most 150), u_aligner.state[78]/CLK; 50 of 19926 pins
                       over. Port register skew passes on every clock and corner.
+   FAIL  routing      5 of 9 items passed: rules/Min_Area/Metal2: 15362, rules/Min_Area/Metal3: 2655,
+                      rules/Min_Area/Metal4: 887, rules/Metal_Spacing/Metal2: 18
+                      note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF
+                      before it
+   SIGNOFF FAIL fsync (not signed off): 8 passed; failed: routing, ir; open: antenna, slack, clocks, electrical
 
 The ir check's drop items passed: VDD 0.95% (11.4 mV), VSS 0.99% (11.9 mV), against 1.6%, where the clean whole run of the earlier flow had 3.03% and 2.98%. It failed only because ``signoff/pending`` still held the IR row, which has since been removed.
 
@@ -66,6 +71,7 @@ Virus power, summed from ``signoff``'s ``power/instances.tsv`` by cell kind: 220
 What the run shows
 ------------------
 
+- The ECO stage wrote its database after its final extraction, which drops the router's patch wires: sign-off's routing check found 18,904 minimum-area misses. ``flow/eco.tcl`` now writes the database first; the stage has not run again since, so this layout keeps the misses, and DRC was not run on it.
 - The grid and the smaller tree met the IR drop target with margin, and the tree cut the virus power by 27% and the clock tree's share by half. Port register skew is now met.
 - The ECO's repair did not survive routing the whole block again. Setup TNS fell from -36.24 ns (clean run of the earlier flow) to -9.94 ns and the hold misses from 494 to 147 endpoints at the fast corner, but the worst setup path is 0.17 ns worse. A second repair round on the final route's extraction, with detailed routing of the touched nets only, needs the router to read back its own wires, which it does not do here (DRT-1010, see ``doc/plan/implementation.rst``).
 - The SRAM BIST slews got worse (3.56 ns against 1.40). Hold repair ran after the strongest-drive pass and put delay cells on nets that detour around the SRAM rows; the next round must buffer each BIST pin beside the SRAM and repair hold before the drive pass.

@@ -4,7 +4,7 @@ CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-S
 
 ![Routed block](runs/routed_eco.png)
 
-The block is **not signed off**. `make signoff` ran whole from a clean checkout of commit ab30d9b (synthesis to GDS, the hand-off views, the whole `signoff` run with `--record` and the project's own checks; `runs/05_clean_make_signoff.rst`). The present flow (commit 939189f on) widens the power grid, builds a smaller clock tree and adds an ECO stage on extracted parasitics; its first layout meets the static IR drop target and port register skew, and a partial `signoff` run on it (`runs/06_grid_tree_eco.rst`) still fails on setup, hold, electrical limits, clock slew and antennas. Each miss stands in `signoff/pending`. The RTL is frozen at commit b093276 (see `doc/plan.rst`, RTL freeze).
+The block is **not signed off**. `make signoff` ran whole from a clean checkout of commit ab30d9b (synthesis to GDS, the hand-off views, the whole `signoff` run with `--record` and the project's own checks; `runs/05_clean_make_signoff.rst`). The present flow (commit 939189f on) widens the power grid, builds a smaller clock tree and adds an ECO stage on extracted parasitics; its first layout meets the static IR drop target and port register skew, and a partial `signoff` run on it (`runs/06_grid_tree_eco.rst`) still fails on setup, hold, electrical limits, clock slew, antennas and routing rules (minimum-area misses from an ECO stage that wrote its database after extraction, since fixed in the script but not yet rerun). Each miss stands in `signoff/pending`. The RTL is frozen at commit b093276 (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 | Hold, every mode | met at every corner | -0.085 ns slow (8 endpoints), -0.077 ns typical (52), -0.129 ns fast (147); earlier flow -0.224, -0.219 and -0.231 ns (28, 113 and 494 endpoints) | partial sign-off of 23:48; clean whole run |
 | Clock slew and port register skew | 150 ps at typical; within 0.5 ns of the mean | 530.1 ps on 50 clock pins; skew met on every clock (earlier flow: 392.1 ps on 61 pins, 0.93 ns on `core_clk` port registers) | partial sign-off of 23:48; clean whole run |
 | Slew, capacitance and fanout limits | none over | 55 pins over slew (SRAM BIST pins, up to 3.557 ns), 17 over capacitance (up to 414.8 fF), 13 clock buffer pins over fanout (up to 32) at the slow corner | partial sign-off of 23:48 |
-| Router violations, global route overflow | none | 0 and 0 | 23:47 flow run (ECO stage) |
+| Router violations, global route overflow, routing rules | none | router 0 and overflow 0, but sign-off's routing check finds 18,904 minimum-area misses and 18 Metal2 spacing misses (patch wires dropped by the ECO stage's extraction before it wrote the database; fixed in `flow/eco.tcl`, not yet rerun) | 23:47 flow run (ECO stage); partial sign-off of 23:48 |
 | Antennas | none | 59 nets over the ratio (earlier flow 64) | partial sign-off of 23:48; clean whole run |
 | DRC, LVS | clean | LVS clean on the earlier flow's layout (DRC: see `runs/05_clean_make_signoff.rst`); neither run on the present layout | clean whole run |
 | Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 0.95% (11.4 mV), VSS 0.99% (11.9 mV); earlier flow 3.03% and 2.98% | partial sign-off of 23:48; clean whole run |
@@ -70,6 +70,7 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 These are the misses of the partial `signoff` run of 23:48 on the present flow's layout, the clean whole run of the earlier flow, and the weaknesses known so far. `signoff/pending` lists each failing check with its figure.
 
 - Setup misses by 0.779 ns (74 endpoints) and hold by up to 0.129 ns (147 endpoints at the fast corner). The ECO stage repairs on the first route's extraction and then routes the whole block again, which moves the long nets: its repaired -0.103 ns became -0.779 ns. A second repair round on the final route, routing only the touched nets, needs the router to read its own wires back, which it refuses here (DRT-1010 on wires that turn into an extended point). The worst path still runs 1.9 mm from the frame pointer manager in the west column to the scheduler.
+- The present layout breaks the minimum-area rule 18,904 times on Metal2 to Metal4: the ECO stage extracted its wires, which drops the router's patch wires, before it wrote the database. `flow/eco.tcl` now writes first; the stage has to run again (about two hours).
 - Slew at the SRAM BIST pins reaches 3.557 ns, worse than the earlier flow's 1.40 ns: the BIST nets detour around the SRAM rows, which the resizer's estimates do not see, and hold repair put delay cells on them after the strongest-drive pass. 17 drivers exceed 300 fF.
 - With up to 800 um between clock buffers, the tree builder leaves small trees (`vid_clk`'s registers, the configuration registers) without buffers between root and leaves: 13 clock buffer pins drive up to 32 sinks against the fanout limit of 8. The earlier tree met the limit.
 - 50 clock pins see up to 530 ps of slew at the typical corner against 150 ps; the cause is not yet traced.
