@@ -60,7 +60,7 @@ ECO on the first route
 
 On these parasitics the stage repairs slew and load, then setup with 0.05 ns of margin, then hold with 0.05 ns. The resizer estimates a changed net's wire from its pins, without the detours around the SRAM rows, so the BIST buses to the SRAMs' bottom-edge pins kept their slew misses after ``repair_design``: every driver that still breaks a slew or capacitance limit then becomes a sixteen-drive buffer or inverter, or gets a buffer at its output (an eight-drive one at an SRAM output, whose pins allow 64 fF). Only new and resized cells are legalized; every other cell is locked in place.
 
-Every wire of the first route then comes off and the whole block is routed again: global routing, antenna diodes and detailed routing, as in the stages before. The router cannot route again from a routed database that it reads back: on the first whole run's routed database it reported wires that turn into a point with an extension as non-orthogonal (DRT-1010) on 109 nets it had not been asked to touch, and stopped. Incremental global routing took over 20 minutes once the wires were off, against two for a whole global route. The stage ends with filler cells, a second extraction and the slack on it.
+Every wire of the first route then comes off and the whole block is routed again: global routing, antenna diodes and detailed routing, as in the stages before. The router cannot route again from a routed database that it reads back: on the first whole run's routed database it reported wires that turn into a point with an extension as non-orthogonal (DRT-1010) on 109 nets it had not been asked to touch, and stopped. Incremental global routing took over 20 minutes once the wires were off, against two for a whole global route. The stage ends with filler cells, writes the database, and then extracts the wires again and reports the slack on them. The database is written first because extraction drops the router's patch wires: written after it, the first layout of this stage broke the minimum-area rule 18,904 times in sign-off's routing check.
 
 Final database
 ~~~~~~~~~~~~~~
