@@ -68,6 +68,11 @@ The ir check's drop items passed: VDD 0.95% (11.4 mV), VSS 0.99% (11.9 mV), agai
 
 Virus power, summed from ``signoff``'s ``power/instances.tsv`` by cell kind: 220.0 mW, of which clock tree buffers 72.1 mW (154.5 mW in the clean run), flip-flops 90.0, SRAMs 39.9 and other cells 18.0.
 
+Own checks on this layout
+-------------------------
+
+Run one at a time after the flow, not through ``scripts/own_checks.sh``: ``check_floorplan.sh`` PASS (72 s), ``scan_shift.sh`` PASS on all eight chains (371 s), ``reset_xcheck.sh`` PASS (53 s), ``ir_map.py`` PASS (13 s). ``power_ratio.sh`` first stopped on ``report_power -highest_power_instances``, which this OpenROAD rejects (2,074 s); with that line removed it measured idle 34.888 mW against workload 143.682 mW, 24.3%, and failed on the 15% limit (1,265 s, 01:00). ``w_latency.sh`` (RTL only) and ``check_handoff.sh`` (the hand-off views were not built for this layout) were not run.
+
 What the run shows
 ------------------
 

@@ -22,7 +22,7 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 | DRC, LVS | clean | LVS clean on the earlier flow's layout (DRC: see `runs/05_clean_make_signoff.rst`); neither run on the present layout | clean whole run |
 | Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 0.95% (11.4 mV), VSS 0.99% (11.9 mV); earlier flow 3.03% and 2.98% | partial sign-off of 23:48; clean whole run |
 | Virus power | none stated | 220.0 mW: clock tree buffers 72.1, flip-flops 90.0, SRAMs 39.9, other cells 18.0 (earlier flow 302.8 mW, clock tree buffers 154.5) | partial sign-off of 23:48 (summed from `signoff`'s `power/instances.tsv`); clean whole run |
-| Idle standard-cell power | at most 15% of the workload's | 51.1 mW idle against 218.7 mW workload, 23.4%, on the 13:20 layout; not yet measured on the present layout | `scripts/power_ratio.sh`, 17:03 |
+| Idle standard-cell power | at most 15% of the workload's | 34.9 mW idle against 143.7 mW workload, 24.3% (13:20 layout: 51.1 against 218.7 mW, 23.4%) | `scripts/power_ratio.sh` on the 23:47 layout's `final.v`, 01:00 |
 | Payload throughput, sustained workload | at least 8.8 Gb/s | 8.849 Gb/s | bench `+test=workload` |
 | Bench runs on RTL and on both netlists | all pass | 12 of 12 on RTL; every run on the synthesized and the final netlist from four starts (also on the present layout's netlist) | clean whole run (bench, gatesim); partial sign-off of 23:48 (gatesim) |
 | Final netlist against synthesis | proved equal | proved (equiv), also after the ECO | clean whole run; partial sign-off of 23:48 |
@@ -75,7 +75,7 @@ These are the misses of the partial `signoff` run of 23:48 on the present flow's
 - With up to 800 um between clock buffers, the tree builder leaves small trees (`vid_clk`'s registers, the configuration registers) without buffers between root and leaves: 13 clock buffer pins drive up to 32 sinks against the fanout limit of 8. The earlier tree met the limit.
 - 50 clock pins see up to 530 ps of slew at the typical corner against 150 ps; the cause is not yet traced.
 - 59 nets break the antenna ratio after detailed routing. Diodes go in on the global routes only, since repair after detailed routing would need the router to route again from wires read back.
-- Idle standard-cell power was 23.4% of the workload's against 15% on the 13:20 layout. `scripts/power/power.tcl` then stopped on the present layout (a report option this OpenROAD rejects), which is fixed, and the ratio has not yet been measured again.
+- Idle standard-cell power is 24.3% of the workload's against 15% (34.9 against 143.7 mW). The smaller tree lowered both alike: with the flows idle, the ungated branches (about 5,000 flip-flops and their tree) still switch every cycle.
 - `scripts/power_ratio.sh` takes its annotation figure from OpenSTA's annotation report, which also counts pins that end with no activity, and OpenSTA reads a `core_clk` period of 6.542 ns from the replayed dump against the 7.5 ns of the constraints; neither is explained yet.
 - DRC and LVS have not run on the present layout. The DRC deck's extra rules take over three hours on the 5.85 mm2 core.
 - The first detailed route and the ECO's route each take over an hour at six threads on a loaded machine, so a change from the clock tree on costs about three hours.
