@@ -65,3 +65,23 @@ The ``signoff`` run took 11,912 s, most of it the DRC deck with the extra rules,
                       u_config.u_read_pointer_sync.sync_stage1[3] (18.663, 1284.9)
    OPEN  clocks       port_skew/func/slow_1p08V_125C/core_clk: 0.93101 ns (at most 0.5), 298 of 660 port registers
                       over; slew/func/typ_1p20V_25C: 392.06 ps (at most 150), 61 of 19926 pins over
+
+Own checks
+----------
+
+``scripts/own_checks.sh`` ran after the sign-off run, as ``make signoff`` does, and ended ``own_checks: PASS``, since its one failure stood in ``signoff/pending``:
+
+::
+
+   floorplan      PASS    56 s
+   scan_shift     PASS   376 s  scan_shift: PASS
+   reset_xcheck   PASS    42 s  reset_xcheck: PASS
+   power_ratio    FAIL  2085 s  power_ratio: FAIL openroad stopped with status 1: Error: power.tcl, 110 invalid
+                                command name "highest_power_instances", see build/power/power.log
+   w_latency      PASS   123 s  W_LATENCY: PASS
+   ir_map         PASS    10 s  IR_MAP: PASS
+   handoff        PASS    25 s  check_handoff: PASS
+
+The idle and workload check failed on its own script, not on the ratio: ``scripts/power/power.tcl`` at commit ab30d9b asks ``report_power`` for an option that this OpenROAD rejects. The line has since been removed, and the check then measured 24.3% on the next layout (``runs/06_grid_tree_eco.rst``). The pending row at ab30d9b named the check for its 23.4% ratio, so this run's failure stood under a row written for another cause.
+
+``make signoff`` exited with status 0: the first start ran 69 min 44 s up to the stop in detailed routing, the second 332 min 57 s.
