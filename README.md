@@ -46,7 +46,7 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 | `make place` | Synthesis and the flow through detailed placement, with timing reports and the layout picture in `build/fsync/reports/` |
 | `make route` | The flow on to the clock tree, a first routing, the ECO on its extracted parasitics with the block routed again, the final database and `build/fsync/final.gds` |
 | `make handoff` | The hand-off views in `build/fsync/handoff/`: GDS, abstract LEF, netlists, SPEF, Liberty for each corner and the SDC of each mode, checked against each other |
-| `make signoff` | Everything above from a clean checkout, the whole `signoff` run with `--record`, and the project's own checks (`scripts/own_checks.sh`); it takes about four hours |
+| `make signoff` | Everything above from a clean checkout, the whole `signoff` run with `--record`, and the project's own checks (`scripts/own_checks.sh`); from a clean checkout of ab30d9b it took 6 h 43 min on a loaded machine (the DRC deck 3.3 h), and the present flow adds a second detailed route of over an hour |
 | `make model` | The two Murphi models of the frame buffer protocol (needs the Debian package `rumur`; outside CI) |
 | `tb/run.sh [TEST...]` | The top-level bench without `signoff`, one log per run in `build/tb/` |
 
