@@ -10,6 +10,7 @@ proc clock_arrival {pin} {
 }
 
 # Return the mean clock arrival of the registers that drive one port of an SRAM, and their count
+# A port is A, B, A_BIST or B_BIST, each timed against its own clock pin.
 proc input_register_latency {inst port} {
   set inputs {}
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
@@ -40,7 +41,7 @@ proc report_sram_clock_lead {} {
   set leads {}
   foreach inst [get_cells *u_macro] {
     set name [get_full_name $inst]
-    foreach port {A B} {
+    foreach port {A B A_BIST B_BIST} {
       set clock_pin [get_pins -quiet -of_objects $inst -filter "name == ${port}_CLK"]
       if {$clock_pin eq ""} {
         continue
@@ -64,10 +65,12 @@ proc report_sram_clock_lead {} {
 }
 
 # Take the SRAM clock pins off their clock nets, so that the tree is built for the registers alone
+# The BIST pins are timed against the BIST clock pins, which sit on the same leaves as the wrapper registers
+# that drive them unless they are taken off too, and the pins ask for up to 0.85 ns of hold at the slow corner.
 proc detach_sram_clocks {} {
   set detached {}
   foreach inst [find_macros *_ram*] {
-    foreach pin {A_CLK B_CLK} {
+    foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
       set iterm [$inst findITerm $pin]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         lappend detached [list $iterm [[$iterm getNet] getName]]
@@ -113,7 +116,7 @@ proc attach_sram_clocks {detached lead reach} {
   foreach entry $detached {
     lassign $entry iterm root_name
     set inst [$iterm getInst]
-    set port [string index [[$iterm getMTerm] getName] 0]
+    set port [string range [[$iterm getMTerm] getName] 0 end-4]
     set sta_inst [get_cells -quiet [$inst getName]]
     lassign [input_register_latency $sta_inst $port] mean count
     if {$mean eq {}} {
@@ -125,7 +128,7 @@ proc attach_sram_clocks {detached lead reach} {
     set best_cost {}
     foreach candidate [ungated_tree $root_name] {
       lassign $candidate net driver
-      if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+      if {$driver eq "NULL" || [llength [$net getITerms]] > 8 || [string match clkdelay_net_* [$net getName]]} {
         continue
       }
       lassign [[$driver getInst] getLocation] x y
@@ -245,7 +248,10 @@ proc insert_clock_buffer {net iterms cell location} {
 # leaves, and the root gates beside the clock pins drive their tree's root buffer up to 1 mm away.
 proc buffer_clock_sinks {max_fanout reach step} {
   global clock_buffers_added
-  set clock_buffers_added 0
+  if {![info exists clock_buffers_added]} {
+    set clock_buffers_added 0
+  }
+  set first $clock_buffers_added
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   set nets 0
   foreach net [clock_tree_nets] {
@@ -300,8 +306,8 @@ proc buffer_clock_sinks {max_fanout reach step} {
       }
     }
   }
-  puts "clock_tree: $clock_buffers_added buffers added on $nets clock nets"
-  return $clock_buffers_added
+  puts "clock_tree: [expr {$clock_buffers_added - $first}] buffers added on $nets clock nets"
+  return [expr {$clock_buffers_added - $first}]
 }
 
 # Report the slowest clock edge and the largest clock fanout
@@ -360,5 +366,215 @@ proc report_gate_enables {} {
   }
   dict for {clock entry} $worst {
     puts [format "gate enables: %s worst %.3f ns at %s" $clock {*}$entry]
+  }
+}
+
+# Return the register clock pins below a clock net through buffers and inverters, the gate clock pins met on the
+# way, and the nets of that walk
+proc branch_walk {net} {
+  set sinks {}
+  set gates {}
+  set nets {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        set output [$inst findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend gates $iterm
+        }
+      } elseif {![$master isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $gates $nets]
+}
+
+# Return the mean slow-corner clock arrival over a list of clock iterms, or an empty string
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival ne {}} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count == 0 ? {} : $sum / $count}]
+}
+
+# Return the clock branches of a port: one for the registers reached through buffers alone, one below each gate
+# Each branch is {name root_net sink_iterms}.
+proc clock_branches {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set branches {}
+  set queue [list [list $port $net]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] name root
+    set queue [lrange $queue 1 end]
+    lassign [branch_walk $root] sinks gates
+    lappend branches [list $name $root $sinks]
+    foreach gate $gates {
+      set output [[$gate getInst] findITerm GCLK]
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [list [[$gate getInst] getName] [$output getNet]]
+      }
+    }
+  }
+  return $branches
+}
+
+# Return the points at which a delay pads one branch alone: {net load_iterms} pairs at the top of each part of the
+# branch below which no gate lies
+proc pad_points {net} {
+  lassign [branch_walk $net] sinks gates
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $gates] == 0} {
+    return [list [list $net $loads]]
+  }
+  set pure {}
+  set points {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      if {[$output getNet] ne "NULL" && [llength [lindex [branch_walk [$output getNet]] 1]] > 0} {
+        set points [concat $points [pad_points [$output getNet]]]
+        continue
+      }
+    }
+    lappend pure $iterm
+  }
+  if {[llength $pure] > 0} {
+    lappend points [list $net $pure]
+  }
+  return $points
+}
+
+# Delay a set of loads by a chain of small buffers beside their driver, nearest the loads a strong one
+proc insert_clock_delay {net loads count} {
+  global clock_delays_added
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [driver_location $net] x y
+  set location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+  set load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set first [lindex $loads 0]
+  for {set index 0} {$index < $count} {incr index} {
+    incr clock_delays_added
+    insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell [expr {$index == 0 ? "sg13g2_buf_8" : "sg13g2_buf_2"}] \
+      -location $location -buffer_name clkdelay_buf_$clock_delays_added -net_name clkdelay_net_$clock_delays_added
+    set buffer [[[$first getNet] getFirstOutput] getInst]
+    set load_pins [get_pins "[$buffer getName]/A"]
+    set first [$buffer findITerm A]
+  }
+}
+
+# Bring the mean latency of every branch of a clock to within a tolerance of its latest branch
+# The tree builder balances each tree alone, so the branches behind the root gates and the free branch end apart
+# (port registers 1.8 ns from their mean at the slow corner), and paths between branches take that skew.
+# Only branches of at least eight registers set the target, and no branch is padded by more than limit ns.
+proc balance_clock_branches {port tolerance limit} {
+  global clock_delays_added
+  if {![info exists clock_delays_added]} {
+    set clock_delays_added 0
+  }
+  set first $clock_delays_added
+  set step 0.09
+  for {set round 1} {$round <= 3} {incr round} {
+    set means {}
+    set target {}
+    foreach branch [clock_branches $port] {
+      lassign $branch name root sinks
+      set mean [mean_arrival $sinks]
+      if {$mean eq {}} {
+        continue
+      }
+      lappend means [list $name $root $sinks $mean]
+      if {[llength $sinks] >= 8 && ($target eq {} || $mean > $target)} {
+        set target $mean
+      }
+    }
+    set low [tcl::mathfunc::min {*}[lmap entry $means {lindex $entry 3}]]
+    puts [format "clock_tree: %s round %d, %d branches, mean latency from %.3f to %.3f ns" \
+      $port $round [llength $means] $low $target]
+    set padded 0
+    foreach entry $means {
+      lassign $entry name root sinks mean
+      set pad [expr {min($target - $mean, $limit)}]
+      if {$pad <= $tolerance} {
+        continue
+      }
+      set count [expr {max(1, int(round($pad / $step)))}]
+      foreach point [pad_points $root] {
+        lassign $point net loads
+        insert_clock_delay $net $loads $count
+      }
+      incr padded
+    }
+    if {$padded == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts "clock_tree: $port branches balanced with [expr {$clock_delays_added - $first}] delay buffers"
+}
+
+# Report the clock arrival spread of the registers on port paths of each clock, as sign-off's port skew counts them
+proc report_port_registers {label} {
+  set ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![regexp {^(test_mode|scan_en|bist_mode|scan_in|scan_out)} [get_name $port]]} {
+      lappend ports $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [get_pins -quiet [get_fanout -from $ports -endpoints_only -flat]] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_pins -quiet [get_fanin -to $ports -startpoints_only -flat]] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set arrivals [dict create]
+  foreach name [dict keys $registers] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set arrival [clock_arrival $clock_pin]
+    set clock [get_name [get_property $clock_pin clocks]]
+    if {$arrival ne {} && [llength $clock] == 1} {
+      dict lappend arrivals $clock [list $arrival $name]
+    }
+  }
+  dict for {clock list} $arrivals {
+    set values [lmap entry $list {lindex $entry 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $list {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0]
+    set over [llength [lmap value $values {expr {abs($value - $mean) > 0.5 ? 1 : [continue]}}]]
+    puts [format "%s: %s port registers %d, mean %.3f ns, from %.3f to %.3f, worst %.3f ns at %s, %d over 0.5 ns" \
+      $label $clock [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      {*}$worst $over]
   }
 }

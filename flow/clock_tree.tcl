@@ -96,23 +96,35 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# Hang the SRAM clocks on the tree about 0.5 ns ahead of their input registers
-# Review finding R11: the SRAM inputs need up to 1.05 ns of hold at the slow corner, and the lead takes half of it.
-# Joining existing tree nets adds no buffers beside the macros' clock pins.
-attach_sram_clocks $detached 0.5 800.0
-estimate_parasitics -placement
-repair_clock_nets
-
 # Buffer far and crowded clock sinks
 # Sinks farther than 300 um from their driver lie beyond the tree's 200 um buffer spacing, so only the nets that the
 # tree builder left long or crowded are touched. Edges are reported against 0.18 ns at the slow corner on placement
 # estimates, which leaves margin under the 150 ps that sign-off allows at the typical corner on extracted wires.
-estimate_parasitics -placement
 report_clock_pins "clock_tree: built" 0.18
 buffer_clock_sinks 8 300.0 250.0
 detailed_placement
 estimate_parasitics -placement
 report_clock_pins "clock_tree: sinks buffered" 0.18
+
+# Balance the branches of each clock
+report_port_registers "clock_tree: before balancing"
+foreach port {core_clk net_clk vid_clk} {
+  balance_clock_branches $port 0.1 2.5
+}
+detailed_placement
+estimate_parasitics -placement
+report_port_registers "clock_tree: balanced"
+
+# Hang the SRAM clocks on the tree about 0.5 ns ahead of their input registers
+# Review finding R11: the SRAM inputs need up to 1.05 ns of hold at the slow corner, and the lead takes half of it.
+# Joining existing tree nets adds no buffers beside the macros' clock pins, except where a pin lies far from its net.
+attach_sram_clocks $detached 0.5 800.0
+estimate_parasitics -placement
+repair_clock_nets
+buffer_clock_sinks 8 300.0 250.0
+detailed_placement
+estimate_parasitics -placement
+report_clock_pins "clock_tree: SRAM clocks attached" 0.18
 
 # Read the constraints again, so that port budgets follow the built tree
 set ::clock_tree_built 1

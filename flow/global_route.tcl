@@ -40,6 +40,7 @@ puts "global_route: repaired setup worst slack [format %.3f [sta::worst_slack -m
   total [format %.2f [sta::total_negative_slack -max]] ns"
 puts "global_route: repaired hold worst slack [format %.3f [sta::worst_slack -min]] ns"
 report_clock_pins "global_route" 0.18
+report_port_registers "global_route"
 report_gate_enables
 
 # Protect long nets with diodes
