@@ -369,9 +369,11 @@ proc report_gate_enables {} {
   }
 }
 
-# Return the register clock pins below a clock net through buffers and inverters, the gate clock pins met on the
-# way, and the nets of that walk
-proc branch_walk {net} {
+# Return the register clock pins below a clock net, the clock pins of the gates that start branches of their own,
+# and the nets of that walk
+# A gate whose clock arrives before split ns starts a branch (the gates placed beside the clock pins); the walk
+# goes through the later ones (bank gates among the leaves), whose registers ride on their parent's tree.
+proc branch_walk {net split} {
   set sinks {}
   set gates {}
   set nets {}
@@ -392,8 +394,14 @@ proc branch_walk {net} {
           lappend queue [$output getNet]
         }
       } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set arrival [clock_arrival [get_pins "[$inst getName]/CLK"]]
+        if {$arrival ne {} && $arrival < $split} {
           lappend gates $iterm
+        } elseif {[[$inst findITerm GCLK] getNet] ne "NULL"} {
+          lappend queue [[$inst findITerm GCLK] getNet]
         }
       } elseif {![$master isBlock]} {
         lappend sinks $iterm
@@ -421,16 +429,16 @@ proc mean_arrival {iterms} {
   return [expr {$count == 0 ? {} : $sum / $count}]
 }
 
-# Return the clock branches of a port: one for the registers reached through buffers alone, one below each gate
+# Return the clock branches of a port: one for the registers reached without an early gate, one below each early gate
 # Each branch is {name root_net sink_iterms}.
-proc clock_branches {port} {
+proc clock_branches {port split} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set branches {}
   set queue [list [list $port $net]]
   while {[llength $queue] > 0} {
     lassign [lindex $queue 0] name root
     set queue [lrange $queue 1 end]
-    lassign [branch_walk $root] sinks gates
+    lassign [branch_walk $root $split] sinks gates
     lappend branches [list $name $root $sinks]
     foreach gate $gates {
       set output [[$gate getInst] findITerm GCLK]
@@ -443,25 +451,26 @@ proc clock_branches {port} {
 }
 
 # Return the points at which a delay pads one branch alone: {net load_iterms} pairs at the top of each part of the
-# branch below which no gate lies
-proc pad_points {net} {
-  lassign [branch_walk $net] sinks gates
+# branch below which no early gate lies
+proc pad_points {net split} {
+  lassign [branch_walk $net $split] sinks gates
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $gates] == 0} {
     return [list [list $net $loads]]
   }
+  set early [lmap gate $gates {$gate getInst}]
   set pure {}
   set points {}
   foreach iterm $loads {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_slgcp_* $master]} {
+    if {[lsearch -exact $early $inst] >= 0} {
       continue
     }
     if {[regexp {^sg13g2_(buf|inv)_} $master]} {
       set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
-      if {[$output getNet] ne "NULL" && [llength [lindex [branch_walk [$output getNet]] 1]] > 0} {
-        set points [concat $points [pad_points [$output getNet]]]
+      if {[$output getNet] ne "NULL" && [llength [lindex [branch_walk [$output getNet] $split] 1]] > 0} {
+        set points [concat $points [pad_points [$output getNet] $split]]
         continue
       }
     }
@@ -493,7 +502,8 @@ proc insert_clock_delay {net loads count} {
 
 # Bring the mean latency of every branch of a clock to within a tolerance of its latest branch
 # The tree builder balances each tree alone, so the branches behind the root gates and the free branch end apart
-# (port registers 1.8 ns from their mean at the slow corner), and paths between branches take that skew.
+# (port registers 1.8 ns from their mean at the slow corner), and paths between branches take that skew. Gates
+# whose clock arrives in the first half of the mean latency start branches.
 # Only branches of at least eight registers set the target, and no branch is padded by more than limit ns.
 proc balance_clock_branches {port tolerance limit} {
   global clock_delays_added
@@ -502,10 +512,11 @@ proc balance_clock_branches {port tolerance limit} {
   }
   set first $clock_delays_added
   set step 0.09
+  set split [expr {0.5 * [mean_arrival [lindex [branch_walk [[[ord::get_db_block] findBTerm $port] getNet] -1.0] 0]]}]
   for {set round 1} {$round <= 3} {incr round} {
     set means {}
     set target {}
-    foreach branch [clock_branches $port] {
+    foreach branch [clock_branches $port $split] {
       lassign $branch name root sinks
       set mean [mean_arrival $sinks]
       if {$mean eq {}} {
@@ -517,8 +528,8 @@ proc balance_clock_branches {port tolerance limit} {
       }
     }
     set low [tcl::mathfunc::min {*}[lmap entry $means {lindex $entry 3}]]
-    puts [format "clock_tree: %s round %d, %d branches, mean latency from %.3f to %.3f ns" \
-      $port $round [llength $means] $low $target]
+    puts [format "clock_tree: %s round %d, %d branches split at %.3f ns, mean latency from %.3f to %.3f ns" \
+      $port $round [llength $means] $split $low $target]
     set padded 0
     foreach entry $means {
       lassign $entry name root sinks mean
@@ -527,10 +538,13 @@ proc balance_clock_branches {port tolerance limit} {
         continue
       }
       set count [expr {max(1, int(round($pad / $step)))}]
-      foreach point [pad_points $root] {
+      set points [pad_points $root $split]
+      foreach point $points {
         lassign $point net loads
         insert_clock_delay $net $loads $count
       }
+      puts [format "clock_tree: %s branch %s, %d registers at %.3f ns, %d buffers at %d points" \
+        $port $name [llength $sinks] $mean $count [llength $points]]
       incr padded
     }
     if {$padded == 0} {
