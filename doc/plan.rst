@@ -1,7 +1,7 @@
 CLADDING-FSYNC specification
 ============================
 
-CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-SDI gateway. It receives eight 720p60 4:2:2 10-bit flows as SMPTE ST 2110-20 RTP packets from a 10GbE MAC, stores three frames of each flow in external DRAM through a 256-bit AXI4 port, and plays each flow out as a 20-bit raster genlocked to the station's reference frame pulse. When a sender's clock drifts against station time, a whole frame is dropped or repeated. The block is one flat design in IHP SG13G2 at 133 MHz, with about 31,000 cells and twelve SRAM macros, and it is signed off for static IR drop under a power-virus load.
+CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-SDI gateway. It receives eight 720p60 4:2:2 10-bit flows as SMPTE ST 2110-20 RTP packets from a 10GbE MAC, stores three frames of each flow in external DRAM through a 256-bit AXI4 port, and plays each flow out as a 20-bit raster genlocked to the station's reference frame pulse. When a sender's clock drifts against station time, a whole frame is dropped or repeated. The block is one flat design in IHP SG13G2 at 133 MHz with twelve SRAM macros, planned at about 31,000 cells, and it is signed off for static IR drop under a power-virus load. Its size as built is given under `Size as built`_.
 
 What the block shows at its ports and registers is specified in the interface specification (doc/interface.rst). This document gives the structure behind it, the derivation of its sizes and margins, and the rules that verification needs.
 
@@ -82,7 +82,117 @@ Units
      - all
      - 500
 
-The cell counts measured at synthesis are recorded in the run records.
+Size as built
+~~~~~~~~~~~~~
+
+The 10:14 synthesis of 21 December (``make synth`` on commit fd2102a, 191 s) gives 83,688 cells without the mapper's buffers, 2.7 times the planned 31,000. This RTL is the bank-gate revision with the BIST operation register, and the closure run counted the same 83,688 cells when it placed that revision (run record "Closure run with the fitted wire model"). The figures below come from ``build/fsync/reports/cells_by_unit.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Cells
+     - Area (um2)
+     - Flip-flops
+   * - ``fsync_ingress``
+     - 1,800
+     - 2,062
+     - 44,242
+     - 650
+   * - ``fsync_parser``
+     - 3,200
+     - 7,286
+     - 116,381
+     - 1,195
+   * - ``fsync_config``
+     - 3,500
+     - 7,513
+     - 159,168
+     - 2,207
+   * - ``fsync_aligner``
+     - 5,000
+     - 19,895
+     - 324,404
+     - 3,755
+   * - ``fsync_scheduler``
+     - 4,500
+     - 11,509
+     - 197,407
+     - 2,410
+   * - ``fsync_frame_pointers``
+     - 1,500
+     - 7,724
+     - 117,214
+     - 1,253
+   * - ``fsync_dpll``
+     - 3,000
+     - 5,518
+     - 104,395
+     - 1,361
+   * - ``fsync_unpacker``
+     - 3,000
+     - 10,347
+     - 245,499
+     - 3,828
+   * - ``fsync_video_out`` (``OUT_FIFO_DEPTH`` 7)
+     - 3,500
+     - 8,257
+     - 148,668
+     - 1,892
+   * - ``fsync_mbist`` with the twelve collars
+     - 2,000
+     - 891
+     - 36,230
+     - 708
+   * - Top, reset synchronizers, clock gates and SRAM wrappers
+     - 500
+     - 2,686
+     - 61,583
+     - 802
+   * - Total
+     - 31,000
+     - 83,688
+     - 1,555,191
+     - 20,061
+
+The synthesis keeps each unit as a module of its own (``flow/synth_units.tcl`` marks the units in ``FSYNC_UNITS`` to be kept), and ``flow/synth_flat.tcl`` writes the per-module statistics before it flattens the netlist. The floorplan stage (``flow/floorplan.tcl``) then removes the mapper's buffers, since repair after placement buffers the real wires, and counts every remaining cell by the unit prefix of its instance name. A collar's cells count with ``fsync_mbist``, and cells outside any unit count with the top. The macros are not counted.
+
+The flip-flops cause most of the difference. There are 20,061 of them, and at 49.0 um2 each they take 63% of the cell area. Every unit holds far more state than the plan allowed for, and almost all of it is datapath: the aligner keeps a 256-bit partial word and its byte enables for each of the eight flows, the unpacker keeps a word and a four-pixel residue for each lane, the scheduler has a four-beat W buffer of 256-bit words, the configuration unit has a 32-word answer FIFO, and the output FIFOs hold seven pixels of 20 bits per flow. The kit has no flip-flop with an enable, so every register that holds its value also costs a multiplexer. The bank gates removed the hold multiplexers of the event-written banks and took the frozen RTL's 89,615 cells to 84,071, before the BIST operation register and its 140 flip-flops were merged (run record "Bank gates for idle power"). No function was cut and no cell was added to reach a size. ``OUT_FIFO_DEPTH`` is at its floor of 7, because no allowed depth brings the total near 31,000.
+
+Repair, the clock tree and hold cells come on top of this count. The placed bank-gate revision has 107,819 cells, 20,420 of them buffers, and the routed layout of the closure run (the BIST revision, without the ECO stage) has 129,249 cells. The final run's count replaces the routed figure. Sign-off's size check reads the locked ceiling of 62,000 cells as 93,000 cells in the synthesized netlist. Before its buffers are removed, the netlist of the 10:14 synthesis has 91,933 standard cells, so the margin is small. The size check was not run on it.
+
+The outline was fixed at RTL freeze and has not changed since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Run
+   * - Die
+     - 2,880.96 x 2,060.10 um (5,935,066 um2)
+     - frozen at RTL freeze
+   * - Core
+     - 2,861.76 x 2,044.98 um (5,852,242 um2), 5,962 sites by 541 rows
+     - frozen at RTL freeze
+   * - Macros
+     - 1,130,511 um2
+     -
+   * - Cell area after scan and ties, at the floorplan
+     - 1,872,980 um2
+     - 10:14 synthesis
+   * - Utilization at start, macros counted
+     - 51.3%
+     - 10:14 synthesis, and the placed bank-gate revision of the closure run
+   * - Utilization after placement repair
+     - 54.7%
+     - placed bank-gate revision of the closure run
+   * - Utilization after routing
+     - 60.4% (BIST revision, no ECO stage)
+     - closure run, to be replaced by the final run's figure
+
+The utilization at start is below the planned 52% because the bank gates made the logic smaller after the outline was frozen.
 
 Memories
 --------
