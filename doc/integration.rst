@@ -342,18 +342,21 @@ Each file is written by OpenSTA's ``write_timing_model`` in a session of its own
 
 Read the models this way:
 
-* Each input has setup and hold arcs against its clock port, and each output a clock-to-output arc from its clock port. Input arcs are tables over the input's transition and output arcs over the load, so your drivers and loads apply.
-* The arcs start at the clock port, so they contain the block's clock insertion delay. Do not add a latency for the block. Because the insertion delay is several nanoseconds (about 5 ns on ``core_clk`` at the slow corner in the closure run), the inputs show large hold requirements and the outputs long clock-to-output delays unless your clock tree is balanced to the block, as described under `Pins`_.
+* Each data input has a setup and a hold constraint against its clock pin, each a single value for a rising and a falling input.
+* Each output has a clock-to-output arc from its clock pin, with its delay and transition as tables over the load on the output net, from 1 to 300 fF.
+* Each clock pin carries the block's insertion delay as ``max_clock_tree_path`` and ``min_clock_tree_path``. The arcs above start at the clock pin, so they already contain that delay, and you must not add a latency for the block. Because the insertion delay is several nanoseconds (about 5 ns on ``core_clk`` at the slow corner in the closure run), the inputs show large hold requirements and the outputs long clock-to-output delays unless your clock tree is balanced to the block, as described under `Pins`_.
+* The reset ports have setup constraints only, from the bound of one period on their release, and no hold constraint.
+* ``test_mode``, ``scan_en`` and ``bist_mode`` have a capacitance and no arc, because ``func`` holds them at 0.
 * ``VDD`` and ``VSS`` are supply pins (``pg_pin``) with a voltage map at the corner's voltage.
 
 The models leave out:
 
 * the ``shift`` and ``bist`` modes, since they are written from the ``func`` constraints (use ``fsync_shift.sdc`` and ``fsync_bist.sdc`` with the netlist and parasitics to time those modes at the chip);
 * every path inside the block, including the clock-domain crossings, which are signed off at the block level;
-* the input drivers, and the coupling from anything that you route above the block;
+* the 5% derates and the clock uncertainty of the block's constraints, so your own apply (a model written from the 10:15 placement came out the same with and without them);
+* any dependence of the input constraints on your driver's transition;
+* the coupling from anything that you route above the block;
 * power and leakage.
-
-The test controls ``test_mode``, ``scan_en`` and ``bist_mode`` are held at 0 in ``func``, so the models time them in that state only.
 
 Hand-off files
 --------------
