@@ -204,7 +204,7 @@ Current and static drop
 
 The closure run measured a virus power of 239.6 mW (clock tree buffers and gates 87.6 mW, flip-flops 90.0 mW, SRAMs 39.9 mW, other cells 22.1 mW). At 1.2 V each rail carries 199.7 mA through its six taps, and at 1.25 times the virus power 249.6 mA.
 
-The current through each tap has not been measured. Sign-off's IR check reports the drop of each rail, not the current of each source. If the six taps shared the current evenly, each would carry 33.3 mA at the virus power and 41.6 mA at 1.25 times, but they do not share it evenly: the virus load's peak lies in the aligner band and the write staging macros against the north edge, so the north taps carry more than their sixth. You can compute the split from a routed run's files. Read the run's ``final.odb`` and parasitics into OpenROAD with the typical Liberty and the activity that sign-off's power check read from the virus run, then run ``analyze_power_grid -net VDD -enable_em -em_outfile FILE`` and the same for VSS. The file lists every grid segment with its two nodes (layer, x and y) and its current, and the currents of the segments that meet a landing add up to that tap's current. The six sums of a rail must come to the rail's total, which checks the set-up.
+The current through each tap has not been measured. Sign-off's IR check reports the drop of each rail, not the current of each source. An even share would be 33.3 mA per tap at the virus power and 41.6 mA at 1.25 times, but that is only the mean. The virus load's peak lies in the aligner band and the write staging macros against the north edge, so the taps are not expected to share the current evenly. You can compute the split from a routed run's files. Read the run's ``final.odb`` and parasitics into OpenROAD with the typical Liberty and the activity that sign-off's power check read from the virus run, then run ``analyze_power_grid -net VDD -enable_em -em_outfile FILE`` and the same for VSS. The file lists every grid segment with its two nodes (layer, x and y) and its current, and the currents of the segments that meet a landing add up to that tap's current. The six sums of a rail must come to the rail's total, which checks the set-up.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ The block puts no shape on TopMetal2, and ``scripts/check_floorplan.sh`` fails o
 * Every one of the twelve landings is joined to the chip grid, north and south alike. A missing tap raises the block's drop above the figures above, which assume all six taps of each rail.
 * Each landing carries as large a TopVia2 array as it takes. A 20 x 20 um landing takes 10 x 10 cuts under the kit's via rules (0.9 um cuts, 1.06 um apart, 0.5 um enclosure).
 * The grid's drop stays within the share given in the table above.
-* TopMetal2 over the block reaches the layer's minimum density (25% in every 200 x 200 um window, in the kit's technology LEF) from your grid and fill, because the block has none. The block's DRC run in the whole run from a clean checkout did not check density (run record "Whole flow and sign-off from a clean checkout").
+* TopMetal2 over the block reaches the layer's minimum density (25% in every 200 x 200 um window, in the kit's technology LEF) from your grid and fill, because the block has none. Density was not checked in the block's DRC (run record "Whole flow and sign-off from a clean checkout").
 
 The block's parasitics were extracted with nothing above TopMetal1, where signal and clock wires run. A TopMetal2 strap over them adds coupling that the hand-off SPEF and timing models do not contain.
 

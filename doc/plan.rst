@@ -85,7 +85,7 @@ Units
 Size as built
 ~~~~~~~~~~~~~
 
-The 10:14 synthesis of 21 December (``make synth`` on commit fd2102a, 191 s) gives 83,688 cells without the mapper's buffers, 2.7 times the planned 31,000. This RTL is the bank-gate revision with the BIST operation register, and the closure run counted the same 83,688 cells when it placed that revision (run record "Closure run with the fitted wire model"). The figures below come from ``build/fsync/reports/cells_by_unit.txt``.
+The 10:14 synthesis of 21 December (``make synth`` and the floorplan stage on commit fd2102a) gives 83,688 cells without the mapper's buffers, 2.7 times the planned 31,000. This RTL is the bank-gate revision with the BIST operation register, and the closure run counted the same 83,688 cells when it placed that revision (run record "Closure run with the fitted wire model"). The figures below come from ``build/fsync/reports/cells_by_unit.txt``.
 
 .. list-table::
    :header-rows: 1
