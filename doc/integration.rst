@@ -114,7 +114,7 @@ The ranges follow from the outline and the macro rows. The floorplan spaces the 
      - 30% of the period in and out
      - 10 fF
 
-In the block's sign-off every input is driven by an sg13g2_buf_4. The budgets count from the mean clock arrival at the block's registers, not from the clock port. Your clock tree must therefore be balanced to the block's insertion delay, so that the registers on your side of each port are clocked when the block's registers are. The closure run's tree has a mean register clock arrival of about 5 ns on ``core_clk`` at the slow corner. The insertion delays of ``net_clk`` and ``vid_clk`` were not recorded. The timing models and the mode constraints of the hand-off carry the routed figure of each clock.
+In the block's sign-off every input is driven by an sg13g2_buf_4. The budgets count from the mean clock arrival at the block's registers, not from the clock port. Your clock tree must therefore be balanced to the block's insertion delay, so that the registers on your side of each port are clocked when the block's registers are. The closure run's tree has a mean register clock arrival of about 5 ns on ``core_clk`` at the slow corner. The insertion delays of ``net_clk`` and ``vid_clk`` were not recorded. The timing models carry the routed insertion delay of each clock (see `Timing models`_).
 
 Each reset port is asserted asynchronously and released through a two-flop synchronizer of its own domain, so it has no hold requirement, and its release must reach the block within one period of its own clock. ``test_mode``, ``scan_en`` and ``bist_mode`` must change only between test patterns and while the block is idle, because every mode holds them constant.
 
