@@ -503,19 +503,21 @@ proc insert_clock_delay {net loads count} {
 # Bring the mean latency of every branch of a clock to within a tolerance of its latest branch
 # The tree builder balances each tree alone, so the branches behind the root gates and the free branch end apart
 # (port registers 1.8 ns from their mean at the slow corner), and paths between branches take that skew. Gates
-# whose clock arrives in the first half of the mean latency start branches.
-# Only branches of at least eight registers set the target, and no branch is padded by more than limit ns.
+# whose clock arrives in the first half of the mean latency start branches. The target is the latest branch of
+# at least eight registers before padding; each round pads 80% of what is left at the delay per buffer that the
+# branch showed so far, since a chain's first buffer drives the branch and costs more than the rest.
 proc balance_clock_branches {port tolerance limit} {
   global clock_delays_added
   if {![info exists clock_delays_added]} {
     set clock_delays_added 0
   }
   set first $clock_delays_added
-  set step 0.09
   set split [expr {0.5 * [mean_arrival [lindex [branch_walk [[[ord::get_db_block] findBTerm $port] getNet] -1.0] 0]]}]
-  for {set round 1} {$round <= 3} {incr round} {
+  set target {}
+  set start [dict create]
+  set added [dict create]
+  for {set round 1} {$round <= 4} {incr round} {
     set means {}
-    set target {}
     foreach branch [clock_branches $port $split] {
       lassign $branch name root sinks
       set mean [mean_arrival $sinks]
@@ -523,26 +525,37 @@ proc balance_clock_branches {port tolerance limit} {
         continue
       }
       lappend means [list $name $root $sinks $mean]
-      if {[llength $sinks] >= 8 && ($target eq {} || $mean > $target)} {
-        set target $mean
+      if {$round == 1} {
+        dict set start $name $mean
+        dict set added $name 0
+        if {[llength $sinks] >= 8 && ($target eq {} || $mean > $target)} {
+          set target $mean
+        }
       }
     }
-    set low [tcl::mathfunc::min {*}[lmap entry $means {lindex $entry 3}]]
-    puts [format "clock_tree: %s round %d, %d branches split at %.3f ns, mean latency from %.3f to %.3f ns" \
-      $port $round [llength $means] $split $low $target]
+    set values [lmap entry $means {lindex $entry 3}]
+    puts [format "clock_tree: %s round %d, %d branches split at %.3f ns, mean latency from %.3f to %.3f ns, target %.3f ns" \
+      $port $round [llength $means] $split [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
     set padded 0
     foreach entry $means {
       lassign $entry name root sinks mean
-      set pad [expr {min($target - $mean, $limit)}]
-      if {$pad <= $tolerance} {
+      if {![dict exists $start $name]} {
         continue
       }
-      set count [expr {max(1, int(round($pad / $step)))}]
+      set pad [expr {$target - $mean}]
+      set gained [expr {$mean - [dict get $start $name]}]
+      if {$pad <= $tolerance || $gained >= $limit} {
+        continue
+      }
+      set count [dict get $added $name]
+      set step [expr {$count > 0 && $gained > 0.01 * $count ? $gained / $count : 0.045}]
+      set count [expr {max(1, int(0.8 * $pad / $step))}]
       set points [pad_points $root $split]
       foreach point $points {
         lassign $point net loads
         insert_clock_delay $net $loads $count
       }
+      dict incr added $name $count
       puts [format "clock_tree: %s branch %s, %d registers at %.3f ns, %d buffers at %d points" \
         $port $name [llength $sinks] $mean $count [llength $points]]
       incr padded
@@ -550,13 +563,16 @@ proc balance_clock_branches {port tolerance limit} {
     if {$padded == 0} {
       break
     }
+    detailed_placement
     estimate_parasitics -placement
   }
   puts "clock_tree: $port branches balanced with [expr {$clock_delays_added - $first}] delay buffers"
 }
 
-# Report the clock arrival spread of the registers on port paths of each clock, as sign-off's port skew counts them
-proc report_port_registers {label} {
+# Return, for each clock, {arrival register clock_iterm} of the registers on port paths in the functional mode
+proc port_register_arrivals {} {
+  set controls [get_ports {test_mode scan_en bist_mode}]
+  set_case_analysis 0 $controls
   set ports {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     if {![regexp {^(test_mode|scan_en|bist_mode|scan_in|scan_out)} [get_name $port]]} {
@@ -564,11 +580,12 @@ proc report_port_registers {label} {
     }
   }
   set registers [dict create]
-  foreach pin [get_pins -quiet [get_fanout -from $ports -endpoints_only -flat]] {
-    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  foreach pin [get_pins -quiet [get_fanin -to $ports -startpoints_only -flat]] {
-    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] [get_fanin -to $ports -startpoints_only -flat]] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash > 0} {
+      dict set registers [string range $name 0 [expr {$slash - 1}]] 1
+    }
   }
   set arrivals [dict create]
   foreach name [dict keys $registers] {
@@ -579,10 +596,16 @@ proc report_port_registers {label} {
     set arrival [clock_arrival $clock_pin]
     set clock [get_name [get_property $clock_pin clocks]]
     if {$arrival ne {} && [llength $clock] == 1} {
-      dict lappend arrivals $clock [list $arrival $name]
+      dict lappend arrivals $clock [list $arrival $name [sta::sta_to_db_pin $clock_pin]]
     }
   }
-  dict for {clock list} $arrivals {
+  unset_case_analysis $controls
+  return $arrivals
+}
+
+# Report the clock arrival spread of the registers on port paths of each clock, as sign-off's port skew counts them
+proc report_port_registers {label} {
+  dict for {clock list} [port_register_arrivals] {
     set values [lmap entry $list {lindex $entry 0}]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $list {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0]
@@ -591,4 +614,123 @@ proc report_port_registers {label} {
       $label $clock [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
       {*}$worst $over]
   }
+}
+
+# Delay the leaves that clock early port registers, toward the mean of each clock's port registers
+# Sign-off holds every port register within 0.5 ns of that mean. The free core_clk tree reaches the DPLL reference
+# and other port registers up to 1.2 ns early, since leaves beside the root gates are short. A leaf is padded as a
+# whole, so its other registers move with the port register; buffers below it are left as they are.
+proc pad_early_port_leaves {window} {
+  global clock_delays_added
+  if {![info exists clock_delays_added]} {
+    set clock_delays_added 0
+  }
+  set first $clock_delays_added
+  set step 0.045
+  for {set round 1} {$round <= 3} {incr round} {
+    set padded 0
+    dict for {clock list} [port_register_arrivals] {
+      set values [lmap entry $list {lindex $entry 0}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set early [dict create]
+      foreach entry $list {
+        lassign $entry arrival name iterm
+        if {$arrival < $mean - $window} {
+          dict lappend early [[$iterm getNet] getName] $arrival
+        }
+      }
+      dict for {net_name leaf} $early {
+        set leaf_mean [expr {[tcl::mathop::+ {*}$leaf] / [llength $leaf]}]
+        set count [expr {max(1, int(0.8 * ($mean - $leaf_mean) / $step))}]
+        set net [[ord::get_db_block] findNet $net_name]
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+          }
+        }
+        insert_clock_delay $net $loads $count
+        incr padded
+      }
+      puts [format "clock_tree: %s round %d, port register mean %.3f ns, %d early leaves padded" \
+        $clock $round $mean [dict size $early]]
+    }
+    if {$padded == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "clock_tree: early port register leaves padded with [expr {$clock_delays_added - $first}] delay buffers"
+}
+
+# Return the driver of the first net above a clock net that is not driven by a buffer: a gate, a port or NULL
+proc clock_domain_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+# Move late port registers onto a nearby net of their own clock branch whose driver leads the port register mean
+# Only nets below the same gate qualify, with room under the fanout limit, and not the nets inside delay chains.
+proc rehang_late_port_registers {window reach} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set moved 0
+  dict for {clock list} [port_register_arrivals] {
+    set values [lmap entry $list {lindex $entry 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    foreach entry $list {
+      lassign $entry arrival name iterm
+      if {$arrival <= $mean + $window} {
+        continue
+      }
+      set current [$iterm getNet]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set best {}
+      set best_cost {}
+      foreach candidate [ungated_tree [[clock_domain_root $current] getName]] {
+        lassign $candidate net driver
+        if {$driver eq "NULL" || $net eq $current || [llength [$net getITerms]] > 8
+            || [string match clkdelay_net_* [$net getName]]} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($unit)}]
+        if {$distance > $reach} {
+          continue
+        }
+        set driver_pin [get_pins -quiet -of_objects [get_cells -quiet [[$driver getInst] getName]] \
+          -filter "name == [[$driver getMTerm] getName]"]
+        if {$driver_pin eq ""} {
+          continue
+        }
+        set driver_arrival [clock_arrival $driver_pin]
+        if {$driver_arrival eq {}} {
+          continue
+        }
+        set cost [expr {abs($driver_arrival + 0.1 + 0.0005 * $distance - $mean)}]
+        if {$best_cost eq {} || $cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best eq {} || $best_cost >= $arrival - $mean} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+    puts [format "clock_tree: %s port register mean %.3f ns, late registers moved so far %d" $clock $mean $moved]
+  }
+  return $moved
 }
