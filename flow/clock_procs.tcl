@@ -483,15 +483,17 @@ proc pad_points {net split} {
 }
 
 # Delay a set of loads by a chain of small buffers beside their driver, nearest the loads a strong one
+# The chain is laid out in rows of eight beside the driver: stacked on one point, legalization scattered it and
+# its delay per buffer ranged from 0.04 to 0.17 ns.
 proc insert_clock_delay {net loads count} {
   global clock_delays_added
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [driver_location $net] x y
-  set location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
   set load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   set first [lindex $loads 0]
   for {set index 0} {$index < $count} {incr index} {
     incr clock_delays_added
+    set location [list [expr {$x / double($unit) + 2.4 * ($index % 8)}] [expr {$y / double($unit) + 3.78 * ($index / 8)}]]
     insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell [expr {$index == 0 ? "sg13g2_buf_8" : "sg13g2_buf_2"}] \
       -location $location -buffer_name clkdelay_buf_$clock_delays_added -net_name clkdelay_net_$clock_delays_added
     set buffer [[[$first getNet] getFirstOutput] getInst]
@@ -504,8 +506,9 @@ proc insert_clock_delay {net loads count} {
 # The tree builder balances each tree alone, so the branches behind the root gates and the free branch end apart
 # (port registers 1.8 ns from their mean at the slow corner), and paths between branches take that skew. Gates
 # whose clock arrives in the first half of the mean latency start branches. The target is the latest branch of
-# at least eight registers before padding; each round pads 80% of what is left at the delay per buffer that the
-# branch showed so far, since a chain's first buffer drives the branch and costs more than the rest.
+# at least eight registers before padding. One round pads 70% of each branch's gap at 0.09 ns a buffer, and a
+# second only measures: further rounds, at the delay per buffer that a branch showed, overshot by up to 1.2 ns
+# once the chains were legalized, which cost 1.2 ns of setup between branches.
 proc balance_clock_branches {port tolerance limit} {
   global clock_delays_added
   if {![info exists clock_delays_added]} {
@@ -516,7 +519,7 @@ proc balance_clock_branches {port tolerance limit} {
   set target {}
   set start [dict create]
   set added [dict create]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 2} {incr round} {
     set means {}
     foreach branch [clock_branches $port $split] {
       lassign $branch name root sinks
@@ -544,12 +547,12 @@ proc balance_clock_branches {port tolerance limit} {
       }
       set pad [expr {$target - $mean}]
       set gained [expr {$mean - [dict get $start $name]}]
-      if {$pad <= $tolerance || $gained >= $limit} {
+      if {$round > 1 || $pad <= $tolerance || $gained >= $limit} {
         continue
       }
       set count [dict get $added $name]
-      set step [expr {$count > 0 && $gained > 0.01 * $count ? $gained / $count : 0.045}]
-      set count [expr {max(1, int(0.8 * $pad / $step))}]
+      set step [expr {$count > 0 && $gained > 0.01 * $count ? $gained / $count : 0.09}]
+      set count [expr {max(1, min(16, int(0.7 * $pad / $step)))}]
       set points [pad_points $root $split]
       foreach point $points {
         lassign $point net loads
@@ -616,44 +619,85 @@ proc report_port_registers {label} {
   }
 }
 
-# Delay the leaves that clock early port registers, toward the mean of each clock's port registers
+# Return the highest clock net above a leaf, below every root gate of its branch, whose registers lie early
+# together, with their mean arrival: {net mean}
+proc early_region {net limit split} {
+  set region [list $net [mean_arrival [lindex [branch_walk $net $split] 0]]]
+  while {1} {
+    set driver [[lindex $region 0] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      return $region
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} {
+      return $region
+    }
+    lassign [branch_walk $parent $split] sinks gates
+    set mean [mean_arrival $sinks]
+    if {[llength $gates] > 0 || $mean eq {} || $mean >= $limit} {
+      return $region
+    }
+    set region [list $parent $mean]
+  }
+}
+
+# Delay the parts of each clock tree that clock port registers early, toward the mean of the port registers
 # Sign-off holds every port register within 0.5 ns of that mean. The free core_clk tree reaches the DPLL reference
-# and other port registers up to 1.2 ns early, since leaves beside the root gates are short. A leaf is padded as a
-# whole, so its other registers move with the port register; buffers below it are left as they are.
-proc pad_early_port_leaves {window} {
+# registers up to 1.2 ns early. Each early port register's tree is padded at the highest net whose registers are
+# all early together, so that the registers it talks to move with it: padding the port register's leaf alone cost
+# 1.4 ns of setup on the paths from its neighbours. The climb stops below the root gates, since a region taken
+# up to the root padded the whole tree by 0.7 ns and left the DPLL registers as early as before.
+proc pad_early_port_regions {window} {
   global clock_delays_added
   if {![info exists clock_delays_added]} {
     set clock_delays_added 0
   }
   set first $clock_delays_added
-  set step 0.045
+  set step 0.09
+  set splits [dict create]
+  foreach port {core_clk net_clk vid_clk} {
+    dict set splits $port [expr {0.5 * [mean_arrival [lindex [branch_walk [[[ord::get_db_block] findBTerm $port] getNet] -1.0] 0]]}]
+  }
   for {set round 1} {$round <= 3} {incr round} {
     set padded 0
     dict for {clock list} [port_register_arrivals] {
       set values [lmap entry $list {lindex $entry 0}]
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      set early [dict create]
+      set target $mean
+      set limit [expr {$target - $window}]
+      set regions [dict create]
       foreach entry $list {
         lassign $entry arrival name iterm
-        if {$arrival < $mean - $window} {
-          dict lappend early [[$iterm getNet] getName] $arrival
+        if {$arrival < $limit && ![dict exists $regions [[$iterm getNet] getName]]} {
+          lassign [early_region [$iterm getNet] $limit [dict get $splits $clock]] net region_mean
+          dict set regions [$net getName] $region_mean
         }
       }
-      dict for {net_name leaf} $early {
-        set leaf_mean [expr {[tcl::mathop::+ {*}$leaf] / [llength $leaf]}]
-        set count [expr {max(1, int(0.8 * ($mean - $leaf_mean) / $step))}]
+      set count_regions 0
+      dict for {net_name region_mean} $regions {
         set net [[ord::get_db_block] findNet $net_name]
-        set loads {}
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
-            lappend loads $iterm
+        set nested 0
+        set above $net
+        while {[set driver [$above getFirstOutput]] ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+          set above [[[$driver getInst] findITerm A] getNet]
+          if {$above eq "NULL"} {
+            break
+          }
+          if {[dict exists $regions [$above getName]]} {
+            set nested 1
+            break
           }
         }
-        insert_clock_delay $net $loads $count
+        if {$nested || $region_mean eq {}} {
+          continue
+        }
+        set count [expr {max(1, int(0.8 * ($target - $region_mean) / $step))}]
+        insert_clock_delay $net [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] $count
+        incr count_regions
         incr padded
       }
-      puts [format "clock_tree: %s round %d, port register mean %.3f ns, %d early leaves padded" \
-        $clock $round $mean [dict size $early]]
+      puts [format "clock_tree: %s round %d, port register target %.3f ns, %d early regions padded" \
+        $clock $round $target $count_regions]
     }
     if {$padded == 0} {
       break
@@ -661,76 +705,5 @@ proc pad_early_port_leaves {window} {
     detailed_placement
     estimate_parasitics -placement
   }
-  puts "clock_tree: early port register leaves padded with [expr {$clock_delays_added - $first}] delay buffers"
-}
-
-# Return the driver of the first net above a clock net that is not driven by a buffer: a gate, a port or NULL
-proc clock_domain_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set input [[$driver getInst] findITerm A]
-    if {[$input getNet] eq "NULL"} {
-      return $net
-    }
-    set net [$input getNet]
-  }
-}
-
-# Move late port registers onto a nearby net of their own clock branch whose driver leads the port register mean
-# Only nets below the same gate qualify, with room under the fanout limit, and not the nets inside delay chains.
-proc rehang_late_port_registers {window reach} {
-  set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set moved 0
-  dict for {clock list} [port_register_arrivals] {
-    set values [lmap entry $list {lindex $entry 0}]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    foreach entry $list {
-      lassign $entry arrival name iterm
-      if {$arrival <= $mean + $window} {
-        continue
-      }
-      set current [$iterm getNet]
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set best {}
-      set best_cost {}
-      foreach candidate [ungated_tree [[clock_domain_root $current] getName]] {
-        lassign $candidate net driver
-        if {$driver eq "NULL" || $net eq $current || [llength [$net getITerms]] > 8
-            || [string match clkdelay_net_* [$net getName]]} {
-          continue
-        }
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($unit)}]
-        if {$distance > $reach} {
-          continue
-        }
-        set driver_pin [get_pins -quiet -of_objects [get_cells -quiet [[$driver getInst] getName]] \
-          -filter "name == [[$driver getMTerm] getName]"]
-        if {$driver_pin eq ""} {
-          continue
-        }
-        set driver_arrival [clock_arrival $driver_pin]
-        if {$driver_arrival eq {}} {
-          continue
-        }
-        set cost [expr {abs($driver_arrival + 0.1 + 0.0005 * $distance - $mean)}]
-        if {$best_cost eq {} || $cost < $best_cost} {
-          set best $net
-          set best_cost $cost
-        }
-      }
-      if {$best eq {} || $best_cost >= $arrival - $mean} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
-    }
-    puts [format "clock_tree: %s port register mean %.3f ns, late registers moved so far %d" $clock $mean $moved]
-  }
-  return $moved
+  puts "clock_tree: early port register regions padded with [expr {$clock_delays_added - $first}] delay buffers"
 }

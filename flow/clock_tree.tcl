@@ -111,8 +111,7 @@ report_port_registers "clock_tree: before balancing"
 foreach port {core_clk net_clk vid_clk} {
   balance_clock_branches $port 0.1 2.5
 }
-pad_early_port_leaves 0.3
-rehang_late_port_registers 0.35 150.0
+pad_early_port_regions 0.3
 detailed_placement
 estimate_parasitics -placement
 report_port_registers "clock_tree: balanced"
