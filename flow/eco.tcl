@@ -194,6 +194,9 @@ proc route_changes {label} {
 }
 route_changes routed
 
+# Save the route before the antenna round, which costs another pass of pin access over the whole block
+write_db $build/12_eco_routed.odb
+
 # Protect long nets with diodes and route their nets again
 set antenna_nets [check_antennas -report_file $build/reports/eco_antenna.rpt]
 eco_log "$antenna_nets nets over the antenna ratio"
