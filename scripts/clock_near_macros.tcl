@@ -39,23 +39,19 @@ if {[llength $clock_cells] == 0} {
 
 # Return the total power of a list of instances in mW at the slow corner
 proc instance_power {insts} {
-  if {[llength $insts] == 0} {
-    return 0.0
-  }
-  set cells [get_cells [lmap inst $insts {$inst getName}]]
-  sta::redirect_string_begin
-  report_power -instances $cells -corner [lindex $::corners 0] -digits 6
-  set text [sta::redirect_string_end]
   set total 0.0
-  set rows 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+(\S+)\s*$} $line -> internal switching leakage power name]} {
-      set total [expr {$total + $power}]
-      incr rows
+  foreach inst $insts {
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] != 1} {
+      error "clock_near_macros: no timing instance for [$inst getName]"
     }
-  }
-  if {$rows != [llength $insts]} {
-    error "clock_near_macros: $rows power rows read for [llength $insts] instances"
+    sta::redirect_string_begin
+    report_power -instances $cell -corner [lindex $::corners 0] -digits 6
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^\s*[-0-9.e+]+\s+[-0-9.e+]+\s+[-0-9.e+]+\s+([-0-9.e+]+)\s+\S+\s*$} $text -> power]} {
+      error "clock_near_macros: no power row for [$inst getName]"
+    }
+    set total [expr {$total + $power}]
   }
   return [expr {$total * 1e3}]
 }
@@ -63,7 +59,7 @@ proc instance_power {insts} {
 # Count the clock cells within reach of each SRAM clock pin, by bank
 set near [dict create]
 foreach macro [find_macros *_ram*] {
-  set bank [lindex [split [$macro getName] "\["] 0]
+  regsub {\\?\[.*} [$macro getName] "" bank
   foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
     set iterm [$macro findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
