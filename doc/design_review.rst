@@ -24,7 +24,7 @@ First review
      - The output FIFO's pointer round trip is 4 to 6 ``vid_clk`` cycles, so a depth chosen by cell count alone (6) is below the need.
      - medium
      - The plan derives a floor from the worst read wait and the round trip, and the floor binds before the cell count. A depth that is not a power of two uses a Gray sequence over twice the depth.
-     - Derivation in the video output section of the plan; ``workload`` at the chosen depth
+     - Derivation under Output FIFO depth floor in the CLADDING-FSYNC specification; ``workload`` at the chosen depth
    * - R3
      - A locked sender whose frames complete within the write-response spread of the pulse shows N, N, N+2, N+3, N+3.
      - high
@@ -48,7 +48,7 @@ First review
    * - R7
      - A core reset between beats 3 and 4 of a write burst leaves the controller owed five beats, which the next burst's beats fill.
      - high
-     - ``core_rst_n`` also resets the controller's AXI4 port, as the integration notes state. The bench's memory model resets with it, and every valid and ready output is low in reset.
+     - ``core_rst_n`` also resets the controller's AXI4 port, as the Integration notes state under Resets. The bench's memory model resets with it, and every valid and ready output is low in reset.
      - ``reset_core``
    * - R8
      - A one-sided reset of an asynchronous FIFO shows the other side a pointer jump of several Gray bits, or drops ``tvalid`` before ``tready``.
@@ -78,7 +78,7 @@ First review
    * - R13
      - The macro supply pins were described as one stripe per macro; they repeat every 11 um (17.7 um on the two-port macros).
      - low
-     - Corrected in the power grid plan.
+     - Corrected under Power grid in the CLADDING-FSYNC specification.
      - Grid check (every supply pin reaches the grid)
 
 Second review
@@ -111,7 +111,7 @@ Second review
    * - S4
      - The last of eight lanes waits 12 core cycles for its word, in which its output consumes 6.7 pixels, so with the round trip the floor is 13 entries, above the permitted 12.
      - high
-     - Each lane holds a residue of pixels and requests its next word early. The floor is derived again in the video output section.
+     - Each lane holds a residue of pixels and requests its next word early. The floor is derived again under Output FIFO depth floor in the CLADDING-FSYNC specification.
      - ``workload`` and ``virus`` (no underrun)
    * - S5
      - A core reset alone in mid-answer drops ``cfg_axis_tvalid`` before ``tready`` and sends no ``tlast``, so the next answer joins the cut one.

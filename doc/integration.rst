@@ -3,7 +3,7 @@ Integration notes
 
 CLADDING-FSYNC is delivered as one flat hard block with its twelve SRAM macros inside. The die is 2,880.96 x 2,060.10 um and the core is inset by 9.60 um on the east and west sides and 7.56 um on the north and south sides. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid, which feeds it through six taps per rail. Its edges follow the data flow: the 10GbE MAC is on the west, the DRAM controller's AXI4 port on the east beyond a routing channel, the SDI serializers on the south, and station time and the reference pulse on the north. You place it in orientation R0, because the port budgets below assume those neighbours on those edges.
 
-What the ports and registers do is given in the interface specification, and the structure behind them in the specification. This page gives what you need to place, connect, supply and test the block.
+What the ports and registers do is given in the Interface specification, and the structure behind them in the CLADDING-FSYNC specification. This page gives what you need to place, connect, supply and test the block.
 
 Unless a figure names another run, it comes from the closure run (run record "Closure run with the fitted wire model"), the latest layout that went through sign-off's checks. That layout is not signed off. It was routed without the ECO stage, and its RTL is the BIST revision, without the bank gates. The figures of the final run replace these. Figures marked as coming from the 10:15 placement are from the flow of commit fd2102a (RTL of the bank-gate revision) run through global placement on 21 December with two threads, for these notes.
 

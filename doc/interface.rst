@@ -1,7 +1,7 @@
 Interface specification
 =======================
 
-CLADDING-FSYNC takes eight SMPTE ST 2110-20 video flows from a 10GbE MAC, keeps three frames of each flow in external DRAM, and plays every flow out as a 20-bit raster genlocked to the station's reference frame pulse. This page gives what you see at the block's ports and registers. The internal structure is in the plan.
+CLADDING-FSYNC takes eight SMPTE ST 2110-20 video flows from a 10GbE MAC, keeps three frames of each flow in external DRAM, and plays every flow out as a 20-bit raster genlocked to the station's reference frame pulse. The internal structure behind the ports and registers below is given in the CLADDING-FSYNC specification.
 
 Clocks and resets
 -----------------
@@ -190,7 +190,7 @@ A lost or dropped packet damages only its own part of the frame. Words that rece
 Frame synchronization
 ~~~~~~~~~~~~~~~~~~~~~
 
-A frame is complete when the write response of its last burst has arrived and none of its write responses was an error. At every reference pulse each enabled flow takes a complete frame for output: normally the next one, or the same one again (a repeat) when the next frame is not available, or the one after next (a drop) when the flow has fallen behind. A frame counts as available only when it completed at least ``GUARD_NS`` before the pulse, and the decision between normal, repeat and drop uses the DPLL's filtered completion phase (until the DPLL locks, the measured age of the newest completion) with a hysteresis window of ``WINDOW_NS``, so a sender locked to station time never alternates between drops and repeats. Each drop increments ``FRAME_DROPS``, each repeat ``FRAME_REPEATS``. The complete rule, with the three-buffer ownership, is in the plan's protocol section.
+A frame is complete when the write response of its last burst has arrived and none of its write responses was an error. At every reference pulse each enabled flow takes a complete frame for output: normally the next one, or the same one again (a repeat) when the next frame is not available, or the one after next (a drop) when the flow has fallen behind. A frame counts as available only when it completed at least ``GUARD_NS`` before the pulse, and the decision between normal, repeat and drop uses the DPLL's filtered completion phase (until the DPLL locks, the measured age of the newest completion) with a hysteresis window of ``WINDOW_NS``, so a sender locked to station time never alternates between drops and repeats. Each drop increments ``FRAME_DROPS``, each repeat ``FRAME_REPEATS``. The complete rule, with the three-buffer ownership, is given under Frame buffer protocol in the CLADDING-FSYNC specification.
 
 Configuration
 -------------
@@ -465,7 +465,7 @@ Edges on ``rx_axis`` are the rising edges of ``net_clk`` counted from the rise o
 
 The counts after ``net_rst_n`` are exact at every phase of the clocks. After ``core_rst_n`` alone the count depends on where the release falls between the edges of the two clocks, and both values of each range occur. A ``core_rst_n`` pulse shorter than four ``net_clk`` cycles gives edge 7, 8 or 9.
 
-The exact cycle counts of the other ports, from the end of each reset to the first accepted transfer, are given in the plan.
+The exact cycle counts of the other ports, from the end of each reset to the first accepted transfer, are given in the CLADDING-FSYNC specification, under Resets in Configuration, Reset in Burst scheduler and AXI4 master, and Resets of one domain in Video output.
 
 Test and memory BIST
 --------------------

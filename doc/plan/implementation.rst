@@ -42,7 +42,7 @@ Clock tree
 
 Each root gate (the ``fsync_clock_gate`` instances whose clock pin is on a clock port) is placed with its enable flip-flop abutting it in rows just inside the clock port: eleven beside ``core_clk`` on the north edge and eight beside ``vid_clk`` on the south edge. The gated branches then start from the same point as the ungated one. A bank gate on a root net has its enable from logic rather than from a flip-flop of its own, and is left to placement beside its bank.
 
-The SRAM clock pins are taken off their nets before the tree is built. Once the tree exists, each pin joins the ungated tree net whose driver is nearest in time to 0.5 ns before the mean clock arrival of the registers that drive that SRAM port, among nets that have fewer than eight sinks and lie within 800 um. Review finding R11 asks for this lead because the SRAM inputs need up to 1.05 ns of hold at the slow corner. The SRAMs join existing tree nets, so no clock buffers crowd the macro clock pins. ``flow/clock_procs.tcl`` holds these procedures and the report of the lead that each port reaches.
+The SRAM clock pins are taken off their nets before the tree is built. Once the tree exists, each pin joins the ungated tree net whose driver is nearest in time to 0.5 ns before the mean clock arrival of the registers that drive that SRAM port, among nets that have fewer than eight sinks and lie within 800 um. Finding R11 of the Design review asks for this lead because the SRAM inputs need up to 1.05 ns of hold at the slow corner. The SRAMs join existing tree nets, so no clock buffers crowd the macro clock pins. ``flow/clock_procs.tcl`` holds these procedures and the report of the lead that each port reaches.
 
 The tree has an sg13g2_buf_16 at each root, sg13g2_buf_8 in its branches and sg13g2_buf_4 at its leaves, in clusters of at most eight sinks within 60 um (the kit's fanout limit binds clock nets too), with buffers up to 200 um apart and no dummy loads. A tree with buffers up to 800 um apart had 72.1 mW of virus power against 154.5 mW for the first tree (sixteen-drive buffers every 200 um with dummy loads), but it left the small trees of ``vid_clk``'s registers and the configuration registers without buffers between root and leaves (fanout 32 and 16) and drove flip-flops hundreds of microns from their branch buffers, with edges up to 530 ps at the typical corner. After the tree is built, ``buffer_clock_sinks`` in ``flow/clock_procs.tcl`` gives every clock net that still has more than eight sinks, or a sink farther than 300 um from its driver, a four-drive buffer for each group of up to eight nearby sinks and eight-drive repeaters every 250 um back to the driver. A root gate's output gets a sixteen-drive buffer beside the gate first, because the gate's own drive is weak and its tree's root buffer can stand 1 mm away. The constraints are then read again with ``::clock_tree_built`` set, so that the port budgets follow the built tree, and setup and hold are repaired at the slow and fast corners. Setup repair strings long chains of single-fanout rebuffer cells along some paths (40 in a row on the DPLL phase update), so chained rebuffer cells are removed and setup is repaired again without new buffers before hold is repaired.
 
@@ -56,7 +56,7 @@ Slew and load are repaired on the global route's parasitics, with 10% margin, an
 Wire model
 ~~~~~~~~~~
 
-Every stage estimates wires with ``flow/wire_rc.tcl``, whose per-layer, per-cut and placement values ``scripts/fit_wire_rc.py`` fitted to the extraction of a routed layout with sign-off's rules, cut resistances and capacitance scaling (``runs/07_wire_model.rst``). The platform's values read setup about 1 ns too optimistic after the clock tree and 0.32 ns at global route, mostly because they give Metal5 less than half its extracted capacitance. The fitted values read 0.13 ns optimistic after the tree and 0.15 ns pessimistic at global route on the same layout. The file is generated and must be fitted again if the routing layers or their adjustments change.
+Every stage estimates wires with ``flow/wire_rc.tcl``, whose per-layer, per-cut and placement values ``scripts/fit_wire_rc.py`` fitted to the extraction of a routed layout with sign-off's rules, cut resistances and capacitance scaling (run record "Wire model fitted to the routed extraction"). The platform's values read setup about 1 ns too optimistic after the clock tree and 0.32 ns at global route, mostly because they give Metal5 less than half its extracted capacitance. The fitted values read 0.13 ns optimistic after the tree and 0.15 ns pessimistic at global route on the same layout. The file is generated and must be fitted again if the routing layers or their adjustments change.
 
 ECO on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -149,4 +149,4 @@ A frame costs one cycle per FIFO word, including its length word, plus one or tw
      - 132.9
      - 9.6 Gb/s
 
-At full load the eight flows send 921,875 such packets per second (8.85 Gb/s of payload), one every 144.6 core cycles. The parser needs at most 84.6 of them, so it keeps up as long as the aligner stalls it for no more than 41% of cycles on average, and the ingress FIFO covers shorter bursts of stalls. A configuration packet holds the parser for the time the configuration unit takes to execute it (see the configuration section).
+At full load the eight flows send 921,875 such packets per second (8.85 Gb/s of payload), one every 144.6 core cycles. The parser needs at most 84.6 of them, so it keeps up as long as the aligner stalls it for no more than 41% of cycles on average, and the ingress FIFO covers shorter bursts of stalls. A configuration packet holds the parser for the time the configuration unit takes to execute it (see Configuration).

@@ -1,7 +1,7 @@
 Frame buffer protocol
 ---------------------
 
-Each flow owns three frame buffers in DRAM. The writer (aligner and scheduler) fills one buffer with the frame that is arriving, the reader (the scheduler's read side and the flow's unpacker lane) shows another, and the third holds the newest complete frame that is waiting to be shown. The frame pointer manager decides at every frame start which buffer the new frame goes to, and at every reference pulse which frame the reader takes. This section gives the rules that the two protocol models check and that the RTL implements. The manager's own structure is in the next section.
+Each flow owns three frame buffers in DRAM. The writer (aligner and scheduler) fills one buffer with the frame that is arriving, the reader (the scheduler's read side and the flow's unpacker lane) shows another, and the third holds the newest complete frame that is waiting to be shown. The frame pointer manager decides at every frame start which buffer the new frame goes to, and at every reference pulse which frame the reader takes. The rules below are the ones that the two protocol models check and that the RTL implements. The manager's own structure is given under Frame pointer manager.
 
 Buffer states
 ~~~~~~~~~~~~~

@@ -132,7 +132,7 @@ The shared part holds the two-beat skid (522 flip-flops), each flow's write slot
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-``tb/unit/unpacker_tb.sv`` runs the unpacker with the four read-ahead wrappers, eight flow gates and the kit's models (see the wrapper section for the files). A memory model issues read bursts as the slot credits allow, returns their beats interleaved between flows with random gaps, holds every beat until it is taken, and marks one beat in ten bursts as an error. Plusargs set the seed, the lanes' pixel acceptance (``+ready``) and the beat rate (``+rvalid``). Every pixel is compared with a reference unpacker written from the pixel-group definition.
+``tb/unit/unpacker_tb.sv`` runs the unpacker with the four read-ahead wrappers, eight flow gates and the kit's models (see Simulation models under Wrappers for the files). A memory model issues read bursts as the slot credits allow, returns their beats interleaved between flows with random gaps, holds every beat until it is taken, and marks one beat in ten bursts as an error. Plusargs set the seed, the lanes' pixel acceptance (``+ready``) and the beat rate (``+rvalid``). Every pixel is compared with a reference unpacker written from the pixel-group definition.
 
 .. list-table::
    :header-rows: 1
@@ -154,4 +154,4 @@ Unit testbenches
    * - One R data bit flipped (``+corrupt=0``)
      - the bench fails on that pixel
 
-``tb/unit/readout_tb.sv`` joins the unpacker, the read-ahead and the video output with every lane in step and a memory that answers without wait, and is described with the output FIFO depth.
+``tb/unit/readout_tb.sv`` joins the unpacker, the read-ahead and the video output with every lane in step and a memory that answers without wait, and is described under Unit testbenches in Video output.

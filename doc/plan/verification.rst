@@ -63,7 +63,7 @@ A 720p frame lasts 16.7 ms, far beyond the time a run may take, so every run wri
      - 12,337 core cycles (92.5 us)
      - ``workload``, ``virus``
 
-The short geometry has the fewest lines that a frame can have, since ``FRAME_LINES`` must be even, and one blank line, which the ``damage`` run uses to hold the memory. The ``sync`` and ``axi`` runs keep a second blank line. With one, the reader finishes its frame only about 19 us before the next pulse: in ``sync`` the fast sender's frame was then overwritten while it was output, and in ``axi`` the lanes starved by the read stall had not finished their frame at the next pulse and took none. Neither short geometry meets the settings rule G + W + 2D + B < R of the plan's protocol section (Settings) at the reset values of ``GUARD_NS`` and ``WINDOW_NS``, and the second blank line is what these two runs need in practice.
+The short geometry has the fewest lines that a frame can have, since ``FRAME_LINES`` must be even, and one blank line, which the ``damage`` run uses to hold the memory. The ``sync`` and ``axi`` runs keep a second blank line. With one, the reader finishes its frame only about 19 us before the next pulse: in ``sync`` the fast sender's frame was then overwritten while it was output, and in ``axi`` the lanes starved by the read stall had not finished their frame at the next pulse and took none. Neither short geometry meets the settings rule G + W + 2D + B < R under Settings in Frame buffer protocol at the reset values of ``GUARD_NS`` and ``WINDOW_NS``, and the second blank line is what these two runs need in practice.
 
 In the line-rate geometry a frame of four rows (12,800 bytes per flow) is sent in one pulse period, which is 1.107 Gb/s per flow, the 720p60 payload rate within 0.1%. The line is shortened from 1,650 to 1,376 pixels so that four active lines and one blank line fill that period. Two active lines would need a line shorter than the 1,280 active pixels, and ``FRAME_LINES`` must be even, so four is the fewest. Senders use 1,200-byte payloads, so a packet carries one sample row data header, or two where it crosses a row end. Odd flows carry an 802.1Q tag.
 
@@ -82,7 +82,7 @@ Output checks
   The monitor captures the active pixels of every flow in every raster frame. The frame taken at a pulse is the buffer of the first read burst (burst 0) of that flow after the pulse. Every pixel must equal that buffer's DRAM contents, which also covers damaged areas: a lost packet leaves the previous contents there. The frame in that buffer must be complete and good, must have completed at least ``GUARD_NS`` before the pulse (with 200 ns for the pulse and response registers), must not be written while it is shown, and must not be older than the flow's last enable. A flow with no read after a pulse must be black, and an enabled flow must show a frame at the first pulse that has one available with 2 us to spare. Compared with the previous pulse, the same frame is a repeat and every complete, good frame skipped is a drop. ``FRAME_DROPS``, ``FRAME_REPEATS``, ``FRAME_ERRORS``, ``PACKETS``, ``SEQUENCE_GAPS`` and the global drop counters must equal the model's counts. Before these are read, the senders stop after the packet on the wire, and the pulses stop 15 us later, so that the block makes no decision that the model has not seen. The frame that a sender cuts is left unfinished and is excused from the word checks.
 
 Registers
-  After every core reset in a run with traffic, every listed register is read and must show its reset value, with the drop counters as the model counts them. ``PHASE`` of a locked flow must be within 4 us of the age of its newest completion at the pulse that follows it, and ``LOCKED`` must be set once the flow has completed nine frames since its enable, which is when the plan's lock rule (eight errors below 8,192 ns after the first completion) is met.
+  After every core reset in a run with traffic, every listed register is read and must show its reset value, with the drop counters as the model counts them. ``PHASE`` of a locked flow must be within 4 us of the age of its newest completion at the pulse that follows it, and ``LOCKED`` must be set once the flow has completed nine frames since its enable, which is when the lock rule under Outputs in Reference timing and DPLL (eight errors below 8,192 ns after the first completion) is met.
 
 Configuration
   The configuration client checks every answer's frame (source address, port and tag, count, N + 3 words, ``tlast`` on the last) and keeps the model's copy of the settings in step with every write that ran.
@@ -328,7 +328,7 @@ What the bench does not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Scan shift and the four-state check of the control outputs after reset are separate scripts, because Verilator has two states and the bench holds ``scan_en`` low. ``test_mode`` is raised only in ``bist``, for the reset bypass.
-* A BIST failure cannot be provoked from the ports. The bench provokes it through the coupling faults of the single-port SRAM model only, so the two-port macros are never seen failing there. The BIST section of the plan shows the collars failing on stuck bits, one of them in a two-port macro, in the unit testbench.
+* A BIST failure cannot be provoked from the ports. The bench provokes it through the coupling faults of the single-port SRAM model only, so the two-port macros are never seen failing there. The unit testbench under Memory BIST shows the collars failing on stuck bits, one of them in a two-port macro.
 * Five one-bit changes that the mutation check draws leave every port as it is, so no test can catch them, and ``signoff``'s prover leaves them undecided within its time on the whole block. The ingress SRAM wrapper may capture DOUT in every cycle, because the macro changes DOUT only on a read. A BIST read changes it too, so this change shows only if BIST runs while the ingress reader holds a word in the capture register for the parser, that is in the middle of a packet, and the interface leaves functional operation undefined while ``bist_mode`` is high. Once traffic has stopped the reader holds no word, and its first read after a BIST run loads the register again, so a BIST run between two stretches of traffic does not show the change either. The answer FIFO's committed pointer needs no reset, because the flush handshake clears it in the clock edges during and after every core reset. An inverted bit 1 of the reference pulse stretch counter makes it count 1, 2, 3, 0 instead of 3, 2, 1, 0, which is still a stretch of four cycles. A clear of a flow may keep its buffers' failed flags, since a flag is read only while its buffer is written and the allocation that starts the write clears it. With the bank gates the draw also brings the request tag of the configuration unit without its reset, which no test can catch either, because every path to the answer header passes the request header, which loads the tag, also after a core reset in the middle of a request. ``tb/formal/equivalent_mutants.py`` proves the last four equivalent with SymbiYosys, but ``signoff`` does not count those proofs.
 * R10, R11 and R13 are layout and timing findings, covered by the flow and sign-off runs.
 * A bank gate or the parser gate that never shuts changes no port, only the power. The unit testbenches count the gated edges instead: ``config_tb`` requires one register edge per write, and ``parser_tb`` requires no parser edge in 100 idle cycles.
