@@ -152,9 +152,9 @@ The revision that gates the event-written register banks was reviewed in the sam
      - The corrected size in the plan leaves out clock tree, hold and repeater cells, and the bank gates change the count again.
      - medium
      - The count is made again from the revised synthesis, and the tree, hold and repeater cells are listed apart once the revised netlist is placed and routed. The outline stays frozen, so utilization at the start falls below 52%.
-     - Synthesis before and after in the run record of the revision; placed and routed counts not yet made
+     - Synthesis before and after in the run record "Bank gates for idle power"; placed and routed counts not yet made
    * - V5
      - The virus run opens every gate, but a bank gate opens only when its bank is written. Left shut, about 4,000 flip-flops drop out of the virus power (about 14 mW), and the bank gates also lower the workload's power, so the idle limit of 15% falls with it.
      - medium
      - The virus power counts the clock pins behind bank gates as toggling in every cycle, and the IR drop is judged with that current. The idle saving is sized against the lowered workload power.
-     - ``scripts/power_ratio.sh`` on the synthesized netlists before and after the bank gates (42.3% and 16.9%, without clock tree or wires, in the run record of the revision); the final netlist and the virus power with the bank-gated clock pins are not yet measured
+     - ``scripts/power_ratio.sh`` on the synthesized netlists before and after the bank gates (42.3% and 16.9%, without clock tree or wires, in the run record "Bank gates for idle power"); the final netlist and the virus power with the bank-gated clock pins are not yet measured

@@ -390,7 +390,7 @@ The requirement is a static drop of at most 2% of the 1.2 V supply (24 mV) on ea
 RTL freeze
 ----------
 
-The RTL is frozen at commit b093276, the last commit that changed ``rtl/`` or ``design.json``, with the outline of the first routed run: die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um (5,852,242 um2). The clock tree, the first routed run and its whole sign-off run gave no report line that needs an RTL change. The load on the SRAM ``DOUT`` pins, which also drive the BIST comparison, may need one, and it stands among the open items. A later RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason. The bank gates and the parser gate (commits 8ef7ea2 and b30b469) are such a change: the power check of the routed block measured idle at 24.3% of the workload's standard-cell power against 15%. The BIST operation register in each SRAM wrapper (commit 09c43bd) is another: sign-off's electrical check of the routed block measured up to 3.557 ns of slew at the SRAM BIST address pins, driven by one sequencer over up to 2 mm. The floorplan script holds the frozen outline, 5,962 sites by 541 rows of core, whatever the cell area.
+The RTL is frozen at commit b093276, the last commit that changed ``rtl/`` or ``design.json``, with the outline of the first routed run: die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um (5,852,242 um2). The clock tree, the first routed run and its whole sign-off run gave no report line that needs an RTL change. The load on the SRAM ``DOUT`` pins, which also drive the BIST comparison, may need one, and it stands among the open items. A later RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason. The bank gates and the parser gate (commits 8ef7ea2 and b30b469) are such a change, made because the power check of the routed block measured idle at 24.3% of the workload's standard-cell power against 15% (run record "Wider grid, smaller clock tree and the routed ECO"). The BIST operation register in each SRAM wrapper (commit 09c43bd) is another, made because sign-off's electrical check of the routed block measured up to 3.557 ns of slew at the SRAM BIST address pins, driven by one sequencer over up to 2 mm (same run record). The floorplan script holds the frozen outline, 5,962 sites by 541 rows of core, whatever the cell area.
 
 .. include:: plan/wrappers.rst
 .. include:: plan/ingress.rst

@@ -24,7 +24,7 @@ Clocks
 
 Each clock is created on its own port. Setup uncertainty is 3% of the period and hold uncertainty is 50 ps. Every cell and net delay is derated by 5% early and late for on-chip variation. In ``shift`` all three clocks run at 40 ns with 1.2 ns of setup uncertainty.
 
-The clocks propagate through the clock gates, so no generated clock is declared on a gate output. The enable pin of every sg13g2_slgcp_1 carries the latch's setup and hold arcs (the Liberty marks the cell as an integrated clock gate), and the timer reports each one as a clock-gating check against the gate's clock pin. This is what times a bank gate's enable, which arrives in the cycle of its write. In an OpenSTA run on the synthesized netlist of commit b30b469, with ideal clocks in ``func`` at the slow corner, every one of the 168 gate enables had a checked path. The worst bank gate had 3.17 ns of setup slack (a DPLL phase write), and the worst hold slack of any gate enable was 0.25 ns (the root gates).
+The clocks propagate through the clock gates, so no generated clock is declared on a gate output. The enable pin of every sg13g2_slgcp_1 carries the latch's setup and hold arcs (the Liberty marks the cell as an integrated clock gate), and the timer reports each one as a clock-gating check against the gate's clock pin. This is what times a bank gate's enable, which arrives in the cycle of its write. In an OpenSTA run on the synthesized netlist of commit b30b469 (run record "Bank gates for idle power"), with ideal clocks in ``func`` at the slow corner, every one of the 168 gate enables had a checked path. The worst bank gate had 3.17 ns of setup slack (a DPLL phase write), and the worst hold slack of any gate enable was 0.25 ns (the root gates).
 
 Case analysis
 ~~~~~~~~~~~~~

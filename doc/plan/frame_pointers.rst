@@ -74,7 +74,7 @@ Three events change a flow's buffers: a frame start (``burst_valid`` with ``burs
 Frame start and write responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frame start choice of No free buffer at a frame start (Free, finished Shown, oldest Waiting, none) is made in the cycle of ``burst_valid`` from the flow's registers, and ``write_buffer_valid``, ``write_buffer_flow`` and ``write_buffer_index`` are registered from it, one cycle after ``burst_valid``. A flow that is not Active gets index 3, which does not count as an error. Reads count as unfinished while the reader flag is set and either ``read_outstanding`` or ``read_frame_start`` is high.
+The frame start choice given under No free buffer at a frame start (Free, finished Shown, oldest Waiting, none) is made in the cycle of ``burst_valid`` from the flow's registers, and ``write_buffer_valid``, ``write_buffer_flow`` and ``write_buffer_index`` are registered from it, one cycle after ``burst_valid``. A flow that is not Active gets index 3, which does not count as an error. Reads count as unfinished while the reader flag is set and either ``read_outstanding`` or ``read_frame_start`` is high.
 
 Write responses are registered at the manager's input, decoded by flow, on ``clk_shared``. The flow takes a response one cycle after ``write_response_valid``, which the protocol treats like a B handshake one cycle later. The register keeps the scheduler's response queue and the flow decode out of the buffer and counter logic of the eight flows. The response still counts in ``write_outstanding`` during the cycle of ``write_response_valid``, and the drain needs two quiet cycles, so the flow always takes its last response before it leaves Drain.
 
