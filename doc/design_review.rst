@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in it and received only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan and the requirements, again without running anything, gave six more cases. The table keeps each finding, the fix that went into the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+The plan was reviewed before any design work by readers who had no part in it and received only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan and the requirements, again without running anything, gave six more cases. The tables keep each finding, the fix that went into the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
 First review
 ------------

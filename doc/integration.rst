@@ -3,9 +3,9 @@ Integration notes
 
 CLADDING-FSYNC is delivered as one flat hard block with its twelve SRAM macros inside. The die is 2,880.96 x 2,060.10 um and the core is inset by 9.60 um on the east and west sides and 7.56 um on the north and south sides. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid, which feeds it through six taps per rail. Its edges follow the data flow: the 10GbE MAC is on the west, the DRAM controller's AXI4 port on the east beyond a routing channel, the SDI serializers on the south, and station time and the reference pulse on the north. You place it in orientation R0, because the port budgets below assume those neighbours on those edges.
 
-What the ports and registers do is given in the Interface specification, and the structure behind them in the CLADDING-FSYNC specification. This page gives what you need to place, connect, supply and test the block.
+What the ports and registers do is given in the Interface specification, and the structure behind them in the CLADDING-FSYNC specification.
 
-Unless a figure names another run, it comes from the closure run (run record "Closure run with the fitted wire model"), the latest layout that went through sign-off's checks. That layout is not signed off. It was routed without the ECO stage, and its RTL is the BIST revision, without the bank gates. The figures of the final run replace these. Figures marked as coming from the 10:15 placement are from the flow of commit fd2102a (RTL of the bank-gate revision) run through global placement on 21 December with two threads, for these notes.
+Unless a figure names another run, it comes from the closure run (run record "Closure run with the fitted wire model"), the latest layout that went through sign-off's checks. That layout is not signed off. It was routed without the ECO stage, and its RTL is the BIST revision, without the bank gates. The figures of the final run will replace these. Figures marked as coming from the 10:15 placement are from the flow of commit fd2102a (RTL of the bank-gate revision) run through global placement on 21 December with two threads, for these notes.
 
 Pins
 ----
@@ -222,7 +222,7 @@ The current through each tap has not been measured. Sign-off's IR check reports 
      - 9.0 mV
      - 8.2 mV
 
-The block's drop is measured with every tap of the rail held at the supply, so your grid's drop from the supply to each tap adds to it. At 1.25 times the virus power your grid must stay within the last row, from each tap to the supply. The block's own limit (19.2 mV at the virus power) is the whole 24 mV at 1.25 times, so the share left to your grid is set by the measured drop, not by a limit, and it changes with each layout. The final run's figures replace these. They will include the clock pins behind the bank gates, which the virus power counts as toggling every cycle, and which the closure run's RTL did not have.
+The block's drop is measured with every tap of the rail held at the supply, so your grid's drop from the supply to each tap adds to it. At 1.25 times the virus power your grid must stay within the last row, from each tap to the supply. The block's own limit (19.2 mV at the virus power) is the whole 24 mV at 1.25 times, so the share left to your grid is set by the measured drop, not by a limit, and it changes with each layout. The final run's figures will replace these, and they will include the clock pins behind the bank gates, which the virus power counts as toggling every cycle, and which the closure run's RTL did not have.
 
 TopMetal2
 ~~~~~~~~~
@@ -383,4 +383,4 @@ Hand-off files
    * - ``fsync_func.sdc``, ``fsync_shift.sdc``, ``fsync_bist.sdc``
      - The constraints of each mode, with the port budgets resolved against the routed clock tree and written out as values, so that they need none of the project's scripts
 
-**To be filled from the release run:** *These files were built by the release run of run record "(name of the release run)" from commit (commit of that run).* No release run has been made yet. The hand-off files were last built by the whole run from a clean checkout of commit ab30d9b (run record "Whole flow and sign-off from a clean checkout"), whose layout has since been replaced, and were not built for the closure run.
+No release run has been made yet, and its run record and commit will be named here when it is. The hand-off files were last built by the whole run from a clean checkout of commit ab30d9b (run record "Whole flow and sign-off from a clean checkout"), whose layout has since been replaced, and were not built for the closure run.

@@ -179,7 +179,7 @@ The block accepts Ethernet II frames with at most one 802.1Q tag, carrying IPv4 
 Video packets
 ~~~~~~~~~~~~~
 
-A packet belongs to flow n when flow n is enabled and the packet's IPv4 destination address and UDP destination port equal ``DST_IP`` and ``DST_PORT`` of flow n. When several enabled flows match, the lowest flow number takes the packet. The flow's enable is sampled when the packet's UDP header has been read, and a packet that has started is delivered whole even if its flow is disabled meanwhile. The IPv4 total length, the header checksum and the UDP checksum are not checked, but the UDP datagram (by its UDP length) must lie inside the frame. The RTP header must have version 2, no padding, no extension and no CSRC; otherwise the packet is dropped and counted in ``PARSE_DROPS``. A video frame must also hold at least 78 bytes (82 with a VLAN tag), that is at least 16 bytes after the headers with one SRD, or it is dropped and counted in ``PARSE_DROPS``.
+A packet belongs to flow n when flow n is enabled and the packet's IPv4 destination address and UDP destination port equal ``DST_IP`` and ``DST_PORT`` of flow n. When several enabled flows match, the lowest flow number takes the packet. The flow's enable is sampled when the packet's UDP header has been read, and a packet that has started is delivered whole even if its flow is disabled meanwhile. The IPv4 total length, the header checksum and the UDP checksum are not checked, but the UDP datagram (by its UDP length) must lie inside the frame. The RTP header must have version 2, no padding, no extension and no CSRC. Otherwise the packet is dropped and counted in ``PARSE_DROPS``. A video frame must also hold at least 78 bytes (82 with a VLAN tag), that is at least 16 bytes after the headers with one SRD, or it is dropped and counted in ``PARSE_DROPS``.
 
 The payload follows RFC 4175 and SMPTE ST 2110-20 for 4:2:2 10-bit pixels: a 16-bit extended sequence number, then one to three sample row data (SRD) headers of six bytes (length, field bit and 15-bit row number, continuation bit and 15-bit pixel offset), then the pixel data of each SRD in order. A row is 1,280 pixels or 3,200 bytes, and a pixel group is five bytes (Cb, Y0, Cr, Y1, ten bits each, most significant bit first). An SRD whose row is at or beyond ``FRAME_LINES``, whose offset is odd or 2,048 or more, whose length is 0 or more than 3,200, whose data would pass the end of its row, or whose data would pass the end of the UDP payload is dropped with the rest of its packet, and the packet is counted in ``PARSE_DROPS``. When SRD 1 is dropped the whole packet is. A continuation bit on the third SRD header drops the packet.
 
@@ -219,11 +219,11 @@ Configuration packets are UDP datagrams to destination port 18003, to any IPv4 a
      -
      - Value, only after a write command
 
-Commands run in order, so a read after a write of the same register returns the new value. A packet runs only when its count is 1 to 29, its UDP payload is at least 4 + 4N bytes long, and the answer FIFO is open and has room for its whole answer. Otherwise it is dropped unexecuted and counted in ``CONFIG_DROPS``, and no answer is sent. The commands of a packet that runs are executed as they arrive. A command whose opcode is neither 1 nor 2, or a payload that ends before command N, stops the packet: the commands before it have taken effect, no answer is sent, and the packet is counted in ``CONFIG_DROPS``. Bytes after command N are ignored.
+Commands run in order, so a read after a write of the same register returns the new value. A packet runs only when its count is 1 to 29, its UDP payload is at least 4 + 4N bytes long, and the answer FIFO is open and has room for its whole answer. Otherwise it is dropped unexecuted and counted in ``CONFIG_DROPS``, and no answer is sent. The commands of a packet that runs are executed as they arrive. A command whose opcode is neither 1 nor 2, or a payload that ends before command N, stops the packet. The commands before it have taken effect, no answer is sent, and the packet is counted in ``CONFIG_DROPS``. Bytes after command N are ignored.
 
 Configuration packets are executed in arrival order, interleaved with video packets. A packet holds the parser's output for 6 ``core_clk`` cycles plus 3 per read and 5 per write, at most 151 cycles (1.1 us) for 29 writes. At full load about 1.4 KB of video arrives in that time, which the ingress FIFO takes, so configuration does not cost a video packet.
 
-The answer is sent on ``cfg_axis`` as N + 3 words, all with ``tkeep`` 4'hF and ``tlast`` on the last. Word byte order follows the wire: the word's most significant byte is in bits [7:0].
+The answer is sent on ``cfg_axis`` as N + 3 words, all with ``tkeep`` 4'hF and ``tlast`` on the last. Byte order within a word follows the wire, with the word's most significant byte in bits [7:0].
 
 .. list-table:: Answer words
    :header-rows: 1
@@ -424,7 +424,7 @@ Write ``FRAME_LINES`` and the raster registers only while every flow is disabled
 Enabling and disabling a flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setting bit n of ``FLOW_ENABLE`` makes flow n active once any earlier drain has finished. An active flow takes matching packets, writes frames to DRAM and, from the first reference pulse at which one of its frames is available, outputs them. Clearing the bit starts a drain: the flow takes no new packet and issues no new burst, its W beats and outstanding responses complete, its output is blanked, and it then shows as inactive. A flow that is enabled again waits for that drain to end.
+Setting bit n of ``FLOW_ENABLE`` makes flow n active once any earlier drain has finished. An active flow takes matching packets, writes frames to DRAM and, from the first reference pulse at which one of its frames is available, outputs them. Clearing the bit starts a drain, in which the flow takes no new packet and issues no new burst, its W beats and outstanding responses complete, and its output is blanked. The flow then shows as inactive. A flow that is enabled again waits for that drain to end.
 
 Memory port
 -----------
@@ -438,7 +438,7 @@ At full load each flow needs one write and one read burst every 247 ``core_clk``
 Video outputs
 -------------
 
-All eight outputs share one raster timing, counted in ``vid_clk`` cycles from the reference pulse: the pulse, synchronized into the video domain, restarts the raster at the first pixel of the first line, where vsync and hsync begin. Active video covers pixels ``H_ACTIVE_START`` to ``H_ACTIVE_START`` + 1279 of lines ``V_ACTIVE_START`` to ``V_ACTIVE_START`` + ``FRAME_LINES`` - 1. The default registers give SMPTE 296M 720p timing.
+All eight outputs share one raster timing, counted in ``vid_clk`` cycles from the reference pulse. The pulse, synchronized into the video domain, restarts the raster at the first pixel of the first line, where vsync and hsync begin. Active video covers pixels ``H_ACTIVE_START`` to ``H_ACTIVE_START`` + 1279 of lines ``V_ACTIVE_START`` to ``V_ACTIVE_START`` + ``FRAME_LINES`` - 1. The default registers give SMPTE 296M 720p timing.
 
 During active video an enabled flow outputs the pixels of its current frame in raster order, pixel 2k as {Y0, Cb} and pixel 2k+1 as {Y1, Cr} of pixel group k. Outside active video, and for a flow that is disabled, has no frame yet, or runs short of pixels, ``vout_data`` is black ({10'h040, 10'h200}). A pixel that is missing in active video sets the flow's ``UNDERRUN`` bit.
 

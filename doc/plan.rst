@@ -3,7 +3,7 @@ CLADDING-FSYNC specification
 
 CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-SDI gateway. It receives eight 720p60 4:2:2 10-bit flows as SMPTE ST 2110-20 RTP packets from a 10GbE MAC, stores three frames of each flow in external DRAM through a 256-bit AXI4 port, and plays each flow out as a 20-bit raster genlocked to the station's reference frame pulse. When a sender's clock drifts against station time, a whole frame is dropped or repeated. The block is one flat design in IHP SG13G2 at 133 MHz with twelve SRAM macros, planned at about 31,000 cells, and it is signed off for static IR drop under a power-virus load. Its size as built is given under `Size as built`_.
 
-What the block shows at its ports and registers is specified in the Interface specification. The structure behind it, the derivation of its sizes and margins, and the rules that verification needs are given here.
+What the block shows at its ports and registers is specified in the Interface specification.
 
 Data flow
 ---------

@@ -93,7 +93,7 @@ A word is written only when its 32nd byte arrives and it is clean, so a word is 
 Bursts
 ~~~~~~
 
-The open burst is pushed when the first byte of a later burst arrives, which covers both the writer moving past a burst and a jump, and at the end of the frame. A burst with an empty mask is not pushed, except at the end of a frame: if an earlier burst of the frame has been pushed, the open burst is pushed with ``burst_frame_end`` even when its mask is empty, and the scheduler sends it with every ``mem_wstrb`` low, so that its write response completes the frame. A frame that never got a whole word pushes nothing and the frame pointer manager never hears of it. The first pushed burst of a frame carries ``burst_frame_start``. P pushes at most one burst per cycle.
+The open burst is pushed when the first byte of a later burst arrives, which covers both the writer moving past a burst and a jump, and at the end of the frame. A burst with an empty mask is not pushed, except at the end of a frame. If an earlier burst of the frame has been pushed, the open burst is pushed with ``burst_frame_end`` even when its mask is empty, and the scheduler sends it with every ``mem_wstrb`` low, so that its write response completes the frame. A frame that never got a whole word pushes nothing and the frame pointer manager never hears of it. The first pushed burst of a frame carries ``burst_frame_start``. P pushes at most one burst per cycle.
 
 A burst's slot must be free before the burst takes its first byte, and it stays in use from the push until ``slot_release_valid``. With the open burst that gives at most four slots per flow, which is what the scheduler's queue of four relies on.
 
@@ -105,7 +105,7 @@ While ``flow_accept[f]`` is low every beat of f is dropped. If the flow still ha
 Parser stall
 ~~~~~~~~~~~~
 
-``pay_ready`` is low while the input buffer holds two beats. The buffer fills only while P is held, and at full load that is mostly O waiting for the staging port: each write burst reads eight words from staging in 10 cycles at the earliest, and at full load there are eight write bursts every 245 cycles, so W reads occupy 26% of the port's cycles. The aligner stalls at most for those cycles plus one cycle per frame end and per frame start, which stays under the 40% that the parser can afford. Eight write bursts back to back hold the aligner for about 80 cycles, which the ingress FIFO covers with 750 bytes. A P stage waiting for a slot is limited by the memory, not by the aligner. In the unit testbench, with the parser offering a beat in every cycle (16 bytes per cycle, twice the full-load rate) and a memory that never stalls, ``pay_ready`` was low in 28% of the offered cycles.
+``pay_ready`` is low while the input buffer holds two beats. The buffer fills only while P is held, and at full load that is mostly O waiting for the staging port. Each write burst reads eight words from staging in 10 cycles at the earliest, and at full load there are eight write bursts every 245 cycles, so W reads occupy 26% of the port's cycles. The aligner stalls at most for those cycles plus one cycle per frame end and per frame start, which stays under the 40% that the parser can afford. Eight write bursts back to back hold the aligner for about 80 cycles, which the ingress FIFO covers with 750 bytes. A P stage waiting for a slot is limited by the memory, not by the aligner. In the unit testbench, with the parser offering a beat in every cycle (16 bytes per cycle, twice the full-load rate) and a memory that never stalls, ``pay_ready`` was low in 28% of the offered cycles.
 
 Size and timing
 ~~~~~~~~~~~~~~~

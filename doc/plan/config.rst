@@ -30,7 +30,7 @@ The unit takes the request one 32-bit word at a time from the parser's output re
      - ``COMMIT``
      - 1
 
-The largest request, 29 writes, takes 151 cycles (1.1 us), and 29 reads take 93. ``CHECK`` runs the request only when its count is 1 to 29, its UDP payload is at least 4 + 4N bytes long, and the answer FIFO is open with room for N + 3 words. Otherwise the request is dropped unexecuted. A command whose opcode is neither 1 nor 2, or a payload that ends before command N, stops the request: the commands before it have run, the answer written so far is withdrawn, and the rest of the payload is skipped. Bytes after command N are skipped as well. Every dropped or stopped request pulses the configuration drop counter once.
+The largest request, 29 writes, takes 151 cycles (1.1 us), and 29 reads take 93. ``CHECK`` runs the request only when its count is 1 to 29, its UDP payload is at least 4 + 4N bytes long, and the answer FIFO is open with room for N + 3 words. Otherwise the request is dropped unexecuted. A command whose opcode is neither 1 nor 2, or a payload that ends before command N, stops the request. The commands before it have run, the answer written so far is withdrawn, and the rest of the payload is skipped. Bytes after command N are skipped as well. Every dropped or stopped request pulses the configuration drop counter once.
 
 The whole request cannot be checked before its first command runs, because that would need a 236-byte buffer, so a malformed request can change registers without being answered. A client that gets no answer should read the registers back.
 
@@ -39,7 +39,7 @@ Registers and the register clock
 
 ``COMMAND`` decodes the register address into registered one-hot selects (22 global registers, eight flows, ten flow offsets). The read-back is then an AND-OR tree over those selects, and writes use them as enables.
 
-The write data is taken in ``DATA``, and the write strobe, data and selects are registered at the end of ``DATA``. Each writable register (``FLOW_ENABLE``, ``DRAM_BASE``, ``FRAME_LINES``, the raster, guard, window and DPLL settings, and each flow's ``DST_IP`` and ``DST_PORT``) has its own bank gate, opened by the write strobe and that register's select in ``WRITE``, so the register has exactly one edge, at the end of ``WRITE``. ``READ`` then reads the new value for the answer. A write to a read-only or unlisted address opens no gate and changes nothing. The registers keep the reset values of the interface specification. Writing ``UNDERRUN`` pulses ``underrun_clear`` for the bits written as one during ``WRITE``, so the read in ``READ`` already shows the cleared flags. ``PACKETS``, ``SEQUENCE_GAPS``, ``PARSE_DROPS`` and ``CONFIG_DROPS`` are 16-bit counters, each behind a bank gate that its own event opens: the parser's event pulses, and the unit's own drop pulse one cycle after the drop is decided. The other read-only registers are the status inputs as they are.
+The write data is taken in ``DATA``, and the write strobe, data and selects are registered at the end of ``DATA``. Each writable register (``FLOW_ENABLE``, ``DRAM_BASE``, ``FRAME_LINES``, the raster, guard, window and DPLL settings, and each flow's ``DST_IP`` and ``DST_PORT``) has its own bank gate, opened by the write strobe and that register's select in ``WRITE``, so the register has exactly one edge, at the end of ``WRITE``. ``READ`` then reads the new value for the answer. A write to a read-only or unlisted address opens no gate and changes nothing. The registers keep the reset values of the interface specification. Writing ``UNDERRUN`` pulses ``underrun_clear`` for the bits written as one during ``WRITE``, so the read in ``READ`` already shows the cleared flags. ``PACKETS``, ``SEQUENCE_GAPS``, ``PARSE_DROPS`` and ``CONFIG_DROPS`` are 16-bit counters, each behind a bank gate that its own event opens (a parser event pulse, or the unit's own drop pulse one cycle after the drop is decided). The other read-only registers are the status inputs as they are.
 
 Answer FIFO
 ~~~~~~~~~~~

@@ -8,7 +8,7 @@ Reference timing
 
 ``fsync_dpll_reference`` runs on the ungated ``core_clk``, except for the pulse time and the measured frame period, which sit behind a bank gate that the delayed reference pulse opens. ``ptp_nanoseconds``, bit 0 of ``ptp_seconds`` and ``ref_frame_pulse`` are registered at the north edge, with no logic before the flip-flops. The registered values are the outputs ``station_ns`` and ``reference_pulse``, one cycle after the pins. The other bits of ``ptp_seconds`` are not needed.
 
-Inside the unit, station time is a 26-bit count of nanoseconds that runs on across second boundaries: a change of the seconds LSB adds 10^9 (modulo 2^26) to an offset, and station time is ``station_ns`` plus that offset, one cycle later. It wraps every 67.1 ms, so the unit only takes differences of station times that are less than that apart. At each reference pulse the unit keeps the pulse time and the frame period P, the difference from the previous pulse. P is valid from the second pulse on. It becomes invalid when a period reaches 2^25 ns (33.5 ms) or when bit 23 of station time toggles five times without a pulse (between 42 and 50 ms), and valid again at the end of the next period shorter than that. Completions are not filtered while P is invalid.
+Inside the unit, station time is a 26-bit count of nanoseconds that runs on across second boundaries. A change of the seconds LSB adds 10^9 (modulo 2^26) to an offset, and station time is ``station_ns`` plus that offset, one cycle later. It wraps every 67.1 ms, so the unit only takes differences of station times that are less than that apart. At each reference pulse the unit keeps the pulse time and the frame period P, the difference from the previous pulse. P is valid from the second pulse on. It becomes invalid when a period reaches 2^25 ns (33.5 ms) or when bit 23 of station time toggles five times without a pulse (between 42 and 50 ms), and valid again at the end of the next period shorter than that. Completions are not filtered while P is invalid.
 
 Events
 ~~~~~~

@@ -213,7 +213,7 @@ Power grid
 
 Every Metal5 strap of the core grid is centred on a rail of its own net, VDD on the odd row edges and VSS on the even ones, so that it never covers the via stack from a rail of the other net. The macro grids cross the SRAMs' Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``, every 11.24 um on the single-port macros and 17.7 um on the two-port ones) and connect them to Metal5 and TopMetal1. ``VDDARRAY!`` joins ``VDD``.
 
-The first grid joined the rails to the straps only under each TopMetal1 strap, with 8 um TopMetal1 straps. The rails west of the first strap pair then ran 225 um from their only join, and the whole sign-off run of that layout measured 3.0% of static drop on each rail against 1.6% (run record "First routed block and whole sign-off run"). An analysis of both grids on the same placed database (OpenROAD's ``analyze_power_grid`` at the slow corner, with the placed cells' estimated power and the supply taps as sources) gave a worst VDD drop of 86.9 mV with the first grid, 35.8 mV with Metal4 joins every 120 um and 20 um TopMetal1 straps, and 24.1 mV with the joins every 60 um; the mean drop fell from 20.3 to 10.3 mV. The grid has the last of these.
+The first grid joined the rails to the straps only under each TopMetal1 strap, with 8 um TopMetal1 straps. The rails west of the first strap pair then ran 225 um from their only join, and the whole sign-off run of that layout measured 3.0% of static drop on each rail against 1.6% (run record "First routed block and whole sign-off run"). An analysis of both grids on the same placed database (OpenROAD's ``analyze_power_grid`` at the slow corner, with the placed cells' estimated power and the supply taps as sources) gave a worst VDD drop of 86.9 mV with the first grid, 35.8 mV with Metal4 joins every 120 um and 20 um TopMetal1 straps, and 24.1 mV with the joins every 60 um. The mean drop fell from 20.3 to 10.3 mV. The grid has the last of these.
 
 The supply pins are the chip grid's six taps per rail: TopMetal1 landings of 20 x 20 um on the north and south edges, on the strap pairs centred at one sixth, one half and five sixths of the die width, with VDD 30 um west of VSS. A strap pair every twelfth of the width puts pairs exactly at those three places. ``check_power_grid`` must find every supply shape connected, and the script fails otherwise.
 

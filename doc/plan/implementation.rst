@@ -44,12 +44,12 @@ Each root gate (the ``fsync_clock_gate`` instances whose clock pin is on a clock
 
 The SRAM clock pins are taken off their nets before the tree is built. Once the tree exists, each pin joins the ungated tree net whose driver is nearest in time to 0.5 ns before the mean clock arrival of the registers that drive that SRAM port, among nets that have fewer than eight sinks and lie within 800 um. Finding R11 of the Design review asks for this lead because the SRAM inputs need up to 1.05 ns of hold at the slow corner. The SRAMs join existing tree nets, so no clock buffers crowd the macro clock pins. ``flow/clock_procs.tcl`` holds these procedures and the report of the lead that each port reaches.
 
-The tree has an sg13g2_buf_16 at each root, sg13g2_buf_8 in its branches and sg13g2_buf_4 at its leaves, in clusters of at most eight sinks within 60 um (the kit's fanout limit binds clock nets too), with buffers up to 200 um apart and no dummy loads. A tree with buffers up to 800 um apart had 72.1 mW of virus power (run record "Wider grid, smaller clock tree and the routed ECO") against 154.5 mW for the first tree (sixteen-drive buffers every 200 um with dummy loads, run record "First routed block and whole sign-off run"), but it left the small trees of ``vid_clk``'s registers and the configuration registers without buffers between root and leaves (fanout 32 and 16) and drove flip-flops hundreds of microns from their branch buffers, with edges up to 530 ps at the typical corner. After the tree is built, ``buffer_clock_sinks`` in ``flow/clock_procs.tcl`` gives every clock net that still has more than eight sinks, or a sink farther than 300 um from its driver, a four-drive buffer for each group of up to eight nearby sinks and eight-drive repeaters every 250 um back to the driver. A root gate's output gets a sixteen-drive buffer beside the gate first, because the gate's own drive is weak and its tree's root buffer can stand 1 mm away. The constraints are then read again with ``::clock_tree_built`` set, so that the port budgets follow the built tree, and setup and hold are repaired at the slow and fast corners. Setup repair strings long chains of single-fanout rebuffer cells along some paths (40 in a row on the DPLL phase update in the run record "First routed block and whole sign-off run"), so chained rebuffer cells are removed and setup is repaired again without new buffers before hold is repaired.
+The tree has an sg13g2_buf_16 at each root, sg13g2_buf_8 in its branches and sg13g2_buf_4 at its leaves, in clusters of at most eight sinks within 60 um (the kit's fanout limit binds clock nets too), with buffers up to 200 um apart and no dummy loads. A tree with buffers up to 800 um apart had 72.1 mW of virus power (run record "Wider grid, smaller clock tree and the routed ECO") against 154.5 mW for the first tree (sixteen-drive buffers every 200 um with dummy loads, run record "First routed block and whole sign-off run"), but it left the small trees of ``vid_clk``'s registers and the configuration registers without buffers between root and leaves (fanout 32 and 16) and drove flip-flops hundreds of microns from their branch buffers, with edges up to 530 ps at the typical corner. After the tree is built, ``buffer_clock_sinks`` in ``flow/clock_procs.tcl`` gives every clock net that still has more than eight sinks, or a sink farther than 300 um from its driver, a four-drive buffer for each group of up to eight nearby sinks and eight-drive repeaters every 250 um back to the driver. A root gate's output gets a sixteen-drive buffer beside the gate first, because the gate's own drive is weak and its tree's root buffer can stand 1 mm away. The constraints are then read again with ``::clock_tree_built`` set, so that the port budgets follow the built tree, and setup and hold are repaired at the slow and fast corners. Setup repair strings long chains of single-fanout rebuffer cells along some paths (40 in a row on the DPLL phase update, run record "First routed block and whole sign-off run"), so chained rebuffer cells are removed and setup is repaired again without new buffers before hold is repaired.
 
 Routing
 ~~~~~~~
 
-Signals and clocks route on Metal2 to TopMetal1. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of the layers above, because the cells' pin access crowds the lower layers. Diodes (sg13g2_antennanp) are inserted where global routing predicts an antenna violation, with a ratio margin of 40 (a margin of 20 left 67 nets over the ratio after detailed routing in the run record "First routed block and whole sign-off run"), and the rows are then filled with sg13g2_fill_1 to _8. Decap cells are not used, because they break rule M1.b beside some cells.
+Signals and clocks route on Metal2 to TopMetal1. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of the layers above, because the cells' pin access crowds the lower layers. Diodes (sg13g2_antennanp) are inserted where global routing predicts an antenna violation, with a ratio margin of 40 (a margin of 20 left 67 nets over the ratio after detailed routing, run record "First routed block and whole sign-off run"), and the rows are then filled with sg13g2_fill_1 to _8. Decap cells are not used, because they break rule M1.b beside some cells.
 
 Slew and load are repaired on the global route's parasitics, with 10% margin, and the moved and new cells' nets are routed again incrementally. Setup repair on these parasitics ran for 100 minutes at this size without finishing its first pass, so setup and hold wait for the ECO stage. Detailed routing runs to no violations, and its wires stand in the final layout except on the nets that the ECO stage changes.
 

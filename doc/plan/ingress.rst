@@ -127,7 +127,7 @@ Each side has a request flip-flop, set by its own reset, and an acknowledge flip
 * The net side acknowledges at once. It drops the frame it is receiving and, if the MAC is inside a frame, discards the beats of that frame up to its ``tlast`` after reopening.
 * The core side acknowledges only between frames. It finishes reading a frame it has started, since the frame's words are committed and the SRAM keeps them through a net reset, so the parser never receives half a frame.
 
-``rx_axis_tready`` is also held low by ``core_rst_n`` directly: the flip-flop is reset by the core reset synchronized to ``net_clk`` (asserted at once, released on the second ``net_clk`` edge), so the port accepts nothing while ``core_rst_n`` is low. The assertion is asynchronous to the MAC's clock. A beat whose handshake coincides with it may be seen by one side only, and it belongs to a frame that is discarded anyway.
+``rx_axis_tready`` is also held low by ``core_rst_n`` directly. Its flip-flop is reset by the core reset synchronized to ``net_clk`` (asserted at once, released on the second ``net_clk`` edge), so the port accepts nothing while ``core_rst_n`` is low. The assertion is asynchronous to the MAC's clock. A beat whose handshake coincides with it may be seen by one side only, and it belongs to a frame that is discarded anyway.
 
 The table gives the first edge on which you can hand the block a beat after a reset pin rises, with the other domain out of reset and idle, at the nominal clock periods. Edge 1 is the first rising edge of ``net_clk`` after the pin rises, and a beat is accepted on edge n when ``rx_axis_tready`` is high at that edge, having risen after edge n - 1.
 

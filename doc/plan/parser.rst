@@ -6,7 +6,7 @@ Header parser and flow match
 Datapath
 ~~~~~~~~
 
-The parser holds one word of the frame in ``low`` and sees the next one at the head of the stream. The realigner (``fsync_parser_shifter``) selects 16 bytes from the 32-byte window {head, ``low``} starting at byte ``shift``, in two levels of four-input multiplexers: by 0 to 3 bytes into 28 bytes, then by 0, 4, 8 or 12 bytes into 16. Every chunk it produces, header or payload, starts at a chosen byte of the frame, and the output register takes it in the same cycle.
+The parser holds one word of the frame in ``low`` and sees the next one at the head of the stream. The realigner (``fsync_parser_shifter``) selects 16 bytes from the 32-byte window {head, ``low``} starting at byte ``shift``, in two levels of four-input multiplexers, first by 0 to 3 bytes into 28 bytes and then by 0, 4, 8 or 12 bytes into 16. Every chunk it produces, header or payload, starts at a chosen byte of the frame, and the output register takes it in the same cycle.
 
 Each cycle the parser either emits one chunk, pops one word into ``low``, or both. A payload chunk holds 16 bytes, or the rest of its segment when fewer are left. When the chunk uses up ``low`` the head is popped in the same cycle, so in a long segment one chunk leaves and one word enters every cycle.
 
@@ -75,7 +75,7 @@ SRD checks
 * byte offset ≤ 3,200 − length, so the segment stays in its row;
 * the lengths of this and the earlier SRDs add up to at most the UDP length − 22 − 6n, where n is the number of SRD headers, so the data lies inside the datagram.
 
-SRD 1's result is used in ``CHECK``. SRD 2 and SRD 3 are checked in the next two cycles, while the first segment is sent. The next segment's result is registered once more before the emit decision uses it. If a segment ends before that result is there, the parser waits, which happens only for segments of up to three chunks. At the end of a segment, an invalid next segment ends the packet there: the chunk gets ``pay_packet_last``, the rest of the frame is discarded and the packet is counted once in ``parse_drop_event``.
+SRD 1's result is used in ``CHECK``. SRD 2 and SRD 3 are checked in the next two cycles, while the first segment is sent. The next segment's result is registered once more before the emit decision uses it. If a segment ends before that result is there, the parser waits, which happens only for segments of up to three chunks. At the end of a segment, an invalid next segment ends the packet there. The chunk gets ``pay_packet_last``, the rest of the frame is discarded and the packet is counted once in ``parse_drop_event``.
 
 Output
 ~~~~~~

@@ -75,7 +75,7 @@ Write burst timeline
    * - 4
      - W output register drives beat 0 on ``mem_wvalid``
 
-There is no register between the DOUT capture and the W buffer. The W sequencer issues one staging read per cycle while it holds a credit, beat k in cycle k at the earliest. A beat whose word mask bit is 0 is not read (MEN stays low, so the aligner may write in that cycle) and goes out with ``mem_wstrb`` all low and whatever DOUT holds. The DRAM address is ``DRAM_BASE[31:24] + flow`` in bits [31:24], the buffer in [23:22], the burst index in [21:8] and zeros below. This relies on ``DRAM_BASE[23:0]`` being zero, which an assertion checks. The last staging read of a burst releases its slot: ``slot_release_valid`` is high in the cycle in which that address is at the SRAM pins, and the aligner's first write to the slot reaches the SRAM two cycles later at the earliest.
+There is no register between the DOUT capture and the W buffer. The W sequencer issues one staging read per cycle while it holds a credit, beat k in cycle k at the earliest. A beat whose word mask bit is 0 is not read (MEN stays low, so the aligner may write in that cycle) and goes out with ``mem_wstrb`` all low and whatever DOUT holds. The DRAM address is ``DRAM_BASE[31:24] + flow`` in bits [31:24], the buffer in [23:22], the burst index in [21:8] and zeros below. This relies on ``DRAM_BASE[23:0]`` being zero, which an assertion checks. The last staging read of a burst releases its slot. ``slot_release_valid`` is high in the cycle in which that address is at the SRAM pins, and the aligner's first write to the slot reaches the SRAM two cycles later at the earliest.
 
 The staging port is shared by exactly one W read or one aligner write per cycle. A W read always wins, and ``stage_write_ready`` is low in every cycle in which a read address is at the pins.
 
@@ -89,7 +89,7 @@ A credit comes back five cycles after its read at the earliest, so with ``mem_wr
 First W beat at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first beat leaves in cycle 4 after the grant whenever a credit is free and the memory takes the beats ahead of it. Two assertions in the RTL check this: beat 0 is issued in the grant cycle whenever a credit is free, and in that case ``mem_wvalid`` is high four cycles later unless ``mem_wready`` held a beat back in between. At the ports you check it with this rule. Let A be the first cycle in which ``mem_awvalid`` is high for a burst.
+The first beat leaves in cycle 4 after the grant whenever a credit is free and the memory takes the beats ahead of it. Two assertions in the RTL check this. Beat 0 is issued in the grant cycle whenever a credit is free, and in that case ``mem_wvalid`` is high four cycles later unless ``mem_wready`` held a beat back in between. At the ports you check it with this rule. Let A be the first cycle in which ``mem_awvalid`` is high for a burst.
 
 * The burst's first beat is never valid before cycle A + 3, and every write burst's AW is presented before or with its first W beat.
 * If at most three W beats of earlier bursts are still unaccepted at the end of cycle A - 2, and ``mem_wvalid`` is not held back by a low ``mem_wready`` in cycles A - 1 to A + 2, the first beat is on ``mem_wvalid`` in cycle A + 3.

@@ -48,7 +48,7 @@ Two smaller stores were rejected. A lane that held half a word would read every 
 Pixel extraction
 ~~~~~~~~~~~~~~~~
 
-Seen as a stream of 4-bit nibbles, most significant first within each byte, the payload is a run of 10-bit samples Cb, Y0, Cr, Y1, and every pixel is five consecutive nibbles: a chroma sample and a luma sample. A 256-bit word holds 64 nibbles, so whole pixels start at a different nibble in each word. Word w of a frame has phase j = w mod 5, and because a line is 100 words, every frame and every line begins with phase 0.
+Seen as a stream of 4-bit nibbles, most significant first within each byte, the payload is a run of 10-bit samples Cb, Y0, Cr, Y1, and every pixel is five consecutive nibbles, a chroma sample and a luma sample. A 256-bit word holds 64 nibbles, so whole pixels start at a different nibble in each word. Word w of a frame has phase j = w mod 5, and because a line is 100 words, every frame and every line begins with phase 0.
 
 .. list-table:: Layout of a word of phase j, in stream nibbles
    :header-rows: 1
@@ -95,7 +95,7 @@ The eight rasters share one timing, so all lanes can move pixel 7 in the same cy
 Frame start and restart
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``read_frame_start[f]`` drops the lane's pixels in hand and marks the next word read as the first of a frame. That word is read with phase 0, and its pixel 0 carries ``pix_frame_start``. The lane keeps no word count: the scheduler reads exactly the frame's bursts after a frame start, and a lane that has not finished its frame at a pulse gets ``lane_restart`` with it.
+``read_frame_start[f]`` drops the lane's pixels in hand and marks the next word read as the first of a frame. That word is read with phase 0, and its pixel 0 carries ``pix_frame_start``. The lane keeps no word count, because the scheduler reads exactly the frame's bursts after a frame start, and a lane that has not finished its frame at a pulse gets ``lane_restart`` with it.
 
 While ``lane_restart[f]`` is high the lane offers no pixel, from the first cycle, and asks for no read. Instead it asks for a discard of each slot that is full, which takes a grant but no SRAM cycle and returns the slot with ``readahead_release_valid``. Its pixels in hand are dropped, and a read granted before the restart lands without effect. Discards do not count as reads of a frame, so a frame start given together with a restart still tags the first word read after the restart ends. Pixels of words that arrive after a restart without a new frame start are untagged, and the output side drops them between frames.
 

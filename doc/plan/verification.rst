@@ -63,7 +63,7 @@ A 720p frame lasts 16.7 ms, far beyond the time a run may take, so every run wri
      - 12,337 core cycles (92.5 us)
      - ``workload``, ``virus``
 
-The short geometry has the fewest lines that a frame can have, since ``FRAME_LINES`` must be even, and one blank line, which the ``damage`` run uses to hold the memory. The ``sync`` and ``axi`` runs keep a second blank line. With one, the reader finishes its frame only about 19 us before the next pulse: in ``sync`` the fast sender's frame was then overwritten while it was output, and in ``axi`` the lanes starved by the read stall had not finished their frame at the next pulse and took none. Neither short geometry meets the settings rule G + W + 2D + B < R under Settings in Frame buffer protocol at the reset values of ``GUARD_NS`` and ``WINDOW_NS``, and the second blank line is what these two runs need in practice.
+The short geometry has the fewest lines that a frame can have, since ``FRAME_LINES`` must be even, and one blank line, which the ``damage`` run uses to hold the memory. The ``sync`` and ``axi`` runs keep a second blank line. With one, the reader finishes its frame only about 19 us before the next pulse. In ``sync`` the fast sender's frame was then overwritten while it was output, and in ``axi`` the lanes starved by the read stall had not finished their frame at the next pulse and took none. Neither short geometry meets the settings rule G + W + 2D + B < R under Settings in Frame buffer protocol at the reset values of ``GUARD_NS`` and ``WINDOW_NS``, and the second blank line is what these two runs need in practice.
 
 In the line-rate geometry a frame of four rows (12,800 bytes per flow) is sent in one pulse period, which is 1.107 Gb/s per flow, the 720p60 payload rate within 0.1%. The line is shortened from 1,650 to 1,376 pixels so that four active lines and one blank line fill that period. Two active lines would need a line shorter than the 1,280 active pixels, and ``FRAME_LINES`` must be even, so four is the fewest. Senders use 1,200-byte payloads, so a packet carries one sample row data header, or two where it crosses a row end. Odd flows carry an 802.1Q tag.
 
@@ -73,13 +73,13 @@ Reference model
 Every pixel byte is a hash of the flow, the frame number and the byte's position, so any 32-byte word names the frame it belongs to. In the virus run each frame repeats one 32-byte pattern and inverts every bit from one word to the next, which still names the frame. The model records, for every frame, how many bytes of each 32-byte word were received, from the packets that left the MAC.
 
 Write checks
-  Every W burst is attributed to a frame by its data and checked word by word: a word is either written whole, with data equal to the frame's bytes, or not written (``wstrb`` all low). A word that received all its bytes must be written exactly once, and a word that did not must not be written. A burst must stay inside its flow's three buffers and the frame, and all bursts of a frame must go to one buffer. Overflow drops, whose victims depend on internal timing, are resolved when the frame is finished: each such packet must be written whole or not at all, and the count of missing ones must equal ``OVERFLOW_DROPS``.
+  Every W burst is attributed to a frame by its data and checked word by word: a word is either written whole, with data equal to the frame's bytes, or not written (``wstrb`` all low). A word that received all its bytes must be written exactly once, and a word that did not must not be written. A burst must stay inside its flow's three buffers and the frame, and all bursts of a frame must go to one buffer. Overflow drops, whose victims depend on internal timing, are resolved when the frame is finished. Each such packet must be written whole or not at all, and the count of missing ones must equal ``OVERFLOW_DROPS``.
 
 Frame completion
   A frame is complete at the write response of its last burst, and bad if any of its responses was not OKAY.
 
 Output checks
-  The monitor captures the active pixels of every flow in every raster frame. The frame taken at a pulse is the buffer of the first read burst (burst 0) of that flow after the pulse. Every pixel must equal that buffer's DRAM contents, which also covers damaged areas: a lost packet leaves the previous contents there. The frame in that buffer must be complete and good, must have completed at least ``GUARD_NS`` before the pulse (with 200 ns for the pulse and response registers), must not be written while it is shown, and must not be older than the flow's last enable. A flow with no read after a pulse must be black, and an enabled flow must show a frame at the first pulse that has one available with 2 us to spare. Compared with the previous pulse, the same frame is a repeat and every complete, good frame skipped is a drop. ``FRAME_DROPS``, ``FRAME_REPEATS``, ``FRAME_ERRORS``, ``PACKETS``, ``SEQUENCE_GAPS`` and the global drop counters must equal the model's counts. Before these are read, the senders stop after the packet on the wire, and the pulses stop 15 us later, so that the block makes no decision that the model has not seen. The frame that a sender cuts is left unfinished and is excused from the word checks.
+  The monitor captures the active pixels of every flow in every raster frame. The frame taken at a pulse is the buffer of the first read burst (burst 0) of that flow after the pulse. Every pixel must equal that buffer's DRAM contents, which also covers damaged areas, where a lost packet leaves the previous contents. The frame in that buffer must be complete and good, must have completed at least ``GUARD_NS`` before the pulse (with 200 ns for the pulse and response registers), must not be written while it is shown, and must not be older than the flow's last enable. A flow with no read after a pulse must be black, and an enabled flow must show a frame at the first pulse that has one available with 2 us to spare. Compared with the previous pulse, the same frame is a repeat and every complete, good frame skipped is a drop. ``FRAME_DROPS``, ``FRAME_REPEATS``, ``FRAME_ERRORS``, ``PACKETS``, ``SEQUENCE_GAPS`` and the global drop counters must equal the model's counts. Before these are read, the senders stop after the packet on the wire, and the pulses stop 15 us later, so that the block makes no decision that the model has not seen. The frame that a sender cuts is left unfinished and is excused from the word checks.
 
 Registers
   After every core reset in a run with traffic, every listed register is read and must show its reset value, with the drop counters as the model counts them. ``PHASE`` of a locked flow must be within 4 us of the age of its newest completion at the pulse that follows it, and ``LOCKED`` must be set once the flow has completed nine frames since its enable, which is when the lock rule under Outputs in Reference timing and DPLL (eight errors below 8,192 ns after the first completion) is met.
@@ -92,12 +92,12 @@ Port checks
 
 These run in every test:
 
-* AXI4 on the memory port: valid held until ready with a stable payload on AW, W and AR; ``len`` 7, ``size`` 5, INCR, 256-byte alignment, the ID equal to the flow of the address; ``wlast`` on the eighth beat and only there; no W beat before its address is presented.
+* AXI4 on the memory port. Valid is held until ready with a stable payload on AW, W and AR. Every burst has ``len`` 7, ``size`` 5, INCR and 256-byte alignment, with the ID equal to the flow of the address. ``wlast`` comes on the eighth beat and only there, and no W beat comes before its address is presented.
 * At most four ``core_clk`` cycles from a new ``mem_awvalid`` to its first ``mem_wvalid`` when no earlier W beat is owed.
 * AXI4-Stream on ``cfg_axis``: ``tvalid`` never falls before ``tready``, the data are stable while held, ``tvalid`` stays high from an answer's first word to its ``tlast``, and ``tkeep`` is 4'hF.
 * ``rx_axis_tready``, once it has risen after a reset, is low in the cycle after each accepted ``tlast`` and high in every other cycle, so the block never stalls the MAC.
 * During ``core_rst_n``: ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` low, ``rx_axis_tready`` low from the fifth ``net_clk`` cycle on, and black outputs. During ``net_rst_n``: ``rx_axis_tready`` and ``cfg_axis_tvalid`` low. During ``vid_rst_n``: black data and low syncs from the second ``vid_clk`` cycle on.
-* The first ``net_clk`` edge with ``rx_axis_tready`` high after a reset, counting the first edge after the pin rises as edge 1: the 10th after ``net_rst_n`` alone (``reset_net``) and the 7th or 8th after ``core_rst_n`` alone (``reset_core``). The edge after both are released together is printed in every run, with a note when it is not the 11th.
+* The first ``net_clk`` edge with ``rx_axis_tready`` high after a reset, counting the first edge after the pin rises as edge 1, must be the 10th after ``net_rst_n`` alone (``reset_net``) and the 7th or 8th after ``core_rst_n`` alone (``reset_core``). The edge after both are released together is printed in every run, with a note when it is not the 11th.
 * Raster: the same syncs and data enable on all eight outputs, hsync for ``H_SYNC_WIDTH`` pixels, vsync for ``V_SYNC_WIDTH`` lines, data enable exactly over the active area, black outside it, and a restart within 16 video cycles of each pulse that comes at least 200 ns after the end of a core or video reset, the first pulse after reset included. Each raster frame is checked against the settings as they stood at its restart.
 * No unknown value on any output once its domain is out of reset. Verilator has two states, so this check only acts in a four-state simulator.
 
@@ -161,7 +161,7 @@ Runs
      - The pulse on edge 2 is lost, and the other two restart the raster; ``bist_done`` low after reset and after each start, high from exactly edge 2,571 after the edge that samples ``bist_start`` and held; ``bist_fail`` zero, then 12'h410, then zero
      - R12; the reset synchronizer and its test bypass; the march order
 
-The twelve runs simulate 5.4 ms in all and took 35.2 s of CPU under ``signoff`` at a load of 4 to 13 (run of 05:48), with Verilator 5.046. Since the bank gates each simulated microsecond costs about 1.8 times as much as before, because Verilator evaluates the latch and the gated clock of every gate at every clock edge: the 742 us of ``damage`` took 2.6 s of CPU before them (run of 03:48) and 4.8 s after (run of 05:09). The runs were therefore shortened again without dropping a check, by the geometries above, senders that start in the first period after the set-up instead of the second, quiet times of 5 us in place of 20 us in ``idle``, and power windows of two pulses in ``idle`` and ``virus``.
+The twelve runs simulate 5.4 ms in all and took 35.2 s of CPU under ``signoff`` at a load of 4 to 13 (run of 05:48), with Verilator 5.046. Since the bank gates were added, each simulated microsecond costs about 1.8 times as much as before, because Verilator evaluates the latch and the gated clock of every gate at every clock edge. The 742 us of ``damage`` took 2.6 s of CPU before them (run of 03:48) and 4.8 s after (run of 05:09). The runs were therefore shortened again without dropping a check, by the geometries above, senders that start in the first period after the set-up instead of the second, quiet times of 5 us in place of 20 us in ``idle``, and power windows of two pulses in ``idle`` and ``virus``.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ The twelve runs simulate 5.4 ms in all and took 35.2 s of CPU under ``signoff`` 
      - 5,414
      - 35.2
 
-Before is the ``signoff`` run of 05:09 on the merged RTL, after the run of 05:48. The two longest runs set a floor: ``workload`` must show ``LOCKED`` on all eight flows, which needs nine completions at line rate (ten pulses of 92.5 us), and ``sync`` needs ten completions of its locked flows and the fast sender's drop. ``tb/run.sh`` builds with the kit's own model of the clock gate cell, which Verilator runs more slowly than ``signoff``'s: there the twelve runs took 70.4 s one after another at a load of 8 before (05:17) and 46.6 s at a load of 2 after (05:58).
+Before is the ``signoff`` run of 05:09 on the merged RTL, after the run of 05:48. The two longest runs set a floor: ``workload`` must show ``LOCKED`` on all eight flows, which needs nine completions at line rate (ten pulses of 92.5 us), and ``sync`` needs ten completions of its locked flows and the fast sender's drop. ``tb/run.sh`` builds with the kit's own model of the clock gate cell, which Verilator runs more slowly than ``signoff``'s. With ``tb/run.sh`` the twelve runs took 70.4 s one after another at a load of 8 before (05:17) and 46.6 s at a load of 2 after (05:58).
 
 March order
 ~~~~~~~~~~~
@@ -260,7 +260,7 @@ A march that runs every element upward still passes on fault-free memories, so t
      - M4, which writes zeros while it descends and then reads word 60 expecting one
      - 10
 
-Every other element either visits the victim before the aggressor or finds the victim already at the value that the fault gives it, so ``bist_fail`` must be exactly 12'h410. With M3 made to ascend, ``bist`` fails with ``memory BIST reports failing SRAMs 400, expected 410``; with M4 made to ascend, with ``failing SRAMs 010``. The third run, with the faults off, must pass again.
+Every other element either visits the victim before the aggressor or finds the victim already at the value that the fault gives it, so ``bist_fail`` must be exactly 12'h410. With M3 made to ascend, ``bist`` fails with ``memory BIST reports failing SRAMs 400, expected 410``, and with M4 made to ascend, it fails with ``failing SRAMs 010``. The third run, with the faults off, must pass again.
 
 ``tb/fsync_bist_fault_tb.sv`` is a second, short bench of the same block for ``signoff``'s mutant and coverage checks, which held the march order test before the main bench did. It runs the BIST once on fault-free memories and expects ``bist_fail`` zero, then arms the faults and expects 12'h410. It runs in under a second.
 
@@ -331,7 +331,7 @@ What the bench does not reach
 * A BIST failure cannot be provoked from the ports. The bench provokes it through the coupling faults of the single-port SRAM model only, so the two-port macros are never seen failing there. The unit testbench under Memory BIST shows the collars failing on stuck bits, one of them in a two-port macro.
 * Five one-bit changes that the mutation check draws leave every port as it is, so no test can catch them, and ``signoff``'s prover leaves them undecided within its time on the whole block. The ingress SRAM wrapper may capture DOUT in every cycle, because the macro changes DOUT only on a read. A BIST read changes it too, so this change shows only if BIST runs while the ingress reader holds a word in the capture register for the parser, that is in the middle of a packet, and the interface leaves functional operation undefined while ``bist_mode`` is high. Once traffic has stopped the reader holds no word, and its first read after a BIST run loads the register again, so a BIST run between two stretches of traffic does not show the change either. The answer FIFO's committed pointer needs no reset, because the flush handshake clears it in the clock edges during and after every core reset. An inverted bit 1 of the reference pulse stretch counter makes it count 1, 2, 3, 0 instead of 3, 2, 1, 0, which is still a stretch of four cycles. A clear of a flow may keep its buffers' failed flags, since a flag is read only while its buffer is written and the allocation that starts the write clears it. With the bank gates the draw also brings the request tag of the configuration unit without its reset, which no test can catch either, because every path to the answer header passes the request header, which loads the tag, also after a core reset in the middle of a request. ``tb/formal/equivalent_mutants.py`` proves the last four equivalent with SymbiYosys, but ``signoff`` does not count those proofs.
 * R10, R11 and R13 are layout and timing findings, covered by the flow and sign-off runs.
-* A bank gate or the parser gate that never shuts changes no port, only the power. The unit testbenches count the gated edges instead: ``config_tb`` requires one register edge per write, and ``parser_tb`` requires no parser edge in 100 idle cycles.
+* A bank gate or the parser gate that never shuts changes no port, only the power. The unit testbenches count the gated edges instead. ``config_tb`` requires one register edge per write, and ``parser_tb`` requires no parser edge in 100 idle cycles.
 * Frames with more than two sample row data headers never occur with 3,200-byte rows and packets under 1,500 bytes.
 * The DPLL's behaviour over a second boundary of station time and after 42 ms without a pulse would need runs far longer than the budget allows.
 
