@@ -127,3 +127,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 83,688
      - 2,880.96 x 2,060.10
      - closure run with the fitted wire model
+   * - 16:06 clock balance run (21 December)
+     - fd2102a (flow of d0130a1, clock tree stage of 61c281b)
+     - detailed route, final stage run on it by hand, partial sign-off run; ECO stage not finished
+     - -0.434 (sign-off, slow corner)
+     - -80.6
+     - -0.177 ns (slow corner), 71 endpoints at the fast corner
+     - 0 (global route)
+     - 0 router violations, 66 antenna nets, routing rules clean
+     - 123,539 placed cells
+     - 2,880.96 x 2,060.10
+     - clock branches, port registers and the SRAM BIST clocks

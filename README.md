@@ -2,11 +2,11 @@
 
 CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-SDI gateway, in IHP SG13G2 at 133 MHz. It takes eight 720p60 4:2:2 10-bit SMPTE ST 2110-20 flows from a 10GbE MAC on a 128-bit AXI4-Stream, keeps three frames of each flow in external DRAM through a 256-bit AXI4 port, and plays every flow out as a 20-bit raster genlocked to the station's reference frame pulse, dropping or repeating a whole frame when a sender drifts. It is one flat block with twelve SRAM macros, to be signed off for static IR drop under a power-virus load.
 
-![Routed block](runs/routed_close.png)
+![Routed block](runs/routed_balance.png)
 
 The block is **not signed off**. `make signoff` ran whole from a clean checkout of commit ab30d9b (synthesis to GDS, the hand-off views, the whole `signoff` run with `--record` and the project's own checks; `runs/05_clean_make_signoff.rst`). Since then the flow has gained a wider power grid, a wire model fitted to sign-off's extraction, a clock tree that keeps eight sinks a buffer, a detailed route to zero violations and an ECO stage that routes again only the nets that it changes. The RTL has two revisions, each called for by a sign-off report: a BIST operation register in each SRAM wrapper (commit 09c43bd, for the slew at the SRAM BIST pins) and clock gates for the register banks written only on an event (commits 8ef7ea2 to b30b469, for idle power).
 
-The latest layout is the closure run of `runs/11_closure_run.rst`: the BIST revision (RTL of commit 6d2313d) through detailed routing with the flow of commit f0782f8, without the ECO stage, checked by a partial `signoff` run at 08:07 on 21 December (every check but DRC, LVS and the bench, mutant and coverage checks of the RTL), which ended SIGNOFF FAIL on slack with routing, antenna, clocks and electrical open. It meets static IR drop, clock slew, fanout and the BIST pins' slew, and it misses setup, hold, port register skew, reset removal, antennas and a few SRAM pin limits. The present RTL, with the bank gates, has been placed but not routed. Each miss stands in `signoff/pending`.
+The latest layout is the clock balance run of `runs/12_clock_balance.rst`: the present RTL, with the bank gates and the BIST operation registers, taken on 21 December from synthesis through detailed routing with the flow of commit d0130a1 (clock tree stage of commit 61c281b), and checked by a partial `signoff` run (started 16:06) on its detailed route without the ECO stage, which was still routing when these figures were written. That run judged every layout and timing check but DRC, LVS and the RTL proof. Against the closure run it closes reset removal and the hold misses at the SRAM BIST pins, halves the setup and hold misses, and keeps static IR drop, fanout and clock slew met. Setup, hold, antennas, a few slew and capacitance pins, port register skew on `vid_clk` and three mutants remain, and DRC and LVS were not run. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -14,29 +14,29 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist` | met at every corner | -0.693 ns at the slow corner, 714 endpoints, TNS -122.1 ns, worst from the `mem_wready` port into the W buffer; no ECO stage yet (previous layout -0.779 ns after its ECO) | partial sign-off of 08:07, `runs/11_closure_run.rst`; 23:48 run, `runs/06_grid_tree_eco.rst` |
-| Setup, `shift` (every clock 40 ns) | met | met | partial sign-off of 08:07 |
-| Hold, every mode | met at every corner | -0.624 ns slow (183 endpoints), -0.529 ns typical (261), -0.440 ns fast (448), worst at the SRAM BIST address pins from the new wrapper registers; reset removal -0.492 ns (16 endpoints) | partial sign-off of 08:07 |
+| Setup, `func` and `bist` | met at every corner | -0.434 ns at the slow corner, 730 endpoints, TNS -80.6 ns, worst from `u_aligner.p_start[1]` to `u_aligner.g_partial[0].partial_q[10]`; no ECO yet (the ECO stage read -0.397 ns, TNS -36.1 ns, in its own view after repair and before its route); closure run -0.693 ns | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
+| Setup, `shift` (every clock 40 ns) | met | met | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
+| Hold, every mode | met at every corner | -0.177 ns slow (12 endpoints), -0.129 ns typical (24), -0.090 ns fast (71), worst on a scan path in the aligner; the SRAM BIST pins and reset removal now meet (closure run -0.624 ns and -0.492 ns) | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
 | Clock slew and port register skew | 150 ps at typical; within 0.5 ns of the mean | clock slew met on every clock pin; port register skew 1.755 ns on `core_clk` and 0.648 ns on `vid_clk` at the slow corner (previous layout: 530.1 ps on 50 pins, skew met) | partial sign-off of 08:07; 23:48 run |
-| Slew, capacitance and fanout limits | none over | fanout met; 7 pins over slew (SRAM `A_DIN` up to 0.732 ns against 0.595) and 7 over capacitance (SRAM `DOUT` up to 73.5 fF against 64) at the slow corner; the BIST pins now meet their limit (previous layout 3.557 ns) | partial sign-off of 08:07 |
-| Router violations, global route overflow, routing rules | none | router 0 and overflow 0; sign-off's routing check finds 3 TopMetal1 spacing misses on clock sink buffer nets (previous layout: 18,904 minimum-area and 18 Metal2 spacing misses) | closure run, detailed route; partial sign-off of 08:07 |
-| Antennas | none | 60 nets over the ratio (no ECO round) | partial sign-off of 08:07 |
-| DRC, LVS | clean | not run on the closure run's layout; both clean on the layout of the clean whole run | clean whole run, `runs/05_clean_make_signoff.rst` |
-| Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 1.00% (12.0 mV), VSS 1.05% (12.6 mV) | partial sign-off of 08:07 |
-| Virus power | none stated | 239.6 mW: clock tree buffers and gates 87.6, flip-flops 90.0, SRAMs 39.9, other cells 22.1 (previous layout 220.0 mW) | partial sign-off of 08:07 (summed from `signoff`'s `power/instances.tsv`) |
+| Slew, capacitance and fanout limits | none over | fanout met; 3 pins over slew (2.704 ns against 2.507 on a configuration register input) and 9 over capacitance (an input buffer at 325.7 fF against 300, SRAM `A_DOUT` up to 75.17 fF against 64) at the slow corner | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
+| Router violations, global route overflow, routing rules | none | router 0 violations, global route overflow 0, sign-off's routing rules clean (the closure run's 3 TopMetal1 spacing misses are gone) | clock balance run; partial sign-off of 16:06 on the balance run's detailed route |
+| Antennas | none | 66 nets over the ratio (no ECO round) | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
+| DRC, LVS | clean | not run on the balance run's layout (nor on the closure run's); both clean on the layout of the clean whole run | clean whole run, `runs/05_clean_make_signoff.rst` |
+| Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 0.96% (11.5 mV), VSS 0.95% (11.3 mV) | partial sign-off of 16:06 on the balance run's detailed route |
+| Virus power | none stated | 218.9 mW: clock gates and clock tree buffers 85.2, flip-flops and latches 74.5, SRAMs 40.0, other cells 19.2 (closure run 239.6 mW); an estimate, since the SRAM model is typical-only | partial sign-off of 16:06 on the balance run's detailed route (summed from `signoff`'s `power/instances.tsv`) |
 | Idle standard-cell power | at most 15% of the workload's | 34.9 mW idle against 144.3 mW workload, 24.2%, before the bank gates; with the bank gates 16.9% on synthesized netlists (9.15 against 54.04 mW, no tree or wires), not yet measured on a routed netlist | `scripts/power_ratio.sh` on the 23:47 layout's `final.v`, 03:52 (`runs/08_power_split.rst`); `runs/09_idle_bank_gates.rst` |
 | Payload throughput, sustained workload | at least 8.8 Gb/s | 8.854 Gb/s (8.849 Gb/s with the earlier six-row line-rate frame) | bench `+test=workload`, `signoff` run of the design, bench, mutant and coverage checks, 05:48 |
-| Bench runs on RTL and on both netlists | all pass | 12 of 12 on the bank-gate RTL; every run on the synthesized and the final netlist of the closure run (BIST revision) from four starts | `signoff` run of 05:48; partial sign-off of 08:07 (gatesim, 24 of 24) |
-| Final netlist against synthesis | proved equal | proved (equiv) on the closure run | partial sign-off of 08:07 |
-| Memory BIST on the final netlist | passes | passes with the wrapper registers, including the two armed coupling faults (gatesim, `+test=bist`) | partial sign-off of 08:07 |
+| Bench runs on RTL and on both netlists | all pass | 12 of 12 on the bank-gate RTL; every run on the synthesized netlist and on the detailed route's netlist of the balance run (gatesim, 24 of 24) | `signoff` run of 05:48; partial sign-off of 16:06 on the balance run's detailed route |
+| Final netlist against synthesis | proved equal | proved (equiv, 6 of 6) on the balance run's detailed route | partial sign-off of 16:06 |
+| Memory BIST on the final netlist | passes | passes on the detailed route's netlist of the balance run, including the two armed coupling faults (gatesim, `+test=bist`) | partial sign-off of 16:06 on the balance run's detailed route |
 | Line and branch coverage | 90% each | 96.9% lines, 94.5% branches, the same by the main bench alone (96.8% and 94.5% before the bench was shortened again) | `signoff` run of 05:48; run of 03:34; clean whole run |
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 25 of 30 (83.3%), all by the main bench, and 17 of 20 (85%) in control, on the bank-gate RTL; four of the five survivors proved equivalent by `tb/formal/equivalent_mutants.py`, which `signoff` does not count | `signoff` run of 05:48 |
 | First write beat after grant | within 5 core cycles | 4 cycles in all 14,458 bursts with a free credit (19,047 with the earlier short geometry) | `scripts/w_latency.sh`, 03:57 |
 | Scan shift through all eight chains | every chain returns its pattern | all eight chains return their pattern on the closure run's `final.v` | `scripts/scan_shift.sh` on the closure run, between 08:09 and 08:38 |
 | Control outputs after reset, four-state | none unknown | none unknown on the closure run's `final.v` | `scripts/reset_xcheck.sh` on the closure run, between 08:09 and 08:38 |
-| Cells | about 31,000 planned; ceiling 62,000 | 89,694 without buffers at synthesis of the BIST revision, 129,249 placed cells after routing; 83,688 without buffers for the bank-gate revision (107,819 after placement) | closure run and placed bank-gate revision, `runs/11_closure_run.rst` |
-| Outline, frozen | 1.4:1, 52% starting utilization with macros | die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um (5,852,242 um2), held by the floorplan script; 52.1% at start and 60.4% routed (BIST revision), 51.3% at start for the bank-gate revision | closure run |
-| Band density after placement | at most 65% | 50.0% west, 50.4% aligner, 48.1% ingress, 52.5% read-ahead | closure run |
+| Cells | about 31,000 planned; ceiling 62,000 | 83,688 without buffers at synthesis of the present RTL, 107,819 after placement repair and 123,539 placed cells after detailed routing (the BIST revision had 89,694 and 129,249) | clock balance run, `runs/12_clock_balance.rst` |
+| Outline, frozen | 1.4:1, 52% starting utilization with macros | die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um (5,852,242 um2), held by the floorplan script; 51.3% at start and 60.2% after detailed routing | clock balance run |
+| Band density after placement | at most 65% | 48.4% west, 51.0% aligner, 47.4% ingress, 50.1% read-ahead | clock balance run, detailed placement |
 | `OUT_FIFO_DEPTH` | 4 to 12, at or above the derived floor | 7, the floor | video output plan |
 
 ## Using the repository
@@ -48,7 +48,7 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 | `make place` | Synthesis and the flow through detailed placement, with timing reports, the layout picture and a picture coloured by unit in `build/fsync/reports/` |
 | `make route` | The flow on to the clock tree, global and detailed routing, the ECO on the detailed route's extraction (only the nets that it changes are routed again), the final database and `build/fsync/final.gds` |
 | `make handoff` | The hand-off views in `build/fsync/handoff/`: GDS, abstract LEF, netlists, SPEF, Liberty for each corner and the SDC of each mode, checked against each other |
-| `make signoff` | Everything above from a clean checkout, the whole `signoff` run with `--record`, and the project's own checks (`scripts/own_checks.sh`); from a clean checkout of ab30d9b it took 6 h 43 min on a loaded machine (the DRC deck 3.3 h); in the closure run the clock tree took 44 min and the detailed route 65 min at 10 and 11 threads, and the ECO stage adds a detailed route of its own |
+| `make signoff` | Everything above from a clean checkout, the whole `signoff` run with `--record`, and the project's own checks (`scripts/own_checks.sh`); from a clean checkout of ab30d9b it took 6 h 43 min on a loaded machine (the DRC deck 3.3 h); in the clock balance run global placement took 14 min at 8 threads, the clock tree 61 min, global route 16 min and detailed routing 73 min at 10 threads, and the ECO stage 58 min to the end of its route, before its antenna round |
 | `make model` | The two Murphi models of the frame buffer protocol (needs the Debian package `rumur`; outside CI) |
 | `tb/run.sh [TEST...]` | The top-level bench without `signoff`, one log per run in `build/tb/` |
 
@@ -69,18 +69,19 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 
 ## Open items
 
-These are the misses of the partial `signoff` run of 08:07 on 21 December on the closure run's layout (`runs/11_closure_run.rst`), and the weaknesses known so far. `signoff/pending` lists each failing check with its figure.
+These are the misses of the partial `signoff` run of 16:06 on 21 December on the clock balance run's detailed route (`runs/12_clock_balance.rst`), and the weaknesses known so far. `signoff/pending` lists each failing check with its figure.
 
-- The ECO stage has not run on the closure run's layout, so setup (-0.693 ns, 714 endpoints), hold (-0.624 ns at the slow corner, 448 endpoints at the fast corner), reset removal (-0.492 ns, 16 endpoints) and antennas (60 nets) are those of the bare detailed route. The stage now repairs on the detailed route's extraction and routes again only the nets that it changes (`runs/10_incremental_eco.rst`). On the older first route it reached -0.103 ns of setup and +0.050 ns of hold before its route, but it has not yet finished at full size: its detailed route takes 15 to 23 minutes of pin access over the whole block and then its passes, and every antenna round costs another.
-- Setup repair on the global route's parasitics ran 100 minutes without finishing a pass, so the flow repairs only slew and load at global route.
-- The worst hold paths run from the new BIST registers in each SRAM wrapper to the SRAM BIST pins, which ask for up to 0.85 ns of hold: the registers share the SRAM's clock net and get no lead. The ECO's hold repair or a clock lead for those registers must cover them.
-- Port register skew is 1.755 ns on `core_clk` and 0.648 ns on `vid_clk` against 0.5 ns. The tree with buffers 200 um apart is 11 to 12 buffers deep on the gated `core_clk` branches, and the mean register clock arrival is about 5 ns at the slow corner. The root gates' enable flip-flops stand beside their gates but are clocked from the deep register tree (4.12 ns of skew to their gates), although their paths meet setup by 1.3 ns.
-- Sign-off's routing check finds 3 TopMetal1 spacing misses on the nets of the new clock sink buffers, not yet traced. Seven SRAM `A_DIN` pins miss slew (up to 0.732 ns against 0.595) and seven SRAM `DOUT` pins miss capacitance (up to 73.5 fF against 64).
-- The frame pointer manager still sits in the west column. The placer's region support diverges (GPL-0305), and two ways of moving the unit to the ingress band's east end made placement timing worse (-6.539 and -1.492 ns against -0.571 ns without; `runs/11_closure_run.rst`). With the fitted wire model the path from the unit to the scheduler is no longer the worst at placement.
-- The present RTL, with the bank gates, has been placed (-0.146 ns at placement) but not routed, so the idle ratio on a final netlist, its virus power with the clock pins behind bank gates counted as toggling (design review V5) and its gate-level runs are not measured. On synthesized netlists the gates take idle from 42.3% to 16.9% of the workload, still above 15%.
-- `scripts/power_ratio.sh` now counts only pins that take activity from the dump and prints each clock's period against the constraints (`runs/08_power_split.rst`). The 6.542 ns period read from an earlier dump did not reproduce, and OpenSTA may count a flip-flop's clock pin twice where the kit's Liberty has an internal power group without a `when` condition (idle 23.4 against workload 110.1 mW, 21.3%, with that read out), which rests on reading the Liberty and no second tool.
-- DRC and LVS have not run on the closure run's layout. The DRC deck's extra rules take over three hours on the 5.85 mm2 core.
+- The ECO stage ran at full size on this layout for the first time and reached the end of its route with 0 violations, but the session ended before its antenna round and before a sign-off run of its result could finish. In its own view, which matched sign-off's worst setup and hold slack on the detailed route, it repaired setup from -0.434 to -0.397 ns (TNS from -81.5 to -36.1 ns) and hold to +0.050 ns with 641 hold buffers. On the bare detailed route the worst setup path runs in the aligner's partial-word logic (`u_aligner.p_start` to `u_aligner.g_partial[*].partial_q`); why the repair stopped 0.4 ns short was not traced.
+- Hold misses by 0.177 ns at most on the bare detailed route, on scan paths in the aligner, and no longer at the SRAM BIST pins. Reset removal now meets.
+- Port register skew: the clock tree stage pads the parts of the tree that clock early port registers and reports no `core_clk` port register more than 0.5 ns from the mean on placement estimates, and 4 on `vid_clk` 0.61 ns late (one output FIFO's `pixel_out` registers), which padding cannot move. The delay chains that balance the gated flow branches against the free tree are hard to predict (0.04 to 0.17 ns a buffer after legalization), so only one round runs and the flows stay up to 0.58 ns early. The enable of one DPLL bank gate misses by 0.269 ns at global route.
+- Antennas: 66 nets after detailed routing. The ECO's antenna round did not run.
+- Three pins miss slew (a configuration register input at 2.704 ns against 2.507) and nine miss capacitance (an input buffer at 325.7 fF against 300, SRAM `A_DOUT` pins up to 75.17 fF against 64).
+- The frame pointer manager still sits in the west column. The placer's region support diverges (GPL-0305), and two ways of moving the unit to the ingress band's east end made placement timing worse (`runs/11_closure_run.rst`).
+- The idle ratio has not been measured on a routed netlist of the bank-gate RTL, since no hand-off SPEF was built for this layout. On synthesized netlists the gates take idle from 42.3% to 16.9% of the workload, still above 15%.
+- `scripts/power_ratio.sh` counts only pins that take activity from the dump and prints each clock's period against the constraints (`runs/08_power_split.rst`). The 6.542 ns period read from an earlier dump did not reproduce, and OpenSTA may count a flip-flop's clock pin twice where the kit's Liberty has an internal power group without a `when` condition (idle 23.4 against workload 110.1 mW, 21.3%, with that read out), which rests on reading the Liberty and no second tool.
+- DRC, LVS and the RTL proof were not run on this layout. The DRC deck's extra rules take over three hours on the 5.85 mm2 core.
 - Five mutants of the 'all' draw survive on the bank-gate RTL and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count, so the score is 25 of 30 (83.3%) by the main bench, below the bar of 85%. Three control mutants survive as well (17 of 20).
-- The bench's twelve runs took 35.2 s of CPU under `signoff` (run of 05:48) against the limit of 40 s. The bank gates made each simulated microsecond about 1.8 times dearer in Verilator, and `workload` and `sync` take 12.2 s of it. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
-- The design has 2.9 times the planned cell count. The eight scan chains are unbalanced (about 3,190 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
-- The hand-off views use the kit's nominal extraction rules for every corner, and have not been built for the closure run's layout.
+- The bench's twelve runs took 35.2 s of CPU under `signoff` (run of 05:48) against the limit of 40 s. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
+- The design has 2.7 times the planned cell count. The eight scan chains are unbalanced (3,213 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
+- The hand-off views have not been built for this layout, and `make signoff` has not run whole since commit ab30d9b.
+- `flow/clock_procs.tcl` still holds the procedure that moved late port registers to an earlier net (attempt 3 of the record), which no stage calls; it was left in place so that the running stages kept their content stamps.
