@@ -121,3 +121,50 @@ The ECO stage (``flow/eco.tcl``, 10 threads) ran on this detailed route at full 
 
 Its extraction matched sign-off's worst setup slack on the same layout to the picosecond (-0.434 ns) and its worst hold slack (-0.177 ns at the slow corner). No wire was read back wrong, since nothing extracted in the routing session. The route of the 1,822 changed nets took 12 minutes of pin access and seven passes (5,742 violations after the first, then 3,312, 3,227, 11, 4, 4 and 0), 44 minutes in all. The stage was stopped in its antenna round, since a second pin access and route would not have finished in the session; the database it saved before that round (``12_eco_routed.odb``) was filled and written by the final stage's script by hand (``final_eco.odb``, 124,239 cells, 60.4% utilization) and streamed to GDS.
 
+Sign-off figures
+----------------
+
+``signoff`` on the detailed route (``-D stage=final_drt``, 16:06) ended ``SIGNOFF FAIL fsync (not signed off): 15 passed; failed: crossings, routing, slack, goals; open: antenna, clocks, electrical``. Routing failed only because the routing-rule row in ``signoff/pending`` had nothing left under it, slack also because the reset removal row had nothing left, goals because the payload figure needs the bench, which the run left out (the die area goal was met), and crossings because the answer FIFO's entry in ``signoff/fsync.toml`` still named the register array of the BIST revision. With the entry renamed to ``u_config.u_answer_write.g_entry[*].entry_data``, a run of ``crossings`` alone on the same layout passed 9 of 9 items. The rows have been removed or updated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This layout (detailed route, no ECO)
+     - Closure run (08:07, BIST revision, no ECO)
+   * - Setup, slow corner
+     - -0.434 ns, 730 endpoints, TNS -80.6 ns, worst ``u_aligner.p_start[1]`` to ``u_aligner.g_partial[0].partial_q[10]``
+     - -0.693 ns, 714 endpoints, TNS -122.1 ns
+   * - Hold, slow, typical, fast
+     - -0.177, -0.129, -0.090 ns (12, 24, 71 endpoints), worst on the scan path ``u_aligner.context_reg[615]`` to ``context_reg[201]/SCD``
+     - -0.624, -0.529, -0.440 ns (183, 261, 448), worst at the SRAM BIST pins
+   * - Reset removal
+     - met
+     - -0.492 ns, 16 endpoints
+   * - Port register skew, slow
+     - ``core_clk`` 0.778 ns (183 of 660 over), ``vid_clk`` 0.607 ns (5 of 164)
+     - ``core_clk`` 1.755 ns (396 of 660), ``vid_clk`` 0.648 ns
+   * - Clock slew, typical
+     - met
+     - met
+   * - Slew and capacitance, slow
+     - 3 slew pins (2.704 ns against 2.507), 9 capacitance pins (325.7 fF against 300; SRAM ``A_DOUT`` up to 75.17 fF against 64)
+     - 7 and 7
+   * - Routing rules
+     - clean
+     - 3 TopMetal1 spacing misses
+   * - Antennas
+     - 66 nets
+     - 60 nets
+   * - Static IR drop, VDD and VSS
+     - 0.96% (11.5 mV) and 0.95% (11.3 mV)
+     - 1.00% and 1.05%
+   * - Virus power
+     - 218.9 mW (clock gates and tree buffers 85.2, flip-flops 74.5, SRAMs 40.0, other 19.2)
+     - 239.6 mW
+   * - design, size, placement, structure, equiv, grid, gatesim (24 of 24), macros, parasitics, corners, power, ir, exceptions, constrained, sdc
+     - pass
+     - pass
+
+The routed clock disagrees with the tree stage's estimate: sign-off reads a mean ``core_clk`` port register arrival of 5.126 ns at the slow corner where the stage read 5.74 ns on placement estimates (5.88 ns at global route), and the W buffer's registers end 0.78 ns late. The virus power groups were summed from ``signoff``'s ``power/instances.tsv``: cells named by the tree stage (``clkbuf_``, ``clksink_buf_``, ``clkdelay_buf_``, ``delaybuf_``) and clock gates, then flip-flops and latches by cell, then the SRAMs; the SRAM figure rests on their typical-only model and is an estimate. DRC, LVS, the RTL proof, the bench, mutant and coverage checks and the power ratio were not run on this layout.
+
