@@ -168,3 +168,15 @@ Sign-off figures
 
 The routed clock disagrees with the tree stage's estimate: sign-off reads a mean ``core_clk`` port register arrival of 5.126 ns at the slow corner where the stage read 5.74 ns on placement estimates (5.88 ns at global route), and the W buffer's registers end 0.78 ns late. The virus power groups were summed from ``signoff``'s ``power/instances.tsv``: cells named by the tree stage (``clkbuf_``, ``clksink_buf_``, ``clkdelay_buf_``, ``delaybuf_``) and clock gates, then flip-flops and latches by cell, then the SRAMs; the SRAM figure rests on their typical-only model and is an estimate. DRC, LVS, the RTL proof, the bench, mutant and coverage checks and the power ratio were not run on this layout.
 
+The ECO's routed database, filled and written by hand (``final_eco``), was judged by ``signoff --only slack,electrical,antenna,clocks,routing`` from 17:05 (6 jobs); slack, electrical and antenna finished before the session's end, clocks and routing did not:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.73515 ns (at least 0), u_unpacker.capture_phase[0]$_DFF_PN0_/Q to u_unpacker.g_lane[3].u_lane.word_nibbles[218]$_DFF_PN0_/D; 837 of 41898 endpoints miss, by 136 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.016666 ns (at least 0), ptp_nanoseconds[1] to u_dpll.u_reference.station_ns[1]$_DFF_PN0_/D; 8 of 41769 endpoints miss, by 0.04615 ns in all
+   fail slew/func/slow_1p08V_125C: 9 pins over; worst fanout65682/A 4.316 ns (at most 2.507), fanout65681/A 4.285 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 7 pins over; worst fanout65683/X 677.7 fF (at most 300), fanout65671/X 333.9 fF (at most 300)
+   fail nets: 74 nets break an antenna rule
+
+Hold is met at the slow and typical corners and misses by 17 ps at the fast one, on an input port path. Setup, though, went from -0.434 to -0.735 ns, and the new slew and capacitance misses sit on the buffers that the ECO's load repair added for the fanout limit (``fanout65681`` to ``fanout65683``): the routed wires of those nets are far longer than the ECO's own view, before its route, expected, and the worst setup path now runs through that buffering of ``u_unpacker.capture_phase``. The stage legalizes only new and resized cells with every other cell locked, and a buffer that finds no free site near its net is moved away from it; that the buffers moved is the likely cause but was not measured. The ECO therefore closes hold but costs setup as it stands, and its fanout buffering must be placed beside its loads, or left to the global route stage, before it can serve as the closing step.
+

@@ -6,7 +6,7 @@ CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-S
 
 The block is **not signed off**. `make signoff` ran whole from a clean checkout of commit ab30d9b (synthesis to GDS, the hand-off views, the whole `signoff` run with `--record` and the project's own checks; `runs/05_clean_make_signoff.rst`). Since then the flow has gained a wider power grid, a wire model fitted to sign-off's extraction, a clock tree that keeps eight sinks a buffer, a detailed route to zero violations and an ECO stage that routes again only the nets that it changes. The RTL has two revisions, each called for by a sign-off report: a BIST operation register in each SRAM wrapper (commit 09c43bd, for the slew at the SRAM BIST pins) and clock gates for the register banks written only on an event (commits 8ef7ea2 to b30b469, for idle power).
 
-The latest layout is the clock balance run of `runs/12_clock_balance.rst`: the present RTL, with the bank gates and the BIST operation registers, taken on 21 December from synthesis through detailed routing with the flow of commit d0130a1 (clock tree stage of commit 61c281b), and checked by a partial `signoff` run (started 16:06) on its detailed route without the ECO stage, which was still routing when these figures were written. That run judged every layout and timing check but DRC, LVS and the RTL proof. Against the closure run it closes reset removal and the hold misses at the SRAM BIST pins, halves the setup and hold misses, and keeps static IR drop, fanout and clock slew met. Setup, hold, antennas, a few slew and capacitance pins, port register skew (0.778 ns on `core_clk`, from 1.755) and five mutants remain, and DRC and LVS were not run. Each miss stands in `signoff/pending`.
+The latest layout is the clock balance run of `runs/12_clock_balance.rst`: the present RTL, with the bank gates and the BIST operation registers, taken on 21 December from synthesis through detailed routing with the flow of commit d0130a1 (clock tree stage of commit 61c281b), and checked by a partial `signoff` run (started 16:06) on its detailed route without the ECO stage, whose result was judged afterwards for slack, electrical limits and antennas only. The first run judged every layout and timing check but DRC, LVS and the RTL proof. Against the closure run it closes reset removal and the hold misses at the SRAM BIST pins, halves the setup and hold misses, and keeps static IR drop, fanout and clock slew met. Setup, hold, antennas, a few slew and capacitance pins, port register skew (0.778 ns on `core_clk`, from 1.755) and five mutants remain, and DRC and LVS were not run. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -14,9 +14,9 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist` | met at every corner | -0.434 ns at the slow corner, 730 endpoints, TNS -80.6 ns, worst from `u_aligner.p_start[1]` to `u_aligner.g_partial[0].partial_q[10]`; no ECO yet (the ECO stage read -0.397 ns, TNS -36.1 ns, in its own view after repair and before its route); closure run -0.693 ns | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
+| Setup, `func` and `bist` | met at every corner | -0.434 ns at the slow corner, 730 endpoints, TNS -80.6 ns, worst from `u_aligner.p_start[1]` to `u_aligner.g_partial[0].partial_q[10]`; on the detailed route, closure run -0.693 ns; the ECO's routed result reads -0.735 ns (837 endpoints) through its new fanout buffers | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
 | Setup, `shift` (every clock 40 ns) | met | met | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
-| Hold, every mode | met at every corner | -0.177 ns slow (12 endpoints), -0.129 ns typical (24), -0.090 ns fast (71), worst on a scan path in the aligner; the SRAM BIST pins and reset removal now meet (closure run -0.624 ns and -0.492 ns) | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
+| Hold, every mode | met at every corner | -0.177 ns slow (12 endpoints), -0.129 ns typical (24), -0.090 ns fast (71), worst on a scan path in the aligner, on the detailed route; the ECO's routed result meets hold at slow and typical and reads -0.017 ns at fast (8 endpoints); the SRAM BIST pins and reset removal now meet (closure run -0.624 ns and -0.492 ns) | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
 | Clock slew and port register skew | 150 ps at typical; within 0.5 ns of the mean | clock slew met on every clock pin; port register skew 0.778 ns on `core_clk` (183 of 660 port registers over, worst the W buffer's `mem_wdata[200]` late) and 0.607 ns on `vid_clk` (5 of 164) at the slow corner (closure run 1.755 and 0.648 ns) | partial sign-off of 16:06 on the balance run's detailed route |
 | Slew, capacitance and fanout limits | none over | fanout met; 3 pins over slew (2.704 ns against 2.507 on a configuration register input) and 9 over capacitance (an input buffer at 325.7 fF against 300, SRAM `A_DOUT` up to 75.17 fF against 64) at the slow corner | partial sign-off of 16:06 on the balance run's detailed route, `runs/12_clock_balance.rst` |
 | Router violations, global route overflow, routing rules | none | router 0 violations, global route overflow 0, sign-off's routing rules clean (the closure run's 3 TopMetal1 spacing misses are gone) | clock balance run; partial sign-off of 16:06 on the balance run's detailed route |
@@ -71,7 +71,7 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 
 These are the misses of the partial `signoff` run of 16:06 on 21 December on the clock balance run's detailed route (`runs/12_clock_balance.rst`), and the weaknesses known so far. `signoff/pending` lists each failing check with its figure.
 
-- The ECO stage ran at full size on this layout for the first time and reached the end of its route with 0 violations, but the session ended before its antenna round and before a sign-off run of its result could finish. In its own view, which matched sign-off's worst setup and hold slack on the detailed route, it repaired setup from -0.434 to -0.397 ns (TNS from -81.5 to -36.1 ns) and hold to +0.050 ns with 641 hold buffers. On the bare detailed route the worst setup path runs in the aligner's partial-word logic (`u_aligner.p_start` to `u_aligner.g_partial[*].partial_q`); why the repair stopped 0.4 ns short was not traced.
+- The ECO stage ran at full size on this layout for the first time and reached the end of its route with 0 violations; it was stopped in its antenna round for lack of time. Its own view matched sign-off's worst setup and hold slack on the detailed route. On its routed result (filled and written by hand), sign-off reads hold met at the slow and typical corners and -0.017 ns at the fast one (8 endpoints), but setup at -0.735 ns (837 endpoints, TNS -136 ns) against -0.434 ns before, with new slew and capacitance misses (up to 4.316 ns and 677.7 fF) on the buffers that its load repair added for the fanout limit. Those buffers must be placed beside their loads before the stage can close timing. On the bare detailed route the worst setup path runs in the aligner's partial-word logic (`u_aligner.p_start` to `u_aligner.g_partial[*].partial_q`); why the repair stopped 0.4 ns short was not traced.
 - Hold misses by 0.177 ns at most on the bare detailed route, on scan paths in the aligner, and no longer at the SRAM BIST pins. Reset removal now meets.
 - Port register skew is 0.778 ns on `core_clk` (183 of 660 port registers over 0.5 ns, worst the W buffer's `mem_wdata[200]` late) and 0.607 ns on `vid_clk` (5 of 164, one output FIFO's `pixel_out` registers late) after routing, against 1.755 and 0.648 ns in the closure run. The clock tree stage pads the parts of the tree that clock early port registers, and on placement estimates it read no `core_clk` port register over (worst 0.491 ns, mean 5.74 ns); on sign-off's extraction the mean is 5.13 ns and the spread wider, so the tree's estimate does not yet predict the routed clock. The delay chains that balance the gated flow branches against the free tree are hard to predict (0.04 to 0.17 ns a buffer after legalization), so only one round runs and the flows stay up to 0.58 ns early. The enable of one DPLL bank gate misses by 0.269 ns at global route.
 - Antennas: 66 nets after detailed routing. The ECO's antenna round did not run.
