@@ -138,3 +138,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 123,539 placed cells
      - 2,880.96 x 2,060.10
      - clock branches, port registers and the SRAM BIST clocks
+   * - 17:05 ECO of the clock balance run (21 December)
+     - fd2102a (flow of d0130a1), ECO stage stopped before its antenna round
+     - ECO route, final stage run on it by hand, sign-off of slack, electrical and antennas
+     - -0.735 (sign-off, slow corner)
+     - -136
+     - -0.017 ns (fast corner), 8 endpoints; met at slow and typical
+     - 0 (global route)
+     - 0 router violations, 74 antenna nets
+     - 124,239 placed cells
+     - 2,880.96 x 2,060.10
+     - clock branches, port registers and the SRAM BIST clocks
