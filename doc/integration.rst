@@ -145,7 +145,7 @@ Clocks
      - 0.404 ns
      - 0.05 ns
 
-The three clocks are asynchronous to each other, and the block needs no phase or frequency relation between them. Every crossing is synchronized inside the block, and the constraints bound each crossing's data path by one ``core_clk`` period and drop its hold check. In scan shift every clock runs at 25 MHz. The root clock gates stand just inside the clock ports (eleven beside ``core_clk``, eight beside ``vid_clk``), so bring each clock to its own edge.
+The three clocks are asynchronous to each other, and the block needs no phase or frequency relation between them. Every crossing is synchronized inside the block, and the constraints bound each crossing's data path by one ``core_clk`` period and drop its hold check. In scan shift every clock runs at 25 MHz. The root clock gates stand just inside the clock ports (31 beside ``core_clk`` and 8 beside ``vid_clk`` in the clock balance run), so bring each clock to its own edge.
 
 Resets
 ~~~~~~
