@@ -6,7 +6,7 @@ CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-S
 
 The block is **not signed off**. `make signoff` ran whole from a clean checkout of commit ab30d9b (synthesis to GDS, the hand-off views, the whole `signoff` run with `--record` and the project's own checks; `runs/05_clean_make_signoff.rst`). Since then the flow has gained a wider power grid, a wire model fitted to sign-off's extraction, a clock tree that keeps eight sinks a buffer, a detailed route to zero violations and an ECO stage that routes again only the nets that it changes. The RTL has two revisions, each called for by a sign-off report: a BIST operation register in each SRAM wrapper (commit 09c43bd, for the slew at the SRAM BIST pins) and clock gates for the register banks written only on an event (commits 8ef7ea2 to b30b469, for idle power).
 
-The latest layout is the clock balance run of `runs/12_clock_balance.rst`: the present RTL, with the bank gates and the BIST operation registers, taken on 21 December from synthesis through detailed routing with the flow of commit d0130a1 (clock tree stage of commit 61c281b), and checked by a partial `signoff` run (started 16:06) on its detailed route without the ECO stage, whose result was judged afterwards for slack, electrical limits and antennas only. The first run judged every layout and timing check but DRC, LVS and the RTL proof. Against the closure run it closes reset removal and the hold misses at the SRAM BIST pins, halves the setup and hold misses, and keeps static IR drop, fanout and clock slew met. Setup, hold, antennas, a few slew and capacitance pins, port register skew (0.778 ns on `core_clk`, from 1.755) and five mutants remain, and DRC and LVS were not run. Each miss stands in `signoff/pending`.
+The latest layout is the clock balance run of `runs/12_clock_balance.rst`: the present RTL, with the bank gates and the BIST operation registers, taken on 21 December from synthesis through detailed routing with the flow of commit d0130a1 (clock tree stage of commit 61c281b), and checked by a partial `signoff` run (started 16:06) on its detailed route without the ECO stage, whose result was judged afterwards for slack, electrical limits and antennas only. The first run judged every layout and timing check but DRC, LVS and the RTL proof. Against the closure run it closes reset removal and the hold misses at the SRAM BIST pins, takes the worst setup slack from -0.693 to -0.434 ns and the worst hold slack from -0.624 to -0.177 ns, and keeps static IR drop, fanout and clock slew met. Setup, hold, antennas, a few slew and capacitance pins, port register skew (0.778 ns on `core_clk`, from 1.755) and five mutants remain, and DRC and LVS were not run. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
