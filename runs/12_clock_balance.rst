@@ -168,7 +168,7 @@ Sign-off figures
 
 The routed clock disagrees with the tree stage's estimate: sign-off reads a mean ``core_clk`` port register arrival of 5.126 ns at the slow corner where the stage read 5.74 ns on placement estimates (5.88 ns at global route), and the W buffer's registers end 0.78 ns late. The virus power groups were summed from ``signoff``'s ``power/instances.tsv``: cells named by the tree stage (``clkbuf_``, ``clksink_buf_``, ``clkdelay_buf_``, ``delaybuf_``) and clock gates, then flip-flops and latches by cell, then the SRAMs; the SRAM figure rests on their typical-only model and is an estimate. DRC, LVS, the RTL proof, the bench, mutant and coverage checks and the power ratio were not run on this layout.
 
-The ECO's routed database, filled and written by hand (``final_eco``), was judged by ``signoff --only slack,electrical,antenna,clocks,routing`` from 17:05 (6 jobs); slack, electrical and antenna finished before the session's end, clocks and routing did not:
+The ECO's routed database, filled and written by hand (``final_eco``), was judged by ``signoff --only slack,electrical,antenna,clocks,routing`` from 17:05 (6 jobs); slack, electrical, antenna and routing (6 of 6 items, rules clean) finished before the session's end, clocks did not:
 
 ::
 
