@@ -3,16 +3,22 @@
 source flow/load.tcl
 set final $::env(FSYNC_FINAL)
 set handoff $::env(FSYNC_HANDOFF)
-file mkdir $handoff
+file mkdir $handoff $handoff/reference
 read_db $final
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set design [$block getName]
+set unit [$block getDbUnitsPerMicron]
 puts "handoff: layout views of $design from $final into $handoff"
 
 # Report a written view with its size and time
 proc written {path start} {
   puts [format "handoff: wrote %s, %d bytes in %.1f s" $path [file size $path] \
     [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+proc microns {value} {
+  format %.10g [expr {$value / double($::unit)}]
 }
 
 # Rectangles that cover a box less some keep-out boxes, built in vertical slabs
@@ -61,16 +67,49 @@ proc subtract_boxes {box keepouts} {
   return $rects
 }
 
-# Abstract, with every layer that carries a wire blocked over the whole block
-set start [clock milliseconds]
-set abstract $handoff/$design.lef
-write_abstract_lef -bloat_occupied_layers $abstract.new
+# Count the signal nets that need wires and have none
+set connected_nets {}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  lappend connected_nets [$net getName]
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "handoff: $unrouted of [llength $connected_nets] connected signal nets have no routed wire"
+if {$unrouted > 0} {
+  puts "handoff: FAIL $final is not fully routed, so its parasitics can't be extracted"
+  exit 1
+}
 
-# Open the blockage around each pin by the layer's spacing
-# write_abstract_lef covers the pins too, so a router at the chip could not land on them.
-set unit [$block getDbUnitsPerMicron]
+# Read the gate and diffusion areas of every cell pin from the kit's LEF
+set antenna [dict create]
+foreach lef [concat [list $platform_dir/lef/sg13g2_stdcell.lef] [lmap macro $sram_macros {string cat $sram_dir/lef/$macro.lef}]] {
+  set source [open $lef]
+  set master ""
+  set pin ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind area]} {
+      dict set antenna $master $pin $kind [expr {[dict exists $antenna $master $pin $kind] ? [dict get $antenna $master $pin $kind] + $area : $area}]
+    }
+  }
+  close $source
+}
+
+# Open the blockage around each pin by the layer's spacing, so that a router at the chip can land on it
+set bbox [$block getDieArea]
 set keepouts [dict create]
-set bbox [$block getBBox]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -82,29 +121,78 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set source [open $abstract.new]
-set text [read $source]
-close $source
-if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> blocked_layers]} {
-  puts "handoff: FAIL no obstruction section in $abstract.new"
-  exit 1
-}
-set obstruction "\n  OBS\n"
-foreach {- layer_name} [regexp -all -inline {LAYER (\S+) ;} $blocked_layers] {
-  set layer_keepouts [expr {[dict exists $keepouts $layer_name] ? [dict get $keepouts $layer_name] : {}}]
-  set rects [subtract_boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $layer_keepouts]
-  append obstruction "    LAYER $layer_name ;\n"
-  foreach rect $rects {
-    append obstruction [format "      RECT %.10g %.10g %.10g %.10g ;\n" {*}[lmap value $rect {expr {$value / double($unit)}}]]
+
+# Write the abstract: pins with direction and antenna areas, supply landings, and every routing layer up to
+# TopMetal1 blocked
+# write_abstract_lef of this OpenROAD leaves the signal pins without shapes or direction, so the abstract is
+# written here from the database.
+set start [clock milliseconds]
+set abstract $handoff/$design.lef
+set sink [open $abstract.new w]
+puts $sink "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\nUNITS\n  DATABASE MICRONS $unit ;\nEND UNITS\n"
+puts $sink "MACRO $design\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN $design 0 0 ;"
+puts $sink "  SIZE [microns [$bbox dx]] BY [microns [$bbox dy]] ;\n  SYMMETRY X Y ;"
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  set kind [$bterm getSigType]
+  set use [expr {$kind in {POWER GROUND} ? $kind : "SIGNAL"}]
+  set direction [dict get {INPUT INPUT OUTPUT OUTPUT INOUT INOUT FEEDTHRU INOUT} [$bterm getIoType]]
+  puts $sink "  PIN [$bterm getName]\n    DIRECTION $direction ;\n    USE $use ;"
+  set pin_layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  if {$use eq "SIGNAL"} {
+    set gate 0.0
+    set diff 0.0
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set key [list [$master getName] [[$iterm getMTerm] getName]]
+        if {[dict exists $antenna {*}$key GATE]} {
+          set gate [expr {$gate + [dict get $antenna {*}$key GATE]}]
+        }
+        if {[dict exists $antenna {*}$key DIFF]} {
+          set diff [expr {$diff + [dict get $antenna {*}$key DIFF]}]
+        }
+      }
+    }
+    if {$gate > 0} {
+      puts $sink "    ANTENNAMODEL OXIDE1 ;\n    ANTENNAGATEAREA [format %.4f $gate] LAYER [$pin_layer getName] ;"
+    }
+    if {$diff > 0} {
+      puts $sink "    ANTENNADIFFAREA [format %.4f $diff] LAYER [$pin_layer getName] ;"
+    }
+    if {$gate == 0 && $diff == 0} {
+      puts "handoff: [$bterm getName] reaches no gate and no diffusion"
+    }
   }
-  puts "handoff: $layer_name blocked in [llength $rects] rectangles around [llength $layer_keepouts] pin shapes"
+  foreach bpin [$bterm getBPins] {
+    puts $sink "    PORT"
+    foreach box [$bpin getBoxes] {
+      puts $sink "      LAYER [[$box getTechLayer] getName] ;"
+      puts $sink "        RECT [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] ;"
+    }
+    puts $sink "    END"
+  }
+  puts $sink "  END [$bterm getName]"
 }
-append obstruction "  END\n"
-regsub {\n  OBS\n.*?\n  END\n} $text [string map {\\ \\\\ & \\&} $obstruction] text
-set sink [open $abstract w]
-puts -nonewline $sink $text
+puts $sink "  OBS"
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set layer_keepouts [expr {[dict exists $keepouts [$layer getName]] ? [dict get $keepouts [$layer getName]] : {}}]
+  set rects [subtract_boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $layer_keepouts]
+  puts $sink "    LAYER [$layer getName] ;"
+  foreach rect $rects {
+    puts $sink "      RECT [join [lmap value $rect {microns $value}]] ;"
+  }
+  puts "handoff: [$layer getName] blocked in [llength $rects] rectangles around [llength $layer_keepouts] pin shapes"
+  if {[$layer getName] eq "TopMetal1"} {
+    break
+  }
+}
+puts $sink "  END\nEND $design\n\nEND LIBRARY"
 close $sink
-file delete $abstract.new
+file rename -force $abstract.new $abstract
 written $abstract $start
 
 # Netlists, plain and with supply ports for chip LVS
@@ -115,33 +203,114 @@ set start [clock milliseconds]
 write_verilog -include_pwr_gnd $handoff/${design}_pg.v
 written $handoff/${design}_pg.v $start
 
-# Count the signal nets that need wires and have none
-set signal_nets 0
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  incr signal_nets
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
+# Record the layout for the checks of the streamed and written views: outline, pin shapes, instances by
+# cell, connected signal nets and cuts by layer
+set start [clock milliseconds]
+set sink [open $handoff/reference/layout.txt w]
+puts $sink "design $design"
+puts $sink "outline [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]"
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $sink "pin [$bterm getName] [[$box getTechLayer] getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
+    }
   }
 }
-puts "handoff: $unrouted of $signal_nets connected signal nets have no routed wire"
-if {$unrouted > 0} {
-  puts "handoff: FAIL $final is not fully routed, so its parasitics can't be extracted"
-  exit 1
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict incr masters [[$inst getMaster] getName]
+}
+dict for {master count} $masters {
+  puts $sink "cell $master $count"
+}
+foreach name $connected_nets {
+  puts $sink "net $name"
 }
 
-# Parasitics from the platform's rules
-# The rules hold one process corner, so the one SPEF serves the slow, typical and fast views alike.
+# Count the cuts of every via on the signal and supply wires
+proc via_cuts {via} {
+  set cuts [dict create]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+      dict incr cuts [$layer getName]
+    }
+  }
+  return $cuts
+}
+set via_cache [dict create]
+set cuts [dict create]
+proc add_via {via} {
+  global via_cache cuts
+  if {![dict exists $via_cache $via]} {
+    dict set via_cache $via [via_cuts $via]
+  }
+  dict for {layer count} [dict get $via_cache $via] {
+    dict incr cuts $layer $count
+  }
+}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        add_via [$decoder getTechVia]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        add_via [$decoder getVia]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      add_via [expr {$via ne "NULL" ? $via : [$sbox getBlockVia]}]
+    }
+  }
+}
+dict for {layer count} $cuts {
+  puts $sink "cuts $layer $count"
+}
+close $sink
+written $handoff/reference/layout.txt $start
+
+# Extract with the kit's resistance per cut, which set_layer_rc of the flow overwrote in the database
 set start [clock milliseconds]
+set source [open $platform_dir/lef/sg13g2_tech.lef]
+set layer_name ""
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer_name]} {
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+    set layer_name ""
+  } elseif {$layer_name ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    set layer [$tech findLayer $layer_name]
+    if {[$layer getType] eq "CUT"} {
+      $layer setResistance $ohms
+      puts "handoff: $layer_name $ohms ohm per cut"
+    }
+  }
+}
+close $source
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $handoff/$design.spef.new
-file rename -force $handoff/$design.spef.new $handoff/$design.spef
-written $handoff/$design.spef $start
+write_spef $handoff/${design}_typ.spef.new
+
+# Scale the capacitance as sign-off does at each corner
+# Sign-off reads the typical corner with the kit's rules, the slow one with 12% more capacitance and the fast
+# one with 12% less, as capacitance units of its parasitics. The ECO stage's extraction does the same.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $handoff/${design}_typ.spef.new > $handoff/${design}_$corner.spef.new
+  if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $handoff/${design}_$corner.spef.new}]} {
+    puts "handoff: FAIL no capacitance unit in $handoff/${design}_typ.spef.new"
+    exit 1
+  }
+}
+foreach corner {slow typ fast} {
+  file rename -force $handoff/${design}_$corner.spef.new $handoff/${design}_$corner.spef
+  written $handoff/${design}_$corner.spef $start
+}
 puts "handoff: PASS"
