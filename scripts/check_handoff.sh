@@ -3,14 +3,23 @@
 
 handoff=${1:-build/fsync/handoff}
 design=${2:-fsync}
-supply_layer=TopMetal1
-chip_layer=TopMetal2
-landings=6
+spec=${3:-doc/plan/constraints.rst}
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
+python=${PYTHON_EXE:-python3}
+corners="slow typ fast"
+modes="func shift bist"
 work=$(mktemp -d "${TMPDIR:-/tmp}/check_handoff.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 problems=0
 first=""
 echo "check_handoff: views of $design in $handoff"
+
+# Largest difference between a model's port slack and the block's own, for each corner
+# A model arc holds the block's path at its corner. What remains is the change in the port wire's own delay
+# with the load beyond it, which the model leaves out.
+tolerance_slow=0.010
+tolerance_typ=0.010
+tolerance_fast=0.010
 
 # Count a problem and go on, so that one run shows them all
 problem() {
@@ -19,9 +28,30 @@ problem() {
   [ -n "$first" ] || first="$*"
 }
 
+# Run one checker and take its verdicts, where a crash or silence is a problem too
+verdicts() {
+  name=$1
+  shift
+  "$@" > "$work/$name.out" 2> "$work/$name.err"
+  status=$?
+  while read -r verdict text; do
+    case $verdict in
+      ok) echo "check_handoff: ok    $text" ;;
+      error) problem "$text" ;;
+    esac
+  done < "$work/$name.out"
+  if [ $status -ne 0 ]; then
+    problem "$name check stopped with status $status: $(tail -1 "$work/$name.err")"
+  elif ! grep -q -e '^ok ' -e '^error ' "$work/$name.out"; then
+    problem "$name check gave no verdict"
+  fi
+}
+
 # Compare two sorted port lists of NAME DIRECTION lines
 compare_ports() {
-  if cmp -s "$work/$1.ports" "$work/$2.ports"; then
+  if [ ! -s "$work/$1.ports" ]; then
+    problem "no ports read from $1"
+  elif cmp -s "$work/$1.ports" "$work/$2.ports"; then
     echo "check_handoff: ok    $2 agrees with $1 on $(wc -l < "$work/$1.ports") ports"
   else
     diff "$work/$1.ports" "$work/$2.ports" | grep '^[<>]' | sed "s/^</only in $1:/; s/^>/only in $2:/" > "$work/$2.diff"
@@ -31,139 +61,92 @@ compare_ports() {
 }
 
 # Find every view, each with something in it
-for view in $design.gds $design.lef $design.v ${design}_pg.v $design.spef \
+for view in $design.gds $design.lef $design.v ${design}_pg.v \
+            ${design}_slow.spef ${design}_typ.spef ${design}_fast.spef \
             ${design}_slow.lib ${design}_typ.lib ${design}_fast.lib \
-            ${design}_func.sdc ${design}_shift.sdc ${design}_bist.sdc; do
+            ${design}_slow_min.lib ${design}_typ_min.lib ${design}_fast_min.lib \
+            ${design}_func.sdc ${design}_shift.sdc ${design}_bist.sdc \
+            reference/layout.txt reference/arcs_slow.txt reference/arcs_typ.txt reference/arcs_fast.txt \
+            reference/model_slow.sdc reference/model_typ.sdc reference/model_fast.sdc \
+            reference/loads_slow.sdc reference/loads_typ.sdc reference/loads_fast.sdc; do
   if [ -s "$handoff/$view" ]; then
     echo "check_handoff: ok    $view, $(wc -c < "$handoff/$view") bytes"
   else
     problem "$view is missing or empty"
   fi
 done
+for tool in sta klayout "$python"; do
+  command -v "$tool" > /dev/null || problem "$tool is not installed"
+done
+[ -f "$spec" ] || problem "the specification $spec is missing"
 [ $problems -eq 0 ] || { echo "check_handoff: FAIL $first"; exit 1; }
 
-# Read the netlists' top module ports, one bit a line
+# Read the netlists' top module ports, one bit a line, and their instances by cell
 for netlist in $design ${design}_pg; do
-  awk -v top="$design" '
+  awk -v top="$design" -v ports="$work/$netlist.all" -v cells="$work/$netlist.cells" -v supplied="$work/$netlist.supplied" '
     $1 == "module" { inside = ($2 == top); next }
-    inside && $1 == "endmodule" { exit }
-    inside && ($1 == "input" || $1 == "output" || $1 == "inout") {
+    !inside { next }
+    $1 == "endmodule" { exit }
+    $1 == "input" || $1 == "output" || $1 == "inout" {
       if ($2 ~ /^\[/) { range = $2; name = $3 } else { range = ""; name = $2 }
       sub(/;$/, "", name)
-      if (range == "") { print name, $1; next }
+      if (range == "") { print name, $1 > ports; next }
       split(substr(range, 2, length(range) - 2), bounds, ":")
       high = bounds[1] + 0; low = bounds[2] + 0
       if (high < low) { swap = high; high = low; low = swap }
-      for (bit = low; bit <= high; bit++) print name "[" bit "]", $1
-    }' "$handoff/$netlist.v" | LC_ALL=C sort > "$work/$netlist.all"
+      for (bit = low; bit <= high; bit++) print name "[" bit "]", $1 > ports
+      next
+    }
+    statement == "" && $1 !~ /^(wire|assign|supply0|supply1)$/ && $3 ~ /^\(/ { statement = $1 " "; cell = $1 }
+    statement != "" {
+      statement = statement $0
+      if ($0 ~ /\);[ \t]*$/) {
+        count[cell]++
+        if (statement ~ /\(VDD\)/ && statement ~ /\(VSS\)/) tied++
+        statement = ""
+      }
+    }
+    END {
+      for (name in count) { print "cell", name, count[name] > cells; total += count[name] }
+      print total + 0, tied + 0 > supplied
+    }' "$handoff/$netlist.v"
+  LC_ALL=C sort -o "$work/$netlist.all" "$work/$netlist.all"
+  LC_ALL=C sort -o "$work/$netlist.cells" "$work/$netlist.cells"
 done
-grep -v -e '^VDD ' -e '^VSS ' "$work/${design}_pg.all" > "$work/${design}_pg.ports"
+grep -v -e '^VDD ' -e '^VSS ' "$work/${design}_pg.all" > "$work/supply_netlist.ports"
 cp "$work/$design.all" "$work/netlist.ports"
-if [ ! -s "$work/netlist.ports" ]; then
-  problem "no ports of module $design in $design.v"
-fi
 if [ "$(grep -c -e '^VDD inout$' -e '^VSS inout$' "$work/${design}_pg.all")" -ne 2 ]; then
   problem "${design}_pg.v has no inout VDD and VSS ports"
 else
   echo "check_handoff: ok    ${design}_pg.v has the VDD and VSS ports"
 fi
-mv "$work/${design}_pg.ports" "$work/supply_netlist.ports"
 compare_ports netlist supply_netlist
-
-# Read the abstract: outline, pins with their shapes, and obstructions
-awk '
-  $1 == "SIZE" { print "size", $2, $4 }
-  $1 == "PIN" { pin = $2; direction = ""; use = ""; next }
-  $1 == "OBS" { obstruction = 1; next }
-  $1 == "LAYER" { layer = $2 }
-  pin != "" && $1 == "DIRECTION" { direction = tolower($2) }
-  pin != "" && $1 == "USE" { use = $2 }
-  pin != "" && $1 == "PORT" { print "port", pin }
-  pin != "" && $1 == "RECT" { print "shape", pin, layer, $2, $3, $4, $5 }
-  pin != "" && $1 == "END" && $2 == pin { print "pin", pin, direction, use; pin = "" }
-  obstruction && $1 == "RECT" { print "obs", layer, $2, $3, $4, $5 }
-  obstruction && $1 == "END" && NF == 1 { obstruction = 0 }
-' "$handoff/$design.lef" > "$work/lef.records"
-awk '$1 == "pin" && $4 != "POWER" && $4 != "GROUND" { print $2, $3 }' "$work/lef.records" | LC_ALL=C sort > "$work/lef.ports"
-compare_ports netlist lef
-lef_supplies=$(awk '$1 == "pin" && ($4 == "POWER" || $4 == "GROUND") { print $2 }' "$work/lef.records" | LC_ALL=C sort | tr '\n' ' ')
-
-# Find each supply pin on its landings
-for supply in VDD:POWER VSS:GROUND; do
-  net=${supply%%:*}
-  use=${supply##*:}
-  summary=$(awk -v net="$net" -v use="$use" -v layer="$supply_layer" '
-    $1 == "pin" && $2 == net { found = 1; kind = $4 }
-    $1 == "port" && $2 == net { ports++ }
-    $1 == "shape" && $2 == net { shapes++; if ($3 != layer) stray++ }
-    END { printf "%d %s %d %d %d", found, kind, ports, shapes, stray }' "$work/lef.records")
-  set -- $summary
-  if [ "$1" -ne 1 ] || [ "$2" != "$use" ]; then
-    problem "$design.lef has no $net pin of use $use"
-  elif [ "$3" -ne $landings ] || [ "$5" -ne 0 ]; then
-    problem "$net has $3 landings with $5 shapes off $supply_layer in $design.lef, where $landings on $supply_layer are expected"
+grep '^cell ' "$handoff/reference/layout.txt" | LC_ALL=C sort > "$work/layout.cells"
+for netlist in $design ${design}_pg; do
+  if cmp -s "$work/layout.cells" "$work/$netlist.cells"; then
+    echo "check_handoff: ok    $netlist.v has every instance of the layout, $(cut -d' ' -f1 "$work/$netlist.supplied") in all"
   else
-    echo "check_handoff: ok    $net is a $use pin on $landings landings on $supply_layer"
+    problem "$netlist.v and the layout differ in their instances by cell ($(diff "$work/layout.cells" "$work/$netlist.cells" | grep -m1 '^[<>]'))"
   fi
 done
-
-# Keep the chip layer free, every pin clear of obstructions, and each blocked layer covered
-if grep -q "LAYER $chip_layer " "$handoff/$design.lef"; then
-  problem "$design.lef uses $chip_layer, which belongs to the chip"
-fi
-awk '
-  $1 == "size" { area = $2 * $3 }
-  $1 == "obs" { count[$2]++; covered[$2] += ($5 - $3) * ($6 - $4); rects[$2, count[$2]] = $3 " " $4 " " $5 " " $6 }
-  $1 == "shape" { shapes[++total] = $3 " " $4 " " $5 " " $6 " " $7 " " $2 }
-  END {
-    if (!area) { print "nosize"; exit }
-    for (layer in count) printf "coverage %s %d %.4f\n", layer, count[layer], covered[layer] / area
-    for (s = 1; s <= total; s++) {
-      split(shapes[s], shape, " ")
-      for (r = 1; r <= count[shape[1]]; r++) {
-        split(rects[shape[1], r], rect, " ")
-        if ((shape[4] < rect[3] ? shape[4] : rect[3]) > (shape[2] > rect[1] ? shape[2] : rect[1]) &&
-            (shape[5] < rect[4] ? shape[5] : rect[4]) > (shape[3] > rect[2] ? shape[3] : rect[2]))
-          print "buried", shape[6], shape[1]
-      }
-    }
-  }' "$work/lef.records" > "$work/obs.report"
-if grep -q '^nosize' "$work/obs.report"; then
-  problem "$design.lef has no outline"
-elif ! grep -q '^coverage' "$work/obs.report"; then
-  problem "$design.lef has no obstructions"
-fi
-while read -r kind layer count fraction; do
-  [ "$kind" = coverage ] || continue
-  if awk -v f="$fraction" 'BEGIN { exit !(f >= 0.99) }'; then
-    echo "check_handoff: ok    $layer blocked over $(awk -v f="$fraction" 'BEGIN { printf "%.2f", 100 * f }')% of the block in $count rectangles"
-  else
-    problem "$layer is blocked over only $fraction of the block"
-  fi
-done < "$work/obs.report"
-buried=$(grep -c '^buried' "$work/obs.report")
-if [ "$buried" -gt 0 ]; then
-  problem "$buried pin shapes lie under an obstruction of their layer, for example $(grep -m1 '^buried' "$work/obs.report" | cut -d' ' -f2-)"
+set -- $(cat "$work/${design}_pg.supplied")
+if [ "$1" -eq 0 ] || [ "$1" -ne "$2" ]; then
+  problem "$2 of the $1 instances in ${design}_pg.v are tied to both VDD and VSS"
 else
-  echo "check_handoff: ok    no pin shape lies under an obstruction"
+  echo "check_handoff: ok    every instance in ${design}_pg.v is tied to VDD and VSS"
 fi
 
-# Read the ports of the parasitics
-awk '
-  $1 == "*NAME_MAP" { section = "map"; next }
-  $1 == "*PORTS" { section = "ports"; next }
-  /^\*[A-Z_]+/ { section = "" }
-  section == "map" && NF == 2 { name[$1] = $2 }
-  section == "ports" && NF >= 2 {
-    port = ($1 in name) ? name[$1] : $1
-    gsub(/\\/, "", port)
-    direction = $2 == "I" ? "input" : $2 == "O" ? "output" : "inout"
-    print port, direction
-  }' "$handoff/$design.spef" | LC_ALL=C sort > "$work/spef.ports"
-compare_ports netlist spef
+# Hold the abstract to the layout and the netlist
+verdicts abstract "$python" scripts/handoff_views.py lef "$handoff/$design.lef" "$handoff/reference/layout.txt" \
+  "$work/netlist.ports" "$platform/lef/sg13g2_tech.lef"
+
+# Hold the parasitics to each other, the netlist and the layout
+verdicts parasitics "$python" scripts/handoff_views.py spef "$handoff/${design}_slow.spef" "$handoff/${design}_typ.spef" \
+  "$handoff/${design}_fast.spef" "$handoff/reference/layout.txt" "$work/netlist.ports"
 
 # Read each timing model with OpenSTA, and its nominal conditions
-for corner in slow typ fast; do
+: > "$work/conditions"
+for corner in $corners $(for corner in $corners; do echo ${corner}_min; done); do
   cat > "$work/read_$corner.tcl" <<EOF
 read_liberty $handoff/${design}_$corner.lib
 set library [get_name [lindex [get_libs *] 0]]
@@ -187,11 +170,12 @@ EOF
   awk '$1 == "port" { print $2, $3 }' "$work/read_$corner.log" | LC_ALL=C sort > "$work/${corner}_lib.ports"
   compare_ports netlist ${corner}_lib
   lib_supplies=$(awk '$1 == "supply" { print $2 }' "$work/read_$corner.log" | LC_ALL=C sort | tr '\n' ' ')
-  if [ "$lib_supplies" != "$lef_supplies" ]; then
-    problem "${design}_$corner.lib has the supply pins ${lib_supplies:-none}, where the abstract has $lef_supplies"
+  if [ "$lib_supplies" != "VDD VSS " ]; then
+    problem "${design}_$corner.lib has the supply pins ${lib_supplies:-none}, where VDD and VSS are expected"
   else
     echo "check_handoff: ok    ${design}_$corner.lib has the supply pins $lib_supplies"
   fi
+  case $corner in *_min) continue ;; esac
   awk -v corner=$corner '
     $1 == "nom_voltage" { voltage = $3 + 0 }
     $1 == "nom_temperature" { temperature = $3 + 0 }
@@ -229,47 +213,78 @@ while read -r verdict text; do
   fi
 done < "$work/conditions.report"
 
-# Name only real ports in the mode constraints, and create the clocks there
-for mode in func shift bist; do
-  sdc="$handoff/${design}_$mode.sdc"
-  grep -o 'get_ports {[^}]*}' "$sdc" | sed 's/get_ports {//; s/}$//' | tr ' ' '\n' | grep . | LC_ALL=C sort -u > "$work/$mode.named"
-  cut -d' ' -f1 "$work/netlist.ports" > "$work/netlist.names"
-  unknown=$(LC_ALL=C comm -23 "$work/$mode.named" "$work/netlist.names" | head -5 | tr '\n' ' ')
-  clocks=$(grep -c '^create_clock' "$sdc")
-  if [ -n "$unknown" ]; then
-    problem "${design}_$mode.sdc names ports that the netlist lacks: $unknown"
-  elif [ "$clocks" -eq 0 ]; then
-    problem "${design}_$mode.sdc creates no clock"
-  else
-    echo "check_handoff: ok    ${design}_$mode.sdc creates $clocks clocks and names $(wc -l < "$work/$mode.named") ports, all in the netlist"
-  fi
+# Wrap the model in a top of the same ports, as the chip sees the block
+awk -v top="$design" '
+  $1 == "module" { inside = ($2 == top); next }
+  !inside { next }
+  $1 == "input" || $1 == "output" || $1 == "inout" {
+    declarations = declarations $0 "\n"
+    name = ($2 ~ /^\[/) ? $3 : $2
+    sub(/;$/, "", name)
+    names[++count] = name
+    next
+  }
+  $1 == "endmodule" || count > 0 { exit }
+  END {
+    printf "module handoff_top ("
+    for (n = 1; n <= count; n++) printf "%s%s", names[n], (n < count ? ", " : ");\n")
+    printf "%s %s block (", declarations, top
+    for (n = 1; n <= count; n++) printf ".%s(%s)%s", names[n], names[n], (n < count ? ", " : ");\nendmodule\n")
+  }' "$handoff/$design.v" > "$work/top.v"
+
+# Hold each hold model to its setup model, which it follows but for shorter clock-to-output delays
+for corner in $corners; do
+  verdicts min_$corner "$python" scripts/handoff_views.py min "$handoff/${design}_$corner.lib" "$handoff/${design}_${corner}_min.lib" $corner
 done
 
-# Find the design as the one top cell of the layout, on the abstract's outline
-cat > "$work/gds.py" <<EOF
-import pya
-layout = pya.Layout()
-layout.read("$handoff/$design.gds")
-for cell in layout.top_cells():
-    box = cell.dbbox()
-    print("top", cell.name, round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3))
+# Time every port arc of each corner's models as the block's own arcs were timed, and compare
+for corner in $corners; do
+  cat > "$work/arcs_$corner.tcl" <<EOF
+read_liberty -max $handoff/${design}_$corner.lib
+read_liberty -min $handoff/${design}_${corner}_min.lib
+read_verilog $work/top.v
+link_design handoff_top
+read_sdc $handoff/reference/model_$corner.sdc
+read_sdc $handoff/reference/loads_$corner.sdc
+set_propagated_clock [all_clocks]
+source flow/handoff_arcs.tcl
+port_arcs $work/model_arcs_$corner.txt
 EOF
-if ! klayout -b -r "$work/gds.py" > "$work/gds.log" 2>&1; then
-  problem "KLayout can't read $design.gds: $(tail -1 "$work/gds.log")"
-fi
-outline=$(awk '$1 == "size" { print $2, $3 }' "$work/lef.records")
-tops=$(grep -c '^top ' "$work/gds.log")
-set -- $(grep '^top ' "$work/gds.log" | head -1)
-if [ "$tops" -ne 1 ] || [ "$2" != "$design" ]; then
-  problem "$design.gds has $tops top cells ($(grep '^top ' "$work/gds.log" | cut -d' ' -f2 | tr '\n' ' ')), where one named $design is expected"
-elif ! awk -v box="$3 $4 $5 $6" -v outline="$outline" 'BEGIN {
-       split(box, b, " "); split(outline, o, " ")
-       exit !(b[1] >= -0.001 && b[2] >= -0.001 && b[3] <= o[1] + 0.001 && b[4] <= o[2] + 0.001 && b[3] - b[1] >= o[1] - 1 && b[4] - b[2] >= o[2] - 1)
-     }'; then
-  problem "$design.gds spans $3 $4 $5 $6, not the abstract outline of $outline um"
-else
-  echo "check_handoff: ok    $design.gds has the one top cell $design, $5 x $6 um like the abstract"
-fi
+  if ! sta -no_init -exit "$work/arcs_$corner.tcl" > "$work/arcs_$corner.log" 2>&1 || [ ! -s "$work/model_arcs_$corner.txt" ]; then
+    problem "OpenSTA can't time the ${corner} model: $(grep -m1 -i error "$work/arcs_$corner.log")"
+    continue
+  fi
+  eval tolerance=\$tolerance_$corner
+  verdicts arcs_$corner "$python" scripts/handoff_views.py arcs $corner "$handoff/reference/arcs_$corner.txt" \
+    "$work/model_arcs_$corner.txt" $tolerance
+done
+
+# Read each mode's constraints on the typical model, as the chip reads them
+# The file's current_design names the block, which is an instance here, so that line is left out.
+for mode in $modes; do
+  grep -v '^current_design ' "$handoff/${design}_$mode.sdc" > "$work/$mode.sdc"
+  cat > "$work/sdc_$mode.tcl" <<EOF
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty -max $handoff/${design}_typ.lib
+read_liberty -min $handoff/${design}_typ_min.lib
+read_verilog $work/top.v
+link_design handoff_top
+read_sdc $work/$mode.sdc
+puts "clocks [llength [all_clocks]]"
+EOF
+  sta -no_init -exit "$work/sdc_$mode.tcl" > "$work/sdc_$mode.log" 2>&1
+  complaints=$(grep -c -i -e '^warning' -e '^error' "$work/sdc_$mode.log")
+  if ! grep -q '^clocks [1-9]' "$work/sdc_$mode.log" || [ "$complaints" -ne 0 ]; then
+    problem "${design}_$mode.sdc does not read cleanly on the model: $(grep -m1 -i -e '^warning' -e '^error' "$work/sdc_$mode.log")"
+  else
+    echo "check_handoff: ok    ${design}_$mode.sdc reads on the model without a warning, $(grep '^clocks' "$work/sdc_$mode.log")"
+  fi
+done
+verdicts constraints "$python" scripts/handoff_views.py sdc "$handoff/${design}_func.sdc" "$handoff/${design}_shift.sdc" \
+  "$handoff/${design}_bist.sdc" "$spec" "$work/netlist.ports"
+
+# Read the layout back and hold its pins, labels, instances and cuts to the layout record
+verdicts layout "$python" scripts/handoff_gds.py "$handoff/$design.gds" "$handoff/reference/layout.txt" "$platform/sg13g2.map"
 
 if [ $problems -eq 0 ]; then
   echo "check_handoff: PASS"
