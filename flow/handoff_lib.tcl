@@ -34,14 +34,14 @@ set source [open $::env(FSYNC_SDC)]
 set constraints [string map {"\\\n" " "} [read $source]]
 close $source
 set kept {}
-set loads {}
+set load_lines {}
 set dropped [dict create]
 foreach line [split $constraints \n] {
   set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
   if {$command in {create_clock create_generated_clock set_case_analysis}} {
     lappend kept $line
   } elseif {$command eq "set_load"} {
-    lappend loads $line
+    lappend load_lines $line
   } elseif {$command ne "" && ![string match #* $command]} {
     dict incr dropped $command
   }
@@ -52,9 +52,9 @@ puts $sink [join $kept \n]
 close $sink
 set load_sdc $handoff/reference/loads_$corner.sdc
 set sink [open $load_sdc w]
-puts $sink [join $loads \n]
+puts $sink [join $load_lines \n]
 close $sink
-puts "handoff_lib: [llength $kept] lines kept for the model and [llength $loads] loads for the check from $::env(FSYNC_SDC), left out: $dropped"
+puts "handoff_lib: [llength $kept] lines kept for the model and [llength $load_lines] loads for the check from $::env(FSYNC_SDC), left out: $dropped"
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 

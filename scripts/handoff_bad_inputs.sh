@@ -82,7 +82,7 @@ sh scripts/check_handoff.sh "$work/views" "$design" "$spec" > "$work/check.log" 
 }
 echo "handoff_bad_inputs: the unchanged views pass"
 first_input=$(awk '$1 == "input" && $2 !~ /^\[/ { name = $2; sub(/;$/, "", name); print name; exit }' "$handoff/$design.v")
-first_output=$(awk '$1 == "output" { name = ($2 ~ /^\[/) ? $3 : $2; sub(/;$/, "", name); print name; exit }' "$handoff/$design.v")
+first_output=$(awk '$1 == "output" && $2 !~ /^\[/ { name = $2; sub(/;$/, "", name); print name; exit }' "$handoff/$design.v")
 
 # Presence, tools and specification
 rm "$work/views/${design}_typ.spef"
