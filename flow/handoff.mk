@@ -4,7 +4,7 @@ FSYNC_FINAL ?= $(FSYNC_BUILD)/final.odb
 FSYNC_FINAL_GDS ?= $(FSYNC_BUILD)/final.gds
 HANDOFF ?= $(FSYNC_BUILD)/handoff
 HANDOFF_SDC ?= $(FSYNC_BUILD)/sdc
-HANDOFF_SPEC ?= doc/plan/constraints.rst
+HANDOFF_DOCUMENTS ?= doc
 HANDOFF_DESIGN ?= fsync
 HANDOFF_THREADS ?= 3
 HANDOFF_OPENROAD = openroad -no_init -threads $(HANDOFF_THREADS) -exit
@@ -20,14 +20,14 @@ HANDOFF_VIEWS = $(HANDOFF)/$(HANDOFF_DESIGN).gds $(HANDOFF_LAYOUT) \
 .PHONY: handoff check-handoff handoff-bad-inputs
 
 handoff: $(HANDOFF_VIEWS)
-	sh scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_DESIGN) $(HANDOFF_SPEC)
+	sh scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_DESIGN) $(HANDOFF_DOCUMENTS)
 
 check-handoff:
-	sh scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_DESIGN) $(HANDOFF_SPEC)
+	sh scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_DESIGN) $(HANDOFF_DOCUMENTS)
 
 # Each check of the views seen to fail on a corrupted copy
 handoff-bad-inputs: $(HANDOFF_VIEWS)
-	sh scripts/handoff_bad_inputs.sh $(HANDOFF) $(HANDOFF_DESIGN) $(HANDOFF_SPEC)
+	sh scripts/handoff_bad_inputs.sh $(HANDOFF) $(HANDOFF_DESIGN) $(HANDOFF_DOCUMENTS)
 
 $(HANDOFF)/$(HANDOFF_DESIGN).gds: $(FSYNC_FINAL_GDS)
 	mkdir -p $(@D)

@@ -3,7 +3,8 @@
 
 handoff=${1:-build/fsync/handoff}
 design=${2:-fsync}
-spec=${3:-doc/plan/constraints.rst}
+documents=${3:-doc}
+spec=$documents/plan/constraints.rst
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 python=${PYTHON_EXE:-python3}
 corners="slow typ fast"
@@ -78,7 +79,9 @@ done
 for tool in sta klayout "$python"; do
   command -v "$tool" > /dev/null || problem "$tool is not installed"
 done
-[ -f "$spec" ] || problem "the specification $spec is missing"
+for document in "$spec" "$documents/interface.rst" "$documents/plan/floorplan.rst"; do
+  [ -f "$document" ] || problem "the specification $document is missing"
+done
 [ $problems -eq 0 ] || { echo "check_handoff: FAIL $first"; exit 1; }
 
 # Read the netlists' top module ports, one bit a line, and their instances by cell
@@ -138,7 +141,7 @@ fi
 
 # Hold the abstract to the layout and the netlist
 verdicts abstract "$python" scripts/handoff_views.py lef "$handoff/$design.lef" "$handoff/reference/layout.txt" \
-  "$work/netlist.ports" "$platform/lef/sg13g2_tech.lef"
+  "$work/netlist.ports" "$platform/lef/sg13g2_tech.lef" "$documents/interface.rst" "$documents/plan/floorplan.rst"
 
 # Hold the parasitics to each other, the netlist and the layout
 verdicts parasitics "$python" scripts/handoff_views.py spef "$handoff/${design}_slow.spef" "$handoff/${design}_typ.spef" \

@@ -3,7 +3,7 @@
 
 handoff=${1:-build/fsync/handoff}
 design=${2:-fsync}
-spec=${3:-doc/plan/constraints.rst}
+documents=${3:-doc}
 python=${PYTHON_EXE:-python3}
 work=$(mktemp -d "${TMPDIR:-/tmp}/handoff_bad.XXXXXX")
 trap 'rm -rf "$work"' EXIT
@@ -30,7 +30,7 @@ expect() {
   label=$1
   pattern=$2
   shift 2
-  "$@" sh scripts/check_handoff.sh "$work/views" "$design" "$case_spec" > "$work/check.log" 2>&1
+  "$@" sh scripts/check_handoff.sh "$work/views" "$design" "$case_documents" > "$work/check.log" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -q -e "check_handoff: error .*$pattern" "$work/check.log"; then
     caught=$((caught + 1))
@@ -40,7 +40,7 @@ expect() {
     echo "handoff_bad_inputs: MISSED  $label (status $status, no line matching '$pattern')"
     grep 'check_handoff: error' "$work/check.log" | head -3
   fi
-  case_spec=$spec
+  case_documents=$documents
   fresh
 }
 
@@ -75,8 +75,8 @@ layout.write(os.environ['VIEW'])"
 }
 
 fresh
-case_spec=$spec
-sh scripts/check_handoff.sh "$work/views" "$design" "$spec" > "$work/check.log" 2>&1 || {
+case_documents=$documents
+sh scripts/check_handoff.sh "$work/views" "$design" "$documents" > "$work/check.log" 2>&1 || {
   echo "handoff_bad_inputs: FAIL the views do not pass unchanged: $(grep -m1 'check_handoff: error' "$work/check.log")"
   exit 1
 }
@@ -88,8 +88,11 @@ first_output=$(awk '$1 == "output" && $2 !~ /^\[/ { name = $2; sub(/;$/, "", nam
 rm "$work/views/${design}_typ.spef"
 expect "missing view" "${design}_typ.spef is missing"
 expect "missing tool" "sta is not installed" env PATH=/usr/bin:/bin
-case_spec=$work/nothing.rst
-expect "missing specification" "specification .* is missing"
+mkdir -p "$work/documents/plan"
+cp "$documents/plan/floorplan.rst" "$work/documents/plan/"
+cp "$documents/interface.rst" "$work/documents/"
+case_documents=$work/documents
+expect "missing specification" "specification .*constraints.rst is missing"
 
 # Netlists
 edit "${design}_pg.v" "0,/^ output /s/^ output \([^;]*\);/ inout \1;/"
@@ -107,9 +110,11 @@ expect "abstract size" "abstract size"
 edit "$design.lef" "0,/DIRECTION INPUT/s/DIRECTION INPUT/DIRECTION OUTPUT/"
 expect "abstract direction" "abstract signal pins differ from the netlist"
 rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?\s*RECT )(\S+) (\S+) (\S+) (\S+)', lambda m: m.group(1) + ' '.join('%g' % (float(v) + 5) for v in m.group(2, 3, 4, 5)), text, count=1)"
-expect "abstract pin moved inward" "signal pins do not touch the outline"
-rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?\s*LAYER )(\S+)', r'\g<1>Metal5', text, count=1)"
+expect "abstract pin moved inward" "signal pin shapes off their edge or layer"
+rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?\s*LAYER )(\S+)', r'\g<1>Metal1', text, count=1)"
 expect "abstract pin layer" "abstract pins differ from the layout's shapes"
+rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?\s*LAYER )(\S+)', r'\g<1>Metal1', text, count=1)"
+expect "abstract pin off its edge's layers" "signal pin shapes off their edge or layer"
 rewrite "$design.lef" "text = re.sub(r'(PIN VDD\n(?:(?!    PORT\n).*\n)*)    PORT\n(?:(?!    END\n).*\n)*    END\n', r'\1', text, count=1)"
 expect "abstract supply landing" "VDD has 5 ports"
 rewrite "$design.lef" "text = text.replace('  OBS\n', '  PIN VDDA\n    DIRECTION INOUT ;\n    USE POWER ;\n  END VDDA\n  OBS\n')"

@@ -54,7 +54,7 @@ def routing_layers(tech_lef, top):
 
 
 # Abstract against the layout record and the netlist
-def check_lef(lef_path, layout_path, ports_path, tech_lef):
+def check_lef(lef_path, layout_path, ports_path, tech_lef, interface_path, floorplan_path):
     layout = read_layout(layout_path)
     netlist = read_ports(ports_path)
     pins = {}
@@ -118,21 +118,39 @@ def check_lef(lef_path, layout_path, ports_path, tech_lef):
                       f"for example {(moved + unknown)[:3]}")
     else:
         report(True, f"every abstract pin has exactly the layout's shapes and layers ({len(pins)} pins)")
-    edges = {}
-    off_edge = []
+    # Each signal pin on the edge that the interface specification gives its port, on a layer of that edge
+    interface = list_tables(interface_path)
+    wanted_edge = {}
+    for edge in ("North", "West", "East", "South"):
+        rows = interface.get(f"{edge} edge")
+        if not rows:
+            continue
+        columns = [number for number, name in enumerate(rows[0]) if name in ("Port", "Signals")]
+        for row in rows[1:]:
+            for column in columns:
+                for name in re.findall(r"``([^`]+)``", row[column]):
+                    wanted_edge.setdefault(name.split("[")[0], set()).add(edge.lower())
+    wanted_layers = {}
+    for row in list_tables(floorplan_path).get("Pins", [[]])[1:]:
+        wanted_layers.setdefault(row[0].lower(), set()).update(re.findall(r"Metal\d|TopMetal\d", row[3]))
+    if not wanted_edge or not wanted_layers:
+        report(False, f"no edge tables in {interface_path} or no Pins table in {floorplan_path}")
+    counts = {}
+    misplaced = []
     for name, pin in signals.items():
         for shape in pin["shapes"]:
             side = ("west" if shape[1] <= x0 + 1e-3 else "east" if shape[3] >= x1 - 1e-3 else
-                    "south" if shape[2] <= y0 + 1e-3 else "north" if shape[4] >= y1 - 1e-3 else None)
-            if side is None:
-                off_edge.append(name)
+                    "south" if shape[2] <= y0 + 1e-3 else "north" if shape[4] >= y1 - 1e-3 else "inside")
+            edges = wanted_edge.get(name.split("[")[0], set())
+            if side not in edges or shape[0] not in wanted_layers.get(side, set()):
+                misplaced.append(f"{name} {side} on {shape[0]}, listed {'/'.join(sorted(edges)) or 'nowhere'}")
             else:
-                edges.setdefault(side, set()).add(shape[0])
-    if off_edge or not signals:
-        report(False, f"{len(off_edge)} signal pins do not touch the outline, for example {off_edge[:3]}")
+                counts[side] = counts.get(side, 0) + 1
+    if misplaced or not signals:
+        report(False, f"{len(misplaced)} signal pin shapes off their edge or layer, for example {misplaced[:3]}")
     else:
-        report(True, "every signal pin touches an edge: " +
-               ", ".join(f"{side} on {'/'.join(sorted(layers))}" for side, layers in sorted(edges.items())))
+        report(True, "every signal pin on its edge and layers: " +
+               ", ".join(f"{side} {count} on {'/'.join(sorted(wanted_layers[side]))}" for side, count in sorted(counts.items())))
 
     # Supply pins: the six landings of each rail on TopMetal1 and nothing else
     supplies = {name: pin for name, pin in pins.items() if pin.get("use") in ("POWER", "GROUND")}
@@ -470,7 +488,7 @@ def check_min(max_path, min_path, corner):
 def main():
     command = sys.argv[1]
     if command == "lef":
-        check_lef(*sys.argv[2:6])
+        check_lef(*sys.argv[2:8])
     elif command == "spef":
         check_spef(dict(zip(("slow", "typ", "fast"), sys.argv[2:5])), sys.argv[5], sys.argv[6])
     elif command == "sdc":
