@@ -154,10 +154,11 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
         }
       }
     }
-    if {$gate > 0} {
+    # An input that reaches no gate states a gate area of 0, so that no pin goes without antenna data.
+    if {$direction ne "OUTPUT"} {
       puts $sink "    ANTENNAMODEL OXIDE1 ;\n    ANTENNAGATEAREA [format %.4f $gate] LAYER [$pin_layer getName] ;"
     }
-    if {$diff > 0} {
+    if {$direction ne "INPUT" || $diff > 0} {
       puts $sink "    ANTENNADIFFAREA [format %.4f $diff] LAYER [$pin_layer getName] ;"
     }
     if {$gate == 0 && $diff == 0} {

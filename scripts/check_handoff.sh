@@ -141,7 +141,8 @@ fi
 
 # Hold the abstract to the layout and the netlist
 verdicts abstract "$python" scripts/handoff_views.py lef "$handoff/$design.lef" "$handoff/reference/layout.txt" \
-  "$work/netlist.ports" "$platform/lef/sg13g2_tech.lef" "$documents/interface.rst" "$documents/plan/floorplan.rst"
+  "$work/netlist.ports" "$platform/lef/sg13g2_tech.lef" "$documents/interface.rst" "$documents/plan/floorplan.rst" \
+  "$handoff/$design.v"
 
 # Hold the parasitics to each other, the netlist and the layout
 verdicts parasitics "$python" scripts/handoff_views.py spef "$handoff/${design}_slow.spef" "$handoff/${design}_typ.spef" \

@@ -54,7 +54,7 @@ def routing_layers(tech_lef, top):
 
 
 # Abstract against the layout record and the netlist
-def check_lef(lef_path, layout_path, ports_path, tech_lef, interface_path, floorplan_path):
+def check_lef(lef_path, layout_path, ports_path, tech_lef, interface_path, floorplan_path, netlist_path):
     layout = read_layout(layout_path)
     netlist = read_ports(ports_path)
     pins = {}
@@ -168,18 +168,21 @@ def check_lef(lef_path, layout_path, ports_path, tech_lef, interface_path, floor
     if set(supplies) != {"VDD", "VSS"}:
         report(False, f"abstract has the supply pins {sorted(supplies)}, where VDD and VSS alone are expected")
 
-    # Antenna areas on every signal pin
+    # Antenna areas on every signal pin, where a gate area of 0 is allowed only on an input that the netlist leaves open
+    with open(netlist_path) as source:
+        connected = {name.strip().replace("\\", "") for name in re.findall(r"\.\S+\s*\(([^()]*)\)", source.read())}
     bare = sorted(name for name, pin in signals.items()
-                  if not (pin["antenna"].get("ANTENNAGATEAREA", 0) > 0 or pin["antenna"].get("ANTENNADIFFAREA", 0) > 0))
+                  if pin.get("direction") != "OUTPUT" and "ANTENNAGATEAREA" not in pin["antenna"])
     undriven = sorted(name for name, pin in signals.items()
-                      if pin.get("direction") == "OUTPUT" and not pin["antenna"].get("ANTENNADIFFAREA", 0) > 0)
-    if bare or undriven:
-        report(False, f"{len(bare)} signal pins carry no antenna area {bare[:3]}, "
-                      f"{len(undriven)} outputs no diffusion area {undriven[:3]}")
+                      if pin.get("direction") != "INPUT" and not pin["antenna"].get("ANTENNADIFFAREA", 0) > 0)
+    open_inputs = sorted(name for name, pin in signals.items()
+                         if pin["antenna"].get("ANTENNAGATEAREA") == 0 and not pin["antenna"].get("ANTENNADIFFAREA", 0) > 0)
+    hidden = [name for name in open_inputs if name in connected]
+    if bare or undriven or hidden:
+        report(False, f"{len(bare)} inputs carry no gate area {bare[:3]}, {len(undriven)} outputs no diffusion area "
+                      f"{undriven[:3]}, {len(hidden)} connected inputs a gate area of 0 {hidden[:3]}")
     else:
-        gates = sum(1 for pin in signals.values() if pin["antenna"].get("ANTENNAGATEAREA", 0) > 0)
-        report(True, f"every signal pin carries antenna areas ({gates} with gate area, "
-                     f"every output with diffusion area)")
+        report(True, f"every signal pin carries antenna areas, {len(open_inputs)} open inputs with a gate area of 0")
 
     # Obstructions: every routing layer up to TopMetal1 covered, none above, no pin buried
     # A layer may be open only within 2 um of its pins, where the chip's router lands.
@@ -488,7 +491,7 @@ def check_min(max_path, min_path, corner):
 def main():
     command = sys.argv[1]
     if command == "lef":
-        check_lef(*sys.argv[2:8])
+        check_lef(*sys.argv[2:9])
     elif command == "spef":
         check_spef(dict(zip(("slow", "typ", "fast"), sys.argv[2:5])), sys.argv[5], sys.argv[6])
     elif command == "sdc":
