@@ -123,6 +123,8 @@ rewrite "$design.lef" "text = re.sub(r'(PIN $first_output\n(?:.*\n)*?)    ANTENN
 expect "abstract antenna" "1 outputs no diffusion area"
 rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?    ANTENNAGATEAREA )\S+', r'\g<1>0', text, count=1)"
 expect "abstract gate area" "1 connected inputs a gate area of 0"
+rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?)    ANTENNAGATEAREA .*\n', r'\1', text, count=1)"
+expect "abstract input without gate area" "1 inputs carry no gate area"
 rewrite "$design.lef" "text = re.sub(r'(    LAYER TopMetal1 ;\n)(      RECT.*\n)+(  END\n)', r'\3', text)"
 expect "abstract blockage" "TopMetal1 blocked over"
 edit "$design.lef" "s/^  OBS$/  OBS\n    LAYER TopMetal2 ;\n      RECT 0 0 1 1 ;/"
