@@ -25,12 +25,13 @@ own() {
   cp --remove-destination "$(readlink -f "$work/views/$1")" "$work/views/$1"
 }
 
-# Run the check on the corrupted copy and require it to fail with the expected complaint
+# Run the check group of the corrupted view on the copy and require it to fail with the expected complaint
 expect() {
   label=$1
-  pattern=$2
-  shift 2
-  "$@" sh scripts/check_handoff.sh "$work/views" "$design" "$case_documents" > "$work/check.log" 2>&1
+  group=$2
+  pattern=$3
+  shift 3
+  HANDOFF_CHECKS=$group "$@" sh scripts/check_handoff.sh "$work/views" "$design" "$case_documents" > "$work/check.log" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -q -e "check_handoff: error .*$pattern" "$work/check.log"; then
     caught=$((caught + 1))
@@ -86,101 +87,103 @@ first_output=$(awk '$1 == "output" && $2 !~ /^\[/ { name = $2; sub(/;$/, "", nam
 
 # Presence, tools and specification
 rm "$work/views/${design}_typ.spef"
-expect "missing view" "${design}_typ.spef is missing"
-expect "missing tool" "sta is not installed" env PATH=/usr/bin:/bin
+expect "missing view" netlists "${design}_typ.spef is missing"
+expect "missing tool" netlists "sta is not installed" env PATH=/usr/bin:/bin
 mkdir -p "$work/documents/plan"
 cp "$documents/plan/floorplan.rst" "$work/documents/plan/"
 cp "$documents/interface.rst" "$work/documents/"
 case_documents=$work/documents
-expect "missing specification" "specification .*constraints.rst is missing"
+expect "missing specification" netlists "specification .*constraints.rst is missing"
 
 # Netlists
 edit "${design}_pg.v" "0,/^ output /s/^ output \([^;]*\);/ inout \1;/"
-expect "netlist port direction" "supply_netlist and netlist differ"
+expect "netlist port direction" netlists "supply_netlist and netlist differ"
 edit "${design}_pg.v" "/^ inout VSS;/d"
-expect "netlist supply port" "has no inout VDD and VSS ports"
+expect "netlist supply port" netlists "has no inout VDD and VSS ports"
 rewrite "$design.v" "text = re.sub(r'\n [a-z]\S+ \S+ \([^;]*\);', '', text, count=1)"
-expect "netlist instance" "$design.v and the layout differ in their instances"
+expect "netlist instance" netlists "$design.v and the layout differ in their instances"
 edit "${design}_pg.v" "0,/\.VSS(VSS)/s/\.VSS(VSS)/.VSS(VDD)/"
-expect "netlist supply tie" "are tied to both VDD and VSS"
+expect "netlist supply tie" netlists "are tied to both VDD and VSS"
 
 # Abstract
 edit "$design.lef" "s/^  SIZE \([0-9.]*\) BY/  SIZE 1\1 BY/"
-expect "abstract size" "abstract size"
+expect "abstract size" abstract "abstract size"
 edit "$design.lef" "0,/DIRECTION INPUT/s/DIRECTION INPUT/DIRECTION OUTPUT/"
-expect "abstract direction" "abstract signal pins differ from the netlist"
+expect "abstract direction" abstract "abstract signal pins differ from the netlist"
 rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?\s*RECT )(\S+) (\S+) (\S+) (\S+)', lambda m: m.group(1) + ' '.join('%g' % (float(v) + 5) for v in m.group(2, 3, 4, 5)), text, count=1)"
-expect "abstract pin moved inward" "signal pin shapes off their edge or layer"
+expect "abstract pin moved inward" abstract "signal pin shapes off their edge or layer"
 rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?\s*LAYER )(\S+)', r'\g<1>Metal1', text, count=1)"
-expect "abstract pin layer" "abstract pins differ from the layout's shapes"
+expect "abstract pin layer" abstract "abstract pins differ from the layout's shapes"
 rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?\s*LAYER )(\S+)', r'\g<1>Metal1', text, count=1)"
-expect "abstract pin off its edge's layers" "signal pin shapes off their edge or layer"
+expect "abstract pin off its edge's layers" abstract "signal pin shapes off their edge or layer"
 rewrite "$design.lef" "text = re.sub(r'(PIN VDD\n(?:(?!    PORT\n).*\n)*)    PORT\n(?:(?!    END\n).*\n)*    END\n', r'\1', text, count=1)"
-expect "abstract supply landing" "VDD has 5 ports"
+expect "abstract supply landing" abstract "VDD has 5 ports"
 rewrite "$design.lef" "text = text.replace('  OBS\n', '  PIN VDDA\n    DIRECTION INOUT ;\n    USE POWER ;\n  END VDDA\n  OBS\n')"
-expect "abstract extra supply" "where VDD and VSS alone are expected"
+expect "abstract extra supply" abstract "where VDD and VSS alone are expected"
 rewrite "$design.lef" "text = re.sub(r'(PIN $first_output\n(?:.*\n)*?)    ANTENNADIFFAREA.*\n', r'\1', text, count=1)"
-expect "abstract antenna" "1 outputs no diffusion area"
+expect "abstract antenna" abstract "1 outputs no diffusion area"
 rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?    ANTENNAGATEAREA )\S+', r'\g<1>0', text, count=1)"
-expect "abstract gate area" "1 connected inputs a gate area of 0"
+expect "abstract gate area" abstract "1 connected inputs a gate area of 0"
 rewrite "$design.lef" "text = re.sub(r'(PIN $first_input\n(?:.*\n)*?)    ANTENNAGATEAREA .*\n', r'\1', text, count=1)"
-expect "abstract input without gate area" "1 inputs carry no gate area"
+expect "abstract input without gate area" abstract "1 inputs carry no gate area"
 rewrite "$design.lef" "text = re.sub(r'(    LAYER TopMetal1 ;\n)(      RECT.*\n)+(  END\n)', r'\3', text)"
-expect "abstract blockage" "TopMetal1 blocked over"
+expect "abstract blockage" abstract "TopMetal1 blocked over"
 edit "$design.lef" "s/^  OBS$/  OBS\n    LAYER TopMetal2 ;\n      RECT 0 0 1 1 ;/"
-expect "abstract chip layer" "above TopMetal1"
+expect "abstract chip layer" abstract "above TopMetal1"
 edit "$design.lef" "s/^  OBS$/  OBS\n    LAYER Metal2 ;\n      RECT 0 0 100000 100000 ;\n    LAYER Metal3 ;\n      RECT 0 0 100000 100000 ;/"
-expect "abstract buried pin" "lie under an obstruction"
+expect "abstract buried pin" abstract "lie under an obstruction"
 edit "$design.lef" "s/^  SIZE .*/  SIZE 12 ;/"
-expect "abstract unreadable" "abstract check stopped"
+expect "abstract unreadable" abstract "abstract check stopped"
 
 # Parasitics
 rewrite "${design}_slow.spef" "text = re.sub(r'(\*PORTS\n)\S+ \S+.*\n', r'\1', text, count=1)"
-expect "parasitics port" "slow parasitics have .* ports that differ"
+expect "parasitics port" parasitics "slow parasitics have .* ports that differ"
 rewrite "${design}_typ.spef" "text = re.sub(r'\n\*D_NET (\S+)', r'\n*D_NET \1_renamed', text, count=1)"
-expect "parasitics net" "typ parasitics lack 1 of"
+expect "parasitics net" parasitics "typ parasitics lack 1 of"
 rewrite "${design}_fast.spef" "text = re.sub(r'(\*CAP\n1 \S+ )(\S+)', lambda m: m.group(1) + '%g' % (2 * float(m.group(2))), text, count=1)"
-expect "parasitics value" "differ in more than their capacitance unit"
+expect "parasitics value" parasitics "differ in more than their capacitance unit"
 edit "${design}_slow.spef" "s/^\*C_UNIT .*/*C_UNIT 1 PF/"
-expect "parasitics corner capacitance" "where slow must be above"
+expect "parasitics corner capacitance" parasitics "where slow must be above"
 edit "${design}_fast.spef" "s/^\*R_UNIT .*/*R_UNIT 1.1 OHM/"
-expect "parasitics resistance" "where 1 OHM at every corner"
+expect "parasitics resistance" parasitics "where 1 OHM at every corner"
 
 # Timing models
 edit "${design}_typ.lib" "s/^  cell (/  cell (((/"
-expect "model unreadable" "OpenSTA can't read ${design}_typ.lib"
+expect "model unreadable" models "OpenSTA can't read ${design}_typ.lib"
 edit "${design}_slow.lib" "0,/pin(\"$first_input\")/s/pin(\"$first_input\")/pin(\"${first_input}_renamed\")/"
-expect "model port" "slow_lib and netlist differ"
+expect "model port" models "slow_lib and netlist differ"
 edit "${design}_fast.lib" "s/pg_pin(\"VSS\")/pin(\"VSS\")/; /pg_type : primary_ground;/d; /voltage_name : VSS;/d"
-expect "model supply pin" "${design}_fast.lib has the supply pins"
+expect "model supply pin" models "${design}_fast.lib has the supply pins"
 edit "${design}_fast.lib" "s/^  nom_temperature .*/  nom_temperature : 25.0;/"
-expect "model conditions" "fast model is at"
+expect "model conditions" models "fast model is at"
 rewrite "${design}_fast.lib" "text = re.sub(r'values\(\"([^\"]*)\"\)', lambda m: 'values(\"' + ','.join('%.5f' % (10 * float(v)) for v in m.group(1).split(',')) + '\")', text)"
-expect "model delays" "delays do not fall"
+expect "model delays" models "delays do not fall"
+rewrite "${design}_typ_min.lib" "text = re.sub(r'(timing_type : rising_edge;\n(?:.*\n)*?\s*cell_rise\(\S*\) \{\n\s*index_1\([^)]*\);\n\s*values\(\")([^\"]*)', lambda m: m.group(1) + ','.join('%.5f' % (float(v) + 1) for v in m.group(2).split(',')), text, count=1)"
+expect "hold model longer than setup model" models "typ hold model differs from its setup model"
 rewrite "${design}_typ.lib" "text = re.sub(r'(timing_type : setup_rising;\n(?:.*\n)*?\s*values\(\")([^\"]*)', lambda m: m.group(1) + '%.5f' % (float(m.group(2)) + 0.1), text, count=1)"
-expect "model setup arc" "typ model against the block"
+expect "model setup arc" arcs "typ model against the block"
 rewrite "${design}_slow_min.lib" "text = open(path.replace('_min.lib', '.lib')).read().replace('library (${design}_slow)', 'library (${design}_slow_min)', 1)"
-expect "hold model with the longest paths" "slow model against the block"
+expect "hold model with the longest paths" arcs "slow model against the block"
 rewrite "${design}_fast.lib" "text = re.sub(r'\n      timing\(\) \{\n        related_pin : \"[^\"]*\";\n        timing_type : hold_rising;.*?\n      \}', '', text, count=1, flags=re.S)"
-expect "model arc missing" "fast model and block disagree"
+expect "model arc missing" arcs "fast model and block disagree"
 
 # Mode constraints
 edit "${design}_func.sdc" "\$a set_false_path -to [get_pins {nothing/D}]"
-expect "constraints inside the block" "func constraints name objects inside the block"
+expect "constraints inside the block" constraints "func constraints name objects inside the block"
 edit "${design}_bist.sdc" "\$a set_input_delay 1.0 -clock [get_clocks {nothing}] [get_ports {$first_input}]"
-expect "constraints unreadable" "${design}_bist.sdc does not read cleanly"
+expect "constraints unreadable" constraints "${design}_bist.sdc does not read cleanly"
 edit "${design}_func.sdc" "0,/^set_input_delay \([0-9.]*\) \(.*-max.*\)/s//set_input_delay 9.9 \2/"
-expect "constraints budget" "func budgets differ from the specification"
+expect "constraints budget" constraints "func budgets differ from the specification"
 edit "${design}_shift.sdc" "/^set_case_analysis/s/^set_case_analysis \([01]\)/set_case_analysis X\1/; s/set_case_analysis X0/set_case_analysis 1/; s/set_case_analysis X1/set_case_analysis 0/"
-expect "constraints case analysis" "shift case analysis"
+expect "constraints case analysis" constraints "shift case analysis"
 edit "${design}_shift.sdc" "/^create_clock/d"
-expect "constraints without clocks" "shift constraints create no clock"
+expect "constraints without clocks" constraints "shift constraints create no clock"
 
 # Layout
 relayout "top.name = '${design}_renamed'"
-expect "layout top cell" "where $design alone is expected"
+expect "layout top cell" layout "where $design alone is expected"
 relayout "top.shapes(layout.layer(8, 0)).insert(db.Box(-10000, -10000, -9000, -9000))"
-expect "layout outline" "not the outline"
+expect "layout outline" layout "not the outline"
 relayout "
 for layer in layout.layer_indexes():
     if layout.get_info(layer).datatype == 2:
@@ -188,26 +191,26 @@ for layer in layout.layer_indexes():
         if shapes:
             top.shapes(layer).erase(shapes[0])
             break"
-expect "layout pin shape" "pin shapes lost in the stream"
+expect "layout pin shape" layout "pin shapes lost in the stream"
 relayout "
 for layer in layout.layer_indexes():
     if layout.get_info(layer).datatype == 25:
         for shape in list(top.shapes(layer).each()):
             if shape.is_text() and shape.text_string == '$first_input':
                 top.shapes(layer).erase(shape)"
-expect "layout label" "have no label on a pin shape"
+expect "layout label" layout "have no label on a pin shape"
 relayout "
 for instance in top.each_inst():
     if layout.cell(instance.cell_index).name.startswith('sg13g2_'):
         instance.delete()
         break"
-expect "layout instance" "instances by cell differ"
+expect "layout instance" layout "instances by cell differ"
 relayout "
 for instance in top.each_inst():
     if layout.cell(instance.cell_index).name.startswith('VIA_'):
         instance.delete()
         break"
-expect "layout cut" "routing cuts by layer differ"
+expect "layout cut" layout "routing cuts by layer differ"
 
 echo "handoff_bad_inputs: $caught caught, $missed missed"
 if [ $missed -ne 0 ]; then
