@@ -11,6 +11,7 @@ corners="slow typ fast"
 modes="func shift bist"
 work=$(mktemp -d "${TMPDIR:-/tmp}/check_handoff.XXXXXX")
 trap 'rm -rf "$work"' EXIT
+trap 'exit 1' INT TERM
 only=" ${HANDOFF_CHECKS:-netlists abstract parasitics models arcs constraints layout} "
 problems=0
 first=""

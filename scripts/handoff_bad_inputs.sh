@@ -7,6 +7,7 @@ documents=${3:-doc}
 python=${PYTHON_EXE:-python3}
 work=$(mktemp -d "${TMPDIR:-/tmp}/handoff_bad.XXXXXX")
 trap 'rm -rf "$work"' EXIT
+trap 'exit 1' INT TERM
 caught=0
 missed=0
 echo "handoff_bad_inputs: corrupting copies of the views of $design in $handoff"
