@@ -84,7 +84,7 @@ for view in $design.gds $design.lef $design.v ${design}_pg.v \
     problem "$view is missing or empty"
   fi
 done
-for tool in sta klayout "$python"; do
+for tool in openroad sta klayout "$python"; do
   command -v "$tool" > /dev/null || problem "$tool is not installed"
 done
 for document in "$spec" "$documents/interface.rst" "$documents/plan/floorplan.rst"; do
@@ -151,8 +151,21 @@ if wanted netlists; then
   fi
 fi
 
-# Hold the abstract to the layout and the netlist
+# Hold the abstract to the layout and the netlist, and read it with OpenROAD's LEF reader
 if wanted abstract; then
+  cat > "$work/abstract.tcl" <<EOF
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $handoff/$design.lef
+set master [[ord::get_db] findMaster $design]
+puts "abstract [llength [\$master getMTerms]] pins [llength [\$master getObstructions]] obstructions"
+EOF
+  openroad -no_init -exit "$work/abstract.tcl" > "$work/abstract.log" 2>&1
+  complaints=$(grep -c -e '^\[WARNING' -e '^\[ERROR' -e '^Error' "$work/abstract.log")
+  if ! grep -q '^abstract [1-9]' "$work/abstract.log" || [ "$complaints" -ne 0 ]; then
+    problem "OpenROAD does not read $design.lef cleanly: $(grep -m1 -e '^\[WARNING' -e '^\[ERROR' -e '^Error' "$work/abstract.log")"
+  else
+    echo "check_handoff: ok    OpenROAD reads $design.lef without a warning, $(grep '^abstract' "$work/abstract.log" | cut -d' ' -f2-)"
+  fi
   verdicts abstract "$python" scripts/handoff_views.py lef "$handoff/$design.lef" "$handoff/reference/layout.txt" \
     "$work/netlist.ports" "$platform/lef/sg13g2_tech.lef" "$documents/interface.rst" "$documents/plan/floorplan.rst" \
     "$handoff/$design.v"

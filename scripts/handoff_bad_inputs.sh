@@ -135,6 +135,8 @@ edit "$design.lef" "s/^  OBS$/  OBS\n    LAYER Metal2 ;\n      RECT 0 0 100000 1
 expect "abstract buried pin" abstract "lie under an obstruction"
 edit "$design.lef" "s/^  SIZE .*/  SIZE 12 ;/"
 expect "abstract unreadable" abstract "abstract check stopped"
+edit "$design.lef" "0,/^    DIRECTION INPUT ;/s//    DIRECTION INPUTS ;/"
+expect "abstract unreadable in OpenROAD" abstract "OpenROAD does not read $design.lef cleanly"
 
 # Parasitics
 rewrite "${design}_slow.spef" "text = re.sub(r'(\*PORTS\n)\S+ \S+.*\n', r'\1', text, count=1)"
