@@ -143,7 +143,7 @@ rewrite "${design}_slow.spef" "text = re.sub(r'(\*PORTS\n)\S+ \S+.*\n', r'\1', t
 expect "parasitics port" parasitics "slow parasitics have .* ports that differ"
 rewrite "${design}_typ.spef" "text = re.sub(r'\n\*D_NET (\S+)', r'\n*D_NET \1_renamed', text, count=1)"
 expect "parasitics net" parasitics "typ parasitics lack 1 of"
-rewrite "${design}_fast.spef" "text = re.sub(r'(\*CAP\n1 [^\n]* )(\S+)\n', lambda m: m.group(1) + '%g' % (2 * float(m.group(2))) + '\n', text, count=1)"
+rewrite "${design}_fast.spef" "text = re.sub(r'(\*CAP\n1 [^\n]* )(\S+)\n', lambda m: m.group(1) + '%g' % (float(m.group(2)) + 0.001) + '\n', text, count=1)"
 expect "parasitics value" parasitics "differ in more than their capacitance unit"
 edit "${design}_slow.spef" "s/^\*C_UNIT .*/*C_UNIT 1 PF/"
 expect "parasitics corner capacitance" parasitics "where slow must be above"
