@@ -28,7 +28,7 @@ run_check() {
 run_check floorplan sh scripts/check_floorplan.sh "$build/final.odb" "$build/6_pdn.odb"
 run_check scan_shift scripts/scan_shift.sh "$build/final.v" "$work/scan_shift"
 run_check reset_xcheck scripts/reset_xcheck.sh "$build/final.v" "$work/reset_xcheck"
-run_check power_ratio scripts/power_ratio.sh "$build/final.v" "$build/final.odb" "$build/handoff/fsync.spef"
+run_check power_ratio scripts/power_ratio.sh "$build/final.v" "$build/final.odb" "$build/handoff/fsync_typ.spef"
 run_check w_latency scripts/w_latency.sh --build "$work/w_latency"
 run_check ir_map "${PYTHON_EXE:-python3}" scripts/ir_map.py "$signoff_run" "$build/final.odb" --out "$work/ir_map"
 run_check handoff sh scripts/check_handoff.sh "$build/handoff" fsync

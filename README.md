@@ -83,5 +83,5 @@ These are the misses of the partial `signoff` run of 16:06 on 21 December on the
 - Five mutants of the 'all' draw survive on the bank-gate RTL and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count, so the score is 25 of 30 (83.3%) by the main bench, below the bar of 85%. Three control mutants survive as well (17 of 20).
 - The bench's twelve runs took 35.2 s of CPU under `signoff` (run of 05:48) against the limit of 40 s. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
 - The design has 2.7 times the planned cell count. The eight scan chains are unbalanced (3,213 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
-- The hand-off views have not been built for this layout, and `make signoff` has not run whole since commit ab30d9b.
+- `make handoff` now writes one SPEF and one Liberty model per corner, each corner in a session of its own (with a `_min` model of the shortest clock-to-output arcs), and the mode SDCs with ideal clocks. On copies of the balance run's detailed route (`final_drt`, no ECO) it built every view and `scripts/check_handoff.sh` passed; the models lay within 2.0 ps of the block's own timing at every corner, and the bad-input run caught 47 of 47 corrupted views. The views have not been built from a final database of the whole flow, and `make signoff` has not run whole since commit ab30d9b.
 - `flow/clock_procs.tcl` still holds the procedure that moved late port registers to an earlier net (attempt 3 of the record), which no stage calls; it was left in place so that the running stages kept their content stamps.
