@@ -1,8 +1,13 @@
-# Routed ECO: slew, load, setup and hold repaired on the extracted wires of the detailed route, and only the
-# nets that the repair touched routed again
+# Routed ECO: slew, load, setup, hold, port register skew and antennas repaired on the extracted wires of the
+# detailed route, and only the nets that the repair touched routed again, in two rounds
+# The first round repairs on the detailed route's extraction. New nets have no extracted wires in the repair's
+# view, so the second round extracts the first round's route, repairs what is left, adds antenna diodes, and
+# routes once more.
 
 source flow/load.tcl
 source flow/extract.tcl
+source flow/clock_procs.tcl
+source flow/eco_procs.tcl
 set start [clock seconds]
 
 proc eco_log {text} {
@@ -27,11 +32,14 @@ foreach corner $corners {
   read_spef -corner $corner $build/reports/eco_routed_$corner.spef
 }
 
-# Count the pins that break one electrical limit
+# Count the pins that break one electrical limit, with the antenna diodes set aside as sign-off sets them
 proc count_misses {limit} {
+  set diodes [detach_diodes]
   sta::redirect_string_begin
   report_check_types -$limit -violators
-  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  set count [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  attach_diodes $diodes
+  return $count
 }
 
 # Report slack, its total and the electrical misses
@@ -45,13 +53,16 @@ proc eco_report {label} {
 
 # List the worst electrical misses
 proc eco_misses {} {
+  set diodes [detach_diodes]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set lines [split [sta::redirect_string_end] "\n"]
+  attach_diodes $diodes
   puts [join [lrange [lsearch -all -inline -regexp $lines {VIOLATED}] 0 29] "\n"]
 }
 
 eco_report extracted
+report_port_skew extracted
 
 # Find the wires that the router would read back wrong
 # The router's reader starts a new segment at a turn only where the next point has no extension, and reads a
@@ -83,108 +94,14 @@ proc net_pins {net} {
 proc cell_state {inst} {
   list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
 }
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [cell_state $inst]
-}
-set before_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before_pins [$net getName] [net_pins $net]
-  }
-}
 
-# Route globally in increments from here, with the global route stage's settings
+# Route globally in increments with the global route stage's settings
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
-global_route -start_incremental
-
-# Repair on the extracted wires
-# Fill comes out first, to give new and larger cells room, and goes back at the end. Every cell that the
-# repair adds or resizes serves a slew, load, fanout, setup or hold miss that it names.
-remove_fillers
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
-eco_log "slew and load repaired"
-repair_timing -setup -setup_margin 0.05 -max_utilization 75
-eco_log "setup repaired"
-repair_timing -hold -hold_margin 0.05 -max_utilization 75
-eco_log "hold repaired"
-eco_report repaired
-eco_misses
-
-# Count the added and resized cells
-set added 0
-set hold_buffers 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name]} {
-    incr added
-    if {[string match hold* $name]} {
-      incr hold_buffers
-    }
-  } elseif {[lindex [dict get $before_cells $name] 3] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-eco_log "$added cells added ($hold_buffers hold buffers), $resized resized"
-
-# Legalize only the new and resized cells: every other cell is locked where it is
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
-      && [dict get $before_cells $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net whose pins changed or moved, and off the misread ones
-set reroute $misread
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net])} {
-    dict set reroute $name 1
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] ne [cell_state $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set reroute [$net getName] 1
-      }
-    }
-  }
-}
-set unwired 0
-dict for {name flag} $reroute {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    if {[dict exists $misread $name]} {
-      error "eco: net $name of the routed DEF not found"
-    }
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
-  }
-}
-eco_log "[dict size $reroute] nets to route again, $unwired wires taken off"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-eco_log "changed nets routed globally"
 
 # Route the changed nets, keeping every other wire
 proc route_changes {label} {
@@ -192,21 +109,151 @@ proc route_changes {label} {
   set violations [regexp -all -line {^\s*violation type} [exec cat $::build/reports/eco_drc.rpt]]
   eco_log "$label: detailed route with $violations violations"
 }
-route_changes routed
 
-# Save the route before the antenna round, which costs another pass of pin access over the whole block
-write_db $build/12_eco_routed.odb
+# One round: repair on the wires in the timer's view, legalize only the new and resized cells, and route again
+# every net whose pins changed or moved, with the nets listed in extra
+proc eco_round {round extra antennas} {
+  global block
+  set before_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [cell_state $inst]
+  }
+  set before_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before_pins [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
 
-# Protect long nets with diodes and route their nets again
-set antenna_nets [check_antennas -report_file $build/reports/eco_antenna.rpt]
-eco_log "$antenna_nets nets over the antenna ratio"
-if {$antenna_nets > 0} {
-  repair_antennas sg13g2_antennanp -ratio_margin 40
+  # Fill comes out first, to give new and larger cells room, and goes back at the end
+  remove_fillers
+
+  # Clock late gated branches earlier, hang the port registers that are still late higher up their trees, and
+  # read the constraints again, since the port budgets count from the mean clock arrival
+  advance_late_gated_branches -0.25
+  advance_late_port_registers 0.4
+  read_sdc $::build/sdc/tree.sdc
+  set_propagated_clock [all_clocks]
+
+  # Every cell that the repair adds or resizes serves a slew, load, setup or hold miss that it names
+  set diodes [detach_diodes]
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+  eco_log "round $round: slew and load repaired"
+  repair_timing -setup -setup_margin 0.05 -max_utilization 75
+  eco_log "round $round: setup repaired"
+  repair_timing -hold -hold_margin 0.05 -max_utilization 75
+  eco_log "round $round: hold repaired"
+  attach_diodes $diodes
+  eco_report "round $round repaired"
+  eco_misses
+  report_port_skew "round $round repaired"
+
+  # Protect long nets with diodes, on the last round's wires
+  if {$antennas} {
+    set nets [check_antennas -report_file $::build/reports/eco_antenna_before.rpt]
+    eco_log "round $round: $nets nets over the antenna ratio on the wires before this round"
+    if {$nets > 0} {
+      repair_antennas sg13g2_antennanp -ratio_margin 40
+    }
+  }
+
+  # Count the added and resized cells
+  set added 0
+  set hold_buffers 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+      incr added
+      if {[string match hold* $name]} {
+        incr hold_buffers
+      }
+    } elseif {[lindex [dict get $before_cells $name] 3] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  eco_log "round $round: $added cells added ($hold_buffers hold buffers), $resized resized"
+  set ::hold_buffers_added [expr {$::hold_buffers_added + $hold_buffers}]
+
+  # Legalize only the new and resized cells: every other cell is locked where it is
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+        && [dict get $before_cells $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
-  route_changes "diodes"
-  set antenna_nets [check_antennas -report_file $build/reports/eco_antenna.rpt]
-  eco_log "$antenna_nets nets over the antenna ratio after diodes"
+
+  # Take the wires off every net whose pins changed or moved, and off the extra ones
+  set reroute $extra
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net])} {
+      dict set reroute $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] ne [cell_state $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set reroute [$net getName] 1
+        }
+      }
+    }
+  }
+  set unwired 0
+  dict for {name flag} $reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      if {[dict exists $extra $name]} {
+        error "eco: net $name of the routed DEF not found"
+      }
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  set ::nets_rerouted [expr {$::nets_rerouted + [dict size $reroute]}]
+  eco_log "round $round: [dict size $reroute] nets to route again, $unwired wires taken off"
+  global_route -end_incremental -congestion_report_file $::build/reports/eco_congestion_$round.rpt
+  eco_log "round $round: changed nets routed globally"
+  route_changes "round $round"
 }
+
+set hold_buffers_added 0
+set nets_rerouted 0
+
+# First round, on the detailed route's extraction
+eco_round 1 $misread 0
+
+# Save the first round's route, extract it in a session of its own and read it here
+# The database in memory keeps the router's patch wires, which extraction would drop.
+write_db $build/12_eco_routed.odb
+exec env FSYNC_EXTRACT_DB=$build/12_eco_routed.odb FSYNC_EXTRACT_LABEL=first \
+  openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl > $build/reports/eco_extract_first.log 2>@1
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/eco_first_$corner.spef
+}
+eco_report "first round extracted"
+eco_misses
+report_port_skew "first round extracted"
+
+# Second round, on the first round's extraction, with antenna diodes
+eco_round 2 [dict create] 1
+set antenna_nets [check_antennas -report_file $build/reports/eco_antenna.rpt]
+eco_log "$antenna_nets nets over the antenna ratio after the second round"
 
 # Fill the rows again, with no decap cells
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -224,7 +271,8 @@ foreach corner $corners {
 }
 eco_report final
 eco_misses
+set skew_over [report_port_skew final]
 lassign $last_report setup setup_total hold hold_total slews loads fanouts
-eco_log [format "round: setup %.3f ns (total %.2f), hold %.3f ns (total %.2f), %d hold buffers, %d slew, %d capacitance and %d fanout misses, %d nets routed again, %d s" \
-  $setup $setup_total $hold $hold_total $hold_buffers $slews $loads $fanouts [dict size $reroute] \
+eco_log [format "result: setup %.3f ns (total %.2f), hold %.3f ns (total %.2f), %d hold buffers, %d slew, %d capacitance and %d fanout misses, %d port registers over, %d antenna nets, %d nets routed again, %d s" \
+  $setup $setup_total $hold $hold_total $hold_buffers_added $slews $loads $fanouts $skew_over $antenna_nets $nets_rerouted \
   [expr {[clock seconds] - $start}]]
