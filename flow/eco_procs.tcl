@@ -56,9 +56,14 @@ proc report_port_skew {label} {
 # Hang port registers that are clocked later than the window after their clock's mean higher up their tree
 # Each late port register's leaf buffer takes its clock from the nearest net above it whose arrival, plus the leaf
 # buffer's own delay, falls within the window of the mean; the climb stays below the branch's clock gate, since
-# the gate's enable is timed against its clock. Where the leaf also clocks registers that are not late, those
-# stay on a copy of the leaf buffer at the old place. Buffers left without load are removed.
+# the gate's enable is timed against its clock. Where every such net already drives eight loads, the leaf hangs on
+# a tap buffer fed from a net further up, which takes up to eight leaves. Where the leaf also clocks registers
+# that are not late, those stay on a copy of the leaf buffer at the old place. Buffers left without load are
+# removed.
 proc advance_late_port_registers {window} {
+  if {![info exists ::clock_taps]} {
+    set ::clock_taps [dict create]
+  }
   set block [ord::get_db_block]
   set means [clock_sink_means]
   set leaves [dict create]
@@ -73,6 +78,11 @@ proc advance_late_port_registers {window} {
   }
   set moved 0
   set unmoved {}
+  foreach clock [dict keys $means] {
+    if {![dict exists $::clock_taps $clock]} {
+      dict set ::clock_taps $clock {}
+    }
+  }
   dict for {leaf_name entry} $leaves {
     lassign $entry clock mean
     set leaf [$block findNet $leaf_name]
@@ -89,6 +99,7 @@ proc advance_late_port_registers {window} {
     set above [$leaf_input getNet]
     set chosen {}
     set climb {}
+    set candidates {}
     while {1} {
       set up_driver [$above getFirstOutput]
       if {$up_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$up_driver getInst] getMaster] getName]]} {
@@ -102,6 +113,9 @@ proc advance_late_port_registers {window} {
       set arrival [clock_arrival [get_pins "[[$up_driver getInst] getName]/A"]]
       set fanout [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
       lappend climb [format "%s %.3f/%d" [$parent getName] [expr {$arrival eq {} ? -1.0 : $arrival}] $fanout]
+      if {$arrival ne {}} {
+        lappend candidates [list $parent $arrival $fanout]
+      }
       if {$arrival ne {} && $fanout < 8 && $arrival + $leaf_delay <= $mean + $window - 0.15} {
         if {$arrival + $leaf_delay >= $mean - $window} {
           set chosen $parent
@@ -109,6 +123,37 @@ proc advance_late_port_registers {window} {
         break
       }
       set above $parent
+    }
+
+    # Share a tap buffer of this clock that has room, or start one on a net further up
+    set tap_parent {}
+    if {$chosen eq {}} {
+      lassign [$leaf_buffer getLocation] leaf_x leaf_y
+      foreach tap_name [dict get $::clock_taps $clock] {
+        set tap_net [$block findNet $tap_name]
+        if {$tap_net eq "NULL" || [$tap_net getFirstOutput] eq "NULL"} {
+          continue
+        }
+        set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        lassign [[[$tap_net getFirstOutput] getInst] getLocation] tap_x tap_y
+        set arrival [mean_arrival $loads]
+        if {[llength $loads] < 8 && $arrival ne {} && abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y) < 400 * [$block getDbUnitsPerMicron]
+            && $arrival + $leaf_delay <= $mean + $window - 0.15 && $arrival + $leaf_delay >= $mean - $window} {
+          set chosen $tap_net
+          break
+        }
+      }
+    }
+    if {$chosen eq {}} {
+      foreach candidate $candidates {
+        lassign $candidate net arrival fanout
+        set tapped [expr {$arrival + 0.15 + $leaf_delay}]
+        if {$fanout < 8 && $tapped <= $mean + $window - 0.15 && $tapped >= $mean - $window} {
+          set chosen $net
+          set tap_parent $net
+          break
+        }
+      }
     }
     if {$chosen eq {}} {
       lappend unmoved $leaf_name
@@ -136,12 +181,23 @@ proc advance_late_port_registers {window} {
         -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
         -buffer_name clkstay_buf_[incr ::clock_stay_added] -net_name clkstay_net_$::clock_stay_added
       # The copy takes its clock where the leaf buffer took it
-      set copy [$block findInst clkstay_buf_$::clock_stay_added]
+      # insert_buffer appends a number to the name that it is given, so the copy is found as the stayers' driver.
+      set copy [[[[lindex $stay 0] getNet] getFirstOutput] getInst]
       [$copy findITerm A] disconnect
       [$copy findITerm A] connect $old_input
     }
     $leaf_input disconnect
     $leaf_input connect $chosen
+    if {$tap_parent ne {}} {
+      set unit [$block getDbUnitsPerMicron]
+      lassign [$leaf_buffer getLocation] x y
+      insert_buffer -net [$tap_parent getName] -load_pins [get_pins "[$leaf_buffer getName]/A"] -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+        -buffer_name clktap_buf_[incr ::clock_taps_added] -net_name clktap_net_$::clock_taps_added
+      set tap_net [[$leaf_buffer findITerm A] getNet]
+      dict lappend ::clock_taps $clock [$tap_net getName]
+      eco_log "tap [[[$tap_net getFirstOutput] getInst] getName] on [$tap_parent getName] for leaf $leaf_name"
+    }
     incr moved
     remove_unloaded_clock_buffers $old_input
   }
