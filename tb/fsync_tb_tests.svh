@@ -1072,7 +1072,7 @@
     set_enable(8'h0F);
     start_locked(8'h0F, -0.5 * pulse_period_ns());
     wait_pulses(1);
-    drain_flow(8'h0D, 1);
+    drain_flow(8'h0B, 2);
     wait_pulses(1);
     while (!(u_video.line == geometry.v_active_start + 1 && u_video.pixel == geometry.h_active_start + 600)) begin
       @(posedge vid_clk);
@@ -1089,12 +1089,12 @@
       rebase_from[flow] = release_ns;
     end
     wait_pulses(2);
-    shown_before = new_frames[1];
-    restart_flow(8'h0F, 1, -0.5 * pulse_period_ns());
+    shown_before = new_frames[2];
+    restart_flow(8'h0F, 2, -0.5 * pulse_period_ns());
     wait_pulses(3);
     stop_senders();
-    if (new_frames[1] - shown_before < 2) begin
-      fail($sformatf("flow 1 shows %0d new frames after its re-enable", new_frames[1] - shown_before));
+    if (new_frames[2] - shown_before < 2) begin
+      fail($sformatf("flow 2 shows %0d new frames after its re-enable", new_frames[2] - shown_before));
     end
     check_counters(8'h0F, 1);
   endtask

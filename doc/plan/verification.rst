@@ -153,8 +153,8 @@ Runs
      - Port quiet in reset, the held answer completed with its own ``tlast`` and the next answer separate, every register at its reset value, the memory model reset with the block, correct frames afterwards
      - R7, R8; S5, S6
    * - ``reset_vid``
-     - Four flows, flow 1 disabled; ``vid_rst_n`` from mid-line until just before a pulse; flow 1 enabled a frame later
-     - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 1; a frame skipped by the refill may count as a drop or not
+     - Four flows, flow 2 disabled; ``vid_rst_n`` from mid-line until just before a pulse, while flows 0, 1 and 3 still read their frames; flow 2 enabled a frame later
+     - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 2; a frame skipped by the refill may count as a drop or not
      - R8; S6
    * - ``bist``
      - Three core resets, each after a video reset that stops the raster and each with one reference pulse: on ``core_clk`` edge 2 and edge 3 after the release, and on edge 1 with ``test_mode`` high; then ``bist_mode`` high and three runs started by a one-cycle ``bist_start``, the second with the coupling faults of staging SRAM 0 and read-ahead SRAM 2 armed
