@@ -883,6 +883,7 @@
     wait_pulses(2);
     u_memory.b_errors[1] = 1;
     u_memory.r_errors[2] = 1;
+    hold_response_queue(3);
     wait_pulses(2);
 
     // Starve the reads in the middle of active video, then clear the underrun bits
@@ -901,6 +902,42 @@
     check_counters(8'h0F, 1);
     expect_frame_errors(8'h0F);
     expect_zero_underrun();
+  endtask
+
+  // Hold the write response that completes a frame of a flow until its response queue has been full
+  // for 500 ns, so that the next burst waits for a free entry while the oldest one still holds the
+  // frame end. The flow's frames complete about 47 us before the pulse, and two packets of the next
+  // frame bring eight more bursts within 30 us. The hold ends 12 us before the pulse in any case,
+  // ahead of the next packet, which would fill the flow's staging slots.
+  task automatic hold_response_queue(int flow);
+    real pulse;
+    real full_ns;
+    int most;
+    pulse = pulse_time(pulses_seen());
+    u_memory.b_last_hold_from_ns[flow] = pulse - 55000.0;
+    u_memory.b_last_release_ns[flow] = pulse - 12000.0;
+    full_ns = -1.0;
+    most = 0;
+    while ($realtime < u_memory.b_last_release_ns[flow]) begin
+      int waiting;
+      @(posedge core_clk);
+      waiting = u_memory.b_frame[flow].size();
+      foreach (u_memory.write_flow[k]) begin
+        waiting += int'(u_memory.write_flow[k] == flow);
+      end
+      most = waiting > most ? waiting : most;
+      if (waiting >= 8 && full_ns < 0.0) begin
+        full_ns = $realtime;
+      end
+      if (full_ns >= 0.0 && $realtime >= full_ns + 500.0) begin
+        u_memory.b_last_release_ns[flow] = $realtime;
+      end
+    end
+    note($sformatf("flow %0d frame end released %0.1f us before the pulse, with up to %0d write bursts of the flow awaiting responses",
+                   flow, (pulse - $realtime) / 1000.0, most));
+    if (full_ns < 0.0) begin
+      fail($sformatf("flow %0d had only %0d write bursts awaiting responses behind its held frame end, not 8", flow, most));
+    end
   endtask
 
   // Every starved flow shows in UNDERRUN, which a write of ones clears

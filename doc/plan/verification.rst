@@ -141,8 +141,8 @@ Runs
      - Drain seen in ``FLOW_STATUS``, nothing outstanding at the port once inactive, black while disabled, the packets behind the disable counted in ``PARSE_DROPS``, new frames after the re-enable
      - R5
    * - ``axi``
-     - Short geometry with blanking, four flows; random stalls on every channel, random response latency, read data interleaved between IDs, write responses out of order across IDs, one write error (flow 1) and one read error (flow 2)
-     - The bad frame is never shown, the read error's data is shown, ``AXI_ERRORS`` and ``FRAME_ERRORS``, no underrun
+     - Short geometry with blanking, four flows; random stalls on every channel, random response latency, read data interleaved between IDs, write responses out of order across IDs, one write error (flow 1) and one read error (flow 2); the write response that completes one frame of flow 3 held until the eight response entries of flow 3 have been full for 500 ns
+     - The bad frame is never shown, the read error's data is shown, ``AXI_ERRORS`` and ``FRAME_ERRORS``, no underrun; the held frame completes once and is taken as the model decides, and the run fails if the response entries never fill
      - R7 (ordering per ID), R9 with stalls
    * - ``reset_net``
      - Four flows, flow 3 disabled; ``net_rst_n`` for 1 us in mid-frame while an answer is on ``cfg_axis``, held by the MAC after three words; a request waiting on ``rx_axis`` as the reset ends; flow 3 enabled a frame later
