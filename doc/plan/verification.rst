@@ -237,7 +237,7 @@ The twelve runs simulate 5.4 ms in all and took 35.2 s of CPU under ``signoff`` 
      - 5,414
      - 35.2
 
-Before is the ``signoff`` run of 05:09 on the merged RTL, after the run of 05:48. The two longest runs set a floor: ``workload`` must show ``LOCKED`` on all eight flows, which needs nine completions at line rate (ten pulses of 92.5 us), and ``sync`` needs ten completions of its locked flows and the fast sender's drop. ``tb/run.sh`` builds with the kit's own model of the clock gate cell, which Verilator runs more slowly than ``signoff``'s. With ``tb/run.sh`` the twelve runs took 70.4 s one after another at a load of 8 before (05:17) and 46.6 s at a load of 2 after (05:58).
+Before is the ``signoff`` run of 05:09 on the merged RTL, after the run of 05:48. The two longest runs set a floor: ``workload`` must show ``LOCKED`` on all eight flows, which needs nine completions at line rate (ten pulses of 92.5 us), and ``sync`` needs ten completions of its locked flows and the fast sender's drop. ``tb/run.sh`` builds with the kit's own model of the clock gate cell, which Verilator runs more slowly than ``signoff``'s. With ``tb/run.sh`` the twelve runs took 70.4 s one after another at a load of 8 before (05:17) and 46.6 s at a load of 2 after (05:58). On a busier machine the same runs took 32.9 s of CPU at a load of about 9 (``signoff run --only bench``, 19:15) and 37.5 s at a load of 13 to 15 (19:39), of which ``workload`` took 7.1 s and ``sync`` 6.0 s, so the margin to the limit of 40 s is under a tenth there. Every other run also waits for a whole number of pulses that its own checks need, and the set-up before the first frame starts costs about half a pulse period in each run.
 
 March order
 ~~~~~~~~~~~
@@ -323,13 +323,19 @@ The frame choice, counter, raster and reset checks were seen failing on the bloc
    * - Write round robin: bit 6 of the pointer mask stuck at 1
      - ``virus``
      - AW order 0 1 2 3 4 5 7 0 1 2 3 4 5 7 6 6
+   * - Frame pointer manager: the reader of flow 1 never marked busy
+     - ``reset_vid``
+     - Flow 1's pixels wrong in the four frames after the video reset
+   * - Scheduler: the frame-end flag of flow 3 written into its next response entry in every cycle
+     - ``axi``
+     - Flow 3 loses the held frame end, and ``FRAME_DROPS`` reads 3 where the model counts 0
 
 What the bench does not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Scan shift and the four-state check of the control outputs after reset are separate scripts, because Verilator has two states and the bench holds ``scan_en`` low. ``test_mode`` is raised only in ``bist``, for the reset bypass.
 * A BIST failure cannot be provoked from the ports. The bench provokes it through the coupling faults of the single-port SRAM model only, so the two-port macros are never seen failing there. The unit testbench under Memory BIST shows the collars failing on stuck bits, one of them in a two-port macro.
-* Five one-bit changes that the mutation check draws leave every port as it is, so no test can catch them, and ``signoff``'s prover leaves them undecided within its time on the whole block. The ingress SRAM wrapper may capture DOUT in every cycle, because the macro changes DOUT only on a read. A BIST read changes it too, so this change shows only if BIST runs while the ingress reader holds a word in the capture register for the parser, that is in the middle of a packet, and the interface leaves functional operation undefined while ``bist_mode`` is high. Once traffic has stopped the reader holds no word, and its first read after a BIST run loads the register again, so a BIST run between two stretches of traffic does not show the change either. The answer FIFO's committed pointer needs no reset, because the flush handshake clears it in the clock edges during and after every core reset. An inverted bit 1 of the reference pulse stretch counter makes it count 1, 2, 3, 0 instead of 3, 2, 1, 0, which is still a stretch of four cycles. A clear of a flow may keep its buffers' failed flags, since a flag is read only while its buffer is written and the allocation that starts the write clears it. With the bank gates the draw also brings the request tag of the configuration unit without its reset, which no test can catch either, because every path to the answer header passes the request header, which loads the tag, also after a core reset in the middle of a request. ``tb/formal/equivalent_mutants.py`` proves the last four equivalent with SymbiYosys, but ``signoff`` does not count those proofs.
+* Five one-bit changes that the mutation check draws leave every port as it is, so no test can catch them, and ``signoff``'s prover leaves them undecided within its time on the whole block. The ingress SRAM wrapper may capture DOUT in every cycle, because the macro changes DOUT only on a read. A BIST read changes it too, so this change shows only if BIST runs while the ingress reader holds a word in the capture register for the parser, that is in the middle of a packet, and the interface leaves functional operation undefined while ``bist_mode`` is high. Once traffic has stopped the reader holds no word, and its first read after a BIST run loads the register again, so a BIST run between two stretches of traffic does not show the change either. The answer FIFO's committed pointer needs no reset, because the flush handshake clears it in the clock edges during and after every core reset. An inverted bit 1 of the reference pulse stretch counter makes it count 1, 2, 3, 0 instead of 3, 2, 1, 0, which is still a stretch of four cycles. A clear of a flow may keep its buffers' failed flags, since a flag is read only while its buffer is written and the allocation that starts the write clears it. With the bank gates the draw also brings the request tag of the configuration unit without its reset, which no test can catch either, because every path to the answer header passes the request header, which loads the tag, also after a core reset in the middle of a request. ``tb/formal/equivalent_mutants.py`` proves the last four equivalent with SymbiYosys, but ``signoff`` does not count those proofs. A larger ``patience`` does not help, because the prover's limit of 42 s of CPU a mutant stays as it is (``patience = 10``, run of 19:17, which left the same five survivors).
 * R10, R11 and R13 are layout and timing findings, covered by the flow and sign-off runs.
 * A bank gate or the parser gate that never shuts changes no port, only the power. The unit testbenches count the gated edges instead. ``config_tb`` requires one register edge per write, and ``parser_tb`` requires no parser edge in 100 idle cycles.
 * Frames with more than two sample row data headers never occur with 3,200-byte rows and packets under 1,500 bytes.

@@ -30,7 +30,7 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 | Final netlist against synthesis | proved equal | proved (equiv, 6 of 6) on the balance run's detailed route | partial sign-off of 16:06 |
 | Memory BIST on the final netlist | passes | passes on the detailed route's netlist of the balance run, including the two armed coupling faults (gatesim, `+test=bist`) | partial sign-off of 16:06 on the balance run's detailed route |
 | Line and branch coverage | 90% each | 96.9% lines, 94.5% branches, the same by the main bench alone (96.8% and 94.5% before the bench was shortened again) | `signoff` run of 05:48; run of 03:34; clean whole run |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 25 of 30 (83.3%), all by the main bench, and 17 of 20 (85%) in control, on the bank-gate RTL; four of the five survivors proved equivalent by `tb/formal/equivalent_mutants.py`, which `signoff` does not count | `signoff` run of 05:48 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 25 of 30 (83.3%), all by the main bench, and 19 of 20 (95%) in control, on the bank-gate RTL; four of the five survivors proved equivalent by `tb/formal/equivalent_mutants.py`, which `signoff` does not count | `signoff run --only mutants`, 19:42 |
 | First write beat after grant | within 5 core cycles | 4 cycles in all 14,458 bursts with a free credit (19,047 with the earlier short geometry) | `scripts/w_latency.sh`, 03:57 |
 | Scan shift through all eight chains | every chain returns its pattern | all eight chains return their pattern on the closure run's `final.v` | `scripts/scan_shift.sh` on the closure run, between 08:09 and 08:38 |
 | Control outputs after reset, four-state | none unknown | none unknown on the closure run's `final.v` | `scripts/reset_xcheck.sh` on the closure run, between 08:09 and 08:38 |
@@ -80,8 +80,8 @@ These are the misses of the partial `signoff` run of 16:06 on 21 December on the
 - The idle ratio has not been measured on a routed netlist of the bank-gate RTL, since no hand-off SPEF was built for this layout. On synthesized netlists the gates take idle from 42.3% to 16.9% of the workload, still above 15%.
 - `scripts/power_ratio.sh` counts only pins that take activity from the dump and prints each clock's period against the constraints (`runs/08_power_split.rst`). The 6.542 ns period read from an earlier dump did not reproduce, and OpenSTA may count a flip-flop's clock pin twice where the kit's Liberty has an internal power group without a `when` condition (idle 23.4 against workload 110.1 mW, 21.3%, with that read out), which rests on reading the Liberty and no second tool.
 - DRC, LVS and the RTL proof were not run on this layout. The DRC deck's extra rules take over three hours on the 5.85 mm2 core.
-- Five mutants of the 'all' draw survive on the bank-gate RTL and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count, so the score is 25 of 30 (83.3%) by the main bench, below the bar of 85%. Three control mutants survive as well (17 of 20).
-- The bench's twelve runs took 35.2 s of CPU under `signoff` (run of 05:48) against the limit of 40 s. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
+- Five mutants of the 'all' draw survive on the bank-gate RTL and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count, so the score is 25 of 30 (83.3%) by the main bench, below the bar of 85%. `signoff`'s prover stops each of them after 42 s of CPU, also with `patience = 10`. One control mutant survives as well (19 of 20). It makes the raster take the vertical sync width in every cycle but the restart, which changes vsync only if a line start falls between a reference pulse that follows a write of `V_SYNC_WIDTH` and the raster restart two video cycles later, and no run places a pulse there.
+- The bench's twelve runs took 32.9 s of CPU under `signoff` at a load of about 9 and 37.5 s at a load of 13 to 15 (runs of 19:15 and 19:39), against the limit of 40 s. `workload` and `sync`, which need nine completions for `LOCKED`, take 13.1 s of that. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
 - The design has 2.7 times the planned cell count. The eight scan chains are unbalanced (3,213 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
 - `make handoff` now writes one SPEF and one Liberty model per corner, each corner in a session of its own (with a `_min` model of the shortest clock-to-output arcs), and the mode SDCs with ideal clocks. On copies of the balance run's detailed route (`final_drt`, no ECO) it built every view and `scripts/check_handoff.sh` passed; the models lay within 2.0 ps of the block's own timing at every corner, and the bad-input run caught 47 of 47 corrupted views. The views have not been built from a final database of the whole flow, and `make signoff` has not run whole since commit ab30d9b.
 - `flow/clock_procs.tcl` still holds the procedure that moved late port registers to an earlier net (attempt 3 of the record), which no stage calls; it was left in place so that the running stages kept their content stamps.
