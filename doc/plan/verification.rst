@@ -141,8 +141,8 @@ Runs
      - Drain seen in ``FLOW_STATUS``, nothing outstanding at the port once inactive, black while disabled, the packets behind the disable counted in ``PARSE_DROPS``, new frames after the re-enable
      - R5
    * - ``axi``
-     - Short geometry with blanking, four flows; random stalls on every channel, random response latency, read data interleaved between IDs, write responses out of order across IDs, one write error (flow 1) and one read error (flow 2)
-     - The bad frame is never shown, the read error's data is shown, ``AXI_ERRORS`` and ``FRAME_ERRORS``, no underrun
+     - Short geometry with blanking, four flows; random stalls on every channel, random response latency, read data interleaved between IDs, write responses out of order across IDs, one write error (flow 1) and one read error (flow 2); the write response that completes one frame of flow 3 held until the eight response entries of flow 3 have been full for 500 ns
+     - The bad frame is never shown, the read error's data is shown, ``AXI_ERRORS`` and ``FRAME_ERRORS``, no underrun; the held frame completes once and is taken as the model decides, and the run fails if the response entries never fill
      - R7 (ordering per ID), R9 with stalls
    * - ``reset_net``
      - Four flows, flow 3 disabled; ``net_rst_n`` for 1 us in mid-frame while an answer is on ``cfg_axis``, held by the MAC after three words; a request waiting on ``rx_axis`` as the reset ends; flow 3 enabled a frame later
@@ -153,8 +153,8 @@ Runs
      - Port quiet in reset, the held answer completed with its own ``tlast`` and the next answer separate, every register at its reset value, the memory model reset with the block, correct frames afterwards
      - R7, R8; S5, S6
    * - ``reset_vid``
-     - Four flows, flow 1 disabled; ``vid_rst_n`` from mid-line until just before a pulse; flow 1 enabled a frame later
-     - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 1; a frame skipped by the refill may count as a drop or not
+     - Four flows, flow 2 disabled; ``vid_rst_n`` from mid-line until just before a pulse, while flows 0, 1 and 3 still read their frames; flow 2 enabled a frame later
+     - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 2; a frame skipped by the refill may count as a drop or not
      - R8; S6
    * - ``bist``
      - Three core resets, each after a video reset that stops the raster and each with one reference pulse: on ``core_clk`` edge 2 and edge 3 after the release, and on edge 1 with ``test_mode`` high; then ``bist_mode`` high and three runs started by a one-cycle ``bist_start``, the second with the coupling faults of staging SRAM 0 and read-ahead SRAM 2 armed
@@ -237,7 +237,7 @@ The twelve runs simulate 5.4 ms in all and took 35.2 s of CPU under ``signoff`` 
      - 5,414
      - 35.2
 
-Before is the ``signoff`` run of 05:09 on the merged RTL, after the run of 05:48. The two longest runs set a floor: ``workload`` must show ``LOCKED`` on all eight flows, which needs nine completions at line rate (ten pulses of 92.5 us), and ``sync`` needs ten completions of its locked flows and the fast sender's drop. ``tb/run.sh`` builds with the kit's own model of the clock gate cell, which Verilator runs more slowly than ``signoff``'s. With ``tb/run.sh`` the twelve runs took 70.4 s one after another at a load of 8 before (05:17) and 46.6 s at a load of 2 after (05:58).
+Before is the ``signoff`` run of 05:09 on the merged RTL, after the run of 05:48. The two longest runs set a floor: ``workload`` must show ``LOCKED`` on all eight flows, which needs nine completions at line rate (ten pulses of 92.5 us), and ``sync`` needs ten completions of its locked flows and the fast sender's drop. ``tb/run.sh`` builds with the kit's own model of the clock gate cell, which Verilator runs more slowly than ``signoff``'s. With ``tb/run.sh`` the twelve runs took 70.4 s one after another at a load of 8 before (05:17) and 46.6 s at a load of 2 after (05:58). On a busier machine the same runs took 32.9 s of CPU at a load of about 9 (``signoff run --only bench``, 19:15) and 37.5 s at a load of 13 to 15 (19:39), of which ``workload`` took 7.1 s and ``sync`` 6.0 s, so the margin to the limit of 40 s is under a tenth there. Every other run also waits for a whole number of pulses that its own checks need, and the set-up before the first frame starts costs about half a pulse period in each run.
 
 March order
 ~~~~~~~~~~~
@@ -323,13 +323,19 @@ The frame choice, counter, raster and reset checks were seen failing on the bloc
    * - Write round robin: bit 6 of the pointer mask stuck at 1
      - ``virus``
      - AW order 0 1 2 3 4 5 7 0 1 2 3 4 5 7 6 6
+   * - Frame pointer manager: the reader of flow 1 never marked busy
+     - ``reset_vid``
+     - Flow 1's pixels wrong in the four frames after the video reset
+   * - Scheduler: the frame-end flag of flow 3 written into its next response entry in every cycle
+     - ``axi``
+     - Flow 3 loses the held frame end, and ``FRAME_DROPS`` reads 3 where the model counts 0
 
 What the bench does not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Scan shift and the four-state check of the control outputs after reset are separate scripts, because Verilator has two states and the bench holds ``scan_en`` low. ``test_mode`` is raised only in ``bist``, for the reset bypass.
 * A BIST failure cannot be provoked from the ports. The bench provokes it through the coupling faults of the single-port SRAM model only, so the two-port macros are never seen failing there. The unit testbench under Memory BIST shows the collars failing on stuck bits, one of them in a two-port macro.
-* Five one-bit changes that the mutation check draws leave every port as it is, so no test can catch them, and ``signoff``'s prover leaves them undecided within its time on the whole block. The ingress SRAM wrapper may capture DOUT in every cycle, because the macro changes DOUT only on a read. A BIST read changes it too, so this change shows only if BIST runs while the ingress reader holds a word in the capture register for the parser, that is in the middle of a packet, and the interface leaves functional operation undefined while ``bist_mode`` is high. Once traffic has stopped the reader holds no word, and its first read after a BIST run loads the register again, so a BIST run between two stretches of traffic does not show the change either. The answer FIFO's committed pointer needs no reset, because the flush handshake clears it in the clock edges during and after every core reset. An inverted bit 1 of the reference pulse stretch counter makes it count 1, 2, 3, 0 instead of 3, 2, 1, 0, which is still a stretch of four cycles. A clear of a flow may keep its buffers' failed flags, since a flag is read only while its buffer is written and the allocation that starts the write clears it. With the bank gates the draw also brings the request tag of the configuration unit without its reset, which no test can catch either, because every path to the answer header passes the request header, which loads the tag, also after a core reset in the middle of a request. ``tb/formal/equivalent_mutants.py`` proves the last four equivalent with SymbiYosys, but ``signoff`` does not count those proofs.
+* Five one-bit changes that the mutation check draws leave every port as it is, so no test can catch them, and ``signoff``'s prover leaves them undecided within its time on the whole block. The ingress SRAM wrapper may capture DOUT in every cycle, because the macro changes DOUT only on a read. A BIST read changes it too, so this change shows only if BIST runs while the ingress reader holds a word in the capture register for the parser, that is in the middle of a packet, and the interface leaves functional operation undefined while ``bist_mode`` is high. Once traffic has stopped the reader holds no word, and its first read after a BIST run loads the register again, so a BIST run between two stretches of traffic does not show the change either. The answer FIFO's committed pointer needs no reset, because the flush handshake clears it in the clock edges during and after every core reset. An inverted bit 1 of the reference pulse stretch counter makes it count 1, 2, 3, 0 instead of 3, 2, 1, 0, which is still a stretch of four cycles. A clear of a flow may keep its buffers' failed flags, since a flag is read only while its buffer is written and the allocation that starts the write clears it. With the bank gates the draw also brings the request tag of the configuration unit without its reset, which no test can catch either, because every path to the answer header passes the request header, which loads the tag, also after a core reset in the middle of a request. ``tb/formal/equivalent_mutants.py`` proves the last four equivalent with SymbiYosys, but ``signoff`` does not count those proofs. A larger ``patience`` does not help, because the prover's limit of 42 s of CPU a mutant stays as it is (``patience = 10``, run of 19:17, which left the same five survivors).
 * R10, R11 and R13 are layout and timing findings, covered by the flow and sign-off runs.
 * A bank gate or the parser gate that never shuts changes no port, only the power. The unit testbenches count the gated edges instead. ``config_tb`` requires one register edge per write, and ``parser_tb`` requires no parser edge in 100 idle cycles.
 * Frames with more than two sample row data headers never occur with 3,200-byte rows and packets under 1,500 bytes.
