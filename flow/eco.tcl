@@ -1,27 +1,30 @@
-# Routed ECO: slew, load, setup, hold, port register skew and antennas repaired on the extracted wires of the
-# detailed route, and only the nets that the repair touched routed again, in two rounds
-# The first round repairs on the detailed route's extraction. New nets have no extracted wires in the repair's
-# view, so the second round extracts the first round's route, repairs what is left, adds antenna diodes, and
-# routes once more.
+# Routed ECO round: slew, load, setup, hold, port register skew and antennas repaired on the extracted wires of
+# the routed database, and only the nets that the repair touched routed again
+# The first round (12_eco1) repairs on the detailed route's extraction. New nets have no extracted wires in the
+# repair's view, so the second round (12_eco) extracts the first round's route, repairs what is left, adds
+# antenna diodes, routes once more and fills the rows. Each round is a stage of its own, so that the second can
+# start again from the first round's database.
 
 source flow/load.tcl
 source flow/extract.tcl
 source flow/clock_procs.tcl
 source flow/eco_procs.tcl
 set start [clock seconds]
+set input [dict get {1 11_drt 2 12_eco1} $round_number]
+set output [dict get {1 12_eco1 2 12_eco} $round_number]
 
 proc eco_log {text} {
-  puts [format "eco: %5d s  %s" [expr {[clock seconds] - $::start}] $text]
+  puts [format "%s: %5d s  %s" [dict get {1 eco_first 2 eco_second} $::round_number] [expr {[clock seconds] - $::start}] $text]
 }
 
-# Extract the detailed route in a session of its own
+# Extract the routed database in a session of its own
 # Extraction rewrites every wire of the database in memory and drops the router's patch wires, so it must not
 # run ahead of routing in this session.
-exec env FSYNC_EXTRACT_DB=$build/11_drt.odb FSYNC_EXTRACT_LABEL=routed \
-  openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl > $build/reports/eco_extract.log 2>@1
-eco_log "detailed route extracted"
+exec env FSYNC_EXTRACT_DB=$build/$input.odb FSYNC_EXTRACT_LABEL=$input \
+  openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl > $build/reports/eco_extract_$input.log 2>@1
+eco_log "$input extracted"
 
-read_db $build/11_drt.odb
+read_db $build/$input.odb
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc $build/sdc/tree.sdc
@@ -29,7 +32,7 @@ set_propagated_clock [all_clocks]
 set_max_fanout 8 [current_design]
 set block [ord::get_db_block]
 foreach corner $corners {
-  read_spef -corner $corner $build/reports/eco_routed_$corner.spef
+  read_spef -corner $corner $build/reports/eco_${input}_$corner.spef
 }
 
 # Count the pins that break one electrical limit, with the antenna diodes set aside as sign-off sets them
@@ -70,14 +73,14 @@ report_port_skew extracted
 # detailed_route with DRT-1010. Extraction writes such paths when it reorders the wires, so a database saved
 # after an extraction has them (2,282 nets of the first ECO layout). These nets are routed again with the
 # repaired ones.
-write_def $build/reports/eco_routed.def
+write_def $build/reports/eco_$input.def
 set misread [dict create]
-foreach line [split [exec python3 scripts/def_misread.py $build/reports/eco_routed.def 2>@stderr] "\n"] {
+foreach line [split [exec python3 scripts/def_misread.py $build/reports/eco_$input.def 2>@stderr] "\n"] {
   if {$line ne ""} {
     dict set misread [lindex [split $line " "] 0] 1
   }
 }
-file delete $build/reports/eco_routed.def
+file delete $build/reports/eco_$input.def
 eco_log "[dict size $misread] nets turn into an extended point"
 
 # Record each cell's place and size and each net's pins
@@ -131,6 +134,7 @@ proc eco_round {round extra antennas} {
 
   # Clock late gated branches earlier, hang the port registers that are still late higher up their trees, and
   # read the constraints again, since the port budgets count from the mean clock arrival
+  upsize_slow_clock_drivers 0.12
   advance_late_gated_branches -0.25
   advance_late_port_registers 0.4
   read_sdc $::build/sdc/tree.sdc
@@ -148,15 +152,6 @@ proc eco_round {round extra antennas} {
   eco_report "round $round repaired"
   eco_misses
   report_port_skew "round $round repaired"
-
-  # Protect long nets with diodes, on the last round's wires
-  if {$antennas} {
-    set nets [check_antennas -report_file $::build/reports/eco_antenna_before.rpt]
-    eco_log "round $round: $nets nets over the antenna ratio on the wires before this round"
-    if {$nets > 0} {
-      repair_antennas sg13g2_antennanp -ratio_margin 40
-    }
-  }
 
   # Count the added and resized cells
   set added 0
@@ -191,6 +186,18 @@ proc eco_round {round extra antennas} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # Protect long nets with diodes, on the wires before this round
+  # The new and resized cells must be legal first: the diode repair reads pin access on every changed cell, and
+  # stopped with DRT-0073 on a hold buffer that was not yet legalized.
+  if {$antennas} {
+    set nets [check_antennas -report_file $::build/reports/eco_antenna_before.rpt]
+    eco_log "round $round: $nets nets over the antenna ratio on the wires before this round"
+    if {$nets > 0} {
+      repair_antennas sg13g2_antennanp -ratio_margin 40
+      check_placement -verbose
+    }
+  }
 
   # Take the wires off every net whose pins changed or moved, and off the extra ones
   set reroute $extra
@@ -234,24 +241,13 @@ proc eco_round {round extra antennas} {
 
 set hold_buffers_added 0
 set nets_rerouted 0
-
-# First round, on the detailed route's extraction
-eco_round 1 $misread 0
-
-# Save the first round's route, extract it in a session of its own and read it here
-# The database in memory keeps the router's patch wires, which extraction would drop.
-write_db $build/12_eco_routed.odb
-exec env FSYNC_EXTRACT_DB=$build/12_eco_routed.odb FSYNC_EXTRACT_LABEL=first \
-  openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl > $build/reports/eco_extract_first.log 2>@1
-foreach corner $corners {
-  read_spef -corner $corner $build/reports/eco_first_$corner.spef
+eco_round $round_number $misread [expr {$round_number == 2}]
+if {$round_number == 1} {
+  write_db $build/$output.odb
+  eco_log [format "round 1: %d hold buffers, %d nets routed again, %d s" $hold_buffers_added $nets_rerouted \
+    [expr {[clock seconds] - $start}]]
+  exit
 }
-eco_report "first round extracted"
-eco_misses
-report_port_skew "first round extracted"
-
-# Second round, on the first round's extraction, with antenna diodes
-eco_round 2 [dict create] 1
 set antenna_nets [check_antennas -report_file $build/reports/eco_antenna.rpt]
 eco_log "$antenna_nets nets over the antenna ratio after the second round"
 
@@ -264,7 +260,7 @@ check_placement -verbose
 # Extraction drops the router's patch wires from the database in memory, which leaves minimum-area
 # violations behind, so the database is written first: the first layout of this stage, written after it,
 # had 18,904 minimum-area misses on Metal2 to Metal4 in sign-off's routing check.
-write_db $build/12_eco.odb
+write_db $build/$output.odb
 extract_routed eco
 foreach corner $corners {
   read_spef -corner $corner $build/reports/eco_eco_$corner.spef

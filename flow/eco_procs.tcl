@@ -188,6 +188,7 @@ proc advance_late_port_registers {window} {
     }
     $leaf_input disconnect
     $leaf_input connect $chosen
+    strengthen_clock_driver $chosen sg13g2_buf_8
     if {$tap_parent ne {}} {
       set unit [$block getDbUnitsPerMicron]
       lassign [$leaf_buffer getLocation] x y
@@ -328,4 +329,53 @@ proc advance_late_gated_branches {hold_floor} {
     }
     eco_log "gate [$gate getName]: $best of [expr {[llength $chain] - 1}] delay buffers taken out"
   }
+}
+
+# Give a clock net's driving buffer at least the given drive
+# A net above a leaf that takes more leaves drives longer wires: on the first round's route, a four-drive pair
+# buffer that took eight leaves gave edges of 351 ps and 0.39 ns of delay at the slow corner.
+proc strengthen_clock_driver {net cell} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set now [lsearch $sizes [[$inst getMaster] getName]]
+  if {$now < 0 || $now >= [lsearch $sizes $cell]} {
+    return 0
+  }
+  replace_cell [$inst getName] $cell
+  return 1
+}
+
+# Size up the clock buffers whose output edge is slower than the limit at the slow corner, one step a pass
+proc upsize_slow_clock_drivers {limit} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set total 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set count 0
+    foreach net [clock_tree_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set now [lsearch $sizes [[$inst getMaster] getName]]
+      if {$now < 0 || $now == [llength $sizes] - 1} {
+        continue
+      }
+      set slew [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] slew_max_rise]
+      if {[string is double -strict $slew] && $slew > $limit} {
+        replace_cell [$inst getName] [lindex $sizes [expr {$now + 1}]]
+        incr count
+      }
+    }
+    eco_log "pass $pass: $count clock buffers with edges over [format %.3f $limit] ns sized up"
+    incr total $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $total
 }
