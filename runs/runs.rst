@@ -149,3 +149,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 124,239 placed cells
      - 2,880.96 x 2,060.10
      - clock branches, port registers and the SRAM BIST clocks
+   * - 21:57 ECO in two rounds (21 December)
+     - fd2102a (first round with the ECO stage of a2a0970, second with c33381f, by hand)
+     - ECO of the clock balance run's detailed route, final stage run on it by hand, sign-off of every check but DRC, coverage and mutants
+     - -0.524 (sign-off, slow corner)
+     - -10.1
+     - -0.0085 ns (fast corner), 2 endpoints; met at slow and typical
+     - 0 (global route)
+     - not run (LVS passed on the detailed route)
+     - 124,723 placed cells
+     - 2,880.96 x 2,060.10
+     - ECO in two rounds, port register skew and the shared storage branch

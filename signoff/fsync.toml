@@ -3,6 +3,9 @@
 include = "signoff/fsync.limits.toml"
 design = "design.json"
 
+# The extra rules of the DRC deck take over three hours on the 5.85 mm2 core, past the time-out of three
+patience = 4
+
 # The layout to judge; -D stage=8_dpl reads an earlier stage while the flow grows
 [vars]
 stage = "final"
