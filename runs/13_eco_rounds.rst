@@ -156,7 +156,7 @@ The stage took 2,885 s and 10.9 GB. The final stage's script, the GDS stream and
 Sign-off
 --------
 
-``signoff`` judged the result (``build/signoff/final``, 10 jobs, started 21:57) with ``--only`` every check but ``drc``, ``coverage``, ``mutants`` and the project checks. Its figures match the ECO stage's own extraction to the picosecond (setup -0.524 ns, TNS -10.13 ns, hold -0.008 ns). The ``clocks`` check failed only on the pending row that it no longer needed, and the row was removed.
+``signoff`` judged the result (``build/signoff/final``, 10 jobs, started 21:57, 3,292 s to its last check) with ``--only`` every check but ``drc``, ``coverage``, ``mutants`` and the project checks. It ended ``SIGNOFF FAIL fsync (not signed off): 21 passed; failed: clocks; open: antenna, slack, electrical``; ``rtl`` (6 of 6), ``goals``, ``exceptions``, ``equiv`` and ``gatesim`` passed. Its figures match the ECO stage's own extraction to the picosecond (setup -0.524 ns, TNS -10.13 ns, hold -0.008 ns). The ``clocks`` check failed only on the pending row that it no longer needed, and the row was removed.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ Sign-off
      - met at slow and typical; -0.0085 ns at fast, 2 endpoints
      - -0.177, -0.129, -0.090 ns
    * - Port register skew and clock slew
-     - met in every mode at every corner
+     - met in every mode at every corner; at the slow corner 0.461 ns on ``core_clk`` (mean 4.998 ns, 0 of 660 over), 0.319 ns on ``net_clk``, 0.373 ns on ``vid_clk``
      - 0.778 ns on ``core_clk`` (183 over), 0.607 ns on ``vid_clk``
    * - Slew, capacitance
      - 1 slew pin (SRAM ``A_DIN[16]``, 0.648 against 0.595 ns), 5 capacitance pins (SRAM ``A_DOUT`` up to 75.2 fF against 64)
@@ -191,6 +191,8 @@ Sign-off
    * - Gate-level bench, equivalence, crossings, structure, power, ir, sdc, constrained
      - pass (gatesim 24 of 24)
      - pass
+
+Hold buffers added per stage: 1,587 in the clock tree stage (clock balance run), 657 in the ECO's first round and 374 in its second.
 
 The virus power groups were summed from ``signoff``'s ``power/instances.tsv`` as in the clock balance run, with the ECO's ``clkstay_buf_`` and ``clktap_buf_`` cells counted as clock cells. The IR maps from this run's voltage files (``scripts/ir_map.py``) put both peaks in the west logic, at the core clock's delay chains (``delaybuf_244_core_clk`` and ``delaybuf_247_core_clk``), not at the aligner's or staging banks:
 

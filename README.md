@@ -17,7 +17,7 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 | Setup, `func` and `bist` | met at every corner | -0.524 ns at the slow corner, 54 of 41,898 endpoints, TNS -10.13 ns: 41 capture registers of the ingress SRAMs' read data (worst `u_ingress_ram[1]` `B_DOUT[29]` to `u_collar.captured[29]`) and 13 of the aligner's partial-word registers; -0.434 ns and TNS -80.6 ns on the bare detailed route | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
 | Setup, `shift` (every clock 40 ns) | met | met | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
 | Hold, every mode | met at every corner | met at the slow and typical corners; -0.0085 ns at the fast corner on 2 endpoints (scan path `u_ingress_ram[0].u_collar.captured[30]` to `u_aligner.context_reg[197]/SCD`); reset removal met | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Clock slew and port register skew | 150 ps at typical; within 0.5 ns of the mean | both met at every corner and in every mode; the ECO stage's own view read the worst `core_clk` port register 0.386 ns after the mean of all sinks in its derated view (the clock balance run's detailed route had 0.778 ns, 183 over) | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
+| Clock slew and port register skew | 150 ps at typical; within 0.5 ns of the mean | both met at every corner and in every mode: port register skew at the slow corner 0.461 ns on `core_clk` (0 of 660 over), 0.319 ns on `net_clk` and 0.373 ns on `vid_clk` (the clock balance run's detailed route had 0.778 ns on `core_clk`, 183 over) | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
 | Slew, capacitance and fanout limits | none over | fanout met; 1 pin over slew (`u_staging_ram[0]` `A_DIN[16]`, 0.648 ns against 0.595) and 5 SRAM `A_DOUT` pins over capacitance (up to 75.2 fF against 64) at the slow corner, 2 of them at the typical corner | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
 | Router violations, global route overflow, routing rules | none | router 0 violations after both ECO rounds, global route overflow 0, sign-off's routing rules clean (6 of 6) | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
 | Antennas | none | 15 nets over the ratio (worst 285.71 against 200), after 153 diodes in the ECO's second round | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
