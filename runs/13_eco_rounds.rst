@@ -213,3 +213,15 @@ The virus power groups were summed from ``signoff``'s ``power/instances.tsv`` as
 The same script on the bare detailed route's netlist with sign-off's typical SPEF gave 11.1% (19.377 against 174.906 mW, run started 18:50). The bank gates thus meet the idle target on a routed netlist; the ungated ``core_clk`` tree (9.7 mW) and its 905 ungated flip-flops (5.2 mW) are most of what is left in idle.
 
 DRC was run only on the bare detailed route (``signoff --only drc,lvs``, 18:50, 2 jobs): the GDS matched the database, but the deck's extra rules had not finished after the 180-minute time-out. ``patience = 4`` in ``signoff/fsync.toml`` now allows 240 minutes.
+
+Hand-off views
+--------------
+
+``make handoff -j 3`` built every view from copies of this result's ``final.odb`` and ``final.gds`` (``FSYNC_FINAL`` pointed at the copies, so that ``make`` did not rebuild the flow; 475 s of tool time at 3 threads, 23:00), and ``scripts/check_handoff.sh`` passed all 92 of its checks. The timing models against the block's own timing on its extracted parasitics, tolerance 10 ps:
+
+::
+
+   check_handoff: ok    slow model against the block on 2124 arcs, worst model minus block slack: input hold +0.0 ps (mem_rdata[135]), input setup -0.0 ps (mem_rdata[101]), output hold -1.7 ps (vout_data[10]), output setup +1.9 ps (vout_data[10]); tolerance 10 ps
+   check_handoff: ok    typ model against the block on 2124 arcs, worst model minus block slack: input hold -0.0 ps (mem_rdata[110]), input setup -0.0 ps (mem_rdata[45]), output hold -1.7 ps (vout_data[12]), output setup +1.9 ps (vout_data[104]); tolerance 10 ps
+   check_handoff: ok    fast model against the block on 2124 arcs, worst model minus block slack: input hold -0.0 ps (mem_rdata[100]), input setup -0.0 ps (mem_rdata[249]), output hold -1.9 ps (vout_data[62]), output setup +2.2 ps (vout_data[62]); tolerance 10 ps
+   check_handoff: PASS

@@ -83,5 +83,5 @@ These are the misses of the `signoff` run of 21:57 on 21 December on the ECO res
 - Five mutants of the 'all' draw survive on the bank-gate RTL and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count, so the score is 25 of 30 (83.3%) by the main bench, below the bar of 85%. `signoff`'s prover stops each of them after 42 s of CPU, also with `patience = 10`. One control mutant survives as well (19 of 20). It makes the raster take the vertical sync width in every cycle but the restart, which changes vsync only if a line start falls between a reference pulse that follows a write of `V_SYNC_WIDTH` and the raster restart two video cycles later, and no run places a pulse there.
 - The bench's twelve runs took 32.9 s of CPU under `signoff` at a load of about 9 and 37.5 s at a load of 13 to 15 (runs of 19:15 and 19:39), against the limit of 40 s. `workload` and `sync`, which need nine completions for `LOCKED`, take 13.1 s of that. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
 - The design has 2.7 times the planned cell count. The eight scan chains are unbalanced (3,213 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
-- `make handoff` now writes one SPEF and one Liberty model per corner, each corner in a session of its own (with a `_min` model of the shortest clock-to-output arcs), and the mode SDCs with ideal clocks. On copies of the balance run's detailed route (`final_drt`, no ECO) it built every view and `scripts/check_handoff.sh` passed; the models lay within 2.0 ps of the block's own timing at every corner, and the bad-input run caught 47 of 47 corrupted views. The views have not been built from a final database of the whole flow, and `make signoff` has not run whole since commit ab30d9b.
+- `make handoff` writes one SPEF and one Liberty model per corner, each corner in a session of its own (with a `_min` model of the shortest clock-to-output arcs), and the mode SDCs with ideal clocks. On copies of the ECO result it built every view and `scripts/check_handoff.sh` passed all 92 checks; the models lay within 2.2 ps of the block's own timing at every corner (`runs/13_eco_rounds.rst`). The bad-input run (47 of 47 corrupted views caught) was made on the views of the bare detailed route. `make signoff` has not run whole since commit ab30d9b, so no release has been declared.
 - `flow/clock_procs.tcl` still holds the procedure that moved late port registers to an earlier net (attempt 3 of the record), which no stage calls; it was left in place so that the running stages kept their content stamps.
