@@ -383,4 +383,4 @@ Hand-off files
    * - ``fsync_func.sdc``, ``fsync_shift.sdc``, ``fsync_bist.sdc``
      - The constraints of each mode, with the port budgets resolved against the routed clock tree and written out as values, so that they need none of the project's scripts
 
-No release run has been made yet, and its run record and commit will be named here when it is. The hand-off files were last built by the whole run from a clean checkout of commit ab30d9b (run record "Whole flow and sign-off from a clean checkout"), whose layout has since been replaced, and were not built for the closure run.
+No release run has been made yet, and its run record and commit will be named here when it is. The hand-off files were last built from copies of the ECO result of 21 December (run record "ECO in two rounds, port register skew and the shared storage branch", flow of commit c33381f), which is not signed off. ``scripts/check_handoff.sh`` passed all 92 of its checks on them, and the timing models lay within 2.2 ps of the block's own timing at every corner. Before that, the whole run from a clean checkout of commit ab30d9b (run record "Whole flow and sign-off from a clean checkout") built them with ``make signoff``.

@@ -225,3 +225,18 @@ Hand-off views
    check_handoff: ok    typ model against the block on 2124 arcs, worst model minus block slack: input hold -0.0 ps (mem_rdata[110]), input setup -0.0 ps (mem_rdata[45]), output hold -1.7 ps (vout_data[12]), output setup +1.9 ps (vout_data[104]); tolerance 10 ps
    check_handoff: ok    fast model against the block on 2124 arcs, worst model minus block slack: input hold -0.0 ps (mem_rdata[100]), input setup -0.0 ps (mem_rdata[249]), output hold -1.9 ps (vout_data[62]), output setup +2.2 ps (vout_data[62]); tolerance 10 ps
    check_handoff: PASS
+
+SRAM clocks and gate enables
+----------------------------
+
+A timing session on ``final.odb`` with the ECO's own extraction at the slow and fast corners (``report_sram_clock_lead``, ``report_gate_enables`` and the worst hold slack over each SRAM's input pins, 23:15) gave:
+
+::
+
+   clock_tree: u_ingress_ram[1].u_ram.u_macro/B_CLK at 5.984 ns, its 51 input registers at 5.624 ns on average, lead -0.359 ns
+   clock_tree: u_ingress_ram[2].u_ram.u_macro/B_CLK at 5.067 ns, its 51 input registers at 5.624 ns on average, lead 0.558 ns
+   clock_tree: SRAM clock lead from -0.359 to 0.624 ns over 32 ports
+   gate enables: core_clk worst 0.198 ns at u_dpll.g_flow[7].u_state.g_gate[3].u_gate.u_icg
+   gate enables: vid_clk worst 9.764 ns at u_video_out.g_flow[4].u_fifo.u_vid_gate.u_icg
+
+Every SRAM meets input hold, with 0.027 ns (``u_readahead_ram[1]``) to 0.071 ns (``u_staging_ram[2]``) of slack at its worst pin. The read port clock of ``u_ingress_ram[1]`` lags its input registers by 0.359 ns where its neighbours lead by up to 0.558 ns, and that is the worst setup path of the result. Hanging that pin about 0.9 ns earlier, as the tree stage does for the others, is the first fix to try. The DPLL bank-gate enable that missed by 0.269 ns at the clock balance run's global route now has 0.198 ns to spare.
