@@ -71,7 +71,7 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 
 These are the misses of the `signoff` run of 21:57 on 21 December on the ECO result (`runs/13_eco_rounds.rst`), and the weaknesses known so far. `signoff/pending` lists each failing check with its figure.
 
-- Setup misses by 0.524 ns on 54 endpoints. 41 are the capture registers of the ingress SRAMs' read data: the SRAM clock pin, hung about 0.5 ns ahead of its input registers for their hold (review finding R11), arrives at 5.98 ns, its read takes 5.67 ns, and its capture registers, on the BIST gate's branch, are clocked at 4.38 ns. Delaying those capture registers' leaves, or hanging the read side's clock apart from the write side's, is the next step; the path was not tried yet. The other 13 are the aligner's partial-word registers.
+- Setup misses by 0.524 ns on 54 endpoints. 41 are the capture registers of the ingress SRAMs' read data. The read clock pin of `u_ingress_ram[1]` arrives at 5.98 ns, 0.36 ns after its input registers, where the tree stage hangs the other SRAM clock pins up to 0.6 ns ahead of theirs (review finding R11); its read takes 5.67 ns, and its capture registers are clocked at 4.38 ns. Hanging that pin earlier is the first fix to try; it was not tried yet. The other 13 are the aligner's partial-word registers.
 - Hold misses by 0.0085 ns at the fast corner on two scan paths into the aligner's context registers. The ECO's second round repaired hold to +0.050 ns in its own view, and its extraction read the same miss as sign-off.
 - Port register skew meets, but only through the ECO: its first round hung late leaves higher up the tree and overloaded the tree's four-drive pair buffers (81 port registers over on its route), and its second round sized up 95 clock buffers and hung 16 more leaves. The clock tree stage still measures port registers against their own mean, not the mean of all sinks that sign-off uses, and a trial with the right mean did not help at global route (217 over), since padding cannot make the late shared storage branch earlier (`runs/13_eco_rounds.rst`). Sizing up the clock buffers cost about 0.1 ns of setup in the second round.
 - Antennas: 15 nets. The second round's diodes went in on the first round's wires, and the nets that it routed again are only checked afterwards.
