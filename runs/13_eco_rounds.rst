@@ -99,7 +99,7 @@ The second round of that run stopped in ``repair_antennas`` with ``[ERROR DRT-00
 Second round
 ------------
 
-The second round is the stage of commit c33381f, run by hand on the first round's database (``12_eco1.odb``, a copy of the a2a0970 run's ``12_eco_routed.odb``) with 11 threads from 21:05. Before its repairs it sized up the clock buffers whose edges at the slow corner were over 0.12 ns (93 in the first pass, 2 in the second), took the last delay buffer out ahead of ``u_shared_gate`` and hung 16 more leaves, one on a tap. Its lines:
+The second round is the stage of commit c33381f, run by hand on the first round's database (``12_eco1.odb``, a copy of the a2a0970 run's ``12_eco_routed.odb``) with 11 threads from 21:05. Before its repairs it sized up the clock buffers whose edges at the slow corner were over 0.12 ns (93 in the first pass, 2 in the second), took one more delay buffer out ahead of ``u_shared_gate`` (three of its four) and hung 16 more leaves, one on a tap. Its lines:
 
 ::
 
