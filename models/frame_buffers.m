@@ -364,7 +364,7 @@ begin
   endif;
 end;
 
--- Frame start: pick the buffer the new frame is written to
+-- Pick the buffer that a new frame is written to
 
 procedure frame_start();
 var
@@ -524,7 +524,7 @@ rule "tick"
   endfor;
 endrule;
 
--- Sender: frame boundary at the nominal end tick
+-- Sender frame boundary at the nominal end tick
 
 ruleset step: -1..1 do
   rule "frame boundary"
@@ -575,7 +575,7 @@ rule "reads finished"
   undefine read_buffer;
 endrule;
 
--- Faults: video reset, disable and re-enable
+-- Video reset, disable and re-enable
 
 rule "video restart"
   mode = FAULT & flow = ACTIVE & reading & !lane_restart

@@ -268,7 +268,7 @@ startstate "reset"
   waited := 0;
 endstartstate;
 
--- Aligner: one descriptor per cycle at most, four slots per flow
+-- Aligner, with at most one descriptor per cycle and four slots per flow
 
 ruleset f: flow_id; k: kind_t do
   rule "aligner descriptor"
@@ -369,7 +369,7 @@ begin
     endif;
   endif;
 
-  -- Reads finished: read_outstanding low after read_frame_start
+  -- Finish the reads, with read_outstanding low after read_frame_start
   for g: flow_id do
     if old_pointers[g].reading & !reads_unfinished(old_pointers[g], old_scheduler[g]) then
       pointers[g].reading := false;
@@ -475,7 +475,7 @@ begin
     undefine held_buffer;
   endif;
 
-  -- Scheduler: write response taken from the memory
+  -- Scheduler write response from the memory
   if in_response != FLOWS then
     f := in_response;
     entry := scheduler[f].responses[0];
@@ -506,7 +506,7 @@ begin
     undefine response_buffer;
   endif;
 
-  -- Scheduler: write grant or discard of the queue head
+  -- Scheduler write grant or discard of the queue head
   if in_grant != FLOWS then
     f := in_grant;
     sched := old_scheduler[f];
@@ -527,7 +527,7 @@ begin
     undefine scheduler[f].queue[sched.count - 1];
   endif;
 
-  -- Scheduler: registered descriptor into its queue
+  -- Scheduler queue of the registered descriptor
   if incoming_valid then
     f := incoming_flow;
     if incoming_start then
@@ -543,7 +543,7 @@ begin
     scheduler[f].count := scheduler[f].count + 1;
   endif;
 
-  -- Scheduler: read side
+  -- Scheduler read side
   for g: flow_id do
     if old_pointers[g].frame_start then
       scheduler[g].read_active := true;

@@ -5,7 +5,7 @@ module fsync
 #(
   parameter int OUT_FIFO_DEPTH = 7
 ) (
-  // North: core clock, station time, test and BIST
+  // North edge
   input  logic           core_clk,
   input  logic           core_rst_n,
   input  logic [47:0]    ptp_seconds,
@@ -20,7 +20,7 @@ module fsync
   output logic           bist_done,
   output logic [11:0]    bist_fail,
 
-  // West: MAC side
+  // West edge, MAC side
   input  logic           net_clk,
   input  logic           net_rst_n,
   input  logic [127:0]   rx_axis_tdata,
@@ -35,7 +35,7 @@ module fsync
   output logic           cfg_axis_tvalid,
   input  logic           cfg_axis_tready,
 
-  // East: AXI4 master to the DRAM controller
+  // East edge, AXI4 master to the DRAM controller
   output logic [2:0]     mem_awid,
   output logic [31:0]    mem_awaddr,
   output logic [7:0]     mem_awlen,
@@ -66,7 +66,7 @@ module fsync
   input  logic           mem_rvalid,
   output logic           mem_rready,
 
-  // South: video outputs
+  // South edge, video outputs
   input  logic           vid_clk,
   input  logic           vid_rst_n,
   output logic [159:0]   vout_data,
@@ -503,7 +503,7 @@ module fsync
     .parse_drop_event       (parse_drop_event)
   );
 
-  // Aligner to scheduler: staging writes and burst descriptors
+  // Staging writes and burst descriptors
   logic                        stage_write_valid;
   logic                        stage_write_ready;
   logic [7:0]                  stage_write_addr;

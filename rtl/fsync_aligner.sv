@@ -209,7 +209,7 @@ module fsync_aligner
   end
 
   // ------------------------------------------------------------------
-  // Stage P: frame and burst decisions on the flow's context
+  // Frame and burst decisions (stage P)
 
   logic                       p_valid;
   logic                       p_abort;
@@ -550,7 +550,7 @@ module fsync_aligner
   end
 
   // ------------------------------------------------------------------
-  // Stage O: staging write and burst descriptor
+  // Staging write and burst descriptor (stage O)
 
   logic o_valid;
   logic o_write;

@@ -277,7 +277,7 @@ module fsync_frame_pointers
   end
 
   // ------------------------------------------------------------------
-  // Reference pulse: pulse time, frame period and the settings
+  // Pulse time, frame period and settings
 
   logic [NS_BITS-1:0] pulse_ns;
   logic [NS_BITS-1:0] pulse_wrapped;
@@ -375,7 +375,7 @@ module fsync_frame_pointers
   assign age_direct = pulse_ns - age_stamp;
   assign age_across = pulse_wrapped - age_stamp;
 
-  // Offset: waiting frames beyond the next one, plus completions predicted but not yet seen.
+  // Count waiting frames beyond the next one and predicted completions not yet seen
   // The newest waiting frame is not available while it is younger than the guard time.
   logic signed [2:0]  late;
   logic signed [3:0]  offset;
@@ -384,7 +384,8 @@ module fsync_frame_pointers
 
   assign available = rule_ready - 2'((rule_ready != 2'd0) && rule_fresh);
 
-  // Measured age against guard and window; a completion after the pulse counts as age zero
+  // Compare the measured age with guard and window
+  // A completion after the pulse counts as age zero.
   logic [19:0] late_age_units;
   logic        late_fresh;
   logic        late_beyond_window;

@@ -45,7 +45,7 @@ module fsync_frame_pointers_flow (
   // No buffer, and the repeat command
   localparam logic [1:0] NONE = 2'd3;
 
-  // Age order: bit 0 buffer 0 older than 1, bit 1 buffer 0 older than 2, bit 2 buffer 1 older than 2
+  // Age order bits (0 set when buffer 0 is older than 1, 1 when 0 is older than 2, 2 when 1 is older than 2)
   function automatic logic is_older(input int a, input int b, input logic [2:0] order);
     logic result;
     result = 1'b0;
@@ -165,7 +165,7 @@ module fsync_frame_pointers_flow (
   assign oldest_ready = oldest_of(ready_set, order);
   assign response_target = oldest_of(writing_set, order);
 
-  // Rank of each waiting frame: how many waiting frames are older
+  // Rank each waiting frame by the waiting frames older than it
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       rank[b] = '0;
@@ -177,7 +177,7 @@ module fsync_frame_pointers_flow (
     end
   end
 
-  // Frame start: a free buffer, else the reader's finished buffer, else the oldest waiting frame
+  // Start a frame in a free buffer, else the reader's finished one, else the oldest waiting frame
   logic take_shown;
   logic overwrite;
   logic discard;
@@ -200,8 +200,9 @@ module fsync_frame_pointers_flow (
 
   assign discard = allocate && active && (allocate_index == NONE);
 
-  // Pulse decision: a lane still reading its last frame restarts, else take the waiting
-  // frame of the given rank, dropping the older ones, or show the same frame again
+  // Decide at the pulse
+  // A lane still reading its last frame restarts. Otherwise the waiting frame of the given rank is
+  // taken and the older ones dropped, or the same frame is shown again.
   logic       decide;
   logic       lane_stop;
   logic [1:0] take;
@@ -223,7 +224,8 @@ module fsync_frame_pointers_flow (
   assign show = decide && ((take != NONE) || (shown_pick != NONE));
   assign show_buffer = (take != NONE) ? take : shown_pick;
 
-  // Next buffer states; a decision never meets a frame start, because the sequencer stalls
+  // Next buffer states
+  // A decision never meets a frame start, because the sequencer stalls.
   logic [1:0] state_next [3];
   logic [2:0] failed_next;
   logic [2:0] order_next;

@@ -112,7 +112,7 @@ module fsync_mbist (
   logic         last_operation;
 
   // Decode the element
-  // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0).
+  // The elements are 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0) and 5 up(r0).
   assign paired = (element != 3'd0) & (element != 3'd5);
   assign step_write = (element == 3'd0) | (paired & second_operation);
   assign step_read = ~step_write;

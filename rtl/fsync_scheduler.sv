@@ -385,7 +385,7 @@ module fsync_scheduler
   end
 
   // ------------------------------------------------------------------
-  // W sequencer: one staging read per beat while a credit is free
+  // W sequencer, one staging read per beat while a credit is free
 
   logic                 read_valid;
   logic                 read_strobe;
@@ -441,7 +441,7 @@ module fsync_scheduler
     end
   end
 
-  // Staging port: a W-burst read wins over an aligner write
+  // Give a W-burst read the staging port ahead of an aligner write
   logic staging_read;
 
   assign staging_read = read_valid && read_strobe;

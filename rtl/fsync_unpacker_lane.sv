@@ -30,8 +30,8 @@ module fsync_unpacker_lane
   output logic                       pix_frame_start
 );
 
-  // Positions: 0 is the pixel that straddles the previous word, 1 to 8 are whole
-  // pixels 0 to 7 in the word register, 9 to 12 are whole pixels 8 to 11 in the residue.
+  // Position 0 is the pixel that straddles the previous word, 1 to 8 are whole pixels 0 to 7
+  // in the word register, and 9 to 12 are whole pixels 8 to 11 in the residue.
   localparam logic [3:0] STRADDLE_PIXEL = 4'd0;
   localparam logic [3:0] FIRST_PIXEL = 4'd1;
   localparam logic [3:0] LAST_WORD_PIXEL = 4'd8;

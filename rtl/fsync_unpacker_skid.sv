@@ -26,9 +26,9 @@ module fsync_unpacker_skid
   localparam int BEAT_BITS = FLOW_BITS + 2 + WORD_BITS;
 
   // The input register takes the port in every cycle, and the older beat waits in the
-  // spare. The input register is always free by the next edge, because ready is lowered
-  // a cycle ahead whenever the spare could still be full when a new beat lands: the lane
-  // grant of this cycle already tells whether the read-ahead port is busy in the next.
+  // spare. Ready is lowered a cycle ahead whenever the spare could still be full when a new
+  // beat lands, so the input register is always free by the next edge. The lane grant of this
+  // cycle already tells whether the read-ahead port is busy in the next.
   logic [BEAT_BITS-1:0] input_beat;
   logic [BEAT_BITS-1:0] spare_beat;
   logic                 input_valid;

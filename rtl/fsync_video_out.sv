@@ -210,7 +210,8 @@ module fsync_video_out
     );
   end
 
-  // Keep underruns until a status read clears them; a new underrun wins over the clear
+  // Keep underruns until a status read clears them
+  // A new underrun wins over the clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       underrun_sticky <= '0;

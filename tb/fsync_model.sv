@@ -12,7 +12,8 @@ package fsync_model;
   int errors = 0;
   string first_error = "";
 
-  // Set when the bench first asserts the resets; nothing at the ports is judged or answered before
+  // Set when the bench first asserts the resets
+  // Nothing at the ports is judged or answered before.
   bit resets_applied = 0;
 
   // Settings that the bench has written into the block
@@ -389,7 +390,7 @@ package fsync_model;
       end
     endfunction
 
-    // A whole write burst has left the block; return the frame it belongs to
+    // Return the frame of a write burst that has left the block whole
     static function int write_burst(int flow, logic [31:0] address, logic [255:0] data[BURST_WORDS], logic [31:0] strobe[BURST_WORDS]);
       int buffer;
       int burst;
@@ -590,7 +591,8 @@ package fsync_model;
                          flow, number, pulse, pulse - record.complete_ns, guard_ns));
         end
 
-        // Classify the decision against the previous one; after a restart a skipped frame may or may not count
+        // Classify the decision against the previous one
+        // After a restart a skipped frame may or may not count.
         if (pulse >= rebase_from[flow]) begin
           rebase_from[flow] = 1.0e12;
           for (int skipped = shown_frame[flow] + 1; shown_frame[flow] >= 0 && skipped < number; skipped++) begin
@@ -676,7 +678,8 @@ package fsync_model;
         fail($sformatf("flow %0d buffer %0d was written while it was being output", flow, buffer));
       end
 
-      // Compare every pixel with the buffer's DRAM content; a starved frame is compared up to its first black pixel
+      // Compare every pixel with the buffer's DRAM content
+      // A starved frame is compared up to its first black pixel.
       base = buffer_address(flow, buffer);
       wrong = 0;
       black = 0;
@@ -902,7 +905,7 @@ package fsync_model;
     bit overload;
     real jitter_ns;
 
-    // Packets by frame * 256 + index: 1 lost on the wire, 2 MAC error, 3 odd pixel offset
+    // Packet fates by frame * 256 + index (1 lost on the wire, 2 MAC error, 3 odd pixel offset)
     int fate[int];
 
     function new(int sender_flow);
@@ -968,7 +971,8 @@ package fsync_model;
       return stamp;
     endfunction
 
-    // Build the next packet; lost packets come back with no bytes
+    // Build the next packet
+    // A lost packet comes back with no bytes.
     function packet next_packet();
       packet frame_out;
       int first;
@@ -1206,7 +1210,19 @@ package fsync_model;
           fail($sformatf("register %h answers %h, expected %h", request.address[k], values[k], expected));
         end
       end
-      raster_check_from_ns = $realtime + 2.0 * period_ns;
+
+      // Check the raster from the first pulse that comes at least 1 us after the write, since the raster
+      // takes new settings at a pulse
+      if (pulse_ns.size() == 0) begin
+        raster_check_from_ns = $realtime + 1000.0;
+      end else begin
+        real next_pulse;
+        next_pulse = pulse_ns[$] + period_ns;
+        while (next_pulse < $realtime + 1000.0) begin
+          next_pulse += period_ns;
+        end
+        raster_check_from_ns = next_pulse - period_ns / 2.0;
+      end
       note($sformatf("configured %0d lines, %0d x %0d raster, pulse every %0.1f ns", geometry.lines, geometry.h_total,
                      geometry.v_total, period_ns));
     endfunction

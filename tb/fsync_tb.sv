@@ -266,7 +266,8 @@ module fsync_tb;
     ptp_nanoseconds <= 30'(station % 64'd1_000_000_000);
   end
 
-  // Reference frame pulse, one core cycle wide; pulse_now asks for a single one at the next edge
+  // Reference frame pulse, one core cycle wide
+  // Setting pulse_now asks for a single pulse at the next edge.
   bit pulses_on = 0;
   bit pulse_now = 0;
   int pulse_cycles = 17760;
@@ -295,9 +296,11 @@ module fsync_tb;
     return real'(pulse_cycles) * core_period;
   endfunction
 
-  // Time of a pulse, counted from the first one of the run
+  // Time of a pulse, counted from the first one of the run, or from the planned one before it comes
+  real first_pulse_ns = 0.0;
+
   function automatic real pulse_time(int index);
-    return pulse_ns[0] + real'(index) * pulse_period_ns();
+    return (pulse_ns.size() > 0 ? pulse_ns[0] : first_pulse_ns) + real'(index) * pulse_period_ns();
   endfunction
 
   function automatic int pulses_seen();
@@ -359,9 +362,13 @@ module fsync_tb;
     check_answer(request);
   endtask
 
+  // Wait 5 us after the request has left the wire, where an answer is complete within 2 us even at full load
   task automatic expect_dropped(config_request request, bit pad_short = 0);
     send_request(request, pad_short);
-    repeat (1500) @(posedge net_clk);
+    while (mac_urgent.size() > 0 || u_mac.current != null) begin
+      @(posedge net_clk);
+    end
+    repeat (400) @(posedge net_clk);
     check_no_answer(request);
   endtask
 
@@ -402,15 +409,23 @@ module fsync_tb;
     check_geometry(geometry, request, pulse_period_ns());
   endtask
 
-  // Reset, start the pulses and set the geometry
-  task automatic bring_up(geometry_t frame_geometry);
+  // Start the pulses, the first one lead_ns from now
+  task automatic start_pulses(real lead_ns);
+    pulse_countdown = lead_ns > 2.0 * core_period ? int'(lead_ns / core_period) - 1 : 1;
+    first_pulse_ns = $realtime + lead_ns;
+    pulses_on = 1;
+  endtask
+
+  // Reset, set the geometry and start the pulses
+  // The first pulse comes half a period and 6 us after the set-up by default, so that senders started half
+  // a period ahead of it begin once their flows are enabled. The raster takes the geometry at that pulse.
+  task automatic bring_up(geometry_t frame_geometry, real lead_ns = -1.0);
     geometry = frame_geometry;
     reset_all();
     pulse_cycles = geometry.pulse_cycles;
-    pulse_countdown = 200;
-    pulses_on = 1;
     core_cycles(50);
     configure(1);
+    start_pulses(lead_ns >= 0.0 ? lead_ns : 0.5 * pulse_period_ns() + 6000.0);
   endtask
 
   // Enable flows and wait until they show as active
@@ -441,7 +456,8 @@ module fsync_tb;
     end
   endfunction
 
-  // Stop every sender after the packet on the wire; the frame that it cuts is left unfinished
+  // Stop every sender after the packet on the wire
+  // The frame that it cuts is left unfinished.
   function automatic void stop_all_senders();
     for (int flow = 0; flow < FLOWS; flow++) begin
       if (senders[flow].running) begin
@@ -454,15 +470,17 @@ module fsync_tb;
   endfunction
 
   // Stop the pulses too, so that the block makes no decision that the model has not checked yet.
-  // Read UNDERRUN first, because a raster that runs on without a pulse may ask for pixels.
+  // Read UNDERRUN first, because a raster that runs on without a pulse may ask for pixels. The runs stop
+  // their senders just after a pulse, and the model judges that pulse by the first read burst after it,
+  // which came at most 240 ns after the pulse in every run.
   logic [31:0] underrun_at_stop;
 
   task automatic stop_senders();
     stop_all_senders();
-    #15000;
+    #5000;
     read_register(REG_UNDERRUN, underrun_at_stop);
     pulses_on = 0;
-    #10000;
+    #5000;
     decide_pulses($realtime, 1);
   endtask
 

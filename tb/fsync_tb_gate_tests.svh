@@ -137,7 +137,9 @@
     exchange(one_command(REG_FRAME_LINES, 0, 0));
     check_value(REG_FRAME_LINES, 32'(geometry.lines), "FRAME_LINES after a net reset in idle");
 
-    // Video reset; the raster starts again at the next pulse
+    // Video reset, after which the raster starts again at the next pulse
+    // The regular pulses stop here and a single pulse follows the reset, since the last test of the run
+    // places its own pulses.
     note("gates: video reset alone while the gates are shut");
     quiet_wait(5000.0);
     restarts = u_video.restarts;
@@ -147,7 +149,8 @@
     vid_rst_n = 1'b1;
     exchange(one_command(REG_H_TOTAL, 0, 0));
     check_value(REG_H_TOTAL, 32'(geometry.h_total), "H_TOTAL after a video reset in idle");
-    wait_pulses(1);
+    pulses_on = 0;
+    pulse_now = 1;
     #1000;
     if (u_video.restarts <= restarts) begin
       fail("the raster did not restart after a video reset in idle");

@@ -1,4 +1,4 @@
-// MAC side: ingress driver and configuration answer receiver
+// MAC-side ingress driver and configuration answer receiver
 
 `timescale 1ns / 1ps
 
@@ -52,7 +52,7 @@ module fsync_tb_mac
     void'($value$plusargs("fault=%d", fault));
   end
 
-  // Next frame for the wire: configuration first, then the sender that is most overdue
+  // Pick the next frame for the wire, configuration first, then the sender that is most overdue
   function automatic packet pick(real now_ns);
     packet chosen;
     int best;

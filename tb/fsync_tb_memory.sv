@@ -159,22 +159,33 @@ module fsync_tb_memory
     return 1;
   endfunction
 
+  // Choose among the flows whose response is due
+  // This runs twice in every cycle, so it keeps its choices in a fixed array and tests each queue with
+  // nested conditions, which Verilator evaluates only as far as needed.
   function automatic int pick_flow(bit from_b);
-    int choices[$];
+    int choices[FLOWS];
+    int count;
+    count = 0;
     for (int flow = 0; flow < FLOWS; flow++) begin
-      if (from_b && b_due[flow].size() > 0 && b_due[flow][0] <= cycle
-          && !(b_held[flow][0] && $realtime < b_last_release_ns[flow])) begin
-        choices.push_back(flow);
-      end
-      if (!from_b && r_due[flow].size() > 0 && r_due[flow][0] <= cycle) begin
-        choices.push_back(flow);
+      if (from_b) begin
+        if (b_due[flow].size() > 0) begin
+          if (b_due[flow][0] <= cycle && !(b_held[flow][0] && $realtime < b_last_release_ns[flow])) begin
+            choices[count] = flow;
+            count++;
+          end
+        end
+      end else if (r_due[flow].size() > 0) begin
+        if (r_due[flow][0] <= cycle) begin
+          choices[count] = flow;
+          count++;
+        end
       end
     end
-    if (choices.size() == 0) begin
+    if (count == 0) begin
       return -1;
     end
     if ((from_b && b_shuffle) || (!from_b && r_interleave)) begin
-      return choices[$urandom_range(choices.size() - 1)];
+      return choices[$urandom_range(count - 1)];
     end
     return choices[0];
   endfunction

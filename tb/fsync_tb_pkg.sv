@@ -208,7 +208,7 @@ package fsync_tb_pkg;
       bytes[position + 1] = value[7:0];
     endfunction
 
-    // Write Ethernet, optional VLAN tag and IPv4 and UDP headers; return the IPv4 header position
+    // Write Ethernet, optional VLAN tag and IPv4 and UDP headers, and return the IPv4 header position
     function int open_udp(logic [31:0] source_ip, logic [31:0] destination_ip, logic [15:0] source_port,
                           logic [15:0] destination_port, bit vlan);
       int ip_start;

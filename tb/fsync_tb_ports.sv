@@ -231,7 +231,7 @@ module fsync_tb_ports
           net_release_counting = 0;
           note($sformatf("rx_axis_tready rose %0d net cycles after net reset", net_release_cycles));
 
-          // Net and core released together: the first beat is taken on the 11th edge
+          // Expect the first beat on the 11th edge when net and core are released together
           if (release_together && net_release_cycles != 11) begin
             note($sformatf("rx_axis_tready first high on edge %0d after both resets, not 11", net_release_cycles));
           end

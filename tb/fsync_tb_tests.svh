@@ -38,6 +38,8 @@
   endtask
 
   // Re-enable a flow and restart its sender
+  // A restart with a phase of -1.5 periods starts the sender's frame half a period before the last
+  // pulse, so the packets it owes go out back to back and the frame is shown at the next pulse.
   task automatic restart_flow(logic [7:0] mask, int flow, real phase_ns);
     set_enable(mask);
     senders[flow].ticks_per_frame = pulse_period_ns() * 9.0e-5;
@@ -73,7 +75,7 @@
     end
   endfunction
 
-  // Eight flows at line rate; the accepted payload over whole frames
+  // Eight flows at line rate, measuring the accepted payload over whole frames
   task automatic line_rate_traffic(bit virus, int window_pulses);
     real start_ns;
     real end_ns;
@@ -82,25 +84,26 @@
     real gbps;
     config_request request;
 
-    bring_up(LINE_RATE);
+    // Start the frames half a period after the first pulse, so that each completes about half a period
+    // before a pulse, as far as it can be from the DPLL's phase at reset. The DPLL takes a completion only
+    // once it has measured a pulse period, so the first one counts, and every flow shows LOCKED from its
+    // ninth completion, 39 us after the last pulse of the window. The virus run checks no lock and starts
+    // its frames half a period ahead of the first pulse instead.
+    bring_up(LINE_RATE, virus ? -1.0 : 0.0);
     set_enable(8'hFF);
     for (int flow = 0; flow < FLOWS; flow++) begin
       senders[flow].virus = virus;
     end
-    // Start the frames half a period after the first pulse, which has passed during the set-up, so that
-    // every flow completes nine frames and shows LOCKED before the senders stop. The virus run checks no
-    // lock and starts its window with the first frames.
     start_locked(8'hFF, -0.5 * pulse_period_ns());
-    wait_pulses(virus ? 1 : 3);
 
-    // Clear UNDERRUN once the first frames are out, so that it covers the measured window
-    write_register(REG_UNDERRUN, 32'hFF);
-    wait_pulses(1);
+    // Open the window at the pulse after the first frames, and clear UNDERRUN in its first blank line
+    wait_pulses(virus ? 2 : 3);
     start_ns = $realtime;
     start_bytes = u_mac.video_payload_bytes;
     if (virus) begin
       $display("FIGURE virus_start_ns %0.1f", start_ns);
     end
+    write_register(REG_UNDERRUN, 32'hFF);
 
     // Largest answer while every flow runs
     wait_pulses(1);
@@ -132,6 +135,20 @@
       if (shown_count[flow] < window_pulses) begin
         fail($sformatf("flow %0d showed only %0d frames", flow, shown_count[flow]));
       end
+    end
+
+    // Let every flow complete its ninth frame before the senders stop
+    if (!virus) begin
+      real deadline;
+      bit waiting;
+      deadline = $realtime + 0.5 * pulse_period_ns();
+      do begin
+        @(posedge core_clk);
+        waiting = 0;
+        for (int flow = 0; flow < FLOWS; flow++) begin
+          waiting |= completions(flow) < 9;
+        end
+      end while (waiting && $realtime < deadline);
     end
     stop_senders();
     if (!virus) begin
@@ -216,30 +233,32 @@
   endtask
 
   task automatic test_workload();
-    watchdog_ns = 1.6e6;
+    watchdog_ns = 1.2e6;
     line_rate_traffic(0, 6);
   endtask
 
   task automatic test_virus();
-    watchdog_ns = 0.8e6;
+    watchdog_ns = 0.55e6;
     line_rate_traffic(1, 2);
     check_write_order();
     core_reset_readback();
   endtask
 
-  // Every flow disabled; reference timing runs and configuration is exchanged
+  // Every flow disabled, while reference timing runs and configuration is exchanged
   task automatic test_idle();
     real start_ns;
+    real end_ns;
     config_request request;
-    watchdog_ns = 0.9e6;
-    bring_up(SHORT);
+    watchdog_ns = 0.55e6;
+    bring_up(SHORT, 1000.0);
     for (int flow = 0; flow < FLOWS; flow++) begin
       black_allowed_until[flow] = 0.0;
     end
     wait_pulses(1);
     start_ns = $realtime;
     $display("FIGURE idle_start_ns %0.1f", start_ns);
-    while ($realtime < start_ns + 2.0 * pulse_period_ns()) begin
+    end_ns = start_ns + 2.0 * pulse_period_ns();
+    while ($realtime < end_ns) begin
       request = new_request();
       request.write(flow_reg(int'(request.tag % 8), REG_DST_IP), 32'hEF0B_0000 + 32'(request.tag));
       request.read(REG_FLOW_STATUS);
@@ -250,7 +269,7 @@
           || values[3] != 0)) begin
         fail($sformatf("idle answer %h %h %h %h", values[0], values[1], values[2], values[3]));
       end
-      #20000;
+      wait_until($realtime + 20000.0 < end_ns ? $realtime + 20000.0 : end_ns);
     end
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     if (u_memory.write_bursts != 0 || u_memory.read_bursts != 0) begin
@@ -339,7 +358,7 @@
     end while (senders[7].index != 0);
 
     // Edges from a packet's start to the AW of its frame start, when the packet also closes the frame
-    // before it, as in every trial; measured again in every trial
+    // before it, as in every trial. Every trial measures this again.
     frame_start_edges(4, 0, latency);
     #3000;
     frame_start_edges(4, 0, latency);
@@ -424,7 +443,7 @@
     end
   endfunction
 
-  // Read a list of addresses, 29 to a request, against register_expect; unlisted ones read zero
+  // Read a list of addresses, 29 to a request, against register_expect, where unlisted ones read zero
   // The counters are taken from the model once the answer is in, since every frame ahead of the
   // request on the wire has then been counted by both.
   task automatic check_registers(int address_list[$], string when);
@@ -466,7 +485,7 @@
     config_request request;
     config_request held;
     int address_list[$];
-    watchdog_ns = 0.5e6;
+    watchdog_ns = 0.2e6;
 
     reset_all();
     pulse_cycles = SHORT.pulse_cycles;
@@ -689,7 +708,7 @@
       real pulse;
       pulse = pulse_time(pulses_seen());
       u_memory.b_last_hold_from_ns[flow] = pulse - 10000.0;
-      u_memory.b_last_release_ns[flow] = pulse + real'(k % 12 - 7) * core_period - 1.0;
+      u_memory.b_last_release_ns[flow] = pulse + real'((k + 1) % 12 - 7) * core_period - 1.0;
       wait_pulses(1);
       #1000;
     end
@@ -698,8 +717,10 @@
   // Drop and repeat in both directions, a locked sender at the guard boundary, and a timestamp jump
   task automatic test_sync();
     real period;
-    watchdog_ns = 1.4e6;
-    bring_up(SHORT_BLANKING);
+    watchdog_ns = 1.05e6;
+
+    // Pulses from the set-up on, so that the DPLL has measured their period before the first completions
+    bring_up(SHORT_BLANKING, 0.0);
     set_enable(8'hA7);
     period = pulse_period_ns();
     for (int flow = 0; flow < FLOWS; flow++) begin
@@ -716,7 +737,7 @@
     // a guard time before the pulse, spread by the jitter across the boundary.
     senders[2].jitter_ns = 1500.0;
     start_sender(2, period, 10000.0 - guard_ns);
-    senders[7].jump_frame = 8;
+    senders[7].jump_frame = 7;
     senders[7].jump_ticks = 750;
     start_sender(7, period, -0.55 * period);
 
@@ -725,11 +746,11 @@
     // cycle in which the block looks at flow 5. Flow 3 stays disabled, so that a mix-up of flow
     // numbers that differ in bit 2 shows in flow 7's LOCKED.
     senders[5].jitter_ns = 1500.0;
-    start_sender(5, period, 10000.0);
+    start_sender(5, period, 10000.0 - period);
     fork
-      hold_completions(5, 11);
+      hold_completions(5, 10);
     join_none
-    wait_pulses(11);
+    wait_pulses(10);
     snapshot_events();
     stop_senders();
     check_counters(8'hA7, 1);
@@ -770,14 +791,17 @@
     real hold_start;
     packet oversize;
     int ip_start;
-    watchdog_ns = 0.8e6;
+    watchdog_ns = 0.55e6;
     bring_up(SHORT);
     set_enable(8'h0F);
-    senders[0].fate[4 * 256 + 3] = 1;
-    senders[1].fate[4 * 256 + 4] = 2;
-    senders[2].fate[5 * 256 + 2] = 3;
+
+    // Damage frames 3 and 4, the first ones written over a buffer that already holds a frame, so that a
+    // lost area shows that frame's data
+    senders[0].fate[3 * 256 + 3] = 1;
+    senders[1].fate[3 * 256 + 4] = 2;
+    senders[2].fate[4 * 256 + 2] = 3;
     start_locked(8'h0F, -0.5 * pulse_period_ns());
-    wait_pulses(3);
+    wait_pulses(2);
 
     // Frames of no flow, and malformed video frames, between video packets
     mac_urgent.push_back(arp_frame());
@@ -823,7 +847,7 @@
   task automatic test_disable();
     bit outstanding;
     real deadline;
-    watchdog_ns = 0.8e6;
+    watchdog_ns = 0.4e6;
     bring_up(SHORT);
     u_memory.b_latency_max = 60;
     u_memory.r_latency_max = 150;
@@ -834,7 +858,6 @@
     start_locked(8'h21, -0.5 * pulse_period_ns() - 3500.0);
     wait_pulses(2);
     drain_flow(8'h20, 0);
-    wait_pulses(1);
 
     // Wait for a burst in flight with reads outstanding, in the blank line before active video, then disable the
     // last flow. A disable in active video starves the rest of the line, which UNDERRUN reports.
@@ -853,11 +876,12 @@
       fail("flow 5 shows inactive while memory transfers are outstanding");
     end
 
-    // Enable it again a frame later
-    wait_pulses(1);
+    // Enable it again 19 us after the pulse, so that two of its packets arrive while it is disabled
+    // and its first new frame is still shown at the next pulse
+    wait_until(pulse_time(pulses_seen() - 1) + 0.35 * pulse_period_ns());
     shown_before = new_frames[5];
-    restart_flow(8'h20, 5, -0.5 * pulse_period_ns());
-    wait_pulses(3);
+    restart_flow(8'h20, 5, -1.5 * pulse_period_ns());
+    wait_pulses(2);
     stop_senders();
     if (new_frames[5] - shown_before < 2) begin
       fail($sformatf("flow 5 shows %0d new frames after its re-enable", new_frames[5] - shown_before));
@@ -868,7 +892,7 @@
 
   // Stalls on every channel, interleaved read data, and error responses
   task automatic test_axi();
-    watchdog_ns = 0.9e6;
+    watchdog_ns = 0.5e6;
     bring_up(SHORT_BLANKING);
     u_memory.aw_ready_percent = 50;
     u_memory.w_ready_percent = 60;
@@ -884,7 +908,7 @@
     u_memory.b_errors[1] = 1;
     u_memory.r_errors[2] = 1;
     hold_response_queue(3);
-    wait_pulses(2);
+    wait_pulses(1);
 
     // Starve the reads in the middle of active video, then clear the underrun bits
     black_ok_from_ns = pulse_time(pulses_seen() - 1) - 10.0;
@@ -960,7 +984,7 @@
   task automatic test_reset_net();
     config_request request;
     config_request first;
-    watchdog_ns = 0.6e6;
+    watchdog_ns = 0.25e6;
     bring_up(SHORT);
     set_enable(8'h0F);
     start_locked(8'h0F, -0.5 * pulse_period_ns());
@@ -1003,10 +1027,9 @@
     if (u_mac.answers_abandoned != 1) begin
       fail("the answer in progress was not abandoned by the net reset");
     end
-    wait_pulses(1);
     shown_before = new_frames[3];
-    restart_flow(8'h0F, 3, -0.5 * pulse_period_ns());
-    wait_pulses(3);
+    restart_flow(8'h0F, 3, -1.5 * pulse_period_ns());
+    wait_pulses(2);
     stop_senders();
     if (new_frames[3] - shown_before < 2) begin
       fail($sformatf("flow 3 shows %0d new frames after its re-enable", new_frames[3] - shown_before));
@@ -1019,7 +1042,7 @@
     config_request held;
     bit reached;
     real deadline;
-    watchdog_ns = 0.7e6;
+    watchdog_ns = 0.4e6;
     bring_up(SHORT);
     u_memory.r_latency_max = 120;
     u_memory.w_ready_percent = 70;
@@ -1081,14 +1104,13 @@
       fail("the frame waiting on rx_axis during the core reset never arrived");
     end
 
-    // Configure again; flow 2 stays off for a frame
+    // Configure again, and enable flow 2 after the other three
     for (int flow = 0; flow < FLOWS; flow++) begin
       shown_after[flow] = new_frames[flow];
     end
     configure(0);
     set_enable(8'h0B);
     start_locked(8'h0B, -0.5 * pulse_period_ns());
-    wait_pulses(1);
     restart_flow(8'h0F, 2, -0.5 * pulse_period_ns());
     wait_pulses(3);
     stop_senders();
@@ -1104,7 +1126,7 @@
   // Video reset in the middle of an active line, released just before a pulse, with one flow disabled
   task automatic test_reset_vid();
     real release_ns;
-    watchdog_ns = 0.8e6;
+    watchdog_ns = 0.4e6;
     bring_up(SHORT);
     set_enable(8'h0F);
     start_locked(8'h0F, -0.5 * pulse_period_ns());
@@ -1125,10 +1147,9 @@
       black_allowed_until[flow] = release_ns + 1.5 * pulse_period_ns();
       rebase_from[flow] = release_ns;
     end
-    wait_pulses(2);
     shown_before = new_frames[2];
-    restart_flow(8'h0F, 2, -0.5 * pulse_period_ns());
-    wait_pulses(3);
+    restart_flow(8'h0F, 2, -1.5 * pulse_period_ns());
+    wait_pulses(2);
     stop_senders();
     if (new_frames[2] - shown_before < 2) begin
       fail($sformatf("flow 2 shows %0d new frames after its re-enable", new_frames[2] - shown_before));
@@ -1181,7 +1202,7 @@
   task automatic test_bist();
     int          edge_count;
     logic [11:0] expected_fail;
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 0.3e6;
     reset_all();
 
     // The reset synchronizer releases the core after two edges, and test_mode bypasses it
@@ -1218,9 +1239,9 @@
         if (edge_count == 3 && bist_done !== 1'b0) begin
           fail("bist_done stays high after a start");
         end
-      end while (bist_done !== 1'b1 && edge_count < 100000);
+      end while (bist_done !== 1'b1 && edge_count < 10000);
       if (bist_done !== 1'b1) begin
-        fail("memory BIST did not finish in 100,000 cycles");
+        fail("memory BIST did not finish in 10,000 cycles");
       end else if (edge_count != 2571) begin
         fail($sformatf("bist_done rose on edge %0d after the start, the plan gives 2,571", edge_count));
       end else if (bist_fail !== expected_fail) begin

@@ -29,7 +29,8 @@ module fsync_tb_video
   int core_reset_cycles;
   logic [19:0] pixels[FLOWS][];
 
-  // Raster settings as the last restart took them; a write reaches the raster only at the next pulse
+  // Raster settings as the last restart took them
+  // A write reaches the raster only at the next pulse.
   int shown_h_total;
   int shown_h_active_start;
   int shown_h_sync_width;

@@ -19,7 +19,7 @@ def rename(text, module, suffix):
     return text.replace(f"module {module}", f"module {module}_{suffix}", 1)
 
 
-# Mutant 24: committed_pointer of the answer FIFO loses its reset
+# Mutant 24, where committed_pointer of the answer FIFO loses its reset
 # Each storage entry becomes an enabled flop in place of its clock gate, which takes its enable in the cycle
 # of the word, so gold and changes stand without a model of the gate cell.
 def answer_write(text, suffix):
@@ -47,7 +47,7 @@ def answer_write(text, suffix):
     return text
 
 
-# Mutant 0: a clear of flow 4 keeps the failed flags of its buffers
+# Mutant 0, where a clear of flow 4 keeps the failed flags of its buffers
 def frame_pointers_flow(text, suffix):
     text = rename(text, "fsync_frame_pointers_flow", suffix)
     if suffix == "mutant":
@@ -59,7 +59,7 @@ def frame_pointers_flow(text, suffix):
     return text
 
 
-# Mutant 23: bit 1 of the pulse stretch count reads inverted
+# Mutant 23, where bit 1 of the pulse stretch count reads inverted
 # The count and the level are read nowhere else in fsync_video_out, so their process stands alone here.
 def pulse_stretch(text, suffix):
     start = text.index("  logic [1:0] pulse_cycles;")
@@ -75,7 +75,7 @@ def pulse_stretch(text, suffix):
             f"  output logic pulse_level\n);\n\n{body}\nendmodule\n")
 
 
-# Mutant 26: the request tag of the configuration unit loses its reset
+# Mutant 26, where the request tag of the configuration unit loses its reset
 # Only the request control of fsync_config stands here, with its inputs from the parser, the answer FIFO's room
 # and the register read data, and every signal that it passes on as an output. The banks behind its three clock
 # gates become enabled flops, which is what a gate that takes its enable in the cycle of the data does.

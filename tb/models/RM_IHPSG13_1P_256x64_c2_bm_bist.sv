@@ -45,8 +45,8 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   );
 
   // Pick this macro's fault by its instance name, which reads the same in the RTL and in a flattened netlist
-  // Staging SRAM 0: a write that raises bit 17 of word 200 sets bit 17 of word 100, which only a descending M3 finds.
-  // Read-ahead SRAM 2: a write that lowers bit 41 of word 180 clears bit 41 of word 60, which only a descending M4 finds.
+  // In staging SRAM 0 a write that raises bit 17 of word 200 sets bit 17 of word 100, which only a descending M3 finds.
+  // In read-ahead SRAM 2 a write that lowers bit 41 of word 180 clears bit 41 of word 60, which only a descending M4 finds.
   bit faulty = 1'b0;
   int aggressor = 0;
   int victim = 0;

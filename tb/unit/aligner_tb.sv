@@ -1,4 +1,4 @@
-// Write path unit testbench: aligner, scheduler, staging and memory
+// Write path unit testbench
 
 `timescale 1ns / 1ps
 
@@ -301,7 +301,7 @@ module aligner_tb;
     return 0;
   endfunction
 
-  // Frame pointer stand-in: buffers in turn, some frames discarded
+  // Frame pointer stand-in, giving buffers in turn and discarding some frames
   always @(posedge clk) begin
     write_buffer_valid <= 1'b0;
     if (burst_valid && burst_frame_start) begin
@@ -388,7 +388,7 @@ module aligner_tb;
     end
   end
 
-  // Parser stall: cycles with a beat offered but not taken
+  // Count parser stalls, cycles with a beat offered but not taken
   longint offered_cycles = 0;
   longint stalled_cycles = 0;
 

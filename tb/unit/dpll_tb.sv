@@ -59,10 +59,10 @@ module dpll_tb;
   );
 
   // Senders
-  // 0: locked with jitter, 1: 100 ppm fast, 2: locked, timestamps jump by 750 ticks
-  // at frame 150, 3: locked with completions at the pulse, 4: 100 ppm slow with RTP
-  // packets only. The offset places the completions after a pulse, so the age is the
-  // period less it.
+  // Sender 0 is locked with jitter, 1 is 100 ppm fast, 2 is locked with timestamps that
+  // jump by 750 ticks at frame 150, 3 is locked with completions at the pulse, and 4 is
+  // 100 ppm slow with RTP packets only. The offset places the completions after a pulse,
+  // so the age is the period less it.
   real    sender_ppm [SENDERS] = '{0.0, 100.0, 0.0, 0.0, -100.0};
   longint sender_offset [SENDERS] = '{11_666_667, 7_666_667, 4_666_667, 0, 2_000_000};
   longint sender_jitter [SENDERS] = '{2000, 1000, 2000, 2000, 2000};

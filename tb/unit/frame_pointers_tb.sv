@@ -6,10 +6,10 @@ module frame_pointers_tb;
 
   import fsync_pkg::*;
 
-  // Bench time: station time advances 1,024 ns per core cycle, so one
-  // station unit of the manager is one cycle. Guard and window sit 300 ns
-  // off whole cycles, so that a guard rounded to whole units takes a frame
-  // one cycle too young, while their sum stays at 60 cycles.
+  // Station time advances 1,024 ns per core cycle, so one station unit of
+  // the manager is one cycle. Guard and window sit 300 ns off whole cycles,
+  // so that a guard rounded to whole units takes a frame one cycle too
+  // young, while their sum stays at 60 cycles.
   localparam int PERIOD = 200;
   localparam int GUARD = 20;
   localparam int WINDOW = 40;
@@ -64,7 +64,7 @@ module frame_pointers_tb;
   logic [FLOWS-1:0][15:0]           frame_repeat_count;
   logic [FLOWS-1:0][15:0]           frame_error_count;
 
-  // Clock gates as the wrapper builds them: enable flop, then a latch while the clock is low
+  // Clock gates as the wrapper builds them, an enable flop and then a latch while the clock is low
   logic [FLOWS-1:0] clk_flow;
   logic             clk_shared;
   logic [FLOWS-1:0] flow_gate_reg;
@@ -170,7 +170,7 @@ module frame_pointers_tb;
   int            base_errors [FLOWS];
   bit            hold_writes [FLOWS];
 
-  // Sender: nominal completion times in 1/16 cycle
+  // Sender nominal completion times in 1/16 cycle
   bit            sending [FLOWS];
   longint        nominal_end [FLOWS];
   int            sender_period16 [FLOWS];
@@ -193,7 +193,7 @@ module frame_pointers_tb;
   int            reading_buffer [FLOWS];
   int            read_length [FLOWS];
 
-  // DPLL stand-in: ideal phase of the newest nominal completion
+  // DPLL stand-in with the ideal phase of the newest nominal completion
   longint        first_nominal [FLOWS];
   int            completions [FLOWS];
   bit            stuck [FLOWS];
@@ -280,7 +280,7 @@ module frame_pointers_tb;
     end
   end
 
-  // Sender: frame start descriptors and write responses
+  // Send frame start descriptors and write responses
   always @(posedge clk) begin
     logic pushed;
     logic answered;
@@ -356,7 +356,7 @@ module frame_pointers_tb;
     end
   end
 
-  // Write buffer answers: ownership against the reader
+  // Check the ownership of write buffer answers against the reader
   always @(posedge clk) begin
     if (rst_n && write_buffer_valid) begin
       int flow;
@@ -409,7 +409,7 @@ module frame_pointers_tb;
     end
   end
 
-  // Reader: checks each frame it is given and reads it for read_length cycles
+  // Reader, which checks each frame it is given and reads it for read_length cycles
   always @(posedge clk) begin
     if (rst_n) begin
       for (int flow = 0; flow < FLOWS; flow++) begin
@@ -615,7 +615,7 @@ module frame_pointers_tb;
       finish_scenario("enable and drain", errors_before);
     end
 
-    // Offset rule: senders at several phases, drift and jitter
+    // Offset rule with senders at several phases, drift and jitter
     run_sender("steady mid frame", 0, 100, PERIOD * 16, 3, 0, 30, 0, 0, 0);
     run_sender("steady at the pulse", 0, 0, PERIOD * 16, 6, 15, 40, 1, 1, 1);
     run_sender("steady at the guard", 0, GUARD, PERIOD * 16, 6, 15, 40, 1, 1, 1);
@@ -629,7 +629,7 @@ module frame_pointers_tb;
     // Completions four cycles after the pulse, which flow 7 fetches after they are stamped
     run_sender("completions just after the pulse", 7, -3, PERIOD * 16, 0, 0, 20, 0, 0, 0);
 
-    // A sender at the guard that never locks: the measured age keeps the hysteresis
+    // A sender at the guard that never locks, where the measured age keeps the hysteresis
     begin
       int errors_before;
       errors_before = errors;
@@ -642,7 +642,7 @@ module frame_pointers_tb;
       finish_scenario("unlocked at the guard", errors_before);
     end
 
-    // Two flows together: the sequencer serves both at each pulse
+    // Two flows together, both served by the sequencer at each pulse
     begin
       int errors_before;
       errors_before = errors;
@@ -664,7 +664,7 @@ module frame_pointers_tb;
       finish_scenario("two flows", errors_before);
     end
 
-    // A write error: the frame is never shown and counts as an error
+    // A write error, after which the frame is never shown and counts as an error
     begin
       int errors_before;
       errors_before = errors;
@@ -686,7 +686,7 @@ module frame_pointers_tb;
       finish_scenario("write error", errors_before);
     end
 
-    // A reader that does not finish before the pulse: lane restart, no frame that period
+    // A reader that does not finish before the pulse, so the lane restarts with no frame that period
     begin
       int errors_before;
       int restarts;
@@ -749,7 +749,7 @@ module frame_pointers_tb;
       finish_scenario("video restart", errors_before);
     end
 
-    // A reader that never finishes: the writer overwrites the oldest waiting frame, then discards
+    // A reader that never finishes, so the writer overwrites the oldest waiting frame, then discards
     begin
       int errors_before;
       errors_before = errors;

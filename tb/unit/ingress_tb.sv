@@ -191,7 +191,7 @@ module ingress_tb;
     end
   endtask
 
-  // MAC driver: the handshake is taken on the edge, the next beat is driven after it
+  // MAC driver, which takes the handshake on the edge and drives the next beat after it
   Frame mac_frame;
   int   mac_beat = 0;
   int   mac_beats = 0;
@@ -260,7 +260,7 @@ module ingress_tb;
     tlast_taken <= rx_axis_tvalid && rx_axis_tready && rx_axis_tlast;
   end
 
-  // Consumer in the parser's place: reassemble frames and compare
+  // Reassemble frames in the parser's place and compare
   int   ready_percent = 100;
   bit   expect_length = 1'b1;
   int   frame_bytes = 0;
@@ -403,7 +403,7 @@ module ingress_tb;
     check(overflow_drops == 2, $sformatf("two long frames dropped (%0d)", overflow_drops));
     check(delivered == good_count && lost == 0, "frames around long frames delivered");
 
-    // Stalled reader: the FIFO fills and later frames drop whole
+    // Stalled reader, so the FIFO fills and later frames drop whole
     $display("ingress_tb: overflow with the reader stalled");
     start_overflow = int'(overflow_drops);
     ready_percent = 0;
@@ -468,7 +468,7 @@ module ingress_tb;
     check(delivered > start_delivered, "the frame offered in the first ready cycle is delivered");
     check(good_sent[good_sent.size() - 1].number == good_sent[good_index - 1].number, "the last frame after the net reset arrived");
 
-    // Net reset while the core side is still reading a frame: that frame is finished first
+    // Net reset while the core side is still reading a frame, which is finished first
     $display("ingress_tb: net reset while the core reads a frame");
     start_delivered = delivered;
     ready_percent = 10;
@@ -483,7 +483,7 @@ module ingress_tb;
     drain();
     check(delivered == start_delivered + 1, "the frame being read when the net reset came is delivered whole");
 
-    // Core reset alone in mid-frame: tready low throughout, cut frame discarded
+    // Core reset alone in mid-frame, with tready low throughout and the cut frame discarded
     $display("ingress_tb: core reset in mid-frame");
     start_delivered = delivered;
     offer(1400, -1);
@@ -526,7 +526,7 @@ module ingress_tb;
     drain();
     check(delivered == start_delivered + 10, "ten frames after the resets delivered");
 
-    // Short reset pulses: the other side sees the request only after the pin has risen
+    // Short reset pulses, which the other side sees only after the pin has risen
     $display("ingress_tb: one-cycle reset pulses");
     wait_release();
     net_rst_n = 1'b0;

@@ -63,7 +63,7 @@ module parser_tb;
 
   fsync_parser dut (.*);
 
-  // Flow table: flow n takes 239.1.0.n, port 5000 + n; flow 6 repeats flow 5's entry
+  // Flow table with 239.1.0.n and port 5000 + n for flow n, and flow 5's entry again for flow 6
   initial begin
     for (int flow = 0; flow < FLOWS; flow++) begin
       flow_dst_ip[flow] = 32'hEF01_0000 + 32'(flow);
@@ -111,7 +111,7 @@ module parser_tb;
   int expected_gaps[FLOWS];
   int frames_sent = 0;
 
-  // Words in the ingress FIFO's format: length word, then data words
+  // Words in the ingress FIFO's format, a length word and then data words
   logic [127:0] word_queue[$];
   bit           last_queue[$];
 
@@ -171,7 +171,7 @@ module parser_tb;
     push16(frame, int'(value & 32'hFFFF));
   endfunction
 
-  // Build a frame; the UDP payload is either raw bytes or an RTP video payload
+  // Build a frame whose UDP payload is either raw bytes or an RTP video payload
   function automatic void build(input Packet packet, ref byte unsigned frame[$]);
     byte unsigned udp[$];
     frame.delete();
@@ -253,7 +253,8 @@ module parser_tb;
   int unsigned next_sequence[FLOWS];
   bit          sequence_seen[FLOWS];
 
-  // Offer a video packet; valid_segments below the SRD count drops the rest
+  // Offer a video packet
+  // A valid_segments below the SRD count drops the rest.
   task automatic send_video(input Packet packet, input int flow, input int valid_segments);
     byte unsigned frame[$];
     Expected expected;
@@ -327,7 +328,7 @@ module parser_tb;
     return packet;
   endfunction
 
-  // FIFO source: a word stays offered until it is taken
+  // FIFO source, which offers a word until it is taken
   int source_percent = 100;
 
   always @(posedge clk) begin
@@ -470,7 +471,7 @@ module parser_tb;
     check(counts_ok, {what, ": per-flow packet and gap events"});
   endtask
 
-  // Throughput run: cycles spent per packet with the FIFO always full
+  // Measure the cycles spent per packet with the FIFO always full
   task automatic measure(input string what, input int segments, input bit vlan, input int count);
     int start_cycle;
     int end_cycle;

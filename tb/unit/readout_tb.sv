@@ -1,4 +1,4 @@
-// Read path testbench: read-ahead, unpacker and video output with every lane in step
+// Read path testbench
 
 `timescale 1ns / 1ps
 
@@ -177,7 +177,7 @@ module readout_tb;
     end
   endtask
 
-  // Zero-wait memory: bursts issued as credits allow, beats back to back
+  // Zero-wait memory, with bursts issued as credits allow and beats back to back
   int pulses = 0;
   int credits[FLOWS];
   int next_burst[FLOWS];

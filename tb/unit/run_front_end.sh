@@ -1,6 +1,6 @@
 #!/bin/bash
 # Unit benches of the ingress port, the header parser and the configuration unit
-# usage: tb/unit/run_front_end.sh [ingress|parser|config ...]
+
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -15,6 +15,7 @@ UNITS[ingress]="rtl/fsync_sram_2p.sv rtl/fsync_ingress_writer.sv rtl/fsync_ingre
 UNITS[parser]="rtl/fsync_parser_shifter.sv rtl/fsync_parser_match.sv rtl/fsync_parser_segments.sv rtl/fsync_parser_sequence.sv rtl/fsync_parser.sv"
 UNITS[config]="rtl/fsync_config_registers.sv rtl/fsync_config_answer_write.sv rtl/fsync_config_answer_read.sv rtl/fsync_config.sv"
 
+# Run the benches named as arguments (ingress, parser, config), or all three
 BENCHES=("$@")
 if [ ${#BENCHES[@]} -eq 0 ]; then
   BENCHES=(ingress parser config)

@@ -215,7 +215,7 @@ module scheduler_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Aligner stand-in: write a burst into staging and push its descriptor
+  // Write a burst into staging and push its descriptor, as the aligner does
 
   bit slot_busy [FLOWS][SLOTS];
   int slot_releases = 0;
@@ -380,7 +380,7 @@ module scheduler_tb;
   end
 
   // ------------------------------------------------------------------
-  // Reader stand-in: consumes each read burst some cycles after its AR
+  // Reader stand-in, which consumes each read burst some cycles after its AR
 
   int read_next [FLOWS];
   int read_frame_buffer [FLOWS];
@@ -440,7 +440,7 @@ module scheduler_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Grant fairness: writes waiting while other writes are granted
+  // Grant fairness, counting writes that wait while other writes are granted
 
   int write_wait [FLOWS];
   int worst_write_wait = 0;
@@ -463,7 +463,7 @@ module scheduler_tb;
   end
 
   // ------------------------------------------------------------------
-  // Reset behaviour: no transfer offered while reset is asserted
+  // Check that no transfer is offered while reset is asserted
 
   always @(posedge clk) begin
     if (!rst_n && (mem_awvalid || mem_wvalid || mem_arvalid || mem_bready)) begin

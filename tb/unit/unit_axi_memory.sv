@@ -72,10 +72,10 @@ module unit_axi_memory (
   int     errors = 0;
   longint cycle = 0;
 
-  // First W beat of a burst: when at most three W beats of earlier bursts are
-  // still open after cycle A - 2, where A is the burst's first AWVALID cycle,
-  // and WVALID is never held back in cycles A - 1 to A + 2, the burst's first
-  // WVALID is in cycle A + 3.
+  // First W beat of a burst
+  // When at most three W beats of earlier bursts are still open after cycle A - 2,
+  // where A is the burst's first AWVALID cycle, and WVALID is never held back in
+  // cycles A - 1 to A + 2, the burst's first WVALID is in cycle A + 3.
   int  aw_rise [$];
   int  accepted_before [$];
   bit  held_back [$];
@@ -136,7 +136,7 @@ module unit_axi_memory (
     end else begin
       cycle++;
 
-      // Master rules: valid holds until ready, address holds with it
+      // Check that valid holds until ready, and the address with it
       if (awvalid_before && !awready_before && !(awvalid && {awid, awaddr} == aw_before)) begin
         protocol_fail("AW changed or dropped before AWREADY");
       end

@@ -110,7 +110,7 @@ module unpacker_tb;
     );
   end
 
-  // Frame content: one byte per frame position, different for every flow and frame
+  // Frame content, one byte per frame position, different for every flow and frame
   function automatic logic [7:0] frame_byte(int flow, int frame, int position);
     logic [31:0] mixed;
     mixed = 32'(position) * 32'h9E37_79B1 + 32'(flow) * 32'h85EB_CA6B + 32'(frame) * 32'hC2B2_AE35;
@@ -126,7 +126,7 @@ module unpacker_tb;
     return value;
   endfunction
 
-  // Reference pixel: pixel 2k is {Y0, Cb} and pixel 2k+1 is {Y1, Cr} of pixel group k
+  // Reference pixel, where pixel 2k is {Y0, Cb} and pixel 2k+1 is {Y1, Cr} of pixel group k
   function automatic logic [PIXEL_BITS-1:0] frame_pixel(int flow, int frame, int pixel);
     logic [39:0] group;
     for (int index = 0; index < 5; index++) begin
@@ -240,7 +240,7 @@ module unpacker_tb;
     end
   end
 
-  // AXI: a presented beat stays until it is taken
+  // Check that a presented beat stays until it is taken
   logic [WORD_BITS-1:0] held_data;
   logic                 held_valid = 1'b0;
 
@@ -370,7 +370,7 @@ module unpacker_tb;
     for (int frame = 0; frame < FRAMES; frame++) begin
       repeat ($urandom_range(300, 20)) @(negedge core_clk);
       if (flow == 5 && frame == 3) begin
-        // Next frame start meets an unfinished frame: restart with the start
+        // Restart with the start when the next frame start meets an unfinished frame
         start_frame(flow, frame, 1'b0);
         wait (pixel_count[flow] > FRAME_PIXELS / 2);
         bursts_wanted[flow] = next_burst[flow];

@@ -45,7 +45,7 @@ module video_out_tb;
     forever #6.734 vid_clk = ~vid_clk;
   end
 
-  // Flow gates as the frame pointer manager drives them: blank falls with the enable
+  // Flow gates as the frame pointer manager drives them, with blank falling with the enable
   logic [FLOWS-1:0] flow_enabled = '1;
   logic [FLOWS-1:0] clk_flow;
 
@@ -117,7 +117,7 @@ module video_out_tb;
     return {3'(flow), 3'(frame), 14'(pixel)} ^ 20'h5_A5A5;
   endfunction
 
-  // Reference pulses, numbered; frame n is written and shown after pulse n
+  // Numbered reference pulses, with frame n written and shown after pulse n
   int pulses = 0;
 
   initial begin
@@ -359,7 +359,7 @@ module video_out_tb;
     repeat (7) @(posedge vid_clk);
     vid_rst_n = 1'b1;
 
-    // Writer pauses in mid-frame: underrun on that flow alone
+    // Writer pauses in mid-frame, giving an underrun on that flow alone
     wait_pulse(3);
     $display("video_out_tb: underrun on flow 1 in frame 3");
     loosen(3, 1);
