@@ -10,13 +10,14 @@ OUT := build/signoff
 -include flow/flow.mk
 -include models/model.mk
 
-.PHONY: help test lock bench function early floorplan-check signoff model
+.PHONY: help test test-bench test-mutants test-layout lock bench function early floorplan-check signoff drc-extra model
 
 help:
 	@echo "make test        CI: lock, design and bench, mutants, coverage, flow through global placement, early sign-off, floorplan check"
 	@echo "make bench       top-level bench runs under signoff"
 	@echo "make model       protocol models (rumur), outside CI"
 	@echo "make signoff     whole flow to GDS and the whole sign-off run"
+	@echo "make drc-extra   the DRC deck with its extra rules on the final layout"
 
 # Locked limits
 lock:
@@ -36,13 +37,37 @@ early: ci-flow
 floorplan-check: ci-flow
 	$(FLOORPLAN_CHECK) $(PLACED_ODB)
 
-test: lock function ci-flow early floorplan-check
+# CI runs the bench alone, so that its CPU time is read on a quiet machine, then the mutants and
+# coverage alone, since the prover settles mutant 0 as equivalent only within its time (a run beside a
+# 10-thread detailed route on 22 December counted 25 of 30), then the flow through global placement
+test: lock
+	$(MAKE) test-bench
+	$(MAKE) test-mutants
+	$(MAKE) test-layout
 	@echo "make test: all steps passed"
+
+test-bench:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(OUT)/test_bench
+
+test-mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants,coverage --out $(OUT)/test_mutants
+
+test-layout: early floorplan-check
 
 # Whole flow to GDS, the hand-off views, the whole sign-off run and the project's own checks
 # The run records its figures in runs/signoff.csv, and every miss must stand in signoff/pending.
-signoff: route handoff
+# The hand-off views and the own checks that need only the layout run beside the signoff run;
+# the IR map reads the signoff run's voltage files and follows it.
+signoff: route
+	mkdir -p $(OUT)
 	status=0; \
+	( $(MAKE) handoff > $(OUT)/handoff.log 2>&1 || { echo "make handoff failed: $(OUT)/handoff.log"; exit 1; }; \
+	  scripts/own_checks.sh $(FSYNC_BUILD) $(OUT)/full $(OUT)/own layout ) & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out $(OUT)/full || status=1; \
-	scripts/own_checks.sh $(FSYNC_BUILD) $(OUT)/full $(OUT)/own || status=1; \
+	wait $$own || status=1; \
+	scripts/own_checks.sh $(FSYNC_BUILD) $(OUT)/full $(OUT)/own after || status=1; \
 	exit $$status
+
+# The DRC deck with its extra rules, which signoff/fsync.toml leaves out as a release does
+drc-extra: route
+	$(SIGNOFF) run signoff/fsync_drc_extra.toml --only drc --out $(OUT)/drc_extra

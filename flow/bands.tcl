@@ -33,7 +33,7 @@ proc macro_box {insts} {
   return $box
 }
 
-# Return each logic region as a list of boxes: the west column and the band between each group's two rows
+# Return each logic region, the west column and the band between each group's two rows, as a list of boxes
 proc logic_regions {} {
   global macro_halo
   set unit [[ord::get_db_block] getDbUnitsPerMicron]

@@ -131,7 +131,7 @@ if {$mode eq "func"} {
   if {$open > 10} {
     fail "[expr {$open - 10}] more supply pins are unconnected"
   }
-  # Check the grid with the macros, which are fixed; the cells are not yet on their rows at global placement.
+  # Check the grid with the fixed macros, because the cells are not yet on their rows at global placement.
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -floorplanning -error_file $build/reports/power_grid_$net.txt} message]} {
       fail "check_power_grid $net: $message"

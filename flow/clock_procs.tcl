@@ -126,6 +126,8 @@ proc attach_sram_clocks {detached lead reach} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best {}
     set best_cost {}
+    set best_arrival {}
+    set best_distance {}
     foreach candidate [ungated_tree $root_name] {
       lassign $candidate net driver
       if {$driver eq "NULL" || [llength [$net getITerms]] > 8 || [string match clkdelay_net_* [$net getName]]} {
@@ -149,13 +151,16 @@ proc attach_sram_clocks {detached lead reach} {
       if {$best_cost eq {} || $cost < $best_cost} {
         set best $net
         set best_cost $cost
+        set best_arrival $arrival
+        set best_distance $distance
       }
     }
     if {$best eq {}} {
       error "clock_tree: no tree net within $reach um of [$inst getName]/[[$iterm getMTerm] getName]"
     }
     $iterm connect $best
-    puts [format "clock_tree: %s/%s on %s, target %.3f ns" [$inst getName] [[$iterm getMTerm] getName] [$best getName] $target]
+    puts [format "clock_tree: %s/%s on %s (driver at %.3f ns, %.0f um away), target %.3f ns" [$inst getName] \
+      [[$iterm getMTerm] getName] [$best getName] $best_arrival $best_distance $target]
   }
 }
 
@@ -244,8 +249,9 @@ proc insert_clock_buffer {net iterms cell location} {
 # Buffer the sinks of clock nets that break the fanout limit or lie farther than reach from their driver
 # Sinks are grouped by place in groups of at most eight, each group gets a four-drive buffer at its centre, and
 # eight-drive repeaters every step microns lead back to the driver. A clock pin or a clock gate's output gets a
-# sixteen-drive buffer first, since the gate and the port's driver are weak. The tree builder leaves small trees with no buffer between root and
-# leaves, and the root gates beside the clock pins drive their tree's root buffer up to 1 mm away.
+# sixteen-drive buffer first, since the gate and the port's driver are weak. The tree builder leaves small trees
+# with no buffer between root and leaves, and the root gates beside the clock pins drive their tree's root buffer
+# up to 1 mm away.
 proc buffer_clock_sinks {max_fanout reach step} {
   global clock_buffers_added
   if {![info exists clock_buffers_added]} {
@@ -429,7 +435,7 @@ proc mean_arrival {iterms} {
   return [expr {$count == 0 ? {} : $sum / $count}]
 }
 
-# Return the clock branches of a port: one for the registers reached without an early gate, one below each early gate
+# Return the clock branches of a port, one for the registers reached without an early gate and one below each early gate
 # Each branch is {name root_net sink_iterms}.
 proc clock_branches {port split} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -450,8 +456,8 @@ proc clock_branches {port split} {
   return $branches
 }
 
-# Return the points at which a delay pads one branch alone: {net load_iterms} pairs at the top of each part of the
-# branch below which no early gate lies
+# Return the points at which a delay pads one branch alone, as {net load_iterms} pairs at the top of each part of
+# the branch below which no early gate lies
 proc pad_points {net split} {
   lassign [branch_walk $net $split] sinks gates
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -483,8 +489,8 @@ proc pad_points {net split} {
 }
 
 # Delay a set of loads by a chain of small buffers beside their driver, nearest the loads a strong one
-# The chain is laid out in rows of eight beside the driver: stacked on one point, legalization scattered it and
-# its delay per buffer ranged from 0.04 to 0.17 ns.
+# The chain is laid out in rows of eight beside the driver, because legalization scattered a chain stacked on one
+# point and made its delay per buffer uneven.
 proc insert_clock_delay {net loads count} {
   global clock_delays_added
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
@@ -503,12 +509,11 @@ proc insert_clock_delay {net loads count} {
 }
 
 # Bring the mean latency of every branch of a clock to within a tolerance of its latest branch
-# The tree builder balances each tree alone, so the branches behind the root gates and the free branch end apart
-# (port registers 1.8 ns from their mean at the slow corner), and paths between branches take that skew. Gates
-# whose clock arrives in the first half of the mean latency start branches. The target is the latest branch of
-# at least eight registers before padding. One round pads 70% of each branch's gap at 0.09 ns a buffer, and a
-# second only measures: further rounds, at the delay per buffer that a branch showed, overshot by up to 1.2 ns
-# once the chains were legalized, which cost 1.2 ns of setup between branches.
+# The tree builder balances each tree alone, so the branches behind the root gates and the free branch end apart,
+# and paths between branches take that skew. Gates whose clock arrives in the first half of the mean latency
+# start branches. The target is the latest branch of at least eight registers before padding. One round pads 70%
+# of each branch's gap at 0.09 ns a buffer, and a second only measures. Further rounds, at the delay per buffer
+# that a branch showed, overshot once the chains were legalized and cost setup between branches.
 proc balance_clock_branches {port tolerance limit} {
   global clock_delays_added
   if {![info exists clock_delays_added]} {
@@ -620,7 +625,7 @@ proc report_port_registers {label} {
 }
 
 # Return the highest clock net above a leaf, below every root gate of its branch, whose registers lie early
-# together, with their mean arrival: {net mean}
+# together, and their mean arrival, as {net mean}
 proc early_region {net limit split} {
   set region [list $net [mean_arrival [lindex [branch_walk $net $split] 0]]]
   while {1} {
@@ -642,11 +647,11 @@ proc early_region {net limit split} {
 }
 
 # Delay the parts of each clock tree that clock port registers early, toward the mean of the port registers
-# Sign-off holds every port register within 0.5 ns of that mean. The free core_clk tree reaches the DPLL reference
-# registers up to 1.2 ns early. Each early port register's tree is padded at the highest net whose registers are
-# all early together, so that the registers it talks to move with it: padding the port register's leaf alone cost
-# 1.4 ns of setup on the paths from its neighbours. The climb stops below the root gates, since a region taken
-# up to the root padded the whole tree by 0.7 ns and left the DPLL registers as early as before.
+# Sign-off holds every port register within 0.5 ns of that mean, and the free core_clk tree reaches the DPLL
+# reference registers early. Each early port register's tree is padded at the highest net whose registers are
+# all early together, so that the registers it talks to move with it. Padding the port register's leaf alone cost
+# setup on the paths from its neighbours. The climb stops below the root gates, since a region taken up to the
+# root padded the whole tree and left the DPLL registers as early as before.
 proc pad_early_port_regions {window} {
   global clock_delays_added
   if {![info exists clock_delays_added]} {

@@ -81,11 +81,9 @@ source flow/clock_procs.tcl
 set detached [detach_sram_clocks]
 
 # Build the trees
-# The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold at most eight sinks. A leaf of eight
-# flops within 60 um takes a four-drive buffer and a branch an eight-drive one; only the root has sixteen. Buffers
-# stand up to 200 um apart, and no dummy loads are added. With 800 um between buffers the small trees kept no buffer
-# between root and leaves (fanout 32 on the vid_clk registers), and branch buffers drove flip-flops hundreds of
-# microns away with edges up to 530 ps at the typical corner.
+# The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold at most eight sinks. With 800 um
+# between buffers the small trees kept no buffer between root and leaves, and branch buffers drove flip-flops
+# hundreds of microns away with slow edges, so buffers stand at most 200 um apart.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -117,7 +115,8 @@ estimate_parasitics -placement
 report_port_registers "clock_tree: balanced"
 
 # Hang the SRAM clocks on the tree about 0.5 ns ahead of their input registers
-# Review finding R11: the SRAM inputs need up to 1.05 ns of hold at the slow corner, and the lead takes half of it.
+# The SRAM inputs need up to 1.05 ns of hold at the slow corner (Design review, finding R11), and the lead takes
+# half of it.
 # Joining existing tree nets adds no buffers beside the macros' clock pins, except where a pin lies far from its net.
 attach_sram_clocks $detached 0.5 800.0
 estimate_parasitics -placement
@@ -142,7 +141,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -max_utilization 75
 
 # Take out chains of rebuffer cells, then repair setup again without new buffers
-# Setup repair strings dozens of single-fanout rebuffer cells along some paths (40 in a row on the DPLL phase update),
+# Setup repair strings dozens of single-fanout rebuffer cells along some paths, such as the DPLL phase update,
 # which then cost more than they gained.
 set chained {}
 foreach inst [$block getInsts] {

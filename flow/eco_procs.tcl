@@ -55,7 +55,7 @@ proc report_port_skew {label} {
 
 # Hang port registers that are clocked later than the window after their clock's mean higher up their tree
 # Each late port register's leaf buffer takes its clock from the nearest net above it whose arrival, plus the leaf
-# buffer's own delay, falls within the window of the mean; the climb stays below the branch's clock gate, since
+# buffer's own delay, falls within the window of the mean. The climb stays below the branch's clock gate, since
 # the gate's enable is timed against its clock. Where every such net already drives eight loads, the leaf hangs on
 # a tap buffer fed from a net further up, which takes up to eight leaves. Where the leaf also clocks registers
 # that are not late, those stay on a copy of the leaf buffer at the old place. Buffers left without load are
@@ -225,8 +225,8 @@ proc remove_unloaded_clock_buffers {net} {
 
 # Take the antenna diodes off their nets, and give them back
 # Sign-off sets antenna diodes aside when it counts fanout, but the timer counts them, so the repair would buffer
-# nets whose only excess loads are diodes: the first full-size ECO buffered three such nets and broke slew and load
-# limits on the new buffers. Their pins, a fraction of a femtofarad each, stay out of the repair's view.
+# nets whose only excess loads are diodes, and buffering such nets broke slew and load limits on the new buffers.
+# Their pins, a fraction of a femtofarad each, stay out of the repair's view.
 proc detach_diodes {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -271,7 +271,7 @@ proc setup_state {} {
 # Clock late gated branches earlier by taking out the tree builder's delay buffers ahead of their gate
 # The tree builder pads a gated branch with a chain of delay buffers ahead of its clock gate to meet the latest
 # branch. The shared storage branch ends about 0.5 ns after the mean of all core_clk sinks, so paths out of it
-# start late (the worst setup path on the detailed route, 1.6 ns of skew) and its port registers break the port
+# start late (the worst setup path on the detailed route was one) and its port registers break the port
 # register skew. For each gate whose registers lie later than the mean, the gate takes its clock from one buffer
 # higher at a time, and the step with the least total negative setup slack stands, as long as worst setup slack
 # does not fall and worst hold slack stays above hold_floor, which hold repair then mends.
@@ -332,8 +332,8 @@ proc advance_late_gated_branches {hold_floor} {
 }
 
 # Give a clock net's driving buffer at least the given drive
-# A net above a leaf that takes more leaves drives longer wires: on the first round's route, a four-drive pair
-# buffer that took eight leaves gave edges of 351 ps and 0.39 ns of delay at the slow corner.
+# A net above a leaf that takes more leaves drives longer wires, and a four-drive pair buffer that took eight
+# leaves gave slow edges and long delays at the slow corner.
 proc strengthen_clock_driver {net cell} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set driver [$net getFirstOutput]
@@ -378,4 +378,229 @@ proc upsize_slow_clock_drivers {limit} {
     }
   }
   return $total
+}
+
+# Hang each SRAM clock pin that no longer leads its input registers on an earlier net of its ungated tree
+# Moving a gated branch earlier moves the registers that drive an SRAM but leaves the SRAM's clock pin where the
+# tree stage hung it: after the second round, u_ingress_ram[1] B_CLK lagged its input registers by 0.36 ns, and the
+# read capture from it missed setup by 0.52 ns. The pin is hung again as the tree stage hangs it, lead ns ahead.
+proc advance_late_sram_clocks {lead_min lead reach} {
+  set block [ord::get_db_block]
+  set moved {}
+  set emptied {}
+  set tapped 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach port {A B A_BIST B_BIST} {
+      set iterm [$inst findITerm ${port}_CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set arrival [clock_arrival [get_pins "[$inst getName]/${port}_CLK"]]
+      lassign [input_register_latency [get_cells [$inst getName]] $port] mean count
+      if {$arrival eq {} || $mean eq {} || $mean - $arrival >= $lead_min} {
+        continue
+      }
+
+      # Climb the buffers to the top of the pin's ungated tree
+      set net [$iterm getNet]
+      set root $net
+      while {1} {
+        set driver [$root getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set root [[[$driver getInst] findITerm A] getNet]
+      }
+      eco_log [format "SRAM clock %s/%s_CLK at %.3f ns, input registers at %.3f ns, lead %.3f ns: hung again from %s" \
+        [$inst getName] $port $arrival $mean [expr {$mean - $arrival}] [$root getName]]
+
+      # Give the pin a tap buffer of its own where no net of its tree within reach leads enough
+      $iterm disconnect
+      if {[catch {attach_sram_clocks [list [list $iterm [$root getName]]] $lead $reach} message]} {
+        $iterm connect $net
+        eco_log "SRAM clock [$inst getName]/${port}_CLK: $message"
+      }
+      set arrival [clock_arrival [get_pins "[$inst getName]/${port}_CLK"]]
+      if {$mean - $arrival < $lead_min} {
+        tap_sram_clock $iterm [$root getName] [expr {$mean - $lead}]
+        incr tapped
+      } else {
+        strengthen_clock_driver [$iterm getNet] sg13g2_buf_8
+      }
+      lappend moved $iterm
+      lappend emptied $net
+    }
+  }
+  foreach net $emptied {
+    remove_unloaded_clock_buffers $net
+  }
+  eco_log "[llength $moved] SRAM clock pins hung again, $tapped of them on taps"
+  return [llength $moved]
+}
+
+# Return an SRAM clock pin's arrival through its tap, with the nets of the given buffers estimated as placed
+# The timer keeps its delays when a net is estimated, and the resizer drops the estimate of every net on a
+# cell that it resizes, so the nets are estimated and every delay is computed again for each reading.
+proc tap_arrival {buffers pin} {
+  foreach buffer $buffers {
+    foreach terminal {A X} {
+      est::estimate_parasitic_net [get_nets [[[$buffer findITerm $terminal] getNet] getName]]
+    }
+  }
+  sta::delays_invalid
+  return [clock_arrival $pin]
+}
+
+# Hang an SRAM clock pin on a tap buffer beside it, fed from an earlier net of its ungated tree
+# A repeater beside the driver of the chosen net drives the feed wire, since a feed wire of 931 um hung on
+# the net itself delayed another SRAM's clock on that net by 0.13 ns, and feeds from the core_clk delay
+# chains delayed the whole tree below them by 0.05 to 0.07 ns. The nets of the tree are ranked by their
+# driver arrival plus a rough cost of the repeater, the wire and the tap, the five nearest the target are
+# timed, and the one whose miss of the target and delay at its other loads add up least is kept. The tap
+# then takes the size that brings the pin nearest the target.
+proc tap_sram_clock {iterm root_name target} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set pin_name [get_full_name $pin]
+  set location [sram_pin_spot $iterm 22.0]
+
+  # Insert the tap and its repeater before the first estimate, since estimating a net crashed a session in
+  # which no buffer had been inserted yet
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -location $location \
+    -buffer_name clktap_buf_[incr ::clock_taps_added] -net_name clktap_net_$::clock_taps_added
+  set tap [[[$iterm getNet] getFirstOutput] getInst]
+  insert_buffer -load_pins [get_pins "[$tap getName]/A"] -buffer_cell sg13g2_buf_16 -location $location \
+    -buffer_name clkfeed_buf_$::clock_taps_added -net_name clkfeed_net_$::clock_taps_added
+  set repeater [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+  set repeater_input [$repeater findITerm A]
+  set own [list [[[$tap findITerm X] getNet] getName] [[[$repeater findITerm X] getNet] getName]]
+
+  # Rank the nets that could feed the repeater
+  set tap_x [expr {[lindex $location 0] * $unit}]
+  set tap_y [expr {[lindex $location 1] * $unit}]
+  set ranked {}
+  foreach candidate [ungated_tree $root_name] {
+    lassign $candidate net driver
+    if {$driver eq "NULL" || [$net getName] in $own || [llength [$net getITerms]] > 8
+        || [string match clkdelay_net_* [$net getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($unit)}]
+    set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    if {$arrival ne {}} {
+      set estimate [expr {$arrival + 0.25 + 0.5e-4 * $distance + 1.1e-7 * $distance * $distance}]
+      lappend ranked [list [expr {abs($estimate - $target)}] $net $arrival $distance $x $y]
+    }
+  }
+  if {[llength $ranked] == 0} {
+    error "eco: no net of $root_name can feed a tap for $pin_name"
+  }
+
+  # Time the tap on the five best, with the repeater beside each net's driver
+  set feed {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 4] {
+    lassign $entry gap net arrival distance x y
+    set others [lmap load [$net getITerms] {expr {[$load isInputSignal] && [$load getInst] ne $repeater ? $load : [continue]}}]
+    set before [mean_arrival $others]
+    $repeater setLocation $x $y
+    $repeater_input disconnect
+    $repeater_input connect $net
+    set reached [tap_arrival [list $repeater $tap] $pin]
+    set later [expr {$before eq {} ? 0.0 : [mean_arrival $others] - $before}]
+    eco_log [format "SRAM clock %s through %s (driver at %.3f ns, %.0f um away): pin at %.3f ns, other loads %.3f ns later" \
+      $pin_name [$net getName] $arrival $distance $reached $later]
+    set score [expr {abs($reached - $target) + abs($later)}]
+    if {$feed eq {} || $score < $feed_score} {
+      lassign $entry gap feed feed_arrival feed_distance feed_x feed_y
+      set feed_score $score
+    }
+    $repeater_input disconnect
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+  $repeater setLocation $feed_x $feed_y
+  $repeater_input connect $feed
+
+  # Size the tap
+  set best {}
+  foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    replace_cell [$tap getName] $cell
+    set gap [expr {abs([tap_arrival [list $repeater $tap] $pin] - $target)}]
+    if {$best eq {} || $gap < $best_gap} {
+      set best $cell
+      set best_gap $gap
+    }
+  }
+  replace_cell [$tap getName] $best
+  eco_log [format "SRAM clock %s on tap %s (%s) at (%.1f, %.1f), fed by %s from %s (driver at %.3f ns, %.0f um away): pin at %.3f ns, target %.3f ns" \
+    $pin_name [$tap getName] $best {*}$location [$repeater getName] [$feed getName] $feed_arrival $feed_distance \
+    [tap_arrival [list $repeater $tap] $pin] $target]
+}
+
+# Return the place in um offset um beyond the macro edge nearest an SRAM pin
+proc sram_pin_spot {iterm offset} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [[$iterm getInst] getBBox]
+  set gaps [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] \
+    [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+  set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  set step [expr {int($offset * $unit)}]
+  set x [lindex [list [expr {[$box xMin] - $step}] [expr {[$box xMax] + $step}] $pin_x $pin_x] $side]
+  set y [lindex [list $pin_y $pin_y [expr {[$box yMin] - $step}] [expr {[$box yMax] + $step}]] $side]
+  return [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+}
+
+# Buffer the SRAM pins that break the slew or load limit
+# Repair left four SRAM outputs over the macro's 64 fF on the second round's extraction (up to 75 fF on the
+# long wires to their capture registers) and one SRAM data input with a 0.65 ns edge. An output pin gets a
+# buffer beside it for every load, and an input pin with a slow edge gets its own buffer beside it. Each buffer
+# is placed just outside the macro's 20 um halo.
+proc buffer_sram_pins {offset} {
+  set block [ord::get_db_block]
+  set diodes [detach_diodes]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  attach_diodes $diodes
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    # Escape the report's instance name as the database spells it
+    if {[regexp {^\s*(\S+u_macro)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+      set inst_name [string map {[ \\[ ] \\]} $inst_name]
+      dict set pins "$inst_name/$pin_name" [list $inst_name $pin_name]
+    }
+  }
+  set added 0
+  dict for {full entry} $pins {
+    lassign $entry inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      error "eco: SRAM pin $full not found"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set location [sram_pin_spot $iterm $offset]
+    if {[$iterm isOutputSignal]} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+      }
+      insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name srambuf_[incr ::sram_buffers_added] -net_name srambuf_net_$::sram_buffers_added
+    } else {
+      insert_buffer -net [$net getName] -load_pins [get_pins "[$inst getName]/$pin_name"] -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name srambuf_[incr ::sram_buffers_added] -net_name srambuf_net_$::sram_buffers_added
+    }
+    incr added
+    eco_log [format "SRAM pin %s buffered at (%.1f, %.1f)" $full {*}$location]
+  }
+  eco_log "$added SRAM pins over their slew or load limit buffered"
+  return $added
 }

@@ -1,8 +1,8 @@
 # Extraction with sign-off's cut resistance and capacitance
 
 # Extract the wires in memory and write one SPEF for each corner
-# The kit's extraction rules leave the cuts out: these are the resistances per cut that sign-off's
-# extraction sets. Sign-off's parasitics also carry 12% more capacitance at the slow corner and 12% less at the
+# The kit's extraction rules leave the cuts out, so the resistances per cut are set here as sign-off's
+# extraction sets them. Sign-off's parasitics also carry 12% more capacitance at the slow corner and 12% less at the
 # fast one (their SPEF capacitance unit), and so do these.
 proc extract_routed {label} {
   global build corners

@@ -92,8 +92,8 @@ set cell_area [expr {$total_area + $scan_extra + $tie_extra}]
 puts "floorplan: [format %.0f $cell_area] um2 of cells after scan and tie repair, [format %.0f $macro_area] um2 of macros"
 
 # Keep the outline frozen at RTL freeze
-# The core was sized then for 52% utilization with the macros counted, 1.4 times wider than high: 5,962 sites by
-# 541 rows. Later RTL changes move the cell area, and with it the starting utilization, but not the outline.
+# The core was sized then for 52% utilization with the macros counted, 1.4 times wider than high (5,962 sites by
+# 541 rows). Later RTL changes move the cell area, and with it the starting utilization, but not the outline.
 set core_width [expr {5962 * 0.48}]
 set core_height [expr {541 * 3.78}]
 

@@ -99,7 +99,7 @@ $(FSYNC_BUILD)/reports/placed_units.png: $(FSYNC_BUILD)/8_dpl.odb flow/unit_cell
 	  $(OPENROAD) flow/unit_cells.tcl > $(LOGS)/placed_units.log 2>&1 || (tail -20 $(LOGS)/placed_units.log; exit 1)
 	python3 scripts/unit_picture.py $(FSYNC_BUILD)/reports/placed_units.txt $@
 
-# CI: the flow through global placement, held to its constraints, macros and supplies
+# Flow through global placement for CI, held to its constraints, macros and supplies
 ci-flow: $(FSYNC_BUILD)/7_gpl.odb $(FSYNC_BUILD)/sdc/func.sdc $(FSYNC_BUILD)/sdc/shift.sdc $(FSYNC_BUILD)/sdc/bist.sdc
 	for mode in func shift bist; do \
 	  FSYNC_MODE=$$mode FSYNC_CORNERS=slow FSYNC_ODB=$(FSYNC_BUILD)/7_gpl.odb \
@@ -108,7 +108,7 @@ ci-flow: $(FSYNC_BUILD)/7_gpl.odb $(FSYNC_BUILD)/sdc/func.sdc $(FSYNC_BUILD)/sdc
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# CI: the placed design and the flow's settings held to the floorplan and scan targets
+# Placed design and flow settings for CI, held to the floorplan and scan targets
 PLACED_ODB ?= $(FSYNC_BUILD)/7_gpl.odb
 FLOORPLAN_CHECK = sh scripts/check_floorplan.sh
 check-floorplan: $(FSYNC_BUILD)/6_pdn.odb $(PLACED_ODB)

@@ -122,8 +122,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Write the abstract: pins with direction and antenna areas, supply landings, and every routing layer up to
-# TopMetal1 blocked
+# Write the abstract with pin directions, antenna areas, supply landings and every routing layer up to TopMetal1
+# blocked
 # write_abstract_lef of this OpenROAD leaves the signal pins without shapes or direction, so the abstract is
 # written here from the database.
 set start [clock milliseconds]
@@ -204,8 +204,8 @@ set start [clock milliseconds]
 write_verilog -include_pwr_gnd $handoff/${design}_pg.v
 written $handoff/${design}_pg.v $start
 
-# Record the layout for the checks of the streamed and written views: outline, pin shapes, instances by
-# cell, connected signal nets and cuts by layer
+# Record the outline, pin shapes, instances by cell, connected signal nets and cuts by layer for the checks of
+# the streamed and written views
 set start [clock milliseconds]
 set sink [open $handoff/reference/layout.txt w]
 puts $sink "design $design"

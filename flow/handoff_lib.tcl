@@ -26,7 +26,7 @@ set design [$block getName]
 puts "handoff_lib: $design at the $corner corner from $::env(FSYNC_FINAL)"
 
 # Keep the clocks and case analysis of the functional constraints for the model, and their loads for the check
-# The model holds the block's own delays: the chip brings its own drivers, loads, budgets, derates and
+# The model holds the block's own delays, because the chip brings its own drivers, loads, budgets, derates and
 # exceptions. A driving cell left in would count the clock port's driver into every arc, and a load would be
 # counted twice in each clock-to-output arc.
 file mkdir $handoff/reference

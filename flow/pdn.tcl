@@ -33,8 +33,8 @@ set top_offset [expr {$strap_pitch - 15.0 - $core_x0}]
 
 # Join the rails to the Metal5 and TopMetal1 straps through Metal4 straps at a quarter of the TopMetal1 pitch
 # With Metal4 only under the TopMetal1 straps, the rails west of the first pair ran 225 um from their only join.
-# A grid analysis of the placed block at the slow corner put the worst drop there: 87 mV, against 24 mV with
-# Metal4 every 60 um and TopMetal1 straps 20 um wide in place of 8.
+# A grid analysis of the placed block at the slow corner put the worst drop there, more than three times the drop
+# with Metal4 every 60 um and TopMetal1 straps 20 um wide in place of 8.
 set m4_pitch [expr {$strap_pitch / 4.0}]
 add_pdn_stripe -grid core -layer Metal4 -width 2.0 -spacing 28.0 -pitch $m4_pitch \
   -offset [expr {fmod($top_offset, $m4_pitch)}]

@@ -3,7 +3,7 @@
 source flow/load.tcl
 read_db $::env(FSYNC_ODB)
 
-# Write one line per placed cell: unit, box in microns
+# Write the unit and box in microns of each placed cell, one line per cell
 set units [dict create u_ingress 1 u_parser 1 u_config 1 u_aligner 1 u_scheduler 1 u_frame_pointers 1 u_dpll 1 \
   u_unpacker 1 u_video_out 1 u_mbist 1]
 set block [ord::get_db_block]

@@ -262,7 +262,7 @@ foreach net {VDD VSS} {
 }
 pass "supply taps checked"
 
-# Routing layers: nothing on TopMetal2, and the flow routes no higher than TopMetal1
+# Routing layers, with nothing on TopMetal2 and no route above TopMetal1 in the flow
 set top2 [[ord::get_db_tech] findLayer TopMetal2]
 set above 0
 foreach net [$block getNets] {
@@ -362,7 +362,7 @@ proc buffered_nets {net} {
   return $found
 }
 
-# Scan chains: eight, each from scan_in to scan_out through flops of one clock domain
+# Eight scan chains, each from scan_in to scan_out through flops of one clock domain
 set flops [lmap inst [$block getInsts] {expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 if {$stage eq "start"} {
   lappend pending "scan chains are stitched after global placement"

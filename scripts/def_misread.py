@@ -82,7 +82,7 @@ def misread(statement):
             index += 1
             continue
         if layer is not None and begin is not None and re.match(r"^[A-Za-z_]", token):
-            # a via: the next path starts at its point
+            # A via starts the next path at its point
             begin = last
             end = None
         index += 1

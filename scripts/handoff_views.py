@@ -100,7 +100,7 @@ def check_lef(lef_path, layout_path, ports_path, tech_lef, interface_path, floor
     else:
         report(True, f"abstract is {size[0]:g} x {size[1]:g} um like the layout")
 
-    # Signal pins: names, directions, shapes and edges
+    # Signal pin names, directions, shapes and edges
     signals = {name: pin for name, pin in pins.items() if pin.get("use") not in ("POWER", "GROUND")}
     lef_ports = {name: pin.get("direction", "").lower() for name, pin in signals.items()}
     missing = sorted(set(netlist) - set(lef_ports))
@@ -152,7 +152,7 @@ def check_lef(lef_path, layout_path, ports_path, tech_lef, interface_path, floor
         report(True, "every signal pin on its edge and layers: " +
                ", ".join(f"{side} {count} on {'/'.join(sorted(wanted_layers[side]))}" for side, count in sorted(counts.items())))
 
-    # Supply pins: the six landings of each rail on TopMetal1 and nothing else
+    # Supply pins, six landings of each rail on TopMetal1 and nothing else
     supplies = {name: pin for name, pin in pins.items() if pin.get("use") in ("POWER", "GROUND")}
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = supplies.get(name)
@@ -184,7 +184,7 @@ def check_lef(lef_path, layout_path, ports_path, tech_lef, interface_path, floor
     else:
         report(True, f"every signal pin carries antenna areas, {len(open_inputs)} open inputs with a gate area of 0")
 
-    # Obstructions: every routing layer up to TopMetal1 covered, none above, no pin buried
+    # Obstructions on every routing layer up to TopMetal1, none above, and no pin buried
     # A layer may be open only within 2 um of its pins, where the chip's router lands.
     layers = routing_layers(tech_lef, "TopMetal1")
     area = (x1 - x0) * (y1 - y0)
@@ -450,7 +450,7 @@ def check_arcs(corner, block_path, model_path, tolerance):
                    f"{figures or 'none'}; tolerance {1000 * tolerance:g} ps")
 
 
-# Hold model against setup model: the same but for shorter clock-to-output delays
+# Hold model against setup model, which must match but for shorter clock-to-output delays
 def check_min(max_path, min_path, corner):
     with open(max_path) as source:
         late = source.read().splitlines()

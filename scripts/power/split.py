@@ -203,8 +203,9 @@ def main():
                         seen.add(net_of(out_net))
                         queue.append((net_of(out_net), behind_gate or kind == "clock_gate"))
 
-    # Give each flow cell the unit of its logic: a tree cell shares out over the flip-flops below it, any
-    # other cell takes its driver's unit, or its first load's when a port drives it
+    # Give each flow cell the unit of its logic
+    # A tree cell shares out over the flip-flops below it. Any other cell takes its driver's unit, or its first
+    # load's when a port drives it.
     def upstream(instance, depth=0):
         cell, pins = instances[instance]
         if not FLOW_CELL.match(instance):
@@ -316,9 +317,9 @@ def main():
         if not any(clocks == clock for clocks, _ in by_branch):
             fail(f"no cell found on {clock}")
 
-    # Show what OpenSTA counts twice: an input pin's unconditioned internal power group, which in the kit's
-    # cells stands for the states that no when group names, is added at full weight beside the when group
-    # that holds
+    # Show what OpenSTA counts twice
+    # An input pin's unconditioned internal power group, which in the kit's cells stands for the states that no
+    # when group names, is added at full weight beside the when group that holds.
     if args.idle_debug and args.workload_debug:
         idle_extra, _, _ = read_debug(args.idle_debug)
         workload_extra, _, _ = read_debug(args.workload_debug)
