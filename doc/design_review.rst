@@ -24,12 +24,12 @@ First review
      - The output FIFO's pointer round trip is 4 to 6 ``vid_clk`` cycles, so a depth chosen by cell count alone (6) is below the need.
      - medium
      - The plan derives a floor from the worst read wait and the round trip, and the floor binds before the cell count. A depth that is not a power of two uses a Gray sequence over twice the depth.
-     - Derivation under Output FIFO depth floor in the CLADDING-FSYNC specification; ``workload`` at the chosen depth
+     - Derivation under Output FIFO depth floor in the CLADDING-FSYNC specification, and ``workload`` at the chosen depth
    * - R3
      - A locked sender whose frames complete within the write-response spread of the pulse shows N, N, N+2, N+3, N+3.
      - high
      - A frame is available only when its measured completion age at the pulse is at least the guard time. Drops and repeats use the DPLL's filtered completion phase, or the measured age before the DPLL locks, with a hysteresis window.
-     - Frame buffer model (``make model``); ``sync``
+     - Frame buffer model (``make model``) and ``sync``
    * - R4
      - A 1.1 KB read-back takes 3.5 us on the 32-bit answer stream. Stalling the parser that long overflows the ingress FIFO at full load.
      - medium
@@ -39,7 +39,7 @@ First review
      - Clearing the last flow's enable in mid-burst closes its gates with W beats and responses outstanding, so the outstanding count never returns to zero.
      - high
      - A disable drains first, with the gates open until W beats have left and the B and R counts are zero. A re-enable waits for the drain.
-     - Frame buffer model; ``disable``
+     - Frame buffer model and ``disable``
    * - R6
      - A MAC-error frame flagged on its last beat is already parsed if the pointer moves per beat, and a pointer that jumps a whole frame changes several Gray bits at once.
      - medium
@@ -59,7 +59,7 @@ First review
      - Counting one register per cycle, grant, address, read, capture, transport and output put the first W beat exactly on the five-cycle limit, and a FIFO in series moves it to cycle 6.
      - medium
      - No transport register, and the W output register is the head of the W buffer, loaded directly when empty. The first beat leaves in cycle 4.
-     - Port assertion in every bench run (at most four cycles from ``mem_awvalid`` to the first ``mem_wvalid``); placed timing of the capture-to-output path
+     - Port assertion in every bench run (at most four cycles from ``mem_awvalid`` to the first ``mem_wvalid``) and placed timing of the capture-to-output path
    * - R10
      - Bands of equal height put the aligner band at 74 to 86% and the scheduler column at 110% while other regions sit near 35%.
      - medium
@@ -74,9 +74,9 @@ First review
      - DOUT is timed only from ``A_CLK`` and ``B_CLK``, so a BIST read through port A would be timed against ``net_clk``.
      - medium
      - BIST writes the ingress macros through port A and reads them through port B. Both ports take the operation from the wrapper's own BIST registers on ``clk_bist``, which keep this split. Port A's read path is stated as untested.
-     - ``bist`` on RTL and on the final netlist; ``bist`` mode timing
+     - ``bist`` on RTL and on the final netlist, and ``bist`` mode timing
    * - R13
-     - The macro supply pins were described as one stripe per macro; they repeat every 11 um (17.7 um on the two-port macros).
+     - The macro supply pins were described as one stripe per macro, but they repeat every 11 um (17.7 um on the two-port macros).
      - low
      - Corrected under Power grid in the CLADDING-FSYNC specification.
      - Grid check (every supply pin reaches the grid)
@@ -142,19 +142,19 @@ The revision that gates the event-written register banks was reviewed in the sam
      - A bank gate that registers its write enable passes its edge one cycle after the write. With the hold multiplexer gone, the bank then loads whatever the next cycle holds, so two answer words written in consecutive cycles each take the word after them.
      - high
      - Bank gates take the write enable of the data's own cycle without a register, and the timer checks that enable against the gate's clock pin. Only the root gates keep the registered enable.
-     - ``idle`` (after a quiet time, the largest answer, whose three header words are written on consecutive cycles and whose 29 values all differ from their neighbours, compared word by word); ``config_tb`` (one register edge per write); the gating slack of the sign-off timing run
+     - ``idle`` compares word by word the largest answer after a quiet time, whose three header words are written on consecutive cycles and whose 29 values all differ from their neighbours. ``config_tb`` checks one register edge per write, and the sign-off timing run gives the gating slack.
    * - V2
      - A parser gate that shuts as soon as no frame waits can shut while the last word of a short configuration packet is still in the parser, so no ``tlast`` reaches the configuration unit and the request is never answered.
      - high
      - The parser gate opens one cycle before a waiting frame is first read and stays open while any stage holds a word or an event. The parser reads only in cycles whose edge the gate passes.
-     - ``idle`` (a short request alone after a quiet time; a second request sent 0 to 15 net cycles after the first, twice, so that it reaches the parser before, in and after the cycle in which the gate shuts); ``parser_tb`` (a frame offered exactly in that cycle and the two after it; no parser edge while idle; a flow enabled again while the gate is shut)
+     - ``idle`` sends a short request alone after a quiet time, then a second request 0 to 15 net cycles after the first in a sweep that runs twice, so that it reaches the parser before, in and after the cycle in which the gate shuts. ``parser_tb`` offers a frame exactly in that cycle and the two after it, checks for no parser edge while idle, and enables a flow again while the gate is shut.
    * - V4
      - The corrected size in the plan leaves out clock tree, hold and repeater cells, and the bank gates change the count again.
      - medium
      - The count is made again from the revised synthesis, and the tree, hold and repeater cells are listed apart once the revised netlist is placed and routed. The outline stays frozen, so utilization at the start falls below 52%.
-     - Synthesis before and after in the run record "Bank gates for idle power"; placed and routed counts not yet made
+     - Synthesis before and after in the run record "Bank gates for idle power". Placed and routed counts are not yet made.
    * - V5
      - The virus run opens every gate, but a bank gate opens only when its bank is written. Left shut, about 4,000 flip-flops drop out of the virus power (about 14 mW), and the bank gates also lower the workload's power, so the idle limit of 15% falls with it.
      - medium
      - The virus power counts the clock pins behind bank gates as toggling in every cycle, and the IR drop is judged with that current. The idle saving is sized against the lowered workload power.
-     - ``scripts/power_ratio.sh`` on the synthesized netlists before and after the bank gates (42.3% and 16.9%, without clock tree or wires, in the run record "Bank gates for idle power"); the final netlist and the virus power with the bank-gated clock pins are not yet measured
+     - ``scripts/power_ratio.sh`` on the synthesized netlists before and after the bank gates (42.3% and 16.9%, without clock tree or wires, in the run record "Bank gates for idle power"). The final netlist and the virus power with the bank-gated clock pins are not yet measured.

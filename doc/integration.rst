@@ -5,12 +5,12 @@ CLADDING-FSYNC is delivered as one flat hard block with its twelve SRAM macros i
 
 What the ports and registers do is given in the Interface specification, and the structure behind them in the CLADDING-FSYNC specification.
 
-Unless a figure names another run, it comes from the closure run (run record "Closure run with the fitted wire model"), the latest layout that went through sign-off's checks. That layout is not signed off. It was routed without the ECO stage, and its RTL is the BIST revision, without the bank gates. The figures of the final run will replace these. Figures marked as coming from the 10:15 placement are from the flow of commit fd2102a (RTL of the bank-gate revision) run through global placement on 21 December with two threads, for these notes.
+Unless a figure names another run, it comes from the release run of run record "Release run from a clean checkout", which is ``make signoff`` of commit f2e1e3e from a clean checkout on 22 December 2026, judged by the ``signoff`` run started at 08:28. That layout has 125,348 placed cells at 60.8% utilization including the macros. It is not signed off, because setup still misses at the slow corner (see `Timing models`_). A few figures were not measured again in the release run, and these still name the ECO result of run record "ECO in two rounds, port register skew and the shared storage branch", the layout of commit c33381f judged by the ``signoff`` run started at 21:57 on 21 December.
 
 Pins
 ----
 
-``flow/pins.tcl`` places each group of signal pins within a range of its edge, next to the logic that it serves, and the 10:15 placement put them as shown. West and east places are measured from the south edge of the die, north and south places from its west edge. The script allows Metal3 and Metal5 on the east and west edges and Metal2 and Metal4 on the north and south edges, keeps pins at least 0.96 um apart and 20 um from the corners, and counted 1,151 signal pins in the 10:15 placement. The abstract of the final run gives every pin's shape.
+``flow/pins.tcl`` places each group of signal pins within a range of its edge, next to the logic that it serves. The table gives each group's range and the pin centres in the ECO result's database, because the pin places were not tabulated again from the release run. West and east places are measured from the south edge of the die, north and south places from its west edge. The script allows Metal3 and Metal5 on the east and west edges and Metal2 and Metal4 on the north and south edges, and it keeps pins at least 0.96 um apart and 20 um from the corners. The release run has 1,151 signal pins (west 189, east 662, south 186, north 114), and ``scripts/check_floorplan.sh`` found every one of them on its edge and layers. The abstract gives every pin's shape.
 
 .. list-table::
    :header-rows: 1
@@ -19,71 +19,71 @@ Pins
      - Ports
      - Pins
      - Range allowed (um)
-     - Placed, 10:15 placement (um)
-     - Layers, 10:15 placement
+     - Placed in the ECO result (um)
+     - Layers in the ECO result (pins)
    * - West
      - ``rx_axis_*``, ``cfg_axis_*``, ``net_clk``, ``net_rst_n``
      - 189
      - 592.36 to 1,404.37, beside the ingress macros
      - 592.62 to 1,152.06
-     - Metal3
+     - Metal3 (189)
    * - East
      - ``mem_w*``
      - 291
      - 1,563.84 to 1,892.68, beside the aligner band
      - 1,564.08 to 1,814.82
-     - Metal3, Metal5
+     - Metal3 (200), Metal5 (91)
    * - East
      - ``mem_aw*``, ``mem_ar*``, ``mem_b*``
      - 107
      - 592.36 to 1,404.37, beside the scheduler
      - 592.62 to 1,070.16
-     - Metal3
+     - Metal3 (107)
    * - East
      - ``mem_r*``
      - 264
      - 169.02 to 429.82, beside the read-ahead band
      - 169.26 to 428.82
-     - Metal3, Metal5
+     - Metal3 (207), Metal5 (57)
    * - South
      - ``vout_*``, ``vid_clk``, ``vid_rst_n``
      - 186
      - 9.60 to 1,222.66, under the west column
      - 1,095.84 to 1,222.56
-     - Metal2, Metal4
+     - Metal2 (133), Metal4 (53)
    * - North
      - ``core_clk``, ``core_rst_n``, ``ptp_*``, ``ref_frame_pulse``
      - 81
      - 9.60 to 1,222.66, over the west column
      - 1,129.44 to 1,220.64
-     - Metal2
+     - Metal2 (81)
    * - North
      - ``bist_start``, ``bist_done``, ``bist_fail[11:0]``
      - 14
      - as above
      - 1,184.16 to 1,222.56
-     - Metal2
+     - Metal2 (14)
    * - North
      - ``test_mode``, ``scan_en``, ``bist_mode``
      - 3
      - as above
      - 1,174.56 to 1,205.28
-     - Metal2
+     - Metal2 (3)
    * - North
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - 16
      - as above
      - ``scan_in`` 1,121.76 to 1,128.48, ``scan_out`` 20.64 to 27.36
-     - Metal2
+     - Metal2 (16)
 
-The ranges follow from the outline and the macro rows. The floorplan spaces the rows by the synthesized area of each band's units, so the ranges and the places within them can move a little in the final run.
+The ranges follow from the outline and the macro rows. The floorplan spaces the rows by the synthesized area of each band's units, so the ranges and the places within them can move a little from one layout to the next. Take the exact places from the release run's abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - External delay (maximum; the minimum is 0)
+     - External delay, maximum (the minimum is 0)
      - Output load
    * - ``rx_axis_*``, ``cfg_axis_*``
      - ``net_clk``
@@ -114,7 +114,37 @@ The ranges follow from the outline and the macro rows. The floorplan spaces the 
      - 30% of the period in and out
      - 10 fF
 
-In the block's sign-off every input is driven by an sg13g2_buf_4. The budgets count from the mean clock arrival at the block's registers, not from the clock port. Your clock tree must therefore be balanced to the block's insertion delay, so that the registers on your side of each port are clocked when the block's registers are. The closure run's tree has a mean register clock arrival of about 5 ns on ``core_clk`` at the slow corner. The insertion delays of ``net_clk`` and ``vid_clk`` were not recorded. The timing models carry the routed insertion delay of each clock (see `Timing models`_).
+In the block's sign-off every input is driven by an sg13g2_buf_4. The budgets count from the mean clock arrival at the block's registers, not from the clock port. Your clock tree must therefore be balanced to the block's insertion delay, so that the registers on your side of each port are clocked when the block's registers are. The release run's sign-off measured the mean arrivals below, and every port register of each clock lay within 0.5 ns of its clock's mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean register clock arrival, slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Port registers
+     - Port register skew, slow (ns)
+   * - ``core_clk``
+     - 5.02
+     - 3.14
+     - 2.12
+     - 660
+     - 0.441
+   * - ``net_clk``
+     - 2.48
+     - 1.54
+     - 1.03
+     - 200
+     - 0.311
+   * - ``vid_clk``
+     - 1.60
+     - 1.01
+     - 0.68
+     - 164
+     - 0.378
+
+The timing models carry the spread of each clock's insertion delay at their corner (see `Timing models`_).
 
 Each reset port is asserted asynchronously and released through a two-flop synchronizer of its own domain, so it has no hold requirement, and its release must reach the block within one period of its own clock. ``test_mode``, ``scan_en`` and ``bist_mode`` must change only between test patterns and while the block is idle, because every mode holds them constant.
 
@@ -126,31 +156,35 @@ Clocks
 
    * - Clock
      - Edge
+     - Pin place in the ECO result (um, as under `Pins`_)
      - Frequency
      - Setup uncertainty
      - Hold uncertainty
    * - ``core_clk``
      - north
+     - 1,208.16
      - 133.33 MHz (7.5 ns)
      - 0.225 ns
      - 0.05 ns
    * - ``net_clk``
      - west
+     - 1,152.06
      - 78.125 MHz (12.8 ns)
      - 0.384 ns
      - 0.05 ns
    * - ``vid_clk``
      - south
+     - 1,097.76
      - 74.25 MHz (13.468 ns)
      - 0.404 ns
      - 0.05 ns
 
-The three clocks are asynchronous to each other, and the block needs no phase or frequency relation between them. Every crossing is synchronized inside the block, and the constraints bound each crossing's data path by one ``core_clk`` period and drop its hold check. In scan shift every clock runs at 25 MHz. The root clock gates stand just inside the clock ports (31 beside ``core_clk`` and 8 beside ``vid_clk`` in the clock balance run), so bring each clock to its own edge.
+The three clocks are asynchronous to each other, and the block needs no phase or frequency relation between them. Every crossing is synchronized inside the block, and the constraints bound each crossing's data path by one ``core_clk`` period and drop its hold check. In scan shift every clock runs at 25 MHz. Each clock's tree starts at its own pin, so bring each clock to its own edge.
 
 Resets
 ~~~~~~
 
-Each domain has its own reset, active low, and you may assert any one of them alone at any time. The outcome of each case, and the first cycle in which each port accepts a transfer after its reset ends, are given in the interface specification (section "Resets of one domain").
+Each domain has its own reset, active low, and you may assert any one of them alone at any time. The outcome of each case, and the first cycle in which each port accepts a transfer after its reset ends, are given in the Interface specification (section "Resets of one domain").
 
 .. list-table::
    :header-rows: 1
@@ -177,34 +211,88 @@ Each asynchronous FIFO reopens only after a flush handshake that is synchronized
 Power
 -----
 
-The block has one supply, VDD at 1.2 V, with VSS. The SRAM array supply (``VDDARRAY!``) is joined to VDD inside the block. Each rail has six taps, and these are the block's VDD and VSS pins. They are TopMetal1 landings of 20 x 20 um on the north and south edges, at the ends of the TopMetal1 straps that run north to south over the whole block. The north landings span y = 2,040.10 to 2,060.10 um and the south ones y = 0 to 20.00 um. The coordinates below are the centres printed by ``flow/pdn.tcl``. They follow from the frozen outline and the grid script alone, which have not changed since the closure run, and the 10:15 placement printed the same values.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Position
-     - VDD centre x (um)
-     - VSS centre x (um)
-     - Edges
-   * - One sixth of the width
-     - 465.16
-     - 495.16
-     - north and south
-   * - One half
-     - 1,425.48
-     - 1,455.48
-     - north and south
-   * - Five sixths
-     - 2,385.80
-     - 2,415.80
-     - north and south
+The block has one supply, VDD at 1.2 V, with VSS. The SRAM array supply (``VDDARRAY!``) is joined to VDD inside the block. Each rail has six taps, and these are the block's VDD and VSS pins. They are TopMetal1 landings of 20 x 20 um on the north and south edges, at the ends of the TopMetal1 straps that run north to south over the whole block. The north landings span y = 2,040.10 to 2,060.10 um and the south ones y = 0 to 20.00 um. The x centres lie at one sixth, one half and five sixths of the width, with each VDD landing 30 um west of its VSS landing, and they follow from the frozen outline and ``flow/pdn.tcl`` alone.
 
 Current and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The closure run measured a virus power of 239.6 mW (clock tree buffers and gates 87.6 mW, flip-flops 90.0 mW, SRAMs 39.9 mW, other cells 22.1 mW). At 1.2 V each rail carries 199.7 mA through its six taps, and at 1.25 times the virus power 249.6 mA.
+The release run's sign-off measured a virus power of 219.4 mW at the typical corner:
 
-The current through each tap has not been measured. Sign-off's IR check reports the drop of each rail, not the current of each source. An even share would be 33.3 mA per tap at the virus power and 41.6 mA at 1.25 times, but that is only the mean. The virus load's peak lies in the aligner band and the write staging macros against the north edge, so the taps are not expected to share the current evenly. You can compute the split from a routed run's files. Read the run's ``final.odb`` and parasitics into OpenROAD with the typical Liberty and the activity that sign-off's power check read from the virus run, then run ``analyze_power_grid -net VDD -enable_em -em_outfile FILE`` and the same for VSS. The file lists every grid segment with its two nodes (layer, x and y) and its current, and the currents of the segments that meet a landing add up to that tap's current. The six sums of a rail must come to the rail's total, which checks the set-up.
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Virus power (mW)
+   * - Clock gates and clock tree buffers
+     - 85.4
+   * - Flip-flops
+     - 74.5
+   * - SRAMs (an estimate, because their model is typical only)
+     - 40.0
+   * - Other cells, the hold delay cells included
+     - 19.5
+   * - Total
+     - 219.4
+
+At 1.2 V each rail carries 182.8 mA through its six taps at the virus power, and 228.5 mA at 1.25 times the virus power. The table gives the current through each tap in the release run. ``scripts/tap_currents.py`` adds up, for each landing, the currents of the grid segments that leave it in sign-off's static IR solution of the rail, and scales the sum by 1.25 for the last column, since the solution is linear in the load. It fails unless the six taps of a rail add up to the rail's current within 2%, and in the release run each rail's taps added up to 182.8 mA, against the 182.5 mA that the script takes from the power report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Centre x, y (um)
+     - At the virus power (mA)
+     - At 1.25 times (mA)
+   * - VDD, north, one sixth
+     - 465.16, 2,050.10
+     - 28.99
+     - 36.24
+   * - VDD, south, one sixth
+     - 465.16, 10.00
+     - 28.14
+     - 35.17
+   * - VDD, north, one half
+     - 1,425.48, 2,050.10
+     - 37.34
+     - 46.67
+   * - VDD, south, one half
+     - 1,425.48, 10.00
+     - 30.56
+     - 38.20
+   * - VDD, north, five sixths
+     - 2,385.80, 2,050.10
+     - 30.61
+     - 38.26
+   * - VDD, south, five sixths
+     - 2,385.80, 10.00
+     - 27.18
+     - 33.98
+   * - VSS, north, one sixth
+     - 495.16, 2,050.10
+     - 30.12
+     - 37.65
+   * - VSS, south, one sixth
+     - 495.16, 10.00
+     - 28.43
+     - 35.54
+   * - VSS, north, one half
+     - 1,455.48, 2,050.10
+     - 37.61
+     - 47.01
+   * - VSS, south, one half
+     - 1,455.48, 10.00
+     - 30.61
+     - 38.26
+   * - VSS, north, five sixths
+     - 2,415.80, 2,050.10
+     - 29.48
+     - 36.85
+   * - VSS, south, five sixths
+     - 2,415.80, 10.00
+     - 26.56
+     - 33.20
+
+The two taps at the middle of the north edge carry the most, about 1.2 times the mean of 30.5 mA.
 
 .. list-table::
    :header-rows: 1
@@ -212,27 +300,27 @@ The current through each tap has not been measured. Sign-off's IR check reports 
    * - Figure
      - VDD
      - VSS
-   * - Static drop inside the block at the virus power, closure run
-     - 12.0 mV (1.00%)
-     - 12.6 mV (1.05%)
+   * - Static drop inside the block at the virus power
+     - 11.29 mV (0.94%)
+     - 11.33 mV (0.94%)
    * - Static drop inside the block at 1.25 times the virus power, scaled linearly
-     - 15.0 mV
-     - 15.8 mV
+     - 14.1 mV
+     - 14.2 mV
    * - Left of the 24 mV for the chip grid at 1.25 times the virus power
-     - 9.0 mV
-     - 8.2 mV
+     - 9.9 mV
+     - 9.8 mV
 
-The block's drop is measured with every tap of the rail held at the supply, so your grid's drop from the supply to each tap adds to it. At 1.25 times the virus power your grid must stay within the last row, from each tap to the supply. The block's own limit (19.2 mV at the virus power) is the whole 24 mV at 1.25 times, so the share left to your grid is set by the measured drop, not by a limit, and it changes with each layout. The final run's figures will replace these, and they will include the clock pins behind the bank gates, which the virus power counts as toggling every cycle, and which the closure run's RTL did not have.
+The block's drop is measured with every tap of the rail held at the supply, so your grid's drop from the supply to each tap adds to it. At 1.25 times the virus power your grid must stay within the last row, from each tap to the supply. The block's own limit (19.2 mV at the virus power) is the whole 24 mV at 1.25 times, so the share left to your grid is set by the measured drop, not by a limit, and it changes with each layout. The worst drop of both rails lies in the west column, at the delay buffers of the ``core_clk`` tree.
 
 TopMetal2
 ~~~~~~~~~
 
-The block puts no shape on TopMetal2, and ``scripts/check_floorplan.sh`` fails on any. The abstract leaves TopMetal2 open over the whole block, so your grid can run anywhere over it. The block expects the following of it:
+The block puts no shape on TopMetal2, and ``scripts/check_floorplan.sh`` fails on any (it found none in the release run). The abstract leaves TopMetal2 open over the whole block, so your grid can run anywhere over it. The block expects the following of it:
 
 * Every one of the twelve landings is joined to the chip grid, north and south alike. A missing tap raises the block's drop above the figures above, which assume all six taps of each rail.
-* Each landing carries as large a TopVia2 array as it takes. A 20 x 20 um landing takes 10 x 10 cuts under the kit's via rules (0.9 um cuts, 1.06 um apart, 0.5 um enclosure).
+* Each landing carries as large a TopVia2 array as it takes, for up to 47.0 mA at 1.25 times the virus power. A 20 x 20 um landing takes 10 x 10 cuts under the kit's via rules (0.9 um cuts, 1.06 um apart, 0.5 um enclosure).
 * The grid's drop stays within the share given in the table above.
-* TopMetal2 over the block reaches the layer's minimum density (25% in every 200 x 200 um window, in the kit's technology LEF) from your grid and fill, because the block has none. Density was not checked in the block's DRC (run record "Whole flow and sign-off from a clean checkout").
+* TopMetal2 over the block reaches the layer's minimum density (25% in every 200 x 200 um window, in the kit's technology LEF) from your grid and fill, because the block has none. Density was not checked in the block's DRC (run record "Whole flow and sign-off from a clean checkout"). The release run's DRC found 0 markers from the deck's 590 rules, but the deck's extra rules were not run on its layout.
 
 The block's parasitics were extracted with nothing above TopMetal1, where signal and clock wires run. A TopMetal2 strap over them adds coupling that the hand-off SPEF and timing models do not contain.
 
@@ -247,7 +335,7 @@ Every flip-flop is a scan flip-flop on one of eight chains, and every clock gate
    * - Chain
      - Ports
      - Domain
-     - Flip-flops (10:15 placement)
+     - Flip-flops in the release run
    * - 0 to 5
      - ``scan_in[0..5]``, ``scan_out[0..5]``
      - ``core_clk``
@@ -261,7 +349,7 @@ Every flip-flop is a scan flip-flop on one of eight chains, and every clock gate
      - ``vid_clk``
      - 460
 
-The 20,061 flip-flops of the bank-gate revision are all on the chains, and a full load takes 3,213 shifts. The closure run, on the BIST revision, had 20,069 scan flip-flops on its chains, and its lengths by chain were not recorded. The chains are rebuilt from the placement of every run, so take the lengths of the final run, which ``scripts/check_floorplan.sh`` prints for each chain.
+All 20,061 flip-flops of the release run are on the chains, and a full load takes 3,213 shifts. The lengths are those of the release run's global placement, which ``scripts/check_floorplan.sh`` confirmed for each chain on its final database. The chains are rebuilt from the placement of every run, so the lengths hold for the release layout.
 
 To shift, hold these inputs:
 
@@ -287,7 +375,7 @@ To shift, hold these inputs:
      - 25 MHz each
      - The shift mode is timed at 40 ns on every clock
 
-Each chain's scan ports are timed on its own domain's clock with 30% of the period outside the block, 12 ns in shift. The three clocks need no phase relation, since no chain crosses a domain. Only shift is timed as a mode. A capture cycle with ``scan_en`` low and ``test_mode`` high runs the functional logic with the reset synchronizers bypassed, and has no timing mode of its own. ``scripts/scan_shift.sh`` shifted a pattern through all eight chains of the closure run's final netlist in Icarus, and every chain returned it.
+Each chain's scan ports are timed on its own domain's clock with 30% of the period outside the block, 12 ns in shift. The three clocks need no phase relation, since no chain crosses a domain. Only shift is timed as a mode. A capture cycle with ``scan_en`` low and ``test_mode`` high runs the functional logic with the reset synchronizers bypassed, and has no timing mode of its own. ``scripts/scan_shift.sh`` shifted a pattern through all eight chains of the release run's netlist in Icarus, as one of the own checks beside its ``signoff`` run, and every chain returned it.
 
 Memory BIST
 -----------
@@ -315,48 +403,76 @@ The memory BIST runs a March C- test of all twelve SRAMs in parallel through the
    * - 8 to 11
      - read-ahead ``u_readahead_ram[0..3]``
 
-The testbench's ``bist`` run checks this procedure. It runs the test three times: on good memories, with a coupling fault armed in the models of ``u_staging_ram[0]`` and ``u_readahead_ram[2]`` (``bist_fail`` must read 0x410, and only a descending march element finds either fault), and on good memories again. Each run must end on exactly edge 2,571. Sign-off's gate-level simulation of the closure run's final netlist passed it, faults included. The test does not cover port A's read path of the ingress macros, which the design never uses, the byte masks, coupling between bits of one word, or retention. The specification (section "Memory BIST") gives the sequencing edge by edge.
+The testbench's ``bist`` run checks this procedure. It runs the test three times: on good memories, with a coupling fault armed in the models of ``u_staging_ram[0]`` and ``u_readahead_ram[2]`` (``bist_fail`` must read 0x410, and only a descending march element finds either fault), and on good memories again. Each run must end on exactly edge 2,571. The release run's sign-off ran it on the synthesized and on the final netlist, each from three random starts and from all ones. In every run on the final netlist the three tests ended on edge 2,571, with ``bist_fail`` reading 0, 0x410 and 0. The test does not cover port A's read path of the ingress macros, which the design never uses, the byte masks, coupling between bits of one word, or retention. The specification (section "Memory BIST") gives the sequencing edge by edge.
 
 Timing models
 -------------
 
-The hand-off has one Liberty file per corner, each modelling the block as one cell named ``fsync``:
+The hand-off has two Liberty files per corner, each modelling the block as one cell named ``fsync``. The setup model takes each clock-to-output arc from the longest path and the hold model from the shortest. Your timer keeps one arc between two pins, so read the setup model with ``read_liberty -max`` and the hold model of the same corner with ``read_liberty -min``.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - Setup model
+     - Hold model
      - Standard cells
      - SRAMs
    * - ``fsync_slow.lib``
+     - ``fsync_slow_min.lib``
      - slow, 1.08 V, 125 C
      - slow_1p08V_125C
    * - ``fsync_typ.lib``
+     - ``fsync_typ_min.lib``
      - typical, 1.20 V, 25 C
      - typ_1p20V_25C
    * - ``fsync_fast.lib``
+     - ``fsync_fast_min.lib``
      - fast, 1.32 V, -40 C
      - fast_1p32V_m55C
 
-Each file is written by OpenSTA's ``write_timing_model`` in a session of its own with only its corner loaded, because with a second corner in the session the model took the slow corner's clock-to-output at the fast corner too. The session reads the routed database, that corner's parasitics and the ``func`` constraints with propagated clocks. The ``set_driving_cell`` line is taken out of those constraints first, because the model would otherwise fold the sg13g2_buf_4 of the block's sign-off into every input arc, and your chip has its own drivers.
+Each corner is written by OpenSTA's ``write_timing_model`` in a run of its own with only that corner loaded, because with a second corner loaded the model took the slow corner's clock-to-output at the fast corner too. That run reads the routed database and that corner's parasitics, and it keeps only the clocks and the case analysis of the ``func`` constraints, with propagated clocks. The port budgets, driving cells, loads, derates, clock uncertainty and exceptions are left out, because your chip brings its own.
 
 Read the models this way:
 
 * Each data input has a setup and a hold constraint against its clock pin, each a single value for a rising and a falling input.
 * Each output has a clock-to-output arc from its clock pin, with its delay and transition as tables over the load on the output net, from 1 to 300 fF.
-* Each clock pin carries the block's insertion delay as ``max_clock_tree_path`` and ``min_clock_tree_path``. The arcs above start at the clock pin, so they already contain that delay, and you must not add a latency for the block. Because the insertion delay is several nanoseconds (about 5 ns on ``core_clk`` at the slow corner in the closure run), the inputs show large hold requirements and the outputs long clock-to-output delays unless your clock tree is balanced to the block, as described under `Pins`_.
-* The reset ports have setup constraints only, from the bound of one period on their release, and no hold constraint.
+* Each clock pin carries the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. The arcs above start at the clock pin, so they already contain that delay, and you must not add a latency for the block. Because the insertion delay is several nanoseconds, the inputs show large hold requirements and the outputs long clock-to-output delays unless your clock tree is balanced to the block, as described under `Pins`_.
+* The reset ports carry a setup and a hold constraint like the data inputs, because the model holds none of the block's exceptions. Apply the block's own from ``fsync_func.sdc``, which drops their hold check and bounds their release by one period.
 * ``test_mode``, ``scan_en`` and ``bist_mode`` have a capacitance and no arc, because ``func`` holds them at 0.
 * ``VDD`` and ``VSS`` are supply pins (``pg_pin``) with a voltage map at the corner's voltage.
 
-The models leave out:
+The release run's models give each clock pin these insertion delays, from the shortest clock path to the longest, over rising and falling clocks:
 
-* the ``shift`` and ``bist`` modes, since they are written from the ``func`` constraints (use ``fsync_shift.sdc`` and ``fsync_bist.sdc`` with the netlist and parasitics to time those modes at the chip);
-* every path inside the block, including the clock-domain crossings, which are signed off at the block level;
-* the 5% derates and the clock uncertainty of the block's constraints, so your own apply (a model written from the 10:15 placement came out the same with and without them);
-* any dependence of the input constraints on your driver's transition;
-* the coupling from anything that you route above the block;
-* power and leakage.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``core_clk``
+     - 4.15 to 5.99
+     - 2.60 to 3.79
+     - 1.75 to 2.55
+   * - ``net_clk``
+     - 1.89 to 2.73
+     - 1.17 to 1.72
+     - 0.78 to 1.14
+   * - ``vid_clk``
+     - 1.46 to 2.12
+     - 0.93 to 1.34
+     - 0.63 to 0.90
+
+The models leave out the following:
+
+* The ``shift`` and ``bist`` modes, since they are written from the ``func`` constraints. Use ``fsync_shift.sdc`` and ``fsync_bist.sdc`` with the netlist and parasitics to time those modes at the chip.
+* Every path inside the block, including the clock-domain crossings, which are signed off at the block level.
+* The 5% derates and the clock uncertainty of the block's constraints. Your own apply instead.
+* Any dependence of the input constraints on your driver's transition.
+* The coupling from anything that you route above the block.
+* Power and leakage.
+
+The miss that the release run's sign-off still reports lies inside the block, so it does not show in the models. Setup misses by 0.264 ns at the slow corner on 37 endpoints (TNS -3.22 ns), from the read data of ``u_ingress_ram[1]`` to its collar's capture registers, because that SRAM's read clock lags its input registers by 0.072 ns. Hold is met at every corner, by 0.003 ns at the fast corner. In the release run every path to an output meets setup and hold at every corner, the closest being 1.465 ns of setup to ``mem_wdata[59]`` at the slow corner and 0.088 ns of hold to ``mem_wdata[107]`` at the fast corner. Paths from the inputs were not listed apart in the release run. In the ECO result they all met setup and hold, the closest being 0.051 ns of setup from ``mem_wready`` at the slow corner.
 
 Hand-off files
 --------------
@@ -379,8 +495,12 @@ Hand-off files
    * - ``fsync_slow.spef``, ``fsync_typ.spef``, ``fsync_fast.spef``
      - The routed parasitics at each corner
    * - ``fsync_slow.lib``, ``fsync_typ.lib``, ``fsync_fast.lib``
-     - The timing models (see `Timing models`_)
+     - The setup timing models (see `Timing models`_)
+   * - ``fsync_slow_min.lib``, ``fsync_typ_min.lib``, ``fsync_fast_min.lib``
+     - The hold timing models
    * - ``fsync_func.sdc``, ``fsync_shift.sdc``, ``fsync_bist.sdc``
-     - The constraints of each mode, with the port budgets resolved against the routed clock tree and written out as values, so that they need none of the project's scripts
+     - The constraints of each mode, with the port budgets written as values against the clock ports, so that they need none of the project's scripts. Leave out the ``current_design`` line when you read one for the block as an instance.
+   * - ``reference/``
+     - The layout record, the block's own port timing at each corner, and the clocks and loads that the check times the models with
 
-No release run has been made yet, and its run record and commit will be named here when it is. The hand-off files were last built from copies of the ECO result of 21 December (run record "ECO in two rounds, port register skew and the shared storage branch", flow of commit c33381f), which is not signed off. ``scripts/check_handoff.sh`` passed all 92 of its checks on them, and the timing models lay within 2.2 ps of the block's own timing at every corner. Before that, the whole run from a clean checkout of commit ab30d9b (run record "Whole flow and sign-off from a clean checkout") built them with ``make signoff``.
+The hand-off files of the release were built by ``make signoff`` of commit f2e1e3e from a clean checkout, between 06:53 and 06:59 on 22 December, from that run's own database and GDS. ``scripts/check_handoff.sh`` passed all 92 of its checks on them in the restarted ``make signoff`` of 08:28, both in its own step and among the own checks. The timing models lay within 2.3 ps of the block's own timing at every corner (worst model minus block slack -2.1 to +2.3 ps slow, -1.9 to +2.0 ps typical, -1.9 to +2.1 ps fast, on 2,124 arcs each, tolerance 10 ps).

@@ -95,7 +95,7 @@ West edge
    * - ``rx_axis_tkeep``
      - in
      - 16
-     - Byte valid; contiguous from bit 0, all ones except on the last beat
+     - Byte valid, contiguous from bit 0 and all ones except on the last beat
    * - ``rx_axis_tlast``
      - in
      - 1
@@ -103,7 +103,7 @@ West edge
    * - ``rx_axis_tuser``
      - in
      - 1
-     - MAC error; the frame is dropped if it is high on any beat
+     - MAC error, which drops the frame if it is high on any beat
    * - ``rx_axis_tvalid``, ``rx_axis_tready``
      - in, out
      - 1
@@ -190,7 +190,7 @@ A lost or dropped packet damages only its own part of the frame. Words that rece
 Frame synchronization
 ~~~~~~~~~~~~~~~~~~~~~
 
-A frame is complete when the write response of its last burst has arrived and none of its write responses was an error. At every reference pulse each enabled flow takes a complete frame for output: normally the next one, or the same one again (a repeat) when the next frame is not available, or the one after next (a drop) when the flow has fallen behind. A frame counts as available only when it completed at least ``GUARD_NS`` before the pulse, and the decision between normal, repeat and drop uses the DPLL's filtered completion phase (until the DPLL locks, the measured age of the newest completion) with a hysteresis window of ``WINDOW_NS``, so a sender locked to station time never alternates between drops and repeats. Each drop increments ``FRAME_DROPS``, each repeat ``FRAME_REPEATS``. The complete rule, with the three-buffer ownership, is given under Frame buffer protocol in the CLADDING-FSYNC specification.
+A frame is complete when the write response of its last burst has arrived and none of its write responses was an error. At every reference pulse each enabled flow takes a complete frame for output. This is normally the next one, or the same one again (a repeat) when the next frame is not available, or the one after next (a drop) when the flow has fallen behind. A frame counts as available only when it completed at least ``GUARD_NS`` before the pulse, and the decision between normal, repeat and drop uses the DPLL's filtered completion phase (until the DPLL locks, the measured age of the newest completion) with a hysteresis window of ``WINDOW_NS``, so a sender locked to station time never alternates between drops and repeats. Each drop increments ``FRAME_DROPS``, each repeat ``FRAME_REPEATS``. The complete rule, with the three-buffer ownership, is given under Frame buffer protocol in the CLADDING-FSYNC specification.
 
 Configuration
 -------------
@@ -211,7 +211,7 @@ Configuration packets are UDP datagrams to destination port 18003, to any IPv4 a
      - Command count N, 1 to 29
    * - command
      - [31:28]
-     - Opcode: 1 read, 2 write
+     - Opcode (1 read, 2 write)
    * - command
      - [15:0]
      - Register address
@@ -237,7 +237,7 @@ The answer is sent on ``cfg_axis`` as N + 3 words, all with ``tkeep`` 4'hF and `
    * - 2
      - Command count N in [7:0]
    * - 3 to N + 2
-     - For a read, the register's value; for a write, the register's value after the write
+     - The register's value, after the write for a write command
 
 The answer FIFO holds 32 words, so the largest answer (29 commands, 32 words) always fits when the FIFO is empty. An answer is placed in the FIFO whole, and ``cfg_axis_tvalid`` stays high from an answer's first word to its ``tlast`` whatever ``cfg_axis_tready`` does.
 
@@ -273,12 +273,12 @@ Addresses are register numbers. Reading an address that is not listed returns ze
      - ``FLOW_STATUS``
      - RO
      - 0
-     - Bit n: flow n active; bit 8 + n: flow n draining
+     - Bit n is set while flow n is active, and bit 8 + n while flow n drains
    * - 0x004
      - ``DRAM_BASE``
      - RW
      - 0
-     - Base of the frame buffers; bits [23:0] read as zero
+     - Base of the frame buffers, with bits [23:0] reading as zero
    * - 0x005
      - ``FRAME_LINES``
      - RW
@@ -358,7 +358,7 @@ Addresses are register numbers. Reading an address that is not listed returns ze
      - ``UNDERRUN``
      - RW1C
      - 0
-     - Bit n: flow n's output needed a pixel that was not there; write 1 to clear
+     - Bit n is set when flow n's output needed a pixel that was not there. Write 1 to clear it.
 
 .. list-table:: Registers of flow n, at 0x100 + 16n
    :header-rows: 1
@@ -387,7 +387,7 @@ Addresses are register numbers. Reading an address that is not listed returns ze
      - ``SEQUENCE_GAPS``
      - RO
      - 0
-     - Packets whose extended RTP sequence number ({extended sequence number, sequence number}) was not the previous accepted one's plus one; the first packet after the flow is enabled never counts
+     - Packets whose extended RTP sequence number ({extended sequence number, sequence number}) was not the previous accepted one's plus one. The first packet after the flow is enabled never counts.
    * - 0x4
      - ``FRAME_DROPS``
      - RO
@@ -417,7 +417,7 @@ Addresses are register numbers. Reading an address that is not listed returns ze
      - ``LOCKED``
      - RO
      - 0
-     - Bit 0: the phase estimate has settled
+     - Bit 0 is set once the phase estimate has settled
 
 Write ``FRAME_LINES`` and the raster registers only while every flow is disabled. The raster takes such a write at the next reference pulse and keeps its settings until then. ``DST_IP`` and ``DST_PORT`` of a flow may be written while that flow is disabled.
 
@@ -455,7 +455,7 @@ Resets of one domain
      - ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. The core side finishes the frame it has started to parse, then empties the ingress FIFO. An answer being sent is abandoned, and a configuration packet being executed completes without an answer.
      - Both FIFOs reopen after the flush handshake. The first beat can be accepted on edge 10 (edge 11 when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered.
    * - ``core_rst_n``
-     - No port accepts a transfer: ``rx_axis_tready``, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. Every register returns to its reset value, so all flows are disabled. The outputs are black. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
+     - No port accepts a transfer, so ``rx_axis_tready``, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. Every register returns to its reset value, so all flows are disabled. The outputs are black. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
      - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends. On ``rx_axis`` the first beat can be accepted on edge 7 or 8 when the reset was held for four ``net_clk`` cycles or more, and on edge 8 or 9 after a pulse of one ``core_clk`` cycle. The first ``ref_frame_pulse`` that the block takes is one sampled on ``core_clk`` edge 3, so a pulse on edge 1 or 2 is lost.
    * - ``vid_rst_n``
      - The outputs are black and the syncs are low. Each output FIFO is flushed.
@@ -485,16 +485,16 @@ Where requests meet
      - Outcome
    * - Write staging SRAM port
      - W-burst read and aligner write in one cycle
-     - The read wins; the aligner waits and stalls the parser
+     - The read wins, and the aligner waits and stalls the parser
    * - Read-ahead SRAM port
      - Unpacker read and R-beat write in one cycle
-     - The read wins; the beat waits in the two-beat skid register, which lowers ``mem_rready`` when full
+     - The read wins, and the beat waits in the two-beat skid register, which lowers ``mem_rready`` when full
    * - 16-way burst grant
      - Write and read bursts of several flows ready together
      - One grant per cycle, round robin over the 16 requests, so no request waits more than 15 grants
    * - Memory responses
      - Responses of one ID
-     - In request order, as AXI4 requires; the block relies on it
+     - In request order, as AXI4 requires and the block relies on
    * - Memory responses
      - Responses of different IDs
      - Order is free
@@ -503,13 +503,13 @@ Where requests meet
      - The writer takes the shown buffer if every read of it has finished. Otherwise the oldest waiting frame is overwritten and counted as a drop. With neither, the new frame is discarded and counted in ``FRAME_ERRORS``. A buffer with reads still to come is never written
    * - Registers
      - Configuration write and a counter increment of one register in one cycle
-     - Counters are read-only, so no write meets an increment; a read in the cycle of an increment returns the value before it
+     - Counters are read-only, so no write meets an increment. A read in the cycle of an increment returns the value before it.
    * - ``UNDERRUN``
      - Clear by a write and a new underrun in one cycle
      - The new underrun wins and the bit stays set
    * - Answer FIFO
      - New configuration packet while an answer is queued
-     - The packet runs only if its whole answer fits; otherwise it is dropped
+     - The packet runs only if its whole answer fits, and is dropped otherwise
    * - Ingress FIFO
      - Frame arriving with too little free space
      - The frame is dropped whole

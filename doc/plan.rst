@@ -85,7 +85,7 @@ Units
 Size as built
 ~~~~~~~~~~~~~
 
-The 10:14 synthesis of 21 December (``make synth`` and the floorplan stage on commit fd2102a) gives 83,688 cells without the mapper's buffers, 2.7 times the planned 31,000. This RTL is the bank-gate revision with the BIST operation register, and the closure run counted the same 83,688 cells when it placed that revision (run record "Closure run with the fitted wire model"). The figures below come from ``build/fsync/reports/cells_by_unit.txt``.
+The synthesis of the release run (``make signoff`` of commit f2e1e3e from a clean checkout, 22 December, run record "Release run from a clean checkout") gives 83,688 cells without the mapper's buffers, 2.7 times the planned 31,000, the same count and the same table as the 10:14 synthesis of 21 December on commit fd2102a. This RTL is the bank-gate revision with the BIST operation register, and the closure run counted the same 83,688 cells when it placed that revision (run record "Closure run with the fitted wire model"). The figures below come from ``build/fsync/reports/cells_by_unit.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ The synthesis keeps each unit as a module of its own (``flow/synth_units.tcl`` m
 
 The flip-flops cause most of the difference. There are 20,061 of them, and at 49.0 um2 each they take 63% of the cell area. Every unit holds far more state than the plan allowed for, and almost all of it is datapath: the aligner keeps a 256-bit partial word and its byte enables for each of the eight flows, the unpacker keeps a word and a four-pixel residue for each lane, the scheduler has a four-beat W buffer of 256-bit words, the configuration unit has a 32-word answer FIFO, and the output FIFOs hold seven pixels of 20 bits per flow. The kit has no flip-flop with an enable, so every register that holds its value also costs a multiplexer. The bank gates removed the hold multiplexers of the event-written banks and took the frozen RTL's 89,615 cells to 84,071, before the BIST operation register and its 140 flip-flops were merged (run record "Bank gates for idle power"). No function was cut and no cell was added to reach a size. ``OUT_FIFO_DEPTH`` is at its floor of 7, because no allowed depth brings the total near 31,000.
 
-Repair, the clock tree and hold cells come on top of this count. The placed bank-gate revision has 107,819 cells, 20,420 of them buffers, and the routed layout of the closure run (the BIST revision, without the ECO stage) has 129,249 cells. The final run's count replaces the routed figure. Sign-off's size check reads the locked ceiling of 62,000 cells as 93,000 cells in the synthesized netlist. Before its buffers are removed, the netlist of the 10:14 synthesis has 91,933 standard cells, so the margin is small. The size check was not run on it.
+Repair, the clock tree and hold cells come on top of this count. The placed bank-gate revision has 107,819 cells, 20,420 of them buffers, and the routed layout of the closure run (the BIST revision, without the ECO stage) has 129,249 cells. The final layout of the release run has 125,348 placed cells, 60.8% of the core with the macros, after 107,819 at detailed placement (54.7%). Sign-off's size check reads the locked ceiling of 62,000 cells as 93,000 cells in the synthesized netlist. Before its buffers are removed, the synthesized netlist has 91,933 standard cells, so the margin is small. The size check of the release run passed (2 of 2).
 
 The outline was fixed at RTL freeze and has not changed since:
 
@@ -181,16 +181,16 @@ The outline was fixed at RTL freeze and has not changed since:
      -
    * - Cell area after scan and ties, at the floorplan
      - 1,872,980 um2
-     - 10:14 synthesis
+     - release run
    * - Utilization at start, macros counted
      - 51.3%
-     - 10:14 synthesis, and the placed bank-gate revision of the closure run
+     - release run
    * - Utilization after placement repair
      - 54.7%
-     - placed bank-gate revision of the closure run
-   * - Utilization after routing
-     - 60.4% (BIST revision, no ECO stage)
-     - closure run, to be replaced by the final run's figure
+     - release run, detailed placement
+   * - Utilization of the final layout, after both ECO rounds
+     - 60.8% (125,348 placed cells)
+     - release run, ``signoff`` run of 08:28 on 22 December
 
 The utilization at start is below the planned 52% because the bank gates made the logic smaller after the outline was frozen.
 

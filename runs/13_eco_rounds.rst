@@ -186,7 +186,7 @@ Sign-off
      - 0.94% (11.31 mV), 0.95% (11.34 mV)
      - 0.96%, 0.95%
    * - Virus power
-     - 219.6 mW: clock gates and tree 85.8, flip-flops 76.2, SRAMs 40.0 (estimate), other 17.6
+     - 219.6 mW: clock gates and tree 85.8, flip-flops 74.5, SRAMs 40.0 (estimate), other 19.4 (sign-off's own groups; an earlier sum over ``power/instances.tsv`` put the 1.8 mW of the hold delay cells with the flip-flops)
      - 218.9 mW
    * - Gate-level bench, equivalence, crossings, structure, power, ir, sdc, constrained
      - pass (gatesim 24 of 24)

@@ -160,3 +160,58 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 124,723 placed cells
      - 2,880.96 x 2,060.10
      - ECO in two rounds, port register skew and the shared storage branch
+   * - 03:23 ECO second round with SRAM clocks hung again (22 December)
+     - fd2102a (second round of ef8c278 on the first-round database of the 21:57 row)
+     - second ECO round and final stage, no GDS, no sign-off
+     - -0.268 (the round's own extraction, slow corner)
+     - -3.74
+     - +0.014 ns (own extraction)
+     - 0 (global route)
+     - 0 router violations, 0 antenna nets (own check)
+     - 125,470 placed cells
+     - 2,880.96 x 2,060.10
+     - ECO second round with SRAM clocks hung again, SRAM pin buffers and a diode round on the new wires
+   * - 08:03 ECO second round with SRAM clock taps, trial (22 December)
+     - 3e15797 (second round of b1e2776 on the first-round database of the release run of f2e1e3e)
+     - second ECO round to its global route and diodes, no detailed route
+     - +0.001 (the round's repair view, slow corner)
+     - 0
+     - +0.080 ns (repair view)
+     - not run
+     - not run
+     - not run
+     - 2,880.96 x 2,060.10
+     - SRAM clock taps and diodes on the global routes, judged before the detailed route
+   * - 08:28 release run from a clean checkout (22 December)
+     - f2e1e3e (RTL of fd2102a with its comments reworded; ``make signoff`` at 10 threads; its first ``signoff`` run was killed for lack of memory and run again)
+     - whole flow to GDS, hand-off views, whole sign-off and own checks
+     - -0.264 (sign-off, slow corner)
+     - -3.22
+     - +0.003 ns (fast corner); met at every corner
+     - 0 (global route)
+     - 0 router violations, DRC 0 without the extra rules, LVS clean, 4 antenna nets
+     - 125,348 placed cells
+     - 2,880.96 x 2,060.10
+     - Release run from a clean checkout
+   * - 10:27 ECO second round with SRAM clock taps, routed (22 December)
+     - 1f6a2c7 (second round on the first-round database of the release run of f2e1e3e, 10 threads)
+     - second ECO round through detailed route, diode route and extraction
+     - -0.083 (the round's own extraction, slow corner)
+     - -0.74
+     - -0.002 ns (own extraction)
+     - 0 (global route)
+     - 0 router violations, 5 antenna nets (own check)
+     - not read
+     - 2,880.96 x 2,060.10
+     - Routed second round with the SRAM clock taps
+   * - 17:20 make signoff with three ECO rounds (22 December)
+     - 83ae25e (stages through the detailed route from 950911d, same stage inputs; 10 threads)
+     - whole flow to GDS, hand-off views, whole sign-off and own checks
+     - -0.167 (sign-off, slow corner)
+     - -5.40
+     - met at every corner (sign-off)
+     - 0 (global route)
+     - 0 router violations, DRC 0 without the extra rules, LVS clean, 0 antenna nets
+     - 125,533 placed cells
+     - 2,880.96 x 2,060.10
+     - Three ECO rounds from a clean checkout

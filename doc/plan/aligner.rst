@@ -49,7 +49,7 @@ Flow context
      - No descriptor of the open frame has been pushed yet
    * - In packet, segment drop
      - 1 + 1
-     - The current packet is taken; the current segment is ignored
+     - The current packet is taken. The current segment is ignored.
    * - Position
      - 17 + 5
      - Word and byte where the next contiguous byte goes
@@ -82,7 +82,7 @@ Packets may start anywhere, and a lost or dropped packet makes the next one star
    * - Segment start
      - Action
    * - Equal
-     - Continue; the partial word keeps its bytes.
+     - Continue. The partial word keeps its bytes.
    * - Later (a jump)
      - Discard the partial word. The word at the new position counts as clean only if the segment starts on a word boundary.
    * - Earlier

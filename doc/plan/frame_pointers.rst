@@ -15,11 +15,11 @@ Flow state machine
      - Leaves when
    * - Idle
      - any
-     - ``flow_blank``; gate enable low
+     - ``flow_blank``, gate enable low
      - ``flow_enable_request`` is high
    * - Open
      - 3
-     - ``flow_blank``; gate enable high; the flow's pointer state is cleared
+     - ``flow_blank``, gate enable high, and the flow's pointer state cleared
      - after three cycles
    * - Active
      - any
@@ -31,7 +31,7 @@ Flow state machine
      - ``aligner_flow_busy``, ``write_outstanding`` and ``read_outstanding`` low in two cycles in a row
    * - Close
      - 2
-     - ``flow_blank``; gate enable high
+     - ``flow_blank``, gate enable high
      - after two cycles
 
 The gate enable of a flow is high in every state but Idle. The clock gate adds a register, so the flow's first gated edge comes two cycles into Open, and Open lasts three cycles so that the clear meets at least two gated edges. Close keeps the gate open for the two edges after the drain, in which the last write response and the reader's last state change are taken. ``shared_clock_enable`` is high while any flow is out of Idle or the decision pipeline still holds a flow.
@@ -55,7 +55,7 @@ Flow state
      - A write response of the buffer's frame was an error
    * - Age order
      - 3
-     - Buffer 0 older than 1, 0 older than 2, 1 older than 2; a frame start makes its buffer the newest
+     - Buffer 0 older than 1, 0 older than 2, 1 older than 2. A frame start makes its buffer the newest.
    * - Reader
      - 5
      - Reads in progress, ``read_frame_start``, ``read_buffer``, ``read_frame_valid``
@@ -67,7 +67,7 @@ Flow state
      - ``station_ns`` at the newest good completion, a valid flag, and a flag that the completion came after the last ``reference_pulse``
    * - Counters
      - 3 x 16 + 5
-     - ``frame_drop_count``, ``frame_repeat_count``, ``frame_error_count``, wrapping; not cleared by a disable. Each adds its step of the previous cycle, held in a register of 2, 1 and 2 bits, so no decision feeds a carry chain directly
+     - ``frame_drop_count``, ``frame_repeat_count``, ``frame_error_count``, wrapping. Not cleared by a disable. Each adds its step of the previous cycle, held in a register of 2, 1 and 2 bits, so no decision feeds a carry chain directly.
 
 Three events change a flow's buffers: a frame start (``burst_valid`` with ``burst_frame_start``), a write response (registered from ``write_response_valid``) and the pulse decision. A frame start touches a Free, Shown or Waiting buffer, a write response touches only the oldest Writing buffer, and the decision touches only Waiting and Shown buffers, so a frame start and a write response of the same flow in one cycle never touch the same buffer. A frame start and a decision of the same flow in one cycle both could, so the decision waits one cycle in that case. A frame start cannot wait, because the scheduler takes its answer from ``write_buffer_index`` in the next cycle.
 
@@ -95,13 +95,13 @@ Ages are kept in ns because the guard is a hard bound. Stamps in units of 1,024 
    * - Fetch
      - Selects the flow's completion stamp with its two flags, its count of Waiting frames, ``dpll_phase`` and ``dpll_locked``. These form one snapshot. A later completion only adds a newer Waiting frame.
    * - Age
-     - The stamp's age a at the pulse in ns, across a second boundary when the pulse time is below the stamp; φ against G and against G + W
+     - The stamp's age a at the pulse in ns, across a second boundary when the pulse time is below the stamp. φ against G and against G + W.
    * - Distance
-     - a - φ in units of 1,024 ns; whether the newest Waiting frame is younger than G, from a in ns. Before lock, a against G and G + W replaces φ and the distance is 0
+     - The distance a - φ in units of 1,024 ns. Whether the newest Waiting frame is younger than G, from a in ns. Before lock, a against G and G + W replaces φ and the distance is 0.
    * - Rule
      - late from a - φ against P/2 and 3P/2, the offset, and the command: the rank of the Waiting frame to take (0 oldest, 1 the one after) or a repeat
    * - Apply
-     - The flow restarts its lane if its reads are unfinished; otherwise it takes the Waiting frame of that rank, frees the older Waiting frames and the Shown one, and counts the drops, or it shows the Shown frame again and counts a repeat
+     - The flow restarts its lane if its reads are unfinished. Otherwise it takes the Waiting frame of that rank, frees the older Waiting frames and the Shown one, and counts the drops, or it shows the Shown frame again and counts a repeat.
    
 The apply of flow f falls in cycle 5 + f after the pulse, and ``read_frame_start[f]`` is high in the cycle after the apply. A stall holds every stage for one cycle. Pulses come about every 16.7 ms, and an assertion checks that no pulse arrives while the pipeline is busy.
 
@@ -120,13 +120,13 @@ Outputs
    * - ``read_frame_start[f]``, ``read_buffer[f]``
      - Registered pulse, six to thirteen cycles after ``reference_pulse`` (one more when stalled)
    * - ``read_frame_valid[f]``
-     - Registered; rises one cycle after ``read_frame_start[f]``, falls at a lane restart, at a repeat with nothing to show, when the Shown buffer goes to the writer, and in the cycle in which ``flow_accept[f]`` falls, so it is never high while ``flow_accept[f]`` is low
+     - Registered. Rises one cycle after ``read_frame_start[f]``, falls at a lane restart, at a repeat with nothing to show, when the Shown buffer goes to the writer, and in the cycle in which ``flow_accept[f]`` falls, so it is never high while ``flow_accept[f]`` is low.
    * - ``lane_restart[f]``
-     - Registered; rises at a pulse or a ``video_restart[f]`` with reads unfinished, and while draining with reads unfinished; falls when the reads are finished
+     - Registered. Rises at a pulse or a ``video_restart[f]`` with reads unfinished, and while draining with reads unfinished. Falls when the reads are finished.
    * - ``frame_complete_valid``, ``_flow``
      - Registered, one cycle after a write response with frame end
    * - ``frame_drop_count[f]``, ``frame_repeat_count[f]``, ``frame_error_count[f]``
-     - Registered; change two cycles after the decision or frame start that counts, and three cycles after ``write_response_valid`` of an errored frame end
+     - Registered. Change two cycles after the decision or frame start that counts, and three cycles after ``write_response_valid`` of an errored frame end.
    * - ``flow_*``, gate enables
      - Flip-flops loaded from the next flow state, in the same cycle as the state
 
@@ -153,27 +153,27 @@ It checks at every answer and frame start that no frame goes into the buffer bei
    * - Case
      - Required
    * - Enable and drain
-     - Accept at least three cycles after the gate opens; drain held by an outstanding write; enable during the drain waits; gate closes two cycles after the drain; shared gate closes with every flow idle
+     - Accept at least three cycles after the gate opens, a drain held by an outstanding write, an enable during the drain that waits, the gate closed two cycles after the drain, and the shared gate closed with every flow idle
    * - Steady senders: mid frame, at the pulse, at G, at G + W, with completion jitter of ±6 and phase wander of ±15 cycles
-     - No decision mid frame; at most one drop or repeat at the edges; no pulse without a frame
+     - No decision mid frame, at most one drop or repeat at the edges, and no pulse without a frame
    * - Fast and slow senders (3 cycles per frame)
      - Only drops, or only repeats, at most two in 80 frames
    * - Steady sender whose completions are 19 cycles old at the pulse, 724 ns inside G, with φ at 20 cycles
-     - No frame taken inside G; one repeat at most
+     - No frame taken inside G, and one repeat at most
    * - Steady sender on flow 7 whose completions come four cycles after the pulse, before the flow is fetched
-     - No frame taken that completed after its pulse; no decision
+     - No frame taken that completed after its pulse, and no decision
    * - Sender at G with jitter of ±6 cycles that never locks
      - At most one drop or repeat, never both
    * - Two flows at once
      - No decision on either
    * - Write error on a frame end
      - Frame never shown, counted as an error
-   * - Reader longer than a period; reader stuck for six periods
+   * - Reader longer than a period, and reader stuck for six periods
      - Lane restart, no frame offered during it, Waiting frames overwritten and counted, recovery
    * - Video restart during reads
      - Lane restart, frame offered again after the next pulse
    * - Frame start 3 to 8 cycles after the pulse with every buffer taken
-     - No ownership error; counters match
+     - No ownership error, and counters that match
    * - Disable in mid frame and enable again
      - Drain, no frame offered while draining, frames after the enable
 

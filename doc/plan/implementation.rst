@@ -25,7 +25,7 @@ The flow continues from the placed database ``8_dpl.odb`` in five OpenROAD stage
    * - ECO
      - ``flow/eco.tcl``
      - ``12_eco.odb``
-     - slew, load, setup and hold repaired on the extracted route, then only the changed nets routed again, antenna diodes, filler cells
+     - three rounds (``12_eco1``, ``12_eco2``, ``12_eco``), each on the extraction of the route before it: slew, load, setup and hold repaired, then only the changed nets routed again; antenna diodes from the second round on; filler cells in the last
    * - Final
      - ``flow/final.tcl``
      - ``final.odb``
@@ -63,9 +63,15 @@ ECO on the routed block
 
 ``flow/eco.tcl`` extracts the detailed route with the kit's rules (``IHP_rcx_patterns.rules``) and the same resistance per cut that sign-off's extraction sets, and reads the result for each corner with sign-off's capacitance scaling: 1.12 at the slow corner and 0.88 at the fast one, the capacitance units of sign-off's own parasitics. On the routed database of the first whole sign-off run (run record "First routed block and whole sign-off run"), this view gave the same worst setup slack as sign-off (-0.899 ns, TNS -50.82 ns) and -0.286 ns of hold at the fast corner. Extraction runs in an OpenROAD session of its own (``flow/extract.tcl``), because it rewrites every wire of the database in memory and drops the router's patch wires.
 
-On these parasitics the stage removes the filler cells and repairs slew and load, then setup with 0.05 ns of margin, then hold with 0.05 ns. Every cell that it adds or resizes answers a miss that the resizer reports. Only new and resized cells are legalized, and every other cell is locked in place.
+The stage runs in three rounds, each a flow stage of its own that starts from the database of the round before: the first on the detailed route (``12_eco1``), the second on the first round's route (``12_eco2``) and the third on the second round's route (``12_eco``). A round's repair sees its own new nets (hold buffers, SRAM clock taps and their repeaters) only as estimates, so its route can read worse than its repair: on the release run's first-round database, the second round's repair view read setup +0.001 ns and hold +0.08 ns, and the extraction of its route -0.083 ns and -0.002 ns (run record "Routed second round with the SRAM clock taps"). The next round repairs what is left on the extracted wires.
 
-Global routing runs in increments from before the repair, so that it follows every net that the repair changes. The wires of each net whose pins changed, or whose cells moved or were resized, then come off, the changed nets are routed globally, and the router routes them again while every other wire stays. Where ``check_antennas`` then finds a net over the ratio, diodes are inserted and the router runs once more. The stage ends with filler cells, writes the database, and then extracts the wires again and reports the slack on them. The database is written first because extraction drops the router's patch wires. When it was written after extraction, an earlier layout of this stage broke the minimum-area rule 18,904 times in sign-off's routing check (run record "Wider grid, smaller clock tree and the routed ECO").
+On these parasitics each round removes the filler cells and repairs slew and load with 10% margin (20% for load in the last round, since sign-off's extraction read 303.9 fF on a net against a limit of 300 fF where the stage's own extraction and a 10% margin found no miss), then setup with 0.05 ns of margin, then hold with 0.05 ns (0.08 ns from the second round on). Every cell that it adds or resizes answers a miss that the resizer reports. Only new and resized cells are legalized, and every other cell is locked in place.
+
+Before the repair, each SRAM clock pin that leads its input registers by less than 0.3 ns is hung again on the ungated tree net whose driver is nearest in time to a 0.5 ns lead, among nets with fewer than eight sinks within 400 um. Where that still leaves the pin less than 0.3 ns ahead, the pin gets a tap buffer of its own, placed 22 um beyond the macro edge nearest the pin (outside the 20 um halo) and fed from an earlier net of the same ungated tree. A repeater beside that net's driver drives the feed wire, so that the net's other sinks keep their arrival. Of the five nets that a rough wire cost ranks nearest the target, the one that brings the pin nearest the 0.5 ns lead while delaying the net's other sinks least is kept, and the tap's size is then picked by its timing with its nets estimated as placed. The stage logs every pin that it moves and every tap that it adds.
+
+Global routing runs in increments from before the repair, so that it follows every net that the repair changes. The wires of each net whose pins changed, or whose cells moved or were resized, then come off, and the changed nets are routed globally. From the second round on, diodes are then inserted wherever the global routes of the changed nets, or the wires of the others, break the antenna ratio with a margin of 40, so that one detailed route lays the changed nets and the diodes together while every other wire stays. Where ``check_antennas`` still finds a net over the ratio on the new wires, diodes are inserted and the router runs once more, up to three times, since a diode's route moves its neighbours' wires. This repair after the route cannot be left out, because the global routes of some long nets read a tenth of the ratio that their detailed wires reach. The last round ends with filler cells, writes the database, and then extracts the wires again and reports the slack on them. The database is written first because extraction drops the router's patch wires. When it was written after extraction, an earlier layout of this stage broke the minimum-area rule 18,904 times in sign-off's routing check (run record "Wider grid, smaller clock tree and the routed ECO").
+
+To judge a change to the stage in minutes rather than hours, set ``FSYNC_ECO_TRIAL`` in the environment: the round then ends after its global route and diodes, and writes no database.
 
 The router cannot read back wires that an extraction has rewritten. Extraction rewrites each net's wire in the database, and where a path turns into the truncated end (extension 0) that the router gives a wire on an off-grid SRAM or port pin, the router's reader joins the two legs into one diagonal segment, because it starts a new segment at a turn only where the next point has no extension. ``detailed_route`` then stops with DRT-1010 (non-orthogonal wire). The first ECO layout, saved after its final extraction, has 2,316 such paths on 2,282 nets, and the router's own database of the first route has none (run record "Incremental routed ECO"). The stage extracts in a session of its own, so its routing session never sees such a path. As a guard, ``scripts/def_misread.py`` lists any such nets in a DEF of the routed block, and the stage routes them again with the changed ones.
 

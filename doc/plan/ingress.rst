@@ -47,10 +47,10 @@ Write side
      - On that beat
      - ``ERROR_DROPS``
    * - A beat finds no free word
-     - On that beat; no later beat of the frame is written
+     - On that beat, and no later beat of the frame is written
      - ``OVERFLOW_DROPS``
    * - A 97th beat
-     - On that beat; it is not written
+     - On that beat, which is not written
      - ``OVERFLOW_DROPS``
    * - More than 1,522 bytes
      - In the cycle after ``tlast``
@@ -86,7 +86,7 @@ The word stream to the parser uses a valid and ready handshake. The parser sees 
      - The length word or a data word
    * - ``fifo_last``
      - 1
-     - The last data word of a frame; the next word is the next frame's length word
+     - The last data word of a frame. The next word is the next frame's length word.
 
 Crossings
 ~~~~~~~~~

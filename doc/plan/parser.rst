@@ -46,11 +46,11 @@ Steps of a frame
    * - ``SKIP``
      - Pops word 1 of a tagged frame and checks the inner Ethertype (0x0800)
    * - ``HEADER0``, ``HEADER1``
-     - Take chunks 0 and 1 and pop a word each; a tagged configuration packet is recognised from the raw head word in ``HEADER0`` and keeps its word in ``HEADER1``
+     - Take chunks 0 and 1 and pop a word each. A tagged configuration packet is recognised from the raw head word in ``HEADER0`` and keeps its word in ``HEADER1``.
    * - ``HEADER2``
-     - Drops a frame that is not IPv4 over UDP or is too short for video; sends a configuration packet on; otherwise takes chunk 2, pops, and registers the flow match
+     - Drops a frame that is not IPv4 over UDP or is too short for video. Sends a configuration packet on. Otherwise takes chunk 2, pops, and registers the flow match.
    * - ``HEADER3``
-     - Takes chunk 3; pops when the payload starts in the next word (no tag and two or three SRDs)
+     - Takes chunk 3. Pops when the payload starts in the next word (no tag and two or three SRDs).
    * - ``CHECK``
      - Decides on the video packet and loads the first segment
    * - ``CONFIG_WAIT0``, ``CONFIG_WAIT1``, ``CONFIG_CHECK``
@@ -69,11 +69,11 @@ SRD checks
 
 ``fsync_parser_segments`` checks one SRD per cycle in two stages, starting with SRD 1 in ``HEADER3``. The first stage computes the byte offset in the row (offset / 2 x 5), the room left in the row (3,200 − length) and the running sum of the lengths. The second compares. An SRD is valid when all of these hold:
 
-* row < ``FRAME_LINES``;
-* the offset is even and below 2,048;
-* 1 ≤ length ≤ 3,200;
-* byte offset ≤ 3,200 − length, so the segment stays in its row;
-* the lengths of this and the earlier SRDs add up to at most the UDP length − 22 − 6n, where n is the number of SRD headers, so the data lies inside the datagram.
+* row < ``FRAME_LINES``
+* the offset is even and below 2,048
+* 1 ≤ length ≤ 3,200
+* byte offset ≤ 3,200 − length, so the segment stays in its row
+* the lengths of this and the earlier SRDs add up to at most the UDP length − 22 − 6n, where n is the number of SRD headers, so the data lies inside the datagram
 
 SRD 1's result is used in ``CHECK``. SRD 2 and SRD 3 are checked in the next two cycles, while the first segment is sent. The next segment's result is registered once more before the emit decision uses it. If a segment ends before that result is there, the parser waits, which happens only for segments of up to three chunks. At the end of a segment, an invalid next segment ends the packet there. The chunk gets ``pay_packet_last``, the rest of the frame is discarded and the packet is counted once in ``parse_drop_event``.
 
@@ -89,7 +89,7 @@ One output register serves both streams, with ``pay_valid`` or ``cfgreq_valid`` 
      - Valid
      - Meaning
    * - ``pay_first``, ``pay_row``, ``pay_offset``
-     - with each chunk; row and offset on ``pay_first``
+     - with each chunk, row and offset on ``pay_first``
      - First chunk of an SRD segment and its SRD row and pixel offset
    * - ``pay_packet_first``, ``pay_packet_last``
      - with each chunk
@@ -99,7 +99,7 @@ One output register serves both streams, with ``pay_valid`` or ``cfgreq_valid`` 
      - RTP marker, timestamp and the matched flow
    * - ``rtp_valid``
      - one cycle
-     - Pulses in the first cycle in which a packet's first chunk is on ``pay_*``; ``rtp_flow`` and ``rtp_timestamp`` are ``pay_flow`` and ``pay_timestamp``
+     - Pulses in the first cycle in which a packet's first chunk is on ``pay_*``. ``rtp_flow`` and ``rtp_timestamp`` are ``pay_flow`` and ``pay_timestamp``.
    * - ``cfgreq_first``, ``cfgreq_last``
      - with each chunk
      - First and last chunk of a configuration packet's UDP payload

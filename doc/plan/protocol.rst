@@ -22,7 +22,7 @@ Buffer states
      - a frame start
      - the write response of the frame's last burst
    * - Waiting
-     - nobody; complete
+     - nobody (the frame is complete)
      - a frame's last write response, with no error in any of its responses
      - the reader takes it, passes it (drop) or a frame start overwrites it
    * - Shown
@@ -130,10 +130,10 @@ No free buffer at a frame start
 
 A frame start takes, in this order:
 
-#. a Free buffer;
-#. the Shown buffer, if its reads are finished. ``read_frame_valid`` falls and the flow has no frame until the next pulse, which takes a newer frame, because the two other buffers hold newer frames;
-#. the oldest Waiting frame, which is overwritten and counted as a drop;
-#. no buffer: the answer is index 3, the frame is discarded without AXI traffic and counted in ``FRAME_ERRORS``.
+#. A Free buffer.
+#. The Shown buffer, if its reads are finished. ``read_frame_valid`` falls and the flow has no frame until the next pulse, which takes a newer frame, because the two other buffers hold newer frames.
+#. The oldest Waiting frame, which is overwritten and counted as a drop.
+#. No buffer. The answer is index 3, and the frame is discarded without AXI traffic and counted in ``FRAME_ERRORS``.
 
 The reader's buffer is never written while its reads are unfinished. Step 2 is what lets three buffers carry the hysteresis. With the largest λ a flow holds the Shown frame, the next frame, the frame after it, and the arriving frame at the same time, shortly before the pulse. The reader has finished the Shown frame by then, so its buffer can take the arriving frame.
 
@@ -207,7 +207,7 @@ Findings and decisions
    * - In the cycle of ``read_frame_start``, ``read_outstanding`` is still low, so a frame start in that cycle could take the buffer just given to the reader.
      - Reads count as unfinished in the cycle of ``read_frame_start``, and the scheduler raises ``read_outstanding`` in the next cycle.
    * - A frame start and the pulse decision of the same flow in one cycle both change the Shown and Waiting buffers.
-     - The decision waits one cycle; the frame start cannot wait, because the scheduler needs its answer.
+     - The decision waits one cycle. The frame start cannot wait, because the scheduler needs its answer.
    * - A drain that ends in the cycle in which the aligner pushes a descriptor leaves a registered descriptor behind for the next enable.
      - The aligner's ``flow_busy`` covers a push, and the drain needs two quiet cycles in a row.
 
@@ -224,16 +224,16 @@ Each counterexample the models produced is a case for the top-level testbench:
      - Check
    * - Frames completing just before the pulse
      - A locked sender whose frames complete 2 to 30 us before the pulse, so that the next frame starts before the pulse
-     - No drop or repeat once locked; every frame shown once; the reader's buffer is reused only after its last read
+     - No drop or repeat once locked. Every frame shown once. The reader's buffer is reused only after its last read.
    * - Boundary phase with wander
      - A locked sender whose completions wander by ±15 us around G, then around G + W, then around the pulse
      - At most one drop or repeat per sender over 40 frames, never both
    * - Boundary phase before lock
      - A sender whose completions jitter by ±1.5 us across G from its first frame, so that its first decisions fall before ``dpll_locked``
-     - At most one repeat and no drop; every frame taken at least G after its completion
+     - At most one repeat and no drop. Every frame taken at least G after its completion.
    * - Fast and slow senders
      - Senders 100 ppm fast and slow for enough frames to cross the window
-     - Only drops for the fast one, only repeats for the slow one; each taken frame completed at least G before its pulse
+     - Only drops for the fast one, only repeats for the slow one. Each taken frame completed at least G before its pulse.
    * - Reader not finished at the pulse
      - A memory that stalls read data of one flow past the next pulse
      - ``lane_restart`` until the reads drain, black for that period, no ``read_frame_start`` in it, and a frame at the next pulse
@@ -247,7 +247,7 @@ Each counterexample the models produced is a case for the top-level testbench:
      - BRESP SLVERR on the frame end burst of one frame
      - That frame never shown, ``FRAME_ERRORS`` + 1, the next pulse repeats or takes the next good frame
    * - Disable while a descriptor is pushed
-     - Clear the flow's enable in the cycle its aligner pushes a burst, and in the middle of a burst with reads outstanding; enable again a frame later
+     - Clear the flow's enable in the cycle its aligner pushes a burst, and in the middle of a burst with reads outstanding. Enable again a frame later.
      - Nothing outstanding at the port once the flow is inactive, no write response for a disabled flow, new frames after the enable
    * - Video reset during reads
      - ``vid_rst_n`` pulsed while a flow's reads are in flight

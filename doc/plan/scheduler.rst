@@ -48,9 +48,9 @@ Requests and grant
    * - Request
      - Condition
    * - Write burst of flow f
-     - The queue head of f is not a discard; fewer than eight write responses of f are outstanding; the W sequencer is idle or issues its last staging read in this cycle; ``mem_awvalid`` is low; the grant register holds no write.
+     - The queue head of f is not a discard. Fewer than eight write responses of f are outstanding. The W sequencer is idle or issues its last staging read in this cycle. ``mem_awvalid`` is low. The grant register holds no write.
    * - Read burst of flow f
-     - A read frame of f is in progress with bursts left; f holds fewer than four read-ahead slots; ``read_frame_valid[f]`` and not ``lane_restart[f]``; ``mem_arvalid`` is low; the grant register holds no read. ``read_frame_valid[f]`` is low whenever ``flow_accept[f]`` is, so the condition needs no accept term. This keeps the accept net, which spans the block, off the grant decision.
+     - A read frame of f is in progress with bursts left. Flow f holds fewer than four read-ahead slots. ``read_frame_valid[f]`` and not ``lane_restart[f]``. ``mem_arvalid`` is low. The grant register holds no read. ``read_frame_valid[f]`` is low whenever ``flow_accept[f]`` is, so the condition needs no accept term. This keeps the accept net, which spans the block, off the grant decision.
 
 The eight write requests and the eight read requests each go to a round-robin pick whose pointer moves to the flow after the one granted. When both picks find a request, the kind that was not granted last wins. The decision is made in the cycle before the grant register is valid, and the queue pop, the W sequencer load, the read position update and the response flag push happen at the same edge that loads the grant register, so the same request can never be granted twice. A waiting write is passed by at most seven other writes and, while writes and reads compete, the two kinds alternate, so no request waits for more than 15 grants, as the interface specification states.
 
@@ -63,11 +63,11 @@ Write burst timeline
    * - Cycle
      - Event
    * - -1
-     - Grant decision; queue pop, W sequencer and response flag loaded at the edge
+     - Grant decision. Queue pop, W sequencer and response flag loaded at the edge.
    * - 0
-     - Grant register valid; DRAM address formed; beat 0 staging read issued when a credit is free
+     - Grant register valid. DRAM address formed. Beat 0 staging read issued when a credit is free.
    * - 1
-     - ``mem_awvalid`` high; beat 0 address at the staging SRAM pins
+     - ``mem_awvalid`` high. Beat 0 address at the staging SRAM pins.
    * - 2
      - SRAM read of beat 0
    * - 3

@@ -16,7 +16,7 @@ Bench structure
    * - ``tb/fsync_model.sv``
      - Reference model and scoreboard: frames as sent, the expected DRAM contents, frame choices at each pulse, counters, the ST 2110-20 senders and the configuration client
    * - ``tb/fsync_tb_mac.sv``
-     - MAC side: drives ``rx_axis`` (configuration first, then the most overdue sender, one idle cycle between frames) and collects answers on ``cfg_axis`` with a programmable ``tready``
+     - Drives ``rx_axis`` (configuration first, then the most overdue sender, one idle cycle between frames) and collects answers on ``cfg_axis`` with a programmable ``tready``
    * - ``tb/fsync_tb_memory.sv``
      - AXI4 memory model of the DRAM controller, reset with ``core_rst_n``, with stalls, error responses, a hold of AW alone, and a hold of the write response that completes a frame until a given time
    * - ``tb/fsync_tb_video.sv``
@@ -79,7 +79,7 @@ Frame completion
   A frame is complete at the write response of its last burst, and bad if any of its responses was not OKAY.
 
 Output checks
-  The monitor captures the active pixels of every flow in every raster frame. The frame taken at a pulse is the buffer of the first read burst (burst 0) of that flow after the pulse. Every pixel must equal that buffer's DRAM contents, which also covers damaged areas, where a lost packet leaves the previous contents. The frame in that buffer must be complete and good, must have completed at least ``GUARD_NS`` before the pulse (with 200 ns for the pulse and response registers), must not be written while it is shown, and must not be older than the flow's last enable. A flow with no read after a pulse must be black, and an enabled flow must show a frame at the first pulse that has one available with 2 us to spare. Compared with the previous pulse, the same frame is a repeat and every complete, good frame skipped is a drop. ``FRAME_DROPS``, ``FRAME_REPEATS``, ``FRAME_ERRORS``, ``PACKETS``, ``SEQUENCE_GAPS`` and the global drop counters must equal the model's counts. Before these are read, the senders stop after the packet on the wire, and the pulses stop 15 us later, so that the block makes no decision that the model has not seen. The frame that a sender cuts is left unfinished and is excused from the word checks.
+  The monitor captures the active pixels of every flow in every raster frame. The frame taken at a pulse is the buffer of the first read burst (burst 0) of that flow after the pulse. Every pixel must equal that buffer's DRAM contents, which also covers damaged areas, where a lost packet leaves the previous contents. The frame in that buffer must be complete and good, must have completed at least ``GUARD_NS`` before the pulse (with 200 ns for the pulse and response registers), must not be written while it is shown, and must not be older than the flow's last enable. A flow with no read after a pulse must be black, and an enabled flow must show a frame at the first pulse that has one available with 2 us to spare. Compared with the previous pulse, the same frame is a repeat and every complete, good frame skipped is a drop. ``FRAME_DROPS``, ``FRAME_REPEATS``, ``FRAME_ERRORS``, ``PACKETS``, ``SEQUENCE_GAPS`` and the global drop counters must equal the model's counts. Before these are read, the senders stop after the packet on the wire, and the pulses stop 5 us later, so that the block makes no decision that the model has not seen. The frame that a sender cuts is left unfinished and is excused from the word checks.
 
 Registers
   After every core reset in a run with traffic, every listed register is read and must show its reset value, with the drop counters as the model counts them. ``PHASE`` of a locked flow must be within 4 us of the age of its newest completion at the pulse that follows it, and ``LOCKED`` must be set once the flow has completed nine frames since its enable, which is when the lock rule under Outputs in Reference timing and DPLL (eight errors below 8,192 ns after the first completion) is met.
@@ -98,7 +98,7 @@ These run in every test:
 * ``rx_axis_tready``, once it has risen after a reset, is low in the cycle after each accepted ``tlast`` and high in every other cycle, so the block never stalls the MAC.
 * During ``core_rst_n``: ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` low, ``rx_axis_tready`` low from the fifth ``net_clk`` cycle on, and black outputs. During ``net_rst_n``: ``rx_axis_tready`` and ``cfg_axis_tvalid`` low. During ``vid_rst_n``: black data and low syncs from the second ``vid_clk`` cycle on.
 * The first ``net_clk`` edge with ``rx_axis_tready`` high after a reset, counting the first edge after the pin rises as edge 1, must be the 10th after ``net_rst_n`` alone (``reset_net``) and the 7th or 8th after ``core_rst_n`` alone (``reset_core``). The edge after both are released together is printed in every run, with a note when it is not the 11th.
-* Raster: the same syncs and data enable on all eight outputs, hsync for ``H_SYNC_WIDTH`` pixels, vsync for ``V_SYNC_WIDTH`` lines, data enable exactly over the active area, black outside it, and a restart within 16 video cycles of each pulse that comes at least 200 ns after the end of a core or video reset, the first pulse after reset included. Each raster frame is checked against the settings as they stood at its restart.
+* Raster: the same syncs and data enable on all eight outputs, hsync for ``H_SYNC_WIDTH`` pixels, vsync for ``V_SYNC_WIDTH`` lines, data enable exactly over the active area, black outside it, and a restart within 16 video cycles of each pulse that comes at least 200 ns after the end of a core or video reset, the first pulse after reset included. Each raster frame is checked against the settings as they stood at its restart, from the first pulse that comes at least 1 us after a geometry write.
 * No unknown value on any output once its domain is out of reset. Verilator has two states, so this check only acts in a four-state simulator.
 
 Runs
@@ -114,130 +114,142 @@ Runs
      - Covers
    * - ``workload``
      - Line-rate geometry, eight locked senders at 1.107 Gb/s each from half a period after the first pulse, zero-wait memory returning bursts back to back, a 29-command read (32-word answer) in the middle
-     - ``FIGURE payload_gbps`` over six pulses, at least 8.8; no dropped packet, no underrun, no drop or repeat, every counter; ``PHASE`` and ``LOCKED`` of all eight flows
-     - R1, R2, R4, R9; S4
+     - ``FIGURE payload_gbps`` over the six pulses from the third, at least 8.8. No dropped packet, no underrun, no drop or repeat, every counter. ``PHASE`` and ``LOCKED`` of all eight flows after their ninth completion.
+     - R1, R2, R4, R9 and S4
    * - ``virus``
-     - As ``workload`` with the inverting pixel pattern, every flow and video gate open; then a 640-byte packet to every flow, AW held while a second one arrives, and a core reset
-     - ``FIGURE virus_start_ns`` and ``virus_end_ns`` around two pulses, from the first frames on; all model checks; after the AW hold the next 16 AW handshakes go round the flows in order twice; every register at its reset value after the core reset
-     - Power-virus activity; R1; the write round robin
+     - As ``workload`` with the inverting pixel pattern, every flow and video gate open. Then a 640-byte packet to every flow, AW held while a second one arrives, and a core reset.
+     - ``FIGURE virus_start_ns`` and ``virus_end_ns`` around two pulses, from the first frames on. All model checks. After the AW hold the next 16 AW handshakes go round the flows in order twice. Every register at its reset value after the core reset.
+     - Power-virus activity, R1 and the write round robin
    * - ``idle``
-     - Short geometry, every flow disabled, pulses running, a configuration write and reads every 20 us; then, with the clock gates shut by quiet times, the largest answer after 5 us without traffic, a one-command request alone, pairs of one-command requests with the second sent 0 to 15 net cycles after the first (twice), and each reset alone followed by requests; then flows 4 and 7 with two-line frames on a 1290 x 4 raster, ``GUARD_NS`` 1 us and single pulses about 55 us apart: in each trial the write response that completes a frame of flow 7 is released for the cycle after the pulse, and a packet starts a frame of flow 4 so that its burst 0 reaches AW 12, 13 or 14 cycles after the pulse
-     - ``FIGURE idle_start_ns`` and ``idle_end_ns`` around two pulses; no memory traffic, black outputs, the raster restarting at every pulse; every answer word; reset values after the core reset and the raster restarting after the video reset; in the trials, flow 7 never takes the frame that completed after the pulse, and the counters
-     - Idle activity; V1, V2; a frame start of one flow in the cycle of another flow's decision
+     - Short geometry, every flow disabled, pulses running, a configuration write and reads every 20 us. Then, with the clock gates shut by quiet times, the largest answer after 5 us without traffic, a one-command request alone, pairs of one-command requests with the second sent 0 to 15 net cycles after the first (twice), and each reset alone followed by requests, the video reset by a single pulse. Then flows 4 and 7 with two-line frames on a 1290 x 4 raster, ``GUARD_NS`` 1 us and single pulses about 55 us apart: in each trial the write response that completes a frame of flow 7 is released for the cycle after the pulse, and a packet starts a frame of flow 4 so that its burst 0 reaches AW 12, 13 or 14 cycles after the pulse.
+     - ``FIGURE idle_start_ns`` and ``idle_end_ns`` two pulse periods apart. No memory traffic, black outputs, the raster restarting at every pulse. Every answer word. Reset values after the core reset and the raster restarting after the video reset. In the trials, flow 7 never takes the frame that completed after the pulse, and the counters.
+     - Idle activity, V1, V2 and a frame start of one flow in the cycle of another flow's decision
    * - ``config``
-     - Reads of every register after reset, writes with read-back in one request, writes to read-only and unlisted addresses, five malformed requests (count 0, count 30, opcode 3, payload four bytes too long and too short), a padded short request, a request behind an 802.1Q tag, an ARP frame, a short UDP frame and runt frames of 10, 30 and 40 bytes, a 32-word answer held in a full answer FIFO, random ``cfg_axis_tready``; then every flow enabled, 384 short video packets whose destination differs from one flow's ``DST_IP`` and ``DST_PORT`` in one bit (every bit of every flow), and one exact packet per flow
-     - Reset values, the answer of every command, dropped requests unanswered and counted, ``PARSE_DROPS``; every near miss counted in ``PARSE_DROPS`` and ``PACKETS`` 1 for every flow
-     - R4 (the answer FIFO rule); S2 (padding)
+     - Reads of every register after reset, writes with read-back in one request, writes to read-only and unlisted addresses, five malformed requests (count 0, count 30, opcode 3, payload four bytes too long and too short), a padded short request, a request behind an 802.1Q tag, an ARP frame, a short UDP frame and runt frames of 10, 30 and 40 bytes, a 32-word answer held in a full answer FIFO, random ``cfg_axis_tready``. Then every flow enabled, 384 short video packets whose destination differs from one flow's ``DST_IP`` and ``DST_PORT`` in one bit (every bit of every flow), and one exact packet per flow.
+     - Reset values, the answer of every command, dropped requests unanswered and counted, ``PARSE_DROPS``. Every near miss counted in ``PARSE_DROPS`` and ``PACKETS`` 1 for every flow.
+     - R4 (the answer FIFO rule) and S2 (padding)
    * - ``sync``
-     - Short geometry with blanking; flow 0 sends each frame 5.3 us early and flow 1 5.3 us late (inside the filter's 8,192 ns error range), each starting a few frames from the wrap of its completion age; flows 2 and 5 are locked with completions jittering by 1.5 us across the guard boundary and across the pulse, and the write response that completes each frame of flow 5 is held to a cycle from 6 before to 5 after the pulse, a different one each frame; flow 7 is locked with its timestamps shifted by 750 ticks at frame 8, while flow 3 stays disabled, so that a mix-up of flow numbers that differ in bit 2 shows
-     - Flow 0 only drops, flow 1 only repeats, flows 2 and 5 never alternate and change at most once, flow 7 never changes, no frame taken at a pulse that it did not precede by ``GUARD_NS``; ``PHASE`` and ``LOCKED`` for flows 2, 5 and 7; ``FREQUENCY`` positive for the fast sender and negative for the slow one
-     - R3; S3
+     - Short geometry with blanking. Flow 0 sends each frame 5.3 us early and flow 1 5.3 us late (inside the filter's 8,192 ns error range), each starting a few frames from the wrap of its completion age. Flows 2 and 5 are locked with completions jittering by 1.5 us across the guard boundary and across the pulse, and the write response that completes each frame of flow 5 is held to a cycle from 6 before to 5 after the pulse, a different one each frame. Flow 7 is locked with its timestamps shifted by 750 ticks at frame 7, while flow 3 stays disabled, so that a mix-up of flow numbers that differ in bit 2 shows.
+     - Flow 0 only drops, flow 1 only repeats, flows 2 and 5 never alternate and change at most once, flow 7 never changes, no frame taken at a pulse that it did not precede by ``GUARD_NS``. ``PHASE`` and ``LOCKED`` for flows 2, 5 and 7. ``FREQUENCY`` positive for the fast sender and negative for the slow one.
+     - R3 and S3
    * - ``damage``
-     - Four flows; a packet lost on the wire in mid-row (flow 0), a MAC-error packet (flow 1), a packet with an odd pixel offset (flow 2); between video packets an ARP frame, a short padded UDP frame, a 1,578-byte frame and ten malformed frames to flow 3 (TCP, IPv4 options, a fragment, RTP version 1, padding, extension, a CSRC, an SRD row beyond ``FRAME_LINES``, an SRD past the row end, a UDP length past the frame) and a tagged ARP frame; then the memory held for 12 us in the blank line
+     - Four flows. A packet lost on the wire in mid-row (flow 0), a MAC-error packet (flow 1), a packet with an odd pixel offset (flow 2). Between video packets an ARP frame, a short padded UDP frame, a 1,578-byte frame and ten malformed frames to flow 3 (TCP, IPv4 options, a fragment, RTP version 1, padding, extension, a CSRC, an SRD row beyond ``FRAME_LINES``, an SRD past the row end, a UDP length past the frame) and a tagged ARP frame. Then the memory held for 12 us in the blank line.
      - Only the lost area damaged (``wstrb`` low there, old DRAM contents shown), whole-frame drops, ``ERROR_DROPS``, ``PARSE_DROPS``, ``OVERFLOW_DROPS``, ``SEQUENCE_GAPS``, no underrun
-     - R6; S1, S2
+     - R6, S1 and S2
    * - ``disable``
-     - Flows 0 and 5 with slow write responses and reads; flow 0 disabled, then flow 5, the last one, disabled while a W burst is in flight and the first reads of a frame are outstanding, in the blank line before active video, with its sender still running, and enabled again a frame later
+     - Flows 0 and 5 with slow write responses and reads. Flow 0 disabled, then flow 5, the last one, disabled while a W burst is in flight and the first reads of a frame are outstanding, in the blank line before active video, with its sender still running, and enabled again 19 us after that pulse.
      - Drain seen in ``FLOW_STATUS``, nothing outstanding at the port once inactive, black while disabled, the packets behind the disable counted in ``PARSE_DROPS``, new frames after the re-enable
      - R5
    * - ``axi``
-     - Short geometry with blanking, four flows; random stalls on every channel, random response latency, read data interleaved between IDs, write responses out of order across IDs, one write error (flow 1) and one read error (flow 2); the write response that completes one frame of flow 3 held until the eight response entries of flow 3 have been full for 500 ns
-     - The bad frame is never shown, the read error's data is shown, ``AXI_ERRORS`` and ``FRAME_ERRORS``, no underrun; the held frame completes once and is taken as the model decides, and the run fails if the response entries never fill
+     - Short geometry with blanking, four flows. Random stalls on every channel, random response latency, read data interleaved between IDs, write responses out of order across IDs, one write error (flow 1) and one read error (flow 2). The write response that completes one frame of flow 3 held until the eight response entries of flow 3 have been full for 500 ns.
+     - The bad frame is never shown, the read error's data is shown, ``AXI_ERRORS`` and ``FRAME_ERRORS``, no underrun. The held frame completes once and is taken as the model decides, and the run fails if the response entries never fill.
      - R7 (ordering per ID), R9 with stalls
    * - ``reset_net``
-     - Four flows, flow 3 disabled; ``net_rst_n`` for 1 us in mid-frame while an answer is on ``cfg_axis``, held by the MAC after three words; a request waiting on ``rx_axis`` as the reset ends; flow 3 enabled a frame later
+     - Four flows, flow 3 disabled. ``net_rst_n`` for 1 us in mid-frame while an answer is on ``cfg_axis``, held by the MAC after three words. A request waiting on ``rx_axis`` as the reset ends. Flow 3 enabled again after the reset.
      - Answer abandoned, the waiting request answered, outputs and frames correct afterwards, no stale frame on flow 3
-     - R8; S6
+     - R8 and S6
    * - ``reset_core``
-     - Four flows, flow 2 disabled; the MAC takes four answer words of a 32-word answer and then holds ``cfg_axis_tready`` low; ``core_rst_n`` for 300 ns in mid-burst with reads outstanding; a request waiting on ``rx_axis``; the geometry written again and flow 2 enabled a frame later
+     - Four flows, flow 2 disabled. The MAC takes four answer words of a 32-word answer and then holds ``cfg_axis_tready`` low. ``core_rst_n`` for 300 ns in mid-burst with reads outstanding. A request waiting on ``rx_axis``. The geometry written again and flow 2 enabled just after the other three.
      - Port quiet in reset, the held answer completed with its own ``tlast`` and the next answer separate, every register at its reset value, the memory model reset with the block, correct frames afterwards
-     - R7, R8; S5, S6
+     - R7, R8, S5 and S6
    * - ``reset_vid``
-     - Four flows, flow 2 disabled; ``vid_rst_n`` from mid-line until just before a pulse, while flows 0, 1 and 3 still read their frames; flow 2 enabled a frame later
-     - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 2; a frame skipped by the refill may count as a drop or not
-     - R8; S6
+     - Four flows, flow 2 disabled. ``vid_rst_n`` from mid-line until just before a pulse, while flows 0, 1 and 3 still read their frames. Flow 2 enabled again as the reset ends.
+     - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 2. A frame skipped by the refill may count as a drop or not.
+     - R8 and S6
    * - ``bist``
-     - Three core resets, each after a video reset that stops the raster and each with one reference pulse: on ``core_clk`` edge 2 and edge 3 after the release, and on edge 1 with ``test_mode`` high; then ``bist_mode`` high and three runs started by a one-cycle ``bist_start``, the second with the coupling faults of staging SRAM 0 and read-ahead SRAM 2 armed
-     - The pulse on edge 2 is lost, and the other two restart the raster; ``bist_done`` low after reset and after each start, high from exactly edge 2,571 after the edge that samples ``bist_start`` and held; ``bist_fail`` zero, then 12'h410, then zero
-     - R12; the reset synchronizer and its test bypass; the march order
+     - Three core resets, each after a video reset that stops the raster and each with one reference pulse: on ``core_clk`` edge 2 and edge 3 after the release, and on edge 1 with ``test_mode`` high. Then ``bist_mode`` high and three runs started by a one-cycle ``bist_start``, the second with the coupling faults of staging SRAM 0 and read-ahead SRAM 2 armed.
+     - The pulse on edge 2 is lost, and the other two restart the raster. ``bist_done`` low after reset and after each start, high from exactly edge 2,571 after the edge that samples ``bist_start`` and held. ``bist_fail`` zero, then 12'h410, then zero.
+     - R12, the reset synchronizer and its test bypass, and the march order
 
-The twelve runs simulate 5.4 ms in all and took 35.2 s of CPU under ``signoff`` at a load of 4 to 13 (run of 05:48), with Verilator 5.046. Since the bank gates were added, each simulated microsecond costs about 1.8 times as much as before, because Verilator evaluates the latch and the gated clock of every gate at every clock edge. The 742 us of ``damage`` took 2.6 s of CPU before them (run of 03:48) and 4.8 s after (run of 05:09). The runs were therefore shortened again without dropping a check, by the geometries above, senders that start in the first period after the set-up instead of the second, quiet times of 5 us in place of 20 us in ``idle``, and power windows of two pulses in ``idle`` and ``virus``.
+Run time
+~~~~~~~~
+
+``signoff`` requires the twelve runs to stay under 40 s of CPU together, since its netlist and mutant checks repeat them many times. About nine tenths of a run's instructions are the block's own evaluation, because Verilator evaluates the latch and gated clock of every clock gate and some 450 clock triggers at every edge of the three clocks, whether or not the block is busy (23,000 instructions per time step in ``reset_net``). The bench's models take the remaining tenth. ``signoff`` builds the bench itself (Verilator with ``--timing`` and ``-O1``), and the configuration sets only the bench's defines and time scale, neither of which changes the speed. A run's cost therefore follows its simulated time, weighted by the traffic it carries, and the runs are kept as short as their checks allow:
+
+* Every run writes its geometry before the first pulse, which comes half a period and 6 us after the set-up, so that senders started half a period ahead of it begin as soon as their flows are enabled. ``workload`` and ``sync`` start the pulses with the set-up instead, because the DPLL counts a completion only once it has measured a pulse period.
+* ``workload`` opens its window at the third pulse and clears ``UNDERRUN`` in the window's first blank line. Every flow completes its ninth frame 39 us after the window's last pulse, and the run stops once they have. Its frames complete about half a period before a pulse, as far as they can be from the DPLL's phase at reset. With completions 17.5 us from it across the wrap, a mutant that writes flow 2's lock and phase flags on every other flow's turn left ``PHASE`` only 2.1 us off and survived; at half a period it is 8.9 us off and fails.
+* A single flow that is enabled again restarts its sender half a period before the last pulse, so that the MAC sends the packets the sender owes back to back and the first new frame is shown at the next pulse, 27 us (``disable``) or 35 us (``reset_net``, ``reset_vid``) after it completed, against a guard of 20 us. ``reset_core`` restarts its four flows half a period ahead of the next pulse, since owing 37 us on four flows left only 1.5 us over the guard.
+* ``damage`` loses its packets in frames 3 and 4, the first ones written over a buffer that holds an older frame. ``axi`` stalls its reads in the frame after the held frame end. ``sync`` starts flow 5 a period earlier, so that flows 2, 5 and 7 lock by the tenth pulse. ``idle`` restarts the raster after its video reset with a single pulse.
+* The senders stop 5 us before the pulses, and the last pulse is judged 5 us later, where its first read burst came at most 240 ns after it in every run. A dropped request is given 5 us after it has left the wire, where the slowest answer measured in ``config``, ``idle`` and ``workload`` was complete after 1.95 us.
+* Each watchdog is about 1.4 times its run's simulated time, so that a mutant or netlist run that hangs stops early.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Simulated, before (us)
-     - CPU, before (s)
-     - Simulated, after (us)
-     - CPU, after (s)
+     - Simulated (us)
+     - Instructions (10\ :sup:`9`)
+     - CPU before (s)
+     - CPU after (s)
    * - ``workload``
-     - 1,425
-     - 12.3
-     - 961
-     - 7.3
+     - 961 to 895
+     - 13.65 to 12.55
+     - 3.62, 3.25
+     - 3.04, 2.80
    * - ``virus``
-     - 1,029
-     - 8.2
-     - 427
-     - 3.0
+     - 427 to 373
+     - 5.98 to 5.13
+     - 1.93, 1.60
+     - 1.13, 1.52
    * - ``idle``
-     - 857
-     - 4.9
-     - 500
-     - 2.7
+     - 500 to 351
+     - 5.83 to 4.04
+     - 1.14, 1.13
+     - 0.77, 0.74
    * - ``config``
-     - 163
-     - 1.0
-     - 163
-     - 1.0
+     - 163 to 94
+     - 1.94 to 1.17
+     - 0.43, 0.42
+     - 0.50, 0.25
    * - ``sync``
-     - 1,063
-     - 8.1
-     - 846
-     - 4.9
+     - 846 to 758
+     - 11.20 to 9.78
+     - 2.94, 2.77
+     - 2.65, 2.52
    * - ``damage``
-     - 742
-     - 4.8
-     - 472
-     - 3.2
+     - 472 to 381
+     - 6.17 to 4.84
+     - 1.35, 2.06
+     - 0.95, 0.97
    * - ``disable``
-     - 743
-     - 5.1
-     - 417
-     - 2.7
+     - 417 to 270
+     - 5.09 to 3.22
+     - 1.20, 1.18
+     - 0.63, 0.61
    * - ``axi``
-     - 668
-     - 4.7
-     - 479
-     - 3.1
+     - 479 to 359
+     - 6.19 to 4.53
+     - 1.57, 1.46
+     - 0.98, 0.95
    * - ``reset_net``
-     - 582
-     - 3.8
-     - 304
-     - 2.1
+     - 304 to 157
+     - 3.97 to 1.99
+     - 0.94, 0.81
+     - 0.58, 0.52
    * - ``reset_core``
-     - 742
-     - 5.3
-     - 361
-     - 2.1
+     - 361 to 270
+     - 4.67 to 3.37
+     - 1.16, 1.02
+     - 0.75, 0.67
    * - ``reset_vid``
-     - 742
-     - 5.3
-     - 417
-     - 2.6
+     - 417 to 270
+     - 5.40 to 3.38
+     - 1.33, 1.37
+     - 1.05, 0.66
    * - ``bist``
-     - 65
-     - 0.4
-     - 65
-     - 0.4
+     - 65 to 65
+     - 0.87 to 0.85
+     - 0.20, 0.20
+     - 0.18, 0.17
    * - All
-     - 8,821
-     - 63.9
-     - 5,414
-     - 35.2
+     - 5,414 to 4,243
+     - 70.97 to 54.83
+     - 17.8, 17.3
+     - 13.2, 12.4
 
-Before is the ``signoff`` run of 05:09 on the merged RTL, after the run of 05:48. The two longest runs set a floor: ``workload`` must show ``LOCKED`` on all eight flows, which needs nine completions at line rate (ten pulses of 92.5 us), and ``sync`` needs ten completions of its locked flows and the fast sender's drop. ``tb/run.sh`` builds with the kit's own model of the clock gate cell, which Verilator runs more slowly than ``signoff``'s. With ``tb/run.sh`` the twelve runs took 70.4 s one after another at a load of 8 before (05:17) and 46.6 s at a load of 2 after (05:58). On a busier machine the same runs took 32.9 s of CPU at a load of about 9 (``signoff run --only bench``, 19:15) and 37.5 s at a load of 13 to 15 (19:39), of which ``workload`` took 7.1 s and ``sync`` 6.0 s, so the margin to the limit of 40 s is under a tenth there. Every other run also waits for a whole number of pulses that its own checks need, and the set-up before the first frame starts costs about half a pulse period in each run.
+The CPU times are ``signoff``'s own (the sum of the runs' CPU, ``rtl_simulation_s``), from ``signoff run signoff/fsync.toml -j 2 --only lock,design,bench`` on 22 December, alternating between a clean export of commit f2e1e3e (before: 06:37:00 at a load of 11.4 to 12.3, and 06:38:13 at 11.9) and commit 54a7c77 (after: 06:36:21 at 10.9 to 11.4, and 06:37:38 at 12.3 to 11.9), while another run used about ten of the fifteen cores. An earlier pair of runs at 05:29 to 05:32, at a load of 10.6 to 13.2 and on commit c807baf, whose ``workload`` ended 23 us sooner, gave 28.3 and 33.3 s before and 17.2 and 14.6 s after. The same run varies by up to a factor of two under load (``sync`` before took 3.60 s at 05:30 and 7.24 s at 05:32), so the instruction counts are the steadier measure: 23% fewer. They were counted with valgrind's callgrind on each run of a Verilator build made as ``signoff`` makes it, with the project's model of the clock gate cell, on the same two commits (05:16 to 06:18). The first two runs of the before commit took 24.3 s at a load of 3.4 to 6.9 (04:32:59) and 19.1 s at 7.9 to 7.1 (04:39:55). Line and branch coverage stay at 96.9% (2,789 of 2,878 lines) and 94.5% (1,109 of 1,173 branches), by ``signoff run --only coverage`` of 06:38:57 on 54a7c77, as before the change. The mutant check of 06:16:21 on 54a7c77 leaves the same survivors as the run of 19:42 before the runs were shortened, so it catches 25 of 30 over all modules and 19 of 20 in control.
+
+``tb/run.sh`` builds with the kit's own model of the clock gate cell, which Verilator runs more slowly than ``signoff``'s, so its times are longer than the table's.
 
 March order
 ~~~~~~~~~~~
@@ -285,7 +297,7 @@ Checks seen failing
      - The 300th video packet hidden from the model
      - Word written without all its bytes
 
-The frame choice, counter, raster and reset checks were seen failing on the block itself while it was being written. Each check below was seen failing on a copy of the RTL with one change:
+The frame choice, counter, raster and reset checks were seen failing on the block itself while it was being written. Each check below was seen failing on a copy of the RTL with one change. The four rows of ``sync``, ``workload`` and ``reset_vid`` were seen failing again after the runs were shortened (commit c807baf, see Run time). The other rows act on parts of their runs that the shortening left as they were.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +337,7 @@ The frame choice, counter, raster and reset checks were seen failing on the bloc
      - AW order 0 1 2 3 4 5 7 0 1 2 3 4 5 7 6 6
    * - Frame pointer manager: the reader of flow 1 never marked busy
      - ``reset_vid``
-     - Flow 1's pixels wrong in the four frames after the video reset
+     - Flow 1's pixels wrong in the two frames after the video reset
    * - Scheduler: the frame-end flag of flow 3 written into its next response entry in every cycle
      - ``axi``
      - Flow 3 loses the held frame end, and ``FRAME_DROPS`` reads 3 where the model counts 0

@@ -52,10 +52,10 @@ In each video cycle the reader of a flow looks at the pixel at the head of its F
      - every pixel dropped, not aligned
    * - First active pixel of a frame
      - the head if it is tagged, else black
-     - head taken; aligned if it was tagged, else not aligned
+     - head taken, and aligned if it was tagged, else not aligned
    * - Other active pixel, aligned
      - the head if it is untagged, else black
-     - untagged head taken; if empty, an underrun; a tagged head is held and the reader is no longer aligned
+     - untagged head taken (an underrun if empty), while a tagged head is held and the reader is no longer aligned
    * - Vertical blanking, or not aligned
      - black
      - untagged head dropped, tagged head held
@@ -90,7 +90,7 @@ One flush handshake serves the eight FIFOs, because each reset covers all of the
      - core reset
      - core notice clear and video acknowledge seen low
    * - Core acknowledge
-     - video notice seen; the write pointers clear in the same cycle
+     - video notice seen, and the write pointers clear in the same cycle
      - video notice seen low
    * - Video notice
      - video reset
@@ -152,7 +152,7 @@ Unit testbenches
    * - Normal frames on eight flows
      - every active pixel as written, no underrun
    * - A writer pauses for 400 core cycles in mid-frame (flow 1, frame 3)
-     - ``underrun_sticky[1]`` set, no other flow's bit, cleared by ``underrun_clear[1]``; frame 4 correct
+     - ``underrun_sticky[1]`` set, no other flow's bit, cleared by ``underrun_clear[1]``, and frame 4 correct
    * - Video reset alone in mid-line (frame 5), 25 video cycles
      - data black and syncs low during the reset, one refill pulse on every flow, frame 6 correct on every flow
    * - Core reset alone in mid-line (frame 7), with a pixel offered from the first cycle after it
@@ -160,7 +160,7 @@ Unit testbenches
    * - Flow 6 disabled in mid-frame
      - black within four video cycles, its video gate closed
    * - Video reset while flow 6 is disabled and its core gate closed
-     - flow 6's write pointer cleared by the flush; flow 6 correct again from the frame after it is enabled
+     - flow 6's write pointer cleared by the flush, and flow 6 correct again from the frame after it is enabled
 
 The bench passes at depths 8 and 12. Its writers offer a pixel in only 90% of cycles (``+valid`` sets the share), so at depth 7 and below some runs underrun, which shows the underrun check failing. A copy of the FIFO whose write pointer ignores the flush fails the disabled-flow case.
 

@@ -2,11 +2,9 @@
 
 CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-SDI gateway, in IHP SG13G2 at 133 MHz. It takes eight 720p60 4:2:2 10-bit SMPTE ST 2110-20 flows from a 10GbE MAC on a 128-bit AXI4-Stream, keeps three frames of each flow in external DRAM through a 256-bit AXI4 port, and plays every flow out as a 20-bit raster genlocked to the station's reference frame pulse, dropping or repeating a whole frame when a sender drifts. It is one flat block with twelve SRAM macros, to be signed off for static IR drop under a power-virus load.
 
-![Routed block](runs/routed_eco_rounds.png)
+![Routed block](runs/routed_release.png)
 
-The block is **not signed off**. `make signoff` ran whole from a clean checkout of commit ab30d9b (synthesis to GDS, the hand-off views, the whole `signoff` run with `--record` and the project's own checks; `runs/05_clean_make_signoff.rst`). Since then the flow has gained a wider power grid, a wire model fitted to sign-off's extraction, a clock tree that keeps eight sinks a buffer, a detailed route to zero violations and an ECO in two rounds that routes again only the nets that it changes. The RTL has two revisions, each called for by a sign-off report: a BIST operation register in each SRAM wrapper (commit 09c43bd, for the slew at the SRAM BIST pins) and clock gates for the register banks written only on an event (commits 8ef7ea2 to b30b469, for idle power).
-
-The latest layout is the ECO result of `runs/13_eco_rounds.rst`: the present RTL, routed in the clock balance run of `runs/12_clock_balance.rst` (flow of commit d0130a1), then taken through the ECO's first round (stage of commit a2a0970) and its second round and the final stage (commit c33381f, run by hand on the first round's database). A `signoff` run started at 21:57 judged every check on it but DRC, coverage and mutants. Port register skew, clock slew, LVS, routing rules, equivalence, the RTL proof, gate-level simulation, static IR drop and idle power now meet their targets. Setup misses by 0.524 ns on 54 endpoints (TNS -10.1 ns, from -80.6 ns on the bare detailed route), hold by 0.0085 ns on two endpoints at the fast corner, and one slew pin, five SRAM output pins over capacitance, 15 antenna nets and five mutants remain. DRC was run on the detailed route without the ECO and did not finish within sign-off's time-out. Each miss stands in `signoff/pending`.
+The block is **not signed off**. Release 1.0 is commit f2e1e3e, tagged `v1.0`. Its `make signoff` ran whole from a clean checkout on 22 December 2026 (synthesis to GDS, both ECO rounds, the hand-off views, the whole `signoff` run with `--record` and the project's own checks, `runs/16_release_run.rst`). The verdict of its `signoff` run is `SIGNOFF FAIL fsync (not signed off): 24 passed; failed: slack; open: mutants, antenna, electrical`, and every own check passed. `slack` failed only on a stale pending row for hold, which has been removed, so with the present `signoff/pending` the same results read as open. Setup misses by 0.264 ns on 37 endpoints at the slow corner, one pin is over capacitance by 3.9 fF, four nets break the antenna rule and the main bench catches 25 of 30 mutants against a bar of 26. Each of these stands in `signoff/pending` with its cause.
 
 ## Targets and results
 
@@ -14,47 +12,77 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist` | met at every corner | -0.524 ns at the slow corner, 54 of 41,898 endpoints, TNS -10.13 ns: 41 capture registers of the ingress SRAMs' read data (worst `u_ingress_ram[1]` `B_DOUT[29]` to `u_collar.captured[29]`) and 13 of the aligner's partial-word registers; -0.434 ns and TNS -80.6 ns on the bare detailed route | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Setup, `shift` (every clock 40 ns) | met | met | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Hold, every mode | met at every corner | met at the slow and typical corners; -0.0085 ns at the fast corner on 2 endpoints (scan path `u_ingress_ram[0].u_collar.captured[30]` to `u_aligner.context_reg[197]/SCD`); reset removal met | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Clock slew and port register skew | 150 ps at typical; within 0.5 ns of the mean | both met at every corner and in every mode: port register skew at the slow corner 0.461 ns on `core_clk` (0 of 660 over), 0.319 ns on `net_clk` and 0.373 ns on `vid_clk` (the clock balance run's detailed route had 0.778 ns on `core_clk`, 183 over) | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Slew, capacitance and fanout limits | none over | fanout met; 1 pin over slew (`u_staging_ram[0]` `A_DIN[16]`, 0.648 ns against 0.595) and 5 SRAM `A_DOUT` pins over capacitance (up to 75.2 fF against 64) at the slow corner, 2 of them at the typical corner | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Router violations, global route overflow, routing rules | none | router 0 violations after both ECO rounds, global route overflow 0, sign-off's routing rules clean (6 of 6) | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Antennas | none | 15 nets over the ratio (worst 285.71 against 200), after 153 diodes in the ECO's second round | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| DRC, LVS | clean | LVS clean (11 of 11) on the ECO result and on the bare detailed route; DRC not run on the ECO result, and on the bare detailed route the deck's extra rules had not finished after 180 minutes (sign-off's time-out, now raised with `patience = 4`); both clean on the layout of the clean whole run | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst`; `signoff --only drc,lvs` of 18:50 on the detailed route |
-| Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 0.94% (11.31 mV), VSS 0.95% (11.34 mV), both peaks in the west logic beside the core clock's delay chains (`runs/ir_vdd_eco_rounds.png`, `runs/ir_vss_eco_rounds.png`) | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Virus power | none stated | 219.6 mW: clock gates and clock tree buffers 85.8, flip-flops and latches 76.2, SRAMs 40.0, other cells 17.6; an estimate, since the SRAM model is typical-only | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` (summed from `signoff`'s `power/instances.tsv`) |
-| Idle standard-cell power | at most 15% of the workload's | 19.34 mW idle against 175.57 mW workload, 11.0% (10.7% with the clock pins that OpenSTA counts twice taken out) | `scripts/power_ratio.sh` on the ECO result's `final.v` with the ECO's own typical extraction, 22:00, `runs/13_eco_rounds.rst` |
-| Payload throughput, sustained workload | at least 8.8 Gb/s | 8.854 Gb/s (8.849 Gb/s with the earlier six-row line-rate frame) | bench `+test=workload`, `signoff` run of the design, bench, mutant and coverage checks, 05:48 |
-| Bench runs on RTL and on both netlists | all pass | 12 of 12 on the RTL; every run on the synthesized netlist and on the ECO result's netlist (gatesim, 24 of 24) | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Final netlist against synthesis | proved equal | proved (equiv, 6 of 6) | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Memory BIST on the final netlist | passes | passes on the ECO result's netlist, including the two armed coupling faults (gatesim, `+test=bist`) | sign-off of 21:57 on the ECO result, `runs/13_eco_rounds.rst` |
-| Line and branch coverage | 90% each | 96.9% lines, 94.5% branches, the same by the main bench alone (96.8% and 94.5% before the bench was shortened again) | `signoff` run of 05:48; run of 03:34; clean whole run |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 25 of 30 (83.3%), all by the main bench, and 19 of 20 (95%) in control, on the bank-gate RTL; four of the five survivors proved equivalent by `tb/formal/equivalent_mutants.py`, which `signoff` does not count | `signoff run --only mutants`, 19:42 |
-| First write beat after grant | within 5 core cycles | 4 cycles in all 14,458 bursts with a free credit (19,047 with the earlier short geometry) | `scripts/w_latency.sh`, 03:57 |
-| Scan shift through all eight chains | every chain returns its pattern | all eight chains return their pattern on the closure run's `final.v` | `scripts/scan_shift.sh` on the closure run, between 08:09 and 08:38 |
-| Control outputs after reset, four-state | none unknown | none unknown on the closure run's `final.v` | `scripts/reset_xcheck.sh` on the closure run, between 08:09 and 08:38 |
-| Cells | about 31,000 planned; ceiling 62,000 | 83,688 without buffers at synthesis of the present RTL, 107,819 after placement repair, 123,539 placed cells after detailed routing and 124,723 after the ECO (the BIST revision had 89,694 and 129,249) | clock balance run, `runs/12_clock_balance.rst`; ECO, `runs/13_eco_rounds.rst` |
-| Outline, frozen | 1.4:1, 52% starting utilization with macros | die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um (5,852,242 um2), held by the floorplan script; 51.3% at start, 60.2% after detailed routing and 60.6% after the ECO | clock balance run; ECO, `runs/13_eco_rounds.rst` |
-| Band density after placement | at most 65% | 48.4% west, 51.0% aligner, 47.4% ingress, 50.1% read-ahead | clock balance run, detailed placement |
+| Setup, `func` and `bist` | met at every corner | -0.264 ns at the slow corner, 37 of 41,898 endpoints, TNS -3.22 ns (worst `u_ingress_ram[1]` `B_DOUT[29]` to `u_collar.captured[29]`, whose SRAM read clock lags its input registers by 0.072 ns); +1.389 ns typical, +2.125 ns fast | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Setup, `shift` (every clock 40 ns) | met | +23.899 ns at the slow corner | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Hold, every mode | met at every corner | +0.066 ns slow, +0.035 ns typical, +0.003 ns fast; reset removal met | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Clock slew and port register skew | 150 ps at typical; within 0.5 ns of the mean | 93.9 ps; port register skew at the slow corner 0.441 ns on `core_clk`, 0.311 ns on `net_clk`, 0.378 ns on `vid_clk`, none over | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| SRAM clock ahead of its input registers | about 0.5 ns (plan, design review R11) | -0.072 to 0.616 ns over 32 pins (ECO's extraction) | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Slew, capacitance and fanout limits | none over | slew and fanout met; 1 pin over capacitance at the slow corner (`u_parser.u_sequence.seen[1]` Q, 303.9 fF against 300) | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Router violations, global route overflow, routing rules | none | 0, 0 and 6 of 6 | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Antennas | none | 4 nets over the ratio (worst 353.47 against 200 on Metal3) | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| DRC, LVS | clean | DRC 0 markers from 590 rules without the deck's extra rules, LVS clean (11 of 11); the extra rules were not run on this layout | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 0.941% (11.3 mV), VSS 0.944% (11.3 mV), both at the core clock's delay buffers in the west logic (`runs/ir_vdd_release.png`, `runs/ir_vss_release.png`) | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Virus power | none stated | 219.4 mW: clock 85.4, sequential 74.5, SRAMs 40.0, combinational 19.5; an estimate, since the SRAM model is typical-only | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Idle standard-cell power | at most 15% of the workload's | 19.26 mW idle against 175.27 mW workload, 11.0% (10.7% with clock pins counted once) | `scripts/power_ratio.sh` in the release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Payload throughput, sustained workload | at least 8.8 Gb/s | 8.854 Gb/s | bench `+test=workload`, release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst`; the same on the shortened bench, `signoff run --only lock,design,bench`, 06:36 on 22 December (commit 54a7c77) |
+| Bench runs on RTL and on both netlists | all pass | 17 of 17 bench items on the RTL; gatesim 24 of 24 | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Final netlist against synthesis | proved equal | proved (equiv, 6 of 6) | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Memory BIST on the final netlist | passes | passes, including the two armed coupling faults (gatesim, `+test=bist`) | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Line and branch coverage | 90% each | 96.9% lines, 94.5% branches, by the main bench alone | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst`; the same on the shortened bench, `signoff run --only coverage` of 06:38 on 22 December (commit 54a7c77) |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 25 of 30 (83.3%) in the `signoff` run of `make signoff` and 26 of 30 (86.7%) in the `--release` run, by the main bench alone, the difference being whether the prover settles mutant 0 as equivalent within its minute; 19 of 20 (95%) in control in both | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst`; CI run of 10:09 on 22 December, 26 of 30 |
+| First write beat after grant | within 5 core cycles | passes | `scripts/w_latency.sh` in the release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Scan shift through all eight chains | every chain returns its pattern | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` in the release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Control outputs after reset, four-state | none unknown | none unknown on the final netlist | `scripts/reset_xcheck.sh` in the release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Cells | about 31,000 planned; ceiling 62,000 | 83,688 without buffers at synthesis, 107,819 after placement repair, 125,348 placed cells on the final layout | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Outline, frozen | 1.4:1, 52% starting utilization with macros | die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um; 51.3% at start, 54.7% after placement, 60.8% on the final layout | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+| Band density after placement | at most 65% | 48.4% west, 51.0% aligner, 47.4% ingress, 50.1% read-ahead | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst`, detailed placement |
 | `OUT_FIFO_DEPTH` | 4 to 12, at or above the derived floor | 7, the floor | video output plan |
+| Run time of `make signoff` | under 5 h | 2 h 58 min at 10 threads, counting the `signoff` run once | release run, `make signoff` of f2e1e3e, `runs/16_release_run.rst` |
+
+## Release 1.0
+
+| Item | Result |
+|---|---|
+| Commit | f2e1e3e, tag `v1.0` |
+| `make signoff` | failed: `SIGNOFF FAIL fsync (not signed off): 24 passed; failed: slack; open: mutants, antenna, electrical`; own checks PASS |
+| `signoff run signoff/fsync.toml --release` | failed: `SIGNOFF FAIL fsync (not signed off): 25 passed; failed: mutants, antenna, slack, electrical`, run alone on the release build after the `signoff` run, 09:19 to 09:56 on 22 December |
+| Pending rows | `fsync:slack:setup/*`, `fsync:electrical:*`, `fsync:antenna:nets`; `fsync:mutants` was removed after the release (see below) |
+| Hand-off views | GDS, LEF, netlists with and without supply pins, SPEF, Liberty and `_min` Liberty for slow, typical and fast, SDC for `func`, `shift` and `bist`, built by `make handoff` from the release build; `scripts/check_handoff.sh` passed 92 checks |
+
+The `--release` run found the same setup, capacitance and antenna misses. It judged the mutants differently: its prover settled one survivor more as equivalent (3 against 2), so the main bench's 26 of 30 met the bar, and the check failed only because `fsync:mutants` then had nothing under it. The prover stops each mutant after about a minute, and the `make signoff` run, with the hand-off views and own checks beside it, settled one fewer; The same 26 of 30 came out of the CI run of 10:09 on the present main, so the `fsync:mutants` row was removed after the release: `signoff` fails a row with nothing under it. Mutant 0 (a flow 4 clear that keeps the failed flags, `rtl/fsync_frame_pointers_flow.sv:300`) is the one that the prover settles only when it finishes within its minute, so a run on a heavily loaded machine can still read 25 of 30 and fail the bar. Nothing else differed between the two runs.
+
+## After release 1.0: three ECO rounds
+
+A third routed ECO round (commit 83ae25e) repairs on the extraction of the second round's route, the last round repairs load with a 20% margin, and each round repeats its antenna check and diode route up to three times. `make signoff FSYNC_THREADS=10 JOBS=8` ran from a clean clone on 22 December: the stages through the detailed route from 950911d, whose stage inputs are the same, and the three ECO rounds, the final database, the hand-off views, the `signoff` run with `--record` (started 17:20) and the own checks from 83ae25e (`runs/18_three_eco_rounds.rst`, picture `runs/routed_three_rounds.png`). Its verdict was `SIGNOFF FAIL fsync (not signed off): 24 passed; failed: mutants, antenna; open: slack, electrical`, with every own check passing, and `antenna` failed only on its stale pending row. Its figures, against the release run's:
+
+| Target | Release run (f2e1e3e) | Three ECO rounds (83ae25e) |
+|---|---|---|
+| Setup, slow corner, `func` and `bist` | -0.264 ns, 37 endpoints, TNS -3.22 ns | -0.167 ns, 89 of 41,898 endpoints, TNS -5.40 ns (worst `u_aligner.state[35]` to `u_aligner.g_partial[4].partial_q[31]`) |
+| Hold, every corner | met, +0.003 ns fast | met (`slack` passes every hold item) |
+| Electrical | 1 pin over capacitance | 2 pins: `u_ingress_ram[0]` `B_ADDR[7]` edge 0.5962 ns against 0.5952; `u_readahead_ram[0]` `A_DOUT[1]` 64.93 fF against 64 |
+| Antennas | 4 nets | 0 (`antenna` failed only on the stale pending row, since removed) |
+| Clocks, routing, DRC (without extra rules), LVS, IR | pass | pass; IR worst 11.3 mV, 0.94% VDD and 0.95% VSS |
+| Mutants, all modules | 25 of 30 (`make signoff`), 26 of 30 (`--release`) | 25 of 30 (mutant 0 undecided within the prover's minute, on a machine loaded by the hand-off views and own checks) |
+| Flow run time | 2 h 22 min | 5 h 47 min, with two CI dry runs beside it; each detailed route of an ECO round took 1,150 to 1,380 s |
+
+The pending rows `fsync:slack:setup/*` and `fsync:electrical:*` now give this run's figures, and `fsync:antenna:nets` was removed. The targets table above still gives the release run.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make test` | The CI test: `signoff lock`, then `signoff run --only lock,design,bench` alone, then `signoff run --only mutants,coverage` alone, then the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 934 s from a clean clone with an empty HOME at 04:32 on 22 December, beside a 10-thread `make signoff` (2,142 s in series before) |
 | `make bench` | The same `signoff` run of the design, bench, mutant and coverage checks |
 | `make place` | Synthesis and the flow through detailed placement, with timing reports, the layout picture and a picture coloured by unit in `build/fsync/reports/` |
-| `make route` | The flow on to the clock tree, global and detailed routing, the two ECO rounds on extracted wires (`12_eco1` on the detailed route, `12_eco` on the first round's route; only the nets that a round changes are routed again), the final database and `build/fsync/final.gds` |
+| `make route` | The flow on to the clock tree, global and detailed routing, the three ECO rounds on extracted wires (`12_eco1` on the detailed route, `12_eco2` on the first round's route, `12_eco` on the second round's route; only the nets that a round changes are routed again), the final database and `build/fsync/final.gds` |
 | `make handoff` | The hand-off views in `build/fsync/handoff/`: GDS, abstract LEF, netlists, SPEF, Liberty for each corner and the SDC of each mode, checked against each other |
-| `make signoff` | Everything above from a clean checkout, the whole `signoff` run with `--record`, and the project's own checks (`scripts/own_checks.sh`); from a clean checkout of ab30d9b it took 6 h 43 min on a loaded machine (the DRC deck 3.3 h); in the clock balance run global placement took 14 min at 8 threads, the clock tree 61 min, global route 16 min and detailed routing 73 min at 10 threads; the ECO's first round took 55 min at 10 threads and its second 48 min at 11 |
+| `make signoff` | Everything above from a clean checkout, the whole `signoff` run with `--record`, and the project's own checks (`scripts/own_checks.sh`). From a clean checkout of f2e1e3e at 10 threads the flow took 2 h 22 min and the `signoff` run with the hand-off views and own checks beside it 35 min (`runs/16_release_run.rst`); the machine's 47 GB do not hold a second `signoff` run beside it |
 | `make model` | The two Murphi models of the frame buffer protocol (needs the Debian package `rumur`; outside CI) |
 | `tb/run.sh [TEST...]` | The top-level bench without `signoff`, one log per run in `build/tb/` |
 
 The project's own checks, each seen to fail on a bad input, are run by `make signoff` on the final layout: `scripts/check_floorplan.sh` (utilization, outline, macro orientation, pin sides and layers, supply taps, band density and the scan chains' structure), `scripts/scan_shift.sh` (a shift through all eight chains in Icarus on the final netlist), `scripts/reset_xcheck.sh` (a four-state simulation in which no control output may be unknown after reset), `scripts/power_ratio.sh` (idle against workload standard-cell power), `scripts/w_latency.sh` (grant to first W beat on the RTL bench), `scripts/ir_map.py` (the IR map pictures from `signoff`'s voltage files) and `scripts/check_handoff.sh`. A failing one must stand in `signoff/pending` under its own name. The design is flat, so there is no flat timing across a hierarchy to run.
 
-`build/` holds every result and can be a link to a cache folder. Each flow stage saves its database (`build/fsync/1_synth.v`, `2_floorplan.odb` to `12_eco1.odb` and `12_eco.odb`, `final.odb`) and reruns only when the content of its inputs changes. Detailed routing results repeat exactly only at the same thread count (`make route FSYNC_THREADS=N`, default 4); every record names the count it used.
+`build/` holds every result and can be a link to a cache folder. Each flow stage saves its database (`build/fsync/1_synth.v`, `2_floorplan.odb` to `12_eco1.odb`, `12_eco2.odb` and `12_eco.odb`, `final.odb`) and reruns only when the content of its inputs changes. Detailed routing results repeat exactly only at the same thread count (`make route FSYNC_THREADS=N`, default 4); every record names the count it used.
 
 The tools that the project needs are on the `chip` machine image: OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. `rumur` comes from Debian.
 
@@ -69,19 +97,17 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 
 ## Open items
 
-These are the misses of the `signoff` run of 21:57 on 21 December on the ECO result (`runs/13_eco_rounds.rst`), and the weaknesses known so far. `signoff/pending` lists each failing check with its figure.
+These are the misses of the release run (`runs/16_release_run.rst`) and the weaknesses known so far; the run with three ECO rounds (`runs/18_three_eco_rounds.rst`) changed the first three, as the section above says. `signoff/pending` lists each failing check with its figure.
 
-- Setup misses by 0.524 ns on 54 endpoints. 41 are the capture registers of the ingress SRAMs' read data. The read clock pin of `u_ingress_ram[1]` arrives at 5.98 ns, 0.36 ns after its input registers, where the tree stage hangs the other SRAM clock pins up to 0.6 ns ahead of theirs (review finding R11); its read takes 5.67 ns, and its capture registers are clocked at 4.38 ns. Hanging that pin earlier is the first fix to try; it was not tried yet. The other 13 are the aligner's partial-word registers.
-- Hold misses by 0.0085 ns at the fast corner on two scan paths into the aligner's context registers. The ECO's second round repaired hold to +0.050 ns in its own view, and its extraction read the same miss as sign-off.
-- Port register skew meets, but only through the ECO: its first round hung late leaves higher up the tree and overloaded the tree's four-drive pair buffers (81 port registers over on its route), and its second round sized up 95 clock buffers and hung 16 more leaves. The clock tree stage still measures port registers against their own mean, not the mean of all sinks that sign-off uses, and a trial with the right mean did not help at global route (217 over), since padding cannot make the late shared storage branch earlier (`runs/13_eco_rounds.rst`). Sizing up the clock buffers cost about 0.1 ns of setup in the second round.
-- Antennas: 15 nets. The second round's diodes went in on the first round's wires, and the nets that it routed again are only checked afterwards.
-- One SRAM input pin misses slew (0.648 ns against 0.595) and five SRAM `A_DOUT` pins miss capacitance (up to 75.2 fF against 64); the repair does not buffer them.
-- DRC was not run on the ECO result. On the bare detailed route the deck's extra rules had not finished after sign-off's 180 minutes; `patience = 4` in `signoff/fsync.toml` now allows 240.
-- The ECO result was judged with the final stage, GDS and picture run by hand, since `make` has no stamp for the first round's database of that run; a `make route` from the present flow runs both rounds again.
+- Setup misses by 0.264 ns on 37 endpoints at the slow corner. The five worst paths that sign-off reports end on the read-data capture registers of `u_ingress_ram[1]`. The read clock pin `B_CLK` of `u_ingress_ram[1]` lags its input registers by 0.072 ns after the ECO, because the clock tree stage hung it on a net whose driver is 777 um away and the ECO found no earlier net within 400 um. The ECO's second round now places a clock tap beside such a pin, fed from an earlier net of the same tree through a repeater; in the repair view of the release run's first-round database this took setup from -0.236 to +0.001 ns (`runs/15_eco_sram_taps.rst`), but it has not been routed or judged by `signoff`. The same tap at the clock tree stage would spare the ECO this work.
+- One pin is over capacitance at the slow corner (`u_parser.u_sequence.seen[1]` Q, 303.9 fF against 300). The ECO's own extraction read no miss on it; the net has not been traced.
+- Antennas: 4 nets. Round 2's detailed route left 17 nets over the ratio, and its diode route left these 4. Diodes chosen on the global routes before the detailed route catch 11 of the 17 (`runs/15_eco_sram_taps.rst`).
+- The DRC deck's extra rules were not run on the release layout: the run was stopped when the machine ran out of memory with three `signoff` runs side by side, and there was no time to run it again. `make drc-extra` runs them.
+- Hold meets at every corner, but with 0.003 ns at the fast corner, after 1,587 hold buffers at the clock tree and 1,674 in the two ECO rounds.
+
 - The frame pointer manager still sits in the west column. The placer's region support diverges (GPL-0305), and two ways of moving the unit to the ingress band's east end made placement timing worse (`runs/11_closure_run.rst`).
 - `scripts/power_ratio.sh` counts only pins that take activity from the dump and prints each clock's period against the constraints (`runs/08_power_split.rst`). The 6.542 ns period read from an earlier dump did not reproduce, and OpenSTA may count a flip-flop's clock pin twice where the kit's Liberty has an internal power group without a `when` condition (idle 23.4 against workload 110.1 mW, 21.3%, with that read out), which rests on reading the Liberty and no second tool.
-- Five mutants of the 'all' draw survive on the bank-gate RTL and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count, so the score is 25 of 30 (83.3%) by the main bench, below the bar of 85%. `signoff`'s prover stops each of them after 42 s of CPU, also with `patience = 10`. One control mutant survives as well (19 of 20). It makes the raster take the vertical sync width in every cycle but the restart, which changes vsync only if a line start falls between a reference pulse that follows a write of `V_SYNC_WIDTH` and the raster restart two video cycles later, and no run places a pulse there.
-- The bench's twelve runs took 32.9 s of CPU under `signoff` at a load of about 9 and 37.5 s at a load of 13 to 15 (runs of 19:15 and 19:39), against the limit of 40 s. `workload` and `sync`, which need nine completions for `LOCKED`, take 13.1 s of that. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
+- Four or five mutants of the 'all' draw survive and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `signoff`'s prover settles mutant 0 as equivalent only when it finishes within about a minute, which it did in the `--release` run and the CI run of 10:09 (26 of 30, the bar) but not in the `signoff` run of `make signoff` on a loaded machine (25 of 30). `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count. Mutant 22 shows only with BIST started in the middle of a packet, which the interface leaves undefined. One control mutant survives as well (19 of 20). It makes the raster take the vertical sync width in every cycle but the restart, which changes vsync only if a line start falls between a reference pulse that follows a write of `V_SYNC_WIDTH` and the raster restart two video cycles later, and no run places a pulse there.
+- The bench's twelve runs took 13.2 s and 12.4 s of CPU under `signoff` at a load of 10.9 to 12.3, against the limit of 40 s and against 17.8 s and 17.3 s for the runs before they were shortened, measured alternately (runs of 06:36 to 06:38 on 22 December on commit 54a7c77, Run time under Verification in the plan); an earlier pair at a load of up to 13.2 gave 17.2 s and 14.6 s against 28.3 s and 33.3 s. `workload` and `sync`, which need nine completions for `LOCKED`, take about 43% of that. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
 - The design has 2.7 times the planned cell count. The eight scan chains are unbalanced (3,213 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
-- `make handoff` writes one SPEF and one Liberty model per corner, each corner in a session of its own (with a `_min` model of the shortest clock-to-output arcs), and the mode SDCs with ideal clocks. On copies of the ECO result it built every view and `scripts/check_handoff.sh` passed all 92 checks; the models lay within 2.2 ps of the block's own timing at every corner (`runs/13_eco_rounds.rst`). The bad-input run (47 of 47 corrupted views caught) was made on the views of the bare detailed route. `make signoff` has not run whole since commit ab30d9b, so no release has been declared.
 - `flow/clock_procs.tcl` still holds the procedure that moved late port registers to an earlier net (attempt 3 of the record), which no stage calls; it was left in place so that the running stages kept their content stamps.
