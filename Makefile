@@ -38,8 +38,8 @@ floorplan-check: ci-flow
 	$(FLOORPLAN_CHECK) $(PLACED_ODB)
 
 # CI runs the bench alone, so that its CPU time is read on a quiet machine, then the mutants and
-# coverage alone, since the prover settles mutant 0 as equivalent only within its time (a run beside a
-# 10-thread detailed route on 22 December counted 25 of 30), then the flow through global placement
+# coverage alone, then the flow through global placement. The mutant check reads 25 of 30 against a
+# bar of 26, with five survivors that change no port; signoff/pending lists the miss, so it reads open.
 test: lock
 	$(MAKE) test-bench
 	$(MAKE) test-mutants

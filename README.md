@@ -107,7 +107,7 @@ These are the misses of the release run (`runs/16_release_run.rst`) and the weak
 
 - The frame pointer manager still sits in the west column. The placer's region support diverges (GPL-0305), and two ways of moving the unit to the ingress band's east end made placement timing worse (`runs/11_closure_run.rst`).
 - `scripts/power_ratio.sh` counts only pins that take activity from the dump and prints each clock's period against the constraints (`runs/08_power_split.rst`). The 6.542 ns period read from an earlier dump did not reproduce, and OpenSTA may count a flip-flop's clock pin twice where the kit's Liberty has an internal power group without a `when` condition (idle 23.4 against workload 110.1 mW, 21.3%, with that read out), which rests on reading the Liberty and no second tool.
-- Four or five mutants of the 'all' draw survive and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `signoff`'s prover settles mutant 0 as equivalent only when it finishes within about a minute, which it did in the `--release` run and the CI run of 10:09 (26 of 30, the bar) but not in the `signoff` run of `make signoff` on a loaded machine (25 of 30). `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count. Mutant 22 shows only with BIST started in the middle of a packet, which the interface leaves undefined. One control mutant survives as well (19 of 20). It makes the raster take the vertical sync width in every cycle but the restart, which changes vsync only if a line start falls between a reference pulse that follows a write of `V_SYNC_WIDTH` and the raster restart two video cycles later, and no run places a pulse there.
+- Four or five mutants of the 'all' draw survive and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `signoff`'s prover gives each mutant 20 CPU seconds on the whole block. It settled mutant 0 as equivalent in the `--release` run and the CI run of 10:09 on 22 December (26 of 30, the bar), but in none of the six runs since, and a copy of mutant 0's miter ran 300 CPU seconds under the same prover commands without a decision (19:27 on 22 December). The check therefore reads 25 of 30, and `fsync:mutants:all` stands in `signoff/pending`. `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count. Mutant 22 shows only with BIST started in the middle of a packet, which the interface leaves undefined. One control mutant survives as well (19 of 20). It makes the raster take the vertical sync width in every cycle but the restart, which changes vsync only if a line start falls between a reference pulse that follows a write of `V_SYNC_WIDTH` and the raster restart two video cycles later, and no run places a pulse there.
 - The bench's twelve runs took 13.2 s and 12.4 s of CPU under `signoff` at a load of 10.9 to 12.3, against the limit of 40 s and against 17.8 s and 17.3 s for the runs before they were shortened, measured alternately (runs of 06:36 to 06:38 on 22 December on commit 54a7c77, Run time under Verification in the plan); an earlier pair at a load of up to 13.2 gave 17.2 s and 14.6 s against 28.3 s and 33.3 s. `workload` and `sync`, which need nine completions for `LOCKED`, take about 43% of that. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
 - The design has 2.7 times the planned cell count. The eight scan chains are unbalanced (3,213 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
 - `flow/clock_procs.tcl` still holds the procedure that moved late port registers to an earlier net (attempt 3 of the record), which no stage calls; it was left in place so that the running stages kept their content stamps.
