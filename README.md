@@ -71,7 +71,7 @@ The pending rows `fsync:slack:setup/*` and `fsync:electrical:*` now give this ru
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff lock`, then `signoff run --only lock,design,bench` alone, then `signoff run --only mutants,coverage` alone, then the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 934 s from a clean clone with an empty HOME at 04:32 on 22 December, beside a 10-thread `make signoff` (2,142 s in series before) |
+| `make test` | The CI test: `signoff lock`, then `signoff run --only lock,design,bench` alone, then `signoff run --only mutants,coverage` alone, then the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 998 s (16 min 38 s) from a clean clone of 71b0721 plus the mutant row with an empty HOME, started at 19:33 on 22 December beside a 10-thread `make signoff`, and ended `make test: all steps passed` with the mutant check open |
 | `make bench` | The same `signoff` run of the design, bench, mutant and coverage checks |
 | `make place` | Synthesis and the flow through detailed placement, with timing reports, the layout picture and a picture coloured by unit in `build/fsync/reports/` |
 | `make route` | The flow on to the clock tree, global and detailed routing, the three ECO rounds on extracted wires (`12_eco1` on the detailed route, `12_eco2` on the first round's route, `12_eco` on the second round's route; only the nets that a round changes are routed again), the final database and `build/fsync/final.gds` |
