@@ -9,8 +9,8 @@ $(eval $(call stage,11_drt,$(FSYNC_BUILD)/10_grt.odb,detail_route,flow/load.tcl)
 $(eval $(call stage,12_eco1,$(FSYNC_BUILD)/11_drt.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_first,flow/eco.tcl flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl scripts/def_misread.py))
 $(eval $(call stage,12_eco2,$(FSYNC_BUILD)/12_eco1.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_second,flow/eco.tcl flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl scripts/def_misread.py))
 $(eval $(call stage,12_eco,$(FSYNC_BUILD)/12_eco2.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_third,flow/eco.tcl flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl scripts/def_misread.py))
-$(eval $(call stage,12_eco_pins,$(FSYNC_BUILD)/12_eco.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_pins,flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl scripts/def_misread.py))
-$(eval $(call stage,final,$(FSYNC_BUILD)/12_eco_pins.odb,final,flow/load.tcl))
+$(eval $(call stage,12_eco_last,$(FSYNC_BUILD)/12_eco.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_last,flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl scripts/def_misread.py))
+$(eval $(call stage,final,$(FSYNC_BUILD)/12_eco_last.odb,final,flow/load.tcl))
 
 # Stream the GDS from the final DEF, with the kit's cell and SRAM layouts
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file is written beside the DEF.

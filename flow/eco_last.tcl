@@ -1,0 +1,456 @@
+# Routed ECO, last step: early capture leaves and SRAM pins close to their limits
+#
+# On the detailed route's extraction, the worst setup paths ran from registers of the shared branch (clocked at
+# 5.76 ns) into leaves of the flow branches clocked more than 1.5 ns earlier: u_aligner.p_start[1] to
+# u_aligner.g_partial[0].partial_q[10] missed by 0.434 ns with its capture clock at 4.14 ns, and
+# u_video_out.u_flush.core_wait to u_video_out.g_flow[0].u_fifo.storage[28] had its capture clock 1.30 ns
+# before its launch clock. The ECO rounds' setup repair sizes and buffers the data paths and left these misses.
+# This step clocks such a leaf later by a chain of buffers ahead of its driver, as far as the setup slack of the
+# paths that its registers launch and the hold slack of every input of its registers allow.
+#
+# Sign-off's extraction of the three-round result (make signoff of 83ae25e) also read two SRAM pins over their
+# limits that the third round's own extraction read just under them: u_ingress_ram[0].u_ram.u_macro/B_ADDR[7]
+# with a 0.5962 ns edge against 0.5952 ns, and u_readahead_ram[0].u_ram.u_macro/A_DOUT[1] driving 64.93 fF
+# against 64 fF. The two extractions differ by about 1.5% on such nets, so this step buffers every SRAM pin
+# whose edge is within 3% of the macros' 0.6 ns, or whose load is within 5% of their 64 fF.
+#
+# Both edits are made on the last round's own extraction, and only the nets that they change are routed again.
+
+source flow/load.tcl
+source flow/extract.tcl
+source flow/clock_procs.tcl
+source flow/eco_procs.tcl
+set start [clock seconds]
+set input 12_eco
+set output 12_eco_last
+
+proc eco_log {text} {
+  puts [format "eco_last: %5d s  %s" [expr {[clock seconds] - $::start}] $text]
+}
+
+# Extract the routed database in a session of its own, as each ECO round does
+exec env FSYNC_EXTRACT_DB=$build/$input.odb FSYNC_EXTRACT_LABEL=$input \
+  openroad -no_init -threads [ord::thread_count] -exit flow/extract.tcl > $build/reports/eco_extract_$input.log 2>@1
+eco_log "$input extracted"
+
+read_db $build/$input.odb
+source flow/wire_rc.tcl
+set ::clock_tree_built 1
+read_sdc $build/sdc/tree.sdc
+set_propagated_clock [all_clocks]
+set_max_fanout 8 [current_design]
+set block [ord::get_db_block]
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/eco_${input}_$corner.spef
+}
+
+# Report slack and the SRAM pins over the limits that a report is given
+proc pins_report {label slew_limit load_limit} {
+  set diodes [detach_diodes]
+  set_max_transition $slew_limit [current_design]
+  set_max_capacitance $load_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  # Limits this loose leave the cells' own limits in force
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  attach_diodes $diodes
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+u_macro)/(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)} $line -> inst_name pin_name limit value slack]} {
+      dict set pins "$inst_name/$pin_name" [list $inst_name $pin_name $value]
+    }
+  }
+  eco_log [format "%s: setup worst %.3f ns, total %.2f ns; hold worst %.3f ns; %d SRAM pins over %.3f ns or %.1f fF" \
+    $label [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [dict size $pins] \
+    $slew_limit [expr {$load_limit * 1000.0}]]
+  dict for {full entry} $pins {
+    eco_log "  $full [lindex $entry 2]"
+  }
+  return $pins
+}
+
+# The macros' limits, and the share of them that this stage keeps free
+set sram_slew 0.6
+set sram_load 0.064
+set slew_limit [expr {0.97 * $sram_slew}]
+set load_limit [expr {0.95 * $sram_load}]
+pins_report "$input extracted, the macros' limits" $sram_slew $sram_load
+set pins [pins_report "$input extracted, with the margins" $slew_limit $load_limit]
+
+# Find the wires that the router would read back wrong (see flow/eco.tcl)
+write_def $build/reports/eco_$input.def
+set misread [dict create]
+foreach line [split [exec python3 scripts/def_misread.py $build/reports/eco_$input.def 2>@stderr] "\n"] {
+  if {$line ne ""} {
+    dict set misread [lindex [split $line " "] 0] 1
+  }
+}
+file delete $build/reports/eco_$input.def
+eco_log "[dict size $misread] nets turn into an extended point"
+
+# Record each cell's place and size and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc cell_state {inst} {
+  list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [cell_state $inst]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Route globally in increments with the global route stage's settings
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+global_route -start_incremental
+remove_fillers
+
+# Clock later the leaves whose registers capture setup misses
+# A leaf is a clock net that drives only register clock pins. Its registers may be clocked later by as much as
+# the least setup slack of the paths that they launch (at their Q pins) less margin, as long as the least hold
+# slack of any of their inputs stays above hold_floor; hold repair then mends those inputs, mostly scan inputs
+# from the neighbouring register of the chain. One two-drive buffer at a time goes ahead of the leaf's driver,
+# and the chain stops once the misses are met or an allowance would be used up; a buffer that overshoots comes
+# out again.
+proc leaf_state {sinks} {
+  set capture 1e9
+  set launch 1e9
+  set hold 1e9
+  foreach inst $sinks {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      set name [get_property $pin lib_pin_name]
+      if {$name eq "CLK"} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $hold} {
+        set hold $slack
+      }
+      if {$name eq "D"} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $capture} {
+          set capture $slack
+        }
+      }
+    }
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $launch} {
+        set launch $slack
+      }
+    }
+  }
+  return [list $capture $launch $hold]
+}
+proc take_out_buffer {buffer} {
+  set feed [[$buffer findITerm A] getNet]
+  set output [$buffer findITerm X]
+  set between [$output getNet]
+  foreach iterm [$between getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $between
+}
+proc delay_early_leaves {margin hold_floor max_buffers} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set leaves [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint lib_pin_name] ne "D"} {
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      dict set leaves [[$clock_pin getNet] getName] 1
+    }
+  }
+  set delayed 0
+  set added 0
+  dict for {leaf_name flag} $leaves {
+    set net [$block findNet $leaf_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    # The registers on the leaf; a leaf that also feeds other cells gets a buffer of its own for its registers
+    set sinks {}
+    set register_pins {}
+    set pure 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set pure 0
+        continue
+      }
+      lappend sinks [get_cells [[$iterm getInst] getName]]
+      lappend register_pins [get_pins "[[$iterm getInst] getName]/CLK"]
+      set first_register [$iterm getInst]
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set first_pin [lindex $register_pins 0]
+    lassign [leaf_state $sinks] capture launch hold
+    set start_arrival [clock_arrival $first_pin]
+    set allow [expr {min($launch - $margin, $hold - $hold_floor)}]
+    if {$capture >= 0.0 || $allow < 0.05} {
+      eco_log [format "leaf %s: capture %.3f ns, launch %.3f ns, hold %.3f ns, no room" $leaf_name $capture $launch $hold]
+      continue
+    }
+    set head {}
+    if {$pure} {
+      set head [[$driver getInst] findITerm A]
+    }
+    set count 0
+    while {$count < $max_buffers} {
+      set name skewbuf_[incr ::skew_buffers_added]
+      if {$head eq {}} {
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -net [$net getName] -load_pins $register_pins -buffer_cell sg13g2_buf_4 \
+          -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name $name -net_name skewbuf_net_$::skew_buffers_added
+        set head [[[[$first_register findITerm CLK] getNet] getFirstOutput] getInst]
+        set head [$head findITerm A]
+      } else {
+        set ahead [$head getInst]
+        lassign [$ahead getLocation] x y
+        insert_buffer -net [[$head getNet] getName] -load_pins [get_pins "[$ahead getName]/A"] -buffer_cell sg13g2_buf_2 \
+          -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name $name -net_name skewbuf_net_$::skew_buffers_added
+      }
+      incr count
+      lassign [leaf_state $sinks] now_capture now_launch now_hold
+      if {$now_launch < $margin || $now_hold < $hold_floor} {
+        # Take the last buffer out again
+        set last [[[$head getNet] getFirstOutput] getInst]
+        if {$count == 1 && !$pure} {
+          set last [$head getInst]
+        }
+        if {![string match sg13g2_buf_* [[$last getMaster] getName]]} {
+          error "eco_last: [$last getName] ahead of leaf $leaf_name is not a buffer"
+        }
+        take_out_buffer $last
+        incr count -1
+        break
+      }
+      if {$now_capture >= $margin} {
+        break
+      }
+    }
+    if {$count > 0} {
+      incr delayed
+      incr added $count
+    }
+    lassign [leaf_state $sinks] now_capture now_launch now_hold
+    eco_log [format "leaf %s (%d registers%s): %d buffers, clock %.3f to %.3f ns; capture %.3f to %.3f ns, launch %.3f to %.3f ns, hold %.3f to %.3f ns" \
+      $leaf_name [llength $sinks] [expr {$pure ? "" : " among other loads"}] $count $start_arrival [clock_arrival $first_pin] \
+      $capture $now_capture $launch $now_launch $hold $now_hold]
+  }
+  eco_log "$delayed leaves clocked later with $added buffers, of [dict size $leaves] leaves that capture setup misses"
+}
+# Find the clock nets whose wires take far longer than their pins' spread needs
+# On the first round's route, clksink_net_146556636 between two sink buffers 420 um apart carried 0.487 pF,
+# and the buffer that it drives switched 1.0 ns after its driver, which clocked u_aligner.state[35] 1.2 ns late
+# and set the worst setup path of that route (-0.973 ns). A net whose wire delay to some load exceeds
+# 0.1 ns plus 0.1 ns per millimetre of the net's bounding box has its wires taken off with the changed nets,
+# so that the router lays it again.
+proc detoured_clock_nets {} {
+  set found {}
+  foreach net [clock_tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set start [clock_arrival $driver_pin]
+    if {$start eq {}} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      set arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {$arrival ne {} && $arrival - $start > $worst} {
+        set worst [expr {$arrival - $start}]
+      }
+    }
+    if {$worst > 0.1 + 0.1 * $span / 1000.0} {
+      eco_log [format "clock net %s: %.3f ns from its driver to a load over a %.0f um spread" [$net getName] $worst $span]
+      lappend found [$net getName]
+    }
+  }
+  eco_log "[llength $found] clock nets with detoured wires"
+  return $found
+}
+set detoured [detoured_clock_nets]
+
+set skew_buffers_added 0
+delay_early_leaves 0.03 -0.2 10
+pins_report "early leaves clocked later" $slew_limit $load_limit
+
+# Buffer each pin just outside the macro's 20 um halo
+# An output pin gets one buffer beside it for all its loads, and an input pin a buffer of its own beside it.
+set added 0
+dict for {full entry} $pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+    error "eco_last: SRAM pin $full not found"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  set location [sram_pin_spot $iterm 22.0]
+  incr added
+  if {[$iterm isOutputSignal]} {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+  } else {
+    set loads [get_pins "[$inst getName]/$pin_name"]
+  }
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_4 -location $location \
+    -buffer_name srampin_$added -net_name srampin_net_$added
+  eco_log [format "SRAM pin %s buffered at (%.1f, %.1f)" $full {*}$location]
+}
+eco_log "$added SRAM pins buffered"
+
+# Repair setup and hold with the margins of the ECO rounds from the second on
+set diodes [detach_diodes]
+repair_timing -setup -setup_margin 0.05 -max_utilization 75
+repair_timing -hold -hold_margin 0.08 -max_utilization 75
+attach_diodes $diodes
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]] && [string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+pins_report "setup and hold repaired, $hold_buffers hold buffers" $slew_limit $load_limit
+
+# Legalize only the new cells, with every other cell locked where it is
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+      && [dict get $before_cells $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved, and off the misread and detoured ones
+set reroute $misread
+foreach name $detoured {
+  dict set reroute $name 1
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net])} {
+    dict set reroute $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] ne [cell_state $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+}
+set unwired 0
+dict for {name flag} $reroute {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    if {[dict exists $misread $name]} {
+      error "eco_last: net $name of the routed DEF not found"
+    }
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+eco_log "[dict size $reroute] nets to route again, $unwired wires taken off"
+global_route -end_incremental -congestion_report_file $build/reports/eco_last_congestion.rpt
+
+# End a trial here when asked, since the detailed route takes most of the stage
+if {[info exists ::env(FSYNC_ECO_TRIAL)]} {
+  eco_log "trial ends before the detailed route"
+  exit
+}
+
+# Route the changed nets, then protect and route again the nets over the antenna ratio, up to three times
+# Routing violations are counted here and judged by sign-off's routing check.
+proc route_changes {label} {
+  detailed_route -output_drc $::build/reports/eco_last_drc.rpt -verbose 1
+  set violations [regexp -all -line {^\s*violation type} [exec cat $::build/reports/eco_last_drc.rpt]]
+  eco_log "$label: detailed route with $violations violations"
+}
+route_changes "changed nets"
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set antenna_nets [check_antennas -report_file $build/reports/eco_last_antenna.rpt]
+  eco_log "$antenna_nets nets over the antenna ratio, check $pass"
+  if {$antenna_nets == 0 || $pass == 4} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -ratio_margin 40
+  check_placement -verbose
+  route_changes "diodes $pass"
+}
+
+# Fill the rows again, write the database, then time the finished wires
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $build/$output.odb
+extract_routed eco_last
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/eco_eco_last_$corner.spef
+}
+pins_report "$output extracted, the macros' limits" $sram_slew $sram_load
+set left [pins_report "$output extracted, with the margins" $slew_limit $load_limit]
+set detoured_left [detoured_clock_nets]
+eco_log [format "result: %d leaf buffers, %d SRAM pins buffered, %d still within the margins, %d detoured clock nets routed again and %d left, %d antenna nets, %d nets routed again, %d s" \
+  $::skew_buffers_added $added [dict size $left] [llength $detoured] [llength $detoured_left] $antenna_nets [dict size $reroute] \
+  [expr {[clock seconds] - $start}]]
