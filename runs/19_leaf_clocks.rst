@@ -1,0 +1,101 @@
+Leaf clocks and detoured clock nets
+===================================
+
+``make signoff FSYNC_THREADS=10 JOBS=8`` from a clean clone of the repository on 22 December 2026 in the evening, in a build folder of its own (``/var/cache/run/fsync``). The stages through the detailed route ran from commit 71b0721 (started 18:55). The clone was then moved to d6c7427 during the first ECO round, which was started again, and to cd04374 during the third round, which was started again as well; neither commit changes the inputs of the stages before the one that was restarted. From ``12_eco1`` on every stage therefore ran at the commit that adds it. A CI dry run ran beside the first stages (19:33 to 19:50, ``make test: all steps passed`` in 998 s), and trials of the last step at four threads ran beside the ECO rounds.
+
+The run was meant to repeat the three-round flow of 83ae25e (run record "Three ECO rounds from a clean checkout") with a last step added. Its stages through the detailed route read close to that run's (extraction of the detailed route: setup -0.434 ns, TNS -81.48 ns, hold -0.177 ns, against -0.424 ns, -73.65 ns and -0.171 ns), but its first ECO round's route did not, as the next section shows.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (GB)
+   * - synthesis
+     - 93
+     - 0.3
+   * - global placement
+     - 360
+     - 1.6
+   * - detailed placement
+     - 77
+     - 1.2
+   * - clock tree
+     - 1,807
+     - 1.7
+   * - global route
+     - 356
+     - 2.9
+   * - detailed route (0 violations)
+     - 1,384
+     - 7.4
+   * - ECO round 1 (745 hold buffers, 1,972 nets routed again)
+     - 1,411
+     - 10.5
+   * - ECO round 2 (1,558 hold buffers, 4,392 nets routed again, two diode routes)
+     - 2,744
+     - 10.9
+
+The machine carried less beside this run than beside the run of 83ae25e, and the clock tree and detailed route took about half as long.
+
+A clock net detoured by the first round's route
+-----------------------------------------------
+
+Each round's own extraction, slow corner for setup, worst corner for hold (``build/fsync/logs/12_eco1.log``, ``12_eco2.log``, ``12_eco.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Extracted at start: setup, hold
+     - After its repair (its own view): setup, hold
+   * - 1 (on the detailed route)
+     - -0.434 ns (TNS -81.48), -0.177 ns
+     - -0.064 ns (TNS -0.32), +0.050 ns
+   * - 2 (on round 1's route)
+     - -0.973 ns (TNS -1,033.97), -0.606 ns
+     - -0.809 ns (TNS -581.68), +0.080 ns
+   * - 3 (on round 2's route)
+     - -0.977 ns (TNS -854.45), -0.244 ns
+     - see below
+
+The worst path on round 1's route, timed with OpenROAD on ``12_eco1.odb`` and its extraction, runs from ``u_aligner.state[35]`` to ``u_aligner.g_partial[4].partial_q[31]``. Its launch clock arrives at 6.992 ns, 1.2 ns after the shared branch's other registers, and 0.999 ns of that is one stage::
+
+      5.524 ^ clksink_buf_146557226/X (sg13g2_buf_16)   fanout 2, 0.487 pF
+      6.523 ^ clksink_buf_146457225/X (sg13g2_buf_4)    delay 0.999 ns
+      6.992 ^ u_aligner.state[35]$_DFFE_PN0P_/CLK
+
+``clksink_net_146556636`` joins two sink buffers of the tree 420 um apart. In ``11_drt.odb`` its driver was a ``sg13g2_buf_8`` and its wire ran on Metal4 and Metal5 (52 points). Round 1 sized the driver up to ``sg13g2_buf_16`` (one of 85 clock buffers whose edge was over 0.12 ns), legalization moved it from (1808, 1567) to (1842, 1608), and the net was routed again among the finished wires: 139 Metal2 and 78 Metal3 segments, 360 points, 0.487 pF. The round's repair saw the new wire only as an estimate, and the later rounds do not route clock nets that they do not change, so the detour stayed. On round 1's route, 22 clock nets have a wire delay over 0.1 ns plus 0.1 ns per millimetre of their pins' spread, up to 0.544 ns over 428 um.
+
+Early capture leaves
+--------------------
+
+On the detailed route's extraction the worst paths ran from registers of the shared branch, clocked at about 5.76 ns, into leaves of the flow branches clocked at about 4.1 ns: ``u_aligner.p_start[1]`` to ``u_aligner.g_partial[0].partial_q[10]`` missed by 0.434 ns with its capture leaf at 4.139 ns, where the mean of that flow branch's registers is 5.157 ns, and ``u_video_out.u_flush.core_wait`` to ``u_video_out.g_flow[0].u_fifo.storage[28]`` had its capture clock 1.27 ns before its launch clock. The setup repair of the rounds sizes and buffers data paths and left such misses in every run.
+
+``flow/eco_last.tcl`` clocks such leaves later by buffers ahead of the leaf driver, as far as the paths that the leaf's registers launch and the hold of their inputs allow (Implementation, "Last step"). Trials with ``FSYNC_ECO_TRIAL`` set, four threads, which end before the detailed route and write no database (their logs stayed in the trial folder and are not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Extracted
+     - After the leaf buffers
+     - After setup and hold repair
+   * - ``11_drt.odb`` (the detailed route), leaf step with at most 6 buffers a leaf
+     - -0.434 ns (TNS -80.17), hold -0.174 ns
+     - -0.049 ns (TNS -0.11), 778 buffers on 368 of 369 leaves
+     - -0.049 ns (TNS -0.10), hold +0.080 ns with 1,920 hold buffers (hold repair only)
+   * - ``12_eco1.odb`` (round 1's route), at most 10 buffers a leaf
+     - -0.968 ns (TNS -1,023.76), hold -0.606 ns
+     - worst -6.140 ns (TNS -160.35), 4,725 buffers on 844 of 845 leaves
+     - -0.447 ns (TNS -60.31), hold -0.024 ns with 1,501 hold buffers
+
+The trial on the detailed route's extraction shows what the step can do before any detour: nearly every miss met in the repair's view. On round 1's route the detoured clock nets launch late, the leaf buffers meet most capture misses, and the repair then reads -0.447 ns. The -6.140 ns worst slack that the second trial read after its leaf buffers, before repair, was not traced; the core_clk group's worst path at that point read -0.600 ns.
+
+Last step on the third round's route
+------------------------------------
+
+Not yet run when this record was begun.

@@ -74,7 +74,7 @@ The pending rows `fsync:slack:setup/*` and `fsync:electrical:*` now give this ru
 | `make test` | The CI test: `signoff lock`, then `signoff run --only lock,design,bench` alone, then `signoff run --only mutants,coverage` alone, then the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 998 s (16 min 38 s) from a clean clone of 71b0721 plus the mutant row with an empty HOME, started at 19:33 on 22 December beside a 10-thread `make signoff`, and ended `make test: all steps passed` with the mutant check open |
 | `make bench` | The same `signoff` run of the design, bench, mutant and coverage checks |
 | `make place` | Synthesis and the flow through detailed placement, with timing reports, the layout picture and a picture coloured by unit in `build/fsync/reports/` |
-| `make route` | The flow on to the clock tree, global and detailed routing, the three ECO rounds on extracted wires (`12_eco1` on the detailed route, `12_eco2` on the first round's route, `12_eco` on the second round's route; only the nets that a round changes are routed again), the final database and `build/fsync/final.gds` |
+| `make route` | The flow on to the clock tree, global and detailed routing, the three ECO rounds on extracted wires (`12_eco1` on the detailed route, `12_eco2` on the first round's route, `12_eco` on the second round's route; only the nets that a round changes are routed again), a last step on the third round's route (`12_eco_last`: detoured clock nets routed again, early capture leaves clocked later, SRAM pins near their limits buffered), the final database and `build/fsync/final.gds` |
 | `make handoff` | The hand-off views in `build/fsync/handoff/`: GDS, abstract LEF, netlists, SPEF, Liberty for each corner and the SDC of each mode, checked against each other |
 | `make signoff` | Everything above from a clean checkout, the whole `signoff` run with `--record`, and the project's own checks (`scripts/own_checks.sh`). From a clean checkout of f2e1e3e at 10 threads the flow took 2 h 22 min and the `signoff` run with the hand-off views and own checks beside it 35 min (`runs/16_release_run.rst`); the machine's 47 GB do not hold a second `signoff` run beside it |
 | `make model` | The two Murphi models of the frame buffer protocol (needs the Debian package `rumur`; outside CI) |
@@ -82,7 +82,7 @@ The pending rows `fsync:slack:setup/*` and `fsync:electrical:*` now give this ru
 
 The project's own checks, each seen to fail on a bad input, are run by `make signoff` on the final layout: `scripts/check_floorplan.sh` (utilization, outline, macro orientation, pin sides and layers, supply taps, band density and the scan chains' structure), `scripts/scan_shift.sh` (a shift through all eight chains in Icarus on the final netlist), `scripts/reset_xcheck.sh` (a four-state simulation in which no control output may be unknown after reset), `scripts/power_ratio.sh` (idle against workload standard-cell power), `scripts/w_latency.sh` (grant to first W beat on the RTL bench), `scripts/ir_map.py` (the IR map pictures from `signoff`'s voltage files) and `scripts/check_handoff.sh`. A failing one must stand in `signoff/pending` under its own name. The design is flat, so there is no flat timing across a hierarchy to run.
 
-`build/` holds every result and can be a link to a cache folder. Each flow stage saves its database (`build/fsync/1_synth.v`, `2_floorplan.odb` to `12_eco1.odb`, `12_eco2.odb` and `12_eco.odb`, `final.odb`) and reruns only when the content of its inputs changes. Detailed routing results repeat exactly only at the same thread count (`make route FSYNC_THREADS=N`, default 4); every record names the count it used.
+`build/` holds every result and can be a link to a cache folder. Each flow stage saves its database (`build/fsync/1_synth.v`, `2_floorplan.odb` to `12_eco1.odb`, `12_eco2.odb`, `12_eco.odb` and `12_eco_last.odb`, `final.odb`) and reruns only when the content of its inputs changes. Detailed routing results repeat exactly only at the same thread count (`make route FSYNC_THREADS=N`, default 4); every record names the count it used.
 
 The tools that the project needs are on the `chip` machine image: OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. `rumur` comes from Debian.
 
