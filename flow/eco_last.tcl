@@ -131,7 +131,8 @@ remove_fillers
 # slack of any of their inputs stays above hold_floor; hold repair then mends those inputs, mostly scan inputs
 # from the neighbouring register of the chain. One two-drive buffer at a time goes ahead of the leaf's driver,
 # and the chain stops once the misses are met or an allowance would be used up; a buffer that overshoots comes
-# out again.
+# out again. A miss launched by a register clocked through a detoured clock net is left to that net's new
+# route, since the timer still sees the detour.
 proc leaf_state {sinks} {
   set capture 1e9
   set launch 1e9
@@ -175,6 +176,36 @@ proc take_out_buffer {buffer} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $between
 }
+# Return the registers clocked through the given clock nets
+proc registers_below {net_names} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue {}
+  foreach name $net_names {
+    lappend queue [$block findNet $name]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master] || ([string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  return $found
+}
 proc delay_early_leaves {margin hold_floor max_buffers} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -182,6 +213,12 @@ proc delay_early_leaves {margin hold_floor max_buffers} {
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint lib_pin_name] ne "D"} {
+      continue
+    }
+    # A miss launched below a detoured clock net is left to the new route of that net
+    set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $start_cell] == 1 && [dict exists $::late_launch [[sta::sta_to_db_inst $start_cell] getName]]} {
+      incr ::left_to_reroute
       continue
     }
     set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] findITerm CLK]
@@ -313,8 +350,12 @@ proc detoured_clock_nets {} {
 }
 set detoured [detoured_clock_nets]
 
+set late_launch [registers_below $detoured]
+set left_to_reroute 0
+eco_log "[dict size $late_launch] registers clocked through the detoured nets"
 set skew_buffers_added 0
 delay_early_leaves 0.03 -0.2 10
+eco_log "$left_to_reroute setup misses launched below a detoured net left to its new route"
 pins_report "early leaves clocked later" $slew_limit $load_limit
 
 # Buffer each pin just outside the macro's 20 um halo
