@@ -93,7 +93,9 @@ On the detailed route's extraction the worst paths ran from registers of the sha
      - worst -6.140 ns (TNS -160.35), 4,725 buffers on 844 of 845 leaves
      - -0.447 ns (TNS -60.31), hold -0.024 ns with 1,501 hold buffers
 
-The trial on the detailed route's extraction shows what the step can do before any detour: nearly every miss met in the repair's view. On round 1's route the detoured clock nets launch late, the leaf buffers meet most capture misses, and the repair then reads -0.447 ns. The -6.140 ns worst slack that the second trial read after its leaf buffers, before repair, was not traced; the core_clk group's worst path at that point read -0.600 ns.
+A third trial on ``12_eco2.odb`` (round 2's route) with the commit that leaves detour-launched misses to the new route (6449169): 17 clock nets detoured, 237 registers clocked through them, and 1,874 of the setup misses launched by those registers, so only 61 leaves took buffers (325). In both trials on routed ECO databases, ``sta::worst_slack`` read about -6 ns right after the leaf buffers (-6.140 and -6.045 ns), while ``report_checks -slack_max -5.0`` found no path in the second case; the figure is taken as a stale value of the incremental timer and was not traced further.
+
+The trial on the detailed route's extraction shows what the step can do before any detour: nearly every miss met in the repair's view. On round 1's route the detoured clock nets launch late, the leaf buffers meet most capture misses, and the repair then reads -0.447 ns. At the point of the -6.140 ns reading, the core_clk group's worst path read -0.600 ns.
 
 Last step on the third round's route
 ------------------------------------

@@ -86,7 +86,7 @@ Last step: detoured clock nets, early capture leaves and SRAM pins
 
 A round that resizes a clock buffer lets legalization move it and routes its nets again among the finished wires. On the first round's route of the run of 22 December in the evening (run record "Leaf clocks and detoured clock nets"), ``clksink_net_146556636``, a 420 um net between two sink buffers that the detailed route had laid on Metal4 and Metal5 with 52 points, came back on Metal2 and Metal3 with 360 points and 0.487 pF. The buffer that it drives switched 1.0 ns after its driver, and the worst setup path of that route (-0.973 ns, TNS -1,034 ns) was launched 1.2 ns late through it. The step takes the wires off every clock net whose wire delay to some load is over 0.1 ns plus 0.1 ns per millimetre of its pins' spread, so that the router lays it again.
 
-Most setup misses after the rounds end on registers whose leaf clock arrives early within their branch (``u_aligner.g_partial`` and ``u_video_out`` FIFO storage leaves of the flow branches at about 4.1 ns, against 5.2 to 5.8 ns at the launching registers of the shared branch). For each leaf net that clocks registers with a setup miss at D, the step puts a chain of two-drive buffers ahead of the leaf's driver (or, where the leaf net also feeds other cells, a four-drive buffer for its registers alone), one buffer at a time, until the misses meet a 0.03 ns margin, up to ten buffers. It stops earlier where the setup slack of the paths that the leaf's registers launch would fall below the margin, or the hold slack of any of their inputs below -0.2 ns; hold repair then mends those inputs, mostly scan inputs from the neighbouring register of the chain. A buffer that overshoots comes out again. On the extraction of the detailed route of the same run, this took setup from -0.434 ns (TNS -80.17 ns) to -0.049 ns (TNS -0.11 ns) with 778 buffers on 368 leaves, in the repair's view before any route.
+Most setup misses after the rounds end on registers whose leaf clock arrives early within their branch (``u_aligner.g_partial`` and ``u_video_out`` FIFO storage leaves of the flow branches at about 4.1 ns, against 5.2 to 5.8 ns at the launching registers of the shared branch). For each leaf net that clocks registers with a setup miss at D, the step puts a chain of two-drive buffers ahead of the leaf's driver (or, where the leaf net also feeds other cells, a four-drive buffer for its registers alone), one buffer at a time, until the misses meet a 0.03 ns margin, up to ten buffers. It stops earlier where the setup slack of the paths that the leaf's registers launch would fall below the margin, or the hold slack of any of their inputs below -0.2 ns; hold repair then mends those inputs, mostly scan inputs from the neighbouring register of the chain. A buffer that overshoots comes out again. A miss launched by a register that is clocked through one of the detoured clock nets is left to that net's new route, since the timer still sees the detour when the leaves are chosen. On the extraction of the detailed route of the same run, this took setup from -0.434 ns (TNS -80.17 ns) to -0.049 ns (TNS -0.11 ns) with 778 buffers on 368 leaves, in the repair's view before any route.
 
 Sign-off's extraction read two SRAM pins over their limits that the third round's own extraction had read just under them (run record "Three ECO rounds from a clean checkout"). The step buffers every SRAM pin whose edge is within 3% of the macros' 0.6 ns or whose load is within 5% of their 64 fF in its own extraction, as the rounds buffer the pins over the limits.
 
