@@ -38,6 +38,12 @@ Stage times
    * - ECO round 2 (1,558 hold buffers, 4,392 nets routed again, two diode routes)
      - 2,744
      - 10.9
+   * - ECO round 3 (146 hold buffers, 943 cells resized, 2,517 nets routed again, two diode routes)
+     - 2,366
+     - 11.0
+   * - ECO last step (8 leaf buffers, 3 SRAM pins, 27 hold buffers, 1,004 nets routed again, one diode route)
+     - 1,687
+     - 10.8
 
 The machine carried less beside this run than beside the run of 83ae25e, and the clock tree and detailed route took about half as long.
 
@@ -60,7 +66,13 @@ Each round's own extraction, slow corner for setup, worst corner for hold (``bui
      - -0.809 ns (TNS -581.68), +0.080 ns
    * - 3 (on round 2's route)
      - -0.977 ns (TNS -854.45), -0.244 ns
-     - see below
+     - -0.716 ns (TNS -332.49), +0.080 ns
+   * - last step (on round 3's route)
+     - -0.879 ns (TNS -611.88), +0.023 ns
+     - -0.759 ns (TNS -375.86), +0.080 ns
+   * - extraction of the last step's route
+     - -0.888 ns (TNS -618.51), +0.071 ns
+     -
 
 The worst path on round 1's route, timed with OpenROAD on ``12_eco1.odb`` and its extraction, runs from ``u_aligner.state[35]`` to ``u_aligner.g_partial[4].partial_q[31]``. Its launch clock arrives at 6.992 ns, 1.2 ns after the shared branch's other registers, and 0.999 ns of that is one stage::
 
@@ -100,4 +112,6 @@ The trial on the detailed route's extraction shows what the step can do before a
 Last step on the third round's route
 ------------------------------------
 
-Not yet run when this record was begun.
+The last step (commit 6449169) found the same 17 detoured clock nets on round 3's route, and 237 registers clocked through them. 1,990 of the setup misses were launched by those registers and were left to the nets' new route, so the leaf step clocked only 7 leaves later (8 buffers). It buffered 3 SRAM outputs within 5% of their load limit (``u_readahead_ram[0]`` A_DOUT[1] at 64.9 fF, ``u_readahead_ram[2]`` A_DOUT[3] at 64.4 fF, ``u_readahead_ram[0]`` A_DOUT[9] at 62.5 fF), repaired setup and hold, and routed 1,004 nets again with one diode route (0 antenna nets after it).
+
+The new route left the detours as they were: the extraction of ``12_eco_last.odb`` found 18 clock nets over the limit, ``clksink_net_146556636`` now at 0.563 ns, and setup read -0.888 ns (TNS -618.51 ns) with hold at +0.071 ns. Taking the wires off a net leaves its global route in place, so the detailed router laid the same detour along the same guides. A second version of the step (see below) joins one pin of each such net again, which marks the net as changed for the incremental global route.
