@@ -125,22 +125,6 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 global_route -start_incremental
 remove_fillers
 
-# Make the global router lay the detoured clock nets again
-# Taking a net's wires off leaves its global route as it was, and the detailed router followed the same detour
-# (the first try of this step, on 12_eco of the run of 22 December in the evening, left all 17 nets as slow as
-# before). Joining one of its pins again marks the net as changed for the incremental global route.
-foreach name $detoured {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver && [$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-      break
-    }
-  }
-}
-
 # Clock later the leaves whose registers capture setup misses
 # A leaf is a clock net that drives only register clock pins. Its registers may be clocked later by as much as
 # the least setup slack of the paths that they launch (at their Q pins) less margin, as long as the least hold
@@ -365,6 +349,23 @@ proc detoured_clock_nets {} {
   return $found
 }
 set detoured [detoured_clock_nets]
+
+# Make the global router lay the detoured clock nets again
+# Taking a net's wires off leaves its global route as it was, and the detailed router followed the same detour
+# (the first try of this step, on 12_eco of the run of 22 December in the evening, left all 17 nets as slow as
+# before). Joining one of its pins again marks the net as changed for the incremental global route.
+foreach name $detoured {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+
 
 set late_launch [registers_below $detoured]
 set left_to_reroute 0
