@@ -115,3 +115,30 @@ Last step on the third round's route
 The last step (commit 6449169) found the same 17 detoured clock nets on round 3's route, and 237 registers clocked through them. 1,990 of the setup misses were launched by those registers and were left to the nets' new route, so the leaf step clocked only 7 leaves later (8 buffers). It buffered 3 SRAM outputs within 5% of their load limit (``u_readahead_ram[0]`` A_DOUT[1] at 64.9 fF, ``u_readahead_ram[2]`` A_DOUT[3] at 64.4 fF, ``u_readahead_ram[0]`` A_DOUT[9] at 62.5 fF), repaired setup and hold, and routed 1,004 nets again with one diode route (0 antenna nets after it).
 
 The new route left the detours as they were: the extraction of ``12_eco_last.odb`` found 18 clock nets over the limit, ``clksink_net_146556636`` now at 0.563 ns, and setup read -0.888 ns (TNS -618.51 ns) with hold at +0.071 ns. Taking the wires off a net leaves its global route in place, so the detailed router laid the same detour along the same guides. A second version of the step (see below) joins one pin of each such net again, which marks the net as changed for the incremental global route.
+
+Sign-off of the first version
+-----------------------------
+
+``make signoff`` went on from ``12_eco_last.odb`` of commit 6449169 to the final database and GDS, and its ``signoff run signoff/fsync.toml -j 8 --record --out build/signoff/full`` ran from 23:01 to 23:35 on 22 December, with a second flow beside it from 23:15. Its check lines:
+
+::
+
+   FAIL  electrical   28 of 29 items passed, 382 s
+           fail pending/*: nothing fails under the pending row fsync:electrical:*: remove the row
+   OPEN  slack        58 of 60 items passed, 388 s
+           fail setup/func/slow_1p08V_125C: -0.89646 ns (at least 0), u_aligner.state[35]$_DFFE_PN0P_/Q to
+                u_aligner.g_partial[4].partial_q[31]$_DFFE_PN0P_/D; 2055 of 41898 endpoints miss, by 636.2 ns in all
+           fail setup/bist/slow_1p08V_125C: -0.89646 ns (the same path), 2055 of 41899 endpoints miss, by 636.2 ns in all
+   PASS  lvs          11 of 11 items passed, 1109 s
+   PASS  drc          3 of 3 items passed, 1295 s
+   PASS  routing      6 of 6 items passed, 1320 s
+   PASS  ir           2 of 2 items passed, 1405 s
+   OPEN  mutants      1 of 2 items passed, 1571 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   SIGNOFF FAIL fsync (not signed off): 25 passed; failed: electrical; open: mutants, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``electrical`` found no pin over a limit, so it failed only on its pending row, which has been removed: the SRAM pins that sign-off read over their limits after the run of 83ae25e are within them now. Hold met at every corner (+0.071 ns fast, +0.105 ns typical, +0.126 ns slow). The same run passed design, size, bench, structure, placement, antenna (0 nets), equiv, crossings, coverage, grid, parasitics, corners, gatesim, power, macros, constrained, exceptions, clocks and sdc. The figures of the run: 126,241 placed cells, virus power 220.6 mW (clock 86.4, sequential 74.4, SRAM 40.0 as an estimate from the typical-only SRAM model, combinational 19.7), static drop 11.36 mV (0.95%) on VSS and 11.32 mV (0.94%) on VDD (own ``ir_map``), tap currents 183.8 mA per rail at the virus power (own ``tap_currents``). The DRC deck's extra rules were not run.
+
+``make handoff`` beside it failed in ``scripts/check_handoff.sh``: the slow hold model differs from its setup model beyond shorter clock-to-output delays at 1 line, and the typical one at 7 lines. The cause was not traced. Because the hand-off step failed, ``own_checks.sh`` never ran its layout group, so floorplan, scan_shift, reset_xcheck, power_ratio, w_latency and handoff have no result for this run, and ``own_checks: FAIL``; ir_map and tap_currents passed.
+
+The setup result is far worse than the run of 83ae25e (-0.167 ns on 89 endpoints), and the cause is the detoured clock nets of round 1's route read above, which no later round or the first version of the last step removed.
