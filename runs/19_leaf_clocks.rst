@@ -119,7 +119,7 @@ The new route left the detours as they were: the extraction of ``12_eco_last.odb
 Sign-off of the first version
 -----------------------------
 
-``make signoff`` went on from ``12_eco_last.odb`` of commit 6449169 to the final database and GDS, and its ``signoff run signoff/fsync.toml -j 8 --record --out build/signoff/full`` ran from 22:53 to 23:35 on 22 December, with a trial of the next version beside it from 22:57 and a second flow from 23:15. Its check lines:
+``make signoff`` went on from ``12_eco_last.odb`` of commit 6449169 to the final database and GDS, and its ``signoff run signoff/fsync.toml -j 8 --record --out build/signoff/full`` ran from 22:53 to 23:35 on 22 December, with a trial of the next version beside it at 22:57 (stopped by a script error after 133 s) and a second flow from 23:15. Its check lines:
 
 ::
 
