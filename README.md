@@ -67,6 +67,20 @@ A third routed ECO round (commit 83ae25e) repairs on the extraction of the secon
 
 The pending rows `fsync:slack:setup/*` and `fsync:electrical:*` now give this run's figures, and `fsync:antenna:nets` was removed. The targets table above still gives the release run.
 
+## After the three rounds: detoured clock nets and a last ECO step
+
+A last ECO step (`flow/eco_last.tcl`, stage `12_eco_last`) now follows the three rounds. It routes again the clock nets whose wires detour, clocks later the leaves whose registers capture setup misses (as far as the paths that those registers launch and the hold of their inputs allow), and buffers SRAM pins within 3% of their slew limit or 5% of their load limit (Implementation, "Last step"). `make signoff FSYNC_THREADS=10 JOBS=8` ran from a clean clone on the evening of 22 December, with the stages through the detailed route from 71b0721 and the ECO stages from the commits that add them (`runs/19_leaf_clocks.rst`). Its first ECO round sized up a clock sink buffer whose net then came back from the router on Metal2 and Metal3 with 0.487 pF over 420 um, and 17 clock nets in all were detoured, so 237 registers of the shared branch were clocked up to 1.2 ns late. No later round touched those nets, and the first version of the last step (6449169) took their wires off but kept their global routes, so the router laid the same detours. Its sign-off (22:53 to 23:35) read `SIGNOFF FAIL fsync (not signed off): 25 passed; failed: electrical; open: mutants, slack`:
+
+| Target | Three ECO rounds (83ae25e) | Last step, first version (6449169) |
+|---|---|---|
+| Setup, slow corner, `func` and `bist` | -0.167 ns, 89 endpoints, TNS -5.40 ns | -0.896 ns, 2,055 endpoints, TNS -636.2 ns (worst `u_aligner.state[35]` to `u_aligner.g_partial[4].partial_q[31]`, launched through the detoured net) |
+| Hold, every corner | met | met, +0.071 ns fast |
+| Electrical | 2 SRAM pins | none (`electrical` failed only on its pending row, since removed) |
+| Antennas, clocks, routing, DRC (without extra rules), LVS, IR | pass | pass; IR 11.36 mV, 0.95% |
+| Own checks | all pass | `make handoff` failed in `check_handoff.sh` (slow and typical hold models against their setup models, 1 and 7 lines, cause not traced), so the layout group of own checks did not run; ir_map and tap_currents pass |
+
+On the detailed route's extraction of the same run, before any detour, clocking early capture leaves later took the repair view from -0.434 ns (TNS -80.17 ns) to -0.049 ns (TNS -0.11 ns) with 778 buffers on 368 leaves (a trial that ends before the route). The last step now also rejoins a pin of each detoured net, so that the incremental global route lays it anew.
+
 ## Using the repository
 
 | Command | What it does |
