@@ -215,3 +215,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 125,533 placed cells
      - 2,880.96 x 2,060.10
      - Three ECO rounds from a clean checkout
+   * - 22:53 make signoff with the last ECO step, first version (22 December)
+     - 6449169 (stages through the detailed route from 71b0721, same stage inputs; 10 threads)
+     - whole flow to GDS, whole sign-off; hand-off check failed, so the layout group of own checks did not run
+     - -0.896 (sign-off, slow corner)
+     - -636.2
+     - met at every corner (sign-off)
+     - 0 (global route)
+     - 0 router violations, DRC 0 without the extra rules, LVS clean, 0 antenna nets
+     - 126,241 placed cells
+     - 2,880.96 x 2,060.10
+     - Leaf clocks and detoured clock nets
