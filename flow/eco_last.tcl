@@ -350,23 +350,6 @@ proc detoured_clock_nets {} {
 }
 set detoured [detoured_clock_nets]
 
-# Make the global router lay the detoured clock nets again
-# Taking a net's wires off leaves its global route as it was, and the detailed router followed the same detour
-# (the first try of this step, on 12_eco of the run of 22 December in the evening, left all 17 nets as slow as
-# before). Joining one of its pins again marks the net as changed for the incremental global route.
-foreach name $detoured {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver && [$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-      break
-    }
-  }
-}
-
-
 set late_launch [registers_below $detoured]
 set left_to_reroute 0
 eco_log "[dict size $late_launch] registers clocked through the detoured nets"
