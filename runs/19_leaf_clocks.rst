@@ -114,7 +114,7 @@ Last step on the third round's route
 
 The last step (commit 6449169) found the same 17 detoured clock nets on round 3's route, and 237 registers clocked through them. 1,990 of the setup misses were launched by those registers and were left to the nets' new route, so the leaf step clocked only 7 leaves later (8 buffers). It buffered 3 SRAM outputs within 5% of their load limit (``u_readahead_ram[0]`` A_DOUT[1] at 64.9 fF, ``u_readahead_ram[2]`` A_DOUT[3] at 64.4 fF, ``u_readahead_ram[0]`` A_DOUT[9] at 62.5 fF), repaired setup and hold, and routed 1,004 nets again with one diode route (0 antenna nets after it).
 
-The new route left the detours as they were: the extraction of ``12_eco_last.odb`` found 18 clock nets over the limit, ``clksink_net_146556636`` now at 0.563 ns, and setup read -0.888 ns (TNS -618.51 ns) with hold at +0.071 ns. Taking the wires off a net leaves its global route in place, so the detailed router laid the same detour along the same guides. A second version of the step (see below) joins one pin of each such net again, which marks the net as changed for the incremental global route.
+The new route left the detours as they were: the extraction of ``12_eco_last.odb`` found 18 clock nets over the limit, ``clksink_net_146556636`` now at 0.563 ns, and setup read -0.888 ns (TNS -618.51 ns) with hold at +0.071 ns. Taking the wires off a net leaves its global route in place, so the detailed router laid the same detour along the same guides. A second version of the step (below) joined one pin of each such net again, to mark the net as changed for the incremental global route.
 
 Sign-off of the first version
 -----------------------------
@@ -142,3 +142,10 @@ Sign-off of the first version
 ``make handoff`` beside it failed in ``scripts/check_handoff.sh``: the slow hold model differs from its setup model beyond shorter clock-to-output delays at 1 line, and the typical one at 7 lines. The cause was not traced. Because the hand-off step failed, ``own_checks.sh`` never ran its layout group, so floorplan, scan_shift, reset_xcheck, power_ratio, w_latency and handoff have no result for this run, and ``own_checks: FAIL``; ir_map and tap_currents passed.
 
 The setup result is far worse than the run of 83ae25e (-0.167 ns on 89 endpoints), and the cause is the detoured clock nets of round 1's route read above, which no later round or the first version of the last step removed.
+
+Second version: rejoined pins
+-----------------------------
+
+Commit 02757ec joined one load pin of each detoured clock net again before the step's global route, which marks the net as changed for the incremental global route. ``make signoff FSYNC_THREADS=10 JOBS=8`` ran it in a second clone (``/var/cache/run/fsync2``), with the build of the first clone copied up to ``12_eco.odb``, so only ``12_eco_last`` and the stages after it ran (from 23:15). The step found the same 17 nets and left 1,993 misses to their new route, clocked 4 leaves later (5 buffers), buffered the same 3 SRAM outputs and routed 1,121 nets again with one diode route. Rejoining the pins also dropped the nets' extracted wires from the timer, so its hold repair ran on a view without the detours.
+
+Its extraction: 18 clock nets still detoured (``clksink_net_146556636`` at 0.564 ns), setup -0.864 ns (TNS -589.20 ns), hold -0.048 ns. Marking the nets for the global router did not give them a short route either, and the hold repair on the wrong view left a hold miss, so commit c87c616 took the rejoin out again and the step on main is that of 6449169.

@@ -79,7 +79,7 @@ A last ECO step (`flow/eco_last.tcl`, stage `12_eco_last`) now follows the three
 | Antennas, clocks, routing, DRC (without extra rules), LVS, IR | pass | pass; IR 11.36 mV, 0.95% |
 | Own checks | all pass | `make handoff` failed in `check_handoff.sh` (slow and typical hold models against their setup models, 1 and 7 lines, cause not traced), so the layout group of own checks did not run; ir_map and tap_currents pass |
 
-On the detailed route's extraction of the same run, before any detour, clocking early capture leaves later took the repair view from -0.434 ns (TNS -80.17 ns) to -0.049 ns (TNS -0.11 ns) with 778 buffers on 368 leaves (a trial that ends before the route). The last step now also rejoins a pin of each detoured net, so that the incremental global route lays it anew.
+On the detailed route's extraction of the same run, before any detour, clocking early capture leaves later took the repair view from -0.434 ns (TNS -80.17 ns) to -0.049 ns (TNS -0.11 ns) with 778 buffers on 368 leaves (a trial that ends before the route). A second version of the step (02757ec) also rejoined a pin of each detoured net, so that the incremental global route would lay it anew; its route left the same 18 nets detoured (setup -0.864 ns, TNS -589.20 ns, hold -0.048 ns in its own extraction), and it was taken out again, so the step on main is that of 6449169. The detours are open: neither taking their wires off nor marking them for the global router gave them a short route.
 
 ## Using the repository
 
