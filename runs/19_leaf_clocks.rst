@@ -137,7 +137,7 @@ Sign-off of the first version
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
    SIGNOFF FAIL fsync (not signed off): 25 passed; failed: electrical; open: mutants, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-``electrical`` found no pin over a limit, so it failed only on its pending row, which has been removed: the SRAM pins that sign-off read over their limits after the run of 83ae25e are within them now. Hold met at every corner (+0.071 ns fast, +0.105 ns typical, +0.126 ns slow). The same run passed design, size, bench, structure, placement, antenna (0 nets), equiv, crossings, coverage, grid, parasitics, corners, gatesim, power, macros, constrained, exceptions, clocks and sdc. The figures of the run: 126,241 placed cells, virus power 220.6 mW (clock 86.4, sequential 74.4, SRAM 40.0 as an estimate from the typical-only SRAM model, combinational 19.7), static drop 11.36 mV (0.95%) on VSS and 11.32 mV (0.94%) on VDD (own ``ir_map``), tap currents 183.8 mA per rail at the virus power (own ``tap_currents``). The DRC deck's extra rules were not run.
+``electrical`` found no pin over a limit, so it failed only on its pending row, which has been removed: the SRAM pins that sign-off read over their limits after the run of 83ae25e are within them now. Hold met at every corner (+0.071 ns fast, +0.105 ns typical, +0.126 ns slow). The same run passed design, size, bench, structure, placement, antenna (0 nets), equiv, crossings, coverage, grid, parasitics, corners, gatesim, power, macros, constrained, exceptions, clocks and sdc. The figures of the run: 126,241 placed cells, virus power 220.6 mW (clock 86.4, sequential 74.4, SRAM 40.0 as an estimate from the typical-only SRAM model, combinational 19.7), static drop 11.36 mV (0.95%) on VSS and 11.32 mV (0.94%) on VDD (own ``ir_map``), tap currents 183.8 mA per rail at the virus power (own ``tap_currents``). The DRC deck's extra rules were not run. The routed layout of this run is ``runs/routed_last_step.png`` (written by the flow's ``reports/routed.png`` step), and its IR maps from the own ``ir_map`` check are ``runs/ir_vdd_last_step.png`` and ``runs/ir_vss_last_step.png``.
 
 ``make handoff`` beside it failed in ``scripts/check_handoff.sh``: the slow hold model differs from its setup model beyond shorter clock-to-output delays at 1 line, and the typical one at 7 lines. The cause was not traced. Because the hand-off step failed, ``own_checks.sh`` never ran its layout group, so floorplan, scan_shift, reset_xcheck, power_ratio, w_latency and handoff have no result for this run, and ``own_checks: FAIL``; ir_map and tap_currents passed.
 
