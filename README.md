@@ -124,4 +124,5 @@ These are the misses of the release run (`runs/16_release_run.rst`) and the weak
 - Four or five mutants of the 'all' draw survive and no input at the ports can catch them: a flow's failed flags kept through a clear (mutant 0), the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). `signoff`'s prover gives each mutant 20 CPU seconds on the whole block. It settled mutant 0 as equivalent in the `--release` run and the CI run of 10:09 on 22 December (26 of 30, the bar), but in none of the six runs since, and a copy of mutant 0's miter ran 300 CPU seconds under the same prover commands without a decision (19:27 on 22 December). The check therefore reads 25 of 30, and `fsync:mutants:all` stands in `signoff/pending`. `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, which `signoff` does not count. Mutant 22 shows only with BIST started in the middle of a packet, which the interface leaves undefined. One control mutant survives as well (19 of 20). It makes the raster take the vertical sync width in every cycle but the restart, which changes vsync only if a line start falls between a reference pulse that follows a write of `V_SYNC_WIDTH` and the raster restart two video cycles later, and no run places a pulse there.
 - The bench's twelve runs took 13.2 s and 12.4 s of CPU under `signoff` at a load of 10.9 to 12.3, against the limit of 40 s and against 17.8 s and 17.3 s for the runs before they were shortened, measured alternately (runs of 06:36 to 06:38 on 22 December on commit 54a7c77, Run time under Verification in the plan); an earlier pair at a load of up to 13.2 gave 17.2 s and 14.6 s against 28.3 s and 33.3 s. `workload` and `sync`, which need nine completions for `LOCKED`, take about 43% of that. A flow disabled in active video flags UNDERRUN for the rest of the line, where the interface says a disabled flow is black; this was seen in the bench and not yet reviewed.
 - The design has 2.7 times the planned cell count. The eight scan chains are unbalanced (3,213 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
+- `flow/eco_last.tcl` repeats about 30 lines of `flow/eco.tcl` (recording cell places and net pins, legalizing only new cells, taking the wires off changed nets) and the global-route layer settings of the other routing stages. It was written as a stage of its own so that the ECO rounds kept their content stamps while a run was going; the shared part belongs in `flow/eco_procs.tcl`.
 - `flow/clock_procs.tcl` still holds the procedure that moved late port registers to an earlier net (attempt 3 of the record), which no stage calls; it was left in place so that the running stages kept their content stamps.
