@@ -4,7 +4,7 @@ CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-S
 
 ![Routed block](runs/routed_release.png)
 
-The block is **not signed off**. Release 1.0 is commit f2e1e3e, tagged `v1.0`. Its `make signoff` ran whole from a clean checkout on 22 December 2026 (synthesis to GDS, both ECO rounds, the hand-off views, the whole `signoff` run with `--record` and the project's own checks, `runs/16_release_run.rst`). The verdict of its `signoff` run is `SIGNOFF FAIL fsync (not signed off): 24 passed; failed: slack; open: mutants, antenna, electrical`, and every own check passed. `slack` failed only on a stale pending row for hold, which has been removed, so with the present `signoff/pending` the same results read as open. Setup misses by 0.264 ns on 37 endpoints at the slow corner, one pin is over capacitance by 3.9 fF, four nets break the antenna rule and the main bench catches 25 of 30 mutants against a bar of 26. Each of these stands in `signoff/pending` with its cause.
+The block is **not signed off**. Release 1.0 was declared on commit f2e1e3e, in work whose commits did not reach this repository's main line, because the CI of that stop failed on the mutant check; their content came back as the commits 3680215 to 71b0721, which also carry the later three-round ECO work, and no `v1.0` tag exists here. The release run's `make signoff` ran whole from a clean checkout on 22 December 2026 (synthesis to GDS, both ECO rounds, the hand-off views, the whole `signoff` run with `--record` and the project's own checks, `runs/16_release_run.rst`). The verdict of its `signoff` run is `SIGNOFF FAIL fsync (not signed off): 24 passed; failed: slack; open: mutants, antenna, electrical`, and every own check passed. `slack` failed only on a stale pending row for hold, which has been removed, so with the present `signoff/pending` the same results read as open. Setup misses by 0.264 ns on 37 endpoints at the slow corner, one pin is over capacitance by 3.9 fF, four nets break the antenna rule and the main bench catches 25 of 30 mutants against a bar of 26. Each of these stands in `signoff/pending` with its cause.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ Figures from the runs named in the last column; the records are in `runs/`. Timi
 
 | Item | Result |
 |---|---|
-| Commit | f2e1e3e, tag `v1.0` |
+| Commit | f2e1e3e (not in this repository's history; its content is in 3680215 to 71b0721 with later work), no tag |
 | `make signoff` | failed: `SIGNOFF FAIL fsync (not signed off): 24 passed; failed: slack; open: mutants, antenna, electrical`; own checks PASS |
 | `signoff run signoff/fsync.toml --release` | failed: `SIGNOFF FAIL fsync (not signed off): 25 passed; failed: mutants, antenna, slack, electrical`, run alone on the release build after the `signoff` run, 09:19 to 09:56 on 22 December |
 | Pending rows | `fsync:slack:setup/*`, `fsync:electrical:*`, `fsync:antenna:nets`; `fsync:mutants` was removed after the release (see below) |
