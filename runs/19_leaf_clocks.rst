@@ -148,4 +148,4 @@ Second version: rejoined pins
 
 Commit 02757ec joined one load pin of each detoured clock net again before the step's global route, which marks the net as changed for the incremental global route. ``make signoff FSYNC_THREADS=10 JOBS=8`` ran it in a second clone (``/var/cache/run/fsync2``), with the build of the first clone copied up to ``12_eco.odb``, so only ``12_eco_last`` and the stages after it ran (from 23:15). The step found the same 17 nets and left 1,993 misses to their new route, clocked 4 leaves later (5 buffers), buffered the same 3 SRAM outputs and routed 1,121 nets again with one diode route. Rejoining the pins also dropped the nets' extracted wires from the timer, so its hold repair ran on a view without the detours.
 
-Its extraction: 18 clock nets still detoured (``clksink_net_146556636`` at 0.564 ns), setup -0.864 ns (TNS -589.20 ns), hold -0.048 ns. Its ``signoff run`` (started 23:49 on 22 December) read setup -0.87308 ns at the slow corner in func and bist, 1,998 endpoints, TNS -606.3 ns, on the same ``u_aligner.state[35]`` path, and hold -0.048 ns at the fast corner on one endpoint (``u_aligner.p_segment_word[10]`` to ``u_aligner.context_reg[205]``) in every mode. Marking the nets for the global router did not give them a short route either, and the hold repair on the wrong view left a hold miss, so commit c87c616 took the rejoin out again and the step on main is that of 6449169.
+Its extraction: 18 clock nets still detoured (``clksink_net_146556636`` at 0.564 ns), setup -0.864 ns (TNS -589.20 ns), hold -0.048 ns. Its ``signoff run`` (started 23:49 on 22 December) read setup -0.87308 ns at the slow corner in func and bist, 1,998 endpoints, TNS -606.3 ns, on the same ``u_aligner.state[35]`` path, and hold -0.048 ns at the fast corner on one endpoint (``u_aligner.p_segment_word[10]`` to ``u_aligner.context_reg[205]``) in every mode. Its other checks, read at 00:26 before the run printed its verdict line: ``electrical`` failed only on the pending row that that commit still had (no pin over a limit), ``mutants`` open at 25 of 30, and design, size, bench, structure, placement, antenna, crossings, equiv, coverage, grid, parasitics, corners, gatesim, macros, power, exceptions, constrained, clocks, sdc, ir, drc, routing and lvs passed. Marking the nets for the global router did not give them a short route either, and the hold repair on the wrong view left a hold miss, so commit c87c616 took the rejoin out again and the step on main is that of 6449169.
