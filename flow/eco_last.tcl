@@ -91,19 +91,6 @@ file delete $build/reports/eco_$input.def
 eco_log "[dict size $misread] nets turn into an extended point"
 
 # Record each cell's place and size and each net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc cell_state {inst} {
-  list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
-}
 set before_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [cell_state $inst]
@@ -115,244 +102,17 @@ foreach net [$block getNets] {
   }
 }
 
-# Route globally in increments with the global route stage's settings
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+# Route globally in increments with the ECO rounds' settings
+eco_routing_layers
 global_route -start_incremental
 remove_fillers
 
-# Clock later the leaves whose registers capture setup misses
-# A leaf is a clock net that drives only register clock pins. Its registers may be clocked later by as much as
-# the least setup slack of the paths that they launch (at their Q pins) less margin, as long as the least hold
-# slack of any of their inputs stays above hold_floor; hold repair then mends those inputs, mostly scan inputs
-# from the neighbouring register of the chain. One two-drive buffer at a time goes ahead of the leaf's driver,
-# and the chain stops once the misses are met or an allowance would be used up; a buffer that overshoots comes
-# out again. A miss launched by a register clocked through a detoured clock net is left to that net's new
-# route, since the timer still sees the detour.
-proc leaf_state {sinks} {
-  set capture 1e9
-  set launch 1e9
-  set hold 1e9
-  foreach inst $sinks {
-    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
-      set name [get_property $pin lib_pin_name]
-      if {$name eq "CLK"} {
-        continue
-      }
-      set slack [get_property $pin slack_min]
-      if {[string is double -strict $slack] && $slack < $hold} {
-        set hold $slack
-      }
-      if {$name eq "D"} {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && $slack < $capture} {
-          set capture $slack
-        }
-      }
-    }
-    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-      set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack] && $slack < $launch} {
-        set launch $slack
-      }
-    }
-  }
-  return [list $capture $launch $hold]
-}
-proc take_out_buffer {buffer} {
-  set feed [[$buffer findITerm A] getNet]
-  set output [$buffer findITerm X]
-  set between [$output getNet]
-  foreach iterm [$between getITerms] {
-    if {$iterm ne $output} {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $between
-}
-# Return the registers clocked through the given clock nets
-proc registers_below {net_names} {
-  set block [ord::get_db_block]
-  set found [dict create]
-  set queue {}
-  foreach name $net_names {
-    lappend queue [$block findNet $name]
-  }
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master] || ([string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        dict set found [$inst getName] 1
-      }
-    }
-  }
-  return $found
-}
-proc delay_early_leaves {margin hold_floor max_buffers} {
-  set block [ord::get_db_block]
-  set unit [expr {double([$block getDbUnitsPerMicron])}]
-  set leaves [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
-    set endpoint [get_property $path endpoint]
-    if {[get_property $endpoint lib_pin_name] ne "D"} {
-      continue
-    }
-    # A miss launched below a detoured clock net is left to the new route of that net
-    set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {[llength $start_cell] == 1 && [dict exists $::late_launch [[sta::sta_to_db_inst $start_cell] getName]]} {
-      incr ::left_to_reroute
-      continue
-    }
-    set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] findITerm CLK]
-    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-      dict set leaves [[$clock_pin getNet] getName] 1
-    }
-  }
-  set delayed 0
-  set added 0
-  dict for {leaf_name flag} $leaves {
-    set net [$block findNet $leaf_name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    # The registers on the leaf; a leaf that also feeds other cells gets a buffer of its own for its registers
-    set sinks {}
-    set register_pins {}
-    set pure 1
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
-        set pure 0
-        continue
-      }
-      lappend sinks [get_cells [[$iterm getInst] getName]]
-      lappend register_pins [get_pins "[[$iterm getInst] getName]/CLK"]
-      set first_register [$iterm getInst]
-    }
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    set first_pin [lindex $register_pins 0]
-    lassign [leaf_state $sinks] capture launch hold
-    set start_arrival [clock_arrival $first_pin]
-    set allow [expr {min($launch - $margin, $hold - $hold_floor)}]
-    if {$capture >= 0.0 || $allow < 0.05} {
-      eco_log [format "leaf %s: capture %.3f ns, launch %.3f ns, hold %.3f ns, no room" $leaf_name $capture $launch $hold]
-      continue
-    }
-    set head {}
-    if {$pure} {
-      set head [[$driver getInst] findITerm A]
-    }
-    set count 0
-    while {$count < $max_buffers} {
-      set name skewbuf_[incr ::skew_buffers_added]
-      if {$head eq {}} {
-        lassign [[$driver getInst] getLocation] x y
-        insert_buffer -net [$net getName] -load_pins $register_pins -buffer_cell sg13g2_buf_4 \
-          -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name $name -net_name skewbuf_net_$::skew_buffers_added
-        set head [[[[$first_register findITerm CLK] getNet] getFirstOutput] getInst]
-        set head [$head findITerm A]
-      } else {
-        set ahead [$head getInst]
-        lassign [$ahead getLocation] x y
-        insert_buffer -net [[$head getNet] getName] -load_pins [get_pins "[$ahead getName]/A"] -buffer_cell sg13g2_buf_2 \
-          -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name $name -net_name skewbuf_net_$::skew_buffers_added
-      }
-      incr count
-      lassign [leaf_state $sinks] now_capture now_launch now_hold
-      if {$now_launch < $margin || $now_hold < $hold_floor} {
-        # Take the last buffer out again
-        set last [[[$head getNet] getFirstOutput] getInst]
-        if {$count == 1 && !$pure} {
-          set last [$head getInst]
-        }
-        if {![string match sg13g2_buf_* [[$last getMaster] getName]]} {
-          error "eco_last: [$last getName] ahead of leaf $leaf_name is not a buffer"
-        }
-        take_out_buffer $last
-        incr count -1
-        break
-      }
-      if {$now_capture >= $margin} {
-        break
-      }
-    }
-    if {$count > 0} {
-      incr delayed
-      incr added $count
-    }
-    lassign [leaf_state $sinks] now_capture now_launch now_hold
-    eco_log [format "leaf %s (%d registers%s): %d buffers, clock %.3f to %.3f ns; capture %.3f to %.3f ns, launch %.3f to %.3f ns, hold %.3f to %.3f ns" \
-      $leaf_name [llength $sinks] [expr {$pure ? "" : " among other loads"}] $count $start_arrival [clock_arrival $first_pin] \
-      $capture $now_capture $launch $now_launch $hold $now_hold]
-  }
-  eco_log "$delayed leaves clocked later with $added buffers, of [dict size $leaves] leaves that capture setup misses"
-}
-# Find the clock nets whose wires take far longer than their pins' spread needs
-# On the first round's route, clksink_net_146556636 between two sink buffers 420 um apart carried 0.487 pF,
-# and the buffer that it drives switched 1.0 ns after its driver, which clocked u_aligner.state[35] 1.2 ns late
-# and set the worst setup path of that route (-0.973 ns). A net whose wire delay to some load exceeds
-# 0.1 ns plus 0.1 ns per millimetre of the net's bounding box has its wires taken off with the changed nets,
-# so that the router lays it again.
-proc detoured_clock_nets {} {
-  set found {}
-  foreach net [clock_tree_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    set start [clock_arrival $driver_pin]
-    if {$start eq {}} {
-      continue
-    }
-    set box [$net getTermBBox]
-    set span [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || ![$iterm isInputSignal]} {
-        continue
-      }
-      set arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-      if {$arrival ne {} && $arrival - $start > $worst} {
-        set worst [expr {$arrival - $start}]
-      }
-    }
-    if {$worst > 0.1 + 0.1 * $span / 1000.0} {
-      eco_log [format "clock net %s: %.3f ns from its driver to a load over a %.0f um spread" [$net getName] $worst $span]
-      lappend found [$net getName]
-    }
-  }
-  eco_log "[llength $found] clock nets with detoured wires"
-  return $found
-}
+# Route again the clock nets whose wires detour, and clock later the leaves that capture setup misses
 set detoured [detoured_clock_nets]
-
 set late_launch [registers_below $detoured]
 set left_to_reroute 0
 eco_log "[dict size $late_launch] registers clocked through the detoured nets"
+set skew_prefix skewbuf
 set skew_buffers_added 0
 delay_early_leaves 0.03 -0.2 10
 eco_log "$left_to_reroute setup misses launched below a detoured net left to its new route"
@@ -453,7 +213,9 @@ dict for {name flag} $reroute {
   }
 }
 eco_log "[dict size $reroute] nets to route again, $unwired wires taken off"
+mark_clock_nets
 global_route -end_incremental -congestion_report_file $build/reports/eco_last_congestion.rpt
+report_clock_guide_detours "changed nets routed globally"
 
 # End a trial here when asked, since the detailed route takes most of the stage
 if {[info exists ::env(FSYNC_ECO_TRIAL)]} {

@@ -345,7 +345,65 @@ proc strengthen_clock_driver {net cell} {
   if {$now < 0 || $now >= [lsearch $sizes $cell]} {
     return 0
   }
+  return [resize_in_place $inst $cell]
+}
+
+# Give a placed cell a wider master only where the wider cell fits on its own spot
+# On a routed block, a clock buffer that legalization moves after a resize has its nets routed again among the
+# finished wires, and the global router's new routes for such nets detoured: on the first round's route of the
+# run of 6449169 and again in a trial with clock nets held to Metal4 and up, every one of the 27 clock nets that
+# came back detoured (up to 2,380 um of wire over a 428 um span) was driven by a buffer that had been sized up
+# and then moved, while a single moved buffer routed alone kept a short route. The wider cell grows to the right
+# from its origin, into room that the removed filler cells left, so its pins stay where the routes expect them;
+# a cell without that room keeps its size.
+set resized_in_place [dict create]
+proc resize_in_place {inst cell} {
+  global row_index macro_boxes
+  set block [ord::get_db_block]
+  if {![info exists row_index]} {
+    set row_index [dict create]
+    set macro_boxes {}
+    foreach other [$block getInsts] {
+      if {![$other isPlaced]} {
+        continue
+      }
+      set box [$other getBBox]
+      if {[[$other getMaster] isBlock]} {
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        dict set row_index [$box yMin] [$other getName] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [expr {$x1 + [$master getWidth]}]
+  set y2 [expr {$y1 + [$master getHeight]}]
+  if {$x2 > [[$block getCoreArea] xMax]} {
+    return 0
+  }
+  set halo [expr {20 * [$block getDbUnitsPerMicron]}]
+  foreach macro $macro_boxes {
+    lassign $macro mx1 my1 mx2 my2
+    if {$x1 < $mx2 + $halo && $x2 > $mx1 - $halo && $y1 < $my2 + $halo && $y2 > $my1 - $halo} {
+      return 0
+    }
+  }
+  if {[dict exists $row_index $y1]} {
+    dict for {name span} [dict get $row_index $y1] {
+      if {$name ne [$inst getName] && [lindex $span 0] < $x2 && [lindex $span 1] > $x1} {
+        return 0
+      }
+    }
+  }
   replace_cell [$inst getName] $cell
+  if {[lindex [$inst getLocation] 0] != $x1} {
+    error "eco: [$inst getName] moved when it was given $cell"
+  }
+  dict set row_index $y1 [$inst getName] [list $x1 $x2]
+  dict set ::resized_in_place [$inst getName] 1
   return 1
 }
 
@@ -355,6 +413,8 @@ proc upsize_slow_clock_drivers {limit} {
   set total 0
   for {set pass 1} {$pass <= 2} {incr pass} {
     set count 0
+    set kept 0
+    set worst_kept 0.0
     foreach net [clock_tree_nets] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
@@ -367,11 +427,16 @@ proc upsize_slow_clock_drivers {limit} {
       }
       set slew [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] slew_max_rise]
       if {[string is double -strict $slew] && $slew > $limit} {
-        replace_cell [$inst getName] [lindex $sizes [expr {$now + 1}]]
-        incr count
+        if {[resize_in_place $inst [lindex $sizes [expr {$now + 1}]]]} {
+          incr count
+        } else {
+          incr kept
+          set worst_kept [expr {max($worst_kept, $slew)}]
+        }
       }
     }
-    eco_log "pass $pass: $count clock buffers with edges over [format %.3f $limit] ns sized up"
+    eco_log [format "pass %d: %d clock buffers with edges over %.3f ns sized up, %d without room kept (worst edge %.3f ns)" \
+      $pass $count $limit $kept $worst_kept]
     incr total $count
     if {$count == 0} {
       break
@@ -603,4 +668,301 @@ proc buffer_sram_pins {offset} {
   }
   eco_log "$added SRAM pins over their slew or load limit buffered"
   return $added
+}
+
+# Record each cell's place and size and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc cell_state {inst} {
+  list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+
+# Set the routing layers and the global router's adjustments of the global route stage
+# A clock net between clock buffers may use only Metal4 and up in an ECO route, where the detailed route laid
+# most of their wires. The global router applies the clock range only to clock nets that drive no register clock
+# pin. This alone did not stop the clock detours of the first round (a trial of round 1 on the detailed route of
+# the run of 6449169 still left 27 detoured clock nets); keeping resized clock buffers in place did (see
+# resize_in_place).
+proc eco_routing_layers {} {
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+  set_global_routing_layer_adjustment TopMetal1 0.15
+}
+
+# Give every net of the clock trees the clock signal type, which the global router reads for the clock layers
+# Nets that an ECO adds to a tree (sink taps, leaf delay chains) are made as signal nets.
+proc mark_clock_nets {} {
+  set marked 0
+  foreach net [clock_tree_nets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+  }
+  eco_log "$marked nets of the clock trees given the clock signal type"
+  return $marked
+}
+
+# Clock later the leaves whose registers capture setup misses
+# A leaf is a clock net that drives only register clock pins. Its registers may be clocked later by as much as
+# the least setup slack of the paths that they launch (at their Q pins) less margin, as long as the least hold
+# slack of any of their inputs stays above hold_floor; hold repair then mends those inputs, mostly scan inputs
+# from the neighbouring register of the chain. One two-drive buffer at a time goes ahead of the leaf's driver,
+# and the chain stops once the misses are met or an allowance would be used up; a buffer that overshoots comes
+# out again. A miss launched by a register clocked through a detoured clock net is left to that net's new
+# route, since the timer still sees the detour.
+proc leaf_state {sinks} {
+  set capture 1e9
+  set launch 1e9
+  set hold 1e9
+  foreach inst $sinks {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      set name [get_property $pin lib_pin_name]
+      if {$name eq "CLK"} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $hold} {
+        set hold $slack
+      }
+      if {$name eq "D"} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $capture} {
+          set capture $slack
+        }
+      }
+    }
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $launch} {
+        set launch $slack
+      }
+    }
+  }
+  return [list $capture $launch $hold]
+}
+proc take_out_buffer {buffer} {
+  set feed [[$buffer findITerm A] getNet]
+  set output [$buffer findITerm X]
+  set between [$output getNet]
+  foreach iterm [$between getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $between
+}
+# Return the registers clocked through the given clock nets
+proc registers_below {net_names} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue {}
+  foreach name $net_names {
+    lappend queue [$block findNet $name]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master] || ([string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  return $found
+}
+proc delay_early_leaves {margin hold_floor max_buffers} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set leaves [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint lib_pin_name] ne "D"} {
+      continue
+    }
+    # A miss launched below a detoured clock net is left to the new route of that net
+    set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $start_cell] == 1 && [dict exists $::late_launch [[sta::sta_to_db_inst $start_cell] getName]]} {
+      incr ::left_to_reroute
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      dict set leaves [[$clock_pin getNet] getName] 1
+    }
+  }
+  set delayed 0
+  set added 0
+  dict for {leaf_name flag} $leaves {
+    set net [$block findNet $leaf_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    # The registers on the leaf; a leaf that also feeds other cells gets a buffer of its own for its registers
+    set sinks {}
+    set register_pins {}
+    set pure 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set pure 0
+        continue
+      }
+      lappend sinks [get_cells [[$iterm getInst] getName]]
+      lappend register_pins [get_pins "[[$iterm getInst] getName]/CLK"]
+      set first_register [$iterm getInst]
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set first_pin [lindex $register_pins 0]
+    lassign [leaf_state $sinks] capture launch hold
+    set start_arrival [clock_arrival $first_pin]
+    set allow [expr {min($launch - $margin, $hold - $hold_floor)}]
+    if {$capture >= 0.0 || $allow < 0.05} {
+      eco_log [format "leaf %s: capture %.3f ns, launch %.3f ns, hold %.3f ns, no room" $leaf_name $capture $launch $hold]
+      continue
+    }
+    set head {}
+    if {$pure} {
+      set head [[$driver getInst] findITerm A]
+    }
+    set count 0
+    while {$count < $max_buffers} {
+      set name ${::skew_prefix}_[incr ::skew_buffers_added]
+      if {$head eq {}} {
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -net [$net getName] -load_pins $register_pins -buffer_cell sg13g2_buf_4 \
+          -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name $name -net_name ${::skew_prefix}_net_$::skew_buffers_added
+        set head [[[[$first_register findITerm CLK] getNet] getFirstOutput] getInst]
+        set head [$head findITerm A]
+      } else {
+        set ahead [$head getInst]
+        lassign [$ahead getLocation] x y
+        insert_buffer -net [[$head getNet] getName] -load_pins [get_pins "[$ahead getName]/A"] -buffer_cell sg13g2_buf_2 \
+          -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name $name -net_name ${::skew_prefix}_net_$::skew_buffers_added
+      }
+      incr count
+      lassign [leaf_state $sinks] now_capture now_launch now_hold
+      if {$now_launch < $margin || $now_hold < $hold_floor} {
+        # Take the last buffer out again
+        set last [[[$head getNet] getFirstOutput] getInst]
+        if {$count == 1 && !$pure} {
+          set last [$head getInst]
+        }
+        if {![string match sg13g2_buf_* [[$last getMaster] getName]]} {
+          error "eco: [$last getName] ahead of leaf $leaf_name is not a buffer"
+        }
+        take_out_buffer $last
+        incr count -1
+        break
+      }
+      if {$now_capture >= $margin} {
+        break
+      }
+    }
+    if {$count > 0} {
+      incr delayed
+      incr added $count
+    }
+    lassign [leaf_state $sinks] now_capture now_launch now_hold
+    eco_log [format "leaf %s (%d registers%s): %d buffers, clock %.3f to %.3f ns; capture %.3f to %.3f ns, launch %.3f to %.3f ns, hold %.3f to %.3f ns" \
+      $leaf_name [llength $sinks] [expr {$pure ? "" : " among other loads"}] $count $start_arrival [clock_arrival $first_pin] \
+      $capture $now_capture $launch $now_launch $hold $now_hold]
+  }
+  eco_log "$delayed leaves clocked later with $added buffers, of [dict size $leaves] leaves that capture setup misses"
+}
+# Find the clock nets whose wires take far longer than their pins' spread needs
+# On the first round's route, clksink_net_146556636 between two sink buffers 420 um apart carried 0.487 pF,
+# and the buffer that it drives switched 1.0 ns after its driver, which clocked u_aligner.state[35] 1.2 ns late
+# and set the worst setup path of that route (-0.973 ns). A net whose wire delay to some load exceeds
+# 0.1 ns plus 0.1 ns per millimetre of the net's bounding box has its wires taken off with the changed nets,
+# so that the router lays it again.
+proc detoured_clock_nets {} {
+  set found {}
+  foreach net [clock_tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set start [clock_arrival $driver_pin]
+    if {$start eq {}} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      set arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {$arrival ne {} && $arrival - $start > $worst} {
+        set worst [expr {$arrival - $start}]
+      }
+    }
+    if {$worst > 0.1 + 0.1 * $span / 1000.0} {
+      eco_log [format "clock net %s: %.3f ns from its driver to a load over a %.0f um spread" [$net getName] $worst $span]
+      lappend found [$net getName]
+    }
+  }
+  eco_log "[llength $found] clock nets with detoured wires"
+  return $found
+}
+
+# Count the clock nets whose global route reaches far beyond their pins
+# A detour shows first in the guides: a net whose guides span more than twice its pins' box plus 50 um is logged.
+proc report_clock_guide_detours {label} {
+  set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set count 0
+  foreach net [clock_tree_nets] {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set reach [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / $unit}]
+    if {$reach > 2.0 * $span + 50.0} {
+      eco_log [format "%s: clock net %s routed globally over %.0f um for a %.0f um span" $label [$net getName] $reach $span]
+      incr count
+    }
+  }
+  eco_log "$label: $count clock nets whose global route reaches beyond twice their span"
+  return $count
 }

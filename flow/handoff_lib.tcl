@@ -139,9 +139,12 @@ proc output_spread {clock outputs} {
         }
         lappend arrivals [get_property [lindex [get_property $path_end points] end] arrival]
       }
+      # The shortest path can arrive a little after the longest where the two see different edge rates: on
+      # the layout of 6449169, mem_wdata[213] fell 0.08 ps later on its shortest path at the slow corner, and
+      # seven arcs rose so at the typical corner. A hold model never gets a later arc than its setup model.
       if {[llength $arrivals] == 2} {
         foreach clock_pin $clock_pins {
-          dict set spread [get_full_name $port] $clock_pin $edge [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+          dict set spread [get_full_name $port] $clock_pin $edge [expr {min(0.0, [lindex $arrivals 1] - [lindex $arrivals 0])}]
         }
       }
     }
