@@ -817,12 +817,33 @@ proc delay_early_leaves {margin hold_floor max_buffers} {
   }
   set delayed 0
   set added 0
+  # Leave alone the leaves of port registers, whose clock must stay within 0.5 ns of its mean
+  # In a trial, a leaf of the write buffer took three buffers, and after the route its port register
+  # u_scheduler.u_write_buffer.entry_count[0] was clocked 1.47 ns after the mean of core_clk.
+  set port_registers [dict create]
+  dict for {clock list} [port_register_arrivals] {
+    foreach entry $list {
+      dict set port_registers [[[lindex $entry 2] getInst] getName] 1
+    }
+  }
+  set skipped 0
   dict for {leaf_name flag} $leaves {
     set net [$block findNet $leaf_name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    set on_port 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+        set on_port 1
+      }
+    }
+    if {$on_port} {
+      incr skipped
+      continue
+    }
+
     # The registers on the leaf; a leaf that also feeds other cells gets a buffer of its own for its registers
     set sinks {}
     set register_pins {}
@@ -897,7 +918,7 @@ proc delay_early_leaves {margin hold_floor max_buffers} {
       $leaf_name [llength $sinks] [expr {$pure ? "" : " among other loads"}] $count $start_arrival [clock_arrival $first_pin] \
       $capture $now_capture $launch $now_launch $hold $now_hold]
   }
-  eco_log "$delayed leaves clocked later with $added buffers, of [dict size $leaves] leaves that capture setup misses"
+  eco_log "$delayed leaves clocked later with $added buffers, of [dict size $leaves] leaves that capture setup misses ($skipped with port registers left alone)"
 }
 # Find the clock nets whose wires take far longer than their pins' spread needs
 # On the first round's route, clksink_net_146556636 between two sink buffers 420 um apart carried 0.487 pF,
