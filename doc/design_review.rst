@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in it and received only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan and the requirements, again without running anything, gave six more cases. The tables keep each finding, the fix that went into the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+The specification was reviewed before any design work by readers who had no part in it and received only the requirements and the specification. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the specification and the requirements, again without running anything, gave six more cases. The tables keep each finding, the fix that went into the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
 First review
 ------------
@@ -23,7 +23,7 @@ First review
    * - R2
      - The output FIFO's pointer round trip is 4 to 6 ``vid_clk`` cycles, so a depth chosen by cell count alone (6) is below the need.
      - medium
-     - The plan derives a floor from the worst read wait and the round trip, and the floor binds before the cell count. A depth that is not a power of two uses a Gray sequence over twice the depth.
+     - The specification derives a floor from the worst read wait and the round trip, and the floor binds before the cell count. A depth that is not a power of two uses a Gray sequence over twice the depth.
      - Derivation under Output FIFO depth floor in the CLADDING-FSYNC specification, and ``workload`` at the chosen depth
    * - R3
      - A locked sender whose frames complete within the write-response spread of the pulse shows N, N, N+2, N+3, N+3.
@@ -127,7 +127,7 @@ Second review
 Review of the idle gating revision
 ----------------------------------
 
-The revision that gates the event-written register banks was reviewed in the same way, with the requirements and the revised plan only.
+The revision that gates the event-written register banks was reviewed in the same way, with the requirements and the revised specification only.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ The revision that gates the event-written register banks was reviewed in the sam
      - The parser gate opens one cycle before a waiting frame is first read and stays open while any stage holds a word or an event. The parser reads only in cycles whose edge the gate passes.
      - ``idle`` sends a short request alone after a quiet time, then a second request 0 to 15 net cycles after the first in a sweep that runs twice, so that it reaches the parser before, in and after the cycle in which the gate shuts. ``parser_tb`` offers a frame exactly in that cycle and the two after it, checks for no parser edge while idle, and enables a flow again while the gate is shut.
    * - V4
-     - The corrected size in the plan leaves out clock tree, hold and repeater cells, and the bank gates change the count again.
+     - The corrected size in the specification leaves out clock tree, hold and repeater cells, and the bank gates change the count again.
      - medium
      - The count is made again from the revised synthesis, and the tree, hold and repeater cells are listed apart once the revised netlist is placed and routed. The outline stays frozen, so utilization at the start falls below 52%.
      - Synthesis before and after in the run record "Bank gates for idle power". Placed and routed counts are not yet made.

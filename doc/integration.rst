@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-CLADDING-FSYNC is delivered as one flat hard block with its twelve SRAM macros inside. The die is 2,880.96 x 2,060.10 um and the core is inset by 9.60 um on the east and west sides and 7.56 um on the north and south sides. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid, which feeds it through six taps per rail. Its edges follow the data flow: the 10GbE MAC is on the west, the DRAM controller's AXI4 port on the east beyond a routing channel, the SDI serializers on the south, and station time and the reference pulse on the north. You place it in orientation R0, because the port budgets below assume those neighbours on those edges.
+CLADDING-FSYNC is delivered as one flat hard block with its twelve SRAM macros inside. The die is 2,880.96 x 2,060.10 um and the core is inset by 9.60 um on the east and west sides and 7.56 um on the north and south sides. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid, which feeds it through six taps per rail. Its edges follow the data flow, with the 10GbE MAC on the west, the DRAM controller's AXI4 port on the east beyond a routing channel, the SDI serializers on the south, and station time and the reference pulse on the north. You place it in orientation R0, because the port budgets below assume those neighbours on those edges.
 
 What the ports and registers do is given in the Interface specification, and the structure behind them in the CLADDING-FSYNC specification.
 
@@ -375,7 +375,7 @@ To shift, hold these inputs:
      - 25 MHz each
      - The shift mode is timed at 40 ns on every clock
 
-Each chain's scan ports are timed on its own domain's clock with 30% of the period outside the block, 12 ns in shift. The three clocks need no phase relation, since no chain crosses a domain. Only shift is timed as a mode. A capture cycle with ``scan_en`` low and ``test_mode`` high runs the functional logic with the reset synchronizers bypassed, and has no timing mode of its own. ``scripts/scan_shift.sh`` shifted a pattern through all eight chains of the release run's netlist in Icarus, as one of the own checks beside its ``signoff`` run, and every chain returned it.
+Each chain's scan ports are timed on its own domain's clock with 30% of the period outside the block, 12 ns in shift. The three clocks need no phase relation, since no chain crosses a domain. Only shift is timed as a mode. A capture cycle with ``scan_en`` low and ``test_mode`` high runs the functional logic with the reset synchronizers bypassed, and has no timing mode of its own. ``scripts/scan_shift.sh`` shifted a pattern through all eight chains of the release run's netlist in Icarus, as one of the project's own checks beside its ``signoff`` run, and every chain returned it.
 
 Memory BIST
 -----------
@@ -403,7 +403,7 @@ The memory BIST runs a March C- test of all twelve SRAMs in parallel through the
    * - 8 to 11
      - read-ahead ``u_readahead_ram[0..3]``
 
-The testbench's ``bist`` run checks this procedure. It runs the test three times: on good memories, with a coupling fault armed in the models of ``u_staging_ram[0]`` and ``u_readahead_ram[2]`` (``bist_fail`` must read 0x410, and only a descending march element finds either fault), and on good memories again. Each run must end on exactly edge 2,571. The release run's sign-off ran it on the synthesized and on the final netlist, each from three random starts and from all ones. In every run on the final netlist the three tests ended on edge 2,571, with ``bist_fail`` reading 0, 0x410 and 0. The test does not cover port A's read path of the ingress macros, which the design never uses, the byte masks, coupling between bits of one word, or retention. The specification (section "Memory BIST") gives the sequencing edge by edge.
+The testbench's ``bist`` run checks this procedure. It runs the test three times, on good memories, with a coupling fault armed in the models of ``u_staging_ram[0]`` and ``u_readahead_ram[2]``, and on good memories again. Each test must end on exactly edge 2,571 with ``bist_fail`` reading 0, 0x410 and 0 in turn, and only a descending march element finds either fault. The release run's sign-off ran the bench on the synthesized and on the final netlist, each from three random starts and from all ones, and every run on the final netlist met both conditions. The test does not cover port A's read path of the ingress macros, which the design never uses, the byte masks, coupling between bits of one word, or retention. The specification (section "Memory BIST") gives the sequencing edge by edge.
 
 Timing models
 -------------
@@ -503,4 +503,4 @@ Hand-off files
    * - ``reference/``
      - The layout record, the block's own port timing at each corner, and the clocks and loads that the check times the models with
 
-The hand-off files of the release were built by ``make signoff`` of commit f2e1e3e from a clean checkout, between 06:53 and 06:59 on 22 December, from that run's own database and GDS. ``scripts/check_handoff.sh`` passed all 92 of its checks on them in the restarted ``make signoff`` of 08:28, both in its own step and among the own checks. The timing models lay within 2.3 ps of the block's own timing at every corner (worst model minus block slack -2.1 to +2.3 ps slow, -1.9 to +2.0 ps typical, -1.9 to +2.1 ps fast, on 2,124 arcs each, tolerance 10 ps).
+The hand-off files of the release were built by ``make signoff`` of commit f2e1e3e from a clean checkout, between 06:53 and 06:59 on 22 December, from that run's own database and GDS. ``scripts/check_handoff.sh`` passed all 92 of its checks on them in the restarted ``make signoff`` of 08:28, both in its own step and among the project's own checks. The timing models lay within 2.3 ps of the block's own timing at every corner (worst model minus block slack -2.1 to +2.3 ps slow, -1.9 to +2.0 ps typical, -1.9 to +2.1 ps fast, on 2,124 arcs each, tolerance 10 ps).

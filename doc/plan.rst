@@ -1,7 +1,7 @@
 CLADDING-FSYNC specification
 ============================
 
-CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-SDI gateway. It receives eight 720p60 4:2:2 10-bit flows as SMPTE ST 2110-20 RTP packets from a 10GbE MAC, stores three frames of each flow in external DRAM through a 256-bit AXI4 port, and plays each flow out as a 20-bit raster genlocked to the station's reference frame pulse. When a sender's clock drifts against station time, a whole frame is dropped or repeated. The block is one flat design in IHP SG13G2 at 133 MHz with twelve SRAM macros, planned at about 31,000 cells, and it is signed off for static IR drop under a power-virus load. Its size as built is given under `Size as built`_.
+CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-SDI gateway. It receives eight 720p60 4:2:2 10-bit flows as SMPTE ST 2110-20 RTP packets from a 10GbE MAC, stores three frames of each flow in external DRAM through a 256-bit AXI4 port, and plays each flow out as a 20-bit raster genlocked to the station's reference frame pulse. When a sender's clock drifts against station time, a whole frame is dropped or repeated. The block is one flat design in IHP SG13G2 at 133 MHz with twelve SRAM macros, planned at about 31,000 cells (see `Size as built`_ for the count as built). Its sign-off includes static IR drop under a power-virus load.
 
 What the block shows at its ports and registers is specified in the Interface specification.
 
@@ -25,7 +25,7 @@ One flow carries 1280 x 720 x 60 x 20 bits = 1.106 Gb/s of pixel payload, so eig
 
 During active video an output consumes one pixel per ``vid_clk`` cycle, which is 0.557 pixels per core cycle. A 256-bit word holds 12.8 pixels, so a lane empties a word every 23 core cycles and a burst every 184.
 
-The parser reads the ingress FIFO at up to 128 bits per core cycle, 17.1 Gb/s, so it may stall for up to 41% of core cycles without losing ingress data.
+The parser reads the ingress FIFO at up to 128 bits per core cycle (17.1 Gb/s), which leaves it room to stall (see Throughput under Header parser and flow match).
 
 Units
 -----
@@ -85,7 +85,7 @@ Units
 Size as built
 ~~~~~~~~~~~~~
 
-The synthesis of the release run (``make signoff`` of commit f2e1e3e from a clean checkout, 22 December, run record "Release run from a clean checkout") gives 83,688 cells without the mapper's buffers, 2.7 times the planned 31,000, the same count and the same table as the 10:14 synthesis of 21 December on commit fd2102a. This RTL is the bank-gate revision with the BIST operation register, and the closure run counted the same 83,688 cells when it placed that revision (run record "Closure run with the fitted wire model"). The figures below come from ``build/fsync/reports/cells_by_unit.txt``.
+The release run (``make signoff`` of commit f2e1e3e from a clean checkout on 22 December, run record "Release run from a clean checkout") synthesizes the block to 83,688 cells without the mapper's buffers, 2.7 times the planned count. Its RTL is the bank-gate revision with the BIST operation register. The 10:14 synthesis of 21 December on commit fd2102a gave the same table, and the closure run counted the same total when it placed that revision (run record "Closure run with the fitted wire model"). The figures are taken from ``build/fsync/reports/cells_by_unit.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +158,13 @@ The synthesis of the release run (``make signoff`` of commit f2e1e3e from a clea
 
 The synthesis keeps each unit as a module of its own (``flow/synth_units.tcl`` marks the units in ``FSYNC_UNITS`` to be kept), and ``flow/synth_flat.tcl`` writes the per-module statistics before it flattens the netlist. The floorplan stage (``flow/floorplan.tcl``) then removes the mapper's buffers, since repair after placement buffers the real wires, and counts every remaining cell by the unit prefix of its instance name. A collar's cells count with ``fsync_mbist``, and cells outside any unit count with the top. The macros are not counted.
 
-The flip-flops cause most of the difference. There are 20,061 of them, and at 49.0 um2 each they take 63% of the cell area. Every unit holds far more state than the plan allowed for, and almost all of it is datapath: the aligner keeps a 256-bit partial word and its byte enables for each of the eight flows, the unpacker keeps a word and a four-pixel residue for each lane, the scheduler has a four-beat W buffer of 256-bit words, the configuration unit has a 32-word answer FIFO, and the output FIFOs hold seven pixels of 20 bits per flow. The kit has no flip-flop with an enable, so every register that holds its value also costs a multiplexer. The bank gates removed the hold multiplexers of the event-written banks and took the frozen RTL's 89,615 cells to 84,071, before the BIST operation register and its 140 flip-flops were merged (run record "Bank gates for idle power"). No function was cut and no cell was added to reach a size. ``OUT_FIFO_DEPTH`` is at its floor of 7, because no allowed depth brings the total near 31,000.
+Most of the difference is in the flip-flops. There are 20,061 of them, and at 49.0 um2 each they take 63% of the cell area. Every unit holds far more state than planned, and almost all of it is datapath. The aligner keeps a 256-bit partial word and its byte enables for each of the eight flows, and the unpacker keeps a word and a four-pixel residue for each lane. The scheduler has a four-beat W buffer of 256-bit words, the configuration unit has a 32-word answer FIFO, and the output FIFOs hold seven pixels of 20 bits per flow. The kit has no flip-flop with an enable, so every register that holds its value also costs a multiplexer. The bank gates removed the hold multiplexers of the event-written banks and took the frozen RTL's 89,615 cells to 84,071, before the BIST operation register and its 140 flip-flops were merged (run record "Bank gates for idle power"). No function was cut and no cell was added to reach a size. ``OUT_FIFO_DEPTH`` is at its floor of 7, because no allowed depth brings the total near the planned count.
 
-Repair, the clock tree and hold cells come on top of this count. The placed bank-gate revision has 107,819 cells, 20,420 of them buffers, and the routed layout of the closure run (the BIST revision, without the ECO stage) has 129,249 cells. The final layout of the release run has 125,348 placed cells, 60.8% of the core with the macros, after 107,819 at detailed placement (54.7%). Sign-off's size check reads the locked ceiling of 62,000 cells as 93,000 cells in the synthesized netlist. Before its buffers are removed, the synthesized netlist has 91,933 standard cells, so the margin is small. The size check of the release run passed (2 of 2).
+Repair, the clock tree and hold cells come on top of this count. The placed bank-gate revision has 107,819 cells, 20,420 of them buffers. The routed layout of the closure run (the BIST revision, without the ECO stage) has 129,249 cells. The release run has 107,819 cells at detailed placement and 125,348 placed cells in its final layout, at the utilizations given in the table below.
 
-The outline was fixed at RTL freeze and has not changed since:
+Sign-off's size check reads the specification's ceiling of 62,000 cells as 93,000 cells in the synthesized netlist. Before its buffers are removed, the synthesized netlist has 91,933 standard cells, so the margin is small. The size check of the release run passed (2 of 2).
+
+The outline has not changed since RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -214,29 +216,29 @@ Memories
      - ``u_staging_ram[0..3]``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 256 x 256 bits, address {flow, word[4:0]}
-     - One port on ``core_clk``; a W-burst read wins over an aligner write
+     - One port on ``core_clk``. A W-burst read wins over an aligner write.
    * - Read-ahead
      - ``u_readahead_ram[0..3]``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 256 x 256 bits, address {flow, word[4:0]}
-     - One port on ``core_clk``; an unpacker read wins over an R-beat write
+     - One port on ``core_clk``. An unpacker read wins over an R-beat write.
 
-Every SRAM sits behind a wrapper (``fsync_sram_1p``, ``fsync_sram_2p``). The macro's clock-to-output is 5.15 to 5.45 ns at the slow corner and its output pins accept at most 64 fF, so the wrapper captures DOUT in a flip-flop placed at the macro edge, with no logic in between. A read therefore returns its data two cycles after the address is driven. In BIST mode the wrapper also registers the operation from the sequencer beside the macro, so each BIST operation reaches the macro one ``clk_bist`` cycle after the sequencer issues it. ``A_DLY`` and ``B_DLY`` are tied high, and the byte masks are tied to ones because every write is a whole word. MEN is asserted only on an access, because an access costs 50 to 73 pJ.
+Every SRAM sits behind a wrapper (``fsync_sram_1p``, ``fsync_sram_2p``), whose pins and timing are given under Wrappers. The macro's clock-to-output is 5.15 to 5.45 ns at the slow corner and its output pins accept at most 64 fF, so the wrapper captures DOUT in a flip-flop at the macro edge with no logic in between. A read therefore returns its data two cycles after the address is driven. The byte masks are tied to ones because every write is a whole word.
 
 Ingress FIFO size
 ~~~~~~~~~~~~~~~~~
 
-A typical video packet carries 1,200 payload bytes behind 62 bytes of headers (14 Ethernet, 20 IPv4, 8 UDP, 12 RTP, 2 extended sequence number and 6 for one SRD). It takes 79 words of 16 bytes plus its length word, so the 256-word FIFO holds 3.2 such packets. At the full eight-flow load the FIFO fills at 8.85 Gb/s of payload plus headers and drains at up to 17.1 Gb/s, so it stays near one packet deep unless the aligner stalls the parser for long.
+A typical video packet carries 1,200 payload bytes behind 62 bytes of headers (14 Ethernet, 20 IPv4, 8 UDP, 12 RTP, 2 extended sequence number and 6 for one SRD). It takes 79 words of 16 bytes plus its length word, so the 256-word FIFO holds 3.2 such packets. At the full eight-flow load the parser drains the FIFO faster than the MAC fills it, so the FIFO stays near one packet deep unless the aligner stalls the parser for long.
 
 Staging and read-ahead size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each flow owns 32 words of staging, four bursts. A flow fills one burst every 247 cycles, so a burst that is ready waits at most three burst times (741 cycles) before the aligner needs its slot again. The 16-way grant is round robin and each burst occupies the staging port for eight cycles, so the worst wait for a write grant is 15 grants, well inside that margin. Read-ahead also holds four bursts per flow, 736 cycles of a lane's active video.
+Each flow owns 32 words of staging, four bursts. A burst that is ready can therefore wait three burst times (741 cycles) before the aligner needs its slot again. The 16-way grant is round robin and each burst occupies the staging port for eight cycles, so the worst wait for a write grant is 15 grants, well inside that margin. Read-ahead also holds four bursts per flow, 736 cycles of a lane's active video.
 
 Grant to first write beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first write beat must leave the east edge within five core cycles of the grant. The write path has no transport register:
+The first write beat must leave the east edge within five core cycles of the grant. The write path has no transport register, and the first beat moves as follows.
 
 .. list-table::
    :header-rows: 1
@@ -283,14 +285,22 @@ Clocks
      - 1.2 ns
      - 0.05 ns
 
-The three clocks are asynchronous to each other. The crossings are the ingress FIFO (a Gray-coded count of whole frames from net to core, and the Gray read pointer back), the configuration answer FIFO (core to net, whole answers only), the eight output FIFOs (core to vid), the reference pulse (core to vid, toggle synchronizer), the raster settings and per-flow blanking (core to vid, quasi-static), the reset-status signals between the domains that share a FIFO, and the three reset synchronizers. Every crossing goes through the synchronizer wrapper ``fsync_sync``.
+The three clocks are asynchronous to each other. Every crossing goes through the synchronizer wrapper ``fsync_sync``. The crossings are:
+
+* the ingress FIFO (a Gray-coded count of whole frames from net to core, and the Gray read pointer back)
+* the configuration answer FIFO (core to net, whole answers only)
+* the eight output FIFOs (core to vid)
+* the reference pulse (core to vid, toggle synchronizer)
+* the raster settings and per-flow blanking (core to vid, quasi-static)
+* the reset-status signals between the domains that share a FIFO
+* the three reset synchronizers
 
 Clock gating
 ~~~~~~~~~~~~
 
-Flop clocking dominates a media datapath's power (Usami et al., Automated Low-power Technique Exploiting Multiple Supply Voltages Applied to a Media Processor, section 5, where flip-flops take the largest share of a module's power), so ``core_clk`` is gated near its root. The root splits into eight per-flow gates (aligner context, DPLL state, pointer state, unpacker lane and output FIFO write side), one shared-datapath gate that is open while any flow is active or draining, one BIST gate, one parser gate, and an ungated branch. The ungated branch carries the configuration control, the ingress read side, reference timing, the DPLL sequencer and flags, the flow state machine and the gate enables. ``vid_clk`` has eight per-flow gates.
+Flop clocking dominates a media datapath's power (Usami et al., Automated Low-power Technique Exploiting Multiple Supply Voltages Applied to a Media Processor, section 5, where flip-flops take the largest share of a module's power), so ``core_clk`` is gated near its root. The root splits into eight per-flow gates (aligner context, DPLL state, pointer state, unpacker lane and output FIFO write side), one shared-datapath gate that is open while any flow is active or draining, one BIST gate, one parser gate, and an ungated branch. The ungated branch carries the configuration control, the ingress read side, the reference timing counters, the DPLL sequencer and flags, the flow state machine, the output FIFO write pointers and raster settings, the BIST control and the gate enables. ``vid_clk`` has eight per-flow gates.
 
-Below the root, every register bank that is written only on an event has a bank gate of its own, so it is clocked only in the cycle of its write and needs no hold multiplexer. The kit has no flip-flop with an enable, so a held register would otherwise be a flip-flop and a multiplexer.
+Below the root, every register bank that is written only on an event has a bank gate of its own. It is clocked only in the cycle of its write and needs no hold multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +336,11 @@ Below the root, every register bank that is written only on an event has a bank 
      - 40
      - the write of that register, below the flow's gate
 
-Every gate is an sg13g2_slgcp_1 behind the wrapper ``fsync_clock_gate``, with its scan enable on ``scan_en``, so every gate passes the clock in ``shift``. A root gate registers its enable in a flip-flop on the ungated branch, placed beside the gate, because the gate sees the clock much earlier than the leaves do and a distant enable register would lose that difference. A gated edge therefore appears two root edges after the enable is first high. A bank gate takes its write enable in the same cycle as the data, without a register, because a registered enable would pass the edge one cycle late and load the next cycle's data. Its enable is timed by the gate's own setup and hold arcs (``clock_gating_integrated_cell`` in the Liberty), which the timer reports as clock-gating checks against the gate's clock pin. No generated clock is declared on any gate output, since the clocks propagate through the gates.
+Every gate is an sg13g2_slgcp_1 behind the wrapper ``fsync_clock_gate``, with its scan enable on ``scan_en``, so every gate passes the clock in ``shift``. A root gate registers its enable in a flip-flop on the ungated branch, placed beside the gate, because the gate sees the clock much earlier than the leaves do and a distant enable register would lose that difference. A gated edge therefore appears two root edges after the enable is first high. A bank gate takes its write enable in the same cycle as the data, without a register, because a registered enable would pass the edge one cycle late and load the next cycle's data. The enable is timed by the gate's setup and hold arcs (``clock_gating_integrated_cell`` in the Liberty, see Clocks under Constraints).
 
-The parser gate opens one cycle before the first read of a waiting frame and stays open while any parser stage holds a word or an event. Its enable is ``fifo_valid`` or any state of the parser other than waiting for a length word, a valid output word, or a pending timestamp, drop, packet or sequence event. The parser reads the ingress FIFO only in a cycle whose edge the gate passes, so a frame that arrives in the cycle in which the gate shuts is read from the second edge after it. Each flow's sequence state is cleared on the ungated branch, because a flow can be disabled and enabled again while the parser gate is shut.
+The parser gate opens one cycle before the first read of a waiting frame and stays open while any parser stage holds a word or an event (the enable is listed under Clock gate in Header parser and flow match). The parser reads the ingress FIFO only in a cycle whose edge the gate passes, so a frame that arrives in the cycle in which the gate shuts is read from the second edge after it. Each flow's sequence state is cleared on the ungated branch, because a flow can be disabled and enabled again while the parser gate is shut.
 
-Idle, as the requirements define it, has every flow disabled while reference timing runs and configuration packets are exchanged. The flow, shared and parser gates are then shut except while a configuration packet passes, and the bank gates open only for the writes that the packet causes. The flip-flops left on the ungated branch are the configuration control, the ingress read side, the reference timing counters, the DPLL sequencer and flags, the flow state machine, the output FIFO write pointers and raster settings, the BIST control and the gate enables.
+In idle every flow is disabled while reference timing runs and configuration packets are exchanged. The flow, shared and parser gates are then shut except while a configuration packet passes, and the bank gates open only for the writes that the packet causes. Only the ungated branch is clocked throughout.
 
 Modes
 -----
@@ -346,12 +356,10 @@ Modes
      - All three at their functional periods
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1, ``bist_mode`` 0
-     - All three at 40 ns; every flip-flop is on a chain
+     - All three at 40 ns, with every flip-flop on a chain
    * - ``bist``
      - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
-     - ``core_clk`` drives every SRAM through its BIST clock pin; ``net_clk`` and ``vid_clk`` as in ``func``
-
-Scan uses eight chains, each within one clock domain, so no lockup latch is needed. Chains are stitched after placement by location, and no chain ends on the first stage of a synchronizer.
+     - ``core_clk`` drives every SRAM through its BIST clock pin. ``net_clk`` and ``vid_clk`` run as in ``func``.
 
 Port budgets
 ------------
@@ -380,17 +388,17 @@ Port budgets
      - 3.0 ns in on ``core_clk``
      - 4.3 ns
 
-Budgets count from the mean clock arrival at the block's registers. Every input and output of the east and north edges goes to or comes from a flip-flop at the port with at most one gate between. Every input is driven by sg13g2_buf_4. Outputs see 10 fF, and the ``mem_`` and ``vout_`` outputs 20 fF because they cross a routing channel.
+Budgets count from the mean clock arrival at the block's registers. Every input and output of the east and north edges goes to or comes from a flip-flop at the port with at most one gate between. The driving cell and loads are given under Port budgets in Constraints.
 
 Power targets
 -------------
 
-The requirement is a static drop of at most 2% of the 1.2 V supply (24 mV) on each rail at 1.25 times the power-virus power. Drop scales linearly with current, so sign-off holds the drop at the virus power to 1.6% (19.2 mV). Idle standard-cell power must stay at or below 15% of the sustained workload's standard-cell power.
+The static drop on each rail must stay at or below 2% of the 1.2 V supply (24 mV) at 1.25 times the power-virus power. Drop scales linearly with current, so sign-off holds the drop at the virus power to 1.6% (19.2 mV). Idle standard-cell power must stay at or below 15% of the sustained workload's standard-cell power.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit b093276, the last commit that changed ``rtl/`` or ``design.json``, with the outline of the first routed run: die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um (5,852,242 um2). The clock tree, the first routed run and its whole sign-off run gave no report line that needs an RTL change. The load on the SRAM ``DOUT`` pins, which also drive the BIST comparison, may need one, and it stands among the open items. A later RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason. The bank gates and the parser gate (commits 8ef7ea2 and b30b469) are such a change, made because the power check of the routed block measured idle at 24.3% of the workload's standard-cell power against 15% (run record "Wider grid, smaller clock tree and the routed ECO"). The BIST operation register in each SRAM wrapper (commit 09c43bd) is another, made because sign-off's electrical check of the routed block measured up to 3.557 ns of slew at the SRAM BIST address pins, driven by one sequencer over up to 2 mm (same run record). The floorplan script holds the frozen outline, 5,962 sites by 541 rows of core, whatever the cell area.
+The RTL is frozen at commit b093276, the last commit that changed ``rtl/`` or ``design.json``, with the outline of the first routed run (die and core as in the outline table under `Size as built`_). The clock tree, the first routed run and its whole sign-off run gave no report line that needs an RTL change. The load on the SRAM ``DOUT`` pins, which also drive the BIST comparison, may still need one. A later RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason. The bank gates and the parser gate (commits 8ef7ea2 and b30b469) are such a change, made because the power check of the routed block measured idle at 24.3% of the workload's standard-cell power against 15% (run record "Wider grid, smaller clock tree and the routed ECO"). The BIST operation register in each SRAM wrapper (commit 09c43bd) is another. It was made because sign-off's electrical check of the routed block found the SRAM BIST pins, driven by one sequencer over up to 2 mm, over the slew limit (same run record, figures under Memory BIST). The floorplan script holds the frozen outline whatever the cell area.
 
 .. include:: plan/wrappers.rst
 .. include:: plan/ingress.rst

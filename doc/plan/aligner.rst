@@ -6,7 +6,13 @@ The aligner (``fsync_aligner``) places each flow's payload bytes into 256-bit wo
 Frame layout
 ~~~~~~~~~~~~
 
-An SRD segment starts at frame byte ``row * 3200 + offset * 5 / 2`` and its bytes follow in stream order. Because a row is exactly 100 words, the byte within a word depends only on the pixel offset. Word w of the frame belongs to burst w / 8, and the burst's staging slot is its index modulo 4, so word w of flow f is staged at address {f, (w / 8) mod 4, w mod 8}. The frame's last word is ``FRAME_LINES`` x 100 - 1. The aligner relies on the parser for segments inside the frame: row below ``FRAME_LINES``, even offset, data inside the row, a first chunk of each packet that starts a segment, and 1 to 16 bytes per chunk. Assertions check each of these at the ``pay`` port.
+An SRD segment starts at frame byte ``row * 3200 + offset * 5 / 2`` and its bytes follow in stream order. Because a row is exactly 100 words, the byte within a word depends only on the pixel offset. Word w of the frame belongs to burst w / 8, and the burst's staging slot is its index modulo 4, so word w of flow f is staged at address {f, (w / 8) mod 4, w mod 8}. The frame's last word is ``FRAME_LINES`` x 100 - 1. The aligner relies on the parser for segments inside the frame, and assertions check each of these conditions at the ``pay`` port:
+
+* a row below ``FRAME_LINES``
+* an even offset
+* data inside the row
+* a first chunk of each packet that starts a segment
+* 1 to 16 bytes per chunk
 
 Pipeline
 ~~~~~~~~
@@ -110,4 +116,4 @@ Parser stall
 Size and timing
 ~~~~~~~~~~~~~~~
 
-A quick synthesis (Yosys, generic ABC mapping to the slow library) gives about 16,500 cells and 311,000 um2, with 3,760 flip-flops. The eight partial words with their byte enables and read multiplexer are about half of it (8,000 cells), the flow contexts about 1,700 cells and the input buffer about 800. As an estimate from a unit-level placement at 50% density with buffering and gate sizing (not the block flow), it met a 6.9 ns clock. The longest path is the P stage's loop through the flow state: segment position compare, burst and slot checks, and the state multiplexer. The position compare splits into a word compare and a 5-bit byte offset compare, so the start offset, which also drives the rotation, meets only the short one. The head's timestamp compare follows the head beat's own flow, never the abort selection, so ``flow_accept`` reaches only the P decision and the abort choice.
+A quick synthesis (Yosys, generic ABC mapping to the slow library) gives about 16,500 cells and 311,000 um2, with 3,760 flip-flops. The eight partial words with their byte enables and read multiplexer are about half of it (8,000 cells), the flow contexts about 1,700 cells and the input buffer about 800. As an estimate from a unit-level placement at 50% density with buffering and gate sizing (not the block flow), it met a 6.9 ns clock. The longest path is the P stage's loop through the flow state, which passes the segment position compare, the burst and slot checks and the state multiplexer. The position compare splits into a word compare and a 5-bit byte offset compare, so the start offset, which also drives the rotation, meets only the short one. The head's timestamp compare follows the head beat's own flow, never the abort selection, so ``flow_accept`` reaches only the P decision and the abort choice.

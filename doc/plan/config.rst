@@ -44,7 +44,7 @@ The write data is taken in ``DATA``, and the write strobe, data and selects are 
 Answer FIFO
 ~~~~~~~~~~~
 
-The answer FIFO holds 32 words of 33 bits: the answer word in wire byte order (the word's most significant byte in bits [7:0]) and its ``tlast``. Each entry has a bank gate, opened by an answer write whose pointer selects the entry, so consecutive answer words (the three header words are written on consecutive cycles) each load on the edge that ends their own cycle. The core side writes behind a private write pointer and publishes a whole answer by advancing a 4-bit Gray count of answers, which crosses to ``net_clk`` through ``fsync_sync``. A stopped request moves the write pointer back to the last published answer. The net side's 6-bit read pointer crosses back in Gray code for the room check, used one register after its synchronizer as in the ingress port.
+The answer FIFO holds 32 words of 33 bits, each an answer word in wire byte order (the word's most significant byte in bits [7:0]) with its ``tlast``. Each entry has a bank gate, opened by an answer write whose pointer selects the entry, so consecutive answer words (the three header words are written on consecutive cycles) each load on the edge that ends their own cycle. The core side writes behind a private write pointer and publishes a whole answer by advancing a 4-bit Gray count of answers, which crosses to ``net_clk`` through ``fsync_sync``. A stopped request moves the write pointer back to the last published answer. The net side's 6-bit read pointer crosses back in Gray code for the room check, used one register after its synchronizer as in the ingress port.
 
 The net side starts an answer when the count shows one it has not taken, and loads a word into the ``cfg_axis`` output register whenever the register is empty or its word is being taken. Every word of a started answer is already in the FIFO, so ``cfg_axis_tvalid`` stays high from the first word to ``tlast``. ``cfg_axis_tdata``, ``tlast`` and ``tvalid`` come from ``net_clk`` flip-flops at the west edge, and ``tkeep`` is constant.
 

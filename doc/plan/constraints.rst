@@ -22,9 +22,9 @@ Clocks and case analysis come first, so that the mean clock arrival that the por
 Clocks
 ~~~~~~
 
-Each clock is created on its own port. Setup uncertainty is 3% of the period and hold uncertainty is 50 ps. Every cell and net delay is derated by 5% early and late for on-chip variation. In ``shift`` all three clocks run at 40 ns with 1.2 ns of setup uncertainty.
+Each clock is created on its own port. Setup uncertainty is 3% of the period and hold uncertainty is 50 ps (the values are listed under Clocks at the start of the specification). Every cell and net delay is derated by 5% early and late for on-chip variation. In ``shift`` all three clocks run at 40 ns.
 
-The clocks propagate through the clock gates, so no generated clock is declared on a gate output. The enable pin of every sg13g2_slgcp_1 carries the latch's setup and hold arcs (the Liberty marks the cell as an integrated clock gate), and the timer reports each one as a clock-gating check against the gate's clock pin. This is what times a bank gate's enable, which arrives in the cycle of its write. In an OpenSTA run on the synthesized netlist of commit b30b469 (run record "Bank gates for idle power"), with ideal clocks in ``func`` at the slow corner, every one of the 168 gate enables had a checked path. The worst bank gate had 3.17 ns of setup slack (a DPLL phase write), and the worst hold slack of any gate enable was 0.25 ns (the root gates).
+The clocks propagate through the clock gates, so no generated clock is declared on a gate output. The enable pin of every sg13g2_slgcp_1 carries the latch's setup and hold arcs (the Liberty marks the cell as an integrated clock gate), and the timer reports each one as a clock-gating check against the gate's clock pin. These checks time a bank gate's enable, which arrives in the cycle of its write. In an OpenSTA run on the synthesized netlist of commit b30b469 (run record "Bank gates for idle power"), with ideal clocks in ``func`` at the slow corner, every one of the 168 gate enables had a checked path. The worst bank gate had 3.17 ns of setup slack (a DPLL phase write), and the worst hold slack of any gate enable was 0.25 ns (the root gates).
 
 Case analysis
 ~~~~~~~~~~~~~
@@ -54,7 +54,7 @@ In ``shift`` the reset synchronizers are bypassed, so the tester owns every rese
 Port budgets
 ~~~~~~~~~~~~
 
-Every input is driven by sg13g2_buf_4 and every output is loaded with 10 fF, the ``mem_`` and ``vout_`` outputs with 20 fF. Delays count from the mean clock arrival at the block's registers (``at_mean_arrival``), so they stay correct once the clock tree exists. Every minimum delay is 0 ns.
+Every input is driven by sg13g2_buf_4. Every output is loaded with 10 fF, except the ``mem_`` and ``vout_`` outputs, which cross a routing channel and are loaded with 20 fF. Delays count from the mean clock arrival at the block's registers (``at_mean_arrival``), so they stay correct once the clock tree exists. Every minimum delay is 0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ The test and BIST pins are budgeted as follows.
 Scan chains
 ~~~~~~~~~~~
 
-The flow stitches eight chains after global placement, each within one clock domain, so no lockup latch is needed. The split follows the flop counts:
+The flow stitches eight chains after global placement by location, each within one clock domain, so no lockup latch is needed. The split follows the flop counts.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ Within a domain the flops are ordered in a serpentine through 40 um strips from 
 Exceptions
 ~~~~~~~~~~
 
-Every exception has its reason written above it in the SDC. They are the following.
+Every exception has its reason written above it in the SDC.
 
 .. list-table::
    :header-rows: 1

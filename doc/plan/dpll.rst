@@ -1,7 +1,7 @@
 Reference timing and DPLL
 -------------------------
 
-``fsync_dpll`` turns the station's PTP time and reference pulse into the block's time base, and tracks every flow against it in one time-shared filter. For each flow it gives two estimates: the frequency of the sender's frames against the station's, from the RTP timestamps, and the phase of the flow's frame completions against the reference pulse, which the frame pointer manager uses to decide drops and repeats. The RTP timestamp gives a frame's sampling time, not the time its last write completes, so the phase is measured from the completions and never from the timestamps.
+``fsync_dpll`` turns the station's PTP time and reference pulse into the block's time base, and tracks every flow against it in one time-shared filter. For each flow it estimates the frequency of the sender's frames against the station's, from the RTP timestamps, and the phase of the flow's frame completions against the reference pulse, which the frame pointer manager uses to decide drops and repeats. The RTP timestamp gives a frame's sampling time, not the time its last write completes, so the phase is measured from the completions and never from the timestamps.
 
 Reference timing
 ~~~~~~~~~~~~~~~~
@@ -15,8 +15,8 @@ Events
 
 Two kinds of event reach the filter:
 
-* A frame change: an ``rtp_valid`` whose low 12 timestamp bits differ from the flow's previous packet. The unit stores the low 12 bits per flow, and queues the flow, the tick difference and the station time in a two-entry queue. A frame change that finds the queue full is dropped, which costs that flow one frequency sample.
-* A frame completion: ``frame_complete_valid`` stores the station time in the flow's completion register and sets its pending flag. A later completion of the same flow before the filter takes it replaces it, so the filter always sees the newest frame.
+* A frame change is an ``rtp_valid`` whose low 12 timestamp bits differ from the flow's previous packet. The unit stores the low 12 bits per flow, and queues the flow, the tick difference and the station time in a two-entry queue. A frame change that finds the queue full is dropped, which costs that flow one frequency sample.
+* At a frame completion, ``frame_complete_valid`` stores the station time in the flow's completion register and sets its pending flag. A later completion of the same flow before the filter takes it replaces it, so the filter always sees the newest frame.
 
 Both are time-stamped in the cycle they arrive, so the time they wait does not change the result. The filter takes a queued frame change first, else the lowest pending flow. A frame change takes 37 cycles, a completion 23. Video packets arrive at most one per 80 core cycles, and a frame change waits at most for one completion, so the queue never fills in operation.
 
@@ -68,10 +68,10 @@ Outputs
      - Unit and meaning
    * - ``dpll_phase[f]``
      - 25
-     - ns, from 0 to P - 1: filtered age of the flow's newest completion at the reference pulse that follows it
+     - ns, from 0 to P - 1. Filtered age of the flow's newest completion at the reference pulse that follows it.
    * - ``dpll_frequency[f]``
      - 32
-     - signed, 1/128 ns of phase drift per frame: how much shorter the sender's frame is than the station's. At 60 frames/s, 1 ppm is 16.7 ns per frame or 2,133 LSB, and a sender 100 ppm fast reads about +213,000
+     - Signed, in 1/128 ns of phase drift per frame. It gives how much shorter the sender's frame is than the station's. At 60 frames/s, 1 ppm is 16.7 ns per frame or 2,133 LSB, and a sender 100 ppm fast reads about +213,000.
    * - ``dpll_locked[f]``
      - 1
      - phase estimate settled

@@ -215,11 +215,22 @@ Every Metal5 strap of the core grid is centred on a rail of its own net, VDD on 
 
 The first grid joined the rails to the straps only under each TopMetal1 strap, with 8 um TopMetal1 straps. The rails west of the first strap pair then ran 225 um from their only join, and the whole sign-off run of that layout measured 3.0% of static drop on each rail against 1.6% (run record "First routed block and whole sign-off run"). An analysis of both grids on the same placed database (OpenROAD's ``analyze_power_grid`` at the slow corner, with the placed cells' estimated power and the supply taps as sources) gave a worst VDD drop of 86.9 mV with the first grid, 35.8 mV with Metal4 joins every 120 um and 20 um TopMetal1 straps, and 24.1 mV with the joins every 60 um. The mean drop fell from 20.3 to 10.3 mV. The grid has the last of these.
 
-The supply pins are the chip grid's six taps per rail: TopMetal1 landings of 20 x 20 um on the north and south edges, on the strap pairs centred at one sixth, one half and five sixths of the die width, with VDD 30 um west of VSS. A strap pair every twelfth of the width puts pairs exactly at those three places. ``check_power_grid`` must find every supply shape connected, and the script fails otherwise.
+The supply pins are the chip grid's six taps per rail. They are TopMetal1 landings of 20 x 20 um on the north and south edges, on the strap pairs centred at one sixth, one half and five sixths of the die width, with VDD 30 um west of VSS. A strap pair every twelfth of the width puts pairs exactly at those three places. ``check_power_grid`` must find every supply shape connected, and the script fails otherwise.
 
 Checks
 ~~~~~~
 
 ``make ci-flow`` runs the flow through global placement, reads each mode's constraints on the placed database and fails on an unconstrained endpoint, on an object pattern or exception that matches nothing, on a macro that is not fixed, outside the core, off the grid, overlapping or in another orientation than R0 or MX, and on an unconnected supply pin or grid.
 
-``scripts/check_floorplan.sh`` holds the database that placement starts from and the placed database to the targets above: aspect ratio and 52% starting utilization, every flop a scan flop, macro groups, rows, orientations and channels, halos free of cells, soft blockages, pin edges and layers, supply taps, nothing on TopMetal2 and no flow script routing above TopMetal1, each band's density at most 65%, and the eight scan chains, each from its ``scan_in`` to its ``scan_out`` through flops of one clock domain and never ending on a synchronizer's first stage. Before the chains are stitched it lists them as pending and does not pass them.
+``scripts/check_floorplan.sh`` holds the database that placement starts from, and the placed database, to these targets:
+
+* aspect ratio and 52% starting utilization
+* every flop a scan flop
+* macro groups, rows, orientations and channels
+* halos free of cells, and the soft blockages
+* pin edges and layers, and the supply taps
+* nothing on TopMetal2, and no flow script routing above TopMetal1
+* each band's density at most 65%
+* the eight scan chains, each from its ``scan_in`` to its ``scan_out`` through flops of one clock domain and never ending on a synchronizer's first stage
+
+Before the chains are stitched it lists them as pending and does not pass them.

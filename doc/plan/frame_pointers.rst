@@ -99,7 +99,7 @@ Ages are kept in ns because the guard is a hard bound. Stamps in units of 1,024 
    * - Distance
      - The distance a - φ in units of 1,024 ns. Whether the newest Waiting frame is younger than G, from a in ns. Before lock, a against G and G + W replaces φ and the distance is 0.
    * - Rule
-     - late from a - φ against P/2 and 3P/2, the offset, and the command: the rank of the Waiting frame to take (0 oldest, 1 the one after) or a repeat
+     - late from a - φ against P/2 and 3P/2, the offset, and the command, which is either the rank of the Waiting frame to take (0 oldest, 1 the one after) or a repeat
    * - Apply
      - The flow restarts its lane if its reads are unfinished. Otherwise it takes the Waiting frame of that rank, frees the older Waiting frames and the Shown one, and counts the drops, or it shows the Shown frame again and counts a repeat.
    
@@ -138,7 +138,7 @@ Assertions check that a write response finds a Writing buffer, that at most one 
 Size
 ~~~~
 
-A quick synthesis (Yosys, ABC mapping to the slow library, no sizing) gives 6,485 cells and 114,100 um2, with 1,253 flip-flops: 824 in the flow states (384 of them counters, 40 counter steps and 256 completion stamps), 90 in the flow state machines with their output and gate enable flip-flops, 10 in the write response register and about 330 in the pulse timing and decision pipeline. Stamps and ages in ns cost about 560 cells and 126 flip-flops over stamps in units of 1,024 ns. The counters' incrementers take about 950 cells and the eight copies of the buffer choice logic most of the rest. This is well above the 1,500 cells planned. Sharing one copy of the choice logic for frame starts, one for write responses and one for decisions, with the flow's state multiplexed in, would save an estimated 1,000 cells, since each event comes at most once per cycle.
+A quick synthesis (Yosys, ABC mapping to the slow library, no sizing) gives 6,485 cells and 114,100 um2, with 1,253 flip-flops. Of these, 824 are in the flow states (384 of them counters, 40 counter steps and 256 completion stamps), 90 in the flow state machines with their output and gate enable flip-flops, 10 in the write response register and about 330 in the pulse timing and decision pipeline. Stamps and ages in ns cost about 560 cells and 126 flip-flops over stamps in units of 1,024 ns. The counters' incrementers take about 950 cells and the eight copies of the buffer choice logic most of the rest. This is well above the 1,500 cells planned. Sharing one copy of the choice logic for frame starts, one for write responses and one for decisions, with the flow's state multiplexed in, would save an estimated 1,000 cells, since each event comes at most once per cycle.
 
 Unit testbench
 ~~~~~~~~~~~~~~
@@ -154,7 +154,7 @@ It checks at every answer and frame start that no frame goes into the buffer bei
      - Required
    * - Enable and drain
      - Accept at least three cycles after the gate opens, a drain held by an outstanding write, an enable during the drain that waits, the gate closed two cycles after the drain, and the shared gate closed with every flow idle
-   * - Steady senders: mid frame, at the pulse, at G, at G + W, with completion jitter of ±6 and phase wander of ±15 cycles
+   * - Steady senders mid frame, at the pulse, at G and at G + W, with completion jitter of ±6 and phase wander of ±15 cycles
      - No decision mid frame, at most one drop or repeat at the edges, and no pulse without a frame
    * - Fast and slow senders (3 cycles per frame)
      - Only drops, or only repeats, at most two in 80 frames

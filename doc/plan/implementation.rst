@@ -69,9 +69,11 @@ ECO on the routed block
 
 The stage runs in three rounds, each a flow stage of its own that starts from the database of the round before: the first on the detailed route (``12_eco1``), the second on the first round's route (``12_eco2``) and the third on the second round's route (``12_eco``). A round's repair sees its own new nets (hold buffers, SRAM clock taps and their repeaters) only as estimates, so its route can read worse than its repair: on the release run's first-round database, the second round's repair view read setup +0.001 ns and hold +0.08 ns, and the extraction of its route -0.083 ns and -0.002 ns (run record "Routed second round with the SRAM clock taps"). The next round repairs what is left on the extracted wires.
 
-On these parasitics each round removes the filler cells and repairs slew and load with 10% margin (20% for load in the last round, since sign-off's extraction read 303.9 fF on a net against a limit of 300 fF where the stage's own extraction and a 10% margin found no miss), then setup with 0.05 ns of margin, then hold with 0.05 ns (0.08 ns from the second round on). Every cell that it adds or resizes answers a miss that the resizer reports. Only new and resized cells are legalized, and every other cell is locked in place.
+On these parasitics each round removes the filler cells, sizes up the clock buffers whose edge is over 0.12 ns at the slow corner, clocks early capture leaves later (see "Last step"), and repairs slew and load with 10% margin (20% for load in the last round, since sign-off's extraction read 303.9 fF on a net against a limit of 300 fF where the stage's own extraction and a 10% margin found no miss), then setup with 0.05 ns of margin, then hold with 0.05 ns (0.08 ns from the second round on). Every cell that it adds or resizes answers a miss that the resizer reports. Only new and resized cells are legalized, and every other cell is locked in place.
 
 Before the repair, each SRAM clock pin that leads its input registers by less than 0.3 ns is hung again on the ungated tree net whose driver is nearest in time to a 0.5 ns lead, among nets with fewer than eight sinks within 400 um. Where that still leaves the pin less than 0.3 ns ahead, the pin gets a tap buffer of its own, placed 22 um beyond the macro edge nearest the pin (outside the 20 um halo) and fed from an earlier net of the same ungated tree. A repeater beside that net's driver drives the feed wire, so that the net's other sinks keep their arrival. Of the five nets that a rough wire cost ranks nearest the target, the one that brings the pin nearest the 0.5 ns lead while delaying the net's other sinks least is kept, and the tap's size is then picked by its timing with its nets estimated as placed. The stage logs every pin that it moves and every tap that it adds.
+
+A clock buffer is sized up only where the larger cell fits on its own spot, in the room that the removed filler cells leave to its right, and it stays locked during legalization. When legalization moved sized-up buffers instead, the incremental global route laid their nets anew among the round's other changed nets, and on the first round of the run of 6449169 every one of the 27 clock nets that came back detoured (up to 2,380 um of wire between pins 428 um apart) had such a driver (run record "Clock buffers sized up in place"). After the global route, the round logs every clock net whose guides span more than twice its pins' box. In ECO routes, clock nets between buffers keep to Metal4 and up.
 
 Global routing runs in increments from before the repair, so that it follows every net that the repair changes. The wires of each net whose pins changed, or whose cells moved or were resized, then come off, and the changed nets are routed globally. From the second round on, diodes are then inserted wherever the global routes of the changed nets, or the wires of the others, break the antenna ratio with a margin of 40, so that one detailed route lays the changed nets and the diodes together while every other wire stays. Where ``check_antennas`` still finds a net over the ratio on the new wires, diodes are inserted and the router runs once more, up to three times, since a diode's route moves its neighbours' wires. This repair after the route cannot be left out, because the global routes of some long nets read a tenth of the ratio that their detailed wires reach. The last round ends with filler cells, writes the database, and then extracts the wires again and reports the slack on them. The database is written first because extraction drops the router's patch wires. When it was written after extraction, an earlier layout of this stage broke the minimum-area rule 18,904 times in sign-off's routing check (run record "Wider grid, smaller clock tree and the routed ECO").
 
@@ -82,9 +84,9 @@ The router cannot read back wires that an extraction has rewritten. Extraction r
 Last step: detoured clock nets, early capture leaves and SRAM pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/eco_last.tcl`` (stage ``12_eco_last``) works on the extraction of the third round's route and makes three kinds of edit that the rounds' repair does not.
+``flow/eco_last.tcl`` (stage ``12_eco_last``) works on the extraction of the third round's route. It routes again detoured clock nets, clocks early capture leaves later, and buffers SRAM pins near their limits. The leaf step also runs in every round, before the repair.
 
-A round that resizes a clock buffer lets legalization move it and routes its nets again among the finished wires. On the first round's route of the run of 22 December in the evening (run record "Leaf clocks and detoured clock nets"), ``clksink_net_146556636``, a 420 um net between two sink buffers that the detailed route had laid on Metal4 and Metal5 with 52 points, came back on Metal2 and Metal3 with 360 points and 0.487 pF. The buffer that it drives switched 1.0 ns after its driver, and the worst setup path of that route (-0.973 ns, TNS -1,034 ns) was launched 1.2 ns late through it. The step takes the wires off every clock net whose wire delay to some load is over 0.1 ns plus 0.1 ns per millimetre of its pins' spread, so that the router lays it again.
+Before clock buffers were sized up in place, a round let legalization move a resized clock buffer and routed its nets again among the finished wires. On the first round's route of the run of 22 December in the evening (run record "Leaf clocks and detoured clock nets"), ``clksink_net_146556636``, a 420 um net between two sink buffers that the detailed route had laid on Metal4 and Metal5 with 52 points, came back on Metal2 and Metal3 with 360 points and 0.487 pF. The buffer that it drives switched 1.0 ns after its driver, and the worst setup path of that route (-0.973 ns, TNS -1,034 ns) was launched 1.2 ns late through it. The step, and every round, takes the wires off each clock net whose wire delay to some load is over 0.1 ns plus 0.1 ns per millimetre of its pins' spread. Note that this alone does not shorten such a net: the incremental global router keeps the route of a net whose pins stay in their grid cells, and the detailed router follows it again (run record "Clock buffers sized up in place").
 
 Most setup misses after the rounds end on registers whose leaf clock arrives early within their branch (``u_aligner.g_partial`` and ``u_video_out`` FIFO storage leaves of the flow branches at about 4.1 ns, against 5.2 to 5.8 ns at the launching registers of the shared branch). For each leaf net that clocks registers with a setup miss at D, the step puts a chain of two-drive buffers ahead of the leaf's driver (or, where the leaf net also feeds other cells, a four-drive buffer for its registers alone), one buffer at a time, until the misses meet a 0.03 ns margin, up to ten buffers. It stops earlier where the setup slack of the paths that the leaf's registers launch would fall below the margin, or the hold slack of any of their inputs below -0.2 ns; hold repair then mends those inputs, mostly scan inputs from the neighbouring register of the chain. A buffer that overshoots comes out again. A miss launched by a register that is clocked through one of the detoured clock nets is left to that net's new route, since the timer still sees the detour when the leaves are chosen. On the extraction of the detailed route of the same run, this took setup from -0.434 ns (TNS -80.17 ns) to -0.049 ns (TNS -0.11 ns) with 778 buffers on 368 leaves, in the repair's view before any route.
 

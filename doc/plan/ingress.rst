@@ -27,7 +27,7 @@ Every frame occupies one length word followed by one data word per accepted beat
      - [8j+7:8j]
      - Byte 16k + j of the frame, as ``rx_axis_tdata`` carried it
 
-A frame of 1,522 bytes takes 97 words, so the FIFO holds two such frames with room to spare, and 3.2 frames of a typical video packet (1,262 bytes, 80 words).
+A frame of 1,522 bytes takes 97 words, so the FIFO holds two such frames with room to spare.
 
 Write side
 ~~~~~~~~~~
@@ -122,7 +122,7 @@ Every crossing goes through ``fsync_sync`` (two flip-flops). A count or pointer 
 Flush after a reset
 ~~~~~~~~~~~~~~~~~~~
 
-Each side has a request flip-flop, set by its own reset, and an acknowledge flip-flop. A side clears its request when it sees the other side's acknowledge, raises its acknowledge while it sees the other side's request, and clears its pointers while either of its own flip-flops is set. A side is open, that is it starts new frames, only when its own request and acknowledge and the other side's request and acknowledge, as synchronized, are all low. A short reset therefore cannot be missed, and both sides reopen with empty pointers.
+Each side has a request flip-flop, set by its own reset, and an acknowledge flip-flop. A side clears its request when it sees the other side's acknowledge, raises its acknowledge while it sees the other side's request, and clears its pointers while either of its own flip-flops is set. A side is open (it starts new frames) only when its own request and acknowledge and the other side's request and acknowledge, as synchronized, are all low. A short reset therefore cannot be missed, and both sides reopen with empty pointers.
 
 * The net side acknowledges at once. It drops the frame it is receiving and, if the MAC is inside a frame, discards the beats of that frame up to its ``tlast`` after reopening.
 * The core side acknowledges only between frames. It finishes reading a frame it has started, since the frame's words are committed and the SRAM keeps them through a net reset, so the parser never receives half a frame.

@@ -42,7 +42,7 @@ Steps of a frame
    * - ``LENGTH``
      - Pops the length word and keeps the byte count
    * - ``FILL``
-     - Pops word 0 and reads the Ethertype from it: 0x0800 continues, 0x8100 goes to ``SKIP``, anything else drops the frame
+     - Pops word 0 and reads the Ethertype from it. 0x0800 continues, 0x8100 goes to ``SKIP`` and any other value drops the frame.
    * - ``SKIP``
      - Pops word 1 of a tagged frame and checks the inner Ethertype (0x0800)
    * - ``HEADER0``, ``HEADER1``
@@ -60,7 +60,19 @@ Steps of a frame
    * - ``DISCARD``
      - Pops the rest of a dropped frame, or the bytes after the payload
 
-A frame is dropped, and ``parse_drop_event`` pulses once, when any of these holds: the Ethertype is not IPv4 (after at most one tag), the IPv4 version and header length are not 0x45, the MF bit or the fragment offset is set, the protocol is not UDP, the UDP datagram (E + 20 + UDP length) runs past the frame, the RTP byte 0 is not 0x80, the continuation bit of SRD 3 is set, no enabled flow matches, or SRD 1 fails its checks. Frames shorter than E + 64 bytes can only be configuration packets. A configuration packet is any UDP datagram to port 18003 with a UDP length above 8, whatever its destination address.
+A frame is dropped, and ``parse_drop_event`` pulses once, when any of these holds:
+
+* the Ethertype is not IPv4 (after at most one tag)
+* the IPv4 version and header length are not 0x45
+* the MF bit or the fragment offset is set
+* the protocol is not UDP
+* the UDP datagram (E + 20 + UDP length) runs past the frame
+* the RTP byte 0 is not 0x80
+* the continuation bit of SRD 3 is set
+* no enabled flow matches
+* SRD 1 fails its checks
+
+Frames shorter than E + 64 bytes can only be configuration packets. A configuration packet is any UDP datagram to port 18003 with a UDP length above 8, whatever its destination address.
 
 The flow match compares the destination address and port with the eight entries in ``HEADER2`` and registers the lowest matching flow whose ``flow_accept`` is high. ``flow_accept`` is sampled there and nowhere else, so a packet that has started goes through whole even if its flow is disabled meanwhile.
 
@@ -149,4 +161,4 @@ A frame costs one cycle per FIFO word, including its length word, plus one or tw
      - 132.9
      - 9.6 Gb/s
 
-At full load the eight flows send 921,875 such packets per second (8.85 Gb/s of payload), one every 144.6 core cycles. The parser needs at most 84.6 of them, so it keeps up as long as the aligner stalls it for no more than 41% of cycles on average, and the ingress FIFO covers shorter bursts of stalls. A configuration packet holds the parser for the time the configuration unit takes to execute it (see Configuration).
+At full load the eight flows send 921,875 such packets per second, one every 144.6 core cycles. The parser needs at most 84.6 of them, so it keeps up as long as the aligner stalls it for no more than 41% of cycles on average, and the ingress FIFO covers shorter bursts of stalls. A configuration packet holds the parser for the time the configuration unit takes to execute it (see Configuration).

@@ -1,7 +1,7 @@
 Frame buffer protocol
 ---------------------
 
-Each flow owns three frame buffers in DRAM. The writer (aligner and scheduler) fills one buffer with the frame that is arriving, the reader (the scheduler's read side and the flow's unpacker lane) shows another, and the third holds the newest complete frame that is waiting to be shown. The frame pointer manager decides at every frame start which buffer the new frame goes to, and at every reference pulse which frame the reader takes. The rules below are the ones that the two protocol models check and that the RTL implements. The manager's own structure is given under Frame pointer manager.
+Each flow owns three frame buffers in DRAM. The writer (aligner and scheduler) fills one buffer with the frame that is arriving, the reader (the scheduler's read side and the flow's unpacker lane) shows another, and the third holds the newest complete frame that is waiting to be shown. The frame pointer manager decides at every frame start which buffer the new frame goes to, and at every reference pulse which frame the reader takes. The two protocol models check these rules, and the RTL implements them. The manager itself is described under Frame pointer manager.
 
 Buffer states
 ~~~~~~~~~~~~~
@@ -57,17 +57,17 @@ The decision places the frames a flow shows at a steady distance from the pulse.
    * - P
      - Frame period, the time between the last two reference pulses
    * - φ
-     - ``dpll_phase[f]``: the filtered age of the flow's newest completion at the pulse, 0 to P
+     - ``dpll_phase[f]``, the filtered age of the flow's newest completion at the pulse, 0 to P
    * - N
-     - The next frame: the oldest Waiting frame
+     - The next frame, which is the oldest Waiting frame
    * - k
      - The number of Waiting frames
    * - a
      - The age at the pulse of the newest Waiting frame, from its completion stamp
    * - late
-     - a - φ rounded to whole frame periods (thresholds P/2 and 3P/2), limited to -1 to 2: completions the DPLL predicts that have not arrived yet, or, when negative, one that arrived early
+     - a - φ rounded to whole frame periods (thresholds P/2 and 3P/2) and limited to -1 to 2. It counts the completions that the DPLL predicts and that have not arrived yet or, when negative, one that arrived early.
    * - o
-     - k - 1 + late: the number of predicted completions newer than N
+     - k - 1 + late, the number of predicted completions newer than N
    * - λ
      - φ + o · P: the predicted age of N at the pulse
 
@@ -93,10 +93,10 @@ The rule keeps λ between G and P + G + W, where W is ``WINDOW_NS``. A repeat ad
      - Next frame
    * - 1
      - φ > G + W
-     - Drop: the frame after next
+     - Drop (the frame after next)
    * - 2 or more
      -
-     - Drop: the frame after next
+     - Drop (the frame after next)
 
 When the chosen frame is not available, a drop falls back to the next frame and the next frame falls back to a repeat. A repeat shows the Shown frame again, or nothing if the flow has none. Every frame that the reader passes counts in ``FRAME_DROPS``, and every pulse that shows the same frame again counts in ``FRAME_REPEATS``.
 
@@ -156,7 +156,7 @@ What the scheduler must provide
 
 * Write responses of one flow in request order, each with the frame end flag of its burst.
 * The buffer answer for a frame start used in the cycle in which the descriptor sits in the descriptor register.
-* ``read_outstanding[f]`` high from the cycle after ``read_frame_start[f]`` until the frame's reads are finished: while the scheduler may still issue a read burst of that frame (bursts left, ``read_frame_valid[f]`` and not ``lane_restart[f]``), or holds a read-ahead slot of the flow. The manager lowers ``read_frame_valid[f]`` in the cycle in which ``flow_accept[f]`` falls, so a drained flow issues no read.
+* ``read_outstanding[f]`` high from the cycle after ``read_frame_start[f]`` until the frame's reads are finished, that is while the scheduler may still issue a read burst of that frame (bursts left, ``read_frame_valid[f]`` and not ``lane_restart[f]``), or holds a read-ahead slot of the flow. The manager lowers ``read_frame_valid[f]`` in the cycle in which ``flow_accept[f]`` falls, so a drained flow issues no read.
 
 Without the first term of the last item, ``read_outstanding`` can be low in the cycles between a frame start and its first read grant, and while a starved lane waits for its next grant, and step 2 above could then hand the writer a buffer that the reader has not finished.
 
@@ -195,7 +195,7 @@ Findings and decisions
    * - Finding
      - Decision
    * - With the rule "overwrite the oldest waiting frame" alone, a flow whose frames complete shortly before the pulse loses the frame it is about to show every period, because the arriving frame starts before the pulse while three buffers are taken.
-     - A frame start may take the Shown buffer once its reads are finished (step 2). The interface specification's row for this meeting must name that step.
+     - A frame start may take the Shown buffer once its reads are finished (step 2). The interface specification's row for this meeting names that step.
    * - Counting waiting frames without the completion stamp lets the offset jump by one frame whenever a completion lands on the other side of the pulse.
      - The offset counts the completions that the DPLL predicts and that have not arrived, from the newest completion's real age.
    * - With a read lead R equal to G + W, and with the model's drift of a tick per frame, the arriving frame can start before the reader finishes.

@@ -43,7 +43,7 @@ Where the words live
 
 Read-ahead is the store. Each lane holds only the word it is unpacking (256 bits) and a residue of 96 bits, which is 2,816 flip-flops over the eight lanes. Both registers are loaded at a time that is known two cycles ahead, so each is clocked by its own ``fsync_clock_gate`` on ``clk_flow[f]`` and needs no hold multiplexer. That saves 2,816 multiplexers and keeps these flip-flops unclocked between loads, once per 23 cycles for the word. The word gate is enabled from the SRAM read stage of the lane's read (cycle g + 2), and the residue gate from the lane's own state.
 
-Two smaller stores were rejected. A lane that held half a word would read every word twice, doubling the read-ahead energy (an access costs 50 to 73 pJ) and the lanes' share of the port. A lane that read one 64-bit slice at a time would need four address ports where the read-ahead has one. The residue itself pays for its flip-flops in output FIFO depth (see `Output FIFO depth floor`_).
+Two smaller stores were rejected. A lane that held half a word would read every word twice, doubling the read-ahead energy and the lanes' share of the port. A lane that read one 64-bit slice at a time would need four address ports where the read-ahead has one. The residue itself pays for its flip-flops in output FIFO depth (see `Output FIFO depth floor`_).
 
 Pixel extraction
 ~~~~~~~~~~~~~~~~

@@ -73,7 +73,7 @@ Reference model
 Every pixel byte is a hash of the flow, the frame number and the byte's position, so any 32-byte word names the frame it belongs to. In the virus run each frame repeats one 32-byte pattern and inverts every bit from one word to the next, which still names the frame. The model records, for every frame, how many bytes of each 32-byte word were received, from the packets that left the MAC.
 
 Write checks
-  Every W burst is attributed to a frame by its data and checked word by word: a word is either written whole, with data equal to the frame's bytes, or not written (``wstrb`` all low). A word that received all its bytes must be written exactly once, and a word that did not must not be written. A burst must stay inside its flow's three buffers and the frame, and all bursts of a frame must go to one buffer. Overflow drops, whose victims depend on internal timing, are resolved when the frame is finished. Each such packet must be written whole or not at all, and the count of missing ones must equal ``OVERFLOW_DROPS``.
+  Every W burst is attributed to a frame by its data and checked word by word. A word is either written whole, with data equal to the frame's bytes, or not written (``wstrb`` all low). A word that received all its bytes must be written exactly once, and a word that did not must not be written. A burst must stay inside its flow's three buffers and the frame, and all bursts of a frame must go to one buffer. Overflow drops, whose victims depend on internal timing, are resolved when the frame is finished. Each such packet must be written whole or not at all, and the count of missing ones must equal ``OVERFLOW_DROPS``.
 
 Frame completion
   A frame is complete at the write response of its last burst, and bad if any of its responses was not OKAY.
@@ -96,7 +96,7 @@ These run in every test:
 * At most four ``core_clk`` cycles from a new ``mem_awvalid`` to its first ``mem_wvalid`` when no earlier W beat is owed.
 * AXI4-Stream on ``cfg_axis``: ``tvalid`` never falls before ``tready``, the data are stable while held, ``tvalid`` stays high from an answer's first word to its ``tlast``, and ``tkeep`` is 4'hF.
 * ``rx_axis_tready``, once it has risen after a reset, is low in the cycle after each accepted ``tlast`` and high in every other cycle, so the block never stalls the MAC.
-* During ``core_rst_n``: ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` low, ``rx_axis_tready`` low from the fifth ``net_clk`` cycle on, and black outputs. During ``net_rst_n``: ``rx_axis_tready`` and ``cfg_axis_tvalid`` low. During ``vid_rst_n``: black data and low syncs from the second ``vid_clk`` cycle on.
+* While ``core_rst_n`` is asserted, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low, ``rx_axis_tready`` is low from the fifth ``net_clk`` cycle on, and the outputs are black. While ``net_rst_n`` is asserted, ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. While ``vid_rst_n`` is asserted, the data are black and the syncs low from the second ``vid_clk`` cycle on.
 * The first ``net_clk`` edge with ``rx_axis_tready`` high after a reset, counting the first edge after the pin rises as edge 1, must be the 10th after ``net_rst_n`` alone (``reset_net``) and the 7th or 8th after ``core_rst_n`` alone (``reset_core``). The edge after both are released together is printed in every run, with a note when it is not the 11th.
 * Raster: the same syncs and data enable on all eight outputs, hsync for ``H_SYNC_WIDTH`` pixels, vsync for ``V_SYNC_WIDTH`` lines, data enable exactly over the active area, black outside it, and a restart within 16 video cycles of each pulse that comes at least 200 ns after the end of a core or video reset, the first pulse after reset included. Each raster frame is checked against the settings as they stood at its restart, from the first pulse that comes at least 1 us after a geometry write.
 * No unknown value on any output once its domain is out of reset. Verilator has two states, so this check only acts in a four-state simulator.
@@ -121,7 +121,7 @@ Runs
      - ``FIGURE virus_start_ns`` and ``virus_end_ns`` around two pulses, from the first frames on. All model checks. After the AW hold the next 16 AW handshakes go round the flows in order twice. Every register at its reset value after the core reset.
      - Power-virus activity, R1 and the write round robin
    * - ``idle``
-     - Short geometry, every flow disabled, pulses running, a configuration write and reads every 20 us. Then, with the clock gates shut by quiet times, the largest answer after 5 us without traffic, a one-command request alone, pairs of one-command requests with the second sent 0 to 15 net cycles after the first (twice), and each reset alone followed by requests, the video reset by a single pulse. Then flows 4 and 7 with two-line frames on a 1290 x 4 raster, ``GUARD_NS`` 1 us and single pulses about 55 us apart: in each trial the write response that completes a frame of flow 7 is released for the cycle after the pulse, and a packet starts a frame of flow 4 so that its burst 0 reaches AW 12, 13 or 14 cycles after the pulse.
+     - Short geometry, every flow disabled, pulses running, a configuration write and reads every 20 us. Then, with the clock gates shut by quiet times, the largest answer after 5 us without traffic, a one-command request alone, pairs of one-command requests with the second sent 0 to 15 net cycles after the first (twice), and each reset alone followed by requests, the video reset by a single pulse. Then flows 4 and 7 with two-line frames on a 1290 x 4 raster, ``GUARD_NS`` 1 us and single pulses about 55 us apart. In each trial the write response that completes a frame of flow 7 is released for the cycle after the pulse, and a packet starts a frame of flow 4 so that its burst 0 reaches AW 12, 13 or 14 cycles after the pulse.
      - ``FIGURE idle_start_ns`` and ``idle_end_ns`` two pulse periods apart. No memory traffic, black outputs, the raster restarting at every pulse. Every answer word. Reset values after the core reset and the raster restarting after the video reset. In the trials, flow 7 never takes the frame that completed after the pulse, and the counters.
      - Idle activity, V1, V2 and a frame start of one flow in the cycle of another flow's decision
    * - ``config``
@@ -157,7 +157,7 @@ Runs
      - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 2. A frame skipped by the refill may count as a drop or not.
      - R8 and S6
    * - ``bist``
-     - Three core resets, each after a video reset that stops the raster and each with one reference pulse: on ``core_clk`` edge 2 and edge 3 after the release, and on edge 1 with ``test_mode`` high. Then ``bist_mode`` high and three runs started by a one-cycle ``bist_start``, the second with the coupling faults of staging SRAM 0 and read-ahead SRAM 2 armed.
+     - Three core resets, each after a video reset that stops the raster and each with one reference pulse. The pulses come on ``core_clk`` edge 2 and edge 3 after the release, and on edge 1 with ``test_mode`` high. Then ``bist_mode`` high and three runs started by a one-cycle ``bist_start``, the second with the coupling faults of staging SRAM 0 and read-ahead SRAM 2 armed.
      - The pulse on edge 2 is lost, and the other two restart the raster. ``bist_done`` low after reset and after each start, high from exactly edge 2,571 after the edge that samples ``bist_start`` and held. ``bist_fail`` zero, then 12'h410, then zero.
      - R12, the reset synchronizer and its test bypass, and the march order
 
@@ -167,7 +167,7 @@ Run time
 ``signoff`` requires the twelve runs to stay under 40 s of CPU together, since its netlist and mutant checks repeat them many times. About nine tenths of a run's instructions are the block's own evaluation, because Verilator evaluates the latch and gated clock of every clock gate and some 450 clock triggers at every edge of the three clocks, whether or not the block is busy (23,000 instructions per time step in ``reset_net``). The bench's models take the remaining tenth. ``signoff`` builds the bench itself (Verilator with ``--timing`` and ``-O1``), and the configuration sets only the bench's defines and time scale, neither of which changes the speed. A run's cost therefore follows its simulated time, weighted by the traffic it carries, and the runs are kept as short as their checks allow:
 
 * Every run writes its geometry before the first pulse, which comes half a period and 6 us after the set-up, so that senders started half a period ahead of it begin as soon as their flows are enabled. ``workload`` and ``sync`` start the pulses with the set-up instead, because the DPLL counts a completion only once it has measured a pulse period.
-* ``workload`` opens its window at the third pulse and clears ``UNDERRUN`` in the window's first blank line. Every flow completes its ninth frame 39 us after the window's last pulse, and the run stops once they have. Its frames complete about half a period before a pulse, as far as they can be from the DPLL's phase at reset. With completions 17.5 us from it across the wrap, a mutant that writes flow 2's lock and phase flags on every other flow's turn left ``PHASE`` only 2.1 us off and survived; at half a period it is 8.9 us off and fails.
+* ``workload`` opens its window at the third pulse and clears ``UNDERRUN`` in the window's first blank line. Every flow completes its ninth frame 39 us after the window's last pulse, and the run stops once they have. Its frames complete about half a period before a pulse, as far as they can be from the DPLL's phase at reset. With completions 17.5 us from it across the wrap, a mutant that writes flow 2's lock and phase flags on every other flow's turn left ``PHASE`` only 2.1 us off and survived. At half a period it is 8.9 us off and fails.
 * A single flow that is enabled again restarts its sender half a period before the last pulse, so that the MAC sends the packets the sender owes back to back and the first new frame is shown at the next pulse, 27 us (``disable``) or 35 us (``reset_net``, ``reset_vid``) after it completed, against a guard of 20 us. ``reset_core`` restarts its four flows half a period ahead of the next pulse, since owing 37 us on four flows left only 1.5 us over the guard.
 * ``damage`` loses its packets in frames 3 and 4, the first ones written over a buffer that holds an older frame. ``axi`` stalls its reads in the frame after the held frame end. ``sync`` starts flow 5 a period earlier, so that flows 2, 5 and 7 lock by the tenth pulse. ``idle`` restarts the raster after its video reset with a single pulse.
 * The senders stop 5 us before the pulses, and the last pulse is judged 5 us later, where its first read burst came at most 240 ns after it in every run. A dropped request is given 5 us after it has left the wire, where the slowest answer measured in ``config``, ``idle`` and ``workload`` was complete after 1.95 us.
@@ -247,7 +247,11 @@ Run time
      - 17.8, 17.3
      - 13.2, 12.4
 
-The CPU times are ``signoff``'s own (the sum of the runs' CPU, ``rtl_simulation_s``), from ``signoff run signoff/fsync.toml -j 2 --only lock,design,bench`` on 22 December, alternating between a clean export of commit f2e1e3e (before: 06:37:00 at a load of 11.4 to 12.3, and 06:38:13 at 11.9) and commit 54a7c77 (after: 06:36:21 at 10.9 to 11.4, and 06:37:38 at 12.3 to 11.9), while another run used about ten of the fifteen cores. An earlier pair of runs at 05:29 to 05:32, at a load of 10.6 to 13.2 and on commit c807baf, whose ``workload`` ended 23 us sooner, gave 28.3 and 33.3 s before and 17.2 and 14.6 s after. The same run varies by up to a factor of two under load (``sync`` before took 3.60 s at 05:30 and 7.24 s at 05:32), so the instruction counts are the steadier measure: 23% fewer. They were counted with valgrind's callgrind on each run of a Verilator build made as ``signoff`` makes it, with the project's model of the clock gate cell, on the same two commits (05:16 to 06:18). The first two runs of the before commit took 24.3 s at a load of 3.4 to 6.9 (04:32:59) and 19.1 s at 7.9 to 7.1 (04:39:55). Line and branch coverage stay at 96.9% (2,789 of 2,878 lines) and 94.5% (1,109 of 1,173 branches), by ``signoff run --only coverage`` of 06:38:57 on 54a7c77, as before the change. The mutant check of 06:16:21 on 54a7c77 leaves the same survivors as the run of 19:42 before the runs were shortened, so it catches 25 of 30 over all modules and 19 of 20 in control.
+The CPU times are ``signoff``'s own (the sum of the runs' CPU, ``rtl_simulation_s``), from ``signoff run signoff/fsync.toml -j 2 --only lock,design,bench`` on 22 December, alternating between a clean export of commit f2e1e3e (before: 06:37:00 at a load of 11.4 to 12.3, and 06:38:13 at 11.9) and commit 54a7c77 (after: 06:36:21 at 10.9 to 11.4, and 06:37:38 at 12.3 to 11.9), while another run used about ten of the fifteen cores.
+
+An earlier pair of runs at 05:29 to 05:32, at a load of 10.6 to 13.2 and on commit c807baf, whose ``workload`` ended 23 us sooner, gave 28.3 and 33.3 s before and 17.2 and 14.6 s after. The same run varies by up to a factor of two under load (``sync`` before took 3.60 s at 05:30 and 7.24 s at 05:32), so the instruction counts are the steadier measure, and they show 23% fewer instructions. They were counted with valgrind's callgrind on each run of a Verilator build made as ``signoff`` makes it, with the project's model of the clock gate cell, on the same two commits (05:16 to 06:18). The first two runs of the before commit took 24.3 s at a load of 3.4 to 6.9 (04:32:59) and 19.1 s at 7.9 to 7.1 (04:39:55).
+
+Line and branch coverage stay at 96.9% (2,789 of 2,878 lines) and 94.5% (1,109 of 1,173 branches), by ``signoff run --only coverage`` of 06:38:57 on 54a7c77, as before the change. The mutant check of 06:16:21 on 54a7c77 leaves the same survivors as the run of 19:42 before the runs were shortened, so it catches 25 of 30 over all modules and 19 of 20 in control.
 
 ``tb/run.sh`` builds with the kit's own model of the clock gate cell, which Verilator runs more slowly than ``signoff``'s, so its times are longer than the table's.
 
@@ -347,7 +351,7 @@ What the bench does not reach
 
 * Scan shift and the four-state check of the control outputs after reset are separate scripts, because Verilator has two states and the bench holds ``scan_en`` low. ``test_mode`` is raised only in ``bist``, for the reset bypass.
 * A BIST failure cannot be provoked from the ports. The bench provokes it through the coupling faults of the single-port SRAM model only, so the two-port macros are never seen failing there. The unit testbench under Memory BIST shows the collars failing on stuck bits, one of them in a two-port macro.
-* Five one-bit changes that the mutation check draws leave every port as it is, so no test can catch them, and ``signoff``'s prover leaves them undecided within its time on the whole block. The ingress SRAM wrapper may capture DOUT in every cycle, because the macro changes DOUT only on a read. A BIST read changes it too, so this change shows only if BIST runs while the ingress reader holds a word in the capture register for the parser, that is in the middle of a packet, and the interface leaves functional operation undefined while ``bist_mode`` is high. Once traffic has stopped the reader holds no word, and its first read after a BIST run loads the register again, so a BIST run between two stretches of traffic does not show the change either. The answer FIFO's committed pointer needs no reset, because the flush handshake clears it in the clock edges during and after every core reset. An inverted bit 1 of the reference pulse stretch counter makes it count 1, 2, 3, 0 instead of 3, 2, 1, 0, which is still a stretch of four cycles. A clear of a flow may keep its buffers' failed flags, since a flag is read only while its buffer is written and the allocation that starts the write clears it. With the bank gates the draw also brings the request tag of the configuration unit without its reset, which no test can catch either, because every path to the answer header passes the request header, which loads the tag, also after a core reset in the middle of a request. ``tb/formal/equivalent_mutants.py`` proves the last four equivalent with SymbiYosys, but ``signoff`` does not count those proofs. A larger ``patience`` does not help, because the prover's limit of 42 s of CPU a mutant stays as it is (``patience = 10``, run of 19:17, which left the same five survivors).
+* Five one-bit changes that the mutation check draws leave every port as it is, so no test can catch them, and ``signoff``'s prover leaves them undecided within its time on the whole block. The ingress SRAM wrapper may capture DOUT in every cycle, because the macro changes DOUT only on a read. A BIST read changes it too, so this change shows only if BIST runs while the ingress reader holds a word in the capture register for the parser, that is in the middle of a packet, and the interface leaves functional operation undefined while ``bist_mode`` is high. Once traffic has stopped the reader holds no word, and its first read after a BIST run loads the register again, so a BIST run between two stretches of traffic does not show the change either. The answer FIFO's committed pointer needs no reset, because the flush handshake clears it in the clock edges during and after every core reset. An inverted bit 1 of the reference pulse stretch counter makes it count 1, 2, 3, 0 instead of 3, 2, 1, 0, which is still a stretch of four cycles. A clear of a flow may keep its buffers' failed flags, since a flag is read only while its buffer is written and the allocation that starts the write clears it. With the bank gates the draw also brings the request tag of the configuration unit without its reset, which no test can catch either, because every path to the answer header passes the request header, which loads the tag, also after a core reset in the middle of a request. The last four are proved equivalent under `Equivalent mutants`_. A larger ``patience`` does not help, because the prover's limit of 42 s of CPU per mutant stays the same (``patience = 10``, run of 19:17, which left the same five survivors).
 * R10, R11 and R13 are layout and timing findings, covered by the flow and sign-off runs.
 * A bank gate or the parser gate that never shuts changes no port, only the power. The unit testbenches count the gated edges instead. ``config_tb`` requires one register edge per write, and ``parser_tb`` requires no parser edge in 100 idle cycles.
 * Frames with more than two sample row data headers never occur with 3,200-byte rows and packets under 1,500 bytes.

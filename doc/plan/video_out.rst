@@ -10,7 +10,7 @@ Each FIFO holds ``OUT_FIFO_DEPTH`` entries of a pixel and its frame-start tag. T
 
 Both pointers count over twice the depth and cross in Gray code through ``fsync_sync``. A depth that is not a power of two uses the middle 2 x ``OUT_FIFO_DEPTH`` codes of the reflected Gray sequence, whose first and last codes differ in one bit. The code is XORed with a constant so that pointer 0 is code 0, the reset value of the synchronizers.
 
-``pix_ready`` is a registered room flag, closed at once by the flush handshake. It is high when the FIFO, as the write side saw it in the previous cycle, had room after that cycle's write, ``flow_blank[f]`` was low in that cycle, and the write side is open. A pixel is written when ``pix_valid`` and ``pix_ready`` are both high. The write pointer runs on the ungated clock but the storage and the lane do not, so a write must never be counted in a cycle whose edge the flow's gate holds back. This requires of the frame pointer manager that ``flow_blank[f]`` is high in every cycle in which the enable of flow f's gate is low.
+``pix_ready`` is a registered room flag, closed at once by the flush handshake. It is high when the FIFO, as the write side saw it in the previous cycle, had room after that cycle's write, ``flow_blank[f]`` was low in that cycle, and the write side is open. A pixel is written when ``pix_valid`` and ``pix_ready`` are both high. The write pointer runs on the ungated clock but the storage and the lane do not, so a write must never be counted in a cycle whose edge the flow's gate holds back. The frame pointer manager must therefore keep ``flow_blank[f]`` high in every cycle in which the enable of flow f's gate is low.
 
 Raster
 ~~~~~~
@@ -137,7 +137,7 @@ Let T = 13.468 / 7.5 = 1.796 core cycles be the video period, and let the raster
 
 A synchronizer stage that samples a Gray bit while it changes may resolve to the old value. That can only happen at the boundaries of these ranges, where it moves the case into the neighbouring range, so the largest value stays 7. The floor is ``OUT_FIFO_DEPTH`` = 7. The same count without a residue gives 11. Per lane the residue costs 96 flip-flops for its pixels, three for its state and one clock gate with its enable flip-flop, 800 flip-flops and eight gates in all. It saves four entries of 21 bits in each of the eight FIFOs, 672 flip-flops together with their write and read multiplexers, which cost more than the residue's own. The count is tighter than the estimate of the Design review (13 without the residue, 9 with it), which took the worst of every term at once, although the wait, the lag of the write side and the lag of the read side all depend on the same video edges.
 
-A FIFO must also cover the pointer round trip at one pixel per video cycle. A pixel taken by the raster raises the write side's ready flag within three core edges, the refilling write lands on the fourth, and the raster can take the new pixel three video edges after that: four core cycles and three video cycles, 5.2 video cycles in all. Fewer than 6 entries cannot keep up with the raster, which the floor of 7 already covers.
+A FIFO must also cover the pointer round trip at one pixel per video cycle. A pixel taken by the raster raises the write side's ready flag within three core edges, the refilling write lands on the fourth, and the raster can take the new pixel three video edges after that. That is four core cycles and three video cycles, 5.2 video cycles in all. Fewer than 6 entries cannot keep up with the raster, which the floor of 7 already covers.
 
 Unit testbenches
 ~~~~~~~~~~~~~~~~

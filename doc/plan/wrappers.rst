@@ -1,7 +1,7 @@
 Wrappers
 --------
 
-Every SRAM, clock gate and clock-domain crossing in the block goes through one of five small wrappers. They hold the only kit cells that the RTL instantiates by name, so you can retarget or model them in one place.
+Every SRAM, clock gate and clock-domain crossing in the block goes through one of five small wrappers. They hold the only kit cells that the RTL instantiates by name.
 
 SRAM wrappers
 ~~~~~~~~~~~~~
@@ -22,7 +22,7 @@ SRAM wrappers
      - ``a_men``, ``a_wen``
    * - ``A_REN``
      - ``men & ~wen``
-     - 0, port A never reads
+     - 0 (port A never reads)
    * - ``B_CLK``, ``B_MEN``, ``B_REN``, ``B_WEN``
      - none
      - ``b_clk`` (``core_clk``), ``b_men``, ``b_men``, 0
