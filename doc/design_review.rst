@@ -152,9 +152,9 @@ The revision that gates the event-written register banks was reviewed in the sam
      - The corrected size in the specification leaves out clock tree, hold and repeater cells, and the bank gates change the count again.
      - medium
      - The count is made again from the revised synthesis, and the tree, hold and repeater cells are listed apart once the revised netlist is placed and routed. The outline stays frozen, so utilization at the start falls below 52%.
-     - Synthesis before and after in the run record "Bank gates for idle power". Placed and routed counts are not yet made.
+     - Synthesis before and after in the run record "Bank gates for idle power". The placed bank-gate revision has 107,819 cells, 20,420 of them buffers (run record "Closure run with the fitted wire model"). The final layout of the release run has 83,680 logic cells and 125,348 placed cells, 60.8% with the macros, after 1,587 hold buffers in the clock tree and 762 and 912 in the two ECO rounds (run record "Release run from a clean checkout"). The clock tree cells of the revised netlist are not yet counted apart.
    * - V5
      - The virus run opens every gate, but a bank gate opens only when its bank is written. Left shut, about 4,000 flip-flops drop out of the virus power (about 14 mW), and the bank gates also lower the workload's power, so the idle limit of 15% falls with it.
      - medium
      - The virus power counts the clock pins behind bank gates as toggling in every cycle, and the IR drop is judged with that current. The idle saving is sized against the lowered workload power.
-     - ``scripts/power_ratio.sh`` on the synthesized netlists before and after the bank gates (42.3% and 16.9%, without clock tree or wires, in the run record "Bank gates for idle power"). The final netlist and the virus power with the bank-gated clock pins are not yet measured.
+     - ``scripts/power_ratio.sh`` on the synthesized netlists before and after the bank gates (42.3% and 16.9%, without clock tree or wires, in the run record "Bank gates for idle power"). On the final netlist of the release run it gave 19.26 against 175.27 mW, 11.0% (10.7% with clock pins counted once), and the virus power was 219.4 mW (run record "Release run from a clean checkout"). The virus power with the bank-gated clock pins counted as toggling is not yet measured.

@@ -21,7 +21,7 @@ A frame travels through the block in this order:
 Data rates
 ----------
 
-One flow carries 1280 x 720 x 60 x 20 bits = 1.106 Gb/s of pixel payload, so eight flows need 8.85 Gb/s of the 10 Gb/s ingress (128 bits at 78.125 MHz). In core cycles of 7.5 ns a flow fills one 256-bit word every 30.9 cycles and one eight-beat burst every 247 cycles. A 720p frame is 2,304,000 bytes, exactly 72,000 words or 9,000 bursts, and a row of 1,280 pixels is 3,200 bytes or 100 words, so a frame of an even number of lines always ends on a burst boundary.
+One flow carries 1280 x 720 x 60 x 20 bits = 1.106 Gb/s of pixel payload, so eight flows need 8.85 Gb/s of the 10 Gb/s ingress (128 bits at 78.125 MHz). In core cycles of 7.5 ns a flow fills one 256-bit word every 30.9 cycles and one eight-beat burst every 247 cycles. The requirements round the burst period to about 245 cycles. The payload rate gives 246.9, and the budgets here use 247. A 720p frame is 2,304,000 bytes, exactly 72,000 words or 9,000 bursts, and a row of 1,280 pixels is 3,200 bytes or 100 words, so a frame of an even number of lines always ends on a burst boundary.
 
 During active video an output consumes one pixel per ``vid_clk`` cycle, which is 0.557 pixels per core cycle. A 256-bit word holds 12.8 pixels, so a lane empties a word every 23 core cycles and a burst every 184.
 

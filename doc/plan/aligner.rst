@@ -111,7 +111,7 @@ While ``flow_accept[f]`` is low every beat of f is dropped. If the flow still ha
 Parser stall
 ~~~~~~~~~~~~
 
-``pay_ready`` is low while the input buffer holds two beats. The buffer fills only while P is held, and at full load that is mostly O waiting for the staging port. Each write burst reads eight words from staging in 10 cycles at the earliest, and at full load there are eight write bursts every 245 cycles, so W reads occupy 26% of the port's cycles. The aligner stalls at most for those cycles plus one cycle per frame end and per frame start, which stays under the 40% that the parser can afford. Eight write bursts back to back hold the aligner for about 80 cycles, which the ingress FIFO covers with 750 bytes. A P stage waiting for a slot is limited by the memory, not by the aligner. In the unit testbench, with the parser offering a beat in every cycle (16 bytes per cycle, twice the full-load rate) and a memory that never stalls, ``pay_ready`` was low in 28% of the offered cycles.
+``pay_ready`` is low while the input buffer holds two beats. The buffer fills only while P is held, and at full load that is mostly O waiting for the staging port. Each write burst reads eight words from staging in 10 cycles at the earliest, and at full load there are eight write bursts every 247 cycles, so W reads occupy 26% of the port's cycles. The aligner stalls at most for those cycles plus one cycle per frame end and per frame start, which stays under the 41% that the parser can afford (see Throughput under Header parser and flow match). Eight write bursts back to back hold the aligner for about 80 cycles, which the ingress FIFO covers with 750 bytes. A P stage waiting for a slot is limited by the memory, not by the aligner. In the unit testbench, with the parser offering a beat in every cycle (16 bytes per cycle, twice the full-load rate) and a memory that never stalls, ``pay_ready`` was low in 28% of the offered cycles.
 
 Size and timing
 ~~~~~~~~~~~~~~~

@@ -22,35 +22,35 @@ The block is a flat rectangle, 1.4 times wider than high. The twelve SRAMs stand
 Outline
 ~~~~~~~
 
-The core is sized for 52% utilization with the macros counted:
+The core was sized once, at RTL freeze, for 52% utilization with the macros counted:
 
    core area = (cell area after scan + macro area) / 0.52, width = 1.4 x height
 
-The cell area is the synthesized standard-cell area without the mapper's buffers, with every flop counted at its scan twin's area (sg13g2_dfrbpq_1 at 63.5 um2 for 49.0 um2, for example) and one tie cell for every tied pin, because scan replacement and tie repair follow the floorplan. The twelve macros cover 8 x 93,180 + 4 x 96,267 = 1,130,511 um2. The die adds 9.6 um (20 sites) on the east and west sides and 7.56 um (two rows) on the north and south sides for the pins.
+The cell area is the synthesized standard-cell area without the mapper's buffers, with every flop counted at its scan twin's area (sg13g2_dfrbpq_1 at 63.5 um2 for 49.0 um2, for example) and one tie cell for every tied pin, because scan replacement and tie repair follow the floorplan. The twelve macros cover 1,130,511 um2, eight single-port macros of 784.48 x 118.78 um and four two-port macros of 702.83 x 136.97 um. The plan's 760,000 um2 of cells gave a core of 2,256 x 1,612 um. The die adds 9.6 um (20 sites) on the east and west sides and 7.56 um (two rows) on the north and south sides for the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Planned
-     - Measured
+     - Frozen
    * - Cells without buffers
      - 31,000
-     - 90,572
-   * - Cell area after scan and ties
-     - 760,000 um2
-     - 1,924,240 um2
+     - 89,615
    * - Core
      - 2,256 x 1,612 um
-     - 2,868.00 x 2,048.76 um
+     - 2,861.76 x 2,044.98 um (5,962 sites by 541 rows)
    * - Die
      -
-     - 2,887.20 x 2,063.88 um
+     - 2,880.96 x 2,060.10 um
+   * - Starting utilization with macros
+     - 52%
+     - 52.0%
    * - West column
      - about 600 um
-     - 1,219.0 um
+     - 1,212.8 um
 
-The measured column is the 07:03 placement of the table of runs (RTL fd0cb85), which has no record of its own. The logic, synthesized from the RTL as it stood when the floorplan was built, has 2.9 times the planned cell count and 2.5 times the planned area, so the outline grew with it. The outline is fixed at RTL freeze from the synthesis of that day. The cells by unit are written to ``build/fsync/reports/cells_by_unit.txt`` at each run.
+The frozen column is the placed run of commit b093276 at RTL freeze (run record "Placed run with the RTL fixes and setup repair"). Its logic had 2.9 times the planned cell count, so the outline grew with it. ``flow/floorplan.tcl`` now builds the core as 5,962 sites by 541 rows whatever the cell area, so a later RTL change moves only the starting utilization (see Size as built). The cells by unit are written to ``build/fsync/reports/cells_by_unit.txt`` at each run.
 
 Macro rows
 ~~~~~~~~~~
@@ -99,33 +99,33 @@ Every macro keeps a 20 um halo on all sides. The rows are cut under each macro a
 Bands
 ~~~~~
 
-The six rows and their halos take 4 x 118.78 + 2 x 136.97 + 12 x 20 = 989.06 um of the height. The rest is shared among the three bands in proportion to the synthesized area of the units whose logic faces each group:
+The six rows and their halos take 4 x 118.78 + 2 x 136.97 + 12 x 20 = 989.06 um of the 2,044.98 um core height, which leaves 1,055.92 um for the three bands. ``flow/macros.tcl`` shares it in proportion to the synthesized area of the units whose logic faces each group, which gives the aligner band 342.2 um, the ingress band 454.7 um and the read-ahead band 259.0 um with the release run's synthesis. It then places the rows from the south edge upwards, each moved up to the next row boundary, and puts the north staging row against the north edge. The aligner band takes what the rounding leaves and comes out 13.4 um short of its share:
 
 .. list-table::
    :header-rows: 1
 
    * - Band
      - Units
-     - Height
+     - Height between halos
      - Planned density
    * - Aligner
      - ``fsync_aligner`` (with the staging write, DOUT capture and W path)
-     - 341.3 um
-     - 60.3%
+     - 328.8 um (86 rows)
+     - 60.5%
    * - Ingress, with the east column
      - ``fsync_parser``, ``fsync_scheduler``, ``fsync_frame_pointers``
-     - 459.1 um
-     - 53.6%
+     - 458.1 um (120 rows)
+     - 53.5%
    * - Read-ahead
      - ``fsync_unpacker``
-     - 259.3 um
-     - 58.0%
+     - 260.8 um (68 rows)
+     - 57.9%
    * - West column
      - ``fsync_ingress``, ``fsync_config``, ``fsync_dpll``, ``fsync_mbist``, ``fsync_video_out`` and the top
      - full height
-     - 24.2%
+     - 22.3%
 
-The planned density assumes that each unit is placed inside its own band. Global placement runs at a target density of 60%, below the limit of 65% for any band, and ``flow/global_place.tcl`` and ``scripts/check_floorplan.sh`` report the density that each band actually starts from.
+The planned density is the macro stage's report with the release run's synthesis, and it assumes that each unit is placed inside its own band. Global placement runs at a target density of 60%, below the limit of 65% for any band, and ``flow/global_place.tcl`` and ``scripts/check_floorplan.sh`` report the density that each band actually starts from.
 
 Pins
 ~~~~
