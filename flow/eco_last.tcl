@@ -107,6 +107,103 @@ eco_routing_layers
 global_route -start_incremental
 remove_fillers
 
+# Hang the leaves of port registers that are still late on a tap from higher up their tree
+# Round 3 leaves such a leaf late when every net above it that is early enough already drives eight loads: 13
+# leaves of the shared branch kept port registers up to 1.08 ns after the mean of core_clk in the run of
+# 0836536. The leaf buffer then takes its clock from an eight-drive tap beside the driver of the first net above it
+# that has room and lets its registers arrive before the mean. Four-drive buffers follow the tap, each at most
+# 200 um further along the line to the leaf, until the registers arrive within 0.1 ns of the mean. A tap at the
+# leaf instead would hang up to 1.2 mm of wire on the upper net, which times all of that net's other loads.
+proc tap_late_port_leaves {window} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set means [clock_sink_means]
+  set leaves [dict create]
+  dict for {clock list} [port_register_arrivals] {
+    set mean [lindex [dict get $means $clock] 0]
+    foreach entry $list {
+      lassign $entry arrival name iterm
+      if {$arrival > $mean + $window} {
+        dict set leaves [[$iterm getNet] getName] $mean
+      }
+    }
+  }
+  set tapped 0
+  dict for {leaf_name mean} $leaves {
+    set leaf [$block findNet $leaf_name]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      eco_log "port leaf $leaf_name: not driven by a buffer, left late"
+      continue
+    }
+    set leaf_buffer [$driver getInst]
+    set leaf_pin [get_pins "[$leaf_buffer getName]/A"]
+    set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set start [mean_arrival $loads]
+    set leaf_delay [expr {$start - [clock_arrival $leaf_pin]}]
+
+    # Climb below the branch's clock gate to the first net with room that is early enough
+    set above [[$leaf_buffer findITerm A] getNet]
+    set chosen {}
+    while {$chosen eq {}} {
+      set up_driver [$above getFirstOutput]
+      if {$up_driver eq "NULL" || ![string match sg13g2_buf_* [[[$up_driver getInst] getMaster] getName]]} {
+        break
+      }
+      set parent [[[$up_driver getInst] findITerm A] getNet]
+      if {$parent eq "NULL"} {
+        break
+      }
+      set arrival [clock_arrival [get_pins "[[$up_driver getInst] getName]/A"]]
+      set fanout [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+      if {$arrival ne {} && $fanout < 8 && $arrival + 0.15 + $leaf_delay <= $mean} {
+        set chosen $parent
+      }
+      set above $parent
+    }
+    if {$chosen eq {}} {
+      eco_log [format "port leaf %s at %.3f ns against a mean of %.3f ns: no net above with room, left late" $leaf_name $start $mean]
+      continue
+    }
+
+    # Feed the leaf buffer from a tap beside the chosen net's driver
+    set old_input [[$leaf_buffer findITerm A] getNet]
+    lassign [[[$chosen getFirstOutput] getInst] getLocation] tap_x tap_y
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    set distance [expr {(abs($leaf_x - $tap_x) + abs($leaf_y - $tap_y)) / $unit}]
+    set step [expr {$distance > 0 ? min(1.0, 200.0 / $distance, 1.0 / 7) : 0.0}]
+    [$leaf_buffer findITerm A] disconnect
+    [$leaf_buffer findITerm A] connect $chosen
+    insert_buffer -net [$chosen getName] -load_pins $leaf_pin -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$tap_x / $unit}] [expr {$tap_y / $unit}]] \
+      -buffer_name porttap_buf_[incr ::port_taps_added] -net_name porttap_net_$::port_taps_added
+    remove_unloaded_clock_buffers $old_input
+
+    # Add delay after the tap until the registers arrive within 0.1 ns of the mean
+    set added 0
+    while {$added < 6 && [mean_arrival $loads] < $mean - 0.1} {
+      set share [expr {min(1.0, ($added + 1) * $step)}]
+      set location [list [expr {($tap_x + $share * ($leaf_x - $tap_x)) / $unit}] [expr {($tap_y + $share * ($leaf_y - $tap_y)) / $unit}]]
+      insert_buffer -net [[[$leaf_buffer findITerm A] getNet] getName] -load_pins $leaf_pin -buffer_cell sg13g2_buf_4 \
+        -location $location -buffer_name porttap_buf_[incr ::port_taps_added] -net_name porttap_net_$::port_taps_added
+      incr added
+      if {[mean_arrival $loads] > $mean + $window - 0.1} {
+        take_out_buffer [[[[$leaf_buffer findITerm A] getNet] getFirstOutput] getInst]
+        incr added -1
+        break
+      }
+    }
+    incr tapped
+    eco_log [format "port leaf %s (%d loads): tap on %s %.0f um away with %d delay buffers, clock %.3f to %.3f ns against a mean of %.3f ns" \
+      $leaf_name [llength $loads] [$chosen getName] $distance $added $start [mean_arrival $loads] $mean]
+  }
+  eco_log "[dict size $leaves] leaves clock late port registers, $tapped hung on taps"
+}
+set port_taps_added 0
+report_port_skew "$input extracted"
+tap_late_port_leaves 0.4
+report_port_skew "late port leaves tapped"
+
 # Route again the clock nets whose wires detour, and clock later the leaves that capture setup misses
 set detoured [detoured_clock_nets]
 set late_launch [registers_below $detoured]
