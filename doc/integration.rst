@@ -5,12 +5,12 @@ CLADDING-FSYNC is delivered as one flat hard block with its twelve SRAM macros i
 
 What the ports and registers do is given in the Interface specification, and the structure behind them in the CLADDING-FSYNC specification.
 
-Unless a figure names another run, it comes from the release run of run record "Release run from a clean checkout", which is ``make signoff`` of commit f2e1e3e from a clean checkout on 22 December 2026, judged by the ``signoff`` run started at 08:28. That layout has 125,348 placed cells at 60.8% utilization including the macros. It is not signed off, because setup still misses at the slow corner (see `Timing models`_). A few figures were not measured again in the release run, and these still name the ECO result of run record "ECO in two rounds, port register skew and the shared storage branch", the layout of commit c33381f judged by the ``signoff`` run started at 21:57 on 21 December.
+Unless a figure names another run, it comes from the release 1.0 run of run record "Release 1.0 run from a clean checkout", which is ``make signoff`` of commit 236586e from a clean checkout on 23 December 2026, judged by the ``signoff`` run started at 04:33. Its stages up to the detailed route ran at commit e1452c9, whose inputs to those stages are the same. That layout has 126,246 placed cells at 60.9% utilization including the macros. It is not signed off, because setup still misses at the slow corner (see `Timing models`_) and the testbench catches 25 of 30 mutants against a target of 85%. One figure was not measured again in the release 1.0 run, the closest setup slack of the paths from the inputs. It still names the ECO result of run record "ECO in two rounds, port register skew and the shared storage branch", the layout of commit c33381f judged by the ``signoff`` run started at 21:57 on 21 December.
 
 Pins
 ----
 
-``flow/pins.tcl`` places each group of signal pins within a range of its edge, next to the logic that it serves. The table gives each group's range and the pin centres in the ECO result's database, because the pin places were not tabulated again from the release run. West and east places are measured from the south edge of the die, north and south places from its west edge. The script allows Metal3 and Metal5 on the east and west edges and Metal2 and Metal4 on the north and south edges, and it keeps pins at least 0.96 um apart and 20 um from the corners. The release run has 1,151 signal pins (west 189, east 662, south 186, north 114), and ``scripts/check_floorplan.sh`` found every one of them on its edge and layers. The abstract gives every pin's shape.
+``flow/pins.tcl`` places each group of signal pins within a range of its edge, next to the logic that it serves. The table gives each group's range and the pin centres in the release 1.0 run's abstract. West and east places are measured from the south edge of the die, north and south places from its west edge. The script allows Metal3 and Metal5 on the east and west edges and Metal2 and Metal4 on the north and south edges, and it keeps pins at least 0.96 um apart and 20 um from the corners. The release 1.0 run has 1,151 signal pins (west 189, east 662, south 186, north 114), and ``scripts/check_floorplan.sh`` found every one of them on its edge and layers. The abstract gives every pin's shape.
 
 .. list-table::
    :header-rows: 1
@@ -19,8 +19,8 @@ Pins
      - Ports
      - Pins
      - Range allowed (um)
-     - Placed in the ECO result (um)
-     - Layers in the ECO result (pins)
+     - Placed (um)
+     - Layers (pins)
    * - West
      - ``rx_axis_*``, ``cfg_axis_*``, ``net_clk``, ``net_rst_n``
      - 189
@@ -76,7 +76,7 @@ Pins
      - ``scan_in`` 1,121.76 to 1,128.48, ``scan_out`` 20.64 to 27.36
      - Metal2 (16)
 
-The ranges follow from the outline and the macro rows. The floorplan spaces the rows by the synthesized area of each band's units, so the ranges and the places within them can move a little from one layout to the next. Take the exact places from the release run's abstract.
+The ranges follow from the outline and the macro rows. The floorplan spaces the rows by the synthesized area of each band's units, so the ranges and the places within them can move a little from one layout to the next. Take the exact places from the abstract of the release 1.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ The ranges follow from the outline and the macro rows. The floorplan spaces the 
      - 30% of the period in and out
      - 10 fF
 
-In the block's sign-off every input is driven by an sg13g2_buf_4. The budgets count from the mean clock arrival at the block's registers, not from the clock port. Your clock tree must therefore be balanced to the block's insertion delay, so that the registers on your side of each port are clocked when the block's registers are. The release run's sign-off measured the mean arrivals below, and every port register of each clock lay within 0.5 ns of its clock's mean.
+In the block's sign-off every input is driven by an sg13g2_buf_4. The budgets count from the mean clock arrival at the block's registers, not from the clock port. Your clock tree must therefore be balanced to the block's insertion delay, so that the registers on your side of each port are clocked when the block's registers are. The release 1.0 run's sign-off measured the mean arrivals below, and every port register of each clock lay within 0.5 ns of its clock's mean.
 
 .. list-table::
    :header-rows: 1
@@ -126,23 +126,23 @@ In the block's sign-off every input is driven by an sg13g2_buf_4. The budgets co
      - Port registers
      - Port register skew, slow (ns)
    * - ``core_clk``
-     - 5.02
-     - 3.14
-     - 2.12
+     - 5.08
+     - 3.18
+     - 2.14
      - 660
-     - 0.441
+     - 0.494
    * - ``net_clk``
      - 2.48
      - 1.54
      - 1.03
      - 200
-     - 0.311
+     - 0.304
    * - ``vid_clk``
-     - 1.60
-     - 1.01
+     - 1.59
+     - 1.00
      - 0.68
      - 164
-     - 0.378
+     - 0.374
 
 The timing models carry the spread of each clock's insertion delay at their corner (see `Timing models`_).
 
@@ -156,7 +156,7 @@ Clocks
 
    * - Clock
      - Edge
-     - Pin place in the ECO result (um, as under `Pins`_)
+     - Pin place (um, as under `Pins`_)
      - Frequency
      - Setup uncertainty
      - Hold uncertainty
@@ -216,7 +216,7 @@ The block has one supply, VDD at 1.2 V, with VSS. The SRAM array supply (``VDDAR
 Current and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run's sign-off measured a virus power of 219.4 mW at the typical corner:
+The release 1.0 run's sign-off measured a virus power of 221.3 mW at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -224,17 +224,17 @@ The release run's sign-off measured a virus power of 219.4 mW at the typical cor
    * - Cells
      - Virus power (mW)
    * - Clock gates and clock tree buffers
-     - 85.4
+     - 87.2
    * - Flip-flops
-     - 74.5
+     - 74.4
    * - SRAMs (an estimate, because their model is typical only)
      - 40.0
    * - Other cells, the hold delay cells included
-     - 19.5
+     - 19.7
    * - Total
-     - 219.4
+     - 221.3
 
-At 1.2 V each rail carries 182.8 mA through its six taps at the virus power, and 228.5 mA at 1.25 times the virus power. The table gives the current through each tap in the release run. ``scripts/tap_currents.py`` adds up, for each landing, the currents of the grid segments that leave it in sign-off's static IR solution of the rail, and scales the sum by 1.25 for the last column, since the solution is linear in the load. It fails unless the six taps of a rail add up to the rail's current within 2%, and in the release run each rail's taps added up to 182.8 mA, against the 182.5 mA that the script takes from the power report.
+At 1.2 V each rail carries 184.4 mA through its six taps at the virus power, and 230.5 mA at 1.25 times the virus power. The table gives the current through each tap in the release 1.0 run. ``scripts/tap_currents.py`` adds up, for each landing, the currents of the grid segments that leave it in sign-off's static IR solution of the rail, and scales the sum by 1.25 for the last column, since the solution is linear in the load. It fails unless the six taps of a rail add up to the rail's current within 2%, and in the release 1.0 run each rail's taps added up to 184.4 mA, against the 184.2 mA that the script takes from the power report.
 
 .. list-table::
    :header-rows: 1
@@ -245,54 +245,54 @@ At 1.2 V each rail carries 182.8 mA through its six taps at the virus power, and
      - At 1.25 times (mA)
    * - VDD, north, one sixth
      - 465.16, 2,050.10
-     - 28.99
-     - 36.24
+     - 29.35
+     - 36.69
    * - VDD, south, one sixth
      - 465.16, 10.00
-     - 28.14
-     - 35.17
+     - 28.32
+     - 35.41
    * - VDD, north, one half
      - 1,425.48, 2,050.10
-     - 37.34
-     - 46.67
+     - 37.76
+     - 47.20
    * - VDD, south, one half
      - 1,425.48, 10.00
-     - 30.56
-     - 38.20
+     - 30.73
+     - 38.41
    * - VDD, north, five sixths
      - 2,385.80, 2,050.10
-     - 30.61
-     - 38.26
+     - 30.96
+     - 38.70
    * - VDD, south, five sixths
      - 2,385.80, 10.00
-     - 27.18
-     - 33.98
+     - 27.32
+     - 34.16
    * - VSS, north, one sixth
      - 495.16, 2,050.10
-     - 30.12
-     - 37.65
+     - 30.50
+     - 38.13
    * - VSS, south, one sixth
      - 495.16, 10.00
-     - 28.43
-     - 35.54
+     - 28.62
+     - 35.77
    * - VSS, north, one half
      - 1,455.48, 2,050.10
-     - 37.61
-     - 47.01
+     - 38.03
+     - 47.54
    * - VSS, south, one half
      - 1,455.48, 10.00
-     - 30.61
-     - 38.26
+     - 30.76
+     - 38.45
    * - VSS, north, five sixths
      - 2,415.80, 2,050.10
-     - 29.48
-     - 36.85
+     - 29.81
+     - 37.26
    * - VSS, south, five sixths
      - 2,415.80, 10.00
-     - 26.56
-     - 33.20
+     - 26.70
+     - 33.38
 
-The two taps at the middle of the north edge carry the most, about 1.2 times the mean of 30.5 mA.
+The two taps at the middle of the north edge carry the most, about 1.2 times the mean of 30.7 mA.
 
 .. list-table::
    :header-rows: 1
@@ -301,26 +301,26 @@ The two taps at the middle of the north edge carry the most, about 1.2 times the
      - VDD
      - VSS
    * - Static drop inside the block at the virus power
-     - 11.29 mV (0.94%)
-     - 11.33 mV (0.94%)
+     - 11.57 mV (0.96%)
+     - 11.41 mV (0.95%)
    * - Static drop inside the block at 1.25 times the virus power, scaled linearly
-     - 14.1 mV
-     - 14.2 mV
+     - 14.5 mV
+     - 14.3 mV
    * - Left of the 24 mV for the chip grid at 1.25 times the virus power
-     - 9.9 mV
-     - 9.8 mV
+     - 9.5 mV
+     - 9.7 mV
 
-The block's drop is measured with every tap of the rail held at the supply, so your grid's drop from the supply to each tap adds to it. At 1.25 times the virus power your grid must stay within the last row, from each tap to the supply. The block's own limit (19.2 mV at the virus power) is the whole 24 mV at 1.25 times, so the share left to your grid is set by the measured drop, not by a limit, and it changes with each layout. The worst drop of both rails lies in the west column, at the delay buffers of the ``core_clk`` tree.
+The block's drop is measured with every tap of the rail held at the supply, so your grid's drop from the supply to each tap adds to it. At 1.25 times the virus power your grid must stay within the last row, from each tap to the supply. The block's own limit (19.2 mV at the virus power) is the whole 24 mV at 1.25 times, so the share left to your grid is set by the measured drop, not by a limit, and it changes with each layout. The worst VDD drop lies in the ingress band, at a clock sink buffer just south of the northern ingress macros (``clksink_buf_95056654``, near x = 1,705 um, y = 1,220 um). The worst VSS drop lies in the west column, at a delay buffer of the ``core_clk`` tree (``delaybuf_247_core_clk``, near x = 820 um, y = 960 um).
 
 TopMetal2
 ~~~~~~~~~
 
-The block puts no shape on TopMetal2, and ``scripts/check_floorplan.sh`` fails on any (it found none in the release run). The abstract leaves TopMetal2 open over the whole block, so your grid can run anywhere over it. The block expects the following of it:
+The block puts no shape on TopMetal2, and ``scripts/check_floorplan.sh`` fails on any (it found none in the release 1.0 run). The abstract leaves TopMetal2 open over the whole block, so your grid can run anywhere over it. The block expects the following of it:
 
 * Every one of the twelve landings is joined to the chip grid, north and south alike. A missing tap raises the block's drop above the figures above, which assume all six taps of each rail.
-* Each landing carries as large a TopVia2 array as it takes, for up to 47.0 mA at 1.25 times the virus power. A 20 x 20 um landing takes 10 x 10 cuts under the kit's via rules (0.9 um cuts, 1.06 um apart, 0.5 um enclosure).
+* Each landing carries as large a TopVia2 array as it takes, for up to 47.5 mA at 1.25 times the virus power. A 20 x 20 um landing takes 10 x 10 cuts under the kit's via rules (0.9 um cuts, 1.06 um apart, 0.5 um enclosure).
 * The grid's drop stays within the share given in the table above.
-* TopMetal2 over the block reaches the layer's minimum density (25% in every 200 x 200 um window, in the kit's technology LEF) from your grid and fill, because the block has none. Density was not checked in the block's DRC (run record "Whole flow and sign-off from a clean checkout"). The release run's DRC found 0 markers from the deck's 590 rules, but the deck's extra rules were not run on its layout.
+* TopMetal2 over the block reaches the layer's minimum density (25% in every 200 x 200 um window, in the kit's technology LEF) from your grid and fill, because the block has none. Density was not checked in the block's DRC (run record "Whole flow and sign-off from a clean checkout"). The release 1.0 run's DRC found 0 markers from the deck's 590 rules, but the deck's extra rules were not run on its layout.
 
 The block's parasitics were extracted with nothing above TopMetal1, where signal and clock wires run. A TopMetal2 strap over them adds coupling that the hand-off SPEF and timing models do not contain.
 
@@ -335,7 +335,7 @@ Every flip-flop is a scan flip-flop on one of eight chains, and every clock gate
    * - Chain
      - Ports
      - Domain
-     - Flip-flops in the release run
+     - Flip-flops in the release 1.0 run
    * - 0 to 5
      - ``scan_in[0..5]``, ``scan_out[0..5]``
      - ``core_clk``
@@ -349,7 +349,7 @@ Every flip-flop is a scan flip-flop on one of eight chains, and every clock gate
      - ``vid_clk``
      - 460
 
-All 20,061 flip-flops of the release run are on the chains, and a full load takes 3,213 shifts. The lengths are those of the release run's global placement, which ``scripts/check_floorplan.sh`` confirmed for each chain on its final database. The chains are rebuilt from the placement of every run, so the lengths hold for the release layout.
+All 20,061 flip-flops of the release 1.0 run are on the chains, and a full load takes 3,213 shifts. The lengths are those of the release 1.0 run's global placement, which ``scripts/check_floorplan.sh`` confirmed for each chain on its final database. The chains are rebuilt from the placement of every run, so the lengths hold for the release 1.0 layout.
 
 To shift, hold these inputs:
 
@@ -375,7 +375,7 @@ To shift, hold these inputs:
      - 25 MHz each
      - The shift mode is timed at 40 ns on every clock
 
-Each chain's scan ports are timed on its own domain's clock with 30% of the period outside the block, 12 ns in shift. The three clocks need no phase relation, since no chain crosses a domain. Only shift is timed as a mode. A capture cycle with ``scan_en`` low and ``test_mode`` high runs the functional logic with the reset synchronizers bypassed, and has no timing mode of its own. ``scripts/scan_shift.sh`` shifted a pattern through all eight chains of the release run's netlist in Icarus, as one of the project's own checks beside its ``signoff`` run, and every chain returned it.
+Each chain's scan ports are timed on its own domain's clock with 30% of the period outside the block, 12 ns in shift. The three clocks need no phase relation, since no chain crosses a domain. Only shift is timed as a mode. A capture cycle with ``scan_en`` low and ``test_mode`` high runs the functional logic with the reset synchronizers bypassed, and has no timing mode of its own. ``scripts/scan_shift.sh`` shifted a pattern through all eight chains of the release 1.0 run's netlist in Icarus, as one of the project's own checks beside its ``signoff`` run, and every chain returned it.
 
 Memory BIST
 -----------
@@ -403,7 +403,7 @@ The memory BIST runs a March C- test of all twelve SRAMs in parallel through the
    * - 8 to 11
      - read-ahead ``u_readahead_ram[0..3]``
 
-The testbench's ``bist`` run checks this procedure. It runs the test three times, on good memories, with a coupling fault armed in the models of ``u_staging_ram[0]`` and ``u_readahead_ram[2]``, and on good memories again. Each test must end on exactly edge 2,571 with ``bist_fail`` reading 0, 0x410 and 0 in turn, and only a descending march element finds either fault. The release run's sign-off ran the bench on the synthesized and on the final netlist, each from three random starts and from all ones, and every run on the final netlist met both conditions. The test does not cover port A's read path of the ingress macros, which the design never uses, the byte masks, coupling between bits of one word, or retention. The specification (section "Memory BIST") gives the sequencing edge by edge.
+The testbench's ``bist`` run checks this procedure. It runs the test three times, on good memories, with a coupling fault armed in the models of ``u_staging_ram[0]`` and ``u_readahead_ram[2]``, and on good memories again. Each test must end on exactly edge 2,571 with ``bist_fail`` reading 0, 0x410 and 0 in turn, and only a descending march element finds either fault. The release 1.0 run's sign-off ran the bench on the synthesized and on the final netlist, each from three random starts and from all ones, and every run on the final netlist met both conditions. The test does not cover port A's read path of the ingress macros, which the design never uses, the byte masks, coupling between bits of one word, or retention. The specification (section "Memory BIST") gives the sequencing edge by edge.
 
 Timing models
 -------------
@@ -441,7 +441,7 @@ Read the models this way:
 * ``test_mode``, ``scan_en`` and ``bist_mode`` have a capacitance and no arc, because ``func`` holds them at 0.
 * ``VDD`` and ``VSS`` are supply pins (``pg_pin``) with a voltage map at the corner's voltage.
 
-The release run's models give each clock pin these insertion delays, from the shortest clock path to the longest, over rising and falling clocks:
+The release 1.0 run's models give each clock pin these insertion delays, from the shortest clock path to the longest, over rising and falling clocks:
 
 .. list-table::
    :header-rows: 1
@@ -451,11 +451,11 @@ The release run's models give each clock pin these insertion delays, from the sh
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk``
-     - 4.15 to 5.99
-     - 2.60 to 3.79
-     - 1.75 to 2.55
+     - 4.15 to 6.25
+     - 2.62 to 3.97
+     - 1.76 to 2.66
    * - ``net_clk``
-     - 1.89 to 2.73
+     - 1.88 to 2.72
      - 1.17 to 1.72
      - 0.78 to 1.14
    * - ``vid_clk``
@@ -472,7 +472,7 @@ The models leave out the following:
 * The coupling from anything that you route above the block.
 * Power and leakage.
 
-The miss that the release run's sign-off still reports lies inside the block, so it does not show in the models. Setup misses by 0.264 ns at the slow corner on 37 endpoints (TNS -3.22 ns), from the read data of ``u_ingress_ram[1]`` to its collar's capture registers, because that SRAM's read clock lags its input registers by 0.072 ns. Hold is met at every corner, by 0.003 ns at the fast corner. In the release run every path to an output meets setup and hold at every corner, the closest being 1.465 ns of setup to ``mem_wdata[59]`` at the slow corner and 0.088 ns of hold to ``mem_wdata[107]`` at the fast corner. Paths from the inputs were not listed apart in the release run. In the ECO result they all met setup and hold, the closest being 0.051 ns of setup from ``mem_wready`` at the slow corner.
+The miss that the release 1.0 run's sign-off still reports lies inside the block, so it does not show in the models. Setup misses by 0.136 ns at the slow corner in the ``func`` and ``bist`` modes, on 417 of 41,898 endpoints (TNS -16.99 ns), and is met by 1.491 ns at the typical corner and 2.202 ns at the fast corner. The worst path runs from ``u_aligner.p_start[0]`` to ``u_aligner.g_partial[4].partial_q[204]``. Its launching register is clocked 1.24 ns after the capturing one, because it hangs below two upper nets of the shared ``core_clk`` branch that drive eight loads each since the last ECO step hung the leaves of late port registers on them. Hold is met at every corner, by 0.023 ns at the fast corner. In the release 1.0 run every path to an output meets setup and hold at every corner, the closest being 1.486 ns of setup to ``mem_wdata[52]`` at the slow corner and 0.095 ns of hold to ``cfg_axis_tdata[27]`` at the fast corner. Paths from the inputs were not listed apart in the release 1.0 run. In the ECO result they all met setup and hold, the closest being 0.051 ns of setup from ``mem_wready`` at the slow corner.
 
 Hand-off files
 --------------
@@ -503,4 +503,4 @@ Hand-off files
    * - ``reference/``
      - The layout record, the block's own port timing at each corner, and the clocks and loads that the check times the models with
 
-The hand-off files of the release were built by ``make signoff`` of commit f2e1e3e from a clean checkout, between 06:53 and 06:59 on 22 December, from that run's own database and GDS. ``scripts/check_handoff.sh`` passed all 92 of its checks on them in the restarted ``make signoff`` of 08:28, both in its own step and among the project's own checks. The timing models lay within 2.3 ps of the block's own timing at every corner (worst model minus block slack -2.1 to +2.3 ps slow, -1.9 to +2.0 ps typical, -1.9 to +2.1 ps fast, on 2,124 arcs each, tolerance 10 ps).
+The hand-off files of release 1.0 were built by the ``make signoff`` of the release 1.0 run between 04:33 and 04:39 on 23 December, from that run's own database and GDS, beside its ``signoff`` run. ``scripts/check_handoff.sh`` passed all 92 of its checks on them, both in its own step and among the project's own checks. The timing models lay within 2.1 ps of the block's own timing at every corner (worst model minus block slack -1.8 to +1.9 ps slow, -1.8 to +2.0 ps typical, -1.8 to +2.1 ps fast, on 2,124 arcs each, tolerance 10 ps).

@@ -85,7 +85,7 @@ Units
 Size as built
 ~~~~~~~~~~~~~
 
-The release run (``make signoff`` of commit f2e1e3e from a clean checkout on 22 December, run record "Release run from a clean checkout") synthesizes the block to 83,688 cells without the mapper's buffers, 2.7 times the planned count. Its RTL is the bank-gate revision with the BIST operation register. The 10:14 synthesis of 21 December on commit fd2102a gave the same table, and the closure run counted the same total when it placed that revision (run record "Closure run with the fitted wire model"). The figures are taken from ``build/fsync/reports/cells_by_unit.txt``.
+The release 1.0 run (``make signoff`` of commit 236586e from a clean checkout on 23 December, run record "Release 1.0 run from a clean checkout") synthesizes the block to 83,688 cells without the mapper's buffers, 2.7 times the planned count. Its RTL is the bank-gate revision with the BIST operation register. The 10:14 synthesis of 21 December on commit fd2102a gave the same table, and the closure run counted the same total when it placed that revision (run record "Closure run with the fitted wire model"). The figures are taken from ``build/fsync/reports/cells_by_unit.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +160,9 @@ The synthesis keeps each unit as a module of its own (``flow/synth_units.tcl`` m
 
 Most of the difference is in the flip-flops. There are 20,061 of them, and at 49.0 um2 each they take 63% of the cell area. Every unit holds far more state than planned, and almost all of it is datapath. The aligner keeps a 256-bit partial word and its byte enables for each of the eight flows, and the unpacker keeps a word and a four-pixel residue for each lane. The scheduler has a four-beat W buffer of 256-bit words, the configuration unit has a 32-word answer FIFO, and the output FIFOs hold seven pixels of 20 bits per flow. The kit has no flip-flop with an enable, so every register that holds its value also costs a multiplexer. The bank gates removed the hold multiplexers of the event-written banks and took the frozen RTL's 89,615 cells to 84,071, before the BIST operation register and its 140 flip-flops were merged (run record "Bank gates for idle power"). No function was cut and no cell was added to reach a size. ``OUT_FIFO_DEPTH`` is at its floor of 7, because no allowed depth brings the total near the planned count.
 
-Repair, the clock tree and hold cells come on top of this count. The placed bank-gate revision has 107,819 cells, 20,420 of them buffers. The routed layout of the closure run (the BIST revision, without the ECO stage) has 129,249 cells. The release run has 107,819 cells at detailed placement and 125,348 placed cells in its final layout, at the utilizations given in the table below.
+Repair, the clock tree and hold cells come on top of this count. The placed bank-gate revision has 107,819 cells, 20,420 of them buffers. The routed layout of the closure run (the BIST revision, without the ECO stage) has 129,249 cells. The release 1.0 run has 107,819 cells at detailed placement and 126,246 placed cells in its final layout, at the utilizations given in the table below.
 
-Sign-off's size check reads the specification's ceiling of 62,000 cells as 93,000 cells in the synthesized netlist. Before its buffers are removed, the synthesized netlist has 91,933 standard cells, so the margin is small. The size check of the release run passed (2 of 2).
+Sign-off's size check reads the specification's ceiling of 62,000 cells as 93,000 cells in the synthesized netlist, counted with buffers and ties aside. The release 1.0 run's check counted 83,680 cells and passed (2 of 2). With its buffers, the synthesized netlist has 91,933 standard cells.
 
 The outline has not changed since RTL freeze.
 
@@ -183,16 +183,16 @@ The outline has not changed since RTL freeze.
      -
    * - Cell area after scan and ties, at the floorplan
      - 1,872,980 um2
-     - release run
+     - release 1.0 run
    * - Utilization at start, macros counted
      - 51.3%
-     - release run
+     - release 1.0 run
    * - Utilization after placement repair
      - 54.7%
-     - release run, detailed placement
-   * - Utilization of the final layout, after both ECO rounds
-     - 60.8% (125,348 placed cells)
-     - release run, ``signoff`` run of 08:28 on 22 December
+     - release 1.0 run, detailed placement
+   * - Utilization of the final layout, after the ECO stages
+     - 60.9% (126,246 placed cells)
+     - release 1.0 run, ``signoff`` run of 04:33 on 23 December
 
 The utilization at start is below the planned 52% because the bank gates made the logic smaller after the outline was frozen.
 

@@ -226,3 +226,25 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 126,241 placed cells
      - 2,880.96 x 2,060.10
      - Leaf clocks and detoured clock nets
+   * - 00:47 round 1 trials on the detailed route of 6449169 (23 December)
+     - c13308f and the commit before it (5 threads)
+     - ECO round 1, routed once with clock layers alone, then to global route with sizing in place
+     - -0.774 (round 2's extraction, clock layers alone)
+     - -794.92
+     - -0.558 (repair view, before round 2's repair)
+     - 0 (global route)
+     - 0 router violations; 27 detoured clock nets with clock layers alone, 0 with sizing in place
+     - 793 cells added in round 1
+     - 2,880.96 x 2,060.10
+     - Clock buffers sized up in place
+   * - 04:33 release 1.0 make signoff (23 December)
+     - 236586e (stages through the detailed route from e1452c9, ECO rounds from 0836536, same stage inputs; 10 threads)
+     - whole flow to GDS, hand-off views, whole sign-off and own checks
+     - -0.136 (sign-off, slow corner)
+     - -16.99
+     - met at every corner (sign-off), +0.023 fast
+     - 0 (global route)
+     - 0 router violations, DRC 0 without the extra rules, LVS clean, 0 antenna nets
+     - 126,246 placed cells
+     - 2,880.96 x 2,060.10
+     - Release 1.0 run from a clean checkout

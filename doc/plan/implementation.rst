@@ -81,14 +81,16 @@ To judge a change to the stage in minutes rather than hours, set ``FSYNC_ECO_TRI
 
 The router cannot read back wires that an extraction has rewritten. Extraction rewrites each net's wire in the database, and where a path turns into the truncated end (extension 0) that the router gives a wire on an off-grid SRAM or port pin, the router's reader joins the two legs into one diagonal segment, because it starts a new segment at a turn only where the next point has no extension. ``detailed_route`` then stops with DRT-1010 (non-orthogonal wire). The first ECO layout, saved after its final extraction, has 2,316 such paths on 2,282 nets, and the router's own database of the first route has none (run record "Incremental routed ECO"). The stage extracts in a session of its own, so its routing session never sees such a path. As a guard, ``scripts/def_misread.py`` lists any such nets in a DEF of the routed block, and the stage routes them again with the changed ones.
 
-Last step: detoured clock nets, early capture leaves and SRAM pins
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Last step
+~~~~~~~~~
 
-``flow/eco_last.tcl`` (stage ``12_eco_last``) works on the extraction of the third round's route. It routes again detoured clock nets, clocks early capture leaves later, and buffers SRAM pins near their limits. The leaf step also runs in every round, before the repair.
+``flow/eco_last.tcl`` (stage ``12_eco_last``) works on the extraction of the third round's route. It hangs late port register leaves on taps, routes again detoured clock nets, clocks early capture leaves later, and buffers SRAM pins near their limits. The leaf step also runs in every round, before the repair.
 
 Before clock buffers were sized up in place, a round let legalization move a resized clock buffer and routed its nets again among the finished wires. On the first round's route of the run of 22 December in the evening (run record "Leaf clocks and detoured clock nets"), ``clksink_net_146556636``, a 420 um net between two sink buffers that the detailed route had laid on Metal4 and Metal5 with 52 points, came back on Metal2 and Metal3 with 360 points and 0.487 pF. The buffer that it drives switched 1.0 ns after its driver, and the worst setup path of that route (-0.973 ns, TNS -1,034 ns) was launched 1.2 ns late through it. The step, and every round, takes the wires off each clock net whose wire delay to some load is over 0.1 ns plus 0.1 ns per millimetre of its pins' spread. Note that this alone does not shorten such a net: the incremental global router keeps the route of a net whose pins stay in their grid cells, and the detailed router follows it again (run record "Clock buffers sized up in place").
 
 Most setup misses after the rounds end on registers whose leaf clock arrives early within their branch (``u_aligner.g_partial`` and ``u_video_out`` FIFO storage leaves of the flow branches at about 4.1 ns, against 5.2 to 5.8 ns at the launching registers of the shared branch). For each leaf net that clocks registers with a setup miss at D, the step puts a chain of two-drive buffers ahead of the leaf's driver (or, where the leaf net also feeds other cells, a four-drive buffer for its registers alone), one buffer at a time, until the misses meet a 0.03 ns margin, up to ten buffers. It stops earlier where the setup slack of the paths that the leaf's registers launch would fall below the margin, or the hold slack of any of their inputs below -0.2 ns; hold repair then mends those inputs, mostly scan inputs from the neighbouring register of the chain. A buffer that overshoots comes out again. A miss launched by a register that is clocked through one of the detoured clock nets is left to that net's new route, since the timer still sees the detour when the leaves are chosen. On the extraction of the detailed route of the same run, this took setup from -0.434 ns (TNS -80.17 ns) to -0.049 ns (TNS -0.11 ns) with 778 buffers on 368 leaves, in the repair's view before any route.
+
+The rounds hang a late port register's leaf on an earlier net of its tree only where that net drives fewer than eight loads, and on the release run's third round 13 leaves of the shared branch found none (port registers up to 1.08 ns after the mean of ``core_clk``). The step feeds each such leaf buffer from an eight-drive tap beside the driver of the first upper net that has room and is early enough, with four-drive buffers after it, at most 200 um apart along the line to the leaf, until the leaf's registers arrive within 0.1 ns of the clock's mean. In the release run this brought port register skew to 0.494 ns against the limit of 0.5 ns, but the two upper nets that took 13 of the 15 taps then drove eight loads each and clocked the rest of the shared branch later (run record "Release 1.0 run from a clean checkout").
 
 Sign-off's extraction read two SRAM pins over their limits that the third round's own extraction had read just under them (run record "Three ECO rounds from a clean checkout"). The step buffers every SRAM pin whose edge is within 3% of the macros' 0.6 ns or whose load is within 5% of their 64 fF in its own extraction, as the rounds buffer the pins over the limits.
 
