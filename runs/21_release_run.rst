@@ -152,4 +152,11 @@ The verdict of the ``signoff`` run is ``SIGNOFF OPEN fsync (not signed off): 26 
 
 The hold models no longer break ``check_handoff``: each takes no shortest-path arrival later than the longest one (913, 815 and 434 clock-to-output tables shortened at the slow, typical and fast corners). The layout is ``runs/routed_final.png`` (the flow's ``reports/routed.png``, scaled to 1,000 pixels), and its IR maps are ``runs/ir_vdd_final.png`` and ``runs/ir_vss_final.png`` from the own ``ir_map`` check.
 
-The DRC deck's extra rules ran on the layout of 6449169 (``signoff run signoff/fsync_drc_extra.toml --only drc``, 01:05 to 02:22 on 23 December, 4,626 s): ``PASS drc 3 of 3 items``, ``Number of DRC errors for maximum rule set: 0``, density not checked. The same run on this layout is recorded below.
+The DRC deck's extra rules ran on the layout of 6449169 (``signoff run signoff/fsync_drc_extra.toml --only drc``, 01:05 to 02:22 on 23 December, 4,626 s): ``PASS drc 3 of 3 items``, ``Number of DRC errors for maximum rule set: 0``, density not checked. ``make drc-extra`` on this layout started at 05:18, beside the ``--release`` run, and had not finished when this record was written.
+
+Release run
+-----------
+
+``signoff run signoff/fsync.toml -j 8 --release --out build/signoff/release`` ran alone on the release build after the ``signoff`` run (05:18 to 06:03), beside the DRC extra rules and a CI dry run. Its verdict is ``SIGNOFF FAIL fsync (not signed off): 27 passed; failed: mutants, slack; not applicable: lock, frozen, rebuilt, levels, faults``. It read the same setup miss (-0.13634 ns, 417 endpoints) and the same 25 of 30 mutants, and a release fails on anything open. The pending rows that it read are those of 236586e, whose slack row still gave the figures of the run of 6449169.
+
+A CI dry run from a clean clone of 547083b with an empty HOME, beside the ``--release`` run, ended ``make test: all steps passed`` in 1,422 s.
