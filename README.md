@@ -49,7 +49,7 @@ Every figure comes from the release run, `make signoff` of 236586e (`runs/21_rel
 | Pending rows | `fsync:slack:setup/*` and `fsync:mutants:all` |
 | Hand-off views | GDS, abstract LEF, netlists with and without supply pins, SPEF, Liberty and `_min` Liberty for the slow, typical and fast corners, SDC for `func`, `shift` and `bist`, built by `make handoff` from the release build; `scripts/check_handoff.sh` passed all 92 of its checks |
 | Model against block, worst difference | slow -1.8 to +1.9 ps, typical -1.8 to +2.0 ps, fast -1.8 to +2.1 ps, on 2,124 arcs each |
-| DRC extra rules | `signoff run signoff/fsync_drc_extra.toml --only drc` (what `make drc-extra` runs) on the layout of 6449169, the release run's predecessor with the same flow through the detailed route: `PASS drc 3 of 3`, 0 errors for the maximum rule set, 4,626 s, density not checked (01:05 to 02:22 on 23 December). On the release layout it was started at 05:18; by 06:30 five of its six extra-rule decks and the front, back and well decks had ended with 0 errors, and the sixth (the one that took 4,330 s on the earlier layout) was still running, so the extra rules are not yet judged on the release layout |
+| DRC extra rules | `signoff run signoff/fsync_drc_extra.toml --only drc` (what `make drc-extra` runs) on the layout of 6449169, the release run's predecessor with the same flow through the detailed route: `PASS drc 3 of 3`, 0 errors for the maximum rule set, 4,626 s, density not checked (01:05 to 02:22 on 23 December). On the release layout it was started at 05:18; by 06:30 five of its six extra-rule decks had reported 0 errors and the front, back and well decks had completed, and the sixth (the one that took 4,330 s on the earlier layout) was still running, so the extra rules are not yet judged on the release layout |
 
 An earlier release 1.0 on commit f2e1e3e (run record "Release run from a clean checkout") never reached this repository's main line, because the CI of that stop failed. Its content came back in the commits 3680215 to 71b0721, and no tag was made for it.
 
