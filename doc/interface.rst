@@ -195,7 +195,7 @@ A frame is complete when the write response of its last burst has arrived and no
 Configuration
 -------------
 
-Configuration packets are UDP datagrams to destination port 18003, to any IPv4 address. Their payload is a list of 32-bit words, most significant byte first on the wire.
+Configuration packets are UDP datagrams to destination port 18003, to any IPv4 address, with a UDP length above 8. Their payload is a list of 32-bit words, most significant byte first on the wire. Port 18003 is always configuration, even when an enabled flow has ``DST_PORT`` 18003 and its ``DST_IP`` matches. An empty datagram to port 18003 is dropped and counted in ``PARSE_DROPS``.
 
 .. list-table:: Request words
    :header-rows: 1

@@ -72,7 +72,7 @@ A frame is dropped, and ``parse_drop_event`` pulses once, when any of these hold
 * no enabled flow matches
 * SRD 1 fails its checks
 
-Frames shorter than E + 64 bytes can only be configuration packets. A configuration packet is any UDP datagram to port 18003 with a UDP length above 8, whatever its destination address.
+Frames shorter than E + 64 bytes can only be configuration packets. A configuration packet is any UDP datagram to port 18003 with a UDP length above 8, whatever its destination address and even if it matches an enabled flow, because ``HEADER2`` sends it on before the flow match is used.
 
 The flow match compares the destination address and port with the eight entries in ``HEADER2`` and registers the lowest matching flow whose ``flow_accept`` is high. ``flow_accept`` is sampled there and nowhere else, so a packet that has started goes through whole even if its flow is disabled meanwhile.
 
