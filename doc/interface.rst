@@ -239,7 +239,7 @@ The answer is sent on ``cfg_axis`` as N + 3 words, all with ``tkeep`` 4'hF and `
    * - 3 to N + 2
      - The register's value, after the write for a write command
 
-The answer FIFO holds 32 words, so the largest answer (29 commands, 32 words) always fits when the FIFO is empty. An answer is placed in the FIFO whole, and ``cfg_axis_tvalid`` stays high from an answer's first word to its ``tlast`` whatever ``cfg_axis_tready`` does.
+The answer FIFO holds 32 words behind the ``cfg_axis`` output register, and a word stops taking room once it has moved into that register. The largest answer (29 commands, 32 words) always fits when the FIFO is empty. An answer is placed in the FIFO whole, and ``cfg_axis_tvalid`` stays high from an answer's first word to its ``tlast`` whatever ``cfg_axis_tready`` does.
 
 Registers
 ~~~~~~~~~
