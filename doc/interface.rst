@@ -453,7 +453,7 @@ Resets of one domain
      - After it ends
    * - ``net_rst_n``
      - ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. The core side finishes the frame it has started to parse, then empties the ingress FIFO. An answer being sent is abandoned, and a configuration packet being executed completes without an answer.
-     - Both FIFOs reopen after the flush handshake. The first beat can be accepted on edge 10 (edge 11 when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered.
+     - Both FIFOs reopen after the flush handshake. The first beat can be accepted on edge 10 (edge 11 when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered. When the reset meets a configuration packet being executed, the answer FIFO reopens only within 10 ``core_clk`` cycles after that packet has executed (up to 151 cycles), which can be after ``rx_axis_tready`` rises, and a configuration packet that reaches the block before then is dropped and counted in ``CONFIG_DROPS``.
    * - ``core_rst_n``
      - No port accepts a transfer, so ``rx_axis_tready``, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. Every register returns to its reset value, so all flows are disabled. The outputs are black. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
      - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends. On ``rx_axis`` the first beat can be accepted on edge 7 or 8 when the reset was held for four ``net_clk`` cycles or more, and on edge 8 or 9 after a pulse of one ``core_clk`` cycle. The first ``ref_frame_pulse`` that the block takes is one sampled on ``core_clk`` edge 3, so a pulse on edge 1 or 2 is lost.
