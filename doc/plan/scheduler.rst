@@ -124,7 +124,7 @@ Read side
 Write responses
 ~~~~~~~~~~~~~~~
 
-``mem_bready`` is a flip-flop that is low in reset and high from the first cycle after it. The B channel is registered at the edge, and in the next cycle ``write_response_valid`` pulses with the flow, ``write_response_error`` (BRESP other than OKAY) and ``write_response_frame_end``, the oldest response flag of that flow. The memory must return the responses of one ID in request order. ``write_burst_issued`` pulses in the cycle after the AW handshake.
+``mem_bready`` is a flip-flop that is low in reset and high from the first ``clk_shared`` edge after it (see Reset). The B channel is registered at the edge, and in the next cycle ``write_response_valid`` pulses with the flow, ``write_response_error`` (BRESP other than OKAY) and ``write_response_frame_end``, the oldest response flag of that flow. The memory must return the responses of one ID in request order. ``write_burst_issued`` pulses in the cycle after the AW handshake.
 
 Status
 ~~~~~~
@@ -144,7 +144,7 @@ Status
 Reset
 ~~~~~
 
-All registers reset with ``core_rst_n``. While it is low, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid`` and ``mem_bready`` are low. Counting the cycle that follows the first clock edge after the synchronized reset ends as cycle 1, ``mem_bready`` is high from cycle 1, and a burst pushed by the aligner in cycle c raises ``mem_awvalid`` in cycle c + 4 at the earliest (c + 3 for ``mem_arvalid`` after a ``read_frame_start`` in cycle c).
+All registers reset with ``core_rst_n``. While it is low, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid`` and ``mem_bready`` are low. After a reset ``clk_shared`` first runs when a flow is first enabled. Its first edge is the third ``core_clk`` edge after the edge that writes ``FLOW_ENABLE``, because the flow leaves Idle on the first and the shared gate registers its enable on the second (see Clock gating). Counting the cycle that follows that ``clk_shared`` edge as cycle 1, ``mem_bready`` is high from cycle 1, and a burst pushed by the aligner in cycle c raises ``mem_awvalid`` in cycle c + 4 at the earliest (c + 3 for ``mem_arvalid`` after a ``read_frame_start`` in cycle c).
 
 Model of the pipeline
 ~~~~~~~~~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ R beats at the east edge
 
 The skid register holds two beats. The input register takes ``mem_rid``, ``mem_rdata``, ``mem_rlast`` and the OR of ``mem_rresp`` in every cycle, with no logic in front, and the older beat waits in the spare register. In a cycle without a lane read the older beat is written to read-ahead. The input register must pass its beat on at the next edge, so ``mem_rready`` is registered low a cycle ahead whenever the spare could still hold a beat when the next one lands. The lane grant of a cycle already tells whether the port is busy in the next, so ready falls only when that case can really arise.
 
-* ``mem_rready`` is low during reset and in the first cycle after it, and high from the second.
+* ``mem_rready`` is low during reset and until the first ``clk_shared`` edge after it, and high from that edge, which comes when a flow is first enabled (see Reset under Burst scheduler and AXI4 master).
 * A lane read costs at most one cycle of ``mem_rready``. A run of back-to-back beats with no lane reads flows at one beat per cycle.
 * A beat is written at address {``rid``, slot, beat}, where each flow keeps its own slot and beat counters, because beats of different IDs may interleave. The slot advances at ``rlast``. The skid tells one cycle ahead which flow's beat will be the older one, so the write address is registered and the SRAM address pins see one multiplexer after flip-flops, as the data and enable pins do.
 * ``read_burst_done_valid`` pulses in the cycle after a burst's last beat is written, with ``read_burst_error`` set if any beat of the burst had a response other than OKAY. The data of such a burst is written and shown as received.
