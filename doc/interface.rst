@@ -424,7 +424,7 @@ Write ``FRAME_LINES`` and the raster registers only while every flow is disabled
 Enabling and disabling a flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setting bit n of ``FLOW_ENABLE`` makes flow n active once any earlier drain has finished. An active flow takes matching packets, writes frames to DRAM and, from the first reference pulse at which one of its frames is available, outputs them. Clearing the bit starts a drain, in which the flow takes no new packet and issues no new burst, its W beats and outstanding responses complete, and its output is blanked. The flow then shows as inactive. A flow that is enabled again waits for that drain to end.
+Setting bit n of ``FLOW_ENABLE`` makes flow n active once any earlier drain has finished. An active flow takes matching packets, writes frames to DRAM and, from the first reference pulse at which one of its frames is available, outputs them. Clearing the bit starts a drain, in which the flow takes no new packet and issues no new burst except the one that closes its open frame as a frame end does (with every ``mem_wstrb`` low when it holds no whole word), its W beats and outstanding responses complete, and its output is blanked. The flow then shows as inactive. A flow that is enabled again waits for that drain to end.
 
 Memory port
 -----------
