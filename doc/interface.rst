@@ -433,7 +433,7 @@ Write and read bursts of one flow use that flow's ID, so the memory returns thei
 
 A write response other than OKAY marks its frame bad, so that frame is never output, and counts in ``AXI_ERRORS`` and the flow's ``FRAME_ERRORS``. Read data with a response other than OKAY is still output, and counts in ``AXI_ERRORS``.
 
-At full load each flow needs one write and one read burst every 247 ``core_clk`` cycles, about half of the port's capacity. The memory may stall any channel at any time, and the block then loses nothing as long as the average stall leaves this bandwidth.
+At full load each flow needs one write and one read burst every 247 ``core_clk`` cycles, about half of the port's capacity. The memory may stall any channel at any time. At full load the block loses nothing as long as no stall lasts more than 200 ``core_clk`` cycles and the stalls leave this bandwidth on average. A longer stall can fill the ingress FIFO, and the frames that then find it full are dropped and counted in ``OVERFLOW_DROPS``.
 
 Video outputs
 -------------
