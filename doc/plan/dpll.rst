@@ -39,7 +39,7 @@ E is computed in 12 steps of shift and add, as dT times 177,778 in units of 1/16
 Completion phase
 ~~~~~~~~~~~~~~~~
 
-The phase of a completion is its age at the next reference pulse, the time from the completion to the pulse, from 0 to P. At each completion of flow f at station time t_c, with the last pulse at t_p:
+The phase of a completion is its age at the next reference pulse, the time from the completion to the pulse, from 0 to P. A completion more than P after the last pulse (after a missing pulse) gives d below -P and a below 0, and the filter uses that a as it is. At each completion of flow f at station time t_c, with the last pulse at t_p:
 
 .. code-block:: text
 
@@ -48,10 +48,12 @@ The phase of a completion is its age at the next reference pulse, the time from 
    a = d          if 0 <= d < P         pulse came before the filter took the event
    (no update     if d >= P)
    if this is the flow's first completion: phase = a, stop
-   p = wrap(phase + (v >> 7))           predicted age, wrap() reduces into [0, P)
-   e = a - p, reduced into [-P/2, P/2)
+   p = wrap(phase + (v >> 7))           predicted age
+   e = wrap(a - p + P/2) - P/2          P/2 rounded down
    phase = wrap(p + (e >> kp))
    v     = v + ((128 * clamp(e, 8191)) >> kf)
+
+wrap(x) adds P to a negative x and subtracts P from an x of P or more, once, as one adder does, so it lands in [0, P) only for x in [-P, 2P). The phase, which ``PHASE`` shows, therefore stays within 0 to P - 1 of the period used at its last completion, unless the period at the flow's previous completion was more than about twice that one. That takes two missing pulses in a row with a station frame under 11.2 ms, because at 16.7 ms two missing pulses make P invalid. The phase changes only at completions, so after a long period (one missing pulse) ``PHASE`` can exceed P - 1 of the shorter period that follows until the flow's next completion.
 
 The shifts are arithmetic. kp is ``dpll_phase_shift`` and kf is ``dpll_frequency_shift`` (``DPLL_CONTROL`` fields, defaults 3 and 6). Both measurements feed the same frequency v, which predicts the phase from one completion to the next. With the defaults and completions alone, the loop's poles lie at radius 0.935 (a time constant of about 15 frames) with a damping of about 0.5. The RTP samples alone settle v with a time constant of 2^kf frames. The frequency v saturates at its 21-bit range, and the error that feeds it is clamped to 8,191 ns, so one late frame cannot throw it off.
 
@@ -68,7 +70,7 @@ Outputs
      - Unit and meaning
    * - ``dpll_phase[f]``
      - 25
-     - ns, from 0 to P - 1. Filtered age of the flow's newest completion at the reference pulse that follows it.
+     - ns, from 0 to P - 1 of the period at the last completion, with the exceptions given under Completion phase. Filtered age of the flow's newest completion at the reference pulse that follows it.
    * - ``dpll_frequency[f]``
      - 32
      - Signed, in 1/128 ns of phase drift per frame. It gives how much shorter the sender's frame is than the station's. At 60 frames/s, 1 ppm is 16.7 ns per frame or 2,133 LSB, and a sender 100 ppm fast reads about +213,000.
