@@ -246,116 +246,140 @@ Registers
 
 Addresses are register numbers. Reading an address that is not listed returns zero. A write to a read-only register or to an unlisted address is ignored, and its answer word shows the unchanged value. The answer to a write of ``UNDERRUN`` shows the flags after the clear. Counters are 16 bits wide and wrap.
 
+The Bits column gives the bits that each register holds. The other bits read as zero, and a write to them is ignored.
+
 .. list-table:: Global registers
    :header-rows: 1
 
    * - Address
      - Name
+     - Bits
      - Access
      - Reset
      - Function
    * - 0x000
      - ``ID``
+     - [31:0]
      - RO
      - 0x46535943
      - Block identifier
    * - 0x001
      - ``VERSION``
+     - [31:0]
      - RO
      - 0x00010000
      - Register map version
    * - 0x002
      - ``FLOW_ENABLE``
+     - [7:0]
      - RW
      - 0
      - Bit n enables flow n
    * - 0x003
      - ``FLOW_STATUS``
+     - [15:0]
      - RO
      - 0
      - Bit n is set while flow n is active, and bit 8 + n while flow n drains
    * - 0x004
      - ``DRAM_BASE``
+     - [31:24]
      - RW
      - 0
-     - Base of the frame buffers, with bits [23:0] reading as zero
+     - Base of the frame buffers
    * - 0x005
      - ``FRAME_LINES``
+     - [10:0]
      - RW
      - 720
      - Active lines per frame, even, 2 to 720
    * - 0x006
      - ``H_TOTAL``
+     - [11:0]
      - RW
      - 1650
      - Pixels per line, 1,290 to 4,095
    * - 0x007
      - ``H_ACTIVE_START``
+     - [11:0]
      - RW
      - 260
      - First active pixel of a line, counted from the start of hsync
    * - 0x008
      - ``H_SYNC_WIDTH``
+     - [11:0]
      - RW
      - 40
      - Pixels of hsync
    * - 0x009
      - ``V_TOTAL``
+     - [10:0]
      - RW
      - 750
      - Lines per frame
    * - 0x00A
      - ``V_ACTIVE_START``
+     - [10:0]
      - RW
      - 25
      - First active line, counted from the start of vsync
    * - 0x00B
      - ``V_SYNC_WIDTH``
+     - [10:0]
      - RW
      - 5
      - Lines of vsync
    * - 0x00C
      - ``GUARD_NS``
+     - [24:0]
      - RW
      - 20000
      - Guard time G of the frame availability rule, in ns
    * - 0x00D
      - ``WINDOW_NS``
+     - [24:0]
      - RW
      - 40000
      - Hysteresis window W of the drop and repeat rule, in ns
    * - 0x00E
      - ``DPLL_CONTROL``
+     - [11:8], [3:0]
      - RW
      - 0x0603
      - Phase gain shift in [3:0], frequency gain shift in [11:8]
    * - 0x010
      - ``OVERFLOW_DROPS``
+     - [15:0]
      - RO
      - 0
      - Frames dropped for lack of ingress FIFO space or for length
    * - 0x011
      - ``ERROR_DROPS``
+     - [15:0]
      - RO
      - 0
      - Frames dropped for a MAC error
    * - 0x012
      - ``PARSE_DROPS``
+     - [15:0]
      - RO
      - 0
      - Frames dropped by the parser (unsupported, unmatched or malformed), and video packets cut short at an invalid SRD
    * - 0x013
      - ``CONFIG_DROPS``
+     - [15:0]
      - RO
      - 0
      - Configuration packets dropped unexecuted or stopped at a bad command, none of which is answered
    * - 0x014
      - ``AXI_ERRORS``
+     - [15:0]
      - RO
      - 0
      - Write and read responses other than OKAY
    * - 0x015
      - ``UNDERRUN``
+     - [7:0]
      - RW1C
      - 0
      - Bit n is set when flow n's output needed a pixel that was not there. Write 1 to clear it.
@@ -365,56 +389,67 @@ Addresses are register numbers. Reading an address that is not listed returns ze
 
    * - Offset
      - Name
+     - Bits
      - Access
      - Reset
      - Function
    * - 0x0
      - ``DST_IP``
+     - [31:0]
      - RW
      - 0
      - IPv4 destination address matched by the flow
    * - 0x1
      - ``DST_PORT``
+     - [15:0]
      - RW
      - 0
-     - UDP destination port matched by the flow, in [15:0]
+     - UDP destination port matched by the flow
    * - 0x2
      - ``PACKETS``
+     - [15:0]
      - RO
      - 0
      - Video packets accepted, that is whose first SRD was delivered
    * - 0x3
      - ``SEQUENCE_GAPS``
+     - [15:0]
      - RO
      - 0
      - Packets whose extended RTP sequence number ({extended sequence number, sequence number}) was not the previous accepted one's plus one. The first packet after the flow is enabled never counts.
    * - 0x4
      - ``FRAME_DROPS``
+     - [15:0]
      - RO
      - 0
      - Frames dropped by the frame synchronization
    * - 0x5
      - ``FRAME_REPEATS``
+     - [15:0]
      - RO
      - 0
      - Frames repeated by the frame synchronization
    * - 0x6
      - ``FRAME_ERRORS``
+     - [15:0]
      - RO
      - 0
      - Frames discarded for a write error or for lack of a free buffer
    * - 0x7
      - ``PHASE``
+     - [24:0]
      - RO
      - 0
      - Filtered completion phase of the flow's frames against the reference pulse, in ns
    * - 0x8
      - ``FREQUENCY``
+     - [31:0]
      - RO
      - 0
      - Filtered frequency offset of the sender's RTP clock against station time
    * - 0x9
      - ``LOCKED``
+     - [0]
      - RO
      - 0
      - Bit 0 is set once the phase estimate has settled
