@@ -29,7 +29,7 @@ The raster counts pixels (``h``) from 0 to ``H_TOTAL`` - 1 and lines (``v``) fro
    * - ``vout_de``
      - ``H_ACTIVE_START`` <= h < ``H_ACTIVE_START`` + 1280 and ``V_ACTIVE_START`` <= v < ``V_ACTIVE_START`` + ``FRAME_LINES``
 
-The core stretches ``reference_pulse`` to a level of four core cycles (30 ns, more than two video cycles), which crosses through ``fsync_sync``. A rising edge of the synchronized level restarts the raster at line 0, pixel 0. That pixel reaches the outputs on the third video edge after the first video edge that follows the pulse. After a video reset the raster stands still, with the syncs low, until the first pulse.
+The core stretches ``reference_pulse`` to a level of four core cycles (30 ns, more than two video cycles), which crosses through ``fsync_sync``. A rising edge of the synchronized level restarts the raster at line 0, pixel 0. That pixel reaches the outputs on the third video edge after the first video edge that samples the level, which is the first video edge after the core edge that follows the one sampling ``ref_frame_pulse`` (``reference_pulse`` loads the level on that core edge). Counted from the core edge that samples ``ref_frame_pulse``, this is the fourth or the fifth video edge. After a video reset the raster stands still, with the syncs low, until the first pulse.
 
 The raster settings and ``FRAME_LINES`` cross as quasi-static values. The core copies them into hold registers at every reference pulse, and the raster takes the hold registers when it restarts, at least two video cycles after they last changed. A register write therefore reaches the raster at the next reference pulse, and no setting is ever taken while it changes. The interface specification asks for these writes only while every flow is disabled.
 
