@@ -473,7 +473,7 @@ At full load each flow needs one write and one read burst every 247 ``core_clk``
 Video outputs
 -------------
 
-All eight outputs share one raster timing, counted in ``vid_clk`` cycles from the reference pulse. The pulse, synchronized into the video domain, restarts the raster at the first pixel of the first line, where vsync and hsync begin. That pixel leaves the block on the fourth ``vid_clk`` edge after the ``core_clk`` edge that samples ``ref_frame_pulse`` when the first of those ``vid_clk`` edges comes more than one ``core_clk`` period after it, and on the fifth otherwise. A synchronizer that resolves late adds one edge. Active video covers pixels ``H_ACTIVE_START`` to ``H_ACTIVE_START`` + 1279 of lines ``V_ACTIVE_START`` to ``V_ACTIVE_START`` + ``FRAME_LINES`` - 1. The default registers give SMPTE 296M 720p timing.
+All eight outputs share one raster timing, counted in ``vid_clk`` cycles from the reference pulse. The pulse, synchronized into the video domain, restarts the raster at the first pixel of the first line, where vsync and hsync begin. That pixel leaves the block on the fourth ``vid_clk`` edge after the ``core_clk`` edge that samples ``ref_frame_pulse`` when the first of those ``vid_clk`` edges comes more than one ``core_clk`` period after it, and on the fifth otherwise. A synchronizer that resolves late adds one edge. Active video covers pixels ``H_ACTIVE_START`` to ``H_ACTIVE_START`` + 1279 of lines ``V_ACTIVE_START`` to ``V_ACTIVE_START`` + ``FRAME_LINES`` - 1. The default registers give SMPTE 296M 720p timing. The frame taken at a pulse must reach the output FIFOs before its first active pixel, so ``V_ACTIVE_START`` x ``H_TOTAL`` + ``H_ACTIVE_START`` must be at least 0.557 x (L + 50) ``vid_clk`` cycles, where L is the memory's read latency in ``core_clk`` cycles from the AR handshake of a flow's first read burst after the pulse to the last R beat of that burst.
 
 During active video an enabled flow outputs the pixels of its current frame in raster order, pixel 2k as {Y0, Cb} and pixel 2k+1 as {Y1, Cr} of pixel group k. Outside active video, and for a flow that is disabled, has no frame yet, or runs short of pixels, ``vout_data`` is black ({10'h040, 10'h200}). A pixel that is missing in active video sets the flow's ``UNDERRUN`` bit.
 

@@ -139,6 +139,29 @@ A synchronizer stage that samples a Gray bit while it changes may resolve to the
 
 A FIFO must also cover the pointer round trip at one pixel per video cycle. A pixel taken by the raster raises the write side's ready flag within three core edges, the refilling write lands on the fourth, and the raster can take the new pixel three video edges after that. That is four core cycles and three video cycles, 5.2 video cycles in all. Fewer than 6 entries cannot keep up with the raster, which the floor of 7 already covers.
 
+Lead to the first active pixel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame taken at a pulse starts from an empty output FIFO, so its first pixel must be written before the raster needs it. Counted in core edges from the one that samples ``ref_frame_pulse``, the first pixel of flow 7, the last flow served, is written by these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core edge
+   * - ``read_frame_start[f]`` high (see Decision pipeline), one edge later after a stall
+     - 7 + f
+   * - AR handshake of the first read burst. The eight first bursts are granted in flow order, one AR every three cycles (see Read side under Burst scheduler and AXI4 master), and a write grant between two of them costs one cycle, at most three times in that span.
+     - 10 + 3f, at most 35 for flow 7
+   * - Last R beat of that burst, after the memory's read latency L
+     - 35 + L
+   * - Beat written to read-ahead, slot counted full, lane request, read pipeline (see Read-ahead port), first pixel written into the output FIFO
+     - 44 + L
+   * - Waits for the grants and reads of the other seven lanes, at most
+     - 51 + L
+
+A written pixel can be taken by the reader on the third video edge after its write. The reader takes raster position n on the (n + 3)th video edge after the one that samples the stretched level, which comes after core edge 1. The reader therefore has the first active pixel in time when (51 + L - 1) x 7.5 ns <= n x 13.468 ns for the first active position n = ``V_ACTIVE_START`` x ``H_TOTAL`` + ``H_ACTIVE_START``, that is n >= 0.557 x (L + 50). The next word follows within the worst wait for a word, so the frame runs on from there. In the top-level testbench (sync test, five flows) the AR handshakes came on edges 10, 13, 16, 19 and 22 and every first pixel was written 9 edges after the last beat of its burst, as the table gives without contention. The boundary itself is not simulated. The default 720p settings give n = 41,510.
+
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
