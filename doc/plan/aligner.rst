@@ -75,7 +75,7 @@ Flow context
 Frames
 ~~~~~~
 
-The first packet with a timestamp other than the flow's last one opens a frame. A frame ends with the last chunk of its marker packet, before the first chunk of a packet with another timestamp, or with the write of its last word, whichever comes first. A packet that carries the timestamp of a frame that has already ended is dropped whole. After the flow is enabled its first packet opens a frame wherever it lies, and DRAM keeps the earlier content above it.
+The first packet with a timestamp other than the flow's last one opens a frame. A frame ends with the last chunk of its marker packet, before the first chunk of a packet with another timestamp, or with the arrival of its last byte, whether or not that byte's word is written, whichever comes first. A packet that carries the timestamp of a frame that has already ended is dropped whole. After the flow is enabled its first packet opens a frame wherever it lies, and DRAM keeps the earlier content above it.
 
 Position and damage
 ~~~~~~~~~~~~~~~~~~~

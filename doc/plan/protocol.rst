@@ -32,7 +32,7 @@ Buffer states
 
 At most one buffer of a flow is Shown. Write responses of one ID come back in request order (AXI4), so the frames of a flow complete in the order in which they started, every Waiting frame is older than every Writing frame, and a write response always belongs to the oldest Writing frame. The manager keeps the age order of the three buffers as three bits and needs no frame numbers.
 
-A frame ends at the packet with the RTP marker bit, at the first packet with a different RTP timestamp, or at the write of its last word. A frame end with no data left still goes out as a burst with every ``wstrb`` low, so that its write response marks the end. The frame is complete at the write response of that burst, provided none of its responses was an error. An errored frame is freed at that response, never shown, and counted in ``FRAME_ERRORS``. Every frame end response, good or bad, pulses ``frame_complete_valid``, and the DPLL stamps it with station time.
+A frame ends at the packet with the RTP marker bit, at the first packet with a different RTP timestamp, or at the arrival of its last byte, whether or not that byte's word is written. A frame end with no data left still goes out as a burst with every ``wstrb`` low, so that its write response marks the end. The frame is complete at the write response of that burst, provided none of its responses was an error. An errored frame is freed at that response, never shown, and counted in ``FRAME_ERRORS``. Every frame end response, good or bad, pulses ``frame_complete_valid``, and the DPLL stamps it with station time.
 
 A frame is available at a pulse when it is complete and completed at least ``GUARD_NS`` (G) before the pulse. The manager stamps every good completion with station time in ns and compares the exact age of the newest Waiting frame with G. Every older Waiting frame completed at least one frame period earlier, so it is always old enough.
 
