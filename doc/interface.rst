@@ -28,6 +28,8 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Each reset is synchronized inside the block (two flops, released on the clock's rising edge). You may assert any reset alone at any time, and the behaviour of each case is given under `Resets of one domain`_.
 
+``vid_clk`` may stop while ``vid_rst_n`` is high, and the video outputs then hold their last values. Before you use the outputs again, assert ``vid_rst_n`` and release it with ``vid_clk`` running, because the raster and the output FIFOs would otherwise resume in the middle of the frame in which they stopped. The raster then restarts at the next reference pulse, as after any video reset.
+
 Ports
 -----
 
