@@ -183,7 +183,7 @@ Video packets
 
 A packet belongs to flow n when flow n is enabled and the packet's IPv4 destination address and UDP destination port equal ``DST_IP`` and ``DST_PORT`` of flow n. When several enabled flows match, the lowest flow number takes the packet. The flow's enable is sampled when the packet's UDP header has been read, and a packet that has started is delivered whole even if its flow is disabled meanwhile. The IPv4 total length, the header checksum and the UDP checksum are not checked, but the UDP datagram (by its UDP length) must lie inside the frame. The RTP header must have version 2, no padding, no extension and no CSRC. Otherwise the packet is dropped and counted in ``PARSE_DROPS``. A video frame must also hold at least 78 bytes (82 with a VLAN tag), that is at least 16 bytes after the headers with one SRD, or it is dropped and counted in ``PARSE_DROPS``.
 
-The payload follows RFC 4175 and SMPTE ST 2110-20 for 4:2:2 10-bit pixels. It carries a 16-bit extended sequence number, then one to three sample row data (SRD) headers of six bytes (length, field bit and 15-bit row number, continuation bit and 15-bit pixel offset), then the pixel data of each SRD in order. A row is 1,280 pixels or 3,200 bytes, and a pixel group is five bytes (Cb, Y0, Cr, Y1, ten bits each, most significant bit first). An SRD whose row is at or beyond ``FRAME_LINES``, whose offset is odd or 2,048 or more, whose length is 0 or more than 3,200, whose data would pass the end of its row, or whose data would pass the end of the UDP payload is dropped with the rest of its packet, and the packet is counted in ``PARSE_DROPS``. When SRD 1 is dropped the whole packet is. A continuation bit on the third SRD header drops the packet.
+The payload follows RFC 4175 and SMPTE ST 2110-20 for 4:2:2 10-bit pixels. It carries a 16-bit extended sequence number, then one to three sample row data (SRD) headers of six bytes (length, field bit and 15-bit row number, continuation bit and 15-bit pixel offset), then the pixel data of each SRD in order. The field bit is ignored. A row is 1,280 pixels or 3,200 bytes, and a pixel group is five bytes (Cb, Y0, Cr, Y1, ten bits each, most significant bit first). An SRD whose row is at or beyond ``FRAME_LINES``, whose offset is odd or 2,048 or more, whose length is 0 or more than 3,200, whose data would pass the end of its row, or whose data would pass the end of the UDP payload is dropped with the rest of its packet, and the packet is counted in ``PARSE_DROPS``. When SRD 1 is dropped the whole packet is. A continuation bit on the third SRD header drops the packet.
 
 A frame ends with the packet whose RTP marker bit is set, with the first packet of a different RTP timestamp, or with the write of its last byte, whichever comes first. Each flow's frame is stored at DRAM byte address ``DRAM_BASE + n * 0x0100_0000 + b * 0x0040_0000 + row * 3200 + byte``, where b is one of the flow's three buffers. Bytes are stored in wire order, byte k of a 32-byte word in ``wdata[8k+7:8k]``.
 
@@ -378,7 +378,7 @@ The Bits column gives the bits that each register holds. The other bits read as 
      - [15:0]
      - RO
      - 0
-     - Write and read responses other than OKAY
+     - Write responses other than OKAY, and read bursts with at least one beat other than OKAY, each such burst counted once
    * - 0x015
      - ``UNDERRUN``
      - [7:0]
@@ -468,7 +468,7 @@ Memory port
 
 Write and read bursts of one flow use that flow's ID, so the memory returns their responses in order. Responses of different flows may come in any order, and read data of different IDs may be interleaved beat by beat. Write data of a burst follows its write address, starting in the same cycle or later. The first write beat of a granted burst leaves the block within five ``core_clk`` cycles of the grant whenever the write buffer has room, which shows at the port as at most four cycles from ``mem_awvalid`` rising for that burst to its first ``mem_wvalid``.
 
-A write response other than OKAY marks its frame bad, so that frame is never output, and counts in ``AXI_ERRORS`` and the flow's ``FRAME_ERRORS``. Read data with a response other than OKAY is still output, and counts in ``AXI_ERRORS``.
+A write response other than OKAY marks its frame bad, so that frame is never output, and counts in ``AXI_ERRORS`` and the flow's ``FRAME_ERRORS``. Read data with a response other than OKAY is still output, and its burst counts once in ``AXI_ERRORS`` however many of its beats carry such a response.
 
 At full load each flow needs one write and one read burst every 247 ``core_clk`` cycles, about half of the port's capacity. The memory may stall any channel at any time. At full load the block loses nothing as long as no stall lasts more than 200 ``core_clk`` cycles and the stalls leave this bandwidth on average. A longer stall can fill the ingress FIFO, and the frames that then find it full are dropped and counted in ``OVERFLOW_DROPS``.
 
