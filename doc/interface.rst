@@ -28,6 +28,8 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Each reset is synchronized inside the block (two flops, released on the clock's rising edge). You may assert any reset alone at any time, and the behaviour of each case is given under `Resets of one domain`_.
 
+``vid_clk`` may stop while ``vid_rst_n`` is high, and the video outputs then hold their last values. Before you use the outputs again, assert ``vid_rst_n`` and release it with ``vid_clk`` running, because the raster and the output FIFOs would otherwise resume in the middle of the frame in which they stopped. The raster then restarts at the next reference pulse, as after any video reset.
+
 Ports
 -----
 
@@ -181,7 +183,7 @@ Video packets
 
 A packet belongs to flow n when flow n is enabled and the packet's IPv4 destination address and UDP destination port equal ``DST_IP`` and ``DST_PORT`` of flow n. When several enabled flows match, the lowest flow number takes the packet. The flow's enable is sampled when the packet's UDP header has been read, and a packet that has started is delivered whole even if its flow is disabled meanwhile. The IPv4 total length, the header checksum and the UDP checksum are not checked, but the UDP datagram (by its UDP length) must lie inside the frame. The RTP header must have version 2, no padding, no extension and no CSRC. Otherwise the packet is dropped and counted in ``PARSE_DROPS``. A video frame must also hold at least 78 bytes (82 with a VLAN tag), that is at least 16 bytes after the headers with one SRD, or it is dropped and counted in ``PARSE_DROPS``.
 
-The payload follows RFC 4175 and SMPTE ST 2110-20 for 4:2:2 10-bit pixels. It carries a 16-bit extended sequence number, then one to three sample row data (SRD) headers of six bytes (length, field bit and 15-bit row number, continuation bit and 15-bit pixel offset), then the pixel data of each SRD in order. A row is 1,280 pixels or 3,200 bytes, and a pixel group is five bytes (Cb, Y0, Cr, Y1, ten bits each, most significant bit first). An SRD whose row is at or beyond ``FRAME_LINES``, whose offset is odd or 2,048 or more, whose length is 0 or more than 3,200, whose data would pass the end of its row, or whose data would pass the end of the UDP payload is dropped with the rest of its packet, and the packet is counted in ``PARSE_DROPS``. When SRD 1 is dropped the whole packet is. A continuation bit on the third SRD header drops the packet.
+The payload follows RFC 4175 and SMPTE ST 2110-20 for 4:2:2 10-bit pixels. It carries a 16-bit extended sequence number, then one to three sample row data (SRD) headers of six bytes (length, field bit and 15-bit row number, continuation bit and 15-bit pixel offset), then the pixel data of each SRD in order. The field bit is ignored. A row is 1,280 pixels or 3,200 bytes, and a pixel group is five bytes (Cb, Y0, Cr, Y1, ten bits each, most significant bit first). An SRD whose row is at or beyond ``FRAME_LINES``, whose offset is odd or 2,048 or more, whose length is 0 or more than 3,200, whose data would pass the end of its row, or whose data would pass the end of the UDP payload is dropped with the rest of its packet, and the packet is counted in ``PARSE_DROPS``. When SRD 1 is dropped the whole packet is. A continuation bit on the third SRD header drops the packet.
 
 A frame ends with the packet whose RTP marker bit is set, with the first packet of a different RTP timestamp, or with the write of its last byte, whichever comes first. Each flow's frame is stored at DRAM byte address ``DRAM_BASE + n * 0x0100_0000 + b * 0x0040_0000 + row * 3200 + byte``, where b is one of the flow's three buffers. Bytes are stored in wire order, byte k of a 32-byte word in ``wdata[8k+7:8k]``.
 
@@ -195,7 +197,7 @@ A frame is complete when the write response of its last burst has arrived and no
 Configuration
 -------------
 
-Configuration packets are UDP datagrams to destination port 18003, to any IPv4 address. Their payload is a list of 32-bit words, most significant byte first on the wire.
+Configuration packets are UDP datagrams to destination port 18003, to any IPv4 address, with a UDP length above 8. Their payload is a list of 32-bit words, most significant byte first on the wire. Port 18003 is always configuration, even when an enabled flow has ``DST_PORT`` 18003 and its ``DST_IP`` matches. An empty datagram to port 18003 is dropped and counted in ``PARSE_DROPS``.
 
 .. list-table:: Request words
    :header-rows: 1
@@ -239,123 +241,147 @@ The answer is sent on ``cfg_axis`` as N + 3 words, all with ``tkeep`` 4'hF and `
    * - 3 to N + 2
      - The register's value, after the write for a write command
 
-The answer FIFO holds 32 words, so the largest answer (29 commands, 32 words) always fits when the FIFO is empty. An answer is placed in the FIFO whole, and ``cfg_axis_tvalid`` stays high from an answer's first word to its ``tlast`` whatever ``cfg_axis_tready`` does.
+The answer FIFO holds 32 words behind the ``cfg_axis`` output register, and a word stops taking room once it has moved into that register. The largest answer (29 commands, 32 words) always fits when the FIFO is empty. An answer is placed in the FIFO whole, and ``cfg_axis_tvalid`` stays high from an answer's first word to its ``tlast`` whatever ``cfg_axis_tready`` does.
 
 Registers
 ~~~~~~~~~
 
 Addresses are register numbers. Reading an address that is not listed returns zero. A write to a read-only register or to an unlisted address is ignored, and its answer word shows the unchanged value. The answer to a write of ``UNDERRUN`` shows the flags after the clear. Counters are 16 bits wide and wrap.
 
+The Bits column gives the bits that each register holds. The other bits read as zero, and a write to them is ignored.
+
 .. list-table:: Global registers
    :header-rows: 1
 
    * - Address
      - Name
+     - Bits
      - Access
      - Reset
      - Function
    * - 0x000
      - ``ID``
+     - [31:0]
      - RO
      - 0x46535943
      - Block identifier
    * - 0x001
      - ``VERSION``
+     - [31:0]
      - RO
      - 0x00010000
      - Register map version
    * - 0x002
      - ``FLOW_ENABLE``
+     - [7:0]
      - RW
      - 0
      - Bit n enables flow n
    * - 0x003
      - ``FLOW_STATUS``
+     - [15:0]
      - RO
      - 0
-     - Bit n is set while flow n is active, and bit 8 + n while flow n drains
+     - Bit n is set while flow n is active and stays set during its drain, in which bit 8 + n is set as well
    * - 0x004
      - ``DRAM_BASE``
+     - [31:24]
      - RW
      - 0
-     - Base of the frame buffers, with bits [23:0] reading as zero
+     - Base of the frame buffers
    * - 0x005
      - ``FRAME_LINES``
+     - [10:0]
      - RW
      - 720
      - Active lines per frame, even, 2 to 720
    * - 0x006
      - ``H_TOTAL``
+     - [11:0]
      - RW
      - 1650
      - Pixels per line, 1,290 to 4,095
    * - 0x007
      - ``H_ACTIVE_START``
+     - [11:0]
      - RW
      - 260
      - First active pixel of a line, counted from the start of hsync
    * - 0x008
      - ``H_SYNC_WIDTH``
+     - [11:0]
      - RW
      - 40
      - Pixels of hsync
    * - 0x009
      - ``V_TOTAL``
+     - [10:0]
      - RW
      - 750
      - Lines per frame
    * - 0x00A
      - ``V_ACTIVE_START``
+     - [10:0]
      - RW
      - 25
      - First active line, counted from the start of vsync
    * - 0x00B
      - ``V_SYNC_WIDTH``
+     - [10:0]
      - RW
      - 5
      - Lines of vsync
    * - 0x00C
      - ``GUARD_NS``
+     - [24:0]
      - RW
      - 20000
      - Guard time G of the frame availability rule, in ns
    * - 0x00D
      - ``WINDOW_NS``
+     - [24:0]
      - RW
      - 40000
      - Hysteresis window W of the drop and repeat rule, in ns
    * - 0x00E
      - ``DPLL_CONTROL``
+     - [11:8], [3:0]
      - RW
      - 0x0603
      - Phase gain shift in [3:0], frequency gain shift in [11:8]
    * - 0x010
      - ``OVERFLOW_DROPS``
+     - [15:0]
      - RO
      - 0
      - Frames dropped for lack of ingress FIFO space or for length
    * - 0x011
      - ``ERROR_DROPS``
+     - [15:0]
      - RO
      - 0
      - Frames dropped for a MAC error
    * - 0x012
      - ``PARSE_DROPS``
+     - [15:0]
      - RO
      - 0
      - Frames dropped by the parser (unsupported, unmatched or malformed), and video packets cut short at an invalid SRD
    * - 0x013
      - ``CONFIG_DROPS``
+     - [15:0]
      - RO
      - 0
      - Configuration packets dropped unexecuted or stopped at a bad command, none of which is answered
    * - 0x014
      - ``AXI_ERRORS``
+     - [15:0]
      - RO
      - 0
-     - Write and read responses other than OKAY
+     - Write responses other than OKAY, and read bursts with at least one beat other than OKAY, each such burst counted once
    * - 0x015
      - ``UNDERRUN``
+     - [7:0]
      - RW1C
      - 0
      - Bit n is set when flow n's output needed a pixel that was not there. Write 1 to clear it.
@@ -365,56 +391,67 @@ Addresses are register numbers. Reading an address that is not listed returns ze
 
    * - Offset
      - Name
+     - Bits
      - Access
      - Reset
      - Function
    * - 0x0
      - ``DST_IP``
+     - [31:0]
      - RW
      - 0
      - IPv4 destination address matched by the flow
    * - 0x1
      - ``DST_PORT``
+     - [15:0]
      - RW
      - 0
-     - UDP destination port matched by the flow, in [15:0]
+     - UDP destination port matched by the flow
    * - 0x2
      - ``PACKETS``
+     - [15:0]
      - RO
      - 0
      - Video packets accepted, that is whose first SRD was delivered
    * - 0x3
      - ``SEQUENCE_GAPS``
+     - [15:0]
      - RO
      - 0
      - Packets whose extended RTP sequence number ({extended sequence number, sequence number}) was not the previous accepted one's plus one. The first packet after the flow is enabled never counts.
    * - 0x4
      - ``FRAME_DROPS``
+     - [15:0]
      - RO
      - 0
      - Frames dropped by the frame synchronization
    * - 0x5
      - ``FRAME_REPEATS``
+     - [15:0]
      - RO
      - 0
      - Frames repeated by the frame synchronization
    * - 0x6
      - ``FRAME_ERRORS``
+     - [15:0]
      - RO
      - 0
      - Frames discarded for a write error or for lack of a free buffer
    * - 0x7
      - ``PHASE``
+     - [24:0]
      - RO
      - 0
      - Filtered completion phase of the flow's frames against the reference pulse, in ns
    * - 0x8
      - ``FREQUENCY``
+     - [31:0]
      - RO
      - 0
      - Filtered frequency offset of the sender's RTP clock against station time
    * - 0x9
      - ``LOCKED``
+     - [0]
      - RO
      - 0
      - Bit 0 is set once the phase estimate has settled
@@ -424,21 +461,21 @@ Write ``FRAME_LINES`` and the raster registers only while every flow is disabled
 Enabling and disabling a flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setting bit n of ``FLOW_ENABLE`` makes flow n active once any earlier drain has finished. An active flow takes matching packets, writes frames to DRAM and, from the first reference pulse at which one of its frames is available, outputs them. Clearing the bit starts a drain, in which the flow takes no new packet and issues no new burst, its W beats and outstanding responses complete, and its output is blanked. The flow then shows as inactive. A flow that is enabled again waits for that drain to end.
+Setting bit n of ``FLOW_ENABLE`` makes flow n active once any earlier drain has finished. An active flow takes matching packets, writes frames to DRAM and, from the first reference pulse at which one of its frames is available, outputs them. Clearing the bit starts a drain, in which the flow takes no new packet and issues no new burst except the one that closes its open frame as a frame end does (with every ``mem_wstrb`` low when it holds no whole word), its W beats and outstanding responses complete, and its output is blanked. The flow then shows as inactive. A flow that is enabled again waits for that drain to end.
 
 Memory port
 -----------
 
 Write and read bursts of one flow use that flow's ID, so the memory returns their responses in order. Responses of different flows may come in any order, and read data of different IDs may be interleaved beat by beat. Write data of a burst follows its write address, starting in the same cycle or later. The first write beat of a granted burst leaves the block within five ``core_clk`` cycles of the grant whenever the write buffer has room, which shows at the port as at most four cycles from ``mem_awvalid`` rising for that burst to its first ``mem_wvalid``.
 
-A write response other than OKAY marks its frame bad, so that frame is never output, and counts in ``AXI_ERRORS`` and the flow's ``FRAME_ERRORS``. Read data with a response other than OKAY is still output, and counts in ``AXI_ERRORS``.
+A write response other than OKAY marks its frame bad, so that frame is never output, and counts in ``AXI_ERRORS`` and the flow's ``FRAME_ERRORS``. Read data with a response other than OKAY is still output, and its burst counts once in ``AXI_ERRORS`` however many of its beats carry such a response.
 
-At full load each flow needs one write and one read burst every 247 ``core_clk`` cycles, about half of the port's capacity. The memory may stall any channel at any time, and the block then loses nothing as long as the average stall leaves this bandwidth.
+At full load each flow needs one write and one read burst every 247 ``core_clk`` cycles, about half of the port's capacity. The memory may stall any channel at any time. At full load the block loses nothing as long as no stall lasts more than 200 ``core_clk`` cycles and the stalls leave this bandwidth on average. A longer stall can fill the ingress FIFO, and the frames that then find it full are dropped and counted in ``OVERFLOW_DROPS``.
 
 Video outputs
 -------------
 
-All eight outputs share one raster timing, counted in ``vid_clk`` cycles from the reference pulse. The pulse, synchronized into the video domain, restarts the raster at the first pixel of the first line, where vsync and hsync begin. Active video covers pixels ``H_ACTIVE_START`` to ``H_ACTIVE_START`` + 1279 of lines ``V_ACTIVE_START`` to ``V_ACTIVE_START`` + ``FRAME_LINES`` - 1. The default registers give SMPTE 296M 720p timing.
+All eight outputs share one raster timing, counted in ``vid_clk`` cycles from the reference pulse. The pulse, synchronized into the video domain, restarts the raster at the first pixel of the first line, where vsync and hsync begin. That pixel leaves the block on the fourth ``vid_clk`` edge after the ``core_clk`` edge that samples ``ref_frame_pulse`` when the first of those ``vid_clk`` edges comes more than one ``core_clk`` period after it, and on the fifth otherwise. A synchronizer that resolves late adds one edge. Active video covers pixels ``H_ACTIVE_START`` to ``H_ACTIVE_START`` + 1279 of lines ``V_ACTIVE_START`` to ``V_ACTIVE_START`` + ``FRAME_LINES`` - 1. The default registers give SMPTE 296M 720p timing. The frame taken at a pulse must reach the output FIFOs before its first active pixel, so ``V_ACTIVE_START`` x ``H_TOTAL`` + ``H_ACTIVE_START`` must be at least 0.557 x (L + 50) ``vid_clk`` cycles, where L is the memory's read latency in ``core_clk`` cycles from the AR handshake of a flow's first read burst after the pulse to the last R beat of that burst.
 
 During active video an enabled flow outputs the pixels of its current frame in raster order, pixel 2k as {Y0, Cb} and pixel 2k+1 as {Y1, Cr} of pixel group k. Outside active video, and for a flow that is disabled, has no frame yet, or runs short of pixels, ``vout_data`` is black ({10'h040, 10'h200}). A pixel that is missing in active video sets the flow's ``UNDERRUN`` bit.
 
@@ -453,7 +490,7 @@ Resets of one domain
      - After it ends
    * - ``net_rst_n``
      - ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. The core side finishes the frame it has started to parse, then empties the ingress FIFO. An answer being sent is abandoned, and a configuration packet being executed completes without an answer.
-     - Both FIFOs reopen after the flush handshake. The first beat can be accepted on edge 10 (edge 11 when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered.
+     - Both FIFOs reopen after the flush handshake. The first beat can be accepted on edge 10 (edge 11 when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered. When the reset meets a configuration packet being executed, the answer FIFO reopens only within 10 ``core_clk`` cycles after that packet has executed (up to 151 cycles), which can be after ``rx_axis_tready`` rises, and a configuration packet that reaches the block before then is dropped and counted in ``CONFIG_DROPS``.
    * - ``core_rst_n``
      - No port accepts a transfer, so ``rx_axis_tready``, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. Every register returns to its reset value, so all flows are disabled. The outputs are black. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
      - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends. On ``rx_axis`` the first beat can be accepted on edge 7 or 8 when the reset was held for four ``net_clk`` cycles or more, and on edge 8 or 9 after a pulse of one ``core_clk`` cycle. The first ``ref_frame_pulse`` that the block takes is one sampled on ``core_clk`` edge 3, so a pulse on edge 1 or 2 is lost.

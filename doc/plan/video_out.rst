@@ -29,7 +29,7 @@ The raster counts pixels (``h``) from 0 to ``H_TOTAL`` - 1 and lines (``v``) fro
    * - ``vout_de``
      - ``H_ACTIVE_START`` <= h < ``H_ACTIVE_START`` + 1280 and ``V_ACTIVE_START`` <= v < ``V_ACTIVE_START`` + ``FRAME_LINES``
 
-The core stretches ``reference_pulse`` to a level of four core cycles (30 ns, more than two video cycles), which crosses through ``fsync_sync``. A rising edge of the synchronized level restarts the raster at line 0, pixel 0. That pixel reaches the outputs on the third video edge after the first video edge that follows the pulse. After a video reset the raster stands still, with the syncs low, until the first pulse.
+The core stretches ``reference_pulse`` to a level of four core cycles (30 ns, more than two video cycles), which crosses through ``fsync_sync``. A rising edge of the synchronized level restarts the raster at line 0, pixel 0. That pixel reaches the outputs on the third video edge after the first video edge that samples the level, which is the first video edge after the core edge that follows the one sampling ``ref_frame_pulse`` (``reference_pulse`` loads the level on that core edge). Counted from the core edge that samples ``ref_frame_pulse``, this is the fourth or the fifth video edge. After a video reset the raster stands still, with the syncs low, until the first pulse.
 
 The raster settings and ``FRAME_LINES`` cross as quasi-static values. The core copies them into hold registers at every reference pulse, and the raster takes the hold registers when it restarts, at least two video cycles after they last changed. A register write therefore reaches the raster at the next reference pulse, and no setting is ever taken while it changes. The interface specification asks for these writes only while every flow is disabled.
 
@@ -138,6 +138,29 @@ Let T = 13.468 / 7.5 = 1.796 core cycles be the video period, and let the raster
 A synchronizer stage that samples a Gray bit while it changes may resolve to the old value. That can only happen at the boundaries of these ranges, where it moves the case into the neighbouring range, so the largest value stays 7. The floor is ``OUT_FIFO_DEPTH`` = 7. The same count without a residue gives 11. Per lane the residue costs 96 flip-flops for its pixels, three for its state and one clock gate with its enable flip-flop, 800 flip-flops and eight gates in all. It saves four entries of 21 bits in each of the eight FIFOs, 672 flip-flops together with their write and read multiplexers, which cost more than the residue's own. The count is tighter than the estimate of the Design review (13 without the residue, 9 with it), which took the worst of every term at once, although the wait, the lag of the write side and the lag of the read side all depend on the same video edges.
 
 A FIFO must also cover the pointer round trip at one pixel per video cycle. A pixel taken by the raster raises the write side's ready flag within three core edges, the refilling write lands on the fourth, and the raster can take the new pixel three video edges after that. That is four core cycles and three video cycles, 5.2 video cycles in all. Fewer than 6 entries cannot keep up with the raster, which the floor of 7 already covers.
+
+Lead to the first active pixel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame taken at a pulse starts from an empty output FIFO, so its first pixel must be written before the raster needs it. Counted in core edges from the one that samples ``ref_frame_pulse``, the first pixel of flow 7, the last flow served, is written by these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core edge
+   * - ``read_frame_start[f]`` high (see Decision pipeline), one edge later after a stall
+     - 7 + f
+   * - AR handshake of the first read burst. The eight first bursts are granted in flow order, one AR every three cycles (see Read side under Burst scheduler and AXI4 master), and a write grant between two of them costs one cycle, at most three times in that span.
+     - 10 + 3f, at most 35 for flow 7
+   * - Last R beat of that burst, after the memory's read latency L
+     - 35 + L
+   * - Beat written to read-ahead, slot counted full, lane request, read pipeline (see Read-ahead port), first pixel written into the output FIFO
+     - 44 + L
+   * - Waits for the grants and reads of the other seven lanes, at most
+     - 51 + L
+
+A written pixel can be taken by the reader on the third video edge after its write. The reader takes raster position n on the (n + 3)th video edge after the one that samples the stretched level, which comes after core edge 1. The reader therefore has the first active pixel in time when (51 + L - 1) x 7.5 ns <= n x 13.468 ns for the first active position n = ``V_ACTIVE_START`` x ``H_TOTAL`` + ``H_ACTIVE_START``, that is n >= 0.557 x (L + 50). The next word follows within the worst wait for a word, so the frame runs on from there. In the top-level testbench (sync test, five flows) the AR handshakes came on edges 10, 13, 16, 19 and 22 and every first pixel was written 9 edges after the last beat of its burst, as the table gives without contention. The boundary itself is not simulated. The default 720p settings give n = 41,510.
 
 Unit testbenches
 ~~~~~~~~~~~~~~~~
