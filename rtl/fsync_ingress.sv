@@ -52,15 +52,10 @@ module fsync_ingress (
   logic       core_acknowledge_net;
   logic [8:0] read_pointer_gray_net;
 
-  // Tready is reset by either domain's reset
-  logic ready_rst_n;
-
-  assign ready_rst_n = net_rst_n & net_core_rst_n;
-
   fsync_ingress_writer u_writer (
     .clk                 (net_clk),
     .rst_n               (net_rst_n),
-    .ready_rst_n         (ready_rst_n),
+    .net_core_rst_n      (net_core_rst_n),
     .rx_axis_tdata       (rx_axis_tdata),
     .rx_axis_tkeep       (rx_axis_tkeep),
     .rx_axis_tlast       (rx_axis_tlast),

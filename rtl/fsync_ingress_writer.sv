@@ -3,7 +3,7 @@
 module fsync_ingress_writer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         ready_rst_n,
+  input  logic         net_core_rst_n,
 
   input  logic [127:0] rx_axis_tdata,
   input  logic [15:0]  rx_axis_tkeep,
@@ -76,13 +76,27 @@ module fsync_ingress_writer (
   assign clear = request | acknowledge | core_request;
   assign open = ~clear & ~core_acknowledge;
 
-  // Ready output, also forced low by a core reset
+  // Register the core reset
+  // Its synchronizer asserts it between net_clk edges. It is taken here as data and never on the
+  // reset pin of the ready flip-flop, so that tready changes only on an edge and the MAC and
+  // beat_valid always see the same handshake.
+  logic core_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= net_core_rst_n;
+    end
+  end
+
+  // Drive the ready output
   // The cycle after an accepted tlast is kept free for the length word.
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       rx_axis_tready <= 1'b0;
     end else begin
-      rx_axis_tready <= open & ~(rx_axis_tvalid & rx_axis_tready & rx_axis_tlast);
+      rx_axis_tready <= core_running & open & ~(rx_axis_tvalid & rx_axis_tready & rx_axis_tlast);
     end
   end
 

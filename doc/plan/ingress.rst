@@ -127,7 +127,7 @@ Each side has a request flip-flop, set by its own reset, and an acknowledge flip
 * The net side acknowledges at once. It drops the frame it is receiving and, if the MAC is inside a frame, discards the beats of that frame up to its ``tlast`` after reopening.
 * The core side acknowledges only between frames. It finishes reading a frame it has started, since the frame's words are committed and the SRAM keeps them through a net reset, so the parser never receives half a frame.
 
-``rx_axis_tready`` is also held low by ``core_rst_n`` directly. Its flip-flop is reset by the core reset synchronized to ``net_clk`` (asserted at once, released on the second ``net_clk`` edge), so the port accepts nothing while ``core_rst_n`` is low. The assertion is asynchronous to the MAC's clock. A beat whose handshake coincides with it may be seen by one side only, and it belongs to a frame that is discarded anyway.
+``rx_axis_tready`` is also lowered by ``core_rst_n`` ahead of the flush handshake, through registers only. The core reset synchronized to ``net_clk`` (asserted at once, released on the second ``net_clk`` edge) is sampled by ``core_running`` in the writer, which gates the input of the ready flip-flop. That flip-flop is reset by ``net_rst_n`` alone, so ``rx_axis_tready`` changes only on ``net_clk`` edges, and the MAC and ``beat_valid`` always take the same handshake. Counting from the fall of the pin, ``core_running`` falls on edge 1 and ``rx_axis_tready`` on edge 2, so it is low on edge 3 and after, one edge before the core request alone would close the port. A beat accepted on edge 1 or 2 is never committed. The core request reaches the writer on edge 2 and closes it before a ``tlast`` taken on either edge can write its length word, and a frame that is still open is discarded up to its ``tlast`` after the port reopens. ``core_running`` rises on the third edge after the pin rises, well before the flush handshake reopens the port, so it never delays the first beat.
 
 The table gives the first edge on which you can hand the block a beat after a reset pin rises, with the other domain out of reset and idle, at the nominal clock periods. Edge 1 is the first rising edge of ``net_clk`` after the pin rises, and a beat is accepted on edge n when ``rx_axis_tready`` is high at that edge, having risen after edge n - 1.
 
@@ -149,6 +149,6 @@ The table gives the first edge on which you can hand the block a beat after a re
 
 After ``net_rst_n`` alone the net reset is released on edge 2, the core acknowledge is seen through its synchronizer on edge 4, and the net request clears on edge 5. The core side sees that two core edges later and drops its acknowledge on the third, 15 to 22.5 ns after edge 5, which is always between edges 6 and 7. Edges 7 and 8 carry the acknowledge back, the ready flip-flop rises on edge 9, and the beat is taken on edge 10, whatever the phase. After ``core_rst_n`` alone the core request clears on the fifth ``core_clk`` edge after the pin, 30 to 37.5 ns after it. The net side first samples that on edge 3 or 4, depending on where the release falls between the edges of both clocks, and four edges later takes the beat, on edge 7 or 8. A shorter ``core_rst_n`` pulse can end before the net side has raised its acknowledge, which costs up to one more edge.
 
-The counts come from the unit testbench, whose pins rise between clock edges, swept over nine phases of ``net_clk`` and five release offsets. It checks every count against the table. A pin raised in the same simulation time step as a ``net_clk`` edge is taken by its synchronizer on that edge, which makes every count one edge low. A synchronizer that resolves late in silicon adds one edge for each crossing of the handshake.
+The counts come from the unit testbench, whose pins rise between clock edges, swept over nine phases of ``net_clk`` and five release offsets. It checks every count against the table, checks that ``rx_axis_tready`` is high on edges 1 and 2 after a core reset in mid-frame and low from edge 3, and fails whenever ``rx_axis_tready`` changes between ``net_clk`` edges outside a net reset. A pin raised in the same simulation time step as a ``net_clk`` edge is taken by its synchronizer on that edge, which makes every count one edge low. A synchronizer that resolves late in silicon adds one edge for each crossing of the handshake.
 
 After ``net_rst_n`` the core side may first have to finish the frame it was reading, which can take up to 97 parser cycles plus the parser's stalls, and the edges above move out by that time.

@@ -260,6 +260,19 @@ module ingress_tb;
     tlast_taken <= rx_axis_tvalid && rx_axis_tready && rx_axis_tlast;
   end
 
+  // Check that rx_axis_tready changes only on net_clk edges while the net side is out of reset
+  realtime net_edge_time = 0.0;
+
+  always @(posedge net_clk) begin
+    net_edge_time = $realtime;
+  end
+
+  always @(rx_axis_tready) begin
+    if (net_reset_n === 1'b1) begin
+      check($realtime == net_edge_time, $sformatf("rx_axis_tready changed %0.3f ns after a net_clk edge", $realtime - net_edge_time));
+    end
+  end
+
   // Reassemble frames in the parser's place and compare
   int   ready_percent = 100;
   bit   expect_length = 1'b1;
@@ -339,12 +352,16 @@ module ingress_tb;
   endtask
 
   // Count net_clk edges from a reset pin rising to the first one that can accept a beat
-  // Edge 1 is the first edge after the pin rises, and tready is sampled on the edge.
+  // Edge 1 is the first edge after the pin rises, and tready is sampled on the edge. A short core
+  // reset lowers tready only after the pin has risen, so the count waits for tready to have been low.
   task automatic measure_ready(input string which, input int earliest, input int latest, output int cycles);
+    bit closed;
     cycles = 0;
-    while (!rx_axis_tready) begin
+    closed = !rx_axis_tready;
+    while (!(closed && rx_axis_tready)) begin
       @(posedge net_clk);
       cycles++;
+      closed |= !rx_axis_tready;
     end
     $display("  %s: first beat can be accepted on net_clk edge %0d after the pin rose", which, cycles);
     check(cycles >= earliest && cycles <= latest,
@@ -483,28 +500,44 @@ module ingress_tb;
     drain();
     check(delivered == start_delivered + 1, "the frame being read when the net reset came is delivered whole");
 
-    // Core reset alone in mid-frame, with tready low throughout and the cut frame discarded
+    // Core reset alone in mid-frame, with tready low from edge 3 after the pin falls and the cut frame discarded
     $display("ingress_tb: core reset in mid-frame");
     start_delivered = delivered;
     offer(1400, -1);
     offer(900, -1);
     while (!mac_busy) @(posedge net_clk);
-    repeat (30) @(posedge net_clk);
+    repeat (29) @(posedge net_clk);
+    wait_release();
     core_rst_n = 1'b0;
-    fork
-      begin
-        repeat (12) begin
-          @(posedge net_clk);
-          check(!rx_axis_tready, "rx_axis_tready low while core_rst_n is low");
-        end
-      end
-    join
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      @(posedge net_clk);
+      check(rx_axis_tready == (edge_number < 3),
+            $sformatf("rx_axis_tready %0b on net_clk edge %0d after core_rst_n fell", rx_axis_tready, edge_number));
+    end
     #(release_ps * 1ps);
     core_rst_n = 1'b1;
     measure_ready("core reset", 7, 8, cycles);
     drain();
     check(overflow_drops == 0 && error_drops == 0, "core reset clears the drop counters");
     check(delivered == start_delivered + 1, $sformatf("only the frame after the cut one is delivered (%0d)", delivered - start_delivered));
+
+    // Core reset just before the edge that accepts a tlast, which both sides must see alike
+    $display("ingress_tb: core reset just before an accepted tlast");
+    start_delivered = delivered;
+    start_lost = lost;
+    offer(700, -1);
+    offer(300, -1);
+    offer(200, -1);
+    @(negedge net_clk);
+    while (!(rx_axis_tvalid && rx_axis_tready && rx_axis_tlast)) @(negedge net_clk);
+    #(NET_HALF_PERIOD - 1.0);
+    core_rst_n = 1'b0;
+    repeat (6) @(posedge net_clk);
+    wait_release();
+    core_rst_n = 1'b1;
+    drain();
+    check(delivered == start_delivered + 2 && lost == start_lost + 1,
+          $sformatf("only the cut frame is lost (%0d delivered, %0d lost)", delivered - start_delivered, lost - start_lost));
 
     // A frame waiting at the port when tready first rises after a core reset
     $display("ingress_tb: frame waiting while the core is reset");
