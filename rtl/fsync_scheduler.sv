@@ -606,15 +606,31 @@ module fsync_scheduler
 
   assign reset_active = !rst_n;
 
+`ifndef SYNTHESIS
+  // Count edges since reset
+  // The clock is gated and stops in and after a reset, so $past would reach back to edges before
+  // it. The history checks wait until every edge they read came after the reset.
+  logic [2:0] edges_since_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edges_since_reset <= '0;
+    end else if (edges_since_reset != 3'd4) begin
+      edges_since_reset <= edges_since_reset + 3'd1;
+    end
+  end
+
   // The first beat reaches the port in cycle 4 after the grant register when a credit is free and W is not held back.
   logic write_flowing;
 
   assign write_flowing = mem_wready || !mem_wvalid;
 
   a_first_beat: assert property (@(posedge clk) disable iff (reset_active)
-    !($past(grant_valid && grant_write && credit_available, 4)
+    !((edges_since_reset == 3'd4)
+      && $past(grant_valid && grant_write && credit_available, 4)
       && $past(write_flowing, 4) && $past(write_flowing, 3) && $past(write_flowing, 2) && $past(write_flowing, 1))
     || mem_wvalid);
+`endif
 
   a_settings: assert property (@(posedge clk) disable iff (reset_active)
     (dram_base[23:0] == 24'd0) && !frame_lines[0]);

@@ -89,7 +89,7 @@ A credit comes back five cycles after its read at the earliest, so with ``mem_wr
 First W beat at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first beat leaves in cycle 4 after the grant whenever a credit is free and the memory takes the beats ahead of it. Two assertions in the RTL check this. Beat 0 is issued in the grant cycle whenever a credit is free, and in that case ``mem_wvalid`` is high four cycles later unless ``mem_wready`` held a beat back in between. At the ports you check it with this rule. Let A be the first cycle in which ``mem_awvalid`` is high for a burst.
+The first beat leaves in cycle 4 after the grant whenever a credit is free and the memory takes the beats ahead of it. Two assertions in the RTL check this. Beat 0 is issued in the grant cycle whenever a credit is free, and in that case ``mem_wvalid`` is high four cycles later unless ``mem_wready`` held a beat back in between. The second check reads the four ``clk_shared`` edges before the beat, and this clock stops in and after a reset, so it is evaluated only from the fifth edge after a reset, when all four came after it. A simulation-only count of edges since reset, cleared by ``core_rst_n`` and left out of synthesis, enables it. At the ports you check it with this rule. Let A be the first cycle in which ``mem_awvalid`` is high for a burst.
 
 * The burst's first beat is never valid before cycle A + 3, and every write burst's AW is presented before or with its first W beat.
 * If at most three W beats of earlier bursts are still unaccepted at the end of cycle A - 2, and ``mem_wvalid`` is not held back by a low ``mem_wready`` in cycles A - 1 to A + 2, the first beat is on ``mem_wvalid`` in cycle A + 3.

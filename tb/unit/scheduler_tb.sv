@@ -15,6 +15,13 @@ module scheduler_tb;
 
   always #3.75 clk = ~clk;
 
+  // Shared clock, which the root gate stops in and after a core reset
+  // clock_open changes only while clk is low, so the gated clock never glitches.
+  logic clock_open = 1'b1;
+  logic clk_shared;
+
+  assign clk_shared = clk & clock_open;
+
   // ------------------------------------------------------------------
   // Design under test
 
@@ -83,7 +90,7 @@ module scheduler_tb;
   logic         mem_arready;
 
   fsync_scheduler u_scheduler (
-    .clk                      (clk),
+    .clk                      (clk_shared),
     .rst_n                    (rst_n),
     .flow_accept              (flow_accept),
     .dram_base                (BASE),
@@ -156,7 +163,7 @@ module scheduler_tb;
     logic [63:0] bist_dout;
 
     fsync_sram_1p u_ram (
-      .clk        (clk),
+      .clk        (clk_shared),
       .men        (staging_men),
       .wen        (staging_wen),
       .addr       (staging_addr),
@@ -501,6 +508,24 @@ module scheduler_tb;
     end
   endtask
 
+  // Forget the traffic that a reset cut
+  task automatic forget_traffic();
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      expected[flow].delete();
+      answered[flow].delete();
+      read_held[flow] = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_busy[flow][slot] = 0;
+      end
+    end
+    in_flight.delete();
+    w_beats.delete();
+    issued = w_bursts;
+    beat_count = 0;
+    release_due.delete();
+    release_flow.delete();
+  endtask
+
   task automatic report(string name);
     $display("[%0t] %s: pushed %0d, W bursts %0d, responses %0d, reads %0d, releases %0d, worst write wait %0d grants, errors %0d",
       $time, name, pushed, w_bursts, b_seen, reads_seen, slot_releases, worst_write_wait, errors);
@@ -608,26 +633,40 @@ module scheduler_tb;
     stage_write_valid = 1'b0;
     burst_valid = 1'b0;
     repeat (2) @(posedge clk);
-    for (int flow = 0; flow < FLOWS; flow++) begin
-      expected[flow].delete();
-      answered[flow].delete();
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_busy[flow][slot] = 0;
-      end
-    end
-    in_flight.delete();
-    w_beats.delete();
-    issued = w_bursts;
-    beat_count = 0;
-    release_due.delete();
-    release_flow.delete();
-    for (int flow = 0; flow < FLOWS; flow++) begin
-      read_held[flow] = 0;
-    end
+    forget_traffic();
     rst_n = 1'b1;
     write_burst(1, 0, 8'hFF, 1, 1);
     wait_idle();
     report("reset");
+
+    $display("[%0t] core reset with the shared clock stopped through it and for a while after", $time);
+    fork
+      frame_writes(3, 12, 0);
+      frame_writes(5, 12, 0);
+    join_none
+
+    // Stop the clock just after an edge that sampled a write grant with a free credit
+    // The last edges before the reset then still carry that grant when the clock starts again.
+    do begin
+      @(posedge clk);
+    end while (!(u_scheduler.grant_valid && u_scheduler.grant_write && u_scheduler.credit_available));
+    @(negedge clk);
+    disable fork;
+    port_taken = 0;
+    rst_n = 1'b0;
+    clock_open = 1'b0;
+    stage_write_valid = 1'b0;
+    burst_valid = 1'b0;
+    repeat (10) @(posedge clk);
+    forget_traffic();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(negedge clk);
+    clock_open = 1'b1;
+    write_burst(4, 0, 8'hFF, 1, 0);
+    write_burst(4, 1, 8'hFF, 0, 1);
+    wait_idle();
+    report("stopped clock");
 
     if (u_memory.protocol_errors != 0) begin
       fail($sformatf("%0d AXI protocol errors", u_memory.protocol_errors));
