@@ -608,8 +608,7 @@ module fsync_scheduler
 
 `ifndef SYNTHESIS
   // Count edges since reset
-  // The clock is gated and stops in and after a reset, so $past would reach back to edges before
-  // it. The history checks wait until every edge they read came after the reset.
+  // The clock is gated and stops in and after a reset, so $past alone would read edges from before it.
   logic [2:0] edges_since_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
