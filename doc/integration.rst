@@ -195,7 +195,7 @@ Each domain has its own reset, active low, and you may assert any one of them al
      - What you must provide
    * - ``core_rst_n``
      - ``core_clk``
-     - No port accepts a transfer, every register returns to its reset value and every flow is disabled
+     - From the third ``net_clk`` edge after the pin falls no port accepts a transfer, every register returns to its reset value and every flow is disabled
      - The DRAM controller's AXI4 port must be reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. A burst cut by a reset of one end would shift every later W beat.
    * - ``net_rst_n``
      - ``net_clk``

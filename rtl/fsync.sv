@@ -94,7 +94,7 @@ module fsync
     .sync_rst_n  (net_reset_n)
   );
 
-  // Core reset seen in the net domain, so that rx_axis_tready falls with it
+  // Core reset seen in the net domain
   logic net_core_reset_n;
 
   fsync_reset_sync u_net_core_reset_sync (

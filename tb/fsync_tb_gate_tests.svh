@@ -117,6 +117,9 @@
     core_rst_n = 1'b0;
     core_reset();
     raster_check_from_ns = $realtime + 3.0 * pulse_period_ns();
+
+    // Offer it once rx_axis_tready has fallen, since a frame accepted on edge 1 or 2 after the fall is discarded
+    repeat (2) @(posedge net_clk);
     waiting = one_command(REG_VERSION, 0, 0);
     send_request(waiting, 0);
     #300;
