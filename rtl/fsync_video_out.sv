@@ -39,6 +39,7 @@ module fsync_video_out
 
   // Flush handshake between the two sides of every FIFO
   logic core_open;
+  logic core_clear;
   logic core_refill;
   logic vid_open;
 
@@ -46,6 +47,7 @@ module fsync_video_out
     .clk         (clk),
     .rst_n       (rst_n),
     .core_open   (core_open),
+    .core_clear  (core_clear),
     .core_refill (core_refill),
     .vid_clk     (vid_clk),
     .vid_rst_n   (vid_rst_n),
@@ -192,6 +194,7 @@ module fsync_video_out
       .clk_flow        (clk_flow[flow]),
       .rst_n           (rst_n),
       .write_open      (core_open),
+      .write_clear     (core_clear),
       .blank           (flow_blank[flow]),
       .pix_valid       (pix_valid[flow]),
       .pix_ready       (pix_ready[flow]),

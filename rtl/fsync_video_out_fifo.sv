@@ -10,6 +10,7 @@ module fsync_video_out_fifo
   input  logic                  clk_flow,
   input  logic                  rst_n,
   input  logic                  write_open,
+  input  logic                  write_clear,
   input  logic                  blank,
   input  logic                  pix_valid,
   output logic                  pix_ready,
@@ -70,7 +71,6 @@ module fsync_video_out_fifo
   // Pointers of both sides
   pointer_t write_pointer;
   pointer_t write_gray;
-  pointer_t write_next;
   pointer_t read_gray_sync;
   pointer_t fill;
   pointer_t fill_next;
@@ -87,17 +87,27 @@ module fsync_video_out_fifo
   assign pix_ready = ready && write_open;
   assign write = pix_valid && pix_ready;
 
-  always_ff @(posedge clk_flow or negedge rst_n) begin
-    if (!rst_n) begin
-      storage <= '0;
-    end else if (write) begin
+  // Keep the storage through a core reset, because the reader goes on until the reset has crossed
+  always_ff @(posedge clk_flow) begin
+    if (write) begin
       storage[entry(write_pointer)] <= {pix_frame_start, pix_data};
     end
   end
 
   // Write pointer on the ungated clock, so that a flush clears it with the flow gate closed
-  assign write_next = write ? step(write_pointer) : write_pointer;
+  // It has no reset, because the reader may still be open during a core reset. The flush
+  // clears it once the read side has closed, and a write cut by the reset moves one Gray bit.
+  always_ff @(posedge clk) begin
+    if (write_clear) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write) begin
+      write_pointer <= step(write_pointer);
+      write_gray <= to_gray(step(write_pointer));
+    end
+  end
 
+  // Track the room after this cycle's write
   always_comb begin
     fill = write_pointer - from_gray(read_gray_sync);
     if (write_pointer < from_gray(read_gray_sync)) begin
@@ -108,16 +118,10 @@ module fsync_video_out_fifo
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      write_gray <= '0;
       ready <= 1'b0;
     end else if (!write_open) begin
-      write_pointer <= '0;
-      write_gray <= '0;
       ready <= 1'b0;
     end else begin
-      write_pointer <= write_next;
-      write_gray <= to_gray(write_next);
       ready <= !blank && fill_next != pointer_t'(DEPTH);
     end
   end

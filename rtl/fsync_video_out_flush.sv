@@ -4,6 +4,7 @@ module fsync_video_out_flush (
   input  logic clk,
   input  logic rst_n,
   output logic core_open,
+  output logic core_clear,
   output logic core_refill,
 
   input  logic vid_clk,
@@ -54,7 +55,10 @@ module fsync_video_out_flush (
     end
   end
 
-  // The write pointers sit on the ungated clock, so they are clear one cycle after the notice
+  // Clear the write pointers only while the read side is known to be closed, that is while the
+  // video side's notice or acknowledge is seen. A core reset alone leaves them as they are until then.
+  assign core_clear = vid_notice_sync || vid_ack_sync;
+
   assign core_open = !core_wait && !core_ack && !vid_notice_sync;
 
   // Refill the lanes once a flush that the video side asked for is over

@@ -127,7 +127,7 @@ reason = "Gray-coded FIFO pointers and counts, toggles, per-flow blanking and re
 [[crossing]]
 scheme = "qualified"
 from = ["u_video_out.g_flow[*].u_fifo.storage", "u_config.u_answer_write.g_entry[*].entry_data"]
-reason = "FIFO words are read only below the synchronized write pointer or answer count, so they are stable when the other domain samples them"
+reason = "FIFO words are read only below the synchronized write pointer or answer count, so they are stable when the other domain samples them. The words have no reset, and a core reset changes the pointer or count that the reader uses only once the reader has closed."
 
 [[crossing]]
 scheme = "static"

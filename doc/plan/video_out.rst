@@ -8,6 +8,8 @@ Output FIFO
 
 Each FIFO holds ``OUT_FIFO_DEPTH`` entries of a pixel and its frame-start tag. The storage is written on ``clk_flow[f]``. The write pointer and the synchronized read pointer sit on the ungated ``core_clk``, so that a flush clears the write pointer even while the flow's gate is closed. The read pointer, the synchronized write pointer and the reader sit on the flow's gated video clock.
 
+The storage and the write pointer have no reset. The write pointer moves only by a write or by the clear of a flush, and the clear comes only once the read side is closed (see `Resets of one domain`_). The reader therefore takes only words below a write pointer that it has seen through the synchronizer, also while a core reset crosses into the video domain, and the words stay as written until the read side closes. A write that the core reset cuts at a clock edge changes one bit of the Gray pointer at most, so the pointer is then either the old or the new one.
+
 Both pointers count over twice the depth and cross in Gray code through ``fsync_sync``. A depth that is not a power of two uses the middle 2 x ``OUT_FIFO_DEPTH`` codes of the reflected Gray sequence, whose first and last codes differ in one bit. The code is XORed with a constant so that pointer 0 is code 0, the reset value of the synchronizers.
 
 ``pix_ready`` is a registered room flag, closed at once by the flush handshake. It is high when the FIFO, as the write side saw it in the previous cycle, had room after that cycle's write, ``flow_blank[f]`` was low in that cycle, and the write side is open. A pixel is written when ``pix_valid`` and ``pix_ready`` are both high. The write pointer runs on the ungated clock but the storage and the lane do not, so a write must never be counted in a cycle whose edge the flow's gate holds back. The frame pointer manager must therefore keep ``flow_blank[f]`` high in every cycle in which the enable of flow f's gate is low.
@@ -102,7 +104,9 @@ One flush handshake serves the eight FIFOs, because each reset covers all of the
      - core notice seen for three cycles, by which time the gates are open and the read pointers clear
      - core notice seen low
 
-The write side is open while core wait, core acknowledge and the synchronized video notice are all low, and the read side while video wait, video acknowledge and the synchronized core notice are all low. While closed, a side holds its pointers at zero, the write side keeps ``pix_ready`` low and the read side outputs black.
+The write side is open while core wait, core acknowledge and the synchronized video notice are all low, and the read side while video wait, video acknowledge and the synchronized core notice are all low. While closed, the write side keeps ``pix_ready`` low, and the read side holds its pointers at zero and outputs black.
+
+The write side clears its pointers while it sees the video notice or the video acknowledge, because the read side is then closed. A core reset by itself leaves the write pointers and the storage as they are, and the reader goes on showing the words below the synchronized write pointer until it sees the core notice, then outputs black. The write pointers are cleared when the video acknowledge arrives, in the same cycle as the core notice falls. Both changes cross through two stages, and the read side opens one cycle after it sees the notice low, so it sees the cleared pointer by then.
 
 When a flush that a video reset started ends, ``lane_restart[f]`` (``video_restart`` at the frame pointer manager) pulses for one cycle on every flow. The frame pointer manager then restarts each lane and refills it from the frame it takes at the next reference pulse. A core reset needs no such pulse, because it disables every flow. In the unit testbench the write side opens 11 core cycles after a core reset ends, and the read side 7 video cycles after a video reset ends.
 
@@ -142,7 +146,15 @@ A FIFO must also cover the pointer round trip at one pixel per video cycle. A pi
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-``tb/unit/video_out_tb.sv`` runs the unit with free-running clocks at a video phase set by ``+phase`` (in ps), real flow gates, and one pixel writer per flow that starts a frame at each reference pulse, like a lane. The raster is 1,300 x 8 with 4 active lines. The bench checks every active pixel of the frames marked strict against what was written, and it checks the syncs, the data enable and black outside active video throughout. Compile it with ``-DDEPTH`` set to the depth.
+``tb/unit/video_out_tb.sv`` runs the unit with free-running clocks at a video phase set by ``+phase`` (in ps), real flow gates, and one pixel writer per flow that starts a frame at each reference pulse, like a lane. The raster is 1,300 x 8 with 4 active lines. The bench checks every active pixel of the frames marked strict against what was written, and it checks the syncs, the data enable and black outside active video throughout. While the read side is open it also requires each write pointer to change in at most one Gray bit per core cycle. Compile it with ``-DDEPTH`` set to the depth, with the kit's clock gate model, and run it with a phase::
+
+   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DDEPTH=8 \
+     --top-module video_out_tb tb/models/kit_models.vlt \
+     rtl/fsync_pkg.sv rtl/fsync_sync.sv rtl/fsync_clock_gate.sv rtl/fsync_video_out_*.sv rtl/fsync_video_out.sv \
+     tb/unit/video_out_tb.sv $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_{udp,stdcell}.v
+   obj_dir/Vvideo_out_tb +phase=5100
+
+The bench prints each case as it starts and ends with ``PASS video_out_tb`` or the number of errors.
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +168,12 @@ Unit testbenches
    * - Video reset alone in mid-line (frame 5), 25 video cycles
      - data black and syncs low during the reset, one refill pulse on every flow, frame 6 correct on every flow
    * - Core reset alone in mid-line (frame 7), with a pixel offered from the first cycle after it
-     - ``pix_ready`` low until the write side opens, frame 8 correct
+     - the frame's next pixels on the first two video edges after the reset asserts, black from the third, ``pix_ready`` low until the write side opens, frame 8 correct
    * - Flow 6 disabled in mid-frame
      - black within four video cycles, its video gate closed
    * - Video reset while flow 6 is disabled and its core gate closed
      - flow 6's write pointer cleared by the flush, and flow 6 correct again from the frame after it is enabled
 
-The bench passes at depths 8 and 12. Its writers offer a pixel in only 90% of cycles (``+valid`` sets the share), so at depth 7 and below some runs underrun, which shows the underrun check failing. A copy of the FIFO whose write pointer ignores the flush fails the disabled-flow case.
+The bench passes at depths 8 and 12. Its writers offer a pixel in only 90% of cycles (``+valid`` sets the share), so at depth 7 and below some runs underrun, which shows the underrun check failing. A copy of the FIFO whose write pointer ignores the flush fails the disabled-flow case. Each of the following copies fails the case named: storage cleared by the core reset (frame 7, pixels 00000), and write pointer cleared by the core reset (the Gray check).
 
 ``tb/unit/readout_tb.sv`` joins the unpacker, the read-ahead wrappers and this unit, gives every flow the same frames so that all lanes run in step, and answers every read burst at once with beats back to back. The raster is 1,650 x 10 with 6 active lines, and ``+phase`` and ``+period`` (in ps) set the video clock. The bench measures each lane's wait from the edge that raises its request to the edge that can move the new word's first pixel into the output register, and fails above 12 cycles. At depth 7 it passes at 27 phases of the nominal period and at 8 phases each of eight periods from 13.475 to 13.560 ns, always with a longest wait of 12 cycles. At depth 5 it underruns. Depth 6 also passes, because when the lanes are held back by full FIFOs, each write of pixel 7 follows a read pointer update by a fixed number of core edges, which keeps d out of the range that needs 7 entries. The floor does not rely on that.

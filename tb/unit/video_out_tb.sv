@@ -105,12 +105,20 @@ module video_out_tb;
   );
 
   int errors = 0;
+  int case_errors = 0;
 
+  // Print the first failures of each case
   task automatic fail(string message);
     errors++;
-    if (errors <= 30) begin
+    case_errors++;
+    if (case_errors <= 12) begin
       $display("FAIL %0t: %s", $time, message);
     end
+  endtask
+
+  task automatic begin_case(string name);
+    case_errors = 0;
+    $display("video_out_tb: %s", name);
   endtask
 
   function automatic logic [PIXEL_BITS-1:0] frame_pixel(int flow, int frame, int pixel);
@@ -194,6 +202,27 @@ module video_out_tb;
   logic in_vid_reset = 1'b0;
   int   checked_pixels = 0;
 
+  // Count video edges from the fall of the core reset until the next pulse
+  logic core_reset_watch = 1'b0;
+  int   core_reset_pulse = 0;
+  int   core_reset_edges = 0;
+  int   core_reset_black = 0;
+
+  always @(negedge core_rst_n) begin
+    if (pulses > 0) begin
+      core_reset_watch = 1'b1;
+      core_reset_pulse = pulses;
+      core_reset_edges = 0;
+      core_reset_black = 0;
+    end
+  end
+
+  always @(posedge vid_clk) begin
+    if (core_reset_watch) begin
+      core_reset_edges++;
+    end
+  end
+
   // Enables as the outputs show them, after the blank crossing and the output register
   logic [FLOWS-1:0] enabled_delay[4];
   logic [FLOWS-1:0] enabled_late;
@@ -234,6 +263,33 @@ module video_out_tb;
       line_count++;
       pixel_in_line = 0;
     end
+
+    // Expect the frame's own pixels until a core reset has crossed, then black from video edge 3
+    if (core_reset_watch && pulses != core_reset_pulse) begin
+      core_reset_watch = 1'b0;
+    end
+    if (core_reset_watch && core_reset_edges > 0) begin
+      logic all_black;
+      all_black = 1'b1;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        logic [PIXEL_BITS-1:0] pixel;
+        pixel = vout_data[PIXEL_BITS*flow +: PIXEL_BITS];
+        all_black &= pixel === BLACK;
+        if (core_reset_edges < 3 && vout_de[0] && enabled_late[flow]
+            && pixel !== frame_pixel(flow, shown_frame, active_pixel)) begin
+          fail($sformatf("flow %0d shows %05h on video edge %0d of a core reset, expected %05h of frame %0d", flow,
+                         pixel, core_reset_edges, frame_pixel(flow, shown_frame, active_pixel), shown_frame));
+        end
+        if (core_reset_edges >= 3 && pixel !== BLACK) begin
+          fail($sformatf("flow %0d shows %05h on video edge %0d of a core reset", flow, pixel, core_reset_edges));
+        end
+      end
+      if (all_black && core_reset_black == 0) begin
+        core_reset_black = core_reset_edges;
+        $display("video_out_tb: outputs black from video edge %0d after the core reset", core_reset_black);
+      end
+    end
+
     if (vout_hsync[0]) begin
       hsync_length++;
     end else if (last_hsync) begin
@@ -294,6 +350,21 @@ module video_out_tb;
   always @(posedge core_clk) begin
     if (pix_ready != '0 && !u_video_out.core_open) begin
       fail("write side ready while closed");
+    end
+  end
+
+  // Require one Gray bit per write pointer change while the read side is open
+  logic [FLOWS-1:0][7:0] last_write_gray = '0;
+
+  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_gray
+    always @(posedge core_clk) begin
+      logic [7:0] now;
+      now = 8'(u_video_out.g_flow[flow].u_fifo.write_gray);
+      if (u_video_out.vid_open && $countones(now ^ last_write_gray[flow]) > 1) begin
+        fail($sformatf("flow %0d write pointer Gray code jumps from %h to %h with the read side open", flow,
+                       last_write_gray[flow], now));
+      end
+      last_write_gray[flow] = now;
     end
   end
 
@@ -361,7 +432,7 @@ module video_out_tb;
 
     // Writer pauses in mid-frame, giving an underrun on that flow alone
     wait_pulse(3);
-    $display("video_out_tb: underrun on flow 1 in frame 3");
+    begin_case("underrun on flow 1 in frame 3");
     loosen(3, 1);
     pause_at = FRAME_PIXELS / 2;
     pause_cycles = 400;
@@ -384,7 +455,7 @@ module video_out_tb;
     // Video reset alone in mid-line, then frames from the next pulse
     wait_pulse(5);
     wait_active_line();
-    $display("video_out_tb: video reset in mid-line of frame 5");
+    begin_case("video reset in mid-line of frame 5");
     for (int flow = 0; flow < FLOWS; flow++) begin
       loosen(5, flow);
     end
@@ -416,7 +487,7 @@ module video_out_tb;
     // Core reset alone in mid-line, with a pixel offered in the first cycle after it
     wait_pulse(7);
     wait_active_line();
-    $display("video_out_tb: core reset in mid-line of frame 7");
+    begin_case("core reset in mid-line of frame 7");
     for (int flow = 0; flow < FLOWS; flow++) begin
       loosen(7, flow);
     end
@@ -431,7 +502,7 @@ module video_out_tb;
     // Disable flow 6, reset the video side while its core gate is closed, enable it again
     wait_pulse(9);
     wait_active_line();
-    $display("video_out_tb: flow 6 disabled, video reset while its gate is closed");
+    begin_case("flow 6 disabled, video reset while its gate is closed");
     loosen(9, 6);
     loosen(10, 6);
     loosen(11, 6);
