@@ -76,6 +76,8 @@ module fsync_video_out
   end
 
   // Hold the raster settings from one reference pulse to the next
+  // They have no reset, so they change only in the cycle that raises pulse_level, which is never
+  // a cycle in which the raster takes them. A core reset leaves the raster running on them.
   logic [11:0]          h_total_held;
   logic [11:0]          h_active_start_held;
   logic [11:0]          h_sync_width_held;
@@ -84,16 +86,8 @@ module fsync_video_out
   logic [LINE_BITS-1:0] v_sync_width_held;
   logic [LINE_BITS-1:0] frame_lines_held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      h_total_held <= '0;
-      h_active_start_held <= '0;
-      h_sync_width_held <= '0;
-      v_total_held <= '0;
-      v_active_start_held <= '0;
-      v_sync_width_held <= '0;
-      frame_lines_held <= '0;
-    end else if (reference_pulse) begin
+  always_ff @(posedge clk) begin
+    if (reference_pulse) begin
       h_total_held <= raster_h_total;
       h_active_start_held <= raster_h_active_start;
       h_sync_width_held <= raster_h_sync_width;

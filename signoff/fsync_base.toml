@@ -132,7 +132,7 @@ reason = "FIFO words are read only below the synchronized write pointer or answe
 [[crossing]]
 scheme = "static"
 from = ["u_video_out.*_held"]
-reason = "raster settings change only while every flow is disabled and its output blanked, and the raster takes them again on the synchronized reference pulse"
+reason = "the hold registers have no reset and load only in the core cycle that raises the stretched reference pulse level, and the raster takes them at the restart that this level raises through fsync_sync at least two video cycles later, so they never change while the raster samples them"
 
 # Outputs and inputs that the interface fixes or leaves unread
 

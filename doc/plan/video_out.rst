@@ -33,7 +33,7 @@ The raster counts pixels (``h``) from 0 to ``H_TOTAL`` - 1 and lines (``v``) fro
 
 The core stretches ``reference_pulse`` to a level of four core cycles (30 ns, more than two video cycles), which crosses through ``fsync_sync``. A rising edge of the synchronized level restarts the raster at line 0, pixel 0. That pixel reaches the outputs on the third video edge after the first video edge that follows the pulse. After a video reset the raster stands still, with the syncs low, until the first pulse.
 
-The raster settings and ``FRAME_LINES`` cross as quasi-static values. The core copies them into hold registers at every reference pulse, and the raster takes the hold registers when it restarts, at least two video cycles after they last changed. A register write therefore reaches the raster at the next reference pulse, and no setting is ever taken while it changes. The interface specification asks for these writes only while every flow is disabled.
+The raster settings and ``FRAME_LINES`` cross as quasi-static values. The core copies them into hold registers (``*_held``) at every reference pulse, in the cycle that raises the stretched pulse level, and the raster takes the hold registers when that level restarts it, at least two video cycles later. The hold registers have no reset and nothing else loads them, so they are stable whenever the raster takes them. A register write therefore reaches the raster at the next reference pulse. A core reset leaves the hold registers and the raster as they are, and the register reset values reach the raster at the first pulse after the reset. A pulse whose stretched level a core reset cuts short either restarts the raster with the settings loaded at that pulse or is lost, and the raster runs on. The interface specification asks for raster writes only while every flow is disabled.
 
 Reader
 ~~~~~~
@@ -146,7 +146,7 @@ A FIFO must also cover the pointer round trip at one pixel per video cycle. A pi
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-``tb/unit/video_out_tb.sv`` runs the unit with free-running clocks at a video phase set by ``+phase`` (in ps), real flow gates, and one pixel writer per flow that starts a frame at each reference pulse, like a lane. The raster is 1,300 x 8 with 4 active lines. The bench checks every active pixel of the frames marked strict against what was written, and it checks the syncs, the data enable and black outside active video throughout. While the read side is open it also requires each write pointer to change in at most one Gray bit per core cycle. Compile it with ``-DDEPTH`` set to the depth, with the kit's clock gate model, and run it with a phase::
+``tb/unit/video_out_tb.sv`` runs the unit with free-running clocks at a video phase set by ``+phase`` (in ps), real flow gates, and one pixel writer per flow that starts a frame at each reference pulse, like a lane. The raster is 1,300 x 8 with 4 active lines. The bench checks every active pixel of the frames marked strict against what was written, and it checks the syncs, the data enable and black outside active video throughout. While the raster runs it also requires an hsync at least every two line times, and while the read side is open it requires each write pointer to change in at most one Gray bit per core cycle. Compile it with ``-DDEPTH`` set to the depth, with the kit's clock gate model, and run it with a phase::
 
    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DDEPTH=8 \
      --top-module video_out_tb tb/models/kit_models.vlt \
@@ -173,7 +173,9 @@ The bench prints each case as it starts and ends with ``PASS video_out_tb`` or t
      - black within four video cycles, its video gate closed
    * - Video reset while flow 6 is disabled and its core gate closed
      - flow 6's write pointer cleared by the flush, and flow 6 correct again from the frame after it is enabled
+   * - Core reset of 20 cycles, asserted one, two and three cycles after the cycle in which the unit takes a pulse (frames 13 to 15)
+     - the raster restarts at that pulse with the settings of the pulse, or runs on, and its syncs never stop. Frame 16 correct
 
-The bench passes at depths 8 and 12. Its writers offer a pixel in only 90% of cycles (``+valid`` sets the share), so at depth 7 and below some runs underrun, which shows the underrun check failing. A copy of the FIFO whose write pointer ignores the flush fails the disabled-flow case. Each of the following copies fails the case named: storage cleared by the core reset (frame 7, pixels 00000), and write pointer cleared by the core reset (the Gray check).
+The bench passes at depths 8 and 12. Its writers offer a pixel in only 90% of cycles (``+valid`` sets the share), so at depth 7 and below some runs underrun, which shows the underrun check failing. A copy of the FIFO whose write pointer ignores the flush fails the disabled-flow case. Each of the following copies fails the case named: storage cleared by the core reset (frame 7, pixels 00000), write pointer cleared by the core reset (the Gray check), and hold registers cleared by the core reset (frames 13 to 15, no hsync and data enable out of place).
 
 ``tb/unit/readout_tb.sv`` joins the unpacker, the read-ahead wrappers and this unit, gives every flow the same frames so that all lanes run in step, and answers every read burst at once with beats back to back. The raster is 1,650 x 10 with 6 active lines, and ``+phase`` and ``+period`` (in ps) set the video clock. The bench measures each lane's wait from the edge that raises its request to the edge that can move the new word's first pixel into the output register, and fails above 12 cycles. At depth 7 it passes at 27 phases of the nominal period and at 8 phases each of eight periods from 13.475 to 13.560 ns, always with a longest wait of 12 cycles. At depth 5 it underruns. Depth 6 also passes, because when the lanes are held back by full FIFOs, each write of pixel 7 follows a read pointer update by a fixed number of core edges, which keeps d out of the range that needs 7 entries. The floor does not rely on that.

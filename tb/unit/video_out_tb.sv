@@ -20,7 +20,7 @@ module video_out_tb;
   localparam int FRAME_LINES = 4;
   localparam int FRAME_PIXELS = FRAME_LINES * LINE_PIXELS;
   localparam int PULSE_CYCLES = 18680;
-  localparam int FRAMES = 14;
+  localparam int FRAMES = 16;
   localparam logic [PIXEL_BITS-1:0] BLACK = {10'h040, 10'h200};
 
   // Asynchronous clocks, the video clock at a random phase
@@ -201,6 +201,8 @@ module video_out_tb;
   logic last_hsync = 1'b0;
   logic in_vid_reset = 1'b0;
   int   checked_pixels = 0;
+  logic raster_running = 1'b0;
+  int   since_hsync = 0;
 
   // Count video edges from the fall of the core reset until the next pulse
   logic core_reset_watch = 1'b0;
@@ -262,6 +264,20 @@ module video_out_tb;
     if (vout_hsync[0] && !last_hsync) begin
       line_count++;
       pixel_in_line = 0;
+    end
+
+    // Require an hsync every two lines once the raster runs, except in a video reset
+    // A restart that falls in the hsync of the line before merges two hsyncs, so allow two lines.
+    if (!vid_rst_n) begin
+      raster_running = 1'b0;
+    end else if (vout_hsync[0] && !last_hsync) begin
+      raster_running = 1'b1;
+      since_hsync = 0;
+    end else if (raster_running) begin
+      since_hsync++;
+      if (since_hsync == 2 * H_TOTAL) begin
+        fail($sformatf("no hsync for %0d video cycles", since_hsync));
+      end
     end
 
     // Expect the frame's own pixels until a core reset has crossed, then black from video edge 3
@@ -365,6 +381,15 @@ module video_out_tb;
                        last_write_gray[flow], now));
       end
       last_write_gray[flow] = now;
+    end
+  end
+
+  // Note a raster restart
+  logic restarted = 1'b0;
+
+  always @(posedge vid_clk) begin
+    if (u_video_out.raster_restart) begin
+      restarted = 1'b1;
     end
   end
 
@@ -533,6 +558,27 @@ module video_out_tb;
     wait_pulse(11);
     @(negedge core_clk);
     flow_enabled[6] = 1'b1;
+
+    // Reset the core one, two and three cycles after the unit takes a pulse
+    for (int offset = 1; offset <= 3; offset++) begin
+      wait_pulse(11 + offset);
+      repeat (10) @(posedge core_clk);
+      begin_case($sformatf("core reset %0d cycles after the pulse of frame %0d", offset, 12 + offset));
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        loosen(12 + offset, flow);
+      end
+      do begin
+        @(posedge core_clk);
+      end while (!reference_pulse);
+      restarted = 1'b0;
+      repeat (offset) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (20) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      repeat (10) @(posedge vid_clk);
+      $display("video_out_tb: raster restarts %0s", restarted ? "at this pulse" : "at the next pulse, this one lost");
+    end
 
     wait_pulse(FRAMES + 1);
     repeat (100) @(posedge core_clk);
