@@ -223,7 +223,8 @@ module fsync_video_out_fifo
 
   // Bring underrun events to the core as changes of a toggle
   // The two extra stages keep a toggle change made by a video reset behind the flush
-  // handshake's notice, which closes the write side first and masks the change.
+  // handshake's notice, which closes the write side first and masks the change. A change
+  // that arrives once the flow is blanked is dropped, so a disabled flow reports no underrun.
   logic       underrun_sync;
   logic [1:0] underrun_delay;
 
@@ -242,6 +243,6 @@ module fsync_video_out_fifo
     end
   end
 
-  assign underrun_event = write_open && (underrun_delay[1] != underrun_delay[0]);
+  assign underrun_event = write_open && !blank && (underrun_delay[1] != underrun_delay[0]);
 
 endmodule

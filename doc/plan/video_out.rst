@@ -67,7 +67,9 @@ In each video cycle the reader of a flow looks at the pixel at the head of its F
 
 Black is {10'h040, 10'h200}, during active video and blanking alike. A frame whose first pixel is not at the head of the FIFO at the first active pixel is shown black, and the reader waits for the next tagged pixel. A frame whose successor's tagged pixel reaches the head during active video is finished in black. After an underrun the frame goes on late by the missing pixels, and the pixels it has left at its end are dropped in the vertical blanking, so the next frame starts aligned.
 
-An underrun is a pixel needed while aligned, in active video after the first pixel, with the FIFO empty. A flow without a frame, or one that is realigning, is black without an underrun. Each underrun flips a toggle flip-flop in the video domain. The toggle crosses through ``fsync_sync`` and two more stages, and a change sets ``underrun_sticky[f]`` in the core. The core's clock is faster than ``vid_clk``, so no two flips fall between two of its samples. ``underrun_clear[f]`` clears the bit, and an underrun in the same cycle wins. The two extra stages hold back the change that a video reset makes to the toggle until the flush handshake has closed the write side, which masks it.
+An underrun is a pixel needed while aligned, in active video after the first pixel, with the FIFO empty. A flow without a frame, or one that is realigning, is black without an underrun. Each underrun flips a toggle flip-flop in the video domain. The toggle crosses through ``fsync_sync`` and two more stages, and a change sets ``underrun_sticky[f]`` in the core unless ``flow_blank[f]`` is high. The core's clock is faster than ``vid_clk``, so no two flips fall between two of its samples. ``underrun_clear[f]`` clears the bit, and an underrun in the same cycle wins. The two extra stages hold back the change that a video reset makes to the toggle until the flush handshake has closed the write side, which masks it.
+
+A disabled flow sets no underrun. When the lane stops at a disable, the reader can run dry in the two or three video cycles before it sees ``flow_blank[f]``, and the change that this makes reaches the core after ``flow_blank[f]`` has risen, which masks it. A change is judged on the third core edge after the video edge that outputs the black of the missing pixel (the fourth when a synchronizer resolves late). A pixel missed in the last few core cycles before ``flow_blank[f]`` rises can thus go unreported as well.
 
 Blanking and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +177,9 @@ The bench prints each case as it starts and ends with ``PASS video_out_tb`` or t
      - flow 6's write pointer cleared by the flush, and flow 6 correct again from the frame after it is enabled
    * - Core reset of 20 cycles, asserted one, two and three cycles after the cycle in which the unit takes a pulse (frames 13 to 15)
      - the raster restarts at that pulse with the settings of the pulse, or runs on, and its syncs never stop. Frame 16 correct
+   * - Flow 2 disabled two pixels before its FIFO runs dry behind a stalled writer (frame 16)
+     - no underrun, and flow 2 correct again from frame 18
 
-The bench passes at depths 8 and 12. Its writers offer a pixel in only 90% of cycles (``+valid`` sets the share), so at depth 7 and below some runs underrun, which shows the underrun check failing. A copy of the FIFO whose write pointer ignores the flush fails the disabled-flow case. Each of the following copies fails the case named: storage cleared by the core reset (frame 7, pixels 00000), write pointer cleared by the core reset (the Gray check), and hold registers cleared by the core reset (frames 13 to 15, no hsync and data enable out of place).
+The bench passes at depths 8 and 12. Its writers offer a pixel in only 90% of cycles (``+valid`` sets the share), so at depth 7 and below some runs underrun, which shows the underrun check failing. A copy of the FIFO whose write pointer ignores the flush fails the disabled-flow case. Each of the following copies fails the case named: storage cleared by the core reset (frame 7, pixels 00000), write pointer cleared by the core reset (the Gray check), hold registers cleared by the core reset (frames 13 to 15, no hsync and data enable out of place), and underrun changes passed while the flow is blanked (frame 16).
 
 ``tb/unit/readout_tb.sv`` joins the unpacker, the read-ahead wrappers and this unit, gives every flow the same frames so that all lanes run in step, and answers every read burst at once with beats back to back. The raster is 1,650 x 10 with 6 active lines, and ``+phase`` and ``+period`` (in ps) set the video clock. The bench measures each lane's wait from the edge that raises its request to the edge that can move the new word's first pixel into the output register, and fails above 12 cycles. At depth 7 it passes at 27 phases of the nominal period and at 8 phases each of eight periods from 13.475 to 13.560 ns, always with a longest wait of 12 cycles. At depth 5 it underruns. Depth 6 also passes, because when the lanes are held back by full FIFOs, each write of pixel 7 follows a read pointer update by a fixed number of core edges, which keeps d out of the range that needs 7 entries. The floor does not rely on that.

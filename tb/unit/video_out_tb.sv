@@ -20,7 +20,7 @@ module video_out_tb;
   localparam int FRAME_LINES = 4;
   localparam int FRAME_PIXELS = FRAME_LINES * LINE_PIXELS;
   localparam int PULSE_CYCLES = 18680;
-  localparam int FRAMES = 16;
+  localparam int FRAMES = 18;
   localparam logic [PIXEL_BITS-1:0] BLACK = {10'h040, 10'h200};
 
   // Asynchronous clocks, the video clock at a random phase
@@ -579,6 +579,28 @@ module video_out_tb;
       repeat (10) @(posedge vid_clk);
       $display("video_out_tb: raster restarts %0s", restarted ? "at this pulse" : "at the next pulse, this one lost");
     end
+
+    // Disable flow 2 while its writer is stalled, two pixels before its FIFO runs dry
+    wait_pulse(16);
+    begin_case("flow 2 disabled as its FIFO runs dry in frame 16");
+    loosen(16, 2);
+    loosen(17, 2);
+    pause_at = LINE_PIXELS + 640;
+    pause_cycles = PULSE_CYCLES;
+    pause_flow = 2;
+    do begin
+      @(negedge vid_clk);
+    end while (!(vout_de[0] && vout_data[PIXEL_BITS*2 +: PIXEL_BITS] === frame_pixel(2, 16, pause_at - 2)));
+    flow_enabled[2] = 1'b0;
+    repeat (100) @(posedge vid_clk);
+    pause_cycles = 0;
+    pause_flow = -1;
+    if (underrun_sticky[2]) begin
+      fail("flow 2 reports an underrun after its disable");
+    end
+    wait_pulse(17);
+    @(negedge core_clk);
+    flow_enabled[2] = 1'b1;
 
     wait_pulse(FRAMES + 1);
     repeat (100) @(posedge core_clk);

@@ -97,7 +97,6 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 - Four mutants of the 'all' draw survive in every run, and no input at the ports can catch them: the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). A fifth, a flow's failed flags kept through a clear (mutant 0), is settled by `signoff`'s prover in some runs and not in others. The prover tries each survivor for 20 CPU seconds, then runs a property-directed proof on the outputs that the mutant can reach, limited to 42 CPU seconds (`prlimit --cpu=42` in its command line; the limit stayed at 42 with `patience = 8`, in a mutants run of 23 December that was stopped once its commands were read). In the mutants run of 12:35 on 23 December (`signoff run signoff/fsync.toml -j 4 --only mutants --out build/signoff/mutq`, beside a 10-thread route) that proof of mutant 0 ended after 36.06 s with `Property proved`, and the check read 26 of 30 (86.7%, bar 85%) and 19 of 20 in control; the CI run of `make test` after the stop of 23 December read 26 of 30 as well, with mutant 0 not among its survivors. Six runs of 22 December read 25 of 30 with mutant 0 undecided, and so did the mutants check of the whole `signoff` run of 13:16 on 23 December in the release clone, where the same proof took another course (after 26.85 s its last line stood at frame 6, where the proved run had reached frame 9 after 4.8 s) and was stopped at the limit. In the three whole `signoff` runs of the fix steps (23 December, release clone and two more clones) the proof took that other course from its first frames and was stopped at its limit each time (25 of 30); a mutants run alone settled it in the last two such runs (the CI run of the stop before and the run of 12:35) but not in those of 22 December. `make test` has run the mutants alone at four jobs since a9aff9d; that did not help: the CI run of `make test` after the stop of 23 December (mutants and coverage at `-j 4`, 637 s) read 25 of 30, and so did four runs on the evening of 23 December on a clean clone of f9c6fe1 beside a 10-thread `make signoff`: `make test-mutants` in two clones at different paths, and `signoff run --only mutants` alone at `-j 4` and at `-j 8`. Each of those four runs read the same 49 input hashes in its `report.json` as the deciding run of 12:35, and in each the proof of mutant 0 took the undeciding course from its first frame (`2 : 0 243 360` against `4 : 0 3 19 17 25` in the run that proved it). Over 18 runs since 22 December the prover settled mutant 0 in three. The check is therefore open under a row of `signoff/pending` whose reason starts with `tool:`: `signoff`'s prover does not decide the same mutant the same way on the same inputs. The row fails as stale in a run where the prover settles mutant 0, as it did in the CI run of the stop before last; without the row the check fails in the other runs, as it did in the last CI run. The smallest own check stands in and runs in `make test`: `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, each beside a control mutant that it must find unequal (the script fails otherwise); `signoff` does not count these proofs. One control mutant survives as well (19 of 20): the raster takes the vertical sync width in every cycle but the restart, which shows only if a line start falls between a reference pulse that follows a write of `V_SYNC_WIDTH` and the raster restart two video cycles later.
 - The frame pointer manager still sits in the west column. The placer's region support diverges (GPL-0305), and two ways of moving the unit to the ingress band's east end made placement timing worse (`runs/11_closure_run.rst`).
 - `scripts/power_ratio.sh` may count a flip-flop's clock pin twice where the kit's Liberty has an internal power group without a `when` condition; the figure with clock pins counted once is given beside it, and that reading rests on the Liberty alone (`runs/08_power_split.rst`).
-- A flow disabled in active video flags UNDERRUN for the rest of the line. The interface specification (section "Video outputs") lists a disabled flow beside one that runs short of pixels as black, and sets `UNDERRUN` only for a pixel that is missing, so a disabled flow should not set it. The RTL was read for this: in `rtl/fsync_video_out_fifo.sv` the read side stays aligned after the disable and counts every empty active pixel as an underrun (`underrun = empty`), and the core side passes the event while the write side is open (`underrun_event = write_open && ...`), which a disable does not close. The output itself is black, as the interface asks. The fix, qualifying the event by the flow's enable in the core domain, changes the RTL and so every stage of the flow; it has not been made.
 - The design has 2.7 times the planned cell count. The eight scan chains are unbalanced (3,213 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
 - The ECO scripts repeat code (`duplicates --change` on the commit that added the fix steps: seven places). `flow/eco_estimate.tcl` repeats procedures that `flow/eco_last.tcl` keeps its own copies of (net estimates, changed-net records, unwiring and routing); `flow/eco_fix.tcl` and `flow/eco_fix3.tcl` share their extraction, reading and misread-wire scan with each other, with the last step and with `flow/eco.tcl`. Moving that code into shared procedures changes every ECO stage's inputs, so make would run all of them again; it has not been done.
 - `flow/clock_procs.tcl` still holds a procedure that moved late port registers to an earlier net and that no stage calls.
