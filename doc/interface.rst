@@ -477,7 +477,7 @@ Video outputs
 
 All eight outputs share one raster timing, counted in ``vid_clk`` cycles from the reference pulse. The pulse, synchronized into the video domain, restarts the raster at the first pixel of the first line, where vsync and hsync begin. That pixel leaves the block on the fourth ``vid_clk`` edge after the ``core_clk`` edge that samples ``ref_frame_pulse`` when the first of those ``vid_clk`` edges comes more than one ``core_clk`` period after it, and on the fifth otherwise. A synchronizer that resolves late adds one edge. Active video covers pixels ``H_ACTIVE_START`` to ``H_ACTIVE_START`` + 1279 of lines ``V_ACTIVE_START`` to ``V_ACTIVE_START`` + ``FRAME_LINES`` - 1. The default registers give SMPTE 296M 720p timing. The frame taken at a pulse must reach the output FIFOs before its first active pixel, so ``V_ACTIVE_START`` x ``H_TOTAL`` + ``H_ACTIVE_START`` must be at least 0.557 x (L + 50) ``vid_clk`` cycles, where L is the memory's read latency in ``core_clk`` cycles from the AR handshake of a flow's first read burst after the pulse to the last R beat of that burst.
 
-During active video an enabled flow outputs the pixels of its current frame in raster order, pixel 2k as {Y0, Cb} and pixel 2k+1 as {Y1, Cr} of pixel group k. Outside active video, and for a flow that is disabled, has no frame yet, or runs short of pixels, ``vout_data`` is black ({10'h040, 10'h200}). A pixel that is missing in active video sets the flow's ``UNDERRUN`` bit.
+During active video an enabled flow outputs the pixels of its current frame in raster order, pixel 2k as {Y0, Cb} and pixel 2k+1 as {Y1, Cr} of pixel group k. Outside active video, and for a flow that is disabled, has no frame yet, or runs short of pixels, ``vout_data`` is black ({10'h040, 10'h200}). A pixel that is missing in active video sets the flow's ``UNDERRUN`` bit. A disabled flow does not set it, and a pixel missed in the last 30 ns before the flow's ``FLOW_ENABLE`` bit clears may not set it either.
 
 Resets of one domain
 --------------------
@@ -492,13 +492,13 @@ Resets of one domain
      - ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. The core side finishes the frame it has started to parse, then empties the ingress FIFO. An answer being sent is abandoned, and a configuration packet being executed completes without an answer.
      - Both FIFOs reopen after the flush handshake. The first beat can be accepted on edge 10 (edge 11 when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered. When the reset meets a configuration packet being executed, the answer FIFO reopens only within 10 ``core_clk`` cycles after that packet has executed (up to 151 cycles), which can be after ``rx_axis_tready`` rises, and a configuration packet that reaches the block before then is dropped and counted in ``CONFIG_DROPS``.
    * - ``core_rst_n``
-     - ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. ``rx_axis_tready`` changes only on ``net_clk`` edges. It can still accept beats on edges 1 and 2 after the pin falls and is low from edge 3. A frame with a beat accepted on edge 1 or 2 is discarded, even one that starts there. Every register returns to its reset value, so all flows are disabled. The outputs are black. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
-     - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends. On ``rx_axis`` the first beat can be accepted again on edge 7 or 8 after the pin rises when the reset was held for four ``net_clk`` cycles or more, and on edge 8 or 9 after a pulse of one ``core_clk`` cycle. The first ``ref_frame_pulse`` that the block takes is one sampled on ``core_clk`` edge 3, so a pulse on edge 1 or 2 is lost.
+     - ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. ``rx_axis_tready`` changes only on ``net_clk`` edges. It can still accept beats on edges 1 and 2 after the pin falls and is low from edge 3. A frame with a beat accepted on edge 1 or 2 is discarded, even one that starts there. Every register returns to its reset value, so all flows are disabled. From ``vid_clk`` edge 3 after ``core_rst_n`` falls the outputs are black, and until then each shows at most the next pixels of its frame. The syncs and data enable run on with the settings that the raster took at the last reference pulse. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
+     - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends. On ``rx_axis`` the first beat can be accepted again on edge 7 or 8 after the pin rises when the reset was held for four ``net_clk`` cycles or more, and on edge 8 or 9 after a pulse of one ``core_clk`` cycle. The first ``ref_frame_pulse`` that the block takes is one sampled on ``core_clk`` edge 3, so a pulse on edge 1 or 2 is lost. That pulse gives the raster the reset values of the raster registers. A pulse taken in the last four ``core_clk`` cycles before ``core_rst_n`` falls either restarts the raster with the settings of that pulse or is lost, and the raster runs on.
    * - ``vid_rst_n``
      - The outputs are black and the syncs are low. Each output FIFO is flushed.
      - The raster restarts at the next reference pulse. Each enabled flow is refilled from the frame it takes at the next reference pulse.
 
-Edges on ``rx_axis`` are the rising edges of ``net_clk`` counted from the rise of the reset pin, or from its fall where the table says so, so edge 1 is the first rising edge after the pin changes. Edges of ``core_clk`` are counted in the same way. A beat is accepted on edge n when ``rx_axis_tvalid`` and ``rx_axis_tready`` are both high at that edge, so on the first edge that can accept a beat, ``rx_axis_tready`` has risen after edge n - 1. The counts hold at the nominal clock periods (7.5 ns and 12.8 ns) with the other domain out of reset and idle. They assume that the pin changes outside the recovery window of edge 1 and that every synchronizer takes its input on the first edge that samples it. A synchronizer that resolves late adds one edge.
+Edges on ``rx_axis`` are the rising edges of ``net_clk`` counted from the rise of the reset pin, or from its fall where the table says so, so edge 1 is the first rising edge after the pin changes. Edges of ``core_clk`` are counted in the same way, and edges of ``vid_clk`` after ``core_rst_n`` falls are counted from the fall. A beat is accepted on edge n when ``rx_axis_tvalid`` and ``rx_axis_tready`` are both high at that edge, so on the first edge that can accept a beat, ``rx_axis_tready`` has risen after edge n - 1. The counts hold at the nominal clock periods (7.5 ns and 12.8 ns) with the other domain out of reset and idle. They assume that the pin changes outside the recovery window of edge 1 and that every synchronizer takes its input on the first edge that samples it. A synchronizer that resolves late adds one edge.
 
 The counts after ``net_rst_n`` are exact at every phase of the clocks, and so is edge 3 after ``core_rst_n`` falls. After ``core_rst_n`` alone the count to the first beat depends on where the release falls between the edges of the two clocks, and both values of each range occur. A ``core_rst_n`` pulse shorter than four ``net_clk`` cycles gives edge 7, 8 or 9. If it is shorter than two ``net_clk`` cycles, edges 1 and 2 after its fall can come after its rise, and frames with beats accepted on them are still discarded.
 

@@ -127,12 +127,12 @@ reason = "Gray-coded FIFO pointers and counts, toggles, per-flow blanking and re
 [[crossing]]
 scheme = "qualified"
 from = ["u_video_out.g_flow[*].u_fifo.storage", "u_config.u_answer_write.g_entry[*].entry_data"]
-reason = "FIFO words are read only below the synchronized write pointer or answer count, so they are stable when the other domain samples them"
+reason = "FIFO words are read only below the synchronized write pointer or answer count, so they are stable when the other domain samples them. The words have no reset, and a core reset changes the pointer or count that the reader uses only once the reader has closed."
 
 [[crossing]]
 scheme = "static"
 from = ["u_video_out.*_held"]
-reason = "raster settings change only while every flow is disabled and its output blanked, and the raster takes them again on the synchronized reference pulse"
+reason = "the hold registers have no reset and load only in the core cycle that raises the stretched reference pulse level, and the raster takes them at the restart that this level raises through fsync_sync at least two video cycles later, so they never change while the raster samples them"
 
 # Outputs and inputs that the interface fixes or leaves unread
 

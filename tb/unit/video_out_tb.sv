@@ -20,7 +20,7 @@ module video_out_tb;
   localparam int FRAME_LINES = 4;
   localparam int FRAME_PIXELS = FRAME_LINES * LINE_PIXELS;
   localparam int PULSE_CYCLES = 18680;
-  localparam int FRAMES = 14;
+  localparam int FRAMES = 18;
   localparam logic [PIXEL_BITS-1:0] BLACK = {10'h040, 10'h200};
 
   // Asynchronous clocks, the video clock at a random phase
@@ -105,12 +105,20 @@ module video_out_tb;
   );
 
   int errors = 0;
+  int case_errors = 0;
 
+  // Print the first failures of each case
   task automatic fail(string message);
     errors++;
-    if (errors <= 30) begin
+    case_errors++;
+    if (case_errors <= 12) begin
       $display("FAIL %0t: %s", $time, message);
     end
+  endtask
+
+  task automatic begin_case(string name);
+    case_errors = 0;
+    $display("video_out_tb: %s", name);
   endtask
 
   function automatic logic [PIXEL_BITS-1:0] frame_pixel(int flow, int frame, int pixel);
@@ -193,6 +201,29 @@ module video_out_tb;
   logic last_hsync = 1'b0;
   logic in_vid_reset = 1'b0;
   int   checked_pixels = 0;
+  logic raster_running = 1'b0;
+  int   since_hsync = 0;
+
+  // Count video edges from the fall of the core reset until the next pulse
+  logic core_reset_watch = 1'b0;
+  int   core_reset_pulse = 0;
+  int   core_reset_edges = 0;
+  int   core_reset_black = 0;
+
+  always @(negedge core_rst_n) begin
+    if (pulses > 0) begin
+      core_reset_watch = 1'b1;
+      core_reset_pulse = pulses;
+      core_reset_edges = 0;
+      core_reset_black = 0;
+    end
+  end
+
+  always @(posedge vid_clk) begin
+    if (core_reset_watch) begin
+      core_reset_edges++;
+    end
+  end
 
   // Enables as the outputs show them, after the blank crossing and the output register
   logic [FLOWS-1:0] enabled_delay[4];
@@ -234,6 +265,47 @@ module video_out_tb;
       line_count++;
       pixel_in_line = 0;
     end
+
+    // Require an hsync every two lines once the raster runs, except in a video reset
+    // A restart that falls in the hsync of the line before merges two hsyncs, so allow two lines.
+    if (!vid_rst_n) begin
+      raster_running = 1'b0;
+    end else if (vout_hsync[0] && !last_hsync) begin
+      raster_running = 1'b1;
+      since_hsync = 0;
+    end else if (raster_running) begin
+      since_hsync++;
+      if (since_hsync == 2 * H_TOTAL) begin
+        fail($sformatf("no hsync for %0d video cycles", since_hsync));
+      end
+    end
+
+    // Expect the frame's own pixels until a core reset has crossed, then black from video edge 3
+    if (core_reset_watch && pulses != core_reset_pulse) begin
+      core_reset_watch = 1'b0;
+    end
+    if (core_reset_watch && core_reset_edges > 0) begin
+      logic all_black;
+      all_black = 1'b1;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        logic [PIXEL_BITS-1:0] pixel;
+        pixel = vout_data[PIXEL_BITS*flow +: PIXEL_BITS];
+        all_black &= pixel === BLACK;
+        if (core_reset_edges < 3 && vout_de[0] && enabled_late[flow]
+            && pixel !== frame_pixel(flow, shown_frame, active_pixel)) begin
+          fail($sformatf("flow %0d shows %05h on video edge %0d of a core reset, expected %05h of frame %0d", flow,
+                         pixel, core_reset_edges, frame_pixel(flow, shown_frame, active_pixel), shown_frame));
+        end
+        if (core_reset_edges >= 3 && pixel !== BLACK) begin
+          fail($sformatf("flow %0d shows %05h on video edge %0d of a core reset", flow, pixel, core_reset_edges));
+        end
+      end
+      if (all_black && core_reset_black == 0) begin
+        core_reset_black = core_reset_edges;
+        $display("video_out_tb: outputs black from video edge %0d after the core reset", core_reset_black);
+      end
+    end
+
     if (vout_hsync[0]) begin
       hsync_length++;
     end else if (last_hsync) begin
@@ -294,6 +366,30 @@ module video_out_tb;
   always @(posedge core_clk) begin
     if (pix_ready != '0 && !u_video_out.core_open) begin
       fail("write side ready while closed");
+    end
+  end
+
+  // Require one Gray bit per write pointer change while the read side is open
+  logic [FLOWS-1:0][7:0] last_write_gray = '0;
+
+  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_gray
+    always @(posedge core_clk) begin
+      logic [7:0] now;
+      now = 8'(u_video_out.g_flow[flow].u_fifo.write_gray);
+      if (u_video_out.vid_open && $countones(now ^ last_write_gray[flow]) > 1) begin
+        fail($sformatf("flow %0d write pointer Gray code jumps from %h to %h with the read side open", flow,
+                       last_write_gray[flow], now));
+      end
+      last_write_gray[flow] = now;
+    end
+  end
+
+  // Note a raster restart
+  logic restarted = 1'b0;
+
+  always @(posedge vid_clk) begin
+    if (u_video_out.raster_restart) begin
+      restarted = 1'b1;
     end
   end
 
@@ -361,7 +457,7 @@ module video_out_tb;
 
     // Writer pauses in mid-frame, giving an underrun on that flow alone
     wait_pulse(3);
-    $display("video_out_tb: underrun on flow 1 in frame 3");
+    begin_case("underrun on flow 1 in frame 3");
     loosen(3, 1);
     pause_at = FRAME_PIXELS / 2;
     pause_cycles = 400;
@@ -384,7 +480,7 @@ module video_out_tb;
     // Video reset alone in mid-line, then frames from the next pulse
     wait_pulse(5);
     wait_active_line();
-    $display("video_out_tb: video reset in mid-line of frame 5");
+    begin_case("video reset in mid-line of frame 5");
     for (int flow = 0; flow < FLOWS; flow++) begin
       loosen(5, flow);
     end
@@ -416,7 +512,7 @@ module video_out_tb;
     // Core reset alone in mid-line, with a pixel offered in the first cycle after it
     wait_pulse(7);
     wait_active_line();
-    $display("video_out_tb: core reset in mid-line of frame 7");
+    begin_case("core reset in mid-line of frame 7");
     for (int flow = 0; flow < FLOWS; flow++) begin
       loosen(7, flow);
     end
@@ -431,7 +527,7 @@ module video_out_tb;
     // Disable flow 6, reset the video side while its core gate is closed, enable it again
     wait_pulse(9);
     wait_active_line();
-    $display("video_out_tb: flow 6 disabled, video reset while its gate is closed");
+    begin_case("flow 6 disabled, video reset while its gate is closed");
     loosen(9, 6);
     loosen(10, 6);
     loosen(11, 6);
@@ -462,6 +558,49 @@ module video_out_tb;
     wait_pulse(11);
     @(negedge core_clk);
     flow_enabled[6] = 1'b1;
+
+    // Reset the core one, two and three cycles after the unit takes a pulse
+    for (int offset = 1; offset <= 3; offset++) begin
+      wait_pulse(11 + offset);
+      repeat (10) @(posedge core_clk);
+      begin_case($sformatf("core reset %0d cycles after the pulse of frame %0d", offset, 12 + offset));
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        loosen(12 + offset, flow);
+      end
+      do begin
+        @(posedge core_clk);
+      end while (!reference_pulse);
+      restarted = 1'b0;
+      repeat (offset) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (20) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      repeat (10) @(posedge vid_clk);
+      $display("video_out_tb: raster restarts %0s", restarted ? "at this pulse" : "at the next pulse, this one lost");
+    end
+
+    // Disable flow 2 while its writer is stalled, two pixels before its FIFO runs dry
+    wait_pulse(16);
+    begin_case("flow 2 disabled as its FIFO runs dry in frame 16");
+    loosen(16, 2);
+    loosen(17, 2);
+    pause_at = LINE_PIXELS + 640;
+    pause_cycles = PULSE_CYCLES;
+    pause_flow = 2;
+    do begin
+      @(negedge vid_clk);
+    end while (!(vout_de[0] && vout_data[PIXEL_BITS*2 +: PIXEL_BITS] === frame_pixel(2, 16, pause_at - 2)));
+    flow_enabled[2] = 1'b0;
+    repeat (100) @(posedge vid_clk);
+    pause_cycles = 0;
+    pause_flow = -1;
+    if (underrun_sticky[2]) begin
+      fail("flow 2 reports an underrun after its disable");
+    end
+    wait_pulse(17);
+    @(negedge core_clk);
+    flow_enabled[2] = 1'b1;
 
     wait_pulse(FRAMES + 1);
     repeat (100) @(posedge core_clk);
