@@ -51,6 +51,7 @@ module fsync_tb_memory
   bit hold;
   bit hold_reads;
   bit hold_writes;
+  bit hold_responses;
   int b_errors[FLOWS];
   int r_errors[FLOWS];
 
@@ -102,6 +103,7 @@ module fsync_tb_memory
     hold = 0;
     hold_reads = 0;
     hold_writes = 0;
+    hold_responses = 0;
     fault = 0;
     void'($value$plusargs("fault=%d", fault));
     write_bursts = 0;
@@ -307,7 +309,7 @@ module fsync_tb_memory
       // Present the next response
       if (!(mem_bvalid && !mem_bready)) begin
         int flow;
-        flow = hold ? -1 : pick_flow(1);
+        flow = hold || hold_responses ? -1 : pick_flow(1);
         if (flow >= 0) begin
           mem_bvalid <= 1'b1;
           mem_bid <= 3'(flow);
