@@ -104,7 +104,11 @@
       "+test=reset_net",
       "+test=reset_core",
       "+test=reset_vid",
-      "+test=bist"
+      "+test=bist",
+      "+test=guard_older",
+      "+test=start_at_decision",
+      "+test=drain_black",
+      "+test=disable_underrun"
     ]
   },
   "spec": "doc/plan.rst",

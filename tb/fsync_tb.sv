@@ -544,6 +544,7 @@ module fsync_tb;
 
   `include "tb/fsync_tb_tests.svh"
   `include "tb/fsync_tb_gate_tests.svh"
+  `include "tb/fsync_tb_sync_tests.svh"
 
   initial begin
     model_init();
@@ -565,6 +566,10 @@ module fsync_tb;
       "reset_core": test_reset_core();
       "reset_vid": test_reset_vid();
       "bist": test_bist();
+      "guard_older": test_guard_older();
+      "start_at_decision": test_start_at_decision();
+      "drain_black": test_drain_black();
+      "disable_underrun": test_disable_underrun();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
