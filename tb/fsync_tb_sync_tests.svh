@@ -313,6 +313,10 @@
 
       // Start the fourth frame with the pulse placed 8 us after the third completed
       pulse_edge = latency - target;
+      if (pulse_edge < 2) begin
+        fail($sformatf("trial %0d: frame start only %0d edges after the MAC takes it", trial, latency));
+        break;
+      end
       wait_until(frames[2][third].complete_ns + 8000.0 - real'(pulse_edge) * core_period);
       timed_short_frame(2, pulse_edge, fourth, start_edges);
       offset = start_edges - pulse_edge;
