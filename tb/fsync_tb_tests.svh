@@ -860,7 +860,7 @@
     drain_flow(8'h20, 0);
 
     // Wait for a burst in flight with reads outstanding, in the blank line before active video, then disable the
-    // last flow. A disable in active video starves the rest of the line, which UNDERRUN reports.
+    // last flow
     outstanding = 0;
     deadline = $realtime + 2.0 * pulse_period_ns();
     while (!outstanding && $realtime < deadline) begin
