@@ -268,6 +268,22 @@ module fsync_tb_ports
     cfg_payload_q <= cfg_payload;
   end
 
+  // rx_axis_tready changes only at a rising net_clk edge, apart from the net reset asserting
+  real net_edge_ns = -1.0;
+  int  ready_off_edge = 0;
+
+  always @(posedge net_clk) begin
+    net_edge_ns = $realtime;
+  end
+
+  always @(rx_axis_tready) begin
+    if (resets_applied && net_rst_n && $realtime != net_edge_ns) begin
+      ready_off_edge++;
+      protocol_error($sformatf("rx_axis_tready changed to %0d %0.3f ns after a net_clk edge", rx_axis_tready,
+                               $realtime - net_edge_ns));
+    end
+  end
+
   // Known values on the video outputs
   always @(posedge vid_clk) begin
     vid_out_of_reset = vid_rst_n && resets_applied ? vid_out_of_reset + 1 : 0;
