@@ -104,7 +104,9 @@
       "+test=reset_net",
       "+test=reset_core",
       "+test=reset_vid",
-      "+test=bist"
+      "+test=bist",
+      "+test=reset_core_pixels",
+      "+test=reset_core_syncs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -544,6 +544,7 @@ module fsync_tb;
 
   `include "tb/fsync_tb_tests.svh"
   `include "tb/fsync_tb_gate_tests.svh"
+  `include "tb/fsync_tb_reset_tests.svh"
 
   initial begin
     model_init();
@@ -565,6 +566,8 @@ module fsync_tb;
       "reset_core": test_reset_core();
       "reset_vid": test_reset_vid();
       "bist": test_bist();
+      "reset_core_pixels": test_reset_core_pixels();
+      "reset_core_syncs": test_reset_core_syncs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
