@@ -106,7 +106,9 @@
       "+test=reset_vid",
       "+test=bist",
       "+test=reset_core_pixels",
-      "+test=reset_core_syncs"
+      "+test=reset_core_syncs",
+      "+test=reset_core_ready",
+      "+test=reset_core_grant"
     ]
   },
   "spec": "doc/plan.rst",

@@ -568,6 +568,8 @@ module fsync_tb;
       "bist": test_bist();
       "reset_core_pixels": test_reset_core_pixels();
       "reset_core_syncs": test_reset_core_syncs();
+      "reset_core_ready": test_reset_core_ready();
+      "reset_core_grant": test_reset_core_grant();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -288,3 +288,137 @@
       configure(0);
     end
   endtask
+
+  // Core reset just before the net_clk edge that accepts a beat
+  // rx_axis_tready may fall only at a net_clk edge, since the MAC samples it there.
+  task automatic reset_before_beat(bit last_beat, real lead_ns);
+    real edge_ns;
+    int off_edge;
+    int edges;
+    string beat;
+    beat = "middle";
+    if (last_beat) begin
+      beat = "tlast";
+    end
+    repeat (6) begin
+      mac_urgent.push_back(arp_frame());
+    end
+
+    // Find the edge that will accept the beat
+    do begin
+      @(posedge net_clk);
+      #0.1;
+    end while (!(rx_axis_tvalid && rx_axis_tready && rx_axis_tlast == last_beat && (last_beat || u_mac.position > 0)));
+    edge_ns = $realtime - 0.1 + NET_PERIOD;
+    off_edge = u_ports.ready_off_edge;
+
+    // Reset lead_ns ahead of it, and see tready still high halfway to the edge
+    wait_until(edge_ns - lead_ns);
+    core_rst_n = 1'b0;
+    core_reset();
+    #(lead_ns / 2.0);
+    if (rx_axis_tready !== 1'b1) begin
+      fail($sformatf("rx_axis_tready fell within %0.1f ns of core_rst_n, %0.1f ns before the net_clk edge", lead_ns / 2.0,
+                     lead_ns / 2.0));
+    end
+
+    // Count the net_clk edges until tready is low
+    edges = 0;
+    while (rx_axis_tready && edges < 8) begin
+      @(posedge net_clk);
+      #0.1;
+      edges++;
+    end
+    if (rx_axis_tready) begin
+      fail("rx_axis_tready still high 8 net_clk edges into the core reset");
+    end
+
+    // Hold for 20 core cycles in all
+    wait_until(edge_ns - lead_ns + 20.0 * core_period);
+    @(posedge core_clk);
+    #1.3;
+    core_rst_n = 1'b1;
+    repeat (20) @(posedge net_clk);
+    if (u_ports.ready_off_edge != off_edge) begin
+      fail($sformatf("rx_axis_tready changed %0d times between net_clk edges around the core reset",
+                     u_ports.ready_off_edge - off_edge));
+    end
+    if (u_ports.core_rise_cycles < 7 || u_ports.core_rise_cycles > 8) begin
+      fail($sformatf("rx_axis_tready first high on edge %0d after the core reset, not 7 or 8", u_ports.core_rise_cycles));
+    end
+    note($sformatf("core_rst_n fell %0.1f ns before the edge that accepts a %s beat: rx_axis_tready low from net_clk edge %0d after it, %0d changes between edges, first high again on edge %0d after the release",
+                   lead_ns, beat, edges, u_ports.ready_off_edge - off_edge, u_ports.core_rise_cycles));
+  endtask
+
+  // Core resets against a stream of frames on rx_axis
+  task automatic test_reset_core_ready();
+    watchdog_ns = 0.1e6;
+    reset_all();
+    core_cycles(50);
+    reset_before_beat(1, 2.0);
+    reset_before_beat(0, 6.4);
+
+    // Take a configuration packet after both resets
+    while (mac_urgent.size() > 0 || u_mac.current != null) begin
+      @(posedge net_clk);
+    end
+    expect_register(REG_ID, ID_VALUE, "ID after the core resets");
+  endtask
+
+  // Core reset just after a write burst's address rises, then enable every flow again
+  // The block's own assertions watch the scheduler, and the port monitor the first write beat.
+  task automatic test_reset_core_grant();
+    int holds[3] = '{2, 13, 40};
+    watchdog_ns = 0.4e6;
+    bring_up(RESET_RASTER);
+    set_enable(8'hFF);
+    start_locked(8'hFF, -0.5 * pulse_period_ns());
+
+    foreach (holds[round]) begin
+      longint bursts;
+      real deadline;
+      bit address_before;
+
+      // Wait for mem_awvalid to rise
+      deadline = $realtime + 50000.0;
+      address_before = 1'b1;
+      do begin
+        address_before = mem_awvalid;
+        @(posedge core_clk);
+      end while (!(mem_awvalid && !address_before) && $realtime < deadline);
+      if (!mem_awvalid) begin
+        fail($sformatf("no write burst within 50 us in round %0d", round));
+        return;
+      end
+
+      // Reset between core edges and hold it
+      #1.3;
+      core_rst_n = 1'b0;
+      stop_all_senders();
+      core_reset();
+      core_cycles(holds[round]);
+      #1.3;
+      core_rst_n = 1'b1;
+      note($sformatf("core reset for %0d cycles from the cycle after mem_awvalid rose", holds[round]));
+
+      // Write the registers again, enable every flow and let the senders catch up
+      configure(0);
+      bursts = u_memory.write_bursts;
+      set_enable(8'hFF);
+      start_locked(8'hFF, -1.5 * pulse_period_ns());
+      deadline = $realtime + 50000.0;
+      while (u_memory.write_bursts < bursts + 2 * FLOWS && $realtime < deadline) begin
+        @(posedge core_clk);
+      end
+      if (u_memory.write_bursts < bursts + 2 * FLOWS) begin
+        fail($sformatf("only %0d write bursts in 50 us after the enable", u_memory.write_bursts - bursts));
+      end else begin
+        note($sformatf("%0d write bursts after the enable, first write beat at most %0d cycles after mem_awvalid",
+                       u_memory.write_bursts - bursts, u_ports.w_wait_worst));
+      end
+    end
+
+    // Let the frames on the wire reach DRAM
+    stop_all_senders();
+    #20000;
+  endtask

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 BUILD=build/tb
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-ALL_TESTS="workload virus idle config sync damage disable axi reset_net reset_core reset_vid bist reset_core_pixels reset_core_syncs"
+ALL_TESTS="workload virus idle config sync damage disable axi reset_net reset_core reset_vid bist reset_core_pixels reset_core_syncs reset_core_ready reset_core_grant"
 TESTS=${*:-$ALL_TESTS}
 mkdir -p $BUILD
 
