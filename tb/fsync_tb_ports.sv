@@ -84,6 +84,8 @@ module fsync_tb_ports
   int     core_rise_cycles;
   bit     release_together;
   bit     rx_last_taken;
+  bit     core_fall_pending;
+  bit     core_ready_dropped;
 
   initial begin
     aw_accepted = 0;
@@ -102,6 +104,8 @@ module fsync_tb_ports
     protocol_errors = 0;
     rx_open = 0;
     rx_last_taken = 0;
+    core_fall_pending = 0;
+    core_ready_dropped = 0;
     aw_valid_q = 0;
     w_valid_q = 0;
     ar_valid_q = 0;
@@ -206,16 +210,28 @@ module fsync_tb_ports
         protocol_error($sformatf("rx_axis_tready %0d cfg_axis_tvalid %0d during net reset", rx_axis_tready, cfg_axis_tvalid));
       end
       cfg_in_answer = 0;
+      core_fall_pending = 0;
       net_release_counting = 1;
       net_release_cycles = 0;
     end else begin
       // The core reset reaches the net side through a synchronizer, so allow its latency
+      // A pulse shorter than two net cycles can end before tready falls, so count the rise only once
+      // tready has been low.
+      if (core_fall_pending) begin
+        core_fall_pending = 0;
+        core_low_seen = 1;
+        core_ready_dropped = 0;
+        core_release_cycles = 0;
+      end
       if (core_reset_net_cycles > 4 && rx_axis_tready) begin
         protocol_error("rx_axis_tready high during core reset");
       end
+      if (core_low_seen && !rx_axis_tready) begin
+        core_ready_dropped = 1;
+      end
       if (core_reset_net_cycles == 0 && core_low_seen) begin
         core_release_cycles++;
-        if (rx_axis_tready) begin
+        if (rx_axis_tready && core_ready_dropped) begin
           note($sformatf("rx_axis_tready rose %0d net cycles after core reset", core_release_cycles));
           core_rise_cycles = core_release_cycles;
           core_low_seen = 0;
@@ -253,7 +269,7 @@ module fsync_tb_ports
       end
 
       // Once open after a reset, rx_axis_tready is low only in the cycle after an accepted tlast
-      if (!core_rst_n) begin
+      if (!core_rst_n || core_low_seen) begin
         rx_open = 0;
       end else if (rx_open && rx_axis_tready == rx_last_taken) begin
         protocol_error($sformatf("rx_axis_tready %0d %s an accepted tlast", rx_axis_tready,
@@ -266,6 +282,10 @@ module fsync_tb_ports
     cfg_valid_q <= cfg_axis_tvalid;
     cfg_ready_q <= cfg_axis_tready;
     cfg_payload_q <= cfg_payload;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_fall_pending = 1;
   end
 
   // rx_axis_tready changes only at a rising net_clk edge, apart from the net reset asserting

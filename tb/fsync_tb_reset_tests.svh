@@ -295,6 +295,7 @@
     real edge_ns;
     int off_edge;
     int edges;
+    logic [8:1] ready_at;
     string beat;
     beat = "middle";
     if (last_beat) begin
@@ -322,15 +323,22 @@
                      lead_ns / 2.0));
     end
 
-    // Count the net_clk edges until tready is low
+    // Sample tready just ahead of net_clk edges 1 to 8 after the fall
+    // Edges 1 and 2 may still accept beats, and from edge 3 on tready is low.
     edges = 0;
-    while (rx_axis_tready && edges < 8) begin
-      @(posedge net_clk);
-      #0.1;
-      edges++;
+    for (int edge_index = 1; edge_index <= 8; edge_index++) begin
+      wait_until(edge_ns + real'(edge_index - 1) * NET_PERIOD - 0.1);
+      ready_at[edge_index] = rx_axis_tready;
+      if (edges == 0 && !rx_axis_tready) begin
+        edges = edge_index;
+      end
     end
-    if (rx_axis_tready) begin
-      fail("rx_axis_tready still high 8 net_clk edges into the core reset");
+    if (!last_beat && (!ready_at[1] || !ready_at[2])) begin
+      fail($sformatf("rx_axis_tready %0d %0d at net_clk edges 1 and 2 after core_rst_n fell, not high", ready_at[1],
+                     ready_at[2]));
+    end
+    if (ready_at[8:3] != 6'b0) begin
+      fail($sformatf("rx_axis_tready not low from net_clk edge 3 after core_rst_n fell: %b at edges 8 to 3", ready_at[8:3]));
     end
 
     // Hold for 20 core cycles in all
@@ -346,7 +354,7 @@
     if (u_ports.core_rise_cycles < 7 || u_ports.core_rise_cycles > 8) begin
       fail($sformatf("rx_axis_tready first high on edge %0d after the core reset, not 7 or 8", u_ports.core_rise_cycles));
     end
-    note($sformatf("core_rst_n fell %0.1f ns before the edge that accepts a %s beat: rx_axis_tready low from net_clk edge %0d after it, %0d changes between edges, first high again on edge %0d after the release",
+    note($sformatf("core_rst_n fell %0.1f ns before the edge that accepts a %s beat: rx_axis_tready first low at net_clk edge %0d after the fall, %0d changes between edges, first high again on edge %0d after the release",
                    lead_ns, beat, edges, u_ports.ready_off_edge - off_edge, u_ports.core_rise_cycles));
   endtask
 
