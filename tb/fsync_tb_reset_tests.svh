@@ -37,9 +37,8 @@
   endfunction
 
   // Core reset in the middle of an active line, with flows 0 to 3 showing frames
-  // Every word is compared with the frame's own pixel at its raster place, from the fall of core_rst_n
-  // to the end of the next line. Until the reset has crossed a word may also be black, and after that
-  // it must be.
+  // Every word of two lines from the fall of core_rst_n is compared with the frame's own pixel at its
+  // raster place. Until the reset has crossed a word may also be black, and after that it must be.
   task automatic test_reset_core_pixels();
     int buffer[FLOWS];
     logic [31:0] base[FLOWS];
