@@ -108,7 +108,11 @@
       "+test=guard_older",
       "+test=start_at_decision",
       "+test=drain_black",
-      "+test=disable_underrun"
+      "+test=disable_underrun",
+      "+test=reset_core_pixels",
+      "+test=reset_core_syncs",
+      "+test=reset_core_ready",
+      "+test=reset_core_grant"
     ]
   },
   "spec": "doc/plan.rst",

@@ -545,6 +545,7 @@ module fsync_tb;
   `include "tb/fsync_tb_tests.svh"
   `include "tb/fsync_tb_gate_tests.svh"
   `include "tb/fsync_tb_sync_tests.svh"
+  `include "tb/fsync_tb_reset_tests.svh"
 
   initial begin
     model_init();
@@ -570,6 +571,10 @@ module fsync_tb;
       "start_at_decision": test_start_at_decision();
       "drain_black": test_drain_black();
       "disable_underrun": test_disable_underrun();
+      "reset_core_pixels": test_reset_core_pixels();
+      "reset_core_syncs": test_reset_core_syncs();
+      "reset_core_ready": test_reset_core_ready();
+      "reset_core_grant": test_reset_core_grant();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
