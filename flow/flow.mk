@@ -44,8 +44,10 @@ $(FSYNC_BUILD)/sdc/%.sdc:
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesis in ORFS, then one flat netlist
+# Synthesis reads only the file list of the design file, so the stamp hashes the files in their order and
+# not the design file, whose bench entries would otherwise start the whole flow again.
 $(STAMPS)/synth: FORCE
-	$(STAMP) $@ $(FSYNC_DESIGN) $(RTL_FILES) flow/config.mk flow/synth_units.tcl flow/synth_flat.tcl
+	$(STAMP) $@ $(RTL_FILES) flow/config.mk flow/synth_units.tcl flow/synth_flat.tcl
 
 $(FSYNC_BUILD)/1_synth.v: $(STAMPS)/synth $(FSYNC_BUILD)/sdc/flow.sdc
 	mkdir -p $(LOGS) $(FSYNC_BUILD)/reports
