@@ -166,7 +166,7 @@ module fsync_frame_pointers
         flow_accept[flow] <= state_next[flow] == ACTIVE;
         flow_draining[flow] <= state_next[flow] == DRAIN;
         flow_active[flow] <= (state_next[flow] == ACTIVE) || (state_next[flow] == DRAIN);
-        flow_blank[flow] <= (state_next[flow] != ACTIVE) && (state_next[flow] != DRAIN);
+        flow_blank[flow] <= state_next[flow] != ACTIVE;
         flow_clock_enable[flow] <= state_next[flow] != IDLE;
         clear[flow] <= state_next[flow] == OPEN;
       end

@@ -27,7 +27,7 @@ Flow state machine
      - ``flow_enable_request`` is low
    * - Drain
      - 2 or more
-     - ``flow_draining``, ``flow_active``
+     - ``flow_blank``, ``flow_draining``, ``flow_active``
      - ``aligner_flow_busy``, ``write_outstanding`` and ``read_outstanding`` low in two cycles in a row
    * - Close
      - 2
@@ -154,6 +154,8 @@ It checks at every answer and frame start that no frame goes into the buffer bei
      - Required
    * - Enable and drain
      - Accept at least three cycles after the gate opens, a drain held by an outstanding write, an enable during the drain that waits, the gate closed two cycles after the drain, and the shared gate closed with every flow idle
+   * - Disable of a steady sender with a write response held for 12 cycles
+     - ``flow_blank`` high in every cycle in which ``flow_accept`` is low, through the drain and after it
    * - Steady senders mid frame, at the pulse, at G and at G + W, with completion jitter of ±6 and phase wander of ±15 cycles
      - No decision mid frame, at most one drop or repeat at the edges, and no pulse without a frame
    * - Fast and slow senders (3 cycles per frame)
@@ -177,4 +179,4 @@ It checks at every answer and frame start that no frame goes into the buffer bei
    * - Disable in mid frame and enable again
      - Drain, no frame offered while draining, frames after the enable
 
-All 22 cases pass. Each of these changes to the RTL makes the bench fail: no stall, no guard in the cycle of ``read_frame_start``, no hand-over of the Shown buffer, no hysteresis at an offset of 1, no rounding of a - φ to a late frame, no guard on the newest frame's real age, a guard compared in units of 1,024 ns, no after-pulse flag, and the newest available frame taken before lock.
+All 23 cases pass. Each of these changes to the RTL makes the bench fail: no stall, no guard in the cycle of ``read_frame_start``, no hand-over of the Shown buffer, no hysteresis at an offset of 1, no rounding of a - φ to a late frame, no guard on the newest frame's real age, a guard compared in units of 1,024 ns, no after-pulse flag, and the newest available frame taken before lock.

@@ -149,7 +149,7 @@ A video restart is acted on while the flow is enabled or draining. The output FI
 Disable and drain
 ~~~~~~~~~~~~~~~~~
 
-When ``flow_enable_request[f]`` falls, ``flow_accept[f]`` falls in the next cycle and the flow drains. Its frame starts get no buffer, it takes no frame at a pulse, ``read_frame_valid`` is low, and ``lane_restart`` holds while reads are unfinished. The drain ends after two cycles in a row in which ``aligner_flow_busy``, ``write_outstanding`` and ``read_outstanding`` of the flow are all low. ``flow_active`` then falls, ``flow_blank`` rises, and the flow's gate closes two cycles later. An enable request during the drain waits for it to end. Enabling a flow clears its buffers and reader state, and the drop, repeat and error counters keep counting across a disable (design review, R5).
+When ``flow_enable_request[f]`` falls, ``flow_accept[f]`` falls in the next cycle, ``flow_blank[f]`` rises with it, and the flow drains. Its frame starts get no buffer, it takes no frame at a pulse, ``read_frame_valid`` is low, and ``lane_restart`` holds while reads are unfinished. The output FIFO stops taking pixels one cycle after ``flow_blank`` rises, and the video side outputs black and drops what the FIFO holds once ``flow_blank`` has crossed into its domain, so no pixel written before the disable is shown after it. The drain ends after two cycles in a row in which ``aligner_flow_busy``, ``write_outstanding`` and ``read_outstanding`` of the flow are all low. ``flow_active`` then falls, and the flow's gate closes two cycles later. ``flow_blank`` stays high until ``flow_accept`` rises again after the next enable. An enable request during the drain waits for it to end. Enabling a flow clears its buffers and reader state, and the drop, repeat and error counters keep counting across a disable (design review, R5).
 
 What the scheduler must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

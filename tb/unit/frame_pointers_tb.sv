@@ -518,7 +518,7 @@ module frame_pointers_tb;
   task automatic disable_flow(int flow);
     sending[flow] = 0;
     flow_enable_request[flow] = 1'b0;
-    wait (flow_blank[flow]);
+    wait (!flow_active[flow]);
     wait_cycles(4);
   endtask
 
@@ -588,7 +588,7 @@ module frame_pointers_tb;
       flow_enable_request[2] = 1'b0;
       hold_writes[2] = 1'b1;
       wait_cycles(20);
-      if (!flow_draining[2] || flow_blank[2] || !flow_clock_enable[2]) begin
+      if (!flow_draining[2] || !flow_active[2] || !flow_clock_enable[2]) begin
         fail("drain ended with a write outstanding");
       end
       flow_enable_request[2] = 1'b1;
@@ -598,7 +598,7 @@ module frame_pointers_tb;
       end
       flow_enable_request[2] = 1'b0;
       hold_writes[2] = 1'b0;
-      wait (flow_blank[2]);
+      wait (!flow_active[2]);
       #1;
       if (!flow_clock_enable[2]) begin
         fail("gate closed at the end of the drain");
@@ -811,7 +811,7 @@ module frame_pointers_tb;
         fail("draining flow still offers its frame");
       end
       hold_writes[0] = 1'b0;
-      wait (flow_blank[0]);
+      wait (!flow_active[0]);
       wait_cycles(PERIOD);
       enable_flow(0);
       start_sender(0, ((cycle / PERIOD) + 2) * PERIOD - 100, PERIOD * 16, 0);
@@ -823,6 +823,42 @@ module frame_pointers_tb;
       disable_flow(0);
       dpll_locked[0] = 1'b0;
       finish_scenario("disable and enable", errors_before);
+    end
+
+    // Output blanked from the cycle in which the flow stops accepting, through a drain held by a write
+    begin
+      int errors_before;
+      errors_before = errors;
+      enable_flow(0);
+      start_sender(0, ((cycle / PERIOD) + 2) * PERIOD - 100, PERIOD * 16, 0);
+      dpll_locked[0] = 1'b1;
+      wait_cycles(3 * PERIOD + 50);
+      hold_writes[0] = 1'b1;
+      sending[0] = 0;
+      flow_enable_request[0] = 1'b0;
+      repeat (12) begin
+        @(posedge clk);
+        #1;
+        if (!flow_accept[0] && !flow_blank[0]) begin
+          fail("flow not blanked in its drain");
+        end
+        if (flow_accept[0] && flow_blank[0]) begin
+          fail("accepting flow blanked");
+        end
+      end
+      if (!flow_draining[0]) begin
+        fail("drain not held by the outstanding write");
+      end
+      hold_writes[0] = 1'b0;
+      wait (!flow_active[0]);
+      #1;
+      if (!flow_blank[0]) begin
+        fail("flow not blanked after its drain");
+      end
+      check_counters(0, "blank in the drain");
+      dpll_locked[0] = 1'b0;
+      wait_cycles(4);
+      finish_scenario("blank in the drain", errors_before);
     end
 
     $display("- corner events: %0d stalls, %0d early releases, %0d overwrites", stalls, early_releases, overwrites);

@@ -7,7 +7,7 @@ BUILD=build/unit/frame_pointers
 mkdir -p $BUILD
 
 echo "== frame_pointers_tb: building"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
+if ! verilator --binary --timing -j ${JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --assert \
      --timescale 1ns/1ps --x-initial-edge --top-module frame_pointers_tb \
      -Mdir $BUILD/obj -o frame_pointers_tb \
      rtl/fsync_pkg.sv rtl/fsync_frame_pointers_flow.sv rtl/fsync_frame_pointers.sv \
