@@ -197,9 +197,11 @@ module fsync_frame_pointers
   logic [FLOWS-1:0]        apply;
   logic [1:0]              apply_rank;
   logic [FLOWS-1:0][1:0]   ready_count;
-  logic [FLOWS-1:0][NS_BITS-1:0] stamp;
-  logic [FLOWS-1:0]        stamp_valid;
-  logic [FLOWS-1:0]        stamp_after_pulse;
+  logic [FLOWS-1:0][2:0]   ready_buffers;
+  logic [NS_BITS-1:0]      stamp [FLOWS][3];
+  logic [FLOWS-1:0][2:0]   stamp_after_pulse;
+  logic [FLOWS-1:0][NS_BITS-1:0] newest_stamp;
+  logic [FLOWS-1:0]        newest_after_pulse;
 
   // Register each write response at the input, decoded by flow, to keep the scheduler's response
   // queue out of the buffer and counter logic of every flow. The flow takes the response one
@@ -238,9 +240,11 @@ module fsync_frame_pointers
       .apply              (apply[flow]),
       .apply_rank         (apply_rank),
       .ready_count        (ready_count[flow]),
+      .ready_buffers      (ready_buffers[flow]),
       .stamp              (stamp[flow]),
-      .stamp_valid        (stamp_valid[flow]),
       .stamp_after_pulse  (stamp_after_pulse[flow]),
+      .newest_stamp       (newest_stamp[flow]),
+      .newest_after_pulse (newest_after_pulse[flow]),
       .read_outstanding   (read_outstanding[flow]),
       .video_restart      (video_restart[flow]),
       .read_frame_start   (read_frame_start[flow]),
@@ -288,9 +292,18 @@ module fsync_frame_pointers
   logic [20:0] half_period;
   logic [20:0] three_half_period;
   logic [25:0] guard_window;
+  logic signed [NS_BITS:0] guard_direct;
+  logic [NS_BITS:0] guard_across;
+  logic [NS_BITS-1:0] guard_start;
+  logic        guard_wrapped;
   logic        pulse_late;
 
   assign period_raw = {1'b0, pulse_ns[29:10]} - {1'b0, previous_units};
+
+  // Completions after the guard start are inside the guard. When the guard reaches back into the
+  // second before, its start is taken in that second.
+  assign guard_direct = $signed({1'b0, station_ns}) - $signed({6'd0, guard_ns});
+  assign guard_across = {1'b0, station_ns} + {1'b0, SECOND_NS} - {6'd0, guard_ns};
 
   always_ff @(posedge clk_shared or negedge rst_n) begin
     if (!rst_n) begin
@@ -303,10 +316,14 @@ module fsync_frame_pointers
       half_period <= '0;
       three_half_period <= '0;
       guard_window <= '0;
+      guard_start <= '0;
+      guard_wrapped <= 1'b0;
     end else begin
       pulse_late <= reference_pulse;
       if (reference_pulse) begin
         pulse_ns <= station_ns;
+        guard_wrapped <= guard_direct < 0;
+        guard_start <= (guard_direct < 0) ? guard_across[NS_BITS-1:0] : guard_direct[NS_BITS-1:0];
         previous_units <= pulse_ns[29:10];
         if (!pulses_seen[1]) begin
           pulses_seen <= pulses_seen + 2'd1;
@@ -336,6 +353,7 @@ module fsync_frame_pointers
   logic                 age_after_pulse;
   logic                 age_usable;
   logic [1:0]           age_ready;
+  logic [1:0]           age_available;
   logic [PHASE_BITS-1:0] age_phase;
 
   logic                 late_valid;
@@ -344,6 +362,7 @@ module fsync_frame_pointers
   logic                 late_after_pulse;
   logic                 late_usable;
   logic [1:0]           late_ready;
+  logic [1:0]           late_available;
   logic [14:0]          late_phase_units;
   logic                 late_below_guard;
   logic                 late_above_window;
@@ -352,9 +371,9 @@ module fsync_frame_pointers
   logic [FLOW_BITS-1:0] rule_flow;
   logic signed [21:0]   rule_distance;
   logic [1:0]           rule_ready;
+  logic [1:0]           rule_available;
   logic                 rule_below_guard;
   logic                 rule_above_window;
-  logic                 rule_fresh;
 
   logic                 apply_valid;
   logic [FLOW_BITS-1:0] apply_flow;
@@ -375,24 +394,54 @@ module fsync_frame_pointers
   assign age_direct = pulse_ns - age_stamp;
   assign age_across = pulse_wrapped - age_stamp;
 
+  // Count the waiting frames of the fetched flow that completed at least the guard time before
+  // the pulse. A stamp above the pulse time without the after-pulse flag is from the second before,
+  // and it is inside the guard only when the guard reaches back into that second.
+  logic [2:0] fetch_after_start;
+  logic [2:0] fetch_by_pulse;
+  logic [2:0] fetch_inside;
+  logic [1:0] fetch_available;
+
+  always_comb begin
+    fetch_available = '0;
+    for (int b = 0; b < 3; b++) begin
+      fetch_after_start[b] = stamp[fetch_flow][b] > guard_start;
+      fetch_by_pulse[b] = stamp[fetch_flow][b] <= pulse_ns;
+      if (guard_wrapped) begin
+        fetch_inside[b] = fetch_after_start[b] || fetch_by_pulse[b];
+      end else begin
+        fetch_inside[b] = fetch_after_start[b] && fetch_by_pulse[b];
+      end
+      if (ready_buffers[fetch_flow][b] && !stamp_after_pulse[fetch_flow][b] && !fetch_inside[b]) begin
+        fetch_available = fetch_available + 2'd1;
+      end
+    end
+  end
+
+  // Rank of the waiting frame to take, from the offset and the available frames
+  function automatic logic [1:0] rank_of(input logic signed [3:0] offset, input logic [1:0] available,
+                                         input logic below_guard, input logic above_window);
+    logic [1:0] rank;
+
+    // Repeat while the next frame is younger than the guard
+    if (offset <= -4'sd1 || (offset == 4'sd0 && below_guard)) begin
+      rank = REPEAT;
+
+    // Drop once the frame after next is older than guard and window
+    end else if (offset >= 4'sd2 || (offset == 4'sd1 && above_window)) begin
+      rank = (available >= 2'd2) ? 2'd1 : ((available != 2'd0) ? 2'd0 : REPEAT);
+
+    // Otherwise the next frame
+    end else begin
+      rank = (available != 2'd0) ? 2'd0 : REPEAT;
+    end
+    return rank;
+  endfunction
+
   // Count waiting frames beyond the next one and predicted completions not yet seen
-  // The newest waiting frame is not available while it is younger than the guard time.
   logic signed [2:0]  late;
   logic signed [3:0]  offset;
-  logic [1:0]         available;
   logic [1:0]         command;
-
-  assign available = rule_ready - 2'((rule_ready != 2'd0) && rule_fresh);
-
-  // Compare the measured age with guard and window
-  // A completion after the pulse counts as age zero.
-  logic [19:0] late_age_units;
-  logic        late_fresh;
-  logic        late_beyond_window;
-
-  assign late_age_units = late_after_pulse ? '0 : late_age[29:10];
-  assign late_fresh = late_after_pulse || (late_age < NS_BITS'(guard_ns));
-  assign late_beyond_window = !late_after_pulse && (late_age > NS_BITS'(guard_window));
 
   always_comb begin
     if (rule_distance > $signed({1'b0, three_half_period})) begin
@@ -405,20 +454,18 @@ module fsync_frame_pointers
       late = 3'sd0;
     end
     offset = $signed({2'b00, rule_ready}) - 4'sd1 + $signed({late[2], late});
-
-    // Repeat while the next frame is younger than the guard
-    if (offset <= -4'sd1 || (offset == 4'sd0 && rule_below_guard)) begin
-      command = REPEAT;
-
-    // Drop once the frame after next is older than guard and window
-    end else if (offset >= 4'sd2 || (offset == 4'sd1 && rule_above_window)) begin
-      command = (available >= 2'd2) ? 2'd1 : ((available != 2'd0) ? 2'd0 : REPEAT);
-
-    // Otherwise the next frame
-    end else begin
-      command = (available != 2'd0) ? 2'd0 : REPEAT;
-    end
+    command = rank_of(offset, rule_available, rule_below_guard, rule_above_window);
   end
+
+  // Compare the measured age with guard and window
+  // A completion after the pulse counts as age zero.
+  logic [19:0] late_age_units;
+  logic        late_fresh;
+  logic        late_beyond_window;
+
+  assign late_age_units = late_after_pulse ? '0 : late_age[29:10];
+  assign late_fresh = late_after_pulse || (late_age < NS_BITS'(guard_ns));
+  assign late_beyond_window = !late_after_pulse && (late_age > NS_BITS'(guard_window));
 
   always_ff @(posedge clk_shared or negedge rst_n) begin
     if (!rst_n) begin
@@ -430,6 +477,7 @@ module fsync_frame_pointers
       age_after_pulse <= 1'b0;
       age_usable <= 1'b0;
       age_ready <= '0;
+      age_available <= '0;
       age_phase <= '0;
       late_valid <= 1'b0;
       late_flow <= '0;
@@ -437,6 +485,7 @@ module fsync_frame_pointers
       late_after_pulse <= 1'b0;
       late_usable <= 1'b0;
       late_ready <= '0;
+      late_available <= '0;
       late_phase_units <= '0;
       late_below_guard <= 1'b0;
       late_above_window <= 1'b0;
@@ -444,9 +493,9 @@ module fsync_frame_pointers
       rule_flow <= '0;
       rule_distance <= '0;
       rule_ready <= '0;
+      rule_available <= '0;
       rule_below_guard <= 1'b0;
       rule_above_window <= 1'b0;
-      rule_fresh <= 1'b0;
       apply_valid <= 1'b0;
       apply_flow <= '0;
       apply_rank <= REPEAT;
@@ -464,10 +513,11 @@ module fsync_frame_pointers
       // Fetch one snapshot of the flow
       age_valid <= fetch_valid;
       age_flow <= fetch_flow;
-      age_stamp <= stamp[fetch_flow];
-      age_after_pulse <= stamp_after_pulse[fetch_flow];
-      age_usable <= stamp_valid[fetch_flow] && dpll_locked[fetch_flow] && pulses_seen[1];
+      age_stamp <= newest_stamp[fetch_flow];
+      age_after_pulse <= newest_after_pulse[fetch_flow];
+      age_usable <= dpll_locked[fetch_flow] && pulses_seen[1];
       age_ready <= ready_count[fetch_flow];
+      age_available <= fetch_available;
       age_phase <= dpll_phase[fetch_flow];
 
       // Age
@@ -477,6 +527,7 @@ module fsync_frame_pointers
       late_after_pulse <= age_after_pulse;
       late_usable <= age_usable;
       late_ready <= age_ready;
+      late_available <= age_available;
       late_phase_units <= age_phase[24:10];
       late_below_guard <= age_phase < guard_ns;
       late_above_window <= 26'(age_phase) > guard_window;
@@ -495,7 +546,7 @@ module fsync_frame_pointers
         rule_above_window <= late_beyond_window;
       end
       rule_ready <= late_ready;
-      rule_fresh <= late_fresh;
+      rule_available <= late_available;
 
       // Rule
       apply_valid <= rule_valid;

@@ -20,9 +20,11 @@ module fsync_frame_pointers_flow (
   input  logic        apply,
   input  logic [1:0]  apply_rank,
   output logic [1:0]  ready_count,
-  output logic [29:0] stamp,
-  output logic        stamp_valid,
-  output logic        stamp_after_pulse,
+  output logic [2:0]  ready_buffers,
+  output logic [29:0] stamp [3],
+  output logic [2:0]  stamp_after_pulse,
+  output logic [29:0] newest_stamp,
+  output logic        newest_after_pulse,
 
   input  logic        read_outstanding,
   input  logic        video_restart,
@@ -83,6 +85,24 @@ module fsync_frame_pointers_flow (
     return pick;
   endfunction
 
+  function automatic logic [1:0] newest_of(input logic [2:0] members, input logic [2:0] order);
+    logic [1:0] pick;
+    logic       last;
+    pick = NONE;
+    for (int b = 0; b < 3; b++) begin
+      last = members[b];
+      for (int c = 0; c < 3; c++) begin
+        if (c != b && members[c] && is_older(b, c, order)) begin
+          last = 1'b0;
+        end
+      end
+      if (last) begin
+        pick = 2'(b);
+      end
+    end
+    return pick;
+  endfunction
+
   function automatic logic [2:0] make_newest(input logic [1:0] b, input logic [2:0] order);
     logic [2:0] result;
     result = order;
@@ -115,9 +135,8 @@ module fsync_frame_pointers_flow (
   logic [1:0]  shown_buffer;
   logic        frame_valid;
   logic        restart;
-  logic [29:0] completion;
-  logic        completion_valid;
-  logic        completion_after_pulse;
+  logic [29:0] completion [3];
+  logic [2:0]  completion_after_pulse;
   logic [15:0] drops;
   logic [15:0] repeats;
   logic [15:0] errors;
@@ -146,6 +165,7 @@ module fsync_frame_pointers_flow (
   logic [1:0] free_pick;
   logic [1:0] shown_pick;
   logic [1:0] oldest_ready;
+  logic [1:0] newest_ready;
   logic [1:0] response_target;
   logic [1:0] rank [3];
 
@@ -163,6 +183,7 @@ module fsync_frame_pointers_flow (
   end
 
   assign oldest_ready = oldest_of(ready_set, order);
+  assign newest_ready = newest_of(ready_set, order);
   assign response_target = oldest_of(writing_set, order);
 
   // Rank each waiting frame by the waiting frames older than it
@@ -294,9 +315,10 @@ module fsync_frame_pointers_flow (
       shown_buffer <= '0;
       frame_valid <= 1'b0;
       restart <= 1'b0;
-      completion <= '0;
-      completion_valid <= 1'b0;
-      completion_after_pulse <= 1'b0;
+      for (int b = 0; b < 3; b++) begin
+        completion[b] <= '0;
+      end
+      completion_after_pulse <= '0;
     end else if (clear) begin
       for (int b = 0; b < 3; b++) begin
         state[b] <= FREE;
@@ -308,8 +330,7 @@ module fsync_frame_pointers_flow (
       shown_buffer <= '0;
       frame_valid <= 1'b0;
       restart <= 1'b0;
-      completion_valid <= 1'b0;
-      completion_after_pulse <= 1'b0;
+      completion_after_pulse <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
         state[b] <= state_next[b];
@@ -341,14 +362,15 @@ module fsync_frame_pointers_flow (
         frame_valid <= 1'b1;
       end
 
-      // Stamp each good completion. The decision fetches a flow a few cycles after the pulse,
-      // so a completion in that gap is flagged, because its stamp lies past the pulse time.
-      if (frame_end && !frame_bad) begin
-        completion <= station_ns;
-        completion_valid <= 1'b1;
-        completion_after_pulse <= 1'b1;
-      end else if (reference_pulse) begin
-        completion_after_pulse <= 1'b0;
+      // Stamp each good completion in its buffer. The decision fetches a flow a few cycles after
+      // the pulse, so a completion in that gap is flagged, because its stamp lies past the pulse time.
+      for (int b = 0; b < 3; b++) begin
+        if (frame_end && !frame_bad && response_target == 2'(b)) begin
+          completion[b] <= station_ns;
+          completion_after_pulse[b] <= 1'b1;
+        end else if (reference_pulse) begin
+          completion_after_pulse[b] <= 1'b0;
+        end
       end
     end
   end
@@ -385,9 +407,11 @@ module fsync_frame_pointers_flow (
     end
   end
 
+  assign ready_buffers = ready_set;
   assign stamp = completion;
-  assign stamp_valid = completion_valid;
   assign stamp_after_pulse = completion_after_pulse;
+  assign newest_stamp = completion[(newest_ready == NONE) ? 2'd0 : newest_ready];
+  assign newest_after_pulse = (newest_ready != NONE) && completion_after_pulse[newest_ready];
   assign read_frame_start = frame_start;
   assign read_buffer = shown_buffer;
   assign read_frame_valid = frame_valid;

@@ -62,9 +62,9 @@ Flow state
    * - Lane restart
      - 1
      - ``lane_restart``
-   * - Completion stamp
-     - 30 + 2
-     - ``station_ns`` at the newest good completion, a valid flag, and a flag that the completion came after the last ``reference_pulse``
+   * - Completion stamps
+     - 3 x (30 + 1)
+     - ``station_ns`` at the good completion of each buffer's frame, and a flag that the completion came after the last ``reference_pulse``
    * - Counters
      - 3 x 16 + 5
      - ``frame_drop_count``, ``frame_repeat_count``, ``frame_error_count``, wrapping. Not cleared by a disable. Each adds its step of the previous cycle, held in a register of 2, 1 and 2 bits, so no decision feeds a carry chain directly.
@@ -78,14 +78,16 @@ The frame start choice given under No free buffer at a frame start (Free, finish
 
 Write responses are registered at the manager's input, decoded by flow, on ``clk_shared``. The flow takes a response one cycle after ``write_response_valid``, which the protocol treats like a B handshake one cycle later. The register keeps the scheduler's response queue and the flow decode out of the buffer and counter logic of the eight flows. The response still counts in ``write_outstanding`` during the cycle of ``write_response_valid``, and the drain needs two quiet cycles, so the flow always takes its last response before it leaves Drain.
 
-A write response goes to the flow's oldest Writing buffer. An error sets that buffer's failed bit. A response with ``write_response_frame_end`` turns the buffer Waiting and stamps it, or frees it when it failed. ``frame_complete_valid`` and ``frame_complete_flow`` pulse in the same cycle, one cycle after ``write_response_valid``, so the DPLL stamps the completion at the same edge as the flow does.
+A write response goes to the flow's oldest Writing buffer. An error sets that buffer's failed bit. A response with ``write_response_frame_end`` turns the buffer Waiting and stamps it with ``station_ns``, or frees it when it failed. ``frame_complete_valid`` and ``frame_complete_flow`` pulse in the same cycle, one cycle after ``write_response_valid``, so the DPLL stamps the completion at the same edge as the flow does.
 
 Decision pipeline
 ~~~~~~~~~~~~~~~~~
 
-``reference_pulse`` starts a sequence that takes one flow per cycle, flow 0 first, through five stages. At the same edge the manager records ``station_ns`` as the pulse time. In the next cycle it measures the frame period from the previous pulse in units of 1,024 ns, adding 976,562 units when a second boundary lies in between.
+``reference_pulse`` starts a sequence that takes one flow per cycle, flow 0 first, through five stages. At the same edge the manager records ``station_ns`` as the pulse time, and the guard start, the pulse time less G. When G reaches back past a second boundary, the guard start is taken in the second before (the pulse time plus 10^9 less G), and a flag records that it wrapped. In the next cycle the manager measures the frame period from the previous pulse in units of 1,024 ns, adding 976,562 units when a second boundary lies in between.
 
-Ages are kept in ns because the guard is a hard bound. Stamps in units of 1,024 ns would let an age read up to one unit high, and a guard truncated to whole units would lose up to one more, so a frame up to 2 us inside G could be taken. A completion that arrives after the pulse but before its flow is fetched sets the flow's after-pulse flag, which the pulse clears. Its stamp lies beyond the pulse time and would otherwise read as an age of almost a second, so the decision counts it as completed at the pulse instead (age 0).
+Ages are kept in ns because the guard is a hard bound. Stamps in units of 1,024 ns would let an age read up to one unit high, and a guard truncated to whole units would lose up to one more, so a frame up to 2 us inside G could be taken. A completion that arrives after the pulse but before its flow is fetched sets its buffer's after-pulse flag, which the pulse clears. Its stamp lies beyond the pulse time and would otherwise read as an age of almost a second, so the decision counts it as completed at the pulse instead (age 0).
+
+Every Waiting frame has its own stamp, because a sender can complete two or three frames within G (a catch-up after a network stall, or a fast sender). A Waiting frame is available when its after-pulse flag is clear and its stamp does not lie between the guard start (exclusive) and the pulse time (inclusive), or, when the guard start wrapped, above the guard start or at or below the pulse time. Frames complete in age order, so the available frames are always the oldest Waiting frames, and their count is enough for the rule.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,7 @@ Ages are kept in ns because the guard is a hard bound. Stamps in units of 1,024 
    * - Stage
      - Work
    * - Fetch
-     - Selects the flow's completion stamp with its two flags, its count of Waiting frames, ``dpll_phase`` and ``dpll_locked``. These form one snapshot. A later completion only adds a newer Waiting frame.
+     - Selects the newest Waiting frame's stamp and after-pulse flag, the count of Waiting frames, ``dpll_phase`` and ``dpll_locked``, and counts the available Waiting frames from the three stamps. These form one snapshot. A later completion only adds a newer Waiting frame.
    * - Age
      - The stamp's age a at the pulse in ns, across a second boundary when the pulse time is below the stamp. φ against G and against G + W.
    * - Distance
@@ -105,7 +107,7 @@ Ages are kept in ns because the guard is a hard bound. Stamps in units of 1,024 
    
 The apply of flow f falls in cycle 5 + f after the pulse, and ``read_frame_start[f]`` is high in the cycle after the apply. A stall holds every stage for one cycle. Pulses come about every 16.7 ms, and an assertion checks that no pulse arrives while the pipeline is busy.
 
-Each cycle holds at most one adder or comparator of 22 bits behind a register, except Age, which holds two 30-bit subtractors in parallel and a multiplexer, Distance, which holds a 22-bit subtractor beside two 30-bit comparators and the selection by lock, and Rule, which holds three comparators in parallel ahead of a 4-bit sum and the command decode.
+Each cycle holds at most one adder or comparator of 22 bits behind a register, except Fetch, which holds two 30-bit comparators per buffer in parallel behind the stamp multiplexer, Age, which holds two 30-bit subtractors in parallel and a multiplexer, Distance, which holds a 22-bit subtractor beside two 30-bit comparators and the selection by lock, and Rule, which holds three comparators in parallel ahead of a 4-bit sum and the command decode.
 
 Outputs
 ~~~~~~~
@@ -164,6 +166,8 @@ It checks at every answer and frame start that no frame goes into the buffer bei
      - No frame taken inside G, and one repeat at most
    * - Steady sender on flow 7 whose completions come four cycles after the pulse, before the flow is fetched
      - No frame taken that completed after its pulse, and no decision
+   * - Two frames completing 12 and 8 cycles before a pulse behind a Shown frame whose reads are finished, then, after an enable, three frames completing 150, 12 and 8 cycles before a pulse
+     - A repeat at the first pulse, and the oldest frame alone taken at the second
    * - Sender at G with jitter of ±6 cycles that never locks
      - At most one drop or repeat, never both
    * - Two flows at once
@@ -179,4 +183,4 @@ It checks at every answer and frame start that no frame goes into the buffer bei
    * - Disable in mid frame and enable again
      - Drain, no frame offered while draining, frames after the enable
 
-All 23 cases pass. Each of these changes to the RTL makes the bench fail: no stall, no guard in the cycle of ``read_frame_start``, no hand-over of the Shown buffer, no hysteresis at an offset of 1, no rounding of a - φ to a late frame, no guard on the newest frame's real age, a guard compared in units of 1,024 ns, no after-pulse flag, and the newest available frame taken before lock.
+All 24 cases pass. Each of these changes to the RTL makes the bench fail: no stall, no guard in the cycle of ``read_frame_start``, no hand-over of the Shown buffer, no hysteresis at an offset of 1, no rounding of a - φ to a late frame, no guard on the newest frame's real age, the guard applied to the newest Waiting frame alone, a guard compared in units of 1,024 ns, no after-pulse flag, and the newest available frame taken before lock.

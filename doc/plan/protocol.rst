@@ -34,7 +34,7 @@ At most one buffer of a flow is Shown. Write responses of one ID come back in re
 
 A frame ends at the packet with the RTP marker bit, at the first packet with a different RTP timestamp, or at the write of its last word. A frame end with no data left still goes out as a burst with every ``wstrb`` low, so that its write response marks the end. The frame is complete at the write response of that burst, provided none of its responses was an error. An errored frame is freed at that response, never shown, and counted in ``FRAME_ERRORS``. Every frame end response, good or bad, pulses ``frame_complete_valid``, and the DPLL stamps it with station time.
 
-A frame is available at a pulse when it is complete and completed at least ``GUARD_NS`` (G) before the pulse. The manager stamps every good completion with station time in ns and compares the exact age of the newest Waiting frame with G. Every older Waiting frame completed at least one frame period earlier, so it is always old enough.
+A frame is available at a pulse when it is complete and completed at least ``GUARD_NS`` (G) before the pulse. The manager stamps every good completion in its buffer with station time in ns and compares the exact age of every Waiting frame with G. Frames complete in age order, so the available frames are the oldest Waiting frames. A sender that completes two or three frames within G (a catch-up after a network stall, or a fast sender) leaves each of them unavailable until it is G old.
 
 Ownership
 ~~~~~~~~~
@@ -62,6 +62,8 @@ The decision places the frames a flow shows at a steady distance from the pulse.
      - The next frame, which is the oldest Waiting frame
    * - k
      - The number of Waiting frames
+   * - m
+     - The number of available Waiting frames, counted from the oldest
    * - a
      - The age at the pulse of the newest Waiting frame, from its completion stamp
    * - late
@@ -98,7 +100,7 @@ The rule keeps λ between G and P + G + W, where W is ``WINDOW_NS``. A repeat ad
      -
      - Drop (the frame after next)
 
-When the chosen frame is not available, a drop falls back to the next frame and the next frame falls back to a repeat. A repeat shows the Shown frame again, or nothing if the flow has none. Every frame that the reader passes counts in ``FRAME_DROPS``, and every pulse that shows the same frame again counts in ``FRAME_REPEATS``.
+When the chosen frame is not available (rank 1 with m below 2, or rank 0 with m = 0), a drop falls back to the next frame and the next frame falls back to a repeat. A repeat shows the Shown frame again, or nothing if the flow has none. Every frame that the reader passes counts in ``FRAME_DROPS``, and every pulse that shows the same frame again counts in ``FRAME_REPEATS``.
 
 After a drop λ is above G + W, and after a repeat it is near P + G, so the next decision of the other kind needs the filtered phase to move by more than W. A sender locked to station time whose frames complete near the pulse therefore never alternates between drops and repeats (design review, R3). A fast sender's phase grows until it passes G + W at an offset of 1, where the flow drops one frame. A slow sender's phase falls below G at an offset of 0, where the flow repeats one frame.
 

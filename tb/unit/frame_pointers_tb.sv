@@ -522,6 +522,26 @@ module frame_pointers_tb;
     wait_cycles(4);
   endtask
 
+  // Push one frame start per entry at the given cycle, with its completion at the given cycle,
+  // and leave the sender stopped
+  task automatic push_frames(int flow, int starts[$], int ends[$]);
+    int count;
+    count = frames_started[flow];
+    foreach (starts[i]) begin
+      next_start[flow] = starts[i];
+      nominal_end[flow] = longint'(ends[i]) * 16;
+      sending[flow] = 1;
+      wait (frames_started[flow] == count + 1);
+      sending[flow] = 0;
+      count++;
+    end
+  endtask
+
+  // Cycle of the next reference pulse
+  function automatic int next_pulse();
+    return ((cycle / PERIOD) + 1) * PERIOD + pulse_offset;
+  endfunction
+
   // ------------------------------------------------------------------
   // Scenarios
 
@@ -823,6 +843,47 @@ module frame_pointers_tb;
       disable_flow(0);
       dpll_locked[0] = 1'b0;
       finish_scenario("disable and enable", errors_before);
+    end
+
+    // Two waiting frames that both completed inside the guard, behind a shown frame whose reads
+    // are finished. Then three waiting frames after an enable, of which only the oldest is old enough.
+    begin
+      int errors_before;
+      int pulse;
+      int shown;
+      int first;
+      errors_before = errors;
+      enable_flow(0);
+      start_sender(0, ((cycle / PERIOD) + 2) * PERIOD - 100, PERIOD * 16, 0);
+      dpll_locked[0] = 1'b1;
+      wait_cycles(4 * PERIOD);
+      sending[0] = 0;
+      wait (responses[0].size() == 0);
+      pulse = next_pulse();
+      wait (cycle == pulse + 150);
+      pulse = next_pulse();
+      shown = last_shown[0];
+      first = frames_started[0];
+      push_frames(0, '{pulse - 40, pulse - 20}, '{pulse - 12, pulse - 8});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != shown || status[0][first] != GOOD || status[0][first + 1] != GOOD) begin
+        fail($sformatf("frame %0d taken with two waiting frames inside the guard", last_shown[0]));
+      end
+      check_counters(0, "waiting frames inside the guard");
+      disable_flow(0);
+      dpll_locked[0] = 1'b0;
+
+      enable_flow(0);
+      wait_cycles(20);
+      pulse = next_pulse() + PERIOD;
+      push_frames(0, '{pulse - 170, pulse - 30, pulse - 20}, '{pulse - 150, pulse - 12, pulse - 8});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != 0) begin
+        fail($sformatf("frame %0d taken where only frame 0 was old enough", last_shown[0]));
+      end
+      check_counters(0, "waiting frames inside the guard");
+      disable_flow(0);
+      finish_scenario("waiting frames inside the guard", errors_before);
     end
 
     // Output blanked from the cycle in which the flow stops accepting, through a drain held by a write
