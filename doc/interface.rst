@@ -501,6 +501,9 @@ Where requests meet
    * - Frame buffers
      - Writer starting a frame while the reader holds a buffer and another frame waits
      - The writer takes the shown buffer if every read of it has finished. Otherwise the oldest waiting frame is overwritten and counted as a drop. With neither, the new frame is discarded and counted in ``FRAME_ERRORS``. A buffer with reads still to come is never written.
+   * - Frame buffers
+     - Frame start of a flow around the decision of that flow at a reference pulse
+     - Order is free for a frame start within a few ``core_clk`` cycles of the pulse, and the outcome is that of one order or the other, never a mix. When the start counts as first, the decision is the rule's decision for the frames that remain after the start.
    * - Registers
      - Configuration write and a counter increment of one register in one cycle
      - Counters are read-only, so no write meets an increment. A read in the cycle of an increment returns the value before it.

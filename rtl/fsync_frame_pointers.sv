@@ -194,8 +194,9 @@ module fsync_frame_pointers
   logic [FLOWS-1:0]        response;
   logic                    response_error;
   logic                    response_frame_end;
+  logic [FLOWS-1:0]        fetch;
   logic [FLOWS-1:0]        apply;
-  logic [1:0]              apply_rank;
+  logic [1:0]              apply_rank [3];
   logic [FLOWS-1:0][1:0]   ready_count;
   logic [FLOWS-1:0][2:0]   ready_buffers;
   logic [NS_BITS-1:0]      stamp [FLOWS][3];
@@ -237,6 +238,7 @@ module fsync_frame_pointers
       .response_frame_end (response_frame_end),
       .station_ns         (station_ns),
       .reference_pulse    (reference_pulse),
+      .fetch              (fetch[flow]),
       .apply              (apply[flow]),
       .apply_rank         (apply_rank),
       .ready_count        (ready_count[flow]),
@@ -439,9 +441,10 @@ module fsync_frame_pointers
   endfunction
 
   // Count waiting frames beyond the next one and predicted completions not yet seen
+  // Ranks for one and two frames overwritten after the fetch are decided beside the plain one.
   logic signed [2:0]  late;
   logic signed [3:0]  offset;
-  logic [1:0]         command;
+  logic [1:0]         command [3];
 
   always_comb begin
     if (rule_distance > $signed({1'b0, three_half_period})) begin
@@ -454,7 +457,11 @@ module fsync_frame_pointers
       late = 3'sd0;
     end
     offset = $signed({2'b00, rule_ready}) - 4'sd1 + $signed({late[2], late});
-    command = rank_of(offset, rule_available, rule_below_guard, rule_above_window);
+    command[0] = rank_of(offset, rule_available, rule_below_guard, rule_above_window);
+    command[1] = rank_of(offset - 4'sd1, (rule_available > 2'd1) ? rule_available - 2'd1 : 2'd0,
+                         rule_below_guard, rule_above_window);
+    command[2] = rank_of(offset - 4'sd2, (rule_available > 2'd2) ? rule_available - 2'd2 : 2'd0,
+                         rule_below_guard, rule_above_window);
   end
 
   // Compare the measured age with guard and window
@@ -498,7 +505,9 @@ module fsync_frame_pointers
       rule_above_window <= 1'b0;
       apply_valid <= 1'b0;
       apply_flow <= '0;
-      apply_rank <= REPEAT;
+      for (int count = 0; count < 3; count++) begin
+        apply_rank[count] <= REPEAT;
+      end
     end else if (!stall) begin
       // Step through the flows after a pulse
       if (reference_pulse) begin
@@ -557,6 +566,7 @@ module fsync_frame_pointers
 
   always_comb begin
     for (int flow = 0; flow < FLOWS; flow++) begin
+      fetch[flow] = fetch_valid && !stall && (fetch_flow == FLOW_BITS'(flow));
       apply[flow] = apply_valid && !stall && (apply_flow == FLOW_BITS'(flow));
     end
   end

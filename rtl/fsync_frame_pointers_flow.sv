@@ -17,8 +17,9 @@ module fsync_frame_pointers_flow (
   input  logic [29:0] station_ns,
   input  logic        reference_pulse,
 
+  input  logic        fetch,
   input  logic        apply,
-  input  logic [1:0]  apply_rank,
+  input  logic [1:0]  apply_rank [3],
   output logic [1:0]  ready_count,
   output logic [2:0]  ready_buffers,
   output logic [29:0] stamp [3],
@@ -137,6 +138,7 @@ module fsync_frame_pointers_flow (
   logic        restart;
   logic [29:0] completion [3];
   logic [2:0]  completion_after_pulse;
+  logic [1:0]  overwrites;
   logic [15:0] drops;
   logic [15:0] repeats;
   logic [15:0] errors;
@@ -221,22 +223,31 @@ module fsync_frame_pointers_flow (
 
   assign discard = allocate && active && (allocate_index == NONE);
 
+  // Count the waiting frames overwritten since the decision fetched this flow
+  // The decision then uses the rank that its rule gives with that many fewer frames, which is the
+  // outcome of the frame starts coming first.
+  logic overwrite_now;
+
+  assign overwrite_now = allocate && active && overwrite;
+
   // Decide at the pulse
   // A lane still reading its last frame restarts. Otherwise the waiting frame of the given rank is
   // taken and the older ones dropped, or the same frame is shown again.
   logic       decide;
   logic       lane_stop;
+  logic [1:0] decided_rank;
   logic [1:0] take;
   logic       show;
   logic [1:0] show_buffer;
 
   assign decide = apply && active && !unfinished;
   assign lane_stop = apply && active && unfinished;
+  assign decided_rank = (overwrites == 2'd3) ? NONE : apply_rank[overwrites];
 
   always_comb begin
     take = NONE;
     for (int b = 0; b < 3; b++) begin
-      if (ready_set[b] && rank[b] == apply_rank) begin
+      if (ready_set[b] && rank[b] == decided_rank) begin
         take = 2'(b);
       end
     end
@@ -246,7 +257,7 @@ module fsync_frame_pointers_flow (
   assign show_buffer = (take != NONE) ? take : shown_pick;
 
   // Next buffer states
-  // A decision never meets a frame start, because the sequencer stalls.
+  // A decision never meets a frame start in one cycle, because the sequencer stalls.
   logic [1:0] state_next [3];
   logic [2:0] failed_next;
   logic [2:0] order_next;
@@ -285,7 +296,7 @@ module fsync_frame_pointers_flow (
     // Hand the reader its frame and free what it passed
     if (decide && take != NONE) begin
       for (int b = 0; b < 3; b++) begin
-        if (shown_set[b] || (ready_set[b] && rank[b] < apply_rank)) begin
+        if (shown_set[b] || (ready_set[b] && rank[b] < decided_rank)) begin
           state_next[b] = FREE;
         end
       end
@@ -298,7 +309,7 @@ module fsync_frame_pointers_flow (
   logic       repeat_step;
   logic [1:0] error_step;
 
-  assign drop_step = ((decide && take != NONE) ? apply_rank : 2'd0) + 2'(allocate && overwrite);
+  assign drop_step = ((decide && take != NONE) ? decided_rank : 2'd0) + 2'(overwrite_now);
   assign repeat_step = decide && (take == NONE) && (shown_pick != NONE);
   assign error_step = 2'(frame_bad) + 2'(discard);
 
@@ -319,6 +330,7 @@ module fsync_frame_pointers_flow (
         completion[b] <= '0;
       end
       completion_after_pulse <= '0;
+      overwrites <= 2'd3;
     end else if (clear) begin
       for (int b = 0; b < 3; b++) begin
         state[b] <= FREE;
@@ -331,6 +343,9 @@ module fsync_frame_pointers_flow (
       frame_valid <= 1'b0;
       restart <= 1'b0;
       completion_after_pulse <= '0;
+
+      // Void a decision fetched before the clear
+      overwrites <= 2'd3;
     end else begin
       for (int b = 0; b < 3; b++) begin
         state[b] <= state_next[b];
@@ -371,6 +386,13 @@ module fsync_frame_pointers_flow (
         end else if (reference_pulse) begin
           completion_after_pulse[b] <= 1'b0;
         end
+      end
+
+      // Count overwrites from the fetch to the apply
+      if (fetch) begin
+        overwrites <= 2'(overwrite_now);
+      end else if (overwrite_now && overwrites != 2'd3) begin
+        overwrites <= overwrites + 2'd1;
       end
     end
   end
@@ -433,6 +455,9 @@ module fsync_frame_pointers_flow (
 
   a_reader_owns_shown: assert property (@(posedge clk) disable iff (reset_active)
     !reading || shown_set[shown_buffer]);
+
+  a_decided_frame_waits: assert property (@(posedge clk) disable iff (reset_active)
+    !decide || decided_rank == NONE || take != NONE);
 
   logic ready_before_writing;
 

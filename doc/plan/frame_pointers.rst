@@ -62,6 +62,9 @@ Flow state
    * - Lane restart
      - 1
      - ``lane_restart``
+   * - Overwrites
+     - 2
+     - Waiting frames overwritten since the flow's Fetch, saturating at 3, and 3 after a clear
    * - Completion stamps
      - 3 x (30 + 1)
      - ``station_ns`` at the good completion of each buffer's frame, and a flag that the completion came after the last ``reference_pulse``
@@ -95,19 +98,21 @@ Every Waiting frame has its own stamp, because a sender can complete two or thre
    * - Stage
      - Work
    * - Fetch
-     - Selects the newest Waiting frame's stamp and after-pulse flag, the count of Waiting frames, ``dpll_phase`` and ``dpll_locked``, and counts the available Waiting frames from the three stamps. These form one snapshot. A later completion only adds a newer Waiting frame.
+     - Selects the newest Waiting frame's stamp and after-pulse flag, the count of Waiting frames, ``dpll_phase`` and ``dpll_locked``, and counts the available Waiting frames from the three stamps. These form one snapshot. A later completion only adds a newer Waiting frame, but a later frame start can overwrite the oldest ones.
    * - Age
      - The stamp's age a at the pulse in ns, across a second boundary when the pulse time is below the stamp. φ against G and against G + W.
    * - Distance
      - The distance a - φ in units of 1,024 ns. Whether the newest Waiting frame is younger than G, from a in ns. Before lock, a against G and G + W replaces φ and the distance is 0.
    * - Rule
-     - late from a - φ against P/2 and 3P/2, the offset, and the command, which is either the rank of the Waiting frame to take (0 oldest, 1 the one after) or a repeat
+     - late from a - φ against P/2 and 3P/2, the offset o, and three commands, for o and the available count m as fetched, less one, and less two. A command is either the rank of the Waiting frame to take (0 oldest, 1 the one after) or a repeat.
    * - Apply
-     - The flow restarts its lane if its reads are unfinished. Otherwise it takes the Waiting frame of that rank, frees the older Waiting frames and the Shown one, and counts the drops, or it shows the Shown frame again and counts a repeat.
+     - The flow picks the command by its count of overwrites since the Fetch. It restarts its lane if its reads are unfinished. Otherwise it takes the Waiting frame of that rank, frees the older Waiting frames and the Shown one, and counts the drops, or it shows the Shown frame again and counts a repeat.
    
-The apply of flow f falls in cycle 5 + f after the pulse, and ``read_frame_start[f]`` is high in the cycle after the apply. A stall holds every stage for one cycle. Pulses come about every 16.7 ms, and an assertion checks that no pulse arrives while the pipeline is busy.
+The apply of flow f falls in cycle 5 + f after the pulse, and ``read_frame_start[f]`` is high in the cycle after the apply. A stall holds every stage for one cycle.
 
-Each cycle holds at most one adder or comparator of 22 bits behind a register, except Fetch, which holds two 30-bit comparators per buffer in parallel behind the stamp multiplexer, Age, which holds two 30-bit subtractors in parallel and a multiplexer, Distance, which holds a 22-bit subtractor beside two 30-bit comparators and the selection by lock, and Rule, which holds three comparators in parallel ahead of a 4-bit sum and the command decode.
+A frame start of flow f between its Fetch and its Apply that overwrites a Waiting frame removes the oldest frame of the snapshot. Each flow counts these overwrites in a 2-bit register, which its Fetch loads with the overwrite of that cycle (a stalled Fetch does not count), and which saturates at 3. The rule, applied again to the Waiting frames that remain, gives the offset and the available count less the overwrites, while a, φ and the flags stay as they are, because the newest frame remains unless every frame of the snapshot was overwritten. The command for that count is therefore the decision that the rule gives when the frame starts come first, and Apply takes it. With 3 overwrites, and after the clear of an enable, which sets the count to 3, the command is a repeat, so a decision fetched before the flow was cleared takes nothing. A frame start that takes the Shown buffer leaves the Waiting frames alone, so the fetched command is again the outcome of the start first. The overwritten frames count as drops at their frame starts, and Apply counts only the frames that it passes itself. An assertion checks that the frame of the chosen rank is always found at Apply. Pulses come about every 16.7 ms, and an assertion checks that no pulse arrives while the pipeline is busy.
+
+Each cycle holds at most one adder or comparator of 22 bits behind a register, except Fetch, which holds two 30-bit comparators per buffer in parallel behind the stamp multiplexer, Age, which holds two 30-bit subtractors in parallel and a multiplexer, Distance, which holds a 22-bit subtractor beside two 30-bit comparators and the selection by lock, and Rule, which holds three comparators in parallel ahead of a 4-bit sum and the three command decodes side by side. Apply adds a 4-to-1 selection of the 2-bit command ahead of the flow's rank match.
 
 Outputs
 ~~~~~~~
@@ -180,7 +185,9 @@ It checks at every answer and frame start that no frame goes into the buffer bei
      - Lane restart, frame offered again after the next pulse
    * - Frame start 3 to 8 cycles after the pulse with every buffer taken
      - No ownership error, and counters that match
+   * - After an enable, three frames Waiting with the newest between G and G + W old, and a frame start in each cycle from Fetch to Apply of flow 0. Then two Waiting and one Writing with the newest beyond G + W, and three Waiting with two frame starts two cycles apart.
+     - The frame after the overwritten one shown, with one drop (two after two overwrites)
    * - Disable in mid frame and enable again
      - Drain, no frame offered while draining, frames after the enable
 
-All 24 cases pass. Each of these changes to the RTL makes the bench fail: no stall, no guard in the cycle of ``read_frame_start``, no hand-over of the Shown buffer, no hysteresis at an offset of 1, no rounding of a - φ to a late frame, no guard on the newest frame's real age, the guard applied to the newest Waiting frame alone, a guard compared in units of 1,024 ns, no after-pulse flag, and the newest available frame taken before lock.
+All 29 cases pass. Each of these changes to the RTL makes the bench fail: no stall, no guard in the cycle of ``read_frame_start``, no hand-over of the Shown buffer, a command that ignores the overwrites since Fetch, no hysteresis at an offset of 1, no rounding of a - φ to a late frame, no guard on the newest frame's real age, the guard applied to the newest Waiting frame alone, a guard compared in units of 1,024 ns, no after-pulse flag, and the newest available frame taken before lock.

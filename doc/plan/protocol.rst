@@ -102,6 +102,8 @@ The rule keeps λ between G and P + G + W, where W is ``WINDOW_NS``. A repeat ad
 
 When the chosen frame is not available (rank 1 with m below 2, or rank 0 with m = 0), a drop falls back to the next frame and the next frame falls back to a repeat. A repeat shows the Shown frame again, or nothing if the flow has none. Every frame that the reader passes counts in ``FRAME_DROPS``, and every pulse that shows the same frame again counts in ``FRAME_REPEATS``.
 
+A frame start and the decision of the same flow take effect as if one came wholly before the other. The decision reads the buffers a few cycles before it changes them. A frame start in between that overwrites the oldest Waiting frames is ordered first, and the decision is then the rule's decision with k and m reduced by the frames overwritten, and with a, φ and late unchanged. A frame start after the decision is ordered after it.
+
 After a drop λ is above G + W, and after a repeat it is near P + G, so the next decision of the other kind needs the filtered phase to move by more than W. A sender locked to station time whose frames complete near the pulse therefore never alternates between drops and repeats (design review, R3). A fast sender's phase grows until it passes G + W at an offset of 1, where the flow drops one frame. A slow sender's phase falls below G at an offset of 0, where the flow repeats one frame.
 
 Because o is counted from the buffers at every pulse, a frame lost to an error, an overwrite or a discard leaves no lasting offset. The real age a decides on which side of the pulse the newest completion fell, and φ, filtered, decides the distance. Counting the Waiting frames alone judders exactly as R3 describes, because the count changes with every completion that lands just before or just after the pulse.

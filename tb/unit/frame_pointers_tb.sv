@@ -886,6 +886,58 @@ module frame_pointers_tb;
       finish_scenario("waiting frames inside the guard", errors_before);
     end
 
+    // A frame start between the fetch and the apply of the flow's decision overwrites the oldest
+    // waiting frame. Either order shows the next frame after the overwritten one, with one drop.
+    for (int delay = 0; delay <= 4; delay++) begin
+      int errors_before;
+      int pulse;
+      string name;
+      errors_before = errors;
+      name = $sformatf("overwrite %0d cycles after the fetch", delay);
+
+      // Three waiting frames, the newest between G and G + W old, so the rule drops one
+      enable_flow(0);
+      wait_cycles(20);
+      pulse = next_pulse() + PERIOD;
+      push_frames(0, '{pulse - 170, pulse - 120, pulse - 70, pulse + delay}, '{pulse - 150, pulse - 100, pulse - 40, pulse + 150});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != 1 || bench_drops[0] != 1) begin
+        fail($sformatf("%s: frame %0d shown with %0d drops, expected frame 1 with one", name, last_shown[0], bench_drops[0]));
+      end
+      check_counters(0, name);
+      disable_flow(0);
+
+      // Two waiting frames and one being written, the newest more than G + W old, so the rule drops
+      // the frame that the start overwrites
+      enable_flow(0);
+      wait_cycles(20);
+      pulse = next_pulse() + PERIOD;
+      push_frames(0, '{pulse - 170, pulse - 120, pulse - 60, pulse + delay}, '{pulse - 150, pulse - 80, pulse + 100, pulse + 150});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != 1 || bench_drops[0] != 1) begin
+        fail($sformatf("%s: frame %0d shown with %0d drops, expected frame 1 with one", name, last_shown[0], bench_drops[0]));
+      end
+      check_counters(0, name);
+      disable_flow(0);
+
+      // Three waiting frames and two starts in the window, which overwrite both frames of the drop
+      if (delay <= 2) begin
+        enable_flow(0);
+        wait_cycles(20);
+        pulse = next_pulse() + PERIOD;
+        push_frames(0, '{pulse - 170, pulse - 120, pulse - 70, pulse + delay, pulse + delay + 2},
+                    '{pulse - 150, pulse - 100, pulse - 40, pulse + 150, pulse + 160});
+        wait (cycle == pulse + 30);
+        if (last_shown[0] != 2 || bench_drops[0] != 2) begin
+          fail($sformatf("%s: frame %0d shown with %0d drops after two overwrites, expected frame 2 with two", name,
+                         last_shown[0], bench_drops[0]));
+        end
+        check_counters(0, name);
+        disable_flow(0);
+      end
+      finish_scenario(name, errors_before);
+    end
+
     // Output blanked from the cycle in which the flow stops accepting, through a drain held by a write
     begin
       int errors_before;
