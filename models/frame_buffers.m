@@ -42,6 +42,7 @@ var
   older02: boolean;
   older12: boolean;
   since: 0..SINCE_MAX;
+  done: array [buffer_t] of 0..GUARD;
   reading: boolean;
   lane_restart: boolean;
   read_valid: boolean;
@@ -157,6 +158,7 @@ end;
 procedure clear_buffer(b: buffer_t);
 begin
   state[b] := FREE;
+  undefine done[b];
   undefine failed[b];
   undefine frame_age[b];
   undefine complete[b];
@@ -235,6 +237,7 @@ begin
     endif;
   endfor;
   state[x] := SHOWN;
+  undefine done[x];
   undefine failed[x];
   shown_age := frame_age[x];
   shown_any := true;
@@ -297,17 +300,15 @@ begin
 
   -- A frame that completed less than the guard time ago is not available
   ready := 0;
+  available := 0;
   for b: buffer_t do
     if state[b] = READY then
       ready := ready + 1;
+      if done[b] >= GUARD then
+        available := available + 1;
+      endif;
     endif;
   endfor;
-  available := ready;
-  if ready > 0 & !isundefined(since) then
-    if since < GUARD then
-      available := ready - 1;
-    endif;
-  endif;
 
   -- Until lock, the measured age of the newest completion stands in for the phase
   late := 0;
@@ -454,6 +455,7 @@ begin
       state[b] := READY;
       undefine failed[b];
       complete[b] := true;
+      done[b] := 0;
       since := 0;
     endif;
   endif;
@@ -512,6 +514,15 @@ rule "tick"
     pulse_done := false;
   endif;
   countdown := countdown - 1;
+  for b: buffer_t do
+    if !isundefined(done[b]) then
+      if state[b] != READY then
+        undefine done[b];
+      elsif done[b] < GUARD then
+        done[b] := done[b] + 1;
+      endif;
+    endif;
+  endfor;
   if !isundefined(since) then
     if since < SINCE_MAX then
       since := since + 1;

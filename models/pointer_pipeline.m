@@ -8,6 +8,7 @@ const
   STALL: true;
   START_GUARD: true;
   PUSH_BUSY: true;
+  OVERWRITE_COUNT: true;
   -- Give write errors only with a frame's last response, which keeps the run under five minutes
   MIDDLE_ERRORS: false;
 
@@ -19,8 +20,11 @@ type
   response_t: 0..RESPONSE_DEPTH-1;
   state_t: enum { FREE, WRITING, READY, SHOWN };
   mode_t: enum { ACTIVE, DRAINING, IDLE };
-  phase_t: enum { WRITE, MEMORY, CLOCK };
-  choice_t: enum { ADVANCE, DROP, REPEAT };
+  phase_t: enum { WRITE, MEMORY, DECIDE, CLOCK };
+  flag_t: enum { NEITHER, BELOW_GUARD, ABOVE_WINDOW };
+  late_t: -1..2;
+  offset_t: -8..8;
+  count_t: 0..3;
   kind_t: enum { NO_BURST, START, MIDDLE, FINAL, WHOLE, CUT };
 
   descriptor_t: record
@@ -43,6 +47,15 @@ type
     reading: boolean;
     frame_start: boolean;
     read_buffer: buffer_t;
+    overwrites: count_t;
+  end;
+
+  -- ranks of the frame to take with no, one and two frames overwritten, 3 for a repeat
+  ranks_t: array [0..2] of index_t;
+
+  decision_t: record
+    flow: flow_id;
+    rank: ranks_t;
   end;
 
   scheduler_t: record
@@ -89,8 +102,7 @@ var
   fetch_valid: boolean;
   fetch_flow: flow_id;
   apply_valid: boolean;
-  apply_flow: flow_id;
-  apply_choice: choice_t;
+  apply: decision_t;
 
   -- inputs of the current cycle
   in_kind: kind_t;
@@ -101,13 +113,15 @@ var
   in_read_done: boolean;
   in_pulse: boolean;
   in_toggle: boolean;
-  in_choice: choice_t;
+  in_ranks: ranks_t;
 
   -- observer
   written: array [flow_id] of array [buffer_t] of 0..RESPONSE_DEPTH;
   complete: array [flow_id] of array [buffer_t] of boolean;
   tainted: array [flow_id] of array [buffer_t] of boolean;
   waited: 0..3;
+  -- waiting frames of the snapshot that no frame start has taken since
+  snapshot: array [flow_id] of array [buffer_t] of boolean;
 
 -- Age order of one flow
 
@@ -147,6 +161,57 @@ begin
   return 3;
 end;
 
+function count_ready(p: pointers_t): count_t;
+var
+  k: count_t;
+begin
+  k := 0;
+  for b: buffer_t do
+    if p.state[b] = READY then
+      k := k + 1;
+    endif;
+  endfor;
+  return k;
+end;
+
+-- Rank of the waiting frame that the decision rule takes, 3 for a repeat
+
+function rank_of(o: offset_t; m: count_t; flag: flag_t): index_t;
+begin
+  if o <= -1 | (o = 0 & flag = BELOW_GUARD) then
+    return 3;
+  elsif o >= 2 | (o = 1 & flag = ABOVE_WINDOW) then
+    if m >= 2 then return 1; endif;
+    if m = 1 then return 0; endif;
+    return 3;
+  endif;
+  if m >= 1 then return 0; endif;
+  return 3;
+end;
+
+-- The frame of a rank among the waiting frames, or among those of the snapshot that remain
+
+function rank_in(p: pointers_t; r: index_t; members: array [buffer_t] of boolean): index_t;
+var
+  n: 0..3;
+begin
+  if r = 3 then return 3; endif;
+  for b: buffer_t do
+    if p.state[b] = READY & members[b] then
+      n := 0;
+      for c: buffer_t do
+        if c != b & p.state[c] = READY & members[c] then
+          if older(p, c, b) then
+            n := n + 1;
+          endif;
+        endif;
+      endfor;
+      if n = r then return b; endif;
+    endif;
+  endfor;
+  return 3;
+end;
+
 procedure make_newest(var p: pointers_t; b: buffer_t);
 begin
   if b = 0 then
@@ -174,6 +239,8 @@ begin
   p.reading := false;
   p.frame_start := false;
   undefine p.read_buffer;
+  -- a decision fetched before the clear takes nothing
+  p.overwrites := 3;
 end;
 
 -- Reads of the shown frame are unfinished while the scheduler still reads
@@ -232,7 +299,9 @@ startstate "reset"
       written[f][b] := 0;
       complete[f][b] := false;
       tainted[f][b] := false;
+      undefine snapshot[f][b];
     endfor;
+    undefine pointers[f].overwrites;
   endfor;
   incoming_valid := false;
   undefine incoming_flow;
@@ -254,8 +323,7 @@ startstate "reset"
   fetch_valid := false;
   undefine fetch_flow;
   apply_valid := false;
-  undefine apply_flow;
-  undefine apply_choice;
+  undefine apply;
   undefine in_kind;
   undefine in_flow;
   undefine in_grant;
@@ -264,7 +332,7 @@ startstate "reset"
   undefine in_read_done;
   undefine in_pulse;
   undefine in_toggle;
-  undefine in_choice;
+  undefine in_ranks;
   waited := 0;
 endstartstate;
 
@@ -286,9 +354,9 @@ ruleset f: flow_id; k: kind_t do
   endrule;
 endruleset;
 
--- Memory port, reader, reference pulse, enable and the decision rule
+-- Memory port, reader, reference pulse and enable
 
-ruleset g: 0..FLOWS; r: 0..FLOWS; e: boolean; d: boolean; pulse: boolean; toggle: boolean; c: choice_t do
+ruleset g: 0..FLOWS; r: 0..FLOWS; e: boolean; d: boolean; pulse: boolean; toggle: boolean do
   rule "memory and events"
     phase = MEMORY
     & (g = FLOWS | scheduler[g].count > 0)
@@ -299,7 +367,6 @@ ruleset g: 0..FLOWS; r: 0..FLOWS; e: boolean; d: boolean; pulse: boolean; toggle
     & (!d | scheduler[0].read_active)
     & (!pulse | (!fetch_valid & !apply_valid))
     & (!toggle | pointers[0].mode != DRAINING)
-    & (c = ADVANCE | fetch_valid)
   ==>
     in_grant := g;
     in_response := r;
@@ -307,7 +374,24 @@ ruleset g: 0..FLOWS; r: 0..FLOWS; e: boolean; d: boolean; pulse: boolean; toggle
     in_read_done := d;
     in_pulse := pulse;
     in_toggle := toggle;
-    in_choice := c;
+    phase := DECIDE;
+  endrule;
+endruleset;
+
+-- Inputs of the decision rule at Fetch: the late count, the phase against G and G + W, and the
+-- available frames, any number up to the waiting frames, since the other model checks the guard
+
+ruleset late: late_t; flag: flag_t; m: count_t do
+  rule "decision inputs"
+    phase = DECIDE
+    & (fetch_valid | (late = 0 & flag = NEITHER & m = 0))
+    & (!fetch_valid | m <= count_ready(pointers[fetch_flow]))
+  ==>
+    if fetch_valid then
+      for n: 0..2 do
+        in_ranks[n] := rank_of(count_ready(pointers[fetch_flow]) - 1 + late - n, (m > n) ? m - n : 0, flag);
+      endfor;
+    endif;
     phase := CLOCK;
   endrule;
 endruleset;
@@ -335,6 +419,18 @@ var
   buffer_valid_before: boolean;
   buffer_flow_before: flow_id;
   buffer_index_before: index_t;
+  overwrite: boolean;
+  started: index_t;
+  fetched: boolean;
+  fetched_flow: flow_id;
+  in_flight: boolean;
+  cleared: boolean;
+  decided: index_t;
+  removed: count_t;
+  first_start: index_t;
+  first_decision: 0..4;
+  every: array [buffer_t] of boolean;
+  remaining: array [buffer_t] of boolean;
 begin
   old_pointers := pointers;
   old_scheduler := scheduler;
@@ -379,11 +475,18 @@ begin
 
   -- Frame start allocation
   start := in_kind = START | in_kind = WHOLE;
+  overwrite := false;
+  started := 3;
   if start then
     f := in_flow;
     p := old_pointers[f];
     x := allocate(p, old_scheduler[f]);
     if x != DISCARD then
+      started := x;
+      overwrite := p.state[x] = READY;
+      if !isundefined(snapshot[f][x]) then
+        snapshot[f][x] := false;
+      endif;
       assert !(old_scheduler[f].read_active & old_scheduler[f].read_buffer = x) "writer takes the buffer being read";
       assert written[f][x] = 0 "writer takes a buffer with writes in flight";
       pointers[f].state[x] := WRITING;
@@ -402,23 +505,55 @@ begin
   endif;
 
   -- Pulse decision, second stage of the flow sequencer
-  stall := STALL & start & apply_valid & in_flow = apply_flow;
+  stall := STALL & start & apply_valid & in_flow = apply.flow;
   if apply_valid & !stall then
-    f := apply_flow;
+    f := apply.flow;
     p := old_pointers[f];
     if p.mode = ACTIVE then
       if !reads_unfinished(p, old_scheduler[f]) then
-        next := oldest(p, READY, 3);
-        after := 3;
-        if next != 3 then
-          after := oldest(p, READY, next);
+
+        -- Command for the overwrites since Fetch, as Rule decides it beside the plain one
+        if !OVERWRITE_COUNT then
+          decided := apply.rank[0];
+        elsif p.overwrites = 3 then
+          decided := 3;
+        else
+          decided := apply.rank[p.overwrites];
         endif;
-        taken := 3;
-        if apply_choice = DROP & after != 3 then
-          taken := after;
-        elsif apply_choice != REPEAT & next != 3 then
-          taken := next;
+        for b: buffer_t do
+          every[b] := true;
+          remaining[b] := false;
+          if !isundefined(snapshot[f][b]) then
+            remaining[b] := snapshot[f][b];
+          endif;
+        endfor;
+        taken := rank_in(p, decided, every);
+        assert decided = 3 | taken != 3 "the decision finds no frame of its rank";
+
+        -- Outcome of the frame starts since Fetch coming first, from the frames of the snapshot
+        -- that remain, and of the decision coming first, possible only if its frame remains
+        removed := 0;
+        for b: buffer_t do
+          if !isundefined(snapshot[f][b]) then
+            if !snapshot[f][b] then
+              removed := removed + 1;
+            endif;
+          endif;
+        endfor;
+        first_start := 3;
+        if removed < 3 then
+          first_start := rank_in(p, apply.rank[removed], remaining);
         endif;
+        first_decision := apply.rank[0];
+        if first_decision != 3 then
+          if first_decision >= removed then
+            first_decision := rank_in(p, first_decision - removed, remaining);
+          else
+            first_decision := 4;
+          endif;
+        endif;
+        assert taken = first_start | taken = first_decision "the decision mixes the orders of a frame start and itself";
+
         if taken != 3 then
           assert complete[f][taken] "reader takes an incomplete frame";
           assert written[f][taken] = 0 "reader takes a frame with writes in flight";
@@ -581,18 +716,33 @@ begin
   endif;
 
   -- Flow sequencer
+  fetched := fetch_valid & !stall;
+  if fetched then
+    fetched_flow := fetch_flow;
+  endif;
   if stall then
     assert waited = 0 "pulse decision stalled twice";
     waited := 1;
   else
     waited := 0;
+    if apply_valid then
+      for b: buffer_t do
+        undefine snapshot[apply.flow][b];
+      endfor;
+    endif;
     apply_valid := fetch_valid;
     if fetch_valid then
-      apply_flow := fetch_flow;
-      apply_choice := in_choice;
+      f := fetch_flow;
+      apply.flow := f;
+      apply.rank := in_ranks;
+      for b: buffer_t do
+        undefine snapshot[f][b];
+        if old_pointers[f].state[b] = READY then
+          snapshot[f][b] := !(start & in_flow = f & started = b);
+        endif;
+      endfor;
     else
-      undefine apply_flow;
-      undefine apply_choice;
+      undefine apply;
     endif;
     if in_pulse then
       fetch_valid := true;
@@ -605,6 +755,27 @@ begin
     endif;
   endif;
 
+  -- Overwrites since Fetch, loaded by the Fetch of the flow and set to 3 by a clear
+  for g: flow_id do
+    cleared := (old_pointers[g].mode = IDLE & pointers[g].mode = ACTIVE)
+               | (old_pointers[g].mode = DRAINING & pointers[g].mode = IDLE);
+    in_flight := apply_valid & apply.flow = g;
+    if !in_flight then
+      undefine pointers[g].overwrites;
+    elsif cleared then
+      pointers[g].overwrites := 3;
+      for b: buffer_t do
+        if !isundefined(snapshot[g][b]) then
+          snapshot[g][b] := false;
+        endif;
+      endfor;
+    elsif fetched & fetched_flow = g then
+      pointers[g].overwrites := (overwrite & in_flow = g) ? 1 : 0;
+    elsif overwrite & in_flow = g & old_pointers[g].overwrites < 3 then
+      pointers[g].overwrites := old_pointers[g].overwrites + 1;
+    endif;
+  endfor;
+
   undefine in_kind;
   undefine in_flow;
   undefine in_grant;
@@ -613,7 +784,7 @@ begin
   undefine in_read_done;
   undefine in_pulse;
   undefine in_toggle;
-  undefine in_choice;
+  undefine in_ranks;
   phase := WRITE;
 endrule;
 

@@ -179,16 +179,16 @@ The protocol was model-checked before the RTL was written. ``make model`` genera
    * - ``models/frame_buffers.m``
      - One flow, three buffers, a frame period of 8 ticks, G = 2, W = 2, R = 7, write responses within one tick, each frame a start burst and an end burst. Senders steady within a wander of 2 ticks, fast, slow (one tick per frame at most), or with faults: write errors, late reads, video restarts, disable and enable, loss of lock.
      - Ownership (no write to the buffer being read, no frame taken with writes in flight), data (the frame taken is complete and newer than or equal to the last one), order (at most one frame passed per pulse), decisions from the first frame shown, before and after lock (a steady sender changes offset once at most, a slow one never drops, a fast one never repeats after a drop, the kinds alternate only after the phase moved by more than W - J), no overwrite or discard without faults, a new frame at least every second pulse, every drain finishes and a new frame is always reachable (liveness)
-     - 3.4 million states, about 35 s
+     - 3.5 million states, about 30 s
    * - ``models/pointer_pipeline.m``
-     - One flow, cycle by cycle: descriptor register, a descriptor queue of 2, response flags of 2, the flow buffer, the manager's allocation in the descriptor cycle, the registered B channel and the manager's write response register behind it, the two-stage flow sequencer with its stall, the read start and ``read_outstanding`` as required above, disable and enable.
-     - A write response always finds the frame it belongs to, no burst is written to a buffer that is not Writing or that is being read, the reader never takes an incomplete frame, every frame start gets its buffer answer in time, the queue never overflows, the sequencer stalls at most one cycle, nothing is left outstanding when a flow is enabled again
-     - 15.3 million states, about 130 s
+     - One flow, cycle by cycle: descriptor register, a descriptor queue of 2, response flags of 2, the flow buffer, the manager's allocation in the descriptor cycle, the registered B channel and the manager's write response register behind it, the flow sequencer with its Fetch, its Apply and its stall, the flow's count of overwrites since Fetch with the three commands, the read start and ``read_outstanding`` as required above, disable and enable.
+     - A write response always finds the frame it belongs to, no burst is written to a buffer that is not Writing or that is being read, the reader never takes an incomplete frame, every frame start gets its buffer answer in time, the queue never overflows, the sequencer stalls at most one cycle, nothing is left outstanding when a flow is enabled again, the decision always finds the frame of its rank, and the frame that it takes is the one of the frame starts first or of the decision first, judged from the Waiting frames of the snapshot that no frame start has taken
+     - 17.3 million states, about 120 s
 
 What each model leaves out:
 
-* ``frame_buffers.m`` takes the DPLL phase as the exact nominal completion age. The filter's residual error is folded into the sender's wander, and its lock is an event of the model. Before lock it decides on the ticks since the newest completion, which lag the nominal age by up to the write response latency (the settings rule's B). With that lag a read lead of 6 ticks lets a fast sender overwrite a waiting frame before lock, so the model's read lead is 7. Time is in coarse ticks, so the ratio of the read lead to the period is far larger than at 720p. Middle bursts of a frame are left out, because only the first and the last response of a frame change its state. In the fault mode the sender keeps a steady period, because drift with faults exceeds five minutes and adds no new ownership case.
-* ``pointer_pipeline.m`` has one flow, because the manager keeps each flow's state apart and flows meet only at the one-per-cycle descriptor and response ports, which the model has. The queues are two deep instead of four and eight. The decision rule is a free choice in each sequencer stage, since ``frame_buffers.m`` checks the rule, so the model shows that any decision is applied safely. Lane restarts and ``read_frame_valid`` are left to the first model. A write error comes only with a frame's last response, which frees the buffer at once. An error in an earlier response only sets the failed bit, which the first model covers, and allowing it in every response takes this model to 52 million states and well past five minutes.
+* ``frame_buffers.m`` takes the DPLL phase as the exact nominal completion age. Its senders complete frames at least six ticks apart, more than G, so the guard of each Waiting frame, which the model keeps, only ever holds back the newest one. Two or three frames within G are covered by the unit testbench. The filter's residual error is folded into the sender's wander, and its lock is an event of the model. Before lock it decides on the ticks since the newest completion, which lag the nominal age by up to the write response latency (the settings rule's B). With that lag a read lead of 6 ticks lets a fast sender overwrite a waiting frame before lock, so the model's read lead is 7. Time is in coarse ticks, so the ratio of the read lead to the period is far larger than at 720p. Middle bursts of a frame are left out, because only the first and the last response of a frame change its state. In the fault mode the sender keeps a steady period, because drift with faults exceeds five minutes and adds no new ownership case.
+* ``pointer_pipeline.m`` has one flow, because the manager keeps each flow's state apart and flows meet only at the one-per-cycle descriptor and response ports, which the model has. The queues are two deep instead of four and eight. The inputs of the decision rule (late, φ against G and G + W, and the available count up to k) are a free choice at Fetch, since ``frame_buffers.m`` checks the rule, so the model shows that any decision is applied safely and in one order. Age, Distance and Rule are left out, so Fetch and Apply are adjacent and at most one frame start falls between them. The case of two overwrites is covered by the unit testbench. Lane restarts and ``read_frame_valid`` are left to the first model. A write error comes only with a frame's last response, which frees the buffer at once. An error in an earlier response only sets the failed bit, which the first model covers, and allowing it in every response takes this model to 52 million states and well past five minutes.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
