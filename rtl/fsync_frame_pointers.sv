@@ -196,10 +196,10 @@ module fsync_frame_pointers
   logic                    response_frame_end;
   logic [FLOWS-1:0]        fetch;
   logic [FLOWS-1:0]        apply;
-  logic [1:0]              apply_rank [3];
+  logic [2:0][1:0]         apply_rank;
   logic [FLOWS-1:0][1:0]   ready_count;
   logic [FLOWS-1:0][2:0]   ready_buffers;
-  logic [NS_BITS-1:0]      stamp [FLOWS][3];
+  logic [FLOWS-1:0][2:0][NS_BITS-1:0] stamp;
   logic [FLOWS-1:0][2:0]   stamp_after_pulse;
   logic [FLOWS-1:0][NS_BITS-1:0] newest_stamp;
   logic [FLOWS-1:0]        newest_after_pulse;
@@ -444,7 +444,7 @@ module fsync_frame_pointers
   // Ranks for one and two frames overwritten after the fetch are decided beside the plain one.
   logic signed [2:0]  late;
   logic signed [3:0]  offset;
-  logic [1:0]         command [3];
+  logic [2:0][1:0]    command;
 
   always_comb begin
     if (rule_distance > $signed({1'b0, three_half_period})) begin
@@ -505,9 +505,7 @@ module fsync_frame_pointers
       rule_above_window <= 1'b0;
       apply_valid <= 1'b0;
       apply_flow <= '0;
-      for (int count = 0; count < 3; count++) begin
-        apply_rank[count] <= REPEAT;
-      end
+      apply_rank <= {3{REPEAT}};
     end else if (!stall) begin
       // Step through the flows after a pulse
       if (reference_pulse) begin

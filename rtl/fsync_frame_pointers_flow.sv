@@ -19,10 +19,10 @@ module fsync_frame_pointers_flow (
 
   input  logic        fetch,
   input  logic        apply,
-  input  logic [1:0]  apply_rank [3],
+  input  logic [2:0][1:0] apply_rank,
   output logic [1:0]  ready_count,
   output logic [2:0]  ready_buffers,
-  output logic [29:0] stamp [3],
+  output logic [2:0][29:0] stamp,
   output logic [2:0]  stamp_after_pulse,
   output logic [29:0] newest_stamp,
   output logic        newest_after_pulse,
@@ -136,7 +136,7 @@ module fsync_frame_pointers_flow (
   logic [1:0]  shown_buffer;
   logic        frame_valid;
   logic        restart;
-  logic [29:0] completion [3];
+  logic [2:0][29:0] completion;
   logic [2:0]  completion_after_pulse;
   logic [1:0]  overwrites;
   logic [15:0] drops;
@@ -326,9 +326,7 @@ module fsync_frame_pointers_flow (
       shown_buffer <= '0;
       frame_valid <= 1'b0;
       restart <= 1'b0;
-      for (int b = 0; b < 3; b++) begin
-        completion[b] <= '0;
-      end
+      completion <= '0;
       completion_after_pulse <= '0;
       overwrites <= 2'd3;
     end else if (clear) begin

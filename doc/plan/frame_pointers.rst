@@ -140,12 +140,12 @@ Outputs
 Checks in the RTL
 ~~~~~~~~~~~~~~~~~
 
-Assertions check that a write response finds a Writing buffer, that at most one buffer is Shown and the reader reads it, that Waiting frames are older than Writing ones, that no pulse comes while the pipeline is busy, that ``read_frame_valid`` is never high without ``flow_accept``, and that no AW or write response belongs to an Idle flow.
+Assertions check that a write response finds a Writing buffer, that at most one buffer is Shown and the reader reads it, that Waiting frames are older than Writing ones, that no pulse comes while the pipeline is busy, that ``read_frame_valid`` is never high without ``flow_accept``, that no AW or write response belongs to an Idle flow, and that a decision always finds the Waiting frame of the rank it applies.
 
 Size
 ~~~~
 
-A quick synthesis (Yosys, ABC mapping to the slow library, no sizing) gives 6,485 cells and 114,100 um2, with 1,253 flip-flops. Of these, 824 are in the flow states (384 of them counters, 40 counter steps and 256 completion stamps), 90 in the flow state machines with their output and gate enable flip-flops, 10 in the write response register and about 330 in the pulse timing and decision pipeline. Stamps and ages in ns cost about 560 cells and 126 flip-flops over stamps in units of 1,024 ns. The counters' incrementers take about 950 cells and the eight copies of the buffer choice logic most of the rest. This is well above the 1,500 cells planned. Sharing one copy of the choice logic for frame starts, one for write responses and one for decisions, with the flow's state multiplexed in, would save an estimated 1,000 cells, since each event comes at most once per cycle.
+A quick synthesis (Yosys with the slang frontend, ABC mapping to the slow library, no sizing) gives 10,485 cells and 175,200 um2, with 1,796 flip-flops. Of these, 1,328 are in the flow states (384 of them counters, 40 counter steps, 744 completion stamps and 16 overwrite counts), 90 in the flow state machines with their output and gate enable flip-flops, 10 in the write response register and about 370 in the pulse timing and decision pipeline. Stamps and ages in ns cost about 560 cells and 126 flip-flops over stamps in units of 1,024 ns. A stamp per buffer, with the comparisons at Fetch and the three commands, costs about 4,000 cells, 61,000 um2 and 543 flip-flops over one stamp per flow. The counters' incrementers take about 950 cells and the eight copies of the buffer choice logic most of the rest. This is well above the 1,500 cells planned. Sharing one copy of the choice logic for frame starts, one for write responses and one for decisions, with the flow's state multiplexed in, would save an estimated 1,000 cells, since each event comes at most once per cycle.
 
 Unit testbench
 ~~~~~~~~~~~~~~
