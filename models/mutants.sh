@@ -41,7 +41,7 @@ check frame_buffers "READ_LEAD: 7;" "READ_LEAD: 6;" "waiting frame overwritten"
 check frame_buffers "WINDOW: 2;" "WINDOW: 1;" "steady sender drops or repeats twice"
 
 # Pointer pipeline
-check pointer_pipeline "STALL: true" "STALL: false" "reader takes an incomplete frame"
+check pointer_pipeline "STALL: true" "STALL: false" "the decision mixes the orders"
 check pointer_pipeline "START_GUARD: true" "START_GUARD: false" "the scheduler reads only the shown frame"
 check pointer_pipeline "PUSH_BUSY: true" "PUSH_BUSY: false" "stale write work at enable"
 check pointer_pipeline "OVERWRITE_COUNT: true" "OVERWRITE_COUNT: false" "the decision finds no frame of its rank"
