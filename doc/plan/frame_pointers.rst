@@ -172,7 +172,7 @@ It checks at every answer and frame start that no frame goes into the buffer bei
    * - Steady sender on flow 7 whose completions come four cycles after the pulse, before the flow is fetched
      - No frame taken that completed after its pulse, and no decision
    * - Two frames completing 12 and 8 cycles before a pulse behind a Shown frame whose reads are finished, then, after an enable, three frames completing 150, 12 and 8 cycles before a pulse
-     - A repeat at the first pulse, and the oldest frame alone taken at the second
+     - A repeat at the first pulse, and the oldest frame alone taken at the second. Then the same with frames completing 150, 21 and 8 cycles before the pulse and G 205 ns inside the middle one's age, where the oldest frame alone is taken again.
    * - Sender at G with jitter of ±6 cycles that never locks
      - At most one drop or repeat, never both
    * - Two flows at once

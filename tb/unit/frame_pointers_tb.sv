@@ -883,6 +883,21 @@ module frame_pointers_tb;
       end
       check_counters(0, "waiting frames inside the guard");
       disable_flow(0);
+
+      // The same with the middle frame 205 ns inside the guard, so that a guard taken in whole
+      // units of 1,024 ns shows
+      guard_ns = PHASE_BITS'(19 * 1024 + 205);
+      enable_flow(0);
+      wait_cycles(20);
+      pulse = next_pulse() + PERIOD;
+      push_frames(0, '{pulse - 170, pulse - 40, pulse - 30}, '{pulse - 150, pulse - 21, pulse - 8});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != 0) begin
+        fail($sformatf("frame %0d taken where only frame 0 was old enough, guard off the unit", last_shown[0]));
+      end
+      check_counters(0, "waiting frames inside the guard");
+      disable_flow(0);
+      guard_ns = PHASE_BITS'(GUARD * 1024 - 300);
       finish_scenario("waiting frames inside the guard", errors_before);
     end
 
