@@ -17,12 +17,15 @@ module fsync_frame_pointers_flow (
   input  logic [29:0] station_ns,
   input  logic        reference_pulse,
 
+  input  logic        fetch,
   input  logic        apply,
-  input  logic [1:0]  apply_rank,
+  input  logic [2:0][1:0] apply_rank,
   output logic [1:0]  ready_count,
-  output logic [29:0] stamp,
-  output logic        stamp_valid,
-  output logic        stamp_after_pulse,
+  output logic [2:0]  ready_buffers,
+  output logic [2:0][29:0] stamp,
+  output logic [2:0]  stamp_after_pulse,
+  output logic [29:0] newest_stamp,
+  output logic        newest_after_pulse,
 
   input  logic        read_outstanding,
   input  logic        video_restart,
@@ -83,6 +86,24 @@ module fsync_frame_pointers_flow (
     return pick;
   endfunction
 
+  function automatic logic [1:0] newest_of(input logic [2:0] members, input logic [2:0] order);
+    logic [1:0] pick;
+    logic       last;
+    pick = NONE;
+    for (int b = 0; b < 3; b++) begin
+      last = members[b];
+      for (int c = 0; c < 3; c++) begin
+        if (c != b && members[c] && is_older(b, c, order)) begin
+          last = 1'b0;
+        end
+      end
+      if (last) begin
+        pick = 2'(b);
+      end
+    end
+    return pick;
+  endfunction
+
   function automatic logic [2:0] make_newest(input logic [1:0] b, input logic [2:0] order);
     logic [2:0] result;
     result = order;
@@ -115,9 +136,9 @@ module fsync_frame_pointers_flow (
   logic [1:0]  shown_buffer;
   logic        frame_valid;
   logic        restart;
-  logic [29:0] completion;
-  logic        completion_valid;
-  logic        completion_after_pulse;
+  logic [2:0][29:0] completion;
+  logic [2:0]  completion_after_pulse;
+  logic [1:0]  overwrites;
   logic [15:0] drops;
   logic [15:0] repeats;
   logic [15:0] errors;
@@ -146,6 +167,7 @@ module fsync_frame_pointers_flow (
   logic [1:0] free_pick;
   logic [1:0] shown_pick;
   logic [1:0] oldest_ready;
+  logic [1:0] newest_ready;
   logic [1:0] response_target;
   logic [1:0] rank [3];
 
@@ -163,6 +185,7 @@ module fsync_frame_pointers_flow (
   end
 
   assign oldest_ready = oldest_of(ready_set, order);
+  assign newest_ready = newest_of(ready_set, order);
   assign response_target = oldest_of(writing_set, order);
 
   // Rank each waiting frame by the waiting frames older than it
@@ -200,22 +223,31 @@ module fsync_frame_pointers_flow (
 
   assign discard = allocate && active && (allocate_index == NONE);
 
+  // Count the waiting frames overwritten since the decision fetched this flow
+  // The decision then uses the rank that its rule gives with that many fewer frames, which is the
+  // outcome of the frame starts coming first.
+  logic overwrite_now;
+
+  assign overwrite_now = allocate && active && overwrite;
+
   // Decide at the pulse
   // A lane still reading its last frame restarts. Otherwise the waiting frame of the given rank is
   // taken and the older ones dropped, or the same frame is shown again.
   logic       decide;
   logic       lane_stop;
+  logic [1:0] decided_rank;
   logic [1:0] take;
   logic       show;
   logic [1:0] show_buffer;
 
   assign decide = apply && active && !unfinished;
   assign lane_stop = apply && active && unfinished;
+  assign decided_rank = (overwrites == 2'd3) ? NONE : apply_rank[overwrites];
 
   always_comb begin
     take = NONE;
     for (int b = 0; b < 3; b++) begin
-      if (ready_set[b] && rank[b] == apply_rank) begin
+      if (ready_set[b] && rank[b] == decided_rank) begin
         take = 2'(b);
       end
     end
@@ -225,7 +257,7 @@ module fsync_frame_pointers_flow (
   assign show_buffer = (take != NONE) ? take : shown_pick;
 
   // Next buffer states
-  // A decision never meets a frame start, because the sequencer stalls.
+  // A decision never meets a frame start in one cycle, because the sequencer stalls.
   logic [1:0] state_next [3];
   logic [2:0] failed_next;
   logic [2:0] order_next;
@@ -264,7 +296,7 @@ module fsync_frame_pointers_flow (
     // Hand the reader its frame and free what it passed
     if (decide && take != NONE) begin
       for (int b = 0; b < 3; b++) begin
-        if (shown_set[b] || (ready_set[b] && rank[b] < apply_rank)) begin
+        if (shown_set[b] || (ready_set[b] && rank[b] < decided_rank)) begin
           state_next[b] = FREE;
         end
       end
@@ -277,7 +309,7 @@ module fsync_frame_pointers_flow (
   logic       repeat_step;
   logic [1:0] error_step;
 
-  assign drop_step = ((decide && take != NONE) ? apply_rank : 2'd0) + 2'(allocate && overwrite);
+  assign drop_step = ((decide && take != NONE) ? decided_rank : 2'd0) + 2'(overwrite_now);
   assign repeat_step = decide && (take == NONE) && (shown_pick != NONE);
   assign error_step = 2'(frame_bad) + 2'(discard);
 
@@ -295,8 +327,8 @@ module fsync_frame_pointers_flow (
       frame_valid <= 1'b0;
       restart <= 1'b0;
       completion <= '0;
-      completion_valid <= 1'b0;
-      completion_after_pulse <= 1'b0;
+      completion_after_pulse <= '0;
+      overwrites <= 2'd3;
     end else if (clear) begin
       for (int b = 0; b < 3; b++) begin
         state[b] <= FREE;
@@ -308,8 +340,10 @@ module fsync_frame_pointers_flow (
       shown_buffer <= '0;
       frame_valid <= 1'b0;
       restart <= 1'b0;
-      completion_valid <= 1'b0;
-      completion_after_pulse <= 1'b0;
+      completion_after_pulse <= '0;
+
+      // Void a decision fetched before the clear
+      overwrites <= 2'd3;
     end else begin
       for (int b = 0; b < 3; b++) begin
         state[b] <= state_next[b];
@@ -341,14 +375,22 @@ module fsync_frame_pointers_flow (
         frame_valid <= 1'b1;
       end
 
-      // Stamp each good completion. The decision fetches a flow a few cycles after the pulse,
-      // so a completion in that gap is flagged, because its stamp lies past the pulse time.
-      if (frame_end && !frame_bad) begin
-        completion <= station_ns;
-        completion_valid <= 1'b1;
-        completion_after_pulse <= 1'b1;
-      end else if (reference_pulse) begin
-        completion_after_pulse <= 1'b0;
+      // Stamp each good completion in its buffer. The decision fetches a flow a few cycles after
+      // the pulse, so a completion in that gap is flagged, because its stamp lies past the pulse time.
+      for (int b = 0; b < 3; b++) begin
+        if (frame_end && !frame_bad && response_target == 2'(b)) begin
+          completion[b] <= station_ns;
+          completion_after_pulse[b] <= 1'b1;
+        end else if (reference_pulse) begin
+          completion_after_pulse[b] <= 1'b0;
+        end
+      end
+
+      // Count overwrites from the fetch to the apply
+      if (fetch) begin
+        overwrites <= 2'(overwrite_now);
+      end else if (overwrite_now && overwrites != 2'd3) begin
+        overwrites <= overwrites + 2'd1;
       end
     end
   end
@@ -385,9 +427,11 @@ module fsync_frame_pointers_flow (
     end
   end
 
+  assign ready_buffers = ready_set;
   assign stamp = completion;
-  assign stamp_valid = completion_valid;
   assign stamp_after_pulse = completion_after_pulse;
+  assign newest_stamp = completion[(newest_ready == NONE) ? 2'd0 : newest_ready];
+  assign newest_after_pulse = (newest_ready != NONE) && completion_after_pulse[newest_ready];
   assign read_frame_start = frame_start;
   assign read_buffer = shown_buffer;
   assign read_frame_valid = frame_valid;
@@ -409,6 +453,9 @@ module fsync_frame_pointers_flow (
 
   a_reader_owns_shown: assert property (@(posedge clk) disable iff (reset_active)
     !reading || shown_set[shown_buffer]);
+
+  a_decided_frame_waits: assert property (@(posedge clk) disable iff (reset_active)
+    !decide || decided_rank == NONE || take != NONE);
 
   logic ready_before_writing;
 

@@ -34,7 +34,7 @@ At most one buffer of a flow is Shown. Write responses of one ID come back in re
 
 A frame ends at the packet with the RTP marker bit, at the first packet with a different RTP timestamp, or at the arrival of its last byte, whether or not that byte's word is written. A frame end with no data left still goes out as a burst with every ``wstrb`` low, so that its write response marks the end. The frame is complete at the write response of that burst, provided none of its responses was an error. An errored frame is freed at that response, never shown, and counted in ``FRAME_ERRORS``. Every frame end response, good or bad, pulses ``frame_complete_valid``, and the DPLL stamps it with station time.
 
-A frame is available at a pulse when it is complete and completed at least ``GUARD_NS`` (G) before the pulse. The manager stamps every good completion with station time in ns and compares the exact age of the newest Waiting frame with G. Every older Waiting frame completed at least one frame period earlier, so it is always old enough.
+A frame is available at a pulse when it is complete and completed at least ``GUARD_NS`` (G) before the pulse. The manager stamps every good completion in its buffer with station time in ns and compares the exact age of every Waiting frame with G. Frames complete in age order, so the available frames are the oldest Waiting frames. A sender that completes two or three frames within G (a catch-up after a network stall, or a fast sender) leaves each of them unavailable until it is G old.
 
 Ownership
 ~~~~~~~~~
@@ -62,6 +62,8 @@ The decision places the frames a flow shows at a steady distance from the pulse.
      - The next frame, which is the oldest Waiting frame
    * - k
      - The number of Waiting frames
+   * - m
+     - The number of available Waiting frames, counted from the oldest
    * - a
      - The age at the pulse of the newest Waiting frame, from its completion stamp
    * - late
@@ -98,7 +100,9 @@ The rule keeps λ between G and P + G + W, where W is ``WINDOW_NS``. A repeat ad
      -
      - Drop (the frame after next)
 
-When the chosen frame is not available, a drop falls back to the next frame and the next frame falls back to a repeat. A repeat shows the Shown frame again, or nothing if the flow has none. Every frame that the reader passes counts in ``FRAME_DROPS``, and every pulse that shows the same frame again counts in ``FRAME_REPEATS``.
+When the chosen frame is not available (rank 1 with m below 2, or rank 0 with m = 0), a drop falls back to the next frame and the next frame falls back to a repeat. A repeat shows the Shown frame again, or nothing if the flow has none. Every frame that the reader passes counts in ``FRAME_DROPS``, and every pulse that shows the same frame again counts in ``FRAME_REPEATS``.
+
+A frame start and the decision of the same flow take effect as if one came wholly before the other. The decision reads the buffers a few cycles before it changes them. A frame start in between that overwrites the oldest Waiting frames is ordered first, and the decision is then the rule's decision with k and m reduced by the frames overwritten, and with a, φ and late unchanged. A frame start after the decision is ordered after it.
 
 After a drop λ is above G + W, and after a repeat it is near P + G, so the next decision of the other kind needs the filtered phase to move by more than W. A sender locked to station time whose frames complete near the pulse therefore never alternates between drops and repeats (design review, R3). A fast sender's phase grows until it passes G + W at an offset of 1, where the flow drops one frame. A slow sender's phase falls below G at an offset of 0, where the flow repeats one frame.
 
@@ -149,7 +153,7 @@ A video restart is acted on while the flow is enabled or draining. The output FI
 Disable and drain
 ~~~~~~~~~~~~~~~~~
 
-When ``flow_enable_request[f]`` falls, ``flow_accept[f]`` falls in the next cycle and the flow drains. Its frame starts get no buffer, it takes no frame at a pulse, ``read_frame_valid`` is low, and ``lane_restart`` holds while reads are unfinished. The drain ends after two cycles in a row in which ``aligner_flow_busy``, ``write_outstanding`` and ``read_outstanding`` of the flow are all low. ``flow_active`` then falls, ``flow_blank`` rises, and the flow's gate closes two cycles later. An enable request during the drain waits for it to end. Enabling a flow clears its buffers and reader state, and the drop, repeat and error counters keep counting across a disable (design review, R5).
+When ``flow_enable_request[f]`` falls, ``flow_accept[f]`` falls in the next cycle, ``flow_blank[f]`` rises with it, and the flow drains. Its frame starts get no buffer, it takes no frame at a pulse, ``read_frame_valid`` is low, and ``lane_restart`` holds while reads are unfinished. The output FIFO stops taking pixels one cycle after ``flow_blank`` rises, and the video side outputs black and drops what the FIFO holds once ``flow_blank`` has crossed into its domain, so no pixel written before the disable is shown after it. The drain ends after two cycles in a row in which ``aligner_flow_busy``, ``write_outstanding`` and ``read_outstanding`` of the flow are all low. ``flow_active`` then falls, and the flow's gate closes two cycles later. ``flow_blank`` stays high until ``flow_accept`` rises again after the next enable. An enable request during the drain waits for it to end. Enabling a flow clears its buffers and reader state, and the drop, repeat and error counters keep counting across a disable (design review, R5).
 
 What the scheduler must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,16 +179,16 @@ The protocol was model-checked before the RTL was written. ``make model`` genera
    * - ``models/frame_buffers.m``
      - One flow, three buffers, a frame period of 8 ticks, G = 2, W = 2, R = 7, write responses within one tick, each frame a start burst and an end burst. Senders steady within a wander of 2 ticks, fast, slow (one tick per frame at most), or with faults: write errors, late reads, video restarts, disable and enable, loss of lock.
      - Ownership (no write to the buffer being read, no frame taken with writes in flight), data (the frame taken is complete and newer than or equal to the last one), order (at most one frame passed per pulse), decisions from the first frame shown, before and after lock (a steady sender changes offset once at most, a slow one never drops, a fast one never repeats after a drop, the kinds alternate only after the phase moved by more than W - J), no overwrite or discard without faults, a new frame at least every second pulse, every drain finishes and a new frame is always reachable (liveness)
-     - 3.4 million states, about 35 s
+     - 3.5 million states, about 30 s
    * - ``models/pointer_pipeline.m``
-     - One flow, cycle by cycle: descriptor register, a descriptor queue of 2, response flags of 2, the flow buffer, the manager's allocation in the descriptor cycle, the registered B channel and the manager's write response register behind it, the two-stage flow sequencer with its stall, the read start and ``read_outstanding`` as required above, disable and enable.
-     - A write response always finds the frame it belongs to, no burst is written to a buffer that is not Writing or that is being read, the reader never takes an incomplete frame, every frame start gets its buffer answer in time, the queue never overflows, the sequencer stalls at most one cycle, nothing is left outstanding when a flow is enabled again
-     - 15.3 million states, about 130 s
+     - One flow, cycle by cycle: descriptor register, a descriptor queue of 2, response flags of 2, the flow buffer, the manager's allocation in the descriptor cycle, the registered B channel and the manager's write response register behind it, the flow sequencer with its Fetch, its Apply and its stall, the flow's count of overwrites since Fetch with the three commands, the read start and ``read_outstanding`` as required above, disable and enable.
+     - A write response always finds the frame it belongs to, no burst is written to a buffer that is not Writing or that is being read, the reader never takes an incomplete frame, every frame start gets its buffer answer in time, the queue never overflows, the sequencer stalls at most one cycle, nothing is left outstanding when a flow is enabled again, the decision always finds the frame of its rank, and the frame that it takes is the one of the frame starts first or of the decision first, judged from the Waiting frames of the snapshot that no frame start has taken
+     - 17.3 million states, about 120 s
 
 What each model leaves out:
 
-* ``frame_buffers.m`` takes the DPLL phase as the exact nominal completion age. The filter's residual error is folded into the sender's wander, and its lock is an event of the model. Before lock it decides on the ticks since the newest completion, which lag the nominal age by up to the write response latency (the settings rule's B). With that lag a read lead of 6 ticks lets a fast sender overwrite a waiting frame before lock, so the model's read lead is 7. Time is in coarse ticks, so the ratio of the read lead to the period is far larger than at 720p. Middle bursts of a frame are left out, because only the first and the last response of a frame change its state. In the fault mode the sender keeps a steady period, because drift with faults exceeds five minutes and adds no new ownership case.
-* ``pointer_pipeline.m`` has one flow, because the manager keeps each flow's state apart and flows meet only at the one-per-cycle descriptor and response ports, which the model has. The queues are two deep instead of four and eight. The decision rule is a free choice in each sequencer stage, since ``frame_buffers.m`` checks the rule, so the model shows that any decision is applied safely. Lane restarts and ``read_frame_valid`` are left to the first model. A write error comes only with a frame's last response, which frees the buffer at once. An error in an earlier response only sets the failed bit, which the first model covers, and allowing it in every response takes this model to 52 million states and well past five minutes.
+* ``frame_buffers.m`` takes the DPLL phase as the exact nominal completion age. Its senders complete frames at least six ticks apart, more than G, so the guard of each Waiting frame, which the model keeps, only ever holds back the newest one. Two or three frames within G are covered by the unit testbench. The filter's residual error is folded into the sender's wander, and its lock is an event of the model. Before lock it decides on the ticks since the newest completion, which lag the nominal age by up to the write response latency (the settings rule's B). With that lag a read lead of 6 ticks lets a fast sender overwrite a waiting frame before lock, so the model's read lead is 7. Time is in coarse ticks, so the ratio of the read lead to the period is far larger than at 720p. Middle bursts of a frame are left out, because only the first and the last response of a frame change its state. In the fault mode the sender keeps a steady period, because drift with faults exceeds five minutes and adds no new ownership case.
+* ``pointer_pipeline.m`` has one flow, because the manager keeps each flow's state apart and flows meet only at the one-per-cycle descriptor and response ports, which the model has. The queues are two deep instead of four and eight. The inputs of the decision rule (late, φ against G and G + W, and the available count up to k) are a free choice at Fetch, since ``frame_buffers.m`` checks the rule, so the model shows that any decision is applied safely and in one order. Age, Distance and Rule are left out, so Fetch and Apply are adjacent and at most one frame start falls between them. The case of two overwrites is covered by the unit testbench. Lane restarts and ``read_frame_valid`` are left to the first model. A write error comes only with a frame's last response, which frees the buffer at once. An error in an earlier response only sets the failed bit, which the first model covers, and allowing it in every response takes this model to 52 million states and well past five minutes.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -518,9 +518,29 @@ module frame_pointers_tb;
   task automatic disable_flow(int flow);
     sending[flow] = 0;
     flow_enable_request[flow] = 1'b0;
-    wait (flow_blank[flow]);
+    wait (!flow_active[flow]);
     wait_cycles(4);
   endtask
+
+  // Push one frame start per entry at the given cycle, with its completion at the given cycle,
+  // and leave the sender stopped
+  task automatic push_frames(int flow, int starts[$], int ends[$]);
+    int count;
+    count = frames_started[flow];
+    foreach (starts[i]) begin
+      next_start[flow] = starts[i];
+      nominal_end[flow] = longint'(ends[i]) * 16;
+      sending[flow] = 1;
+      wait (frames_started[flow] == count + 1);
+      sending[flow] = 0;
+      count++;
+    end
+  endtask
+
+  // Cycle of the next reference pulse
+  function automatic int next_pulse();
+    return ((cycle / PERIOD) + 1) * PERIOD + pulse_offset;
+  endfunction
 
   // ------------------------------------------------------------------
   // Scenarios
@@ -588,7 +608,7 @@ module frame_pointers_tb;
       flow_enable_request[2] = 1'b0;
       hold_writes[2] = 1'b1;
       wait_cycles(20);
-      if (!flow_draining[2] || flow_blank[2] || !flow_clock_enable[2]) begin
+      if (!flow_draining[2] || !flow_active[2] || !flow_clock_enable[2]) begin
         fail("drain ended with a write outstanding");
       end
       flow_enable_request[2] = 1'b1;
@@ -598,7 +618,7 @@ module frame_pointers_tb;
       end
       flow_enable_request[2] = 1'b0;
       hold_writes[2] = 1'b0;
-      wait (flow_blank[2]);
+      wait (!flow_active[2]);
       #1;
       if (!flow_clock_enable[2]) begin
         fail("gate closed at the end of the drain");
@@ -811,7 +831,7 @@ module frame_pointers_tb;
         fail("draining flow still offers its frame");
       end
       hold_writes[0] = 1'b0;
-      wait (flow_blank[0]);
+      wait (!flow_active[0]);
       wait_cycles(PERIOD);
       enable_flow(0);
       start_sender(0, ((cycle / PERIOD) + 2) * PERIOD - 100, PERIOD * 16, 0);
@@ -823,6 +843,150 @@ module frame_pointers_tb;
       disable_flow(0);
       dpll_locked[0] = 1'b0;
       finish_scenario("disable and enable", errors_before);
+    end
+
+    // Two waiting frames that both completed inside the guard, behind a shown frame whose reads
+    // are finished. Then three waiting frames after an enable, of which only the oldest is old enough.
+    begin
+      int errors_before;
+      int pulse;
+      int shown;
+      int first;
+      errors_before = errors;
+      enable_flow(0);
+      start_sender(0, ((cycle / PERIOD) + 2) * PERIOD - 100, PERIOD * 16, 0);
+      dpll_locked[0] = 1'b1;
+      wait_cycles(4 * PERIOD);
+      sending[0] = 0;
+      wait (responses[0].size() == 0);
+      pulse = next_pulse();
+      wait (cycle == pulse + 150);
+      pulse = next_pulse();
+      shown = last_shown[0];
+      first = frames_started[0];
+      push_frames(0, '{pulse - 40, pulse - 20}, '{pulse - 12, pulse - 8});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != shown || status[0][first] != GOOD || status[0][first + 1] != GOOD) begin
+        fail($sformatf("frame %0d taken with two waiting frames inside the guard", last_shown[0]));
+      end
+      check_counters(0, "waiting frames inside the guard");
+      disable_flow(0);
+      dpll_locked[0] = 1'b0;
+
+      enable_flow(0);
+      wait_cycles(20);
+      pulse = next_pulse() + PERIOD;
+      push_frames(0, '{pulse - 170, pulse - 30, pulse - 20}, '{pulse - 150, pulse - 12, pulse - 8});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != 0) begin
+        fail($sformatf("frame %0d taken where only frame 0 was old enough", last_shown[0]));
+      end
+      check_counters(0, "waiting frames inside the guard");
+      disable_flow(0);
+
+      // The same with the middle frame 205 ns inside the guard, so that a guard taken in whole
+      // units of 1,024 ns shows
+      guard_ns = PHASE_BITS'(19 * 1024 + 205);
+      enable_flow(0);
+      wait_cycles(20);
+      pulse = next_pulse() + PERIOD;
+      push_frames(0, '{pulse - 170, pulse - 40, pulse - 30}, '{pulse - 150, pulse - 21, pulse - 8});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != 0) begin
+        fail($sformatf("frame %0d taken where only frame 0 was old enough, guard off the unit", last_shown[0]));
+      end
+      check_counters(0, "waiting frames inside the guard");
+      disable_flow(0);
+      guard_ns = PHASE_BITS'(GUARD * 1024 - 300);
+      finish_scenario("waiting frames inside the guard", errors_before);
+    end
+
+    // A frame start between the fetch and the apply of the flow's decision overwrites the oldest
+    // waiting frame. Either order shows the next frame after the overwritten one, with one drop.
+    for (int delay = 0; delay <= 4; delay++) begin
+      int errors_before;
+      int pulse;
+      string name;
+      errors_before = errors;
+      name = $sformatf("overwrite %0d cycles after the fetch", delay);
+
+      // Three waiting frames, the newest between G and G + W old, so the rule drops one
+      enable_flow(0);
+      wait_cycles(20);
+      pulse = next_pulse() + PERIOD;
+      push_frames(0, '{pulse - 170, pulse - 120, pulse - 70, pulse + delay}, '{pulse - 150, pulse - 100, pulse - 40, pulse + 150});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != 1 || bench_drops[0] != 1) begin
+        fail($sformatf("%s: frame %0d shown with %0d drops, expected frame 1 with one", name, last_shown[0], bench_drops[0]));
+      end
+      check_counters(0, name);
+      disable_flow(0);
+
+      // Two waiting frames and one being written, the newest more than G + W old, so the rule drops
+      // the frame that the start overwrites
+      enable_flow(0);
+      wait_cycles(20);
+      pulse = next_pulse() + PERIOD;
+      push_frames(0, '{pulse - 170, pulse - 120, pulse - 60, pulse + delay}, '{pulse - 150, pulse - 80, pulse + 100, pulse + 150});
+      wait (cycle == pulse + 30);
+      if (last_shown[0] != 1 || bench_drops[0] != 1) begin
+        fail($sformatf("%s: frame %0d shown with %0d drops, expected frame 1 with one", name, last_shown[0], bench_drops[0]));
+      end
+      check_counters(0, name);
+      disable_flow(0);
+
+      // Three waiting frames and two starts in the window, which overwrite both frames of the drop
+      if (delay <= 2) begin
+        enable_flow(0);
+        wait_cycles(20);
+        pulse = next_pulse() + PERIOD;
+        push_frames(0, '{pulse - 170, pulse - 120, pulse - 70, pulse + delay, pulse + delay + 2},
+                    '{pulse - 150, pulse - 100, pulse - 40, pulse + 150, pulse + 160});
+        wait (cycle == pulse + 30);
+        if (last_shown[0] != 2 || bench_drops[0] != 2) begin
+          fail($sformatf("%s: frame %0d shown with %0d drops after two overwrites, expected frame 2 with two", name,
+                         last_shown[0], bench_drops[0]));
+        end
+        check_counters(0, name);
+        disable_flow(0);
+      end
+      finish_scenario(name, errors_before);
+    end
+
+    // Output blanked from the cycle in which the flow stops accepting, through a drain held by a write
+    begin
+      int errors_before;
+      errors_before = errors;
+      enable_flow(0);
+      start_sender(0, ((cycle / PERIOD) + 2) * PERIOD - 100, PERIOD * 16, 0);
+      dpll_locked[0] = 1'b1;
+      wait_cycles(3 * PERIOD + 50);
+      hold_writes[0] = 1'b1;
+      sending[0] = 0;
+      flow_enable_request[0] = 1'b0;
+      repeat (12) begin
+        @(posedge clk);
+        #1;
+        if (!flow_accept[0] && !flow_blank[0]) begin
+          fail("flow not blanked in its drain");
+        end
+        if (flow_accept[0] && flow_blank[0]) begin
+          fail("accepting flow blanked");
+        end
+      end
+      if (!flow_draining[0]) begin
+        fail("drain not held by the outstanding write");
+      end
+      hold_writes[0] = 1'b0;
+      wait (!flow_active[0]);
+      #1;
+      if (!flow_blank[0]) begin
+        fail("flow not blanked after its drain");
+      end
+      check_counters(0, "blank in the drain");
+      dpll_locked[0] = 1'b0;
+      wait_cycles(4);
+      finish_scenario("blank in the drain", errors_before);
     end
 
     $display("- corner events: %0d stalls, %0d early releases, %0d overwrites", stalls, early_releases, overwrites);
