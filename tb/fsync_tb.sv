@@ -8,25 +8,41 @@ module fsync_tb;
   import fsync_model::*;
 
   // Clocks, with phases that keep the three edges apart
+  // Every test starts the clocks again from clock_origin_ns, so that a test later in a run meets the
+  // same edges in all three domains as a run of its own. A parked clock stops after a falling edge.
   real core_period = 7.5;
+  real clock_origin_ns = 0.0;
+  bit clocks_parked = 0;
   logic core_clk = 1'b0;
   logic net_clk = 1'b0;
   logic vid_clk = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    #1.1;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      wait_until(clock_origin_ns + 1.1);
+      do begin
+        #(core_period / 2.0) core_clk = ~core_clk;
+      end while (core_clk || !clocks_parked);
+    end
   end
 
   initial begin
-    #2.3;
-    forever #(NET_PERIOD / 2.0) net_clk = ~net_clk;
+    forever begin
+      wait_until(clock_origin_ns + 2.3);
+      do begin
+        #(NET_PERIOD / 2.0) net_clk = ~net_clk;
+      end while (net_clk || !clocks_parked);
+    end
   end
 
   initial begin
-    #3.7;
-    forever #(VID_PERIOD / 2.0) vid_clk = ~vid_clk;
+    forever begin
+      wait_until(clock_origin_ns + 3.7);
+      do begin
+        #(VID_PERIOD / 2.0) vid_clk = ~vid_clk;
+      end while (vid_clk || !clocks_parked);
+    end
   end
 
   // Ports of the block
@@ -258,10 +274,10 @@ module fsync_tb;
     .bist_fail       (bist_fail)
   );
 
-  // Station time, advanced every core cycle
+  // Station time, advanced every core cycle and counted from the test's clock origin
   always @(posedge core_clk) begin
     longint station;
-    station = longint'($realtime) + 64'd5_000_000_000;
+    station = longint'($realtime - clock_origin_ns) + 64'd5_000_000_000;
     ptp_seconds <= 48'(station / 64'd1_000_000_000);
     ptp_nanoseconds <= 30'(station % 64'd1_000_000_000);
   end
@@ -504,8 +520,15 @@ module fsync_tb;
     end
   endtask
 
-  // Print the outcome and end the run
-  function automatic void finish_run();
+  // Print what a test checked and keep its error count
+  // The model counts errors from zero in every test, so its stop after 25 errors applies to each test
+  // as it does in a run of its own.
+  string test_names[$];
+  int test_errors[$];
+  string test_first_errors[$];
+  bit run_complete = 0;
+
+  function automatic void finish_test();
     finalize_all();
     note($sformatf("%0d output frames checked, %0d write and %0d read bursts, %0d video packets", checked_frames,
                    u_memory.write_bursts, u_memory.read_bursts, u_mac.video_packets));
@@ -518,22 +541,53 @@ module fsync_tb;
     end
     note($sformatf("worst first-W delay %0d cycles, raster restart at most %0.1f ns after the pulse",
                    u_ports.w_wait_worst, u_video.restart_delay_max));
-    if (errors > 0) begin
-      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    test_errors.push_back(errors);
+    test_first_errors.push_back(first_error);
+    note($sformatf("test %s ends with %0d errors", test_name, errors));
+    errors = 0;
+    first_error = "";
+  endfunction
+
+  // List each test's outcome, then give the verdict of the run and end it
+  function automatic void finish_run();
+    int total;
+    string first;
+    total = 0;
+    first = "";
+    foreach (test_errors[index]) begin
+      if (test_errors[index] > 0) begin
+        note($sformatf("test %s: FAIL, %0d errors, first: %s", test_names[index], test_errors[index],
+                       test_first_errors[index]));
+        if (total == 0) begin
+          first = $sformatf("%s: %s", test_names[index], test_first_errors[index]);
+        end
+      end else begin
+        note($sformatf("test %s: pass", test_names[index]));
+      end
+      total += test_errors[index];
+    end
+    run_complete = 1;
+    if (total > 0) begin
+      $display("BENCH FAIL %0d errors, first in test %s", total, first);
     end else begin
       $display("BENCH PASS");
     end
     $finish;
   endfunction
 
-  // Watchdog
-  initial begin
-    #1;
-    wait_until(watchdog_ns);
-    fail($sformatf("watchdog after %0.0f ns in test %s", watchdog_ns, test_name));
-    $display("BENCH FAIL watchdog");
-    $finish;
+  // Name the test that the model stopped after too many errors
+  final begin
+    if (!run_complete) begin
+      $display("BENCH FAIL in test %s after %0d earlier tests, first: %s", test_name, test_errors.size(), first_error);
+    end
   end
+
+  // Watchdog, counted from the start of each test
+  task automatic watch_test(real start_ns);
+    #1;
+    wait_until(start_ns + watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns in test %s", watchdog_ns, test_name));
+  endtask
 
   // Progress
   always @(posedge core_clk) begin
@@ -547,13 +601,109 @@ module fsync_tb;
   `include "tb/fsync_tb_sync_tests.svh"
   `include "tb/fsync_tb_reset_tests.svh"
 
-  initial begin
+  // Bring the bench and the block back to the state of a fresh run
+  // Every test resets the block again itself, with the reset pins high just before, as at time zero.
+  function automatic void restart_model();
+    core_reset();
     model_init();
     senders_init();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      frames[flow].delete();
+      new_frames[flow] = 0;
+      drops_either[flow] = 0;
+      starved[flow] = 0;
+      last_sequence[flow] = 'x;
     end
-    note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
+    dram.delete();
+    allow_discard = 0;
+    pulse_tolerance_ns = 200.0;
+    decided_pulses = 0;
+    black_ok_from_ns = -1.0;
+    black_ok_to_ns = -1.0;
+    checked_frames = 0;
+    pulse_ns.delete();
+    mac_urgent.delete();
+    mac_answers.delete();
+    values.delete();
+    next_tag = 16'h0100;
+    raster_check_from_ns = 0.0;
+    counter_names.delete();
+    counter_expected.delete();
+    counter_slack.delete();
+  endfunction
+
+  function automatic void restart_tests();
+    pulses_on = 0;
+    pulse_now = 0;
+    pulse_cycles = 17760;
+    pulse_countdown = 0;
+    first_pulse_ns = clock_origin_ns;
+    geometry = '{default: 0};
+    watchdog_ns = 6.0e6;
+    register_expect.delete();
+    underrun_at_stop = 'x;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bist_mode = 1'b0;
+    bist_start = 1'b0;
+    fsync_sram_fault_pkg::coupling_faults_on = 1'b0;
+    shown_before = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      shown_after[flow] = 0;
+      drops_seen[flow] = 0;
+      repeats_seen[flow] = 0;
+    end
+    watch_on = 0;
+    watch_flow = 0;
+    watch_active = 0;
+    watch_shown = 0;
+    watch_first = "";
+    sample_ns.delete();
+    sample_hsync.delete();
+    sample_vsync.delete();
+    sample_de.delete();
+  endfunction
+
+  task automatic restart_bench();
+    real origin;
+
+    // Stop the stimulus and quiet the monitors
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      senders[flow].running = 0;
+    end
+    mac_urgent.delete();
+    pulses_on = 0;
+    pulse_now = 0;
+    resets_applied = 0;
+
+    // Reset every domain
+    core_rst_n = 1'b0;
+    net_rst_n = 1'b0;
+    vid_rst_n = 1'b0;
+    #300;
+
+    // Park the clocks and restart them from a new origin
+    origin = real'(longint'($realtime)) + 100.0;
+    clock_origin_ns = origin;
+    clocks_parked = 1;
+    wait_until(origin);
+    clocks_parked = 0;
+
+    // Clear the models and monitors, then release the pins
+    restart_model();
+    restart_tests();
+    u_mac.restart();
+    u_memory.restart();
+    u_video.restart();
+    u_ports.restart();
+    core_rst_n = 1'b1;
+    net_rst_n = 1'b1;
+    vid_rst_n = 1'b1;
+  endtask
+
+  // Run one test by name
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "virus": test_virus();
@@ -577,6 +727,41 @@ module fsync_tb;
       "reset_core_grant": test_reset_core_grant();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // Run the tests of +test, a list separated by commas, one after the other
+  // Ending the fork also ends what a test left running, such as its watchdog or a join_none branch.
+  initial begin
+    string list;
+    int first;
+    model_init();
+    senders_init();
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
+    end
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        if (position > first) begin
+          test_names.push_back(list.substr(first, position - 1));
+        end
+        first = position + 1;
+      end
+    end
+
+    foreach (test_names[index]) begin
+      if (index > 0) begin
+        restart_bench();
+      end
+      test_name = test_names[index];
+      note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
+      fork
+        run_test();
+        watch_test($realtime);
+      join_any
+      disable fork;
+      finish_test();
+    end
     finish_run();
   end
 

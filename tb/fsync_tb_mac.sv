@@ -39,18 +39,24 @@ module fsync_tb_mac
   int fault;
 
   initial begin
+    restart();
+    debug = $test$plusargs("debug");
+    fault = 0;
+    void'($value$plusargs("fault=%d", fault));
+  end
+
+  // State of a fresh run, also between the tests of a run
+  function automatic void restart();
     current = null;
     position = 0;
     gap = 0;
     video_payload_bytes = 0;
     video_packets = 0;
+    answer_words.delete();
     answers_abandoned = 0;
     ready_percent = 100;
     ready_hold = 0;
-    debug = $test$plusargs("debug");
-    fault = 0;
-    void'($value$plusargs("fault=%d", fault));
-  end
+  endfunction
 
   // Pick the next frame for the wire, configuration first, then the sender that is most overdue
   function automatic packet pick(real now_ns);

@@ -92,6 +92,13 @@ module fsync_tb_memory
   int aw_flows[$];
 
   initial begin
+    fault = 0;
+    void'($value$plusargs("fault=%d", fault));
+    restart();
+  end
+
+  // State of a fresh run, also between the tests of a run
+  function automatic void restart();
     aw_ready_percent = 100;
     w_ready_percent = 100;
     ar_ready_percent = 100;
@@ -104,12 +111,11 @@ module fsync_tb_memory
     hold_reads = 0;
     hold_writes = 0;
     hold_responses = 0;
-    fault = 0;
-    void'($value$plusargs("fault=%d", fault));
     write_bursts = 0;
     read_bursts = 0;
     read_beats = 0;
     cycle = 0;
+    aw_flows.delete();
     for (int flow = 0; flow < FLOWS; flow++) begin
       b_errors[flow] = 0;
       r_errors[flow] = 0;
@@ -117,7 +123,7 @@ module fsync_tb_memory
       b_last_release_ns[flow] = 0.0;
     end
     clear();
-  end
+  endfunction
 
   function automatic void clear();
     write_flow.delete();

@@ -87,31 +87,6 @@ module fsync_tb_ports
   bit     core_fall_pending;
   bit     core_ready_dropped;
 
-  initial begin
-    aw_accepted = 0;
-    w_accepted = 0;
-    w_waiting = 0;
-    w_wait_cycles = 0;
-    w_wait_worst = 0;
-    cfg_in_answer = 0;
-    core_out_of_reset = 0;
-    net_out_of_reset = 0;
-    vid_out_of_reset = 0;
-    core_reset_net_cycles = 0;
-    rx_ready_rise_cycles = -1;
-    net_release_cycles = 0;
-    net_release_counting = 0;
-    protocol_errors = 0;
-    rx_open = 0;
-    rx_last_taken = 0;
-    core_fall_pending = 0;
-    core_ready_dropped = 0;
-    aw_valid_q = 0;
-    w_valid_q = 0;
-    ar_valid_q = 0;
-    cfg_valid_q = 0;
-  end
-
   function automatic void protocol_error(string text);
     protocol_errors++;
     if (protocol_errors <= 10) begin
@@ -310,6 +285,41 @@ module fsync_tb_ports
     if (vid_out_of_reset > 1 && $isunknown({vout_data, vout_de, vout_hsync, vout_vsync})) begin
       protocol_error("unknown value on a video output");
     end
+  end
+
+  // State of a fresh run, also between the tests of a run
+  function automatic void restart();
+    aw_accepted = 0;
+    w_accepted = 0;
+    w_waiting = 0;
+    w_wait_cycles = 0;
+    w_wait_worst = 0;
+    cfg_in_answer = 0;
+    core_out_of_reset = 0;
+    net_out_of_reset = 0;
+    vid_out_of_reset = 0;
+    core_reset_net_cycles = 0;
+    rx_ready_rise_cycles = -1;
+    net_release_cycles = 0;
+    net_release_counting = 0;
+    protocol_errors = 0;
+    rx_open = 0;
+    core_low_seen = 0;
+    core_release_cycles = 0;
+    core_rise_cycles = 0;
+    release_together = 0;
+    rx_last_taken = 0;
+    core_fall_pending = 0;
+    core_ready_dropped = 0;
+    aw_valid_q = 0;
+    w_valid_q = 0;
+    ar_valid_q = 0;
+    cfg_valid_q = 0;
+    ready_off_edge = 0;
+  endfunction
+
+  initial begin
+    restart();
   end
 
 endmodule

@@ -39,17 +39,6 @@ module fsync_tb_video
   int shown_v_sync_width;
   int shown_lines;
 
-  initial begin
-    raster_valid = 0;
-    capture_valid = 0;
-    previous_start = 0;
-    raster_errors = 0;
-    frame_raster_errors = 0;
-    restarts = 0;
-    restarts_without_pulse = 0;
-    restart_delay_max = 0.0;
-    core_reset_cycles = 0;
-  end
 
   function automatic logic [159:0] all_black();
     return {FLOWS{BLACK}};
@@ -196,6 +185,40 @@ module fsync_tb_video
     if (vid_reset_cycles > 1 && (vout_data != all_black() || vout_hsync != 8'h00 || vout_vsync != 8'h00)) begin
       raster_error($sformatf("video outputs not black with syncs low during vid_rst_n: data %h hsync %h vsync %h", vout_data[39:0], vout_hsync, vout_vsync));
     end
+  end
+
+  // State of a fresh run, also between the tests of a run
+  function automatic void restart();
+    raster_valid = 0;
+    capture_valid = 0;
+    line = 0;
+    pixel = 0;
+    previous_start = 0;
+    frame_pulse = 0.0;
+    raster_errors = 0;
+    frame_raster_errors = 0;
+    restarts = 0;
+    restarts_without_pulse = 0;
+    restart_delay_max = 0.0;
+    core_reset_cycles = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      pixels[flow].delete();
+    end
+    shown_h_total = 0;
+    shown_h_active_start = 0;
+    shown_h_sync_width = 0;
+    shown_v_total = 0;
+    shown_v_active_start = 0;
+    shown_v_sync_width = 0;
+    shown_lines = 0;
+    pulses_checked = 0;
+    last_restart_ns = -1.0;
+    reset_seen_ns = 0.0;
+    vid_reset_cycles = 0;
+  endfunction
+
+  initial begin
+    restart();
   end
 
 endmodule
