@@ -97,22 +97,14 @@
       "+test=virus",
       "+test=idle",
       "+test=config",
-      "+test=sync",
+      "+test=sync,guard_older,start_at_decision",
       "+test=damage",
-      "+test=disable",
+      "+test=disable,drain_black,disable_underrun",
       "+test=axi",
       "+test=reset_net",
-      "+test=reset_core",
-      "+test=reset_vid",
-      "+test=bist",
-      "+test=guard_older",
-      "+test=start_at_decision",
-      "+test=drain_black",
-      "+test=disable_underrun",
-      "+test=reset_core_pixels",
-      "+test=reset_core_syncs",
-      "+test=reset_core_ready",
-      "+test=reset_core_grant"
+      "+test=reset_core,reset_core_ready,reset_core_grant",
+      "+test=reset_vid,reset_core_pixels,reset_core_syncs",
+      "+test=bist"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 BUILD=build/tb
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-ALL_TESTS="workload virus idle config sync damage disable axi reset_net reset_core reset_vid bist guard_older start_at_decision drain_black disable_underrun reset_core_pixels reset_core_syncs reset_core_ready reset_core_grant"
+ALL_TESTS="workload virus idle config sync,guard_older,start_at_decision damage disable,drain_black,disable_underrun axi reset_net
+           reset_core,reset_core_ready,reset_core_grant reset_vid,reset_core_pixels,reset_core_syncs bist"
 TESTS=${*:-$ALL_TESTS}
 mkdir -p $BUILD
 
@@ -33,23 +34,32 @@ if [ $? -ne 0 ] || [ ! -x $BUILD/obj/bench ]; then
 fi
 echo "built in $(( $(date +%s) - start )) s"
 
-# Run each test, one log per test in build/tb
+# Run each list of tests in one simulation, one log per run in build/tb
+width=0
+for run in $TESTS; do
+  [ ${#run} -gt $width ] && width=${#run}
+done
 failed=0
 total=0
-for test in $TESTS; do
+for run in $TESTS; do
   begin=$(date +%s.%N)
-  $BUILD/obj/bench +verilator+seed+1 +test=$test +period_ns=7.5 > $BUILD/$test.log 2>&1
+  $BUILD/obj/bench +verilator+seed+1 +test=$run +period_ns=7.5 > $BUILD/$run.log 2>&1
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
   total=$(echo "$total + $seconds" | bc)
-  verdict=$(grep -E "^BENCH (PASS|FAIL)" $BUILD/$test.log | tail -1)
-  last=$(grep -v -E "^(- |FIGURE )" $BUILD/$test.log | grep -v "^\s*$" | tail -1)
-  figures=$(grep "^FIGURE" $BUILD/$test.log | tr '\n' ' ')
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -E "^%(Error|Fatal)" $BUILD/$test.log; then
-    printf "%-11s pass  %5.1f s  %s\n" "$test" "$seconds" "$figures"
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" $BUILD/$run.log | tail -1)
+  last=$(grep -v -E "^(- |FIGURE )" $BUILD/$run.log | grep -v "^\s*$" | tail -1)
+  figures=$(grep "^FIGURE" $BUILD/$run.log | tr '\n' ' ')
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -E "^%(Error|Fatal)" $BUILD/$run.log; then
+    printf "%-${width}s  pass  %5.1f s  %s\n" "$run" "$seconds" "$figures"
   else
-    printf "%-11s FAIL  %5.1f s  %s\n" "$test" "$seconds" "${verdict:-$last}"
+    printf "%-${width}s  FAIL  %5.1f s  %s\n" "$run" "$seconds" "${verdict:-$last}"
     failed=$((failed + 1))
   fi
+
+  # Show each test of a list with its own outcome
+  if [[ $run == *,* ]]; then
+    grep -E "^\[[0-9.]+ ns\] test [a-z_]+: (pass|FAIL)" $BUILD/$run.log | sed -E "s/^\[[0-9.]+ ns\] test /  /" | cut -c1-160
+  fi
 done
-printf "%d tests, %d failed, %.1f s in all\n" "$(echo $TESTS | wc -w)" "$failed" "$total"
+printf "%d runs, %d failed, %.1f s in all\n" "$(echo $TESTS | wc -w)" "$failed" "$total"
 [ $failed -eq 0 ]
