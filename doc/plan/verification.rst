@@ -1,7 +1,9 @@
 Verification
 ------------
 
-The top-level testbench (``tb/fsync_tb.sv``) drives the block only at its ports and checks it against a reference model written from the interface specification. The design stands once, as ``dut``, with its default parameters, and nothing in the bench reaches inside it. The single-port SRAM model carries two coupling faults, which only the ``bist`` test arms, through a package variable (see March order). Every run selects one test with ``+test=NAME``, prints its progress once per eight reference pulses, ends with ``BENCH PASS`` or ``BENCH FAIL``, and stops at a watchdog of its own.
+The top-level testbench (``tb/fsync_tb.sv``) drives the block only at its ports and checks it against a reference model written from the interface specification. The design stands once, as ``dut``, with its default parameters, and nothing in the bench reaches inside it. The single-port SRAM model carries two coupling faults, which only the ``bist`` test arms, through a package variable (see March order). A run selects one test with ``+test=NAME``, or several with a list separated by commas (``+test=sync,guard_older,start_at_decision``), which then run one after the other in one simulation. It prints a line as each test starts and ends and its progress once per eight reference pulses, and ends with one ``BENCH PASS`` or ``BENCH FAIL``, which names the test of the first error. Each test has its own watchdog, counted from its start, and its own error count, and the model's stop after 25 errors applies to each test.
+
+Between two tests of a run the bench asserts every reset pin, stops the three clocks and starts them again with the phases of time zero, and counts station time from that new origin. It then returns the reference model, the senders, the MAC, memory and video models, the port monitors, the pulse generator and every variable of the test programs to their initial values, and releases the pins. A test later in a run therefore meets the same clock edges, station time and bench state as in a run of its own, and prints the same checks at the same times from its start. Its own reset of the block follows, as in every test.
 
 Bench structure
 ~~~~~~~~~~~~~~~
@@ -28,7 +30,7 @@ Bench structure
    * - ``tb/models/sram_fault_pkg.sv``, ``tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv``
      - The single-port SRAM model (the kit's behavioural core with two coupling faults) and the package variable that arms the faults
 
-You build and run it with ``tb/run.sh [test ...]``, which compiles the RTL, the bench, the SRAM models and the kit's model of the clock gate cell with Verilator into ``build/tb/obj``, runs each test with ``+period_ns=7.5`` and reports its verdict and time. The clocks are ``core_clk`` at 7.5 ns (or ``+period_ns``), ``net_clk`` at 12.8 ns and ``vid_clk`` at 13.468 ns, started at unrelated phases. Each test first holds every reset pin high for 60 ns and then asserts them together, so that every asynchronous reset sees an edge even on a branch whose clock gate is still closed. Nothing at the ports is judged, and the MAC and memory models do not act, before that, so that a run from random or all-ones initial values passes as one from zeros does.
+You build and run it with ``tb/run.sh [run ...]``, which compiles the RTL, the bench, the SRAM models and the kit's model of the clock gate cell with Verilator into ``build/tb/obj``, runs each named test or list of tests with ``+period_ns=7.5`` (by default the twelve runs of ``design.json``) and reports the verdict and time of each run and, for a list, the outcome of each test. The clocks are ``core_clk`` at 7.5 ns (or ``+period_ns``), ``net_clk`` at 12.8 ns and ``vid_clk`` at 13.468 ns, started at unrelated phases. Each test first holds every reset pin high for 60 ns and then asserts them together, so that every asynchronous reset sees an edge even on a branch whose clock gate is still closed. Nothing at the ports is judged, and the MAC and memory models do not act, before that, so that a run from random or all-ones initial values passes as one from zeros does.
 
 Short frames
 ~~~~~~~~~~~~
@@ -104,6 +106,8 @@ These run in every test:
 Runs
 ~~~~
 
+The twelve runs of ``design.json`` are the rows below that carry no run in brackets. The ``sync``, ``disable``, ``reset_core`` and ``reset_vid`` runs each go on with the two tests that follow them in the table, in that order (``+test=sync,guard_older,start_at_decision``). ``workload``, ``virus`` and ``idle`` stay alone, because their activity gives the power figures.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 30 14
@@ -132,6 +136,14 @@ Runs
      - Short geometry with blanking. Flow 0 sends each frame 5.3 us early and flow 1 5.3 us late (inside the filter's 8,192 ns error range), each starting a few frames from the wrap of its completion age. Flows 2 and 5 are locked with completions jittering by 1.5 us across the guard boundary and across the pulse, and the write response that completes each frame of flow 5 is held to a cycle from 6 before to 5 after the pulse, a different one each frame. Flow 7 is locked with its timestamps shifted by 750 ticks at frame 7, while flow 3 stays disabled, so that a mix-up of flow numbers that differ in bit 2 shows.
      - Flow 0 only drops, flow 1 only repeats, flows 2 and 5 never alternate and change at most once, flow 7 never changes, no frame taken at a pulse that it did not precede by ``GUARD_NS``. ``PHASE`` and ``LOCKED`` for flows 2, 5 and 7. ``FREQUENCY`` positive for the fast sender and negative for the slow one.
      - R3 and S3
+   * - ``guard_older`` (in the ``sync`` run)
+     - Raster of 1,400 x 6 with two active lines, ``GUARD_NS`` 5 us and ``WINDOW_NS`` 10 us, and pulses placed by the bench. Flow 0 shows one frame, then two frames complete 3.2 and 2.9 us before the next pulse.
+     - The shown frame repeats, ``FRAME_REPEATS`` rises by one and ``FRAME_DROPS`` by none
+     - The guard for every waiting frame
+   * - ``start_at_decision`` (in the ``sync`` run)
+     - The same raster. In each trial flow 2 fills its three buffers, and a fourth frame starts with its AW 5 to 12 cycles after the edge that samples the pulse, which comes 8 us after the third frame completed.
+     - Every trial shows the second frame and counts one drop, and all eight cycles are covered
+     - A frame start between a decision's Fetch and Apply
    * - ``damage``
      - Four flows. A packet lost on the wire in mid-row (flow 0), a MAC-error packet (flow 1), a packet with an odd pixel offset (flow 2). Between video packets an ARP frame, a short padded UDP frame, a 1,578-byte frame and ten malformed frames to flow 3 (TCP, IPv4 options, a fragment, RTP version 1, padding, extension, a CSRC, an SRD row beyond ``FRAME_LINES``, an SRD past the row end, a UDP length past the frame) and a tagged ARP frame. Then the memory held for 12 us in the blank line.
      - Only the lost area damaged (``wstrb`` low there, old DRAM contents shown), whole-frame drops, ``ERROR_DROPS``, ``PARSE_DROPS``, ``OVERFLOW_DROPS``, ``SEQUENCE_GAPS``, no underrun
@@ -140,6 +152,14 @@ Runs
      - Flows 0 and 5 with slow write responses and reads. Flow 0 disabled, then flow 5, the last one, disabled while a W burst is in flight and the first reads of a frame are outstanding, in the blank line before active video, with its sender still running, and enabled again 19 us after that pulse.
      - Drain seen in ``FLOW_STATUS``, nothing outstanding at the port once inactive, black while disabled, the packets behind the disable counted in ``PARSE_DROPS``, new frames after the re-enable
      - R5
+   * - ``drain_black`` (in the ``disable`` run)
+     - The same raster. Flow 0 takes a frame at a pulse, the write responses of its next frame are held, and the flow is disabled before active video, so the drain lasts past its end.
+     - The flow still drains at the end of active video, and every active pixel of the flow is black during the drain
+     - Blanking from the disable on
+   * - ``disable_underrun`` (in the ``disable`` run)
+     - The same raster. Flow 0 takes a frame and is disabled a quarter of the way into the first active line.
+     - The disable runs inside the line, and ``UNDERRUN`` reads zero after the drain
+     - No underrun from a disable
    * - ``axi``
      - Short geometry with blanking, four flows. Random stalls on every channel, random response latency, read data interleaved between IDs, write responses out of order across IDs, one write error (flow 1) and one read error (flow 2). The write response that completes one frame of flow 3 held until the eight response entries of flow 3 have been full for 500 ns.
      - The bad frame is never shown, the read error's data is shown, ``AXI_ERRORS`` and ``FRAME_ERRORS``, no underrun. The held frame completes once and is taken as the model decides, and the run fails if the response entries never fill.
@@ -152,10 +172,26 @@ Runs
      - Four flows, flow 2 disabled. The MAC takes four answer words of a 32-word answer and then holds ``cfg_axis_tready`` low. ``core_rst_n`` for 300 ns in mid-burst with reads outstanding. A request waiting on ``rx_axis``. The geometry written again and flow 2 enabled just after the other three.
      - Port quiet in reset, the held answer completed with its own ``tlast`` and the next answer separate, every register at its reset value, the memory model reset with the block, correct frames afterwards
      - R7, R8, S5 and S6
+   * - ``reset_core_ready`` (in the ``reset_core`` run)
+     - A stream of ARP frames on ``rx_axis``. ``core_rst_n`` falls 2.0 ns before the ``net_clk`` edge that accepts a ``tlast`` beat, then 6.4 ns before one that accepts a middle beat, each for 20 core cycles.
+     - ``rx_axis_tready`` still high halfway to that edge, high at edges 1 and 2 after the fall of the middle-beat case and low from edge 3, changed only at ``net_clk`` edges, first high again on edge 7 or 8 after the release, and ``ID`` read afterwards
+     - The core reset row of the interface
+   * - ``reset_core_grant`` (in the ``reset_core`` run)
+     - Eight flows. ``core_rst_n`` asserted just after ``mem_awvalid`` rises, for 2, 13 and 40 cycles, each followed by the geometry and the enable of every flow.
+     - The scheduler's own assertions, the first write beat within four cycles of its address, and 16 write bursts within 50 us of each enable
+     - The burst grant around a core reset
    * - ``reset_vid``
      - Four flows, flow 2 disabled. ``vid_rst_n`` from mid-line until just before a pulse, while flows 0, 1 and 3 still read their frames. Flow 2 enabled again as the reset ends.
      - Black data and low syncs in reset, the raster restarting at the pulse, refilled frames correct, no stale frame on flow 2. A frame skipped by the refill may count as a drop or not.
      - R8 and S6
+   * - ``reset_core_pixels`` (in the ``reset_vid`` run)
+     - Raster of 1,400 x 6 with two active lines, flows 0 to 3 showing frames. ``core_rst_n`` falls in the middle of an active line and is held for 20 core cycles.
+     - For two lines every output word is its frame's pixel or black up to video cycle 8 after the fall, and black from there on
+     - Outputs during a core reset
+   * - ``reset_core_syncs`` (in the ``reset_vid`` run)
+     - The same raster with no flow enabled. ``core_rst_n`` falls 2, 3 and 4 core edges after the edge that samples a pulse, for 20 cycles each, and the registers are written again before the next pulse.
+     - The raster either goes on or restarts from that pulse within 16 video cycles, with the registers' settings or with their reset values
+     - The syncs around a core reset
    * - ``bist``
      - Three core resets, each after a video reset that stops the raster and each with one reference pulse. The pulses come on ``core_clk`` edge 2 and edge 3 after the release, and on edge 1 with ``test_mode`` high. Then ``bist_mode`` high and three runs started by a one-cycle ``bist_start``, the second with the coupling faults of staging SRAM 0 and read-ahead SRAM 2 armed.
      - The pulse on edge 2 is lost, and the other two restart the raster. ``bist_done`` low after reset and after each start, high from exactly edge 2,571 after the edge that samples ``bist_start`` and held. ``bist_fail`` zero, then 12'h410, then zero.

@@ -70,7 +70,7 @@ An earlier release 1.0 on commit f2e1e3e (run record "Release run from a clean c
 | `make handoff` | The hand-off views in `build/fsync/handoff/`: GDS, abstract LEF, netlists, SPEF, Liberty for each corner and the SDC of each mode, checked against each other |
 | `make signoff` | Everything above from a clean checkout, the whole `signoff` run with `--record`, and the project's own checks (`scripts/own_checks.sh`). In the release run at 10 threads the flow stages took 3 h 13 min and the `signoff` run with the hand-off views and own checks beside it 43 min (`runs/21_release_run.rst`). The machine's 47 GB hold one `signoff` run and the DRC extra rules side by side, not two `signoff` runs beside a third job |
 | `make model` | The two Murphi models of the frame buffer protocol (needs the Debian package `rumur`; outside CI) |
-| `tb/run.sh [TEST...]` | The top-level bench without `signoff`, one log per run in `build/tb/` |
+| `tb/run.sh [RUN...]` | The top-level bench without `signoff`: the twelve runs of `design.json`, or the named runs, each a test or a list of tests separated by commas, one log per run in `build/tb/` |
 
 The project's own checks, each seen to fail on a bad input, are run by `make signoff` on the final layout: `scripts/check_floorplan.sh` (utilization, outline, macro orientation, pin sides and layers, supply taps, band density and the scan chains' structure), `scripts/scan_shift.sh` (a shift through all eight chains in Icarus on the final netlist), `scripts/reset_xcheck.sh` (a four-state simulation in which no control output may be unknown after reset), `scripts/power_ratio.sh` (idle against workload standard-cell power), `scripts/w_latency.sh` (grant to first W beat on the RTL bench), `scripts/ir_map.py` (the IR map pictures from `signoff`'s voltage files) and `scripts/check_handoff.sh`. A failing one must stand in `signoff/pending` under its own name. The design is flat, so there is no flat timing across a hierarchy to run.
 
