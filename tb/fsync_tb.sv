@@ -548,21 +548,28 @@ module fsync_tb;
     first_error = "";
   endfunction
 
-  // List each test's outcome, then give the verdict of the run and end it
-  function automatic void finish_run();
-    int total;
-    string first;
-    total = 0;
-    first = "";
+  // List the outcome of each test that has ended
+  function automatic void list_tests();
     foreach (test_errors[index]) begin
       if (test_errors[index] > 0) begin
         note($sformatf("test %s: FAIL, %0d errors, first: %s", test_names[index], test_errors[index],
                        test_first_errors[index]));
-        if (total == 0) begin
-          first = $sformatf("%s: %s", test_names[index], test_first_errors[index]);
-        end
       end else begin
         note($sformatf("test %s: pass", test_names[index]));
+      end
+    end
+  endfunction
+
+  // Give the verdict of the run and end it
+  function automatic void finish_run();
+    int total;
+    string first;
+    list_tests();
+    total = 0;
+    first = "";
+    foreach (test_errors[index]) begin
+      if (test_errors[index] > 0 && total == 0) begin
+        first = $sformatf("%s: %s", test_names[index], test_first_errors[index]);
       end
       total += test_errors[index];
     end
@@ -578,7 +585,8 @@ module fsync_tb;
   // Name the test that the model stopped after too many errors
   final begin
     if (!run_complete) begin
-      $display("BENCH FAIL in test %s after %0d earlier tests, first: %s", test_name, test_errors.size(), first_error);
+      list_tests();
+      $display("BENCH FAIL in test %s, first: %s", test_name, first_error);
     end
   end
 
