@@ -56,9 +56,18 @@ for run in $TESTS; do
     failed=$((failed + 1))
   fi
 
-  # Show each test of a list with its own outcome
+  # Show each test of a list with its own outcome, also when the run stopped in a test
   if [[ $run == *,* ]]; then
-    grep -E "^\[[0-9.]+ ns\] test [a-z_]+: (pass|FAIL)" $BUILD/$run.log | sed -E "s/^\[[0-9.]+ ns\] test /  /" | cut -c1-160
+    for test in ${run//,/ }; do
+      result=$(grep -E "^\[[0-9.]+ ns\] test $test: (pass|FAIL)" $BUILD/$run.log | sed -E "s/^.*\] test $test: //")
+      if [ -z "$result" ]; then
+        result=$(grep -E "^\[[0-9.]+ ns\] test $test ends with" $BUILD/$run.log | sed -E "s/^.* ends with/ended with/")
+      fi
+      if [ -z "$result" ] && grep -q -E "^\[[0-9.]+ ns\] test $test, " $BUILD/$run.log; then
+        result="stopped the run: $(grep -m 1 -E "%Error|%Fatal|^BENCH FAIL" $BUILD/$run.log | sed -E "s/^\\[[0-9]+\\] //")"
+      fi
+      printf "  %s: %s\n" "$test" "${result:-not run}" | cut -c1-160
+    done
   fi
 done
 printf "%d runs, %d failed, %.1f s in all\n" "$(echo $TESTS | wc -w)" "$failed" "$total"
