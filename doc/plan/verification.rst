@@ -207,7 +207,7 @@ Run time
 * A single flow that is enabled again restarts its sender half a period before the last pulse, so that the MAC sends the packets the sender owes back to back and the first new frame is shown at the next pulse, 27 us (``disable``) or 35 us (``reset_net``, ``reset_vid``) after it completed, against a guard of 20 us. ``reset_core`` restarts its four flows half a period ahead of the next pulse, since owing 37 us on four flows left only 1.5 us over the guard.
 * ``damage`` loses its packets in frames 3 and 4, the first ones written over a buffer that holds an older frame. ``axi`` stalls its reads in the frame after the held frame end. ``sync`` starts flow 5 a period earlier, so that flows 2, 5 and 7 lock by the tenth pulse. ``idle`` restarts the raster after its video reset with a single pulse.
 * The senders stop 5 us before the pulses, and the last pulse is judged 5 us later, where its first read burst came at most 240 ns after it in every run. A dropped request is given 5 us after it has left the wire, where the slowest answer measured in ``config``, ``idle`` and ``workload`` was complete after 1.95 us.
-* Each watchdog is about 1.4 times its run's simulated time, so that a mutant or netlist run that hangs stops early.
+* Each watchdog is about 1.4 times its test's simulated time, so that a mutant or netlist run that hangs stops early.
 
 .. list-table::
    :header-rows: 1
