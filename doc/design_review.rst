@@ -158,3 +158,58 @@ The revision that gates the event-written register banks was reviewed in the sam
      - medium
      - The virus power counts the clock pins behind bank gates as toggling in every cycle, and the IR drop is judged with that current. The idle saving is sized against the lowered workload power.
      - ``scripts/power_ratio.sh`` on the synthesized netlists before and after the bank gates (42.3% and 16.9%, without clock tree or wires, in the run record "Bank gates for idle power"). On the final netlist of the release run it gave 19.26 against 175.27 mW, 11.0% (10.7% with clock pins counted once), and the virus power was 219.4 mW (run record "Release run from a clean checkout"). The virus power with the bank-gated clock pins counted as toggling is not yet measured.
+
+Defects of frame synchronization, video outputs and reset paths
+---------------------------------------------------------------
+
+These faults were found in the laid-out revision by working cases through the RTL against the interface specification. They were mended together in one RTL revision, and each has a bench test that fails on the revision before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A sender completes two frames within one frame period. Only the newest Waiting frame was held to the guard time, so the older one was taken 3.3 us after its completion with ``GUARD_NS`` at 5 us.
+     - high
+     - Every buffer keeps its own completion stamp, and the decision counts as available only the Waiting frames that completed at least ``GUARD_NS`` before the pulse.
+     - ``guard_older`` in the run ``+test=sync,guard_older,start_at_decision``, and the guard cases of ``frame_pointers_tb``
+   * - D2
+     - A frame start lands between a pulse decision's Fetch and its Apply and overwrites the oldest Waiting frame. The decision then took the frame of its rank from the shortened list, a mix of both orders, and counted two drops for one.
+     - high
+     - Each flow counts the Waiting frames overwritten since its Fetch, and Apply uses the command that the rule gives for that many fewer frames, which is the start-first outcome.
+     - ``start_at_decision`` (frame starts swept over the decision window), the overwrite cases of ``frame_pointers_tb``, and the pipeline model (``make model``)
+   * - D3
+     - A flow disabled while its drain waits for write responses showed the pixels already in its output FIFO.
+     - medium
+     - The flow is blanked from the disable on, through the drain.
+     - ``drain_black`` in the run ``+test=disable,drain_black,disable_underrun``
+   * - D4
+     - A flow disabled in active video set its ``UNDERRUN`` bit.
+     - low
+     - The blank from the disable stops the reader, and an underrun change that reaches the core while the flow is blanked is dropped.
+     - ``disable_underrun``, and the blanked-flow case of ``video_out_tb``. Once D3 is mended the top-level test no longer tells the second part of the fix apart.
+   * - D5
+     - A core reset cleared the output FIFO's words and write pointer while the video side still read them, and ``{0x000, 0x000}`` reached the outputs.
+     - high
+     - The words and the write pointer have no reset. The flush handshake clears the pointer only once the read side has closed.
+     - ``reset_core_pixels`` in the run ``+test=reset_vid,reset_core_pixels,reset_core_syncs``, and the core reset case of ``video_out_tb``
+   * - D6
+     - A core reset just after a reference pulse cleared the raster settings that the raster took at its restart, so no output had syncs until the next pulse.
+     - high
+     - The raster settings have no reset and load only with the pulse level that the raster samples at least two video cycles later.
+     - ``reset_core_syncs``, and the pulse cases of ``video_out_tb``
+   * - D7
+     - A core reset lowered ``rx_axis_tready`` between ``net_clk`` edges, so the MAC and the block could disagree on the beat at that edge.
+     - high
+     - The core reset reaches the ready flip-flop as registered data on ``net_clk``, so ``tready`` falls on the third edge after the reset pin.
+     - ``reset_core_ready`` in the run ``+test=reset_core,reset_core_ready,reset_core_grant``, the port monitor in every run, and ``ingress_tb``
+   * - D8
+     - The first-beat assertion of the scheduler read ``$past`` across the reset on a gated clock and fired at the first enable after a core reset.
+     - medium
+     - The assertion counts its clock's edges since the reset and checks only once its whole history lies after it.
+     - ``reset_core_grant``, and the gated-clock case of ``scheduler_tb``
