@@ -95,11 +95,12 @@ module fsync
   );
 
   // Core reset seen in the net domain
+  // It reaches only a data input, so it keeps its synchronizer in test mode as well.
   logic net_core_reset_n;
 
   fsync_reset_sync u_net_core_reset_sync (
     .clk         (net_clk),
-    .test_mode   (test_mode),
+    .test_mode   (1'b0),
     .async_rst_n (core_rst_n),
     .sync_rst_n  (net_core_reset_n)
   );

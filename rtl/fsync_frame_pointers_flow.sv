@@ -305,11 +305,11 @@ module fsync_frame_pointers_flow (
   end
 
   // Counter steps
-  logic [1:0] drop_step;
+  logic [1:0] pass_step;
   logic       repeat_step;
   logic [1:0] error_step;
 
-  assign drop_step = ((decide && take != NONE) ? decided_rank : 2'd0) + 2'(overwrite_now);
+  assign pass_step = (decide && take != NONE) ? decided_rank : 2'd0;
   assign repeat_step = decide && (take == NONE) && (shown_pick != NONE);
   assign error_step = 2'(frame_bad) + 2'(discard);
 
@@ -396,24 +396,29 @@ module fsync_frame_pointers_flow (
   end
 
   // Count one cycle after the event, from registered steps, to keep the decisions out of the
-  // carry chains. Counters keep their values across a disable.
-  logic [1:0] drop_held;
+  // carry chains. The frames passed at a decision and the frame overwritten by a start are held
+  // apart and added in the counter, because their sum closed the slowest path of the decision.
+  // Counters keep their values across a disable.
+  logic [1:0] pass_held;
+  logic       overwrite_held;
   logic       repeat_held;
   logic [1:0] error_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_held <= '0;
+      pass_held <= '0;
+      overwrite_held <= 1'b0;
       repeat_held <= 1'b0;
       error_held <= '0;
       drops <= '0;
       repeats <= '0;
       errors <= '0;
     end else begin
-      drop_held <= drop_step;
+      pass_held <= pass_step;
+      overwrite_held <= overwrite_now;
       repeat_held <= repeat_step;
       error_held <= error_step;
-      drops <= drops + 16'(drop_held);
+      drops <= drops + 16'(pass_held) + 16'(overwrite_held);
       repeats <= repeats + 16'(repeat_held);
       errors <= errors + 16'(error_held);
     end
