@@ -57,7 +57,7 @@ The decision places the frames a flow shows at a steady distance from the pulse.
    * - P
      - Frame period, the time between the last two reference pulses
    * - φ
-     - ``dpll_phase[f]``, the filtered age of the flow's newest completion at the pulse, 0 to P
+     - ``dpll_phase[f]``, the filtered age of the flow's newest completion at the pulse, 0 to P - 1, with the exceptions given under Completion phase in Reference timing and DPLL
    * - N
      - The next frame, which is the oldest Waiting frame
    * - k
