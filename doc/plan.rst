@@ -292,8 +292,8 @@ The three clocks are asynchronous to each other. Every crossing goes through the
 * the ingress FIFO (a Gray-coded count of whole frames from net to core, and the Gray read pointer back)
 * the configuration answer FIFO (core to net, whole answers only)
 * the eight output FIFOs (core to vid)
-* the reference pulse (core to vid, toggle synchronizer)
-* the raster settings and per-flow blanking (core to vid, quasi-static)
+* the reference pulse (core to vid, stretched to a level of four core cycles)
+* the raster settings (core to vid, loaded at the pulse that the raster takes two video cycles later) and per-flow blanking (core to vid, synchronized)
 * the reset-status signals between the domains that share a FIFO
 * the three reset synchronizers
 
