@@ -295,7 +295,7 @@ The three clocks are asynchronous to each other. Every crossing goes through the
 * the reference pulse (core to vid, stretched to a level of four core cycles)
 * the raster settings (core to vid, loaded at the pulse that the raster takes two video cycles later) and per-flow blanking (core to vid, synchronized)
 * the reset-status signals between the domains that share a FIFO
-* the three reset synchronizers
+* the reset synchronizers, one for each reset port in its own domain and one that brings the core reset to ``net_clk`` for ``rx_axis_tready``
 
 Clock gating
 ~~~~~~~~~~~~
