@@ -206,7 +206,7 @@ Each domain has its own reset, active low, and you may assert any one of them al
      - The outputs are black with the syncs low, and each output FIFO is flushed
      - Nothing. The raster restarts at the next reference pulse
 
-Each asynchronous FIFO reopens only after a flush handshake that is synchronized into both of its domains. After a reset of one domain, the ports of that crossing therefore reopen only while both of its clocks run. While ``test_mode`` is high, each reset pin bypasses its synchronizer and clears or releases its domain directly.
+Each asynchronous FIFO reopens only after a flush handshake that is synchronized into both of its domains. After a reset of one domain, the ports of that crossing therefore reopen only while both of its clocks run. While ``test_mode`` is high, each reset pin bypasses its synchronizer and clears or releases its domain directly. The copy of ``core_rst_n`` that lowers ``rx_axis_tready`` keeps its synchronizer, because it reaches only a data input.
 
 Power
 -----

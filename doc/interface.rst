@@ -507,7 +507,7 @@ The exact cycle counts of the other ports, from the end of each reset to the fir
 Test and memory BIST
 --------------------
 
-In scan shift (``test_mode`` and ``scan_en`` high) every flip-flop is on one of eight chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. The resets bypass their synchronizers while ``test_mode`` is high, so the logic of each domain leaves reset as its pin rises, and a reference pulse sampled on ``core_clk`` edge 1 after ``core_rst_n`` rises is taken.
+In scan shift (``test_mode`` and ``scan_en`` high) every flip-flop is on one of eight chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. The resets bypass their synchronizers while ``test_mode`` is high, so the logic of each domain leaves reset as its pin rises (``rx_axis_tready`` still follows ``core_rst_n`` through its synchronizer), and a reference pulse sampled on ``core_clk`` edge 1 after ``core_rst_n`` rises is taken.
 
 Memory BIST runs with ``bist_mode`` high and the core clock running. A one-cycle ``bist_start`` starts a march test of all twelve SRAMs in parallel. ``bist_done`` rises when it ends and stays high until the next start, and bit k of ``bist_fail`` reports SRAM k (ingress slices 0 to 3, write staging 4 to 7, read-ahead 8 to 11). Functional operation is undefined while ``bist_mode`` is high.
 

@@ -49,7 +49,7 @@ Case analysis
      - 0
      - 1
 
-In ``shift`` the reset synchronizers are bypassed, so the tester owns every reset, and every clock gate is open through its scan enable.
+In ``shift`` the reset synchronizers are bypassed, so the tester owns every reset, and every clock gate is open through its scan enable. The synchronizer that brings ``core_rst_n`` to the ``rx_axis_tready`` register on ``net_clk`` is not bypassed, because it reaches a data input, which a port alone would leave unconstrained.
 
 Port budgets
 ~~~~~~~~~~~~
