@@ -97,7 +97,7 @@
       "+test=virus",
       "+test=idle",
       "+test=config",
-      "+test=sync,guard_older,start_at_decision",
+      "+test=sync,guard_older,start_at_decision,completion_at_pulse",
       "+test=damage",
       "+test=disable,drain_black,disable_underrun",
       "+test=axi",

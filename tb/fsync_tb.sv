@@ -727,6 +727,7 @@ module fsync_tb;
       "bist": test_bist();
       "guard_older": test_guard_older();
       "start_at_decision": test_start_at_decision();
+      "completion_at_pulse": test_completion_at_pulse();
       "drain_black": test_drain_black();
       "disable_underrun": test_disable_underrun();
       "reset_core_pixels": test_reset_core_pixels();

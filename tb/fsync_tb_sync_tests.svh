@@ -97,6 +97,16 @@
     end
   endtask
 
+  // Wait for the response of a short frame's end burst
+  // Burst 0 is answered before the end burst is written, and the model then counts the frame as complete.
+  task automatic wait_end_response(int flow, int number);
+    wait_complete(flow, number);
+    while (frames[flow][number].answered < (SHORT_FRAME_BYTES + 32 * BURST_WORDS - 1) / (32 * BURST_WORDS)
+           && !frames[flow][number].bad) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   // Send a short frame and count core edges, from the first one at which the MAC holds it, to the AW
   // of its burst 0. A pulse_edge above 1 also places a reference pulse sampled on that edge.
   task automatic timed_short_frame(int flow, int pulse_edge, output int number, output int start_edges);
@@ -350,6 +360,119 @@
     if (covered.size() < 8) begin
       fail($sformatf("frame starts fell on only %0d of the cycles 5 to 12 after the pulse", covered.size()));
     end
+  endtask
+
+  // A completion between the pulse and the decision counts as completed at the pulse
+  // Flow 7 locks on nine short frames that complete about 40 us before the next pulse. On the short
+  // raster at the reset values of GUARD_NS and WINDOW_NS, that phase lies above half the period and
+  // within G + W. A tenth frame's write responses are held until just after the pulse, so that it
+  // completes before the block looks at flow 7, nine cycles after the edge that samples the pulse.
+  // The rule counts it as a frame that came early (offset 1), so flow 7 must take the older of the
+  // two available frames with no drop and no repeat.
+  task automatic test_completion_at_pulse();
+    config_request request;
+    int numbers[$];
+    int older;
+    int held;
+    int taken;
+    int buffer;
+    int landing;
+    int drops_before;
+    int repeats_before;
+    int drops_after;
+    int repeats_after;
+    real pulse;
+    real deadline;
+    logic [31:0] guard;
+    logic [31:0] window;
+    logic [31:0] locked;
+    logic [31:0] phase;
+    watchdog_ns = 0.16e6;
+
+    // Start the pulses at once, so that the DPLL has measured a period before the first completion
+    bring_up(SHORT, 2000.0);
+    set_enable(8'h80);
+    while (pulses_seen() < 2) begin
+      @(posedge core_clk);
+    end
+
+    // Lock flow 7 on nine frames sent one after the other from 10 us after the pulse
+    wait_until(pulse_ns[$] + 10000.0);
+    repeat (9) begin
+      numbers.push_back(queue_short_frame(7));
+      wait_end_response(7, numbers[$]);
+    end
+    older = numbers[7];
+    note($sformatf("frames %0d to %0d completed %0.2f to %0.2f us after the pulse", numbers[0], numbers[8],
+                   (frames[7][numbers[0]].complete_ns - pulse_ns[$]) / 1000.0,
+                   (frames[7][numbers[8]].complete_ns - pulse_ns[$]) / 1000.0));
+
+    // Start a tenth frame and hold its write responses
+    u_memory.hold_responses = 1;
+    held = queue_short_frame(7);
+    deadline = $realtime + 20000.0;
+    while (u_memory.b_frame[7].size() < 2 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (u_memory.b_frame[7].size() < 2) begin
+      fail($sformatf("flow 7 frame %0d: only %0d write bursts awaiting responses", held, u_memory.b_frame[7].size()));
+    end
+
+    // Read the settings, the lock and the counters before the pulse
+    request = new_request();
+    request.read(REG_GUARD_NS);
+    request.read(REG_WINDOW_NS);
+    request.read(flow_reg(7, REG_LOCKED));
+    request.read(flow_reg(7, REG_PHASE));
+    request.read(flow_reg(7, REG_FRAME_DROPS));
+    request.read(flow_reg(7, REG_FRAME_REPEATS));
+    exchange(request);
+    if (values.size() != 6) begin
+      fail($sformatf("%0d words in the answer, expected 6", values.size()));
+      return;
+    end
+    guard = values[0];
+    window = values[1];
+    locked = values[2];
+    phase = values[3];
+    drops_before = int'(values[4]);
+    repeats_before = int'(values[5]);
+    note($sformatf("flow 7 LOCKED %0d, PHASE %0d ns, GUARD_NS %0d, WINDOW_NS %0d", locked, phase, guard, window));
+    if (locked != 32'd1 || real'(phase) <= 0.5 * pulse_period_ns() || phase > guard + window) begin
+      fail("flow 7 is not locked with its phase above half the period and within G + W");
+    end
+
+    // Release the held responses in the cycle after the edge that samples the pulse
+    do begin
+      @(posedge core_clk);
+      #1;
+    end while (pulses_seen() < 3);
+    pulse = pulse_ns[$];
+    @(posedge core_clk);
+    #1;
+    u_memory.hold_responses = 0;
+    wait_end_response(7, held);
+    landing = int'((frames[7][held].complete_ns - pulse) / core_period);
+    note($sformatf("frame %0d completes %0d cycles after the edge that samples the pulse, frame %0d %0.2f us old",
+                   held, landing, older, (pulse - frames[7][older].complete_ns) / 1000.0));
+    if (landing < 1 || landing > 6) begin
+      fail($sformatf("frame %0d completes %0d cycles after the pulse, outside cycles 1 to 6", held, landing));
+    end
+
+    // Expect the older waiting frame
+    first_read_after(7, pulse, taken, buffer);
+    read_frame_events(7, drops_after, repeats_after);
+    note($sformatf("flow 7 reads frame %0d from buffer %0d, FRAME_DROPS +%0d, FRAME_REPEATS +%0d", taken, buffer,
+                   drops_after - drops_before, repeats_after - repeats_before));
+    if (taken != older) begin
+      fail($sformatf("flow 7 takes frame %0d at the pulse, expected frame %0d", taken, older));
+    end
+    if (drops_after != drops_before || repeats_after != repeats_before) begin
+      fail($sformatf("FRAME_DROPS rose by %0d and FRAME_REPEATS by %0d, expected 0 and 0", drops_after - drops_before,
+                     repeats_after - repeats_before));
+    end
+    pulses_on = 0;
+    decide_pulses($realtime, 1);
   endtask
 
   // A drain that waits for write responses blanks the output at once

@@ -1,7 +1,7 @@
 Verification
 ------------
 
-The top-level testbench (``tb/fsync_tb.sv``) drives the block only at its ports and checks it against a reference model written from the interface specification. The design stands once, as ``dut``, with its default parameters, and nothing in the bench reaches inside it. The single-port SRAM model carries two coupling faults, which only the ``bist`` test arms, through a package variable (see March order). A run selects one test with ``+test=NAME``, or several with a list separated by commas (``+test=sync,guard_older,start_at_decision``), which then run one after the other in one simulation. It prints a line as each test starts and ends and its progress once per eight reference pulses, and ends with one ``BENCH PASS`` or ``BENCH FAIL``, which names the test of the first error. Each test has its own watchdog, counted from its start, and its own error count, and the model's stop after 25 errors applies to each test.
+The top-level testbench (``tb/fsync_tb.sv``) drives the block only at its ports and checks it against a reference model written from the interface specification. The design stands once, as ``dut``, with its default parameters, and nothing in the bench reaches inside it. The single-port SRAM model carries two coupling faults, which only the ``bist`` test arms, through a package variable (see March order). A run selects one test with ``+test=NAME``, or several with a list separated by commas (``+test=sync,guard_older,start_at_decision,completion_at_pulse``), which then run one after the other in one simulation. It prints a line as each test starts and ends and its progress once per eight reference pulses, and ends with one ``BENCH PASS`` or ``BENCH FAIL``, which names the test of the first error. Each test has its own watchdog, counted from its start, and its own error count, and the model's stop after 25 errors applies to each test.
 
 Between two tests of a run the bench asserts every reset pin, stops the three clocks and starts them again with the phases of time zero, and counts station time from that new origin. It then returns the reference model, the senders, the MAC, memory and video models, the port monitors, the pulse generator and every variable of the test programs to their initial values, and releases the pins. A test later in a run therefore meets the same clock edges, station time and bench state as in a run of its own, and prints the same checks at the same times from its start. Its own reset of the block follows, as in every test.
 
@@ -106,7 +106,7 @@ These run in every test:
 Runs
 ~~~~
 
-The twelve runs of ``design.json`` are the rows below that carry no run in brackets. The ``sync``, ``disable``, ``reset_core`` and ``reset_vid`` runs each go on with the two tests that follow them in the table, in that order (``+test=sync,guard_older,start_at_decision``). ``workload``, ``virus`` and ``idle`` stay alone, because their activity gives the power figures.
+The twelve runs of ``design.json`` are the rows below that carry no run in brackets. The ``sync`` run goes on with the three tests that follow it in the table, and the ``disable``, ``reset_core`` and ``reset_vid`` runs each with the two that follow them, in that order (``+test=sync,guard_older,start_at_decision,completion_at_pulse``). ``workload``, ``virus`` and ``idle`` stay alone, because their activity gives the power figures.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,10 @@ The twelve runs of ``design.json`` are the rows below that carry no run in brack
      - The same raster. In each trial flow 2 fills its three buffers, and a fourth frame starts with its AW 5 to 12 cycles after the edge that samples the pulse, which comes 8 us after the third frame completed.
      - Every trial shows the second frame and counts one drop, and all eight cycles are covered
      - A frame start between a decision's Fetch and Apply
+   * - ``completion_at_pulse`` (in the ``sync`` run)
+     - Short geometry at the reset values of ``GUARD_NS`` and ``WINDOW_NS``, whose G + W exceeds the period. Flow 7 locks on nine frames that complete 10 to 18 us after a pulse, so its ``PHASE`` lies between half the period and G + W. A tenth frame starts over the oldest waiting one, and its write responses are held until the cycle after the edge that samples the next pulse, so that it completes before the block fetches flow 7.
+     - ``LOCKED`` set and ``PHASE`` in that range before the pulse, the completion 1 to 6 cycles after the sampling edge, and flow 7 takes the older of the two available frames (offset 1) with no change in ``FRAME_DROPS`` or ``FRAME_REPEATS``
+     - A completion between the pulse and the decision, counted as completed at the pulse
    * - ``damage``
      - Four flows. A packet lost on the wire in mid-row (flow 0), a MAC-error packet (flow 1), a packet with an odd pixel offset (flow 2). Between video packets an ARP frame, a short padded UDP frame, a 1,578-byte frame and ten malformed frames to flow 3 (TCP, IPv4 options, a fragment, RTP version 1, padding, extension, a CSRC, an SRD row beyond ``FRAME_LINES``, an SRD past the row end, a UDP length past the frame) and a tagged ARP frame. Then the memory held for 12 us in the blank line.
      - Only the lost area damaged (``wstrb`` low there, old DRAM contents shown), whole-frame drops, ``ERROR_DROPS``, ``PARSE_DROPS``, ``OVERFLOW_DROPS``, ``SEQUENCE_GAPS``, no underrun
