@@ -367,8 +367,9 @@
   // raster at the reset values of GUARD_NS and WINDOW_NS, that phase lies above half the period and
   // within G + W. A tenth frame's write responses are held until just after the pulse, so that it
   // completes before the block looks at flow 7, nine cycles after the edge that samples the pulse.
-  // The rule counts it as a frame that came early (offset 1), so flow 7 must take the older of the
-  // two available frames with no drop and no repeat.
+  // A frame start of flow 4 then holds the decision pipeline for a cycle. The rule counts the new
+  // frame as one that came early (offset 1), so flow 7 must take the older of the two available
+  // frames with no drop and no repeat.
   task automatic test_completion_at_pulse();
     config_request request;
     int numbers[$];
@@ -381,6 +382,12 @@
     int repeats_before;
     int drops_after;
     int repeats_after;
+    int measured;
+    int latency;
+    int pulse_edge;
+    int start_edges;
+    int offset;
+    real previous;
     real pulse;
     real deadline;
     logic [31:0] guard;
@@ -391,13 +398,20 @@
 
     // Start the pulses at once, so that the DPLL has measured a period before the first completion
     bring_up(SHORT, 2000.0);
-    set_enable(8'h80);
+    set_enable(8'h90);
     while (pulses_seen() < 2) begin
       @(posedge core_clk);
     end
 
+    // Place the next pulse from the bench
+    pulses_on = 0;
+    previous = pulse_ns[$];
+
+    // Count edges from a packet of flow 4 to the AW of its frame start
+    timed_short_frame(4, 0, measured, latency);
+
     // Lock flow 7 on nine frames sent one after the other from 10 us after the pulse
-    wait_until(pulse_ns[$] + 10000.0);
+    wait_until(previous + 10000.0);
     repeat (9) begin
       numbers.push_back(queue_short_frame(7));
       wait_end_response(7, numbers[$]);
@@ -442,15 +456,30 @@
       fail("flow 7 is not locked with its phase above half the period and within G + W");
     end
 
-    // Release the held responses in the cycle after the edge that samples the pulse
-    do begin
-      @(posedge core_clk);
-      #1;
-    end while (pulses_seen() < 3);
+    // Start a frame of flow 4 in the cycle in which its decision is applied, with its AW 13 cycles after
+    // the edge that samples the pulse. That frame start holds the pipeline while it carries flow 7's
+    // snapshot. Release the held responses in the cycle after the sampling edge.
+    pulse_edge = latency - 13;
+    wait_until(previous + pulse_period_ns() - real'(latency + 2) * core_period);
+    fork
+      timed_short_frame(4, pulse_edge, measured, start_edges);
+      begin
+        do begin
+          @(posedge core_clk);
+          #1;
+        end while (pulses_seen() < 3);
+        @(posedge core_clk);
+        #1;
+        u_memory.hold_responses = 0;
+      end
+    join
     pulse = pulse_ns[$];
-    @(posedge core_clk);
-    #1;
-    u_memory.hold_responses = 0;
+    offset = start_edges - pulse_edge;
+    note($sformatf("flow 4 frame %0d starts with its AW %0d cycles after the edge that samples the pulse", measured,
+                   offset));
+    if (offset != 13) begin
+      fail($sformatf("flow 4 frame %0d starts with its AW %0d cycles after the pulse, expected 13", measured, offset));
+    end
     wait_end_response(7, held);
     landing = int'((frames[7][held].complete_ns - pulse) / core_period);
     note($sformatf("frame %0d completes %0d cycles after the edge that samples the pulse, frame %0d %0.2f us old",
@@ -471,7 +500,6 @@
       fail($sformatf("FRAME_DROPS rose by %0d and FRAME_REPEATS by %0d, expected 0 and 0", drops_after - drops_before,
                      repeats_after - repeats_before));
     end
-    pulses_on = 0;
     decide_pulses($realtime, 1);
   endtask
 

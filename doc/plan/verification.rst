@@ -145,9 +145,9 @@ The twelve runs of ``design.json`` are the rows below that carry no run in brack
      - Every trial shows the second frame and counts one drop, and all eight cycles are covered
      - A frame start between a decision's Fetch and Apply
    * - ``completion_at_pulse`` (in the ``sync`` run)
-     - Short geometry at the reset values of ``GUARD_NS`` and ``WINDOW_NS``, whose G + W exceeds the period. Flow 7 locks on nine frames that complete 10 to 18 us after a pulse, so its ``PHASE`` lies between half the period and G + W. A tenth frame starts over the oldest waiting one, and its write responses are held until the cycle after the edge that samples the next pulse, so that it completes before the block fetches flow 7.
-     - ``LOCKED`` set and ``PHASE`` in that range before the pulse, the completion 1 to 6 cycles after the sampling edge, and flow 7 takes the older of the two available frames (offset 1) with no change in ``FRAME_DROPS`` or ``FRAME_REPEATS``
-     - A completion between the pulse and the decision, counted as completed at the pulse
+     - Short geometry at the reset values of ``GUARD_NS`` and ``WINDOW_NS``, whose G + W exceeds the period, and the next pulse placed by the bench. Flow 7 locks on nine frames that complete 10 to 18 us after a pulse, so its ``PHASE`` lies between half the period and G + W. A tenth frame starts over the oldest waiting one, and its write responses are held until the cycle after the edge that samples the next pulse, so that it completes before the block fetches flow 7. A frame of flow 4 starts with its AW 13 cycles after that edge, in the cycle in which flow 4's decision is applied, which holds the decision pipeline while it carries flow 7's snapshot.
+     - ``LOCKED`` set and ``PHASE`` in that range before the pulse, the completion 1 to 6 cycles and flow 4's AW exactly 13 cycles after the sampling edge, and flow 7 takes the older of the two available frames (offset 1) with no change in ``FRAME_DROPS`` or ``FRAME_REPEATS``
+     - A completion between the pulse and the decision, counted as completed at the pulse, also across a stall of the pipeline
    * - ``damage``
      - Four flows. A packet lost on the wire in mid-row (flow 0), a MAC-error packet (flow 1), a packet with an odd pixel offset (flow 2). Between video packets an ARP frame, a short padded UDP frame, a 1,578-byte frame and ten malformed frames to flow 3 (TCP, IPv4 options, a fragment, RTP version 1, padding, extension, a CSRC, an SRD row beyond ``FRAME_LINES``, an SRD past the row end, a UDP length past the frame) and a tagged ARP frame. Then the memory held for 12 us in the blank line.
      - Only the lost area damaged (``wstrb`` low there, old DRAM contents shown), whole-frame drops, ``ERROR_DROPS``, ``PARSE_DROPS``, ``OVERFLOW_DROPS``, ``SEQUENCE_GAPS``, no underrun
