@@ -177,7 +177,7 @@ These faults were found in the laid-out revision by working cases through the RT
      - A sender completes two frames within one frame period. Only the newest Waiting frame was held to the guard time, so the older one was taken 3.3 us after its completion with ``GUARD_NS`` at 5 us.
      - high
      - Every buffer keeps its own completion stamp, and the decision counts as available only the Waiting frames that completed at least ``GUARD_NS`` before the pulse.
-     - ``guard_older`` in the run ``+test=sync,guard_older,start_at_decision``, and the guard cases of ``frame_pointers_tb``
+     - ``guard_older`` in the run ``+test=sync,guard_older,start_at_decision,completion_at_pulse``, and the guard cases of ``frame_pointers_tb``
    * - D2
      - A frame start lands between a pulse decision's Fetch and its Apply and overwrites the oldest Waiting frame. The decision then took the frame of its rank from the shortened list, a mix of both orders, and counted two drops for one.
      - high

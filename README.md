@@ -4,6 +4,8 @@ CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-S
 
 ![Routed block](runs/routed_clean_run.png)
 
+**Present RTL revision, not yet laid out to the end.** Eight defects of frame synchronization, the video outputs and the reset paths are mended in one RTL revision (design review, "Defects of frame synchronization, video outputs and reset paths"), each with a test of the top-level bench that fails on the revision before it. The revision grows the logic from 83,680 to 88,161 cells at synthesis, 3,700 of them in the frame pointer manager (a completion stamp per buffer). Its layout runs from synthesis in `make signoff FSYNC_THREADS=10 JOBS=8` in a fresh clone (`runs/25_rtl_revision.rst`), which had not finished when this was written. **Every layout and sign-off figure below, the picture included, comes from the previous RTL revision** (the clean run of f4049f6) and is not a result of the present RTL; the bench, coverage and mutant figures of the present RTL are in `runs/25_rtl_revision.rst`.
+
 **Whole run from a clean checkout with the fix steps** (`runs/24_clean_run.rst`): `make signoff FSYNC_THREADS=10 JOBS=8` in a fresh clone with an empty build folder, started at f9c6fe1 on 23 December and moved forward to f4049f6 (two fix-step script changes after a crash of OpenROAD in the first fix step; the other commits change no stage input), read `SIGNOFF OPEN fsync (not signed off): 27 passed; open: mutants` with `own_checks: PASS`. Setup and hold are met in every mode and at every corner (setup +0.0249 ns at slow, hold +0.075 ns at fast), and every check but the mutant bar passed. The mutant bar stands open under a `tool:` row (Open items). The block is therefore **not signed off**: only SIGNOFF PASS is.
 
 Before that run: the block was not signed off from a clean checkout (see the fix steps below). Release 1.0 is declared on commit 236586e, whose `make signoff FSYNC_THREADS=10 JOBS=8` ran from a clean clone with an empty build folder on 23 December 2026 (`runs/21_release_run.rst`). Its `signoff` run read `SIGNOFF OPEN fsync (not signed off): 26 passed; open: mutants, slack`, every own check passed, and `signoff run --release` on the same build read `SIGNOFF FAIL fsync (not signed off): 27 passed; failed: mutants, slack`. Setup misses by 0.136 ns on 417 endpoints at the slow corner, and the main bench catches 25 of 30 mutants against a bar of 26. Both stand in `signoff/pending` with their cause.
@@ -14,7 +16,7 @@ Three ECO steps on the routed database follow the last step: two fix steps that 
 
 ## Targets and results
 
-Figures marked "clean run" come from the whole run from a clean checkout with the fix steps (`runs/24_clean_run.rst`); the others from the release run, `make signoff` of 236586e (`runs/21_release_run.rst`), unless the last column names another run. Timing is sign-off's, on its own extraction, with 5% OCV and the limits' uncertainty.
+Figures marked "clean run" come from the whole run from a clean checkout with the fix steps (`runs/24_clean_run.rst`), on the previous RTL revision; the others from the release run, `make signoff` of 236586e (`runs/21_release_run.rst`), unless the last column names another run. Timing is sign-off's, on its own extraction, with 5% OCV and the limits' uncertainty.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
