@@ -303,3 +303,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 126,170 placed cells
      - 2,880.96 x 2,060.10
      - Whole run from a clean checkout with the fix steps
+   * - 17:31 24 Dec, RTL revision (stopped at ``12_eco1``)
+     - 3785a94
+     - detailed route
+     - -0.863 (extraction of the detailed route)
+     - -935.41
+     - -0.290
+     - 0 (global route)
+     - 0 router violations
+     - 88,161
+     - 2,880.96 x 2,060.10
+     - RTL revision for frame synchronization, video outputs and reset paths

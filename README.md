@@ -65,7 +65,7 @@ An earlier release 1.0 on commit f2e1e3e (run record "Release run from a clean c
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff lock`, then `signoff run --only lock,design,bench` alone, then the project's own equivalence proofs of four surviving mutants (`make test-formal`, `tb/formal/equivalent_mutants.py`, about 32 s), then `signoff run --only mutants,coverage` alone at four jobs, then the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 998 s (16 min 38 s) from a clean clone of 71b0721 plus the mutant row with an empty HOME, started at 19:33 on 22 December beside a 10-thread `make signoff`, and ended `make test: all steps passed` with the mutant check open |
+| `make test` | The CI test: `signoff lock`, then `signoff run --only lock,design,bench` alone, then the project's own equivalence proofs of four surviving mutants (`make test-formal`, `tb/formal/equivalent_mutants.py`, about 32 s), then `signoff run --only mutants,coverage` alone at four jobs, then the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 26 min 27 s from a clean clone of 3f468fd with an empty HOME on 24 December, beside a 10-thread `make signoff`, and ended `make test: all steps passed` with the mutant check open (25 of 30) |
 | `make bench` | The same `signoff` run of the design, bench, mutant and coverage checks |
 | `make place` | Synthesis and the flow through detailed placement, with timing reports, the layout picture and a picture coloured by unit in `build/fsync/reports/` |
 | `make route` | The flow on to the clock tree, global and detailed routing, three ECO rounds on extracted wires (`12_eco1` on the detailed route, `12_eco2` and `12_eco` on the route of the round before, each routing again only the nets that it changes), a last step on the third round's route (`12_eco_last`: late port register leaves hung on taps, early capture leaves clocked later, SRAM pins near their limits buffered), two fix steps and a sizing step on the route before each (`12_eco_fix`, `12_eco_fix2`, `12_eco_fix3`), the final database and `build/fsync/final.gds` |
@@ -92,6 +92,11 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 
 ## Open items
 
+- The present RTL revision is laid out only through the detailed route (`runs/25_rtl_revision.rst`). Its extraction there reads setup -0.863 ns (total -935 ns) and hold -0.290 ns, against -0.434 ns and -0.177 ns for the revision before. The cause is a clock skew of about 2.9 ns inside the aligner (its partial-word registers on gated branches clocked ahead of the state registers, whose tree root runs through the tree builder's delay buffers), which also cost 6,984 hold buffers on scan inputs. It must be mended at the tree stage before the ECO rounds can close the block, and `make signoff` must then run again on this revision.
+- A core reset that falls within the setup or hold window of a `core_clk` edge at which an output FIFO word is written can corrupt that word, because the lane's registers reset at once while the storage has no reset. The bench and the defect cases apply the reset between edges, and `signoff` does not judge reset-domain crossings.
+- Once a disabled flow is blanked from the disable on, no port-level test tells apart the output FIFO's second guard against UNDERRUN of a disabled flow (a change that reaches the core while the flow is blanked is dropped). The unit bench `video_out_tb` checks it.
+- A flow whose first completion comes more than one period after the last reference pulse gives the DPLL a negative age, which the filter takes as a large 25-bit value, and later completions recover only slowly. The specification states the behaviour; the RTL is unchanged.
+- The pipeline model of the frame pointer manager (`make model`) allows one overwrite between a decision's Fetch and Apply; two overwrites are checked only by the unit bench.
 - The whole run from a clean checkout (`runs/24_clean_run.rst`) met setup and hold, but it is not an unbroken run of one commit: it started at f9c6fe1, its first fix step crashed OpenROAD (segmentation fault in the buffer removal move of `repair_timing`), and it went on at f4049f6 from that step, whose scripts now skip buffer removal. It was not run with `--release`. Its tree stage did not repeat the release run's database at the same thread count (the last detailed placement's HPWL differed by 2.6 um), so later runs are new samples of the flow, and setup at the slow corner has only 25 ps to spare.
 - `make signoff` from a clean checkout took 6 h 3 min at 10 threads (`runs/24_clean_run.rst`), over the 5 h target; the three fix steps took 1 h 8 min of it, and the second ECO round 56 min with four antenna checks. Each detailed route on the routed database takes 10 to 13 minutes however few nets it has, and each antenna round takes another; the fix steps' repairs also stop on RSZ-0074 at `net45662`, whose global route on the routed database misses pins, and end with what they have made.
 - Each fix step's route fell short of its repair's estimates (by 0.047 and 0.087 ns), and its new hold buffers cost setup elsewhere: fix step 1 left hold -0.005 ns, fix step 2 setup -0.045 ns. The sizing step closed the last endpoint with +0.0176 ns to spare. The ECO rounds (`flow/eco.tcl`) still time the nets that they add with no wire, as the last step did before 1437edc.
