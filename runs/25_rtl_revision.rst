@@ -81,7 +81,8 @@ Timing the detailed route with its slow extraction (``read_spef`` of ``eco_11_dr
     Endpoint:   u_aligner.g_partial[4].partial_q[141]   clock network delay 4.28 ns
     data path 4.95 ns, slack -0.82 ns
 
-The partial-word registers are clocked 2.9 ns ahead of the state registers that feed them. The tree builder balanced ``core_clk`` with 336 delay buffers (CTS-0036), and the register tree's root now runs through a chain of 25 ``delaybuf_*_core_clk`` buffers (about 2.5 ns), while the aligner's gated branches do not. The same skew, in the other direction, explains the hold misses on the scan inputs (SCD) of the aligner that took 6,984 hold buffers. The next step is to balance the aligner's gated branches against the register tree at the tree stage (or keep the tree builder from delaying the register tree's root), judged on the tree stage's skew report and at global route before a detailed route is spent. The earlier runs' logs were on a machine that has since been replaced, so the same stage of the revision before could not be compared line by line.
+The partial-word registers are clocked 2.9 ns ahead of the state register that feeds them. Mean clock arrivals in the aligner at the slow corner on the same extraction are 5.28 ns for the 1,984 partial-word registers (``g_partial``), 5.64 ns for ``context_reg`` and 6.46 ns for the 82 ``state`` registers, whose latest reach 7.2 ns, as do ``write_pointer``, ``buffer_count`` and ``p_timestamp_equal`` (about 7.1 ns). The tree builder balanced ``core_clk`` with 336 delay buffers (CTS-0036), and one traced clock path, that of ``u_core_reset_sync``, runs through a chain of 25 ``delaybuf_*_core_clk`` buffers (about 2.5 ns) ahead of the register tree's root. Which branches the late aligner registers hang on was not traced. The same spread, in the other direction, explains the hold misses on the scan inputs (SCD) of the aligner that took 6,984 hold buffers. The next step is to trace the late registers' clock paths and balance them against the partial-word banks at the tree stage, judged on the tree stage's skew report and at global route before a detailed route is spent.
+The earlier runs' logs were on a machine that has since been replaced, so the same stage of the revision before could not be compared line by line.
 
 Picture
 -------

@@ -92,7 +92,7 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 
 ## Open items
 
-- The present RTL revision is laid out only through the detailed route (`runs/25_rtl_revision.rst`). Its extraction there reads setup -0.863 ns (total -935 ns) and hold -0.290 ns, against -0.434 ns and -0.177 ns for the revision before. The cause is a clock skew of about 2.9 ns inside the aligner (its partial-word registers on gated branches clocked ahead of the state registers, whose tree root runs through the tree builder's delay buffers), which also cost 6,984 hold buffers on scan inputs. It must be mended at the tree stage before the ECO rounds can close the block, and `make signoff` must then run again on this revision.
+- The present RTL revision is laid out only through the detailed route (`runs/25_rtl_revision.rst`). Its extraction there reads setup -0.863 ns (total -935 ns) and hold -0.290 ns, against -0.434 ns and -0.177 ns for the revision before. The cause is a clock skew of up to 2.9 ns inside the aligner after the tree stage (its partial-word registers clocked at 5.28 ns on average, some state registers at 7.2 ns), which also cost 6,984 hold buffers on scan inputs. It must be mended at the tree stage before the ECO rounds can close the block, and `make signoff` must then run again on this revision.
 - A core reset that falls within the setup or hold window of a `core_clk` edge at which an output FIFO word is written can corrupt that word, because the lane's registers reset at once while the storage has no reset. The bench and the defect cases apply the reset between edges, and `signoff` does not judge reset-domain crossings.
 - Once a disabled flow is blanked from the disable on, no port-level test tells apart the output FIFO's second guard against UNDERRUN of a disabled flow (a change that reaches the core while the flow is blanked is dropped). The unit bench `video_out_tb` checks it.
 - A flow whose first completion comes more than one period after the last reference pulse gives the DPLL a negative age, which the filter takes as a large 25-bit value, and later completions recover only slowly. The specification states the behaviour; the RTL is unchanged.
