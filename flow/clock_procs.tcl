@@ -577,6 +577,52 @@ proc balance_clock_branches {port tolerance limit} {
   puts "clock_tree: $port branches balanced with [expr {$clock_delays_added - $first}] delay buffers"
 }
 
+# Pad each leaf of a clock whose registers are clocked more than window ahead of the mean of all its registers
+# A round pads 80% of each gap at 0.09 ns a buffer, and a second round pads what is left.
+proc pad_early_leaves {port window} {
+  global clock_delays_added
+  if {![info exists clock_delays_added]} {
+    set clock_delays_added 0
+  }
+  set first $clock_delays_added
+  set step 0.09
+  for {set round 1} {$round <= 2} {incr round} {
+    set sinks [lindex [branch_walk [[[ord::get_db_block] findBTerm $port] getNet] -1.0] 0]
+    set mean [mean_arrival $sinks]
+    set floor [expr {$mean - $window}]
+    set leaves [dict create]
+    foreach iterm $sinks {
+      dict lappend leaves [[$iterm getNet] getName] $iterm
+    }
+    set plan {}
+    dict for {net_name loads} $leaves {
+      set leaf_mean [mean_arrival $loads]
+      if {$leaf_mean eq {} || $leaf_mean >= $floor - 0.5 * $step} {
+        continue
+      }
+      lappend plan [list $net_name $loads [expr {max(1, int(round(0.8 * ($floor - $leaf_mean) / $step)))}]]
+    }
+
+    # Insert after every leaf is measured, so that the timer updates once
+    set padded 0
+    set buffers 0
+    foreach entry $plan {
+      lassign $entry net_name loads count
+      insert_clock_delay [[ord::get_db_block] findNet $net_name] $loads $count
+      incr padded
+      incr buffers $count
+    }
+    puts [format "clock_tree: %s round %d, register mean %.3f ns, %d of %d leaves under %.3f ns padded with %d buffers" \
+      $port $round $mean $padded [dict size $leaves] $floor $buffers]
+    if {$padded == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "clock_tree: early $port leaves padded with [expr {$clock_delays_added - $first}] delay buffers"
+}
+
 # Return, for each clock, {arrival register clock_iterm} of the registers on port paths in the functional mode
 proc port_register_arrivals {} {
   set controls [get_ports {test_mode scan_en bist_mode}]

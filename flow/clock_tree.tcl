@@ -84,9 +84,11 @@ set detached [detach_sram_clocks]
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold at most eight sinks. With 800 um
 # between buffers the small trees kept no buffer between root and leaves, and branch buffers drove flip-flops
 # hundreds of microns away with slow edges, so buffers stand at most 200 um apart.
+# The shared storage clock spans the die with sparse sinks, and a single level of leaf clusters hung them up to
+# 800 um from the tree's last branch points, so the leaves are clustered in three levels.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -sink_clustering_levels 3 \
   -distance_between_buffers 200 -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -113,6 +115,11 @@ pad_early_port_regions 0.3
 detailed_placement
 estimate_parasitics -placement
 report_port_registers "clock_tree: balanced"
+
+# Pad the early leaves of core_clk
+# Branch means hide the spread inside each gated tree. Registers of the flow trees were clocked from 4.8 ns and
+# those of the shared storage tree up to 7.3 ns, and paths between them missed setup by the difference.
+pad_early_leaves core_clk 0.3
 
 # Hang the SRAM clocks on the tree about 0.5 ns ahead of their input registers
 # The SRAM inputs need up to 1.05 ns of hold at the slow corner (Design review, finding R11), and the lead takes
