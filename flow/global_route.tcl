@@ -9,6 +9,18 @@ set_propagated_clock [all_clocks]
 source flow/bands.tcl
 source flow/clock_procs.tcl
 
+# Take the tree builder's non-default rules off the clock nets
+# With the rules kept, the incremental route after repair stopped with GRT-0183 (heap underflow during 3D maze
+# routing) on the vid_clk port net, whose pin lies 7 um below its root buffer.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global_route: non-default rules taken off $ndr_nets clock nets"
+
 # Route Metal2 to TopMetal1, holding back capacity where the cells' pins crowd the lower layers
 # Metal2 carries the cells' pin access, so it keeps the most margin, and Metal3 the next.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
