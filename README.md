@@ -37,7 +37,7 @@ Figures marked "clean run" come from the whole run from a clean checkout with th
 | Final netlist against synthesis | proved equal | proved (equiv, 6 of 6) | release run |
 | Memory BIST on the final netlist | passes | passes, with the two armed coupling faults (gatesim, `+test=bist`) | release run |
 | Line and branch coverage | 90% each | 96.9% lines, 94.5% branches, by the main bench alone | release run |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 25 of 30 (83.3%) over all modules, 19 of 20 (95%) in control, by the main bench alone; 26 of 30 in three of 18 runs since 22 December; open under the `tool:` row `fsync:mutants:all` of `signoff/pending` (Open items) | clean run, and the mutants runs of 23 December |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 25 of 30 (83.3%) over all modules, 19 of 20 (95%) in control, by the main bench alone; 26 of 30 in three of 18 runs since 22 December, 25 of 30 again in `make test-mutants` at 1e3ea95 (24 December); open under the `tool:` row `fsync:mutants:all` of `signoff/pending` (Open items) | clean run, and the mutants runs of 23 December |
 | First write beat after grant | within 5 core cycles | passes | `scripts/w_latency.sh` in the release run |
 | Scan shift through all eight chains | every chain returns its pattern | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` in the release run |
 | Control outputs after reset, four-state | none unknown | none unknown on the final netlist | `scripts/reset_xcheck.sh` in the release run |
