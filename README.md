@@ -4,7 +4,7 @@ CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-S
 
 ![Routed block](runs/routed_clean_run.png)
 
-**Present RTL revision, not yet laid out to the end.** Eight defects of frame synchronization, the video outputs and the reset paths are mended in one RTL revision (design review, "Defects of frame synchronization, video outputs and reset paths"), each with a test of the top-level bench that fails on the revision before it. The revision grows the logic from 83,680 to 88,161 cells at synthesis, 3,700 of them in the frame pointer manager (a completion stamp per buffer). Its layout runs from synthesis in `make signoff FSYNC_THREADS=10 JOBS=8` in a fresh clone (`runs/25_rtl_revision.rst`), which had not finished when this was written. **Every layout and sign-off figure below, the picture included, comes from the previous RTL revision** (the clean run of f4049f6) and is not a result of the present RTL; the bench, coverage and mutant figures of the present RTL are in `runs/25_rtl_revision.rst`.
+**Present RTL revision, not yet laid out to the end.** Eight defects of frame synchronization, the video outputs and the reset paths are mended in one RTL revision (design review, "Defects of frame synchronization, video outputs and reset paths"), each with a test of the top-level bench that fails on the revision before it. The revision grows the logic from 83,680 to 88,161 cells at synthesis, 3,700 of them in the frame pointer manager (a completion stamp per buffer). Its first layout missed setup by 0.863 ns on the extraction of the detailed route, because the shared storage clock tree clocked its latest flip-flops 2.5 ns after the earliest ones of the flow trees (`runs/25_rtl_revision.rst`). The tree stage now clusters leaves in three levels and pads early `core_clk` leaves (`runs/26_leaf_padding.rst`). With that change the extraction of the detailed route reads setup -0.182 ns (total -2.04 ns) and hold -0.301 ns, and the ECO rounds bring setup to -0.134 ns on the second round's route. `make signoff FSYNC_THREADS=10 JOBS=8` of 80da037 was still in its ECO stages when this was written. **Every layout and sign-off figure below, the picture included, comes from the previous RTL revision** (the clean run of f4049f6) and is not a result of the present RTL; the bench, coverage and mutant figures of the present RTL are in `runs/25_rtl_revision.rst`.
 
 **Whole run from a clean checkout with the fix steps** (`runs/24_clean_run.rst`): `make signoff FSYNC_THREADS=10 JOBS=8` in a fresh clone with an empty build folder, started at f9c6fe1 on 23 December and moved forward to f4049f6 (two fix-step script changes after a crash of OpenROAD in the first fix step; the other commits change no stage input), read `SIGNOFF OPEN fsync (not signed off): 27 passed; open: mutants` with `own_checks: PASS`. Setup and hold are met in every mode and at every corner (setup +0.0249 ns at slow, hold +0.075 ns at fast), and every check but the mutant bar passed. The mutant bar stands open under a `tool:` row (Open items). The block is therefore **not signed off**: only SIGNOFF PASS is.
 
@@ -92,7 +92,7 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 
 ## Open items
 
-- The present RTL revision is laid out only through the detailed route (`runs/25_rtl_revision.rst`). Its extraction there reads setup -0.863 ns (total -935 ns) and hold -0.290 ns, against -0.434 ns and -0.177 ns for the revision before. The cause is a clock skew of up to 2.9 ns inside the aligner after the tree stage (its partial-word registers clocked at 5.28 ns on average, some state registers at 7.2 ns), which also cost 6,984 hold buffers on scan inputs. It must be mended at the tree stage before the ECO rounds can close the block, and `make signoff` must then run again on this revision.
+- The present RTL revision has no finished layout and no `signoff` run yet (`runs/26_leaf_padding.rst`). Its first layout missed setup by 0.863 ns on a clock skew of up to 2.5 ns between the shared storage tree and the flow trees; with the tree stage of 1e3ea95 the detailed route's extraction reads setup -0.182 ns and hold -0.301 ns, and the ECO rounds were running.
 - A core reset that falls within the setup or hold window of a `core_clk` edge at which an output FIFO word is written can corrupt that word, because the lane's registers reset at once while the storage has no reset. The bench and the defect cases apply the reset between edges, and `signoff` does not judge reset-domain crossings.
 - Once a disabled flow is blanked from the disable on, no port-level test tells apart the output FIFO's second guard against UNDERRUN of a disabled flow (a change that reaches the core while the flow is blanked is dropped). The unit bench `video_out_tb` checks it.
 - A flow whose first completion comes more than one period after the last reference pulse gives the DPLL a negative age, which the filter takes as a large 25-bit value, and later completions recover only slowly. The specification states the behaviour; the RTL is unchanged.
