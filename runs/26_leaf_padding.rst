@@ -148,7 +148,47 @@ Global route lines::
     global_route: repaired hold worst slack -0.166 ns
     global_route: core_clk port registers 651, mean 5.980 ns, from 5.600 to 6.406, worst 0.426 ns at u_scheduler.u_write_buffer.mem_wdata[15]$_DFFE_PN0P_, 0 over 0.5 ns
 
+ECO stages
+----------
+
+Each ECO stage extracts the route of the stage before, repairs on that extraction, and routes again only the nets that it changed. Figures are the stages' own readings (slow corner, the stage's extraction, sign-off's margins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Extraction of the route before: setup, total, hold (ns)
+     - After its repair, before its route (ns)
+     - Seconds
+   * - ``12_eco1``
+     - -0.182, -2.04, -0.301
+     - +0.036, 0, +0.050
+     - 1,169
+   * - ``12_eco2``
+     - -0.106, -0.51, +0.003
+     - +0.003, 0, +0.080
+     - 2,575 (two antenna rounds, each a new detailed route)
+   * - ``12_eco``
+     - -0.134, -0.24, +0.039
+     - +0.022, 0, +0.080
+     - 2,555 (two antenna rounds)
+   * - ``12_eco_last``
+     - -0.091, -0.12, +0.075
+     - -0.161, -0.33, +0.080 (on estimated wires of the nets it changed)
+     - 2,625
+   * - ``12_eco_fix``
+     - -0.105, -0.16, +0.051
+     - -0.118, -0.20, +0.080 (on estimates)
+     - 2,517 (one antenna round)
+
+The first fix step's own route read setup -0.170 ns (total -0.41 ns) and hold +0.033 ns. Each of the three ECO rounds closed setup on its repair's figures and lost 0.11 to 0.14 ns again in its route. From the last step on, the repairs did not reach positive slack: the last step read -0.161 ns on its estimates and -0.105 ns on its route, and the first fix step -0.118 ns and -0.170 ns. The failing paths of these stages were not read. A separate timing session on ``12_eco_last.odb`` with its slow extraction and the tree SDC read -0.336 ns, mostly on ``mem_wready`` into ``u_scheduler.u_write_buffer`` (132 endpoints). That differs from the stage's -0.105 ns and was not traced, so it is not used here.
+
+Picture
+-------
+
+``runs/routed_leaf_padding.png`` is the first fix step's routed database (``12_eco_fix.odb``) of this run, drawn by ``flow/picture.tcl``.
+
 Status
 ------
 
-The first ECO round (``12_eco1``) was running when this record was last written. Its first repair on the extraction of the detailed route ended at setup +0.036 ns and hold +0.050 ns on that extraction, before its route. No stage after it and no ``signoff`` check has run on this layout.
+``12_eco_fix2`` was running at 02:13 on 25 December, when this record was last written. The remaining stages (``12_eco_fix2``, ``12_eco_fix3``, ``final``, the GDS) and the ``signoff`` run would have ended after the session's time, so the run was stopped. No ``signoff`` check has run on this layout. The present RTL is therefore **not signed off**, and the detailed route of this run stands at setup -0.170 ns on the first fix step's own extraction.

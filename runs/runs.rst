@@ -314,3 +314,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 88,161
      - 2,880.96 x 2,060.10
      - RTL revision for frame synchronization, video outputs and reset paths
+   * - 21:38 24 Dec, tree stage change (stopped in ``12_eco_fix2``)
+     - 1e3ea95 from ``9_cts``, 80da037 from ``10_grt``
+     - first fix step
+     - -0.170 (extraction of the first fix step's route; -0.182 on the detailed route's)
+     - -0.41
+     - +0.033
+     - 0 (global route)
+     - 0 router violations
+     - 88,161
+     - 2,880.96 x 2,060.10
+     - Tree stage for the RTL revision: three levels of leaf clusters and padded early leaves

@@ -4,7 +4,7 @@ CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-S
 
 ![Routed block](runs/routed_clean_run.png)
 
-**Present RTL revision, not yet laid out to the end.** Eight defects of frame synchronization, the video outputs and the reset paths are mended in one RTL revision (design review, "Defects of frame synchronization, video outputs and reset paths"), each with a test of the top-level bench that fails on the revision before it. The revision grows the logic from 83,680 to 88,161 cells at synthesis, 3,700 of them in the frame pointer manager (a completion stamp per buffer). Its first layout missed setup by 0.863 ns on the extraction of the detailed route, because the shared storage clock tree clocked its latest flip-flops 2.5 ns after the earliest ones of the flow trees (`runs/25_rtl_revision.rst`). The tree stage now clusters leaves in three levels and pads early `core_clk` leaves (`runs/26_leaf_padding.rst`). With that change the extraction of the detailed route reads setup -0.182 ns (total -2.04 ns) and hold -0.301 ns, and the ECO rounds bring setup to -0.134 ns on the second round's route. `make signoff FSYNC_THREADS=10 JOBS=8` of 80da037 was still in its ECO stages when this was written. **Every layout and sign-off figure below, the picture included, comes from the previous RTL revision** (the clean run of f4049f6) and is not a result of the present RTL; the bench, coverage and mutant figures of the present RTL are in `runs/25_rtl_revision.rst`.
+**Present RTL revision, not yet laid out to the end.** Eight defects of frame synchronization, the video outputs and the reset paths are mended in one RTL revision (design review, "Defects of frame synchronization, video outputs and reset paths"), each with a test of the top-level bench that fails on the revision before it. The revision grows the logic from 83,680 to 88,161 cells at synthesis, 3,700 of them in the frame pointer manager (a completion stamp per buffer). Its first layout missed setup by 0.863 ns on the extraction of the detailed route, because the shared storage clock tree clocked its latest flip-flops 2.5 ns after the earliest ones of the flow trees (`runs/25_rtl_revision.rst`). The tree stage now clusters leaves in three levels and pads early `core_clk` leaves (`runs/26_leaf_padding.rst`). With that change the extraction of the detailed route reads setup -0.182 ns (total -2.04 ns) and hold -0.301 ns, against -0.863 ns before. The ECO stages then held setup between -0.09 and -0.17 ns on their routes and did not close it: `make signoff FSYNC_THREADS=10 JOBS=8` of 80da037 was stopped in the second fix step, with setup -0.170 ns and hold +0.033 ns on the first fix step's route, and no `signoff` check has run on the present RTL's layout. **Every layout and sign-off figure below, the picture included, comes from the previous RTL revision** (the clean run of f4049f6) and is not a result of the present RTL; the bench, coverage and mutant figures of the present RTL are in `runs/25_rtl_revision.rst`.
 
 **Whole run from a clean checkout with the fix steps** (`runs/24_clean_run.rst`): `make signoff FSYNC_THREADS=10 JOBS=8` in a fresh clone with an empty build folder, started at f9c6fe1 on 23 December and moved forward to f4049f6 (two fix-step script changes after a crash of OpenROAD in the first fix step; the other commits change no stage input), read `SIGNOFF OPEN fsync (not signed off): 27 passed; open: mutants` with `own_checks: PASS`. Setup and hold are met in every mode and at every corner (setup +0.0249 ns at slow, hold +0.075 ns at fast), and every check but the mutant bar passed. The mutant bar stands open under a `tool:` row (Open items). The block is therefore **not signed off**: only SIGNOFF PASS is.
 
@@ -92,7 +92,8 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 
 ## Open items
 
-- The present RTL revision has no finished layout and no `signoff` run yet (`runs/26_leaf_padding.rst`). Its first layout missed setup by 0.863 ns on a clock skew of up to 2.5 ns between the shared storage tree and the flow trees; with the tree stage of 1e3ea95 the detailed route's extraction reads setup -0.182 ns and hold -0.301 ns, and the ECO rounds were running.
+- The present RTL revision has no finished layout and no `signoff` run (`runs/26_leaf_padding.rst`), so it is not signed off. With the tree stage of 1e3ea95 the detailed route's extraction reads setup -0.182 ns and hold -0.301 ns; the three ECO rounds closed setup on their repairs' figures and lost 0.11 to 0.14 ns in each route, and the last step and first fix step ended at -0.105 and -0.170 ns. The failing paths of those stages were not read. A whole run takes longer than a session: the run stopped in `12_eco_fix2` after 4 h 35 min from the tree stage, with four antenna rounds of about 11 minutes each.
+- `flow/clock_tree.tcl` says that the tree builder hung shared storage leaves "up to 800 um" from their branch points; the trial measured up to 886 um. The comment is an input of the tree stage, so it was left as run.
 - A core reset that falls within the setup or hold window of a `core_clk` edge at which an output FIFO word is written can corrupt that word, because the lane's registers reset at once while the storage has no reset. The bench and the defect cases apply the reset between edges, and `signoff` does not judge reset-domain crossings.
 - Once a disabled flow is blanked from the disable on, no port-level test tells apart the output FIFO's second guard against UNDERRUN of a disabled flow (a change that reaches the core while the flow is blanked is dropped). The unit bench `video_out_tb` checks it.
 - A flow whose first completion comes more than one period after the last reference pulse gives the DPLL a negative age, which the filter takes as a large 25-bit value, and later completions recover only slowly. The specification states the behaviour; the RTL is unchanged.
