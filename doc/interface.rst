@@ -470,7 +470,7 @@ Write and read bursts of one flow use that flow's ID, so the memory returns thei
 
 A write response other than OKAY marks its frame bad, so that frame is never output, and counts in ``AXI_ERRORS`` and the flow's ``FRAME_ERRORS``. Read data with a response other than OKAY is still output, and its burst counts once in ``AXI_ERRORS`` however many of its beats carry such a response.
 
-At full load each flow needs one write and one read burst every 247 ``core_clk`` cycles, about half of the port's capacity. The memory may stall any channel at any time. At full load the block loses nothing as long as no stall lasts more than 200 ``core_clk`` cycles and the stalls leave this bandwidth on average. A longer stall can fill the ingress FIFO, and the frames that then find it full are dropped and counted in ``OVERFLOW_DROPS``.
+At full load each flow needs one write and one read burst every 247 ``core_clk`` cycles, about half of the port's capacity. The memory may stall any channel at any time. At full load the block loses nothing as long as no stall lasts more than 200 ``core_clk`` cycles, at least 550 cycles pass from the end of one stall to the start of the next, and the stalls leave this bandwidth on average. A longer stall, or one that comes sooner, can fill the ingress FIFO, and the frames that then find it full are dropped and counted in ``OVERFLOW_DROPS``.
 
 Video outputs
 -------------
@@ -492,7 +492,7 @@ Resets of one domain
      - ``rx_axis_tready`` and ``cfg_axis_tvalid`` are low. The core side finishes the frame it has started to parse, then empties the ingress FIFO. An answer being sent is abandoned, and a configuration packet being executed completes without an answer.
      - Both FIFOs reopen after the flush handshake. The first beat can be accepted on edge 10 (edge 11 when ``core_rst_n`` is released with it), and the first frame accepted is the one whose first beat arrives when ``rx_axis_tready`` first rises. Configuration packets that reach the block after that are answered. When the reset meets a configuration packet being executed, the answer FIFO reopens only within 10 ``core_clk`` cycles after that packet has executed (up to 151 cycles), which can be after ``rx_axis_tready`` rises, and a configuration packet that reaches the block before then is dropped and counted in ``CONFIG_DROPS``.
    * - ``core_rst_n``
-     - ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. ``rx_axis_tready`` changes only on ``net_clk`` edges. It can still accept beats on edges 1 and 2 after the pin falls and is low from edge 3. A frame with a beat accepted on edge 1 or 2 is discarded, even one that starts there. Every register returns to its reset value, so all flows are disabled. From ``vid_clk`` edge 3 after ``core_rst_n`` falls the outputs are black, and until then each shows at most the next pixels of its frame. The syncs and data enable run on with the settings that the raster took at the last reference pulse. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
+     - ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are low. ``rx_axis_tready`` changes only on ``net_clk`` edges. It can still accept beats on edges 1 and 2 after the pin falls and is low from edge 3. A frame with a beat accepted on edge 1 or 2 is discarded, even one that starts there. Every register returns to its reset value, so all flows are disabled. The value that leaves each output on ``vid_clk`` edge 3 after ``core_rst_n`` falls is black, and the values that leave on edges 1 and 2 are at most the next pixels of its frame. Black is therefore first sampled on edge 4. The syncs and data enable run on with the settings that the raster took at the last reference pulse. An answer already started on ``cfg_axis`` is completed through its ``tlast``, and until it has been, the answer FIFO stays closed and configuration packets are dropped and counted. The rest of a frame that the reset cut on ``rx_axis`` is discarded up to its ``tlast``.
      - The memory controller's AXI4 port must have been reset with ``core_rst_n``, because AXI4 resets both ends of an interface together. The memory port may issue its first transfer in the first cycle after the synchronized reset ends. On ``rx_axis`` the first beat can be accepted again on edge 7 or 8 after the pin rises when the reset was held for four ``net_clk`` cycles or more, and on edge 8 or 9 after a pulse of one ``core_clk`` cycle. The first ``ref_frame_pulse`` that the block takes is one sampled on ``core_clk`` edge 3, so a pulse on edge 1 or 2 is lost. That pulse gives the raster the reset values of the raster registers. A pulse taken in the last four ``core_clk`` cycles before ``core_rst_n`` falls either restarts the raster with the settings of that pulse or is lost, and the raster runs on.
    * - ``vid_rst_n``
      - The outputs are black and the syncs are low. Each output FIFO is flushed.
@@ -500,7 +500,7 @@ Resets of one domain
 
 Edges on ``rx_axis`` are the rising edges of ``net_clk`` counted from the rise of the reset pin, or from its fall where the table says so, so edge 1 is the first rising edge after the pin changes. Edges of ``core_clk`` are counted in the same way, and edges of ``vid_clk`` after ``core_rst_n`` falls are counted from the fall. A beat is accepted on edge n when ``rx_axis_tvalid`` and ``rx_axis_tready`` are both high at that edge, so on the first edge that can accept a beat, ``rx_axis_tready`` has risen after edge n - 1. The counts hold at the nominal clock periods (7.5 ns and 12.8 ns) with the other domain out of reset and idle. They assume that the pin changes outside the recovery window of edge 1 and that every synchronizer takes its input on the first edge that samples it. A synchronizer that resolves late adds one edge.
 
-The counts after ``net_rst_n`` are exact at every phase of the clocks, and so is edge 3 after ``core_rst_n`` falls. After ``core_rst_n`` alone the count to the first beat depends on where the release falls between the edges of the two clocks, and both values of each range occur. A ``core_rst_n`` pulse shorter than four ``net_clk`` cycles gives edge 7, 8 or 9. If it is shorter than two ``net_clk`` cycles, edges 1 and 2 after its fall can come after its rise, and frames with beats accepted on them are still discarded.
+The counts after ``net_rst_n`` are exact at every phase of the clocks, and so are the counts to edge 3 on ``rx_axis`` and on the video outputs after ``core_rst_n`` falls. After ``core_rst_n`` alone the count to the first beat depends on where the release falls between the edges of the two clocks, and both values of each range occur. A ``core_rst_n`` pulse shorter than four ``net_clk`` cycles gives edge 7, 8 or 9. If it is shorter than two ``net_clk`` cycles, edges 1 and 2 after its fall can come after its rise, and frames with beats accepted on them are still discarded.
 
 The exact cycle counts of the other ports, from the end of each reset to the first accepted transfer, are given in the CLADDING-FSYNC specification, under Resets in Configuration, Reset in Burst scheduler and AXI4 master, and Resets of one domain in Video output.
 

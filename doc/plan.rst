@@ -235,7 +235,9 @@ Staging and read-ahead size
 
 Each flow owns 32 words of staging, four bursts. A burst that is ready can therefore wait three burst times (741 cycles) before the aligner needs its slot again, as long as the flow's data arrives evenly. The 16-way grant is round robin and each burst occupies the staging port for eight cycles, so the worst wait for a write grant is 15 grants, well inside that margin. Read-ahead also holds four bursts per flow, 736 cycles of a lane's active video.
 
-Data arrives in packets, though, so the ingress FIFO sets the longest memory stall. A packet of 1,200 payload bytes is larger than a flow's 1,024 bytes of staging, so while the memory stalls the writes, the parser can stop behind the first packet of any flow, at worst in the first cycle of the stall. From then on the ingress FIFO takes the stream alone. At full load it holds about one packet (80 words) when the stall starts, and back-to-back frames fill the other 176 words at one word per ``net_clk`` cycle, in 2.25 us or 300 core cycles. When the stall ends, the blocked flow's oldest burst waits for the burst in progress and for at most seven bursts of other flows, and each takes 10 cycles to read from staging (four beats in five cycles, see W buffer and credits). Its slot is therefore free within 90 cycles, and the parser's next read reaches the ingress room check about 10 cycles later. A stall of up to 200 core cycles (1.5 us) thus loses nothing at full load, provided the stalls leave the average bandwidth. A lane empties little more than one burst of read-ahead in that time.
+Data arrives in packets, though, so the ingress FIFO sets the longest memory stall. A packet of 1,200 payload bytes is larger than a flow's 1,024 bytes of staging, so while the memory stalls the writes, the parser can stop behind the first packet of any flow, at worst in the first cycle of the stall. From then on the ingress FIFO takes the stream alone. At full load it holds about one packet (80 words) when the stall starts, once it has drained after the stall before, and back-to-back frames fill the other 176 words at one word per ``net_clk`` cycle, in 2.25 us or 300 core cycles. When the stall ends, the blocked flow's oldest burst waits for the burst in progress and for at most seven bursts of other flows, and each takes 10 cycles to read from staging (four beats in five cycles, see W buffer and credits). Its slot is therefore free within 90 cycles, and the parser's next read reaches the ingress room check about 10 cycles later. A stall of up to 200 core cycles (1.5 us) thus loses nothing at full load, provided the stalls leave the average bandwidth. A lane empties little more than one burst of read-ahead in that time.
+
+The next stall must find the FIFO drained again, and it drains only at the parser's surplus over the line rate. The parser takes a packet of 81 words in at most 84.6 cycles (see Throughput under Header parser and flow match), which is 0.957 words per cycle, while the line brings 7.5 / 12.8 = 0.586 words per cycle. That leaves 0.371 words per cycle. The 200 cycles of a stall and the 90 cycles before the parser reads again add 290 x 0.586 = 170 words, and the parser needs 170 / 0.371 = 458 cycles to remove them. The FIFO is therefore back to one packet 548 cycles after a stall ends, and at least 550 core cycles (4.1 us) must pass between the end of one stall of 200 cycles and the start of the next. The 10 cycles of the room check's crossing are already in the 300-cycle budget above and are not counted again.
 
 Grant to first write beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -193,7 +193,7 @@ The bench prints each case as it starts and ends with ``PASS video_out_tb`` or t
    * - Video reset alone in mid-line (frame 5), 25 video cycles
      - data black and syncs low during the reset, one refill pulse on every flow, frame 6 correct on every flow
    * - Core reset alone in mid-line (frame 7), with a pixel offered from the first cycle after it
-     - the frame's next pixels on the first two video edges after the reset asserts, black from the third, ``pix_ready`` low until the write side opens, frame 8 correct
+     - the frame's next pixels leaving on the first two video edges after the reset asserts and black leaving from the third, ``pix_ready`` low until the write side opens, frame 8 correct
    * - Flow 6 disabled in mid-frame
      - black within four video cycles, its video gate closed
    * - Video reset while flow 6 is disabled and its core gate closed
