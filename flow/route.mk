@@ -11,7 +11,7 @@ $(eval $(call stage,12_eco2,$(FSYNC_BUILD)/12_eco1.odb $(FSYNC_BUILD)/sdc/tree.s
 $(eval $(call stage,12_eco,$(FSYNC_BUILD)/12_eco2.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_third,flow/eco.tcl flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl scripts/def_misread.py))
 $(eval $(call stage,12_eco_last,$(FSYNC_BUILD)/12_eco.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_last,flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl scripts/def_misread.py))
 $(eval $(call stage,12_eco_fix,$(FSYNC_BUILD)/12_eco_last.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_fix,flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl flow/eco_estimate.tcl scripts/def_misread.py))
-$(eval $(call stage,12_eco_fix2,$(FSYNC_BUILD)/12_eco_fix.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_fix2,flow/eco_fix.tcl flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl flow/eco_estimate.tcl scripts/def_misread.py))
+$(eval $(call stage,12_eco_fix2,$(FSYNC_BUILD)/12_eco_fix.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_fix2,flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl flow/eco_estimate.tcl scripts/def_misread.py))
 $(eval $(call stage,12_eco_fix3,$(FSYNC_BUILD)/12_eco_fix2.odb $(FSYNC_BUILD)/sdc/tree.sdc,eco_fix3,flow/load.tcl flow/extract.tcl flow/clock_procs.tcl flow/eco_procs.tcl flow/eco_estimate.tcl scripts/def_misread.py))
 $(eval $(call stage,final,$(FSYNC_BUILD)/12_eco_fix3.odb,final,flow/load.tcl))
 
