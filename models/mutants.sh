@@ -25,7 +25,7 @@ check() {
   if timeout 600 $BUILD/$name > $BUILD/$name.log 2>&1; then
     echo "== $name: passed, but must fail"
     status=1
-  elif grep -q "$expect" $BUILD/$name.log; then
+  elif grep -Eq "$expect" $BUILD/$name.log; then
     echo "== $name: fails as it must ($expect)"
   else
     echo "== $name: fails, but not with '$expect'"
@@ -42,8 +42,11 @@ check frame_buffers "WINDOW: 2;" "WINDOW: 1;" "steady sender drops or repeats tw
 
 # Pointer pipeline
 check pointer_pipeline "STALL: true" "STALL: false" "the decision mixes the orders"
-check pointer_pipeline "START_GUARD: true" "START_GUARD: false" "the scheduler reads only the shown frame"
+# The threads decide which of the two properties fails first
+check pointer_pipeline "START_GUARD: true" "START_GUARD: false" "the scheduler reads only the shown frame|writer takes the buffer being read"
 check pointer_pipeline "PUSH_BUSY: true" "PUSH_BUSY: false" "stale write work at enable"
 check pointer_pipeline "OVERWRITE_COUNT: true" "OVERWRITE_COUNT: false" "the decision finds no frame of its rank"
+# An overwrite count that stops at 1 shows only with two overwrites between Fetch and Apply
+check pointer_pipeline "old_pointers\[g\].overwrites < 3" "old_pointers[g].overwrites < 1" "the decision finds no frame of its rank"
 
 exit $status

@@ -17,6 +17,7 @@ type
   buffer_t: 0..2;
   index_t: 0..3;
   queue_t: 0..QUEUE_DEPTH-1;
+  stage_id: 1..3;
   response_t: 0..RESPONSE_DEPTH-1;
   state_t: enum { FREE, WRITING, READY, SHOWN };
   mode_t: enum { ACTIVE, DRAINING, IDLE };
@@ -98,9 +99,11 @@ var
   held_last: boolean;
   held_buffer: buffer_t;
 
-  -- flow sequencer of the pulse decision
+  -- flow sequencer of the pulse decision, with Age, Distance and Rule as stages 1 to 3
   fetch_valid: boolean;
   fetch_flow: flow_id;
+  stage_valid: array [stage_id] of boolean;
+  stage: array [stage_id] of decision_t;
   apply_valid: boolean;
   apply: decision_t;
 
@@ -322,6 +325,10 @@ startstate "reset"
   undefine held_buffer;
   fetch_valid := false;
   undefine fetch_flow;
+  for s: stage_id do
+    stage_valid[s] := false;
+    undefine stage[s];
+  endfor;
   apply_valid := false;
   undefine apply;
   undefine in_kind;
@@ -365,7 +372,7 @@ ruleset g: 0..FLOWS; r: 0..FLOWS; e: boolean; d: boolean; pulse: boolean; toggle
     & (r != FLOWS | !e)
     & (MIDDLE_ERRORS | !e | scheduler[r].responses[0].last)
     & (!d | scheduler[0].read_active)
-    & (!pulse | (!fetch_valid & !apply_valid))
+    & (!pulse | (!fetch_valid & !apply_valid & forall s: stage_id do !stage_valid[s] endforall))
     & (!toggle | pointers[0].mode != DRAINING)
   ==>
     in_grant := g;
@@ -379,7 +386,8 @@ ruleset g: 0..FLOWS; r: 0..FLOWS; e: boolean; d: boolean; pulse: boolean; toggle
 endruleset;
 
 -- Inputs of the decision rule at Fetch: the late count, the phase against G and G + W, and the
--- available frames, any number up to the waiting frames, since the other model checks the guard
+-- available frames, any number up to the waiting frames, since the other model checks the guard.
+-- The three commands of Rule are formed here from the same inputs and carried to Apply.
 
 ruleset late: late_t; flag: flag_t; m: count_t do
   rule "decision inputs"
@@ -504,7 +512,7 @@ begin
     undefine buffer_index;
   endif;
 
-  -- Pulse decision, second stage of the flow sequencer
+  -- Pulse decision at Apply
   stall := STALL & start & apply_valid & in_flow = apply.flow;
   if apply_valid & !stall then
     f := apply.flow;
@@ -730,11 +738,19 @@ begin
         undefine snapshot[apply.flow][b];
       endfor;
     endif;
-    apply_valid := fetch_valid;
+
+    -- Shift the stages, with empty ones left undefined
+    apply_valid := stage_valid[3];
+    apply := stage[3];
+    stage_valid[3] := stage_valid[2];
+    stage[3] := stage[2];
+    stage_valid[2] := stage_valid[1];
+    stage[2] := stage[1];
+    stage_valid[1] := fetch_valid;
     if fetch_valid then
       f := fetch_flow;
-      apply.flow := f;
-      apply.rank := in_ranks;
+      stage[1].flow := f;
+      stage[1].rank := in_ranks;
       for b: buffer_t do
         undefine snapshot[f][b];
         if old_pointers[f].state[b] = READY then
@@ -742,7 +758,7 @@ begin
         endif;
       endfor;
     else
-      undefine apply;
+      undefine stage[1];
     endif;
     if in_pulse then
       fetch_valid := true;
@@ -759,7 +775,8 @@ begin
   for g: flow_id do
     cleared := (old_pointers[g].mode = IDLE & pointers[g].mode = ACTIVE)
                | (old_pointers[g].mode = DRAINING & pointers[g].mode = IDLE);
-    in_flight := apply_valid & apply.flow = g;
+    in_flight := (apply_valid & apply.flow = g)
+                 | exists s: stage_id do stage_valid[s] & stage[s].flow = g endexists;
     if !in_flight then
       undefine pointers[g].overwrites;
     elsif cleared then

@@ -167,7 +167,7 @@ Without the first term of the last item, ``read_outstanding`` can be low in the 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The protocol was model-checked before the RTL was written. ``make model`` generates both models with rumur, compiles them with ``cc -O2 -mcx16``, runs them and fails if either finds an error. ``make model-mutants`` runs weakened copies, each of which must fail with the property named in ``models/mutants.sh``.
+The protocol was model-checked before the RTL was written. ``make model`` generates both models with rumur, compiles them with ``cc -O2 -mcx16``, runs them and fails if either finds an error. ``make model-mutants`` runs weakened copies, each of which must fail with a property that ``models/mutants.sh`` names for it.
 
 .. list-table::
    :header-rows: 1
@@ -181,14 +181,14 @@ The protocol was model-checked before the RTL was written. ``make model`` genera
      - Ownership (no write to the buffer being read, no frame taken with writes in flight), data (the frame taken is complete and newer than or equal to the last one), order (at most one frame passed per pulse), decisions from the first frame shown, before and after lock (a steady sender changes offset once at most, a slow one never drops, a fast one never repeats after a drop, the kinds alternate only after the phase moved by more than W - J), no overwrite or discard without faults, a new frame at least every second pulse, every drain finishes and a new frame is always reachable (liveness)
      - 3.5 million states, about 30 s
    * - ``models/pointer_pipeline.m``
-     - One flow, cycle by cycle: descriptor register, a descriptor queue of 2, response flags of 2, the flow buffer, the manager's allocation in the descriptor cycle, the registered B channel and the manager's write response register behind it, the flow sequencer with its Fetch, its Apply and its stall, the flow's count of overwrites since Fetch with the three commands, the read start and ``read_outstanding`` as required above, disable and enable.
+     - One flow, cycle by cycle: descriptor register, a descriptor queue of 2, response flags of 2, the flow buffer, the manager's allocation in the descriptor cycle, the registered B channel and the manager's write response register behind it, the flow sequencer with its five stages and its stall, the flow's count of overwrites since Fetch with the three commands, the read start and ``read_outstanding`` as required above, disable and enable.
      - A write response always finds the frame it belongs to, no burst is written to a buffer that is not Writing or that is being read, the reader never takes an incomplete frame, every frame start gets its buffer answer in time, the queue never overflows, the sequencer stalls at most one cycle, nothing is left outstanding when a flow is enabled again, the decision always finds the frame of its rank, and the frame that it takes is the one of the frame starts first or of the decision first, judged from the Waiting frames of the snapshot that no frame start has taken
-     - 17.3 million states, about 120 s
+     - 42.4 million states, about 240 s
 
 What each model leaves out:
 
 * ``frame_buffers.m`` takes the DPLL phase as the exact nominal completion age. Its senders complete frames at least six ticks apart, more than G, so the guard of each Waiting frame, which the model keeps, only ever holds back the newest one. Two or three frames within G are covered by the unit testbench. The filter's residual error is folded into the sender's wander, and its lock is an event of the model. Before lock it decides on the ticks since the newest completion, which lag the nominal age by up to the write response latency (the settings rule's B). With that lag a read lead of 6 ticks lets a fast sender overwrite a waiting frame before lock, so the model's read lead is 7. Time is in coarse ticks, so the ratio of the read lead to the period is far larger than at 720p. Middle bursts of a frame are left out, because only the first and the last response of a frame change its state. In the fault mode the sender keeps a steady period, because drift with faults exceeds five minutes and adds no new ownership case.
-* ``pointer_pipeline.m`` has one flow, because the manager keeps each flow's state apart and flows meet only at the one-per-cycle descriptor and response ports, which the model has. The queues are two deep instead of four and eight. The inputs of the decision rule (late, φ against G and G + W, and the available count up to k) are a free choice at Fetch, since ``frame_buffers.m`` checks the rule, so the model shows that any decision is applied safely and in one order. Age, Distance and Rule are left out, so Fetch and Apply are adjacent and at most one frame start falls between them. The case of two overwrites is covered by the unit testbench. Lane restarts and ``read_frame_valid`` are left to the first model. A write error comes only with a frame's last response, which frees the buffer at once. An error in an earlier response only sets the failed bit, which the first model covers, and allowing it in every response takes this model to 52 million states and well past five minutes.
+* ``pointer_pipeline.m`` has one flow, because the manager keeps each flow's state apart and flows meet only at the one-per-cycle descriptor and response ports, which the model has. The queues are two deep instead of four and eight. The inputs of the decision rule (late, φ against G and G + W, and the available count up to k) are a free choice at Fetch, since ``frame_buffers.m`` checks the rule, so the model shows that any decision is applied safely and in one order. Age, Distance and Rule only carry the three commands, which the model forms at Fetch from those inputs, so Apply comes four cycles after Fetch as in the RTL. The model's aligner starts frames of the flow no closer than every second cycle. Up to three frame starts therefore fall in the cycles from Fetch to Apply, the third in a stalled Apply cycle, and each of them can overwrite a Waiting frame. After three overwrites the count stands at 3 and Apply repeats. Lane restarts and ``read_frame_valid`` are left to the first model. A write error comes only with a frame's last response, which frees the buffer at once. An error in an earlier response only sets the failed bit, which the first model covers, and allowing it in every response takes this model to 52 million states and well past five minutes.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -97,7 +97,7 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 - A core reset that falls within the setup or hold window of a `core_clk` edge at which an output FIFO word is written can corrupt that word, because the lane's registers reset at once while the storage has no reset. The bench and the defect cases apply the reset between edges, and `signoff` does not judge reset-domain crossings.
 - Once a disabled flow is blanked from the disable on, no port-level test tells apart the output FIFO's second guard against UNDERRUN of a disabled flow (a change that reaches the core while the flow is blanked is dropped). The unit bench `video_out_tb` checks it.
 - A flow whose first completion comes more than one period after the last reference pulse gives the DPLL a negative age, which the filter takes as a large 25-bit value, and later completions recover only slowly. The specification states the behaviour; the RTL is unchanged.
-- The pipeline model of the frame pointer manager (`make model`) allows one overwrite between a decision's Fetch and Apply; two overwrites are checked only by the unit bench.
+- The pipeline model of the frame pointer manager (`make model`) lets the flow start frames no closer than every second cycle, as its own aligner does, so up to three frame starts fall between a decision's Fetch and Apply. That spacing is an assumption of the model and was not checked against the aligner's RTL.
 - The whole run from a clean checkout (`runs/24_clean_run.rst`) met setup and hold, but it is not an unbroken run of one commit: it started at f9c6fe1, its first fix step crashed OpenROAD (segmentation fault in the buffer removal move of `repair_timing`), and it went on at f4049f6 from that step, whose scripts now skip buffer removal. It was not run with `--release`. Its tree stage did not repeat the release run's database at the same thread count (the last detailed placement's HPWL differed by 2.6 um), so later runs are new samples of the flow, and setup at the slow corner has only 25 ps to spare.
 - `make signoff` from a clean checkout took 6 h 3 min at 10 threads (`runs/24_clean_run.rst`), over the 5 h target; the three fix steps took 1 h 8 min of it, and the second ECO round 56 min with four antenna checks. Each detailed route on the routed database takes 10 to 13 minutes however few nets it has, and each antenna round takes another; the fix steps' repairs also stop on RSZ-0074 at `net45662`, whose global route on the routed database misses pins, and end with what they have made.
 - Each fix step's route fell short of its repair's estimates (by 0.047 and 0.087 ns), and its new hold buffers cost setup elsewhere: fix step 1 left hold -0.005 ns, fix step 2 setup -0.045 ns. The sizing step closed the last endpoint with +0.0176 ns to spare. The ECO rounds (`flow/eco.tcl`) still time the nets that they add with no wire, as the last step did before 1437edc.
