@@ -325,3 +325,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 88,161
      - 2,880.96 x 2,060.10
      - Tree stage for the RTL revision: three levels of leaf clusters and padded early leaves
+   * - 04:42 25 Dec, second fix step delays early capture clocks; sizing step reads the extraction first
+     - 3785a94 to ``8_dpl``, 1e3ea95 ``9_cts``, 80da037 to ``12_eco_fix``, 5474755 ``12_eco_fix2``, 765541f after
+     - ``signoff``: ``SIGNOFF OPEN fsync (not signed off): 27 passed; open: mutants``
+     - +0.0023
+     - 0
+     - +0.074 (fast)
+     - 0 (global route)
+     - 0 markers, LVS 11 of 11
+     - 88,161
+     - 2,880.96 x 2,060.10
+     - Layout of the RTL revision closed: early capture clocks delayed in the second fix step

@@ -30,14 +30,18 @@ The flow continues from the placed database ``8_dpl.odb`` in five OpenROAD stage
      - ``flow/eco_last.tcl``
      - ``12_eco_last.odb``
      - on the extraction of the last round's route: clock nets with detoured wires routed again, leaves that capture setup misses clocked later, SRAM pins near their limits buffered, setup and hold repaired; only the changed nets routed again, antenna check and diodes, filler cells
-   * - ECO, fix steps
-     - ``flow/eco_fix.tcl``, ``flow/eco_fix2.tcl``
-     - ``12_eco_fix.odb``, ``12_eco_fix2.odb``
-     - each on the extraction of the route before it, in a session of its own: setup (margin 0.05 ns) and hold (margin 0.08 ns) repaired, the new and changed nets timed on estimated wire and the repair repeated on those estimates, then only the changed nets routed again, antenna check and diodes, filler cells; a step whose extraction already meets setup and hold passes its database on unchanged
+   * - ECO, first fix step
+     - ``flow/eco_fix.tcl``
+     - ``12_eco_fix.odb``
+     - on the extraction of the last step's route, in a session of its own: setup (margin 0.05 ns) and hold (margin 0.08 ns) repaired, the new and changed nets timed on estimated wire and the repair repeated on those estimates, then only the changed nets routed again, antenna check and diodes, filler cells
+   * - ECO, second fix step
+     - ``flow/eco_fix2.tcl``
+     - ``12_eco_fix2.odb``
+     - on the extraction of the first fix step's route: leaves that capture setup misses, and clock gates whose enable misses setup, clocked later by buffers ahead of their driver or ``CLK`` pin, within the launch and hold slack of the registers below; hold repaired (margin 0.08 ns), and cells resized where setup still misses; then only the changed nets routed again, antenna check and diodes, filler cells
    * - ECO, sizing step
      - ``flow/eco_fix3.tcl``
      - ``12_eco_fix3.odb``
-     - on the extraction of the second fix step's route: cells resized in place for setup (margin 0.05 ns), no new buffers and no hold repair, then only the nets on the resized cells' pins routed again, antenna check and diodes, filler cells
+     - on the extraction of the second fix step's route, read ahead of the constraints as sign-off reads it: drivers over their capacitance limit sized up to the next drive, and cells resized in place for setup (margin 0.05 ns) where setup misses, no new buffers and no hold repair; then only the nets on the resized cells' pins routed again, antenna check and diodes, filler cells; each fix step and the sizing step pass their database on unchanged where its extraction already meets their targets
    * - Final
      - ``flow/final.tcl``
      - ``final.odb``
