@@ -103,4 +103,5 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 - `scripts/power_ratio.sh` may count a flip-flop's clock pin twice where the kit's Liberty has an internal power group without a `when` condition; the figure with clock pins counted once is given beside it, and that reading rests on the Liberty alone (`runs/08_power_split.rst`).
 - The design has 2.8 times the planned cell count (88,152 logic cells at synthesis against about 31,000). The eight scan chains are unbalanced (3,213 flip-flops on each core chain against 323 on the net chain and 460 on the video chain).
 - The ECO scripts repeat code (`duplicates --change` on the commit that added the fix steps: seven places). `flow/eco_estimate.tcl` repeats procedures that `flow/eco_last.tcl` keeps its own copies of (net estimates, changed-net records, unwiring and routing); `flow/eco_fix.tcl`, `flow/eco_fix2.tcl` and `flow/eco_fix3.tcl` share their extraction, reading and misread-wire scan with each other, with the last step and with `flow/eco.tcl`. Moving that code into shared procedures changes every ECO stage's inputs, so make would run all of them again; it has not been done.
+- `flow/eco_fix.tcl` still says that `flow/eco_fix2.tcl` runs the same step again, and keeps the names (`fix_input`, `fix_output`, `fix_label`) that let it do so, although the second fix step is now a step of its own. The file is an input of the first fix step, so it was left as run.
 - `flow/clock_procs.tcl` still holds a procedure that moved late port registers to an earlier net and that no stage calls.
