@@ -98,6 +98,8 @@ The ``signoff`` run of that ``make signoff`` (06:04 to 07:00, with the hand-off 
 
 and ``own_checks: PASS`` (floorplan, scan shift, reset X-check, power ratio, W latency, hand-off views, IR map, tap currents). ``lock`` reads N/A in the clone, which has no locked limits beside it; ``signoff lock`` passes in the repository. The only open item is the mutant bar under its ``tool:`` row.
 
+``make drc-extra JOBS=8`` on the same layout (07:16 to 08:33) read ``PASS  drc  3 of 3 items passed, 4295 s``: 862 KLayout rules, 0 markers, and each of the six extra decks ``Number of DRC errors for maximum rule set: 0``. The SRAM macros are black boxes and density was not checked.
+
 .. list-table::
    :header-rows: 1
 

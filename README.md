@@ -22,7 +22,7 @@ Figures come from `make signoff` of the present layout (`runs/27_clock_gate_skew
 | Slew, capacitance and fanout limits | none over | none over (28 of 28 items; worst slew 0.537 ns against 0.595 ns, worst load 59.3 fF against 64 fF, both at SRAM pins) | present layout |
 | Router violations, global route overflow, routing rules | none | 0 router violations, 0 overflow at global routing, routing rules 6 of 6 | present layout |
 | Antennas | none | 0 nets | present layout |
-| DRC, LVS | clean | DRC 0 markers (590 rules, without the deck's extra rules), LVS 11 of 11. The extra rules (`make drc-extra`) were not run on this layout; they found 0 markers on a layout of the revision before (`runs/23_fix_steps.rst`) | present layout |
+| DRC, LVS | clean | DRC 0 markers (590 rules, without the deck's extra rules), LVS 11 of 11; with the extra rules (`make drc-extra`, 862 rules, 4,295 s) 0 markers, each of the six extra decks `Number of DRC errors for maximum rule set: 0`; SRAM macros black boxes, density not checked | present layout |
 | Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 1.091% (13.1 mV), VSS 1.087% (13.0 mV); maps `runs/ir_vdd_present_rtl.png`, `runs/ir_vss_present_rtl.png` | present layout |
 | Virus power | none stated | 251.1 mW: clock 114.2, sequential 77.7, SRAMs 40.0, combinational 19.2; an estimate, since the SRAM model is typical-only | present layout |
 | Idle standard-cell power | at most 15% of the workload's | 20.73 mW idle against 206.90 mW workload, 10.0% (9.7% with clock pins counted once) | `scripts/power_ratio.sh` in the present layout's run |
