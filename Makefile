@@ -7,13 +7,14 @@ JOBS ?= 8
 # limit in CPU seconds (README, Open items)
 MUTANT_JOBS ?= 4
 SIGNOFF := signoff
+PYTHON_EXE ?= python3
 CONFIG := signoff/fsync.toml
 OUT := build/signoff
 
 -include flow/flow.mk
 -include models/model.mk
 
-.PHONY: help test test-bench test-formal test-mutants test-layout lock bench function early floorplan-check signoff drc-extra model
+.PHONY: help test test-bench test-formal test-mutants test-antenna test-layout lock bench function early floorplan-check signoff drc-extra model
 
 help:
 	@echo "make test        CI: lock, design and bench, own mutant proofs, mutants, coverage, flow through global placement, early sign-off, floorplan check"
@@ -49,6 +50,7 @@ test: lock
 	$(MAKE) test-bench
 	$(MAKE) test-formal
 	$(MAKE) test-mutants
+	$(MAKE) test-antenna
 	$(MAKE) test-layout
 	@echo "make test: all steps passed"
 
@@ -61,6 +63,22 @@ test-formal:
 
 test-mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(MUTANT_JOBS) --only mutants,coverage --out $(OUT)/test_mutants
+
+# The strict antenna check on three probe layouts, each a long Metal2 wire on an inverter input: it must fail
+# without a diode and with a diode joined only through Metal3, and pass with the diode joined on Metal2
+test-antenna:
+	mkdir -p $(OUT)/antenna_probe
+	for probe in bare Metal3 Metal2; do \
+	  $(PYTHON_EXE) scripts/antenna_probe.py $$([ $$probe = bare ] || echo --diode $$probe) $(OUT)/antenna_probe/$$probe.gds || exit 1; \
+	  python3 scripts/antenna_strict.py $(OUT)/antenna_probe/$$probe.gds antenna_probe --out $(OUT)/antenna_probe/$$probe \
+	    > $(OUT)/antenna_probe/$$probe.log; status=$$?; cat $(OUT)/antenna_probe/$$probe.log; \
+	  if [ $$probe = Metal2 ]; then \
+	    [ $$status -eq 0 ] && grep -q "^antenna_strict: PASS" $(OUT)/antenna_probe/$$probe.log || exit 1; \
+	  else \
+	    [ $$status -eq 1 ] && grep -q "^antenna_strict: over, gate at .* on Metal2 " $(OUT)/antenna_probe/$$probe.log || exit 1; \
+	  fi; \
+	done
+	@echo "test-antenna: the probes without a diode and with a diode on Metal3 fail, the one with a diode on Metal2 passes"
 
 test-layout: early floorplan-check
 

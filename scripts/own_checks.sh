@@ -42,6 +42,7 @@ if [ "$part" != after ]; then
   run_check power_ratio scripts/power_ratio.sh "$build/final.v" "$build/final.odb" "$build/handoff/fsync_typ.spef"
   run_check w_latency scripts/w_latency.sh --build "$work/w_latency"
   run_check handoff sh scripts/check_handoff.sh "$build/handoff" fsync
+  run_check antenna_strict python3 scripts/antenna_strict.py "$build/final.gds" fsync --out "$work/antenna_strict"
 fi
 if [ "$part" = layout ]; then
   echo "own_checks: layout part done; the IR map and the verdict follow the signoff run"
@@ -49,7 +50,7 @@ if [ "$part" = layout ]; then
 fi
 run_check ir_map "${PYTHON_EXE:-python3}" scripts/ir_map.py "$signoff_run" "$build/final.odb" --out "$work/ir_map"
 run_check tap_currents python3 scripts/tap_currents.py "$signoff_run" --out "$work/tap_currents"
-for name in floorplan scan_shift reset_xcheck power_ratio w_latency handoff ir_map tap_currents; do
+for name in floorplan scan_shift reset_xcheck power_ratio w_latency handoff antenna_strict ir_map tap_currents; do
   if ! grep -q "^$name " "$summary"; then
     printf "%-14s %-4s %5d s  %s\n" "$name" FAIL 0 "no result in the summary" | tee -a "$summary"
   fi
