@@ -287,7 +287,8 @@ sta::delays_invalid
 pins_report "early leaves clocked later" $slew_limit $load_limit
 
 # Buffer each pin just outside the macro's 20 um halo
-# An output pin gets one buffer beside it for all its loads, and an input pin a buffer of its own beside it.
+# An output pin gets one buffer beside it for all its loads, diodes included, since each diode sits beside the
+# gate that it protects. An input pin gets a buffer of its own beside it.
 set added 0
 dict for {full entry} $pins {
   lassign $entry inst_name pin_name
@@ -302,7 +303,7 @@ dict for {full entry} $pins {
   if {[$iterm isOutputSignal]} {
     set loads {}
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      if {[$load isInputSignal]} {
         lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
       }
     }

@@ -55,6 +55,55 @@ report_clock_pins "global_route" 0.18
 report_port_registers "global_route"
 report_gate_enables
 
+# Put a diode beside each SRAM input and beside each gate that an SRAM output drives
+# The SRAM's view has no metal of its own, so repair_antennas cannot see the macro's wires, which take up to 41%
+# of the ratio, and the router can join an SRAM's pin or its driver only on a high layer. A diode joined on the
+# lowest layers protects the gate whatever the route. An input's diode goes just outside the 20 um halo, where
+# legalization finds it a site.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_spots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set step [expr {int(20.5 * $unit)}]
+      set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $step : [$box yMax] + $step}]
+      lappend diode_spots [list $net $pin_x $y]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && ![[$load_inst getMaster] isBlock] && [[$load_inst getMaster] getName] ne "sg13g2_antennanp"} {
+          lappend diode_spots [list $net {*}[$load_inst getLocation]]
+        }
+      }
+    }
+  }
+}
+global_route -start_incremental
+set diodes_added 0
+foreach spot $diode_spots {
+  lassign $spot net x y
+  set diode [odb::dbInst_create $block $diode_master sram_diode_[incr diodes_added]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+global_connect
+detailed_placement
+global_route -end_incremental
+puts "global_route: $diodes_added diodes beside SRAM inputs and the gates that SRAM outputs drive"
+check_placement -verbose
+
 # Protect long nets with diodes
 # A ratio margin of 20 left 67 nets over the ratio after detailed routing, so the margin is 40.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
