@@ -101,7 +101,7 @@
       "+test=damage",
       "+test=disable,drain_black,disable_underrun",
       "+test=axi",
-      "+test=reset_net",
+      "+test=reset_net,reset_ingress",
       "+test=reset_core,reset_core_ready,reset_core_grant",
       "+test=reset_vid,reset_core_pixels,reset_core_syncs",
       "+test=bist"

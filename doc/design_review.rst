@@ -54,7 +54,7 @@ First review
      - A one-sided reset of an asynchronous FIFO shows the other side a pointer jump of several Gray bits, or drops ``tvalid`` before ``tready``.
      - medium
      - Every asynchronous FIFO has a flush handshake with reset-status crossings both ways, and answers are committed whole.
-     - ``reset_net``, ``reset_core``, ``reset_vid``
+     - ``reset_net``, ``reset_ingress`` (frames in the ingress FIFO at each reset), ``reset_core``, ``reset_vid``
    * - R9
      - Counting one register per cycle, grant, address, read, capture, transport and output put the first W beat exactly on the five-cycle limit, and a FIFO in series moves it to cycle 6.
      - medium

@@ -734,6 +734,7 @@ module fsync_tb;
       "reset_core_syncs": test_reset_core_syncs();
       "reset_core_ready": test_reset_core_ready();
       "reset_core_grant": test_reset_core_grant();
+      "reset_ingress": test_reset_ingress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

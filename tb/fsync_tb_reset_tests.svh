@@ -1,4 +1,4 @@
-// Core reset tests at the ports
+// Reset tests at the ports
 
   // Raster of 1,400 x 6 with two active lines and a pulse every 100 us
   localparam geometry_t RESET_RASTER = '{lines: 2, h_total: 1400, h_active_start: 60, h_sync_width: 20, v_total: 6,
@@ -428,4 +428,272 @@
     // Let the frames on the wire reach DRAM
     stop_all_senders();
     #20000;
+  endtask
+
+  // Frames queued behind the largest request for each reset, and the video packets among them
+  localparam int QUEUED_FRAMES = 8;
+  int queued_probes;
+  int probe_number;
+
+  // Time since the last rising edge of a clock
+  function automatic real since_edge(real time_ns, real first_edge_ns, real period_ns);
+    real offset;
+    offset = time_ns - first_edge_ns;
+    return offset - period_ns * $floor(offset / period_ns);
+  endfunction
+
+  function automatic real since_core_edge(real time_ns);
+    return since_edge(time_ns, clock_origin_ns + 1.1 + core_period / 2.0, core_period);
+  endfunction
+
+  function automatic real since_net_edge(real time_ns);
+    return since_edge(time_ns, clock_origin_ns + 2.3 + NET_PERIOD / 2.0, NET_PERIOD);
+  endfunction
+
+  // Release time after earliest_ns, net_lead_ns ahead of a net_clk edge and about core_lead_ns ahead of a core_clk edge
+  // Over twelve net_clk cycles the core_clk phase steps through its period in about 0.7 ns, so the closest is taken.
+  function automatic real release_time(real earliest_ns, real net_lead_ns, real core_lead_ns);
+    real first_edge_ns;
+    real best_ns;
+    real best_error;
+    first_edge_ns = earliest_ns + NET_PERIOD - since_net_edge(earliest_ns);
+    best_ns = 0.0;
+    best_error = 1.0e9;
+    for (int cycle = 1; cycle <= 12; cycle++) begin
+      real candidate_ns;
+      real error;
+      candidate_ns = first_edge_ns + real'(cycle) * NET_PERIOD - net_lead_ns;
+      error = core_period - since_core_edge(candidate_ns) - core_lead_ns;
+      error = error < 0.0 ? -error : error;
+      error = error < core_period - error ? error : core_period - error;
+      if (error < best_error) begin
+        best_ns = candidate_ns;
+        best_error = error;
+      end
+    end
+    return best_ns;
+  endfunction
+
+  // Whether a pin change falls within 0.5 ns of an edge of either clock
+  function automatic bit near_edge(real time_ns);
+    real core_offset;
+    real net_offset;
+    core_offset = since_core_edge(time_ns);
+    net_offset = since_net_edge(time_ns);
+    return core_offset < 0.5 || core_offset > core_period - 0.5 || net_offset < 0.5 || net_offset > NET_PERIOD - 0.5;
+  endfunction
+
+  // Send the largest request with frames behind it, and wait until the last has left the wire
+  // The request holds the parser for 151 core cycles, and the frames wait in the ingress FIFO meanwhile.
+  // With probes set, every other frame is a video packet to flow 0.
+  task automatic queue_behind_request(bit probes, output config_request long_request,
+                                      output config_request queued_request);
+    long_request = new_request();
+    for (int k = 0; k < MAX_COMMANDS; k++) begin
+      long_request.write(REG_WINDOW_NS, 40000);
+    end
+    send_request(long_request, 0);
+    queued_probes = 0;
+    for (int k = 0; k < QUEUED_FRAMES; k++) begin
+      if (probes && k % 2 == 0) begin
+        packet probe;
+        probe = probe_frame(flow_ip(0), flow_port(0), probe_number);
+        probe.probe_flow = 0;
+        mac_urgent.push_back(probe);
+        probe_number++;
+        queued_probes++;
+      end else begin
+        mac_urgent.push_back(arp_frame());
+      end
+    end
+    queued_request = one_command(REG_ID, 0, 0);
+    send_request(queued_request, 0);
+    do begin
+      @(posedge net_clk);
+      #0.1;
+    end while (mac_urgent.size() > 0 || u_mac.current != null);
+  endtask
+
+  // Two ARP frames and a read of the drop counters, queued while the port is closed
+  function automatic config_request queue_after_reset();
+    config_request request;
+    mac_urgent.push_back(arp_frame());
+    mac_urgent.push_back(arp_frame());
+    request = new_request();
+    request.read(REG_OVERFLOW_DROPS);
+    request.read(REG_ERROR_DROPS);
+    request.read(REG_PARSE_DROPS);
+    request.read(REG_CONFIG_DROPS);
+    request.read(flow_reg(0, REG_PACKETS));
+    request.read(REG_ID);
+    send_request(request, 0);
+    return request;
+  endfunction
+
+  // Check the counters against the model once the answer is in, and that no other answer came
+  task automatic check_after_reset(config_request request, string what);
+    logic [31:0] expected[6];
+    string names[6] = '{"OVERFLOW_DROPS", "ERROR_DROPS", "PARSE_DROPS", "CONFIG_DROPS", "flow 0 PACKETS", "ID"};
+    receive_answer(request);
+    expected = '{32'(overflow_drops), 32'(error_drops), 32'(parse_drops), 32'(config_drops),
+                 32'(packets_accepted[0] & 16'hFFFF), ID_VALUE};
+    for (int k = 0; k < 6 && k < values.size(); k++) begin
+      if (values[k] != expected[k]) begin
+        fail($sformatf("%s reads %0d after %s, expected %0d", names[k], values[k], what, expected[k]));
+      end
+    end
+    wait_wire_idle();
+    repeat (100) @(posedge net_clk);
+    if (mac_answers.size() != 0 || u_mac.answer_words.size() != 0) begin
+      fail($sformatf("an answer to a request from before %s", what));
+      mac_answers.delete();
+    end
+  endtask
+
+  // Core reset of pulse_ns with frames in the ingress FIFO, released ahead of the edges of both clocks by the leads
+  task automatic core_reset_with_frames(real pulse_ns, real net_lead_ns, real core_lead_ns, int earliest, int latest,
+                                        output int rise_edge);
+    config_request long_request;
+    config_request queued_request;
+    config_request request;
+    real release_ns;
+    real fall_ns;
+    string what;
+    queue_behind_request(0, long_request, queued_request);
+
+    // Place both pin changes clear of the recovery windows of both clocks
+    // The fall comes after the low cycle of the last tlast, so that tready is high until the reset lowers it.
+    release_ns = release_time(u_ports.net_edge_ns + NET_PERIOD + 1.0 + pulse_ns, net_lead_ns, core_lead_ns);
+    while (near_edge(release_ns) || near_edge(release_ns - pulse_ns)) begin
+      release_ns += 0.3;
+    end
+    fall_ns = release_ns - pulse_ns;
+    what = $sformatf("a core reset of %0.1f ns released %0.1f ns before net_clk and %0.1f ns before core_clk", pulse_ns,
+                     NET_PERIOD - since_net_edge(release_ns), core_period - since_core_edge(release_ns));
+    wait_until(fall_ns);
+    if (cfg_axis_tvalid || mac_answers.size() > 0 || u_mac.answer_words.size() > 0) begin
+      fail("the largest request was answered before the core reset, so its queued frames may have left the FIFO");
+    end
+
+    // Reset, and queue the next frames once tready is low
+    core_rst_n = 1'b0;
+    core_reset();
+    u_ports.core_rise_cycles = 0;
+    fork
+      begin
+        wait_until(release_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge net_clk);
+        #0.1;
+        request = queue_after_reset();
+      end
+    join
+
+    // Check that the frames queued in reset are parsed and nothing older is
+    check_after_reset(request, what);
+    rise_edge = u_ports.core_rise_cycles;
+    if (rise_edge < earliest || rise_edge > latest) begin
+      fail($sformatf("rx_axis_tready first high on edge %0d after %s, not %0d to %0d", rise_edge, what, earliest, latest));
+    end
+    note($sformatf("%s: first beat on edge %0d", what, rise_edge));
+  endtask
+
+  // Net reset, alone or with the core reset, with frames in the ingress FIFO
+  // A net reset alone is held until the largest request has executed, so that the answer FIFO is open again
+  // when the first request after the reset arrives.
+  task automatic net_reset_with_frames(bit with_core, real pulse_ns);
+    config_request long_request;
+    config_request queued_request;
+    config_request request;
+    real release_ns;
+    int expected_edge;
+    string what;
+    queue_behind_request(1, long_request, queued_request);
+    release_ns = $realtime + 2.0 + pulse_ns;
+    while (near_edge(release_ns) || near_edge(release_ns - pulse_ns)) begin
+      release_ns += 0.3;
+    end
+    wait_until(release_ns - pulse_ns);
+    what = with_core ? "both resets" : "a net reset";
+
+    // Reset, queue the next frames, then release
+    // The model counted the queued frames as they left the wire, and the flush must drop every one of them.
+    net_rst_n = 1'b0;
+    if (with_core) begin
+      core_rst_n = 1'b0;
+      core_reset();
+    end else begin
+      parse_drops -= QUEUED_FRAMES - queued_probes;
+      packets_accepted[0] -= queued_probes;
+    end
+    request = queue_after_reset();
+    wait_until(release_ns);
+    net_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+
+    // Check that the frames queued in reset are parsed and nothing older is
+    check_after_reset(request, what);
+    expected_edge = with_core ? 11 : 10;
+    if (u_ports.rx_ready_rise_cycles != expected_edge) begin
+      fail($sformatf("rx_axis_tready first high on edge %0d after %s, not %0d", u_ports.rx_ready_rise_cycles, what,
+                     expected_edge));
+    end
+    note($sformatf("%s of %0.1f ns: first beat on edge %0d", what, pulse_ns, u_ports.rx_ready_rise_cycles));
+  endtask
+
+  // Core resets of one length at several release phases, with every edge in range and both ends of it seen
+  task automatic sweep_core_resets(real pulse_ns, real net_leads[$], real core_leads[$], int earliest, int latest);
+    bit seen[int];
+    foreach (net_leads[index]) begin
+      int rise_edge;
+      core_reset_with_frames(pulse_ns, net_leads[index], core_leads[index], earliest, latest, rise_edge);
+      seen[rise_edge] = 1;
+    end
+    if (net_leads.size() > 1 && !(seen.exists(earliest) && seen.exists(latest))) begin
+      fail($sformatf("core resets of %0.1f ns at %0d release phases never gave edge %0d or never %0d", pulse_ns,
+                     net_leads.size(), earliest, latest));
+    end
+  endtask
+
+  // Resets of each domain with frames waiting in the ingress FIFO
+  task automatic test_reset_ingress();
+    config_request long_request;
+    config_request queued_request;
+    real idle_ns;
+    watchdog_ns = 0.07e6;
+    probe_number = 0;
+    reset_all();
+    core_cycles(50);
+
+    // Without a reset every queued frame is parsed, and the answer comes well after the last one
+    // Every core reset below falls within 185 ns of the last frame, and the parser resumes a few net_clk
+    // cycles ahead of the answer, so 300 ns keeps the frames in the FIFO at every reset.
+    queue_behind_request(0, long_request, queued_request);
+    idle_ns = $realtime;
+    while (!cfg_axis_tvalid) begin
+      @(posedge net_clk);
+    end
+    note($sformatf("largest request answered %0.1f ns after the %0d frames behind it left the wire", $realtime - idle_ns,
+                   QUEUED_FRAMES + 1));
+    if ($realtime - idle_ns < 300.0) begin
+      fail("the largest request was answered less than 300 ns after its queued frames, too soon for the resets");
+    end
+    receive_answer(long_request);
+    receive_answer(queued_request);
+    check_counters(8'h00, 0);
+
+    // Core resets held four net_clk cycles or more, of one core_clk cycle, and between
+    sweep_core_resets(150.0, '{11.5, 9.0, 6.5, 4.8, 1.5, 11.5}, '{1.0, 4.0, 6.5, 1.0, 4.0, 6.5}, 7, 8);
+    sweep_core_resets(7.5, '{11.5, 8.0, 4.5, 1.5}, '{1.0, 6.5, 1.0, 6.5}, 8, 9);
+    sweep_core_resets(22.5, '{10.0}, '{3.0}, 7, 9);
+    sweep_core_resets(37.5, '{3.0}, '{5.5}, 7, 9);
+
+    // Net reset alone with flow 0 enabled, then both together
+    write_register(flow_reg(0, REG_DST_IP), flow_ip(0));
+    write_register(flow_reg(0, REG_DST_PORT), 32'(flow_port(0)));
+    set_enable(8'h01);
+    net_reset_with_frames(0, 1500.0);
+    net_reset_with_frames(1, 300.0);
   endtask

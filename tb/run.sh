@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 BUILD=build/tb
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-ALL_TESTS="workload virus idle config sync,guard_older,start_at_decision,completion_at_pulse damage disable,drain_black,disable_underrun axi reset_net
+ALL_TESTS="workload virus idle config sync,guard_older,start_at_decision,completion_at_pulse damage disable,drain_black,disable_underrun axi reset_net,reset_ingress
            reset_core,reset_core_ready,reset_core_grant reset_vid,reset_core_pixels,reset_core_syncs bist"
 TESTS=${*:-$ALL_TESTS}
 mkdir -p $BUILD

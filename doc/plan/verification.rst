@@ -106,7 +106,7 @@ These run in every test:
 Runs
 ~~~~
 
-The twelve runs of ``design.json`` are the rows below that carry no run in brackets. The ``sync`` run goes on with the three tests that follow it in the table, and the ``disable``, ``reset_core`` and ``reset_vid`` runs each with the two that follow them, in that order (``+test=sync,guard_older,start_at_decision,completion_at_pulse``). ``workload``, ``virus`` and ``idle`` stay alone, because their activity gives the power figures.
+The twelve runs of ``design.json`` are the rows below that carry no run in brackets. The ``sync`` run goes on with the three tests that follow it in the table, the ``reset_net`` run with the one that follows it, and the ``disable``, ``reset_core`` and ``reset_vid`` runs each with the two that follow them, in that order (``+test=sync,guard_older,start_at_decision,completion_at_pulse``). ``workload``, ``virus`` and ``idle`` stay alone, because their activity gives the power figures.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,10 @@ The twelve runs of ``design.json`` are the rows below that carry no run in brack
      - Four flows, flow 3 disabled. ``net_rst_n`` for 1 us in mid-frame while an answer is on ``cfg_axis``, held by the MAC after three words. A request waiting on ``rx_axis`` as the reset ends. Flow 3 enabled again after the reset.
      - Answer abandoned, the waiting request answered, outputs and frames correct afterwards, no stale frame on flow 3
      - R8 and S6
+   * - ``reset_ingress`` (in the ``reset_net`` run)
+     - No flow enabled. The largest request (29 writes) with eight frames and a one-read request behind it, which wait in the ingress FIFO while the request executes. First without a reset, then with a reset once the last of them has left the wire: ``core_rst_n`` for 20 core cycles at six release phases against both clocks, for one core cycle at four phases, and for three and for five core cycles. Then flow 0 enabled, with every other queued frame a video packet to it, for ``net_rst_n`` alone (1.5 us) and both resets together (300 ns). Every pin change is placed at least 0.5 ns from the edges of both clocks. Two ARP frames and a read of the counters wait on ``rx_axis`` during each reset.
+     - Without a reset, every queued frame parsed and the answer at least 300 ns after the last one left the wire. After each reset, no answer to a request from before it, and ``OVERFLOW_DROPS``, ``ERROR_DROPS``, ``PARSE_DROPS``, ``CONFIG_DROPS`` and flow 0's ``PACKETS`` counting only the frames sent during the reset. The first beat on the edge that the interface gives: 7 or 8 after 20 cycles and 8 or 9 after one cycle (both values of each seen across the phases), 7 to 9 after three and five cycles, 10 after the net reset alone and 11 after both.
+     - R8, the flush handshake of the ingress FIFO, and the core and net reset rows of the interface
    * - ``reset_core``
      - Four flows, flow 2 disabled. The MAC takes four answer words of a 32-word answer and then holds ``cfg_axis_tready`` low. ``core_rst_n`` for 300 ns in mid-burst with reads outstanding. A request waiting on ``rx_axis``. The geometry written again and flow 2 enabled just after the other three.
      - Port quiet in reset, the held answer completed with its own ``tlast`` and the next answer separate, every register at its reset value, the memory model reset with the block, correct frames afterwards
