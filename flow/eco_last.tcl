@@ -72,8 +72,9 @@ proc estimate_inst_nets {inst} {
 }
 
 # Report slack and the SRAM pins over the limits that a report is given
+# The diodes stay on their nets, because sign-off counts them in a pin's load, and each SRAM output carries
+# one beside every gate that it drives.
 proc pins_report {label slew_limit load_limit} {
-  set diodes [detach_diodes]
   set_max_transition $slew_limit [current_design]
   set_max_capacitance $load_limit [current_design]
   sta::redirect_string_begin
@@ -82,7 +83,6 @@ proc pins_report {label slew_limit load_limit} {
   # Limits this loose leave the cells' own limits in force
   set_max_transition 100 [current_design]
   set_max_capacitance 100 [current_design]
-  attach_diodes $diodes
   set pins [dict create]
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+u_macro)/(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)} $line -> inst_name pin_name limit value slack]} {
