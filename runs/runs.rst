@@ -336,3 +336,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - 88,161
      - 2,880.96 x 2,060.10
      - Layout of the RTL revision closed: early capture clocks delayed in the second fix step
+   * - 11:59 26 Dec, diodes at the SRAMs, clean checkout (stopped in ``12_eco_fix3``)
+     - aebc8fb
+     - second fix step
+     - -0.203 (extraction read ahead of the constraints; -0.127 in the second fix step's order)
+     - -0.20
+     - +0.053
+     - 0 (global route)
+     - 0 router violations; strict antenna check PASS on ``12_eco`` and ``12_eco_last``
+     - not read
+     - 2,880.96 x 2,060.10
+     - Diodes at the SRAMs and the strict antenna check

@@ -17,7 +17,7 @@ The flow continues from the placed database ``8_dpl.odb`` in five OpenROAD stage
    * - Global route
      - ``flow/global_route.tcl``
      - ``10_grt.odb``
-     - routing guides, antenna diodes, filler cells
+     - diodes at the SRAMs, routing guides, antenna diodes, filler cells
    * - Detailed route
      - ``flow/detail_route.tcl``
      - ``11_drt.odb``
@@ -67,6 +67,8 @@ Routing
 
 Signals and clocks route on Metal2 to TopMetal1. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of the layers above, because the cells' pin access crowds the lower layers. Diodes (sg13g2_antennanp) are inserted where global routing predicts an antenna violation, with a ratio margin of 40 (a margin of 20 left 67 nets over the ratio after detailed routing, run record "First routed block and whole sign-off run"), and the rows are then filled with sg13g2_fill_1 to _8. Decap cells are not used, because they break rule M1.b beside some cells.
 
+The SRAMs' LEF views carry the gate area of each input but none of the macro's own wiring, which takes up to 41% of the antenna ratio, and a driver inside an SRAM can be joined to its pin only on a high layer. Global routing and check_antennas therefore cannot see every antenna of an SRAM net. After the repair below, a diode is placed beside every SRAM input, just outside the 20 um halo, and beside every gate that an SRAM output drives (4,520 diodes on the present placement), and the rows are legalized again. The last ECO step counts the diodes in the load and edge of each SRAM pin, as sign-off does, when it picks the pins to buffer, and when it buffers an SRAM output the diodes move to the buffer's net with the gates that they protect. ``scripts/antenna_strict.py`` checks the final GDS with each diode and driver counted only from the layer that joins it (Final database below).
+
 Slew and load are repaired on the global route's parasitics, with 10% margin, and the moved and new cells' nets are routed again incrementally. Setup repair on these parasitics ran for 100 minutes at this size without finishing its first pass, so setup and hold wait for the ECO stage. Detailed routing runs to no violations, and its wires stand in the final layout except on the nets that the ECO stage changes.
 
 Wire model
@@ -112,3 +114,5 @@ Final database
 ~~~~~~~~~~~~~~
 
 Placement repair can move a port onto a new net and leave the port's name on the register's net, which the written netlist would then join to the port (``mem_wstrb[11]``, whose 32 strobes share one register). The final stage gives every port's net its port's name before it writes the database, the DEF and the netlists. The GDS is streamed by the flow's ``def2stream.py`` with a KLayout technology file written beside the DEF, because KLayout finds the LEFs relative to the DEF's folder.
+
+Sign-off's antenna check reads the LEF views, so it sees neither the SRAMs' own wires nor the layer on which a diode or driver joins a net, and the kit's antenna deck exempts every net that any diffusion joins. ``scripts/antenna_strict.py`` runs a copy of the kit's deck, made at run time outside the repository, in which a layer's area is left out only where a diode or driver is already joined to the gate through that layer and those below it. It judges each gate at its worst metal layer. Ratios up to 220 against the limit of 200 stand, as the sign-off tool's notes for this copy allow, and any ratio above 220, or any via marker, fails. The own checks run it on the final GDS (over half an hour), and ``make test`` runs it on three probe layouts from ``scripts/antenna_probe.py``. The probe with a bare 400 um Metal2 wire on an inverter input and the probe whose diode joins the wire only through Metal3 must fail (ratio 331), and the probe whose diode joins on Metal2 must pass. The kit's deck passes the Metal3 probe.

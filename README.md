@@ -4,42 +4,42 @@ CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-S
 
 ![Routed block](runs/routed_present_rtl.png)
 
-**Status: laid out, not signed off.** The present RTL revision, in which eight defects of frame synchronization, the video outputs and the reset paths are mended (design review, "Defects of frame synchronization, video outputs and reset paths"), is laid out to GDS and judged by the whole sign-off run of `make signoff FSYNC_THREADS=10 JOBS=8` at 765541f on 25 December (`runs/27_clock_gate_skew.rst`). It read `SIGNOFF OPEN fsync (not signed off): 27 passed; open: mutants` with `own_checks: PASS`. Setup and hold are met in every mode and at every corner (setup +0.0023 ns at the slow corner, hold +0.074 ns at the fast corner), and every check but the mutant bar passed. The mutant bar stands open under a `tool:` row of `signoff/pending` (Open items), so the block is not signed off: only SIGNOFF PASS is.
+**Status: flow changed, layout of the present flow not finished.** The flow now places a diode beside every SRAM input and beside every gate that an SRAM output drives (`doc/plan/implementation.rst`, Routing), because the GDS of 765541f breaks the antenna rule on one SRAM net once the macro's own wires are counted (`u_staging_ram[3].u_ram.u_macro/A_ADDR[6]`, 240 against 200 on Metal5), which `signoff`'s antenna check cannot see. `scripts/antenna_strict.py` now checks that rule on the final GDS. A run of the changed flow from a clean checkout of aebc8fb (`make route FSYNC_THREADS=10`, 26 December, `runs/28_sram_diodes.rst`) placed 4,508 such diodes, and the strict check passed on the layouts of its third ECO round and of its last step (four gates standing at 200.2 and 200.4, none over 220). The run stopped in the sizing step (`12_eco_fix3`), after 5 h 22 min. Counting the diodes, as sign-off does, four SRAM outputs drove 70 fF against their limit of 60 fF, and the step has no larger drive for an SRAM. Its extraction also read setup -0.203 ns at the slow corner. The last step had judged the SRAM pins with the diodes set aside, so it had buffered only seven of them. It now counts them (`flow/eco_last.tcl`), and on the third round's layout it then finds 72 SRAM pins within its margins (33 `A_BIST_DIN` edges up to 0.620 ns and four `A_DOUT` loads over the macros' limits), but that change has not been run through the later stages. No GDS of the present flow exists and no `signoff` run has judged it.
 
-That layout was built in one build folder from stages of several commits, each stage rerun by make only when its inputs changed: synthesis to detailed placement at 3785a94, the tree stage at 1e3ea95, global routing to the first fix step at 80da037, the second fix step at 5474755, and the sizing step, the final stage and the sign-off run at 765541f. It is not one run of one commit from a clean checkout.
+The last layout judged by a whole sign-off run is that of 765541f (`make signoff FSYNC_THREADS=10 JOBS=8`, 25 December, `runs/27_clock_gate_skew.rst`), which read `SIGNOFF OPEN fsync (not signed off): 27 passed; open: mutants` with `own_checks: PASS`: setup +0.0023 ns at the slow corner, hold +0.074 ns at the fast corner, and every check but the mutant bar passed, which stands open under a `tool:` row of `signoff/pending`. That layout has no diodes at the SRAMs, and it was built in one build folder from stages of several commits (synthesis to detailed placement at 3785a94, the tree stage at 1e3ea95, global routing to the first fix step at 80da037, the second fix step at 5474755, and the rest at 765541f). The block is not signed off: only SIGNOFF PASS is.
 
 ## Targets and results
 
-Figures come from `make signoff` of the present layout (`runs/27_clock_gate_skew.rst`, "present layout") unless the last column names another run. Timing is sign-off's, on its own extraction, with 5% OCV and the limits' uncertainty.
+Figures come from `make signoff` of the layout of 765541f (`runs/27_clock_gate_skew.rst`), which has no diodes at the SRAMs, unless the last column names another run. Timing is sign-off's, on its own extraction, with 5% OCV and the limits' uncertainty.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist` | met at every corner | +0.0023 ns at the slow corner (`u_frame_pointers.flow_accept[7]` to `u_aligner.state[55]`), +1.396 ns typical, +2.144 ns fast; TNS 0 | present layout |
-| Setup, `shift` (every clock 40 ns) | met | +23.799 ns at the slow corner | present layout |
-| Hold, every mode | met at every corner | +0.092 ns slow, +0.102 ns typical, +0.074 ns fast | present layout |
-| Clock slew | 150 ps at typical | 97.3 ps, 0 of 20,613 clock pins over | present layout |
-| Port register skew | within 0.5 ns of the mean | 0.384 ns on `core_clk`, 0.311 ns on `net_clk`, 0.380 ns on `vid_clk` at the slow corner | present layout |
-| Slew, capacitance and fanout limits | none over | none over (28 of 28 items; worst slew 0.537 ns against 0.595 ns, worst load 59.3 fF against 64 fF, both at SRAM pins) | present layout |
-| Router violations, global route overflow, routing rules | none | 0 router violations, 0 overflow at global routing, routing rules 6 of 6 | present layout |
-| Antennas | none | 0 nets | present layout |
-| DRC, LVS | clean | DRC 0 markers (590 rules, without the deck's extra rules), LVS 11 of 11; with the extra rules (`make drc-extra`, 862 rules, 4,295 s) 0 markers, each of the six extra decks `Number of DRC errors for maximum rule set: 0`; SRAM macros black boxes, density not checked | present layout |
-| Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 1.091% (13.1 mV), VSS 1.087% (13.0 mV); maps `runs/ir_vdd_present_rtl.png`, `runs/ir_vss_present_rtl.png` | present layout |
-| Virus power | none stated | 251.1 mW: clock 114.2, sequential 77.7, SRAMs 40.0, combinational 19.2; an estimate, since the SRAM model is typical-only | present layout |
-| Idle standard-cell power | at most 15% of the workload's | 20.73 mW idle against 206.90 mW workload, 10.0% (9.7% with clock pins counted once) | `scripts/power_ratio.sh` in the present layout's run |
-| Payload throughput, sustained workload | at least 8.8 Gb/s | 8.854 Gb/s | bench `+test=workload`, present layout's run |
-| Bench on RTL and on both netlists | all pass | 17 of 17 bench items on the RTL, gatesim 24 of 24 (synthesized and final netlists) | present layout's run |
-| Final netlist against synthesis | proved equal | proved (equiv, 6 of 6) | present layout |
-| Memory BIST on the final netlist | passes | passes, with the two armed coupling faults (gatesim, `+test=bist`) | present layout's run |
-| Line and branch coverage | 90% each | 97.1% lines, 95.2% branches, by the main bench alone | present layout's run |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 25 of 30 (83.3%) over all modules, 19 of 20 (95%) in control, by the main bench alone; open under the `tool:` row `fsync:mutants:all` of `signoff/pending` (Open items) | present layout's run |
-| First write beat after grant | within 5 core cycles | passes | `scripts/w_latency.sh` in the present layout's run |
-| Scan shift through all eight chains | every chain returns its pattern | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` in the present layout's run |
-| Control outputs after reset, four-state | none unknown | none unknown on the final netlist | `scripts/reset_xcheck.sh` in the present layout's run |
-| Hand-off views | built and checked | 92 checks of `scripts/check_handoff.sh` passed; timing models within 1.6 ps of the block at every corner (tolerance 10 ps) | present layout's run |
-| Cells | about 31,000 planned; ceiling 62,000 | 88,152 logic cells at synthesis (96,981 with buffers), 134,711 placed cells on the final layout | present layout |
-| Outline, frozen | 1.4:1, 52% starting utilization with macros | die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um; 63.1% on the final layout | present layout |
+| Setup, `func` and `bist` | met at every corner | +0.0023 ns at the slow corner (`u_frame_pointers.flow_accept[7]` to `u_aligner.state[55]`), +1.396 ns typical, +2.144 ns fast; TNS 0 | layout of 765541f |
+| Setup, `shift` (every clock 40 ns) | met | +23.799 ns at the slow corner | layout of 765541f |
+| Hold, every mode | met at every corner | +0.092 ns slow, +0.102 ns typical, +0.074 ns fast | layout of 765541f |
+| Clock slew | 150 ps at typical | 97.3 ps, 0 of 20,613 clock pins over | layout of 765541f |
+| Port register skew | within 0.5 ns of the mean | 0.384 ns on `core_clk`, 0.311 ns on `net_clk`, 0.380 ns on `vid_clk` at the slow corner | layout of 765541f |
+| Slew, capacitance and fanout limits | none over | none over (28 of 28 items; worst slew 0.537 ns against 0.595 ns, worst load 59.3 fF against 64 fF, both at SRAM pins) | layout of 765541f |
+| Router violations, global route overflow, routing rules | none | 0 router violations, 0 overflow at global routing, routing rules 6 of 6 | layout of 765541f |
+| Antennas | none | `signoff`: 0 nets. The strict copy of the kit's deck that `scripts/antenna_strict.py` runs, which counts the SRAMs' own wires and each diode or driver only from the layer that joins it: one net over, `u_staging_ram[3].u_ram.u_macro/A_ADDR[6]` at 240 against 200 on Metal5. That GDS is gone, so the script itself has not read it | layout of 765541f |
+| DRC, LVS | clean | DRC 0 markers (590 rules, without the deck's extra rules), LVS 11 of 11; with the extra rules (`make drc-extra`, 862 rules, 4,295 s) 0 markers, each of the six extra decks `Number of DRC errors for maximum rule set: 0`; SRAM macros black boxes, density not checked | layout of 765541f |
+| Static IR drop per rail at the virus power | at most 1.6% (19.2 mV) | VDD 1.091% (13.1 mV), VSS 1.087% (13.0 mV); maps `runs/ir_vdd_present_rtl.png`, `runs/ir_vss_present_rtl.png` | layout of 765541f |
+| Virus power | none stated | 251.1 mW: clock 114.2, sequential 77.7, SRAMs 40.0, combinational 19.2; an estimate, since the SRAM model is typical-only | layout of 765541f |
+| Idle standard-cell power | at most 15% of the workload's | 20.73 mW idle against 206.90 mW workload, 10.0% (9.7% with clock pins counted once) | `scripts/power_ratio.sh` in the run of 765541f |
+| Payload throughput, sustained workload | at least 8.8 Gb/s | 8.854 Gb/s | bench `+test=workload`, run of 765541f |
+| Bench on RTL and on both netlists | all pass | 17 of 17 bench items on the RTL, gatesim 24 of 24 (synthesized and final netlists) | run of 765541f |
+| Final netlist against synthesis | proved equal | proved (equiv, 6 of 6) | layout of 765541f |
+| Memory BIST on the final netlist | passes | passes, with the two armed coupling faults (gatesim, `+test=bist`) | run of 765541f |
+| Line and branch coverage | 90% each | 97.1% lines, 95.2% branches, by the main bench alone | run of 765541f |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control | 25 of 30 (83.3%) over all modules, 19 of 20 (95%) in control, by the main bench alone; open under the `tool:` row `fsync:mutants:all` of `signoff/pending` (Open items) | run of 765541f |
+| First write beat after grant | within 5 core cycles | passes | `scripts/w_latency.sh` in the run of 765541f |
+| Scan shift through all eight chains | every chain returns its pattern | all eight chains return their pattern on the final netlist | `scripts/scan_shift.sh` in the run of 765541f |
+| Control outputs after reset, four-state | none unknown | none unknown on the final netlist | `scripts/reset_xcheck.sh` in the run of 765541f |
+| Hand-off views | built and checked | 92 checks of `scripts/check_handoff.sh` passed; timing models within 1.6 ps of the block at every corner (tolerance 10 ps) | run of 765541f |
+| Cells | about 31,000 planned; ceiling 62,000 | 88,152 logic cells at synthesis (96,981 with buffers), 134,711 placed cells on the final layout | layout of 765541f |
+| Outline, frozen | 1.4:1, 52% starting utilization with macros | die 2,880.96 x 2,060.10 um (5,935,066 um2), core 2,861.76 x 2,044.98 um; 63.1% on the final layout | layout of 765541f |
 | `OUT_FIFO_DEPTH` | 4 to 12, at or above the derived floor | 7, the floor | video output plan |
-| Run time of `make signoff` | under 5 h | not measured as one run: the stages from the tree to the GDS took 5 h 10 min at 10 threads over three sessions, floorplan to detailed placement 16 min, and the `signoff` run with the hand-off views and own checks 56 min; over the target | present layout |
+| Run time of `make signoff` | under 5 h | not measured as one run: the stages from the tree to the GDS took 5 h 10 min at 10 threads over three sessions, floorplan to detailed placement 16 min, and the `signoff` run with the hand-off views and own checks 56 min; over the target | layout of 765541f |
 
 ## Release 1.0
 
@@ -59,7 +59,7 @@ An earlier release 1.0 on commit f2e1e3e (run record "Release run from a clean c
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff lock`, then `signoff run --only lock,design,bench` alone, then the project's own equivalence proofs of four surviving mutants (`make test-formal`, `tb/formal/equivalent_mutants.py`, about 32 s), then `signoff run --only mutants,coverage` alone at four jobs, then the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 26 min 27 s from a clean clone of 3f468fd with an empty HOME on 24 December, beside a 10-thread `make signoff`, and ended `make test: all steps passed` with the mutant check open (25 of 30) |
+| `make test` | The CI test: `signoff lock`, then `signoff run --only lock,design,bench` alone, then the project's own equivalence proofs of four surviving mutants (`make test-formal`, `tb/formal/equivalent_mutants.py`, about 32 s), then `signoff run --only mutants,coverage` alone at four jobs, then the strict antenna check on three probe layouts (`make test-antenna`), then the flow through global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 26 min 27 s from a clean clone of 3f468fd with an empty HOME on 24 December, beside a 10-thread `make signoff`, and ended `make test: all steps passed` with the mutant check open (25 of 30) |
 | `make bench` | The same `signoff` run of the design, bench, mutant and coverage checks |
 | `make place` | Synthesis and the flow through detailed placement, with timing reports, the layout picture and a picture coloured by unit in `build/fsync/reports/` |
 | `make route` | The flow on to the clock tree, global and detailed routing, three ECO rounds on extracted wires (`12_eco1` on the detailed route, `12_eco2` and `12_eco` on the route of the round before, each routing again only the nets that it changes), a last step on the third round's route (`12_eco_last`: late port register leaves hung on taps, early capture leaves clocked later, SRAM pins near their limits buffered), two fix steps and a sizing step on the route before each (`12_eco_fix`, `12_eco_fix2`, `12_eco_fix3`), the final database and `build/fsync/final.gds` |
@@ -68,7 +68,7 @@ An earlier release 1.0 on commit f2e1e3e (run record "Release run from a clean c
 | `make model` | The two Murphi models of the frame buffer protocol (needs the Debian package `rumur`; outside CI) |
 | `tb/run.sh [RUN...]` | The top-level bench without `signoff`: the twelve runs of `design.json`, or the named runs, each a test or a list of tests separated by commas, one log per run in `build/tb/` |
 
-The project's own checks, each seen to fail on a bad input, are run by `make signoff` on the final layout: `scripts/check_floorplan.sh` (utilization, outline, macro orientation, pin sides and layers, supply taps, band density and the scan chains' structure), `scripts/scan_shift.sh` (a shift through all eight chains in Icarus on the final netlist), `scripts/reset_xcheck.sh` (a four-state simulation in which no control output may be unknown after reset), `scripts/power_ratio.sh` (idle against workload standard-cell power), `scripts/w_latency.sh` (grant to first W beat on the RTL bench), `scripts/ir_map.py` (the IR map pictures from `signoff`'s voltage files) and `scripts/check_handoff.sh`. A failing one must stand in `signoff/pending` under its own name. The design is flat, so there is no flat timing across a hierarchy to run.
+The project's own checks, each seen to fail on a bad input, are run by `make signoff` on the final layout: `scripts/check_floorplan.sh` (utilization, outline, macro orientation, pin sides and layers, supply taps, band density and the scan chains' structure), `scripts/scan_shift.sh` (a shift through all eight chains in Icarus on the final netlist), `scripts/reset_xcheck.sh` (a four-state simulation in which no control output may be unknown after reset), `scripts/power_ratio.sh` (idle against workload standard-cell power), `scripts/w_latency.sh` (grant to first W beat on the RTL bench), `scripts/ir_map.py` (the IR map pictures from `signoff`'s voltage files), `scripts/check_handoff.sh` and `scripts/antenna_strict.py` (the kit's antenna deck with each diode and driver counted only from the layer that joins it, on the final GDS, over half an hour). A failing one must stand in `signoff/pending` under its own name. The design is flat, so there is no flat timing across a hierarchy to run.
 
 `build/` holds every result and can be a link to a cache folder. Each flow stage saves its database (`build/fsync/1_synth.v`, `2_floorplan.odb` to `12_eco1.odb`, `12_eco2.odb`, `12_eco.odb`, `12_eco_last.odb`, `12_eco_fix.odb`, `12_eco_fix2.odb` and `12_eco_fix3.odb`, `final.odb`) and reruns only when the content of its inputs changes. Detailed routing results repeat exactly only at the same thread count (`make route FSYNC_THREADS=N`, default 4): the release run's `11_drt.odb` at 10 threads is byte for byte that of the run of 6449169 a day earlier. Every record names the count it used.
 
@@ -87,7 +87,9 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 ## Open items
 
 - Setup at the slow corner is met by 2 ps (`runs/27_clock_gate_skew.rst`). Runs of the flow do not always repeat at a fixed thread count (`runs/24_clean_run.rst`), so a new sample, such as a run from a clean checkout or any change to a stage input, can miss again.
-- The present layout is not one run of one commit from a clean checkout (Status above). Such a run would take more than a session's time.
+- The present flow has no finished layout. Its run of 26 December stopped in the sizing step on four SRAM outputs over their capacitance limit once the diodes are counted, with setup -0.203 ns at the slow corner on that step's extraction (`runs/28_sram_diodes.rst`). The last step now counts the diodes when it picks the SRAM pins to buffer. That change was tried only up to the pin list on the third round's layout (72 pins), and the stages from the last step on have not been run with it.
+- `scripts/antenna_strict.py` lets metal ratios up to 220 stand against the limit of 200, as the notes of `signoff help closing` allow for its copy of the deck. On the third ECO round's layout of the present flow, four gates on two nets stand at 200.2 and 200.4 (`runs/28_sram_diodes.rst`). The check takes about 40 minutes on the block.
+- The layout of 765541f is not one run of one commit from a clean checkout (Status above). Such a run, with the whole `signoff` run after it, takes more than a session's time.
 - The ECO rounds, the last step and the two fix steps read the constraints before the extraction, so the register that the port budgets reference is chosen on timing without wires and can differ from sign-off's. On the second fix step's route that order read setup -0.209 ns (102 endpoints from `mem_wready`) where sign-off's order reads +0.003 ns. Only the sizing step reads the extraction first; changing the other stages reruns every ECO stage, which has not been done.
 - `flow/clock_tree.tcl` says that the tree builder hung shared storage leaves "up to 800 um" from their branch points; the trial measured up to 886 um. The comment is an input of the tree stage, so it was left as run.
 - A core reset that falls within the setup or hold window of a `core_clk` edge at which an output FIFO word is written can corrupt that word, because the lane's registers reset at once while the storage has no reset. The bench and the defect cases apply the reset between edges, and `signoff` does not judge reset-domain crossings.
@@ -95,9 +97,9 @@ The tools that the project needs are on the `chip` machine image: OpenROAD, Open
 - A flow whose first completion comes more than one period after the last reference pulse gives the DPLL a negative age, which the filter takes as a large 25-bit value, and later completions recover only slowly. The specification states the behaviour; the RTL is unchanged.
 - The pipeline model of the frame pointer manager (`make model`) lets the flow start frames no closer than every second cycle, as its own aligner does, so up to three frame starts fall between a decision's Fetch and Apply. That spacing is an assumption of the model and was not checked against the aligner's RTL.
 - The second fix step delays the capture clocks of the last misses instead of repairing their data paths. Its hold repair added 93 buffers, and its route came out 0.05 ns short of the repair's estimates (+0.054 ns estimated, +0.003 ns routed). The first fix step's route came out 0.05 ns short as well (-0.118 ns estimated, -0.170 ns routed).
-- The flow is over its 5 h target: the stages from the tree to the GDS took 5 h 10 min at 10 threads for the present layout, of which the seven ECO stages took 4 h 0 min. Each detailed route on the routed database takes 10 to 20 minutes however few nets it has, and each antenna round takes another 10 minutes.
+- The flow is over its 5 h target: the stages from the tree to the GDS took 5 h 10 min at 10 threads for the layout of 765541f, of which the seven ECO stages took 4 h 0 min. Each detailed route on the routed database takes 10 to 20 minutes however few nets it has, and each antenna round takes another 10 minutes.
 - The ECO rounds (`flow/eco.tcl`) still time the nets that they add with no wire, as the last step did before 1437edc.
-- 97 of 105 clock buffers that the first ECO round of the present layout would size up had no room in place and kept their size (worst edge 0.175 ns at the slow corner in round 1, 0.189 ns in round 2). Sign-off's clock slew is 97.3 ps against 150 ps at the typical corner.
+- 97 of 105 clock buffers that the first ECO round of the layout of 765541f would size up had no room in place and kept their size (worst edge 0.175 ns at the slow corner in round 1, 0.189 ns in round 2). Sign-off's clock slew is 97.3 ps against 150 ps at the typical corner.
 - Four mutants of the 'all' draw survive in every run, and no input at the ports can catch them: the ingress capture register taking DOUT in every cycle (22), bit 1 of the pulse stretch count inverted (23), the answer FIFO's committed pointer without reset (24) and the configuration request tag without reset (26). A fifth, a flow's failed flags kept through a clear (mutant 0), is settled by `signoff`'s prover in some runs and not in others. The prover tries each survivor for 20 CPU seconds, then runs a property-directed proof on the outputs that the mutant can reach, limited to 42 CPU seconds (`prlimit --cpu=42` in its command line; the limit stayed at 42 with `patience = 8`, in a mutants run of 23 December that was stopped once its commands were read). In the mutants run of 12:35 on 23 December (`signoff run signoff/fsync.toml -j 4 --only mutants --out build/signoff/mutq`, beside a 10-thread route) that proof of mutant 0 ended after 36.06 s with `Property proved`, and the check read 26 of 30 (86.7%, bar 85%) and 19 of 20 in control; the CI run of `make test` after the stop of 23 December read 26 of 30 as well, with mutant 0 not among its survivors. Six runs of 22 December read 25 of 30 with mutant 0 undecided, and so did the mutants check of the whole `signoff` run of 13:16 on 23 December in the release clone, where the same proof took another course (after 26.85 s its last line stood at frame 6, where the proved run had reached frame 9 after 4.8 s) and was stopped at the limit. In the three whole `signoff` runs of the fix steps (23 December, release clone and two more clones) the proof took that other course from its first frames and was stopped at its limit each time (25 of 30); a mutants run alone settled it in the last two such runs (the CI run of the stop before and the run of 12:35) but not in those of 22 December. `make test` has run the mutants alone at four jobs since a9aff9d; that did not help: the CI run of `make test` after the stop of 23 December (mutants and coverage at `-j 4`, 637 s) read 25 of 30, and so did four runs on the evening of 23 December on a clean clone of f9c6fe1 beside a 10-thread `make signoff`: `make test-mutants` in two clones at different paths, and `signoff run --only mutants` alone at `-j 4` and at `-j 8`. Each of those four runs read the same 49 input hashes in its `report.json` as the deciding run of 12:35, and in each the proof of mutant 0 took the undeciding course from its first frame (`2 : 0 243 360` against `4 : 0 3 19 17 25` in the run that proved it). Over 18 runs since 22 December the prover settled mutant 0 in three. The check is therefore open under a row of `signoff/pending` whose reason starts with `tool:`: `signoff`'s prover does not decide the same mutant the same way on the same inputs. The row fails as stale in a run where the prover settles mutant 0, as it did in the CI run of the stop before last; without the row the check fails in the other runs, as it did in the last CI run. The smallest own check stands in and runs in `make test`: `tb/formal/equivalent_mutants.py` proves 0, 23, 24 and 26 equivalent on their own modules, each beside a control mutant that it must find unequal (the script fails otherwise); `signoff` does not count these proofs. One control mutant survives as well (19 of 20): the raster takes the vertical sync width in every cycle but the restart, which shows only if a line start falls between a reference pulse that follows a write of `V_SYNC_WIDTH` and the raster restart two video cycles later.
 - The frame pointer manager still sits in the west column. The placer's region support diverges (GPL-0305), and two ways of moving the unit to the ingress band's east end made placement timing worse (`runs/11_closure_run.rst`).
 - `scripts/power_ratio.sh` may count a flip-flop's clock pin twice where the kit's Liberty has an internal power group without a `when` condition; the figure with clock pins counted once is given beside it, and that reading rests on the Liberty alone (`runs/08_power_split.rst`).
