@@ -132,6 +132,8 @@ The sizing step counts the diodes in each pin's load, as sign-off does, but the 
 
 against 4 and 7 pins with the diodes set aside. The 37 are 33 ``A_BIST_DIN`` inputs with edges up to 0.620 ns and four ``A_DOUT`` outputs. The trial was stopped at the end of the session, before it buffered them, and no later stage has run with the change.
 
+``runs/routed_sram_diodes.png`` is the second fix step's database (``12_eco_fix2.odb``) drawn by ``flow/picture.tcl``.
+
 Not run
 -------
 
