@@ -10,8 +10,9 @@
 #
 # The step also sizes up each driver whose load is over its capacitance limit: on the first and second fix steps'
 # routes, u_frame_pointers.flow_clock_enable[7] (sdfrbpq_1, limit 300 fF) drove 314 fF with its antenna diodes,
-# which sign-off counts. Where the extraction already meets setup, hold and every capacitance limit, the database
-# passes on unchanged.
+# which sign-off counts. An SRAM output over its limit cannot be sized: the step logs it and goes on, and sign-off
+# judges it. Where the extraction already meets setup, hold and every capacitance limit, the database passes on
+# unchanged.
 
 source flow/load.tcl
 source flow/extract.tcl
@@ -53,7 +54,7 @@ proc sizing_report {label} {
 # List the output pins over their capacitance limit, diodes included as sign-off counts them
 proc overloaded_pins {} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -violators -digits 4
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
@@ -99,9 +100,16 @@ global_route -start_incremental
 remove_fillers
 
 # Size up each driver over its capacitance limit to the next drive of its kind
+# An SRAM has no other drive: such a pin is left as it is, logged, and sign-off judges its load
+set unsized {}
 foreach pin $overloaded {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    lappend unsized [get_full_name $pin]
+    eco_log "[get_full_name $pin] left over its limit: $master has no other drive"
+    continue
+  }
   if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
     error "eco_fix3: no drive strength in $master"
   }
@@ -119,9 +127,9 @@ foreach pin $overloaded {
   eco_log "[$inst getName] sized from $master to $bigger"
 }
 if {[llength $overloaded] > 0} {
-  set overloaded [overloaded_pins]
-  if {[llength $overloaded] > 0} {
-    error "eco_fix3: [llength $overloaded] pins still over their capacitance limit"
+  set still [lmap pin [overloaded_pins] {expr {[get_full_name $pin] in $unsized ? [continue] : $pin}}]
+  if {[llength $still] > 0} {
+    error "eco_fix3: [llength $still] pins still over their capacitance limit"
   }
   lassign [sizing_report "drivers sized up"] setup hold
 }
@@ -146,5 +154,5 @@ write_and_extract $output eco_fix3
 lassign [sizing_report "$output extracted"] setup hold
 report_port_skew "$output extracted"
 report_sram_clock_lead
-eco_log [format "result: setup %.3f ns, hold %.3f ns, %d antenna nets, %d nets routed again, %d s" \
-  $setup $hold $antenna_nets [dict size $reroute] [expr {[clock seconds] - $start}]]
+eco_log [format "result: setup %.3f ns, hold %.3f ns, %d antenna nets, %d nets routed again, %d SRAM pins left over their load limit, %d s" \
+  $setup $hold $antenna_nets [dict size $reroute] [llength $unsized] [expr {[clock seconds] - $start}]]

@@ -125,6 +125,8 @@ The sizing step stopped with an error::
     eco_fix3:   157 s  u_staging_ram[2].u_ram.u_macro/A_DOUT[18] drives 70.0 fF against 60.0 fF
     Error: eco_fix3.tcl, 120 eco_fix3: no drive strength in RM_IHPSG13_1P_256x64_c2_bm_bist
 
+Those loads and limits are the timer's report at two digits. The step now asks for four (``flow/eco_fix3.tcl``, ``overloaded_pins``), and a rerun of it in a scratch folder on this run's ``12_eco_fix2.odb`` (4 threads, stopped after the sizing) read the same five pins at 314.7 fF against 300 fF and 67.9, 66.9, 66.0 and 65.1 fF against the macros' 64 fF. An SRAM output over its limit now stays as it is, with a line in the log, and the step goes on, so that sign-off judges it.
+
 The sizing step counts the diodes in each pin's load, as sign-off does, but the last step set them aside when it picked the SRAM pins to buffer, so the diode beside each gate that an SRAM output drives went unseen. The last step now keeps them on their nets for that report (``flow/eco_last.tcl``, ``pins_report``). A trial of the changed step in a scratch folder on this run's ``12_eco.odb`` read::
 
     eco_last:   176 s  12_eco extracted, the macros' limits: ... 37 SRAM pins over 0.600 ns or 64.0 fF

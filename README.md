@@ -4,7 +4,7 @@ CLADDING-FSYNC is the eight-flow video frame synchronizer of a broadcast IP-to-S
 
 ![Routed block](runs/routed_present_rtl.png)
 
-**Status: flow changed, layout of the present flow not finished.** The flow now places a diode beside every SRAM input and beside every gate that an SRAM output drives (`doc/plan/implementation.rst`, Routing), because the GDS of 765541f breaks the antenna rule on one SRAM net once the macro's own wires are counted (`u_staging_ram[3].u_ram.u_macro/A_ADDR[6]`, 240 against 200 on Metal5), which `signoff`'s antenna check cannot see. `scripts/antenna_strict.py` now checks that rule on the final GDS. A run of the changed flow from a clean checkout of aebc8fb (`make route FSYNC_THREADS=10`, 26 December, `runs/28_sram_diodes.rst`) placed 4,508 such diodes, and the strict check passed on the layouts of its third ECO round and of its last step (four gates standing at 200.2 and 200.4, none over 220). The run stopped in the sizing step (`12_eco_fix3`), after 5 h 22 min. Counting the diodes, as sign-off does, four SRAM outputs drove 70 fF against their limit of 60 fF, and the step has no larger drive for an SRAM. Its extraction also read setup -0.203 ns at the slow corner. The last step had judged the SRAM pins with the diodes set aside, so it had buffered only seven of them. It now counts them (`flow/eco_last.tcl`), and on the third round's layout it then finds 72 SRAM pins over its margins, 37 of them over the macros' own limits (33 `A_BIST_DIN` edges up to 0.620 ns and four `A_DOUT` loads), but that change has not been run through the later stages. No GDS of the present flow exists and no `signoff` run has judged it.
+**Status: flow changed, layout of the present flow not finished.** The flow now places a diode beside every SRAM input and beside every gate that an SRAM output drives (`doc/plan/implementation.rst`, Routing), because the GDS of 765541f breaks the antenna rule on one SRAM net once the macro's own wires are counted (`u_staging_ram[3].u_ram.u_macro/A_ADDR[6]`, 240 against 200 on Metal5), which `signoff`'s antenna check cannot see. `scripts/antenna_strict.py` now checks that rule on the final GDS. A run of the changed flow from a clean checkout of aebc8fb (`make route FSYNC_THREADS=10`, 26 December, `runs/28_sram_diodes.rst`) placed 4,508 such diodes, and the strict check passed on the layouts of its third ECO round and of its last step (four gates standing at 200.2 and 200.4, none over 220). The run stopped in the sizing step (`12_eco_fix3`), after 5 h 22 min. Counting the diodes, as sign-off does, four SRAM outputs drove 65.1 to 67.9 fF against their limit of 64 fF, and the step had no larger drive for an SRAM. Its extraction also read setup -0.203 ns at the slow corner. The last step had judged the SRAM pins with the diodes set aside, so it had buffered only seven of them. It now counts them (`flow/eco_last.tcl`), and on the third round's layout it then finds 72 SRAM pins over its margins, 37 of them over the macros' own limits (33 `A_BIST_DIN` edges up to 0.620 ns and four `A_DOUT` loads), but that change has not been run through the later stages. No GDS of the present flow exists and no `signoff` run has judged it.
 
 The last layout judged by a whole sign-off run is that of 765541f (`make signoff FSYNC_THREADS=10 JOBS=8`, 25 December, `runs/27_clock_gate_skew.rst`), which read `SIGNOFF OPEN fsync (not signed off): 27 passed; open: mutants` with `own_checks: PASS`: setup +0.0023 ns at the slow corner, hold +0.074 ns at the fast corner, and every check but the mutant bar passed, which stands open under a `tool:` row of `signoff/pending`. That layout has no diodes at the SRAMs, and it was built in one build folder from stages of several commits (synthesis to detailed placement at 3785a94, the tree stage at 1e3ea95, global routing to the first fix step at 80da037, the second fix step at 5474755, and the rest at 765541f). The block is not signed off: only SIGNOFF PASS is.
 
