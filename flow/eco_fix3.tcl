@@ -10,9 +10,9 @@
 #
 # The step also sizes up each driver whose load is over its capacitance limit: on the first and second fix steps'
 # routes, u_frame_pointers.flow_clock_enable[7] (sdfrbpq_1, limit 300 fF) drove 314 fF with its antenna diodes,
-# which sign-off counts. An SRAM output over its limit cannot be sized: the step logs it and goes on, and sign-off
-# judges it. Where the extraction already meets setup, hold and every capacitance limit, the database passes on
-# unchanged.
+# which sign-off counts. SRAM pins near the macros' limits are seen to as described below; an SRAM output still
+# over its limit is logged and left for sign-off to judge. Where the extraction already meets setup, hold, every
+# capacitance limit and the SRAM pins' margins, the database passes on unchanged.
 
 source flow/load.tcl
 source flow/extract.tcl
@@ -73,11 +73,46 @@ proc overloaded_pins {} {
   return $pins
 }
 
+# List the SRAM pins whose edge or load is within the last step's margins of the macros' limits (Liberty:
+# 0.5952 ns on the inputs, 64 fF on the outputs), diodes included as sign-off counts them
+set sram_slew 0.5952
+set sram_load 0.064
+proc sram_pins_near_limit {label} {
+  set_max_transition [expr {0.97 * $::sram_slew}] [current_design]
+  set_max_capacitance [expr {0.95 * $::sram_load}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  # Limits this loose leave the cells' own limits in force
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+u_macro/\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)} $line -> name limit value slack]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet $name]
+      }
+      if {[llength $pin] != 1} {
+        error "eco_fix3: SRAM pin $name not found"
+      }
+      set iterm [sta::sta_to_db_pin [lindex $pin 0]]
+      if {$iterm ni $pins} {
+        lappend pins $iterm
+      }
+      eco_log "$label: $name $value"
+    }
+  }
+  eco_log "$label: [llength $pins] SRAM pins over [expr {0.97 * $::sram_slew}] ns or [expr {0.95 * $::sram_load * 1000.0}] fF"
+  return $pins
+}
+
 lassign [sizing_report "$input extracted"] setup hold
 set overloaded [overloaded_pins]
-if {$setup >= 0.0 && $hold >= 0.0 && [llength $overloaded] == 0} {
+set sram_pins [sram_pins_near_limit "$input extracted"]
+if {$setup >= 0.0 && $hold >= 0.0 && [llength $overloaded] == 0 && [llength $sram_pins] == 0} {
   file copy -force $build/$input.odb $build/$output.odb
-  eco_log "setup, hold and capacitance met on the extraction, $input.odb passed on unchanged"
+  eco_log "setup, hold, capacitance and the SRAM pins' margins met on the extraction, $input.odb passed on unchanged"
   exit
 }
 
@@ -99,39 +134,106 @@ eco_routing_layers
 global_route -start_incremental
 remove_fillers
 
-# Size up each driver over its capacitance limit to the next drive of its kind
-# An SRAM has no other drive: such a pin is left as it is, logged, and sign-off judges its load
-set unsized {}
-foreach pin $overloaded {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+# Size a cell up to the next drive of its kind
+proc size_up {inst reason} {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} {
-    lappend unsized [get_full_name $pin]
-    eco_log "[get_full_name $pin] left over its limit: $master has no other drive"
-    continue
-  }
   if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
     error "eco_fix3: no drive strength in $master"
   }
-  set bigger {}
   foreach size {2 4 8 16} {
     if {$size > $drive && [[ord::get_db] findMaster ${family}_$size] ne "NULL"} {
-      set bigger ${family}_$size
-      break
+      replace_cell [$inst getName] ${family}_$size
+      eco_log "[$inst getName] sized from $master to ${family}_$size: $reason"
+      return
     }
   }
-  if {$bigger eq {}} {
-    error "eco_fix3: no larger drive than $master for [$inst getName]"
-  }
-  replace_cell [$inst getName] $bigger
-  eco_log "[$inst getName] sized from $master to $bigger"
+  error "eco_fix3: no larger drive than $master for [$inst getName]"
 }
-if {[llength $overloaded] > 0} {
-  set still [lmap pin [overloaded_pins] {expr {[get_full_name $pin] in $unsized ? [continue] : $pin}}]
-  if {[llength $still] > 0} {
-    error "eco_fix3: [llength $still] pins still over their capacitance limit"
+
+# Size up each driver over its capacitance limit to the next drive of its kind
+# An SRAM has no other drive: its outputs are seen to below
+foreach pin $overloaded {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isBlock]} {
+    size_up $inst "load over its limit"
   }
-  lassign [sizing_report "drivers sized up"] setup hold
+}
+
+# SRAM pins near the macros' limits
+# On the fix steps' routes, SRAM pins that the last step left within its margins came out over them: on the
+# first fix step's route of the run of e8f270a, A_BIST_DIN inputs of u_staging_ram[2] and u_readahead_ram[3]
+# read edges up to 0.619 ns from one sg13g2_buf_1 that drives eight SRAM pins and their eight diodes, and three
+# A_DOUT outputs read 67 to 76 fF, each on a net whose diodes stood 100 to 165 um beyond its one load, a buffer
+# that the ECO rounds put in after the diodes were placed beside the gates that it now drives. The driver of an
+# input near its limit is sized up; a diode on an output's net that stands more than 20 um from every other
+# load on the net is moved beside the nearest one, whose gate it then protects. The timer keeps such a net's
+# extracted wire until the step's own extraction, since the estimator can only run once the repair has started.
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set sized [dict create]
+foreach iterm $sram_pins {
+  set net [$iterm getNet]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[$iterm isInputSignal]} {
+    set drivers [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
+    if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] isBlock]} {
+      eco_log "$pin_name left as it is: its net has no standard cell driver"
+      continue
+    }
+    set driver [[lindex $drivers 0] getInst]
+    if {![dict exists $sized [$driver getName]]} {
+      dict set sized [$driver getName] 1
+      size_up $driver "drives $pin_name"
+    }
+  } else {
+    set loads {}
+    set diodes {}
+    foreach it [$net getITerms] {
+      if {![$it isInputSignal]} {
+        continue
+      }
+      if {[[[$it getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes [$it getInst]
+      } else {
+        lappend loads [$it getInst]
+      }
+    }
+    set moved 0
+    foreach diode $diodes {
+      lassign [$diode getLocation] dx dy
+      set nearest {}
+      set best {}
+      foreach load $loads {
+        lassign [$load getLocation] lx ly
+        set gap [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($unit)}]
+        if {$best eq {} || $gap < $best} {
+          set best $gap
+          set nearest $load
+        }
+      }
+      if {$nearest ne {} && $best > 20.0} {
+        $diode setLocation {*}[$nearest getLocation]
+        incr moved
+        eco_log [format "diode %s of %s moved %.1f um to %s" [$diode getName] $pin_name $best [$nearest getName]]
+      }
+    }
+    if {$moved == 0} {
+      eco_log "$pin_name left as it is: no diode on its net stands apart from the loads"
+    }
+  }
+}
+
+if {[llength $overloaded] > 0 || [llength $sram_pins] > 0} {
+  set still [overloaded_pins]
+  set unsized {}
+  foreach pin $still {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      error "eco_fix3: [get_full_name $pin] still over its capacitance limit"
+    }
+    lappend unsized [get_full_name $pin]
+  }
+  lassign [sizing_report "drivers sized up and diodes moved"] setup hold
+} else {
+  set unsized {}
 }
 
 set ::nets_kept [dict create]
@@ -154,5 +256,6 @@ write_and_extract $output eco_fix3
 lassign [sizing_report "$output extracted"] setup hold
 report_port_skew "$output extracted"
 report_sram_clock_lead
-eco_log [format "result: setup %.3f ns, hold %.3f ns, %d antenna nets, %d nets routed again, %d SRAM pins left over their load limit, %d s" \
+eco_log [format "result: setup %.3f ns, hold %.3f ns, %d antenna nets, %d nets routed again, %d SRAM outputs over their load limit before it, %d s" \
   $setup $hold $antenna_nets [dict size $reroute] [llength $unsized] [expr {[clock seconds] - $start}]]
+sram_pins_near_limit "$output extracted"
