@@ -139,6 +139,6 @@ against 4 and 7 pins with the diodes set aside. The 37 are 33 ``A_BIST_DIN`` inp
 Not run
 -------
 
-- No ``final.gds`` of the present flow, so neither ``signoff`` nor the own checks have judged it, and the strict check has not read a final layout.
+- This run made no ``final.gds``, so neither ``signoff`` nor the own checks judged a layout of it. The run record "First finished layout with diodes at the SRAMs, and its sign-off run" gives the stages from the last step on, rerun in the same build folder.
 - The setup miss of the fix steps (-0.127 ns on their extraction, -0.203 ns with the extraction read first) was not traced further. The earlier layout of 765541f met setup by 2 ps on the same RTL, so this run is a new sample of the same flow (run record "Whole run from a clean checkout with the fix steps").
 - The run took 5 h 22 min from an empty build folder to the stop in the sizing step at 10 threads, so a whole run of the present flow with ``signoff`` after it does not fit in one session.

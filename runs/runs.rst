@@ -347,3 +347,14 @@ Every run that decided something, newest last. Timing is at the slow corner (1.0
      - not read
      - 2,880.96 x 2,060.10
      - Diodes at the SRAMs and the strict antenna check
+   * - 18:33 26 Dec, diode flow from the last step on, sizing step for SRAM pins
+     - aebc8fb to ``12_eco``, 9981cd7 to ``12_eco_fix2``, eb9dfa5 after (stage inputs equal to eb9dfa5's)
+     - ``signoff``: ``SIGNOFF FAIL fsync (not signed off): 25 passed; failed: slack, electrical; open: mutants``
+     - -0.0012
+     - -0.0012
+     - +0.054 (fast)
+     - 0 (global route)
+     - 0 markers, LVS 11 of 11; strict antenna check PASS on ``final.gds``; 15 slew and 3 load misses at the slow corner
+     - 88,161
+     - 2,880.96 x 2,060.10
+     - First finished layout with diodes at the SRAMs, and its sign-off run

@@ -41,7 +41,7 @@ The flow continues from the placed database ``8_dpl.odb`` in five OpenROAD stage
    * - ECO, sizing step
      - ``flow/eco_fix3.tcl``
      - ``12_eco_fix3.odb``
-     - on the extraction of the second fix step's route, read ahead of the constraints as sign-off reads it: drivers over their capacitance limit sized up to the next drive, and cells resized in place for setup (margin 0.05 ns) where setup misses, no new buffers and no hold repair; then only the nets on the resized cells' pins routed again, antenna check and diodes, filler cells; each fix step and the sizing step pass their database on unchanged where its extraction already meets their targets
+     - on the extraction of the second fix step's route, read ahead of the constraints as sign-off reads it: drivers over their capacitance limit sized up to the next drive; SRAM pins within 3% of the macros' 0.5952 ns edge limit or 5% of their 64 fF load limit, diodes counted, seen to (the driver of such an input sized up to the next drive, and each diode on such an output's net that stands more than 20 um from every other load moved beside the nearest load; an SRAM output still over its limit is left for sign-off to judge); and cells resized in place for setup (margin 0.05 ns) where setup misses, no new buffers and no hold repair; then only the nets on the resized cells' pins routed again, antenna check and diodes, filler cells; each fix step and the sizing step pass their database on unchanged where its extraction already meets their targets
    * - Final
      - ``flow/final.tcl``
      - ``final.odb``
